@@ -1,0 +1,351 @@
+==============================
+Copper-DFE ports and registers
+==============================
+
+Copper-DFE takes ADC samples on its west edge at the core clock, delivers two carrier lanes to the framer on its east edge at a quarter of that rate, and is configured through an AXI4-Lite slave on its north edge at half the rate.
+The AXI master and the framer are clocked by the block's own divided clocks, which it forwards on ``axi_aclk`` and ``frm_clk``.
+The numerics, the pipeline and the clock structure are specified in *Copper-DFE specification*.
+
+Ports
+=====
+
+Budgets count from the mean clock arrival at the domain's registers.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` in timing, and every output carries 5 fF.
+
+=====================  ===  =====  ==============  =====  ==================================
+port                   dir  width  clock           edge   budget
+=====================  ===  =====  ==============  =====  ==================================
+``clk_core``           in   1      is the clock    west   1228.8 MHz
+``rst_n``              in   1      asynchronous    west
+``scan_clk``           in   1      is the clock    west   100 MHz, shift only
+``test_mode``          in   1      static          west   0 in func, 1 in shift
+``scan_en``            in   1      static          south  0 in func, 1 in shift
+``scan_in[15:0]``      in   16     ``scan_clk``    south  2.0 ns in shift
+``scan_out[15:0]``     out  16     ``scan_clk``    south  2.0 ns in shift
+``adc_sample0[9:0]``   in   10     ``clk_core``    west   input 530 ps max, 0 min
+``adc_sample1[9:0]``   in   10     ``clk_core``    west   input 530 ps max, 0 min
+``axi_aclk``           out  1      ``clk_bb``      north  within 30 ps of the bb mean
+``axi_awvalid``        in   1      ``axi_aclk``    north  input 0.80 ns max, 0 min
+``axi_awaddr[11:0]``   in   12     ``axi_aclk``    north  input 0.80 ns max, 0 min
+``axi_awready``        out  1      ``axi_aclk``    north  output 0.80 ns max, 0 min
+``axi_wvalid``         in   1      ``axi_aclk``    north  input 0.80 ns max, 0 min
+``axi_wdata[31:0]``    in   32     ``axi_aclk``    north  input 0.80 ns max, 0 min
+``axi_wstrb[3:0]``     in   4      ``axi_aclk``    north  input 0.80 ns max, 0 min
+``axi_wready``         out  1      ``axi_aclk``    north  output 0.80 ns max, 0 min
+``axi_bvalid``         out  1      ``axi_aclk``    north  output 0.80 ns max, 0 min
+``axi_bresp[1:0]``     out  2      ``axi_aclk``    north  output 0.80 ns max, 0 min
+``axi_bready``         in   1      ``axi_aclk``    north  input 0.80 ns max, 0 min
+``axi_arvalid``        in   1      ``axi_aclk``    north  input 0.80 ns max, 0 min
+``axi_araddr[11:0]``   in   12     ``axi_aclk``    north  input 0.80 ns max, 0 min
+``axi_arready``        out  1      ``axi_aclk``    north  output 0.80 ns max, 0 min
+``axi_rvalid``         out  1      ``axi_aclk``    north  output 0.80 ns max, 0 min
+``axi_rdata[31:0]``    out  32     ``axi_aclk``    north  output 0.80 ns max, 0 min
+``axi_rresp[1:0]``     out  2      ``axi_aclk``    north  output 0.80 ns max, 0 min
+``axi_rready``         in   1      ``axi_aclk``    north  input 0.80 ns max, 0 min
+``frm_clk``            out  1      ``clk_out``     east   within 30 ps of the out mean
+``frm_data0[31:0]``    out  32     ``frm_clk``     east   output 1.40 ns max, 0 min
+``frm_valid0``         out  1      ``frm_clk``     east   output 1.40 ns max, 0 min
+``frm_data1[31:0]``    out  32     ``frm_clk``     east   output 1.40 ns max, 0 min
+``frm_valid1``         out  1      ``frm_clk``     east   output 1.40 ns max, 0 min
+=====================  ===  =====  ==============  =====  ==================================
+
+All inputs are sampled and all outputs launched on rising edges.
+``scan_out`` is meaningful only in shift, and its chains are added in layout.
+
+Clocks
+======
+
+``clk_core`` comes from the converter PHY and runs through every reset.
+``axi_aclk`` is ``clk_bb`` and ``frm_clk`` is ``clk_out``, each through a forwarded clock buffer whose arrival is within 30 ps of its domain's mean register arrival.
+``axi_aclk`` runs at 614.4 MHz and ``frm_clk`` at 307.2 MHz, and both rise only on rising edges of ``clk_core``.
+Every rising edge of ``frm_clk`` is a rising edge of ``axi_aclk``.
+Every high phase lasts its nominal width (813.8 ps for ``axi_aclk`` and 1627.6 ps for ``frm_clk``), and both clocks stop low while ``rst_n`` is low.
+In shift both carry ``scan_clk``.
+
+ADC input
+=========
+
+Each rising edge of ``clk_core`` samples one ADC pair, ``adc_sample0`` earlier in time than ``adc_sample1``, as 10-bit signed values.
+The block accepts a pair on every cycle without stall.
+While the core datapath is in reset the samples are discarded.
+The pair sampled at the second ``clk_core`` edge after the datapath start is sample 0 of the model (see `Resets`_).
+
+AXI4-Lite slave
+===============
+
+The slave has 12-bit byte addresses and 32-bit data, without PROT signals.
+Every register is a 32-bit word, and an address whose bits 1 and 0 are not both 0 is unmapped.
+The slave takes one write and one read at a time, and the two run independently of each other.
+
+Writes
+------
+
+``axi_awready`` is high while no write address is held and ``axi_wready`` while no write data is held, each only when no write response is outstanding.
+Address and data may arrive in either order, or together, and each is held after its handshake, during which its ready is low.
+Edge H is the ``axi_aclk`` edge at which the later of the two handshakes completes.
+The write takes effect at the next edge, edge B, and ``axi_bvalid`` rises at B with the response.
+``axi_bvalid`` stays high until the handshake with ``axi_bready``, and both readies are high again after that edge.
+While ``STATUS.coef_loading`` is 1, ``axi_wready`` stays low unless a held address lies outside the coefficient window and is not ``COEF_SEL``, so a coefficient or ``COEF_SEL`` write completes its data handshake only after the load.
+A high-half coefficient write takes effect when the SRAM takes it, one or more edges after H, and ``axi_bvalid`` rises at that edge.
+With a master that is always ready, a write takes three ``axi_aclk`` cycles.
+
+Reads
+-----
+
+``axi_arready`` is high while no read is outstanding.
+Edge A is the ``axi_aclk`` edge of the address handshake.
+For a register, ``axi_rdata`` samples the register at edge A+1, and ``axi_rvalid`` rises at that edge.
+A coefficient word read that finds no load running and no coefficient write held sends its address to the SRAM at edge A and returns at A+1.
+Otherwise it waits for them and returns later.
+``axi_rvalid`` and the data stay until the handshake with ``axi_rready``, and ``axi_arready`` is high again after that edge.
+
+Responses and strobes
+---------------------
+
+A mapped address answers OKAY (2'b00).
+An unmapped address answers SLVERR (2'b10), a read of it returns 0, and a write to it changes nothing.
+A write to a read-only register or field is ignored with OKAY.
+Byte lanes whose ``axi_wstrb`` bit is 0 keep their old value in every RW register and in the coefficient staging registers.
+A W1C bit is cleared only when its byte lane is strobed, and ``search_start`` acts only when byte 0 is strobed.
+The SRAM has no byte mask, so the high half is staged too (see `Coefficient window`_).
+Fields not listed read 0 and ignore writes.
+
+Register map
+============
+
+Registers are clocked by ``clk_bb`` and reset only by ``rst_n``.
+
+=========  ====================  ======  ============  ===============================================
+address    name                  access  reset         content
+=========  ====================  ======  ============  ===============================================
+0x000      ``ID``                RO      0xC0DFE001    block identifier
+0x004      ``CTRL``              RW      0x00000300    control, see below
+0x008      ``STATUS``            RO/W1C  0x00000000    status, see below
+0x00C      ``IF_WORD``           RW      0x00400000    23:0 open-loop and search start word
+0x010      ``IF_WORD_IN_USE``    RO      0x00400000    23:0 word driven to the mixer
+0x014      ``SEARCH_THRESHOLD``  RW      0x00010000    31:0 least peak power for a handover
+0x018      ``SEARCH_RESULT``     RO      0x00000000    see below
+0x01C      ``PEAK_POWER``        RO      0x00000000    31:0 peak power of the last search attempt
+0x020      ``LOOP_CONFIG``       RW      see below     see below
+0x024      ``LOSS_THRESHOLD``    RW      0x00000100    31:0 least pilot power in lock
+0x028      ``LOSS_COUNT``        RW      0x00000008    7:0 dumps below threshold for a loss (0 acts as 1)
+0x02C      ``PILOT_WORD``        RW      0x00000000    23:0 pilot NCO word
+0x030      ``CARRIER0_WORD``     RW      0x00000000    23:0 carrier 0 NCO word
+0x034      ``CARRIER1_WORD``     RW      0x00000000    23:0 carrier 1 NCO word
+0x038      ``COEF_SEL``          RW      0x00000000    see below
+0x400+8w   ``COEF0`` low, w<32   RW      SRAM          31:0 of carrier 0 coefficient word w
+0x404+8w   ``COEF0`` high, w<32  RW      SRAM          13:0 hold bits 45:32 of carrier 0 word w
+0x500+8w   ``COEF1`` low, w<32   RW      SRAM          31:0 of carrier 1 coefficient word w
+0x504+8w   ``COEF1`` high, w<32  RW      SRAM          13:0 hold bits 45:32 of carrier 1 word w
+=========  ====================  ======  ============  ===============================================
+
+Every other address is unmapped.
+The SRAM contents are unknown after power-up until software writes them.
+
+``CTRL``
+
+===  =================  ======  =====  ======================================================
+bit  field              access  reset  meaning
+===  =================  ======  =====  ======================================================
+0    ``track_enable``   RW      0      1 closes the loop, and a rising edge starts a search
+1    ``search_start``   W       0      writing 1 starts a search, reads 0
+4    ``soft_rst_core``  RW      0      holds the core datapath in reset while 1
+5    ``soft_rst_bb``    RW      0      holds the baseband and core datapaths in reset while 1
+6    ``soft_rst_out``   RW      0      holds the framer lanes in reset while 1
+8    ``lane0_enable``   RW      1      delivers carrier 0 on lane 0
+9    ``lane1_enable``   RW      1      delivers carrier 1 on lane 1
+===  =================  ======  =====  ======================================================
+
+``STATUS``
+
+===  ==================  ======  =====  ======================================================
+bit  field               access  reset  meaning
+===  ==================  ======  =====  ======================================================
+0    ``tracking``        RO      0      the loop is in TRACK
+1    ``searching``       RO      0      a search runs, from its start event to its handover
+2    ``twiddle_ready``   RO      0      the twiddle table is loaded
+3    ``coef_loading``    RO      0      a set load runs or waits for the core to adopt it
+8    ``start_ignored``   W1C     0      a start event arrived during a search
+9    ``loss_event``      W1C     0      a loss of lock occurred
+10   ``saturation0``     W1C     0      a carrier 0 output clamped
+11   ``saturation1``     W1C     0      a carrier 1 output clamped
+===  ==================  ======  =====  ======================================================
+
+``SEARCH_RESULT``
+
+=====  ==================  ======================================================
+bits   field               meaning
+=====  ==================  ======================================================
+9:0    bin                 signed bin bs of the last search attempt
+31:16  ``search_misses``   attempts below ``SEARCH_THRESHOLD``, saturating at 65,535
+=====  ==================  ======================================================
+
+``SEARCH_RESULT``, ``PEAK_POWER`` and the miss count are updated at the end of every search attempt and cleared by the pin and by ``soft_rst_bb``.
+
+``LOOP_CONFIG``
+
+=====  ==============  ===============  ======================================================
+bits   field           reset            meaning
+=====  ==============  ===============  ======================================================
+4:0    ``window``      16               samples per dump, 1 to 16, where 0 and above 16 act as 16
+12:8   ``kp_shift``    not yet chosen   proportional shift KP
+20:16  ``ki_shift``    not yet chosen   integral shift KI
+=====  ==============  ===============  ======================================================
+
+``window`` reads back as written.
+A new window length applies from the next window, and new shifts from the next dump.
+
+``COEF_SEL``
+
+=====  ===========================  ==============================
+bits   field                        meaning
+=====  ===========================  ==============================
+1:0    set of carrier 0             0 to 2, where 3 acts as 2
+5:4    set of carrier 1             0 to 2, where 3 acts as 2
+=====  ===========================  ==============================
+
+A write to ``COEF_SEL`` starts a load of both carriers' selected sets, even if the value is unchanged.
+
+Use of the words
+----------------
+
+``IF_WORD``, ``PILOT_WORD`` and the carrier words are used from the first sample after the write's edge B.
+When ``IF_WORD`` is the word in use, ``IF_WORD_IN_USE`` shows it from B and the phase accumulator adds it from the second ``clk_core`` edge after B.
+With ``track_enable`` at 0 the word in use is always ``IF_WORD``.
+With ``track_enable`` at 1 it is ``IF_WORD`` in IDLE and during a search, and the loop word in TRACK.
+Thresholds and ``LOSS_COUNT`` apply from the next comparison.
+
+Coefficient window
+==================
+
+Each carrier's 32 x 46 SRAM appears as 32 pairs of words.
+Word w of carrier 0 has its bits 31:0 at 0x400 + 8w and its bits 45:32 in bits 13:0 of 0x404 + 8w, and carrier 1 is alike at 0x500.
+Set s occupies words 10s to 10s+9, with coefficient t in word 10s + t/7, bits [6*(t mod 7)+5 : 6*(t mod 7)], and words 30 and 31 are free.
+
+Each carrier has a low and a high staging register, which obey the strobes.
+A write to a low half updates the low staging register and leaves the SRAM unchanged.
+A write to a high half updates the high staging register and stores ``{high staging, low staging}`` into word w of the SRAM, whichever word the low half was written for.
+A byte lane of a high half that is not strobed therefore takes its bits from the previous high-half write, not from the SRAM word.
+A read of either half returns the SRAM word's bits, never the staging register, with bits 31:14 of a high half reading 0.
+The staging registers reset to 0.
+A write to the words of the active set changes nothing in use until the next ``COEF_SEL`` write.
+
+A ``COEF_SEL`` write sets ``STATUS.coef_loading`` at its edge B.
+The load reads the ten words of each carrier's selected set, and the core adopts the new set at the next output boundary of each carrier.
+``coef_loading`` falls when both carriers have adopted their sets, about 12 to 25 baseband cycles after B.
+Each output is computed entirely with the old or the new set, and every output after the first with the new set uses it.
+
+Framer lanes
+============
+
+Lane C carries carrier C.
+``frm_dataC`` is ``{out_I[15:0], out_Q[15:0]}`` of one FIR output, I in bits 31:16 and Q in bits 15:0.
+``frm_validC`` is high for exactly one ``frm_clk`` cycle per output, and apart from resets ``frm_dataC`` changes only at the edge that raises it and holds until the next.
+In steady traffic the valid cycles of a lane are 5 ``frm_clk`` cycles (20 core cycles) apart, and the framer samples both at the rising edge of ``frm_clk``.
+The lanes carry no back-pressure, and the framer must take every valid word.
+After a reset behind a lane, ``frm_validC`` stays low until the lane's first FIR output, and ``frm_dataC`` is 0 until then.
+
+``CTRL.laneC_enable`` is sampled at the ``frm_clk`` edge that would raise ``frm_validC``.
+With it at 0 the lane holds valid low and its data unchanged, while the carrier keeps computing, so an output is delivered whole or not at all.
+After the enable returns to 1 the lane delivers the next output, which follows the outputs dropped in between.
+
+Resets
+======
+
+Pin reset
+---------
+
+``rst_n`` is asserted asynchronously.
+At once ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``, ``frm_valid0`` and ``frm_valid1`` go low, forced by their domain's synchronizer, and an AXI transfer in progress is lost.
+Within four ``clk_core`` edges ``axi_aclk`` and ``frm_clk`` stop low, without a shortened high phase.
+The other AXI and framer outputs keep their values until the first edges of their clocks after release, which reset them to 0.
+
+The release counts rising ``clk_core`` edges e1, e2 and so on after ``rst_n`` rises between two edges.
+
+====  ==================================================================================
+edge  event
+====  ==================================================================================
+e2    core synchronizer released
+e4    divider reset released
+e5    first rising edge of ``axi_aclk`` (then every second edge) and ``frm_clk`` (then every fourth)
+e7    baseband synchronizer released, ``axi_awready``, ``axi_wready`` and ``axi_arready`` high after it
+e9    earliest AXI handshake, ADC pair 0 sampled, output synchronizer released
+e11   earliest write edge B for handshakes at e9
+====  ==================================================================================
+
+The registers hold their reset values, the active coefficients are 0, the loop is IDLE and the mixer uses ``IF_WORD``.
+``STATUS.twiddle_ready`` rises about 260 ``axi_aclk`` cycles after e7.
+
+Soft resets
+-----------
+
+Each soft reset bit in ``CTRL`` holds its part of the datapath in reset from the write's edge B while the bit is 1.
+Software clears it with a second write, whose edge B' ends the reset.
+The AXI slave, the registers, the coefficient store, the twiddle table and the clocks run through every soft reset, so the write that clears the bit completes normally, and an access in the first cycle after its response is served as usual.
+The shortest soft reset that two writes can make lasts three ``axi_aclk`` cycles, which always includes a ``frm_clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 26 32
+
+   * - bit
+     - reset while 1
+     - keeps running
+     - ports and first access after B'
+   * - ``soft_rst_core``
+     - ADC capture, mixer and its phase, both halfbands, carrier NCOs and gathers, pending history writes, FIR engines, framer lanes
+     - search and pilot loop, which see z = 0 and can lose lock, the word in use
+     - ADC samples are discarded and both valids are low. The pair at the second ``clk_core`` edge after B' is sample 0, and each lane's valid stays low until its first output.
+   * - ``soft_rst_bb``
+     - all that ``soft_rst_core`` resets, and the search and pilot loop with their results and miss count
+     - word selection, which falls back to ``IF_WORD``
+     - As for ``soft_rst_core``. The loop stays IDLE after B', even with ``track_enable`` at 1, until software writes ``search_start``.
+   * - ``soft_rst_out``
+     - framer lane registers
+     - the whole datapath, whose outputs during the reset are dropped
+     - Both valids are low from the first ``frm_clk`` edge after B. After B' the lanes deliver the next result that reaches them, and from then on a contiguous run of the model's outputs.
+
+A start event is ignored while ``soft_rst_bb`` is 1.
+A core soft reset held longer than ``LOSS_COUNT`` dumps while tracking can end in a loss event and a new search, because the loop sees no pilot.
+
+Colliding requests
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - requests that meet
+     - outcome
+   * - a read and a write of one register, the read sampled at the write's edge B
+     - the read returns the value before the write, and a read sampled after B the new value
+   * - a coefficient read and a high-half write of the same carrier
+     - a read whose address handshake is no later than the write's last handshake takes the SRAM first and returns the old word, and a later read waits for the write and returns the new word
+   * - a W1C write and a hardware set of one ``STATUS`` bit at one edge
+     - the bit stays set
+   * - a clamp and a W1C of its saturation flag
+     - a clamp in an output made at or after B sets the flag again
+   * - a coefficient word access during a set load
+     - the load goes first, and the access completes after ``coef_loading`` falls
+   * - a ``COEF_SEL`` write during a set load
+     - the write waits until ``coef_loading`` falls, then updates ``COEF_SEL`` and starts a new load
+   * - a low-half write and a high-half write of different words
+     - the high-half write stores the last staged low half, whatever word it was written for
+   * - a search start event during a search
+     - ignored, and ``STATUS.start_ignored`` is set
+   * - two start events at one edge
+     - one search starts and nothing is flagged
+   * - a loss of lock during a search
+     - cannot occur, because the loss counter is held at 0 from the start to the handover
+   * - ``track_enable`` cleared during a search
+     - the search runs on, and the mixer keeps ``IF_WORD`` after the handover
+   * - an ``IF_WORD`` write during a search
+     - the mixer uses it at once and the search runs on, with Fc formed from ``IF_WORD`` at the handover, so software should not do this
+   * - a soft reset bit set while samples, outputs and AXI traffic run
+     - the datapath part resets from B, the output in progress and pending history writes are dropped, and the AXI write completes with OKAY
+   * - a soft reset bit set together with ``search_start`` or a rising ``track_enable``
+     - ``soft_rst_bb`` wins and no search starts, while with ``soft_rst_core`` alone the search starts on the held datapath
+   * - a lane enable change while an output is in flight
+     - the enable at the edge that would raise valid decides, and the output is delivered whole or dropped
+   * - a second write or read while one is outstanding
+     - its ready is low, and the master waits

@@ -1,0 +1,696 @@
+========================
+Copper-DFE specification
+========================
+
+Copper-DFE is the receive DSP of one fiber of the fronthaul link terminal.
+A photodiode beats the received optical carrier against a free-running local laser, and the beat sits near 614.4 MHz and wanders by up to 250 MHz either way.
+The block takes two 10-bit real ADC samples per core cycle at 1228.8 MHz (2.4576 GS/s), mixes the beat to DC with an NCO that follows the tracked beat, and decimates it to 614.4 MS/s complex.
+It finds the pilot tone with an FFT search, tracks it with a pilot loop that steers the mixer's NCO, and extracts two carriers at 61.44 MS/s each.
+The carriers leave on two 32-bit I/Q lanes to the framer, and software configures the block through an AXI4-Lite slave.
+
+The design is one flat level, ``copper_dfe``, in ASAP7, of about 55,000 cells and nine SRAM macros.
+What is seen at the ports and registers is specified in *Copper-DFE ports and registers*, and the failing cases found in this plan are kept in *Copper-DFE design review*.
+
+Units
+=====
+
+Data flows from the ADC on the west edge to the framer on the east edge.
+Each unit is one module in ``rtl/``, instantiated once in the top under the name given.
+
+===================================================  ========  ===================================================  ======================
+unit (instance)                                      clock     rate                                                 memories
+===================================================  ========  ===================================================  ======================
+ADC capture (``u_adc_capture``)                      core      2 real samples per cycle
+IF mixer and its NCO (``u_if_mixer``)                core      2 samples per cycle
+first halfband (``u_halfband1``)                     core      2 complex in, 1 out per cycle
+second halfband (``u_halfband2``)                    bb        2 complex in, 1 out per cycle
+acquisition search (``u_search``)                    bb        1,024-sample capture, FFT, peak                      4 x 256x64, 1 x 256x32
+pilot loop (``u_pilot_loop``)                        bb        one update per integration window
+carrier decimators (``u_carrier0``, ``u_carrier1``)  bb, core  1 complex per bb cycle in, 1 per 20 core cycles out  64x256 and 32x46 each
+AXI4-Lite slave and registers (``u_axi_regs``)       bb
+framer lanes (``u_output_lanes``)                    out       1 sample per lane per 5 out cycles
+clocks and resets (``u_clock_reset``)                all
+===================================================  ========  ===================================================  ======================
+
+Each carrier decimator contains its NCO (``u_nco``, baseband), the coefficient store logic and SRAM (``u_coeffs``, baseband), the history SRAM (``u_history``, core) and the FIR engine (``u_fir``, core).
+Every SRAM, clock mux, clock buffer, divider register and reset synchronizer stands behind a wrapper module.
+The macros have the pins ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and ``rd_out``, and ``rd_out`` is registered on ``clk`` whenever ``ce_in`` is high.
+
+Numerics
+========
+
+Every sample is a two's complement integer.
+The operator ``>>>`` is an arithmetic shift right, which rounds toward minus infinity, and nothing is rounded unless stated.
+``sat16(v)`` clamps ``v`` to the range -32768 to 32767.
+ADC samples are 10-bit signed, and complex samples between units have a 16-bit I and a 16-bit Q part.
+The reference model in ``model/`` computes exactly the rules below, sample by sample, and the testbench compares the design with it.
+
+Sine table
+----------
+
+Every NCO uses one table (module ``nco_sine_table``) indexed by the top 10 bits of its 24-bit phase, ``p = phase[23:14]``::
+
+   SIN[p] = round(2047 * sin(2*pi*p/1024))        p = 0..1023, 12-bit signed
+   COS[p] = SIN[(p + 256) mod 1024]
+
+The RTL stores the quarter wave ``QSIN[k] = round(2047*sin(2*pi*k/1024))``, k = 0..256, and forms the quadrant ``q = p[9:8]`` with ``k = p[7:0]`` as QSIN[k], QSIN[256-k], -QSIN[k] and -QSIN[256-k] for q = 0 to 3.
+The script ``model/tables.py`` computes the table for the model and writes the RTL's table package, which carries a first-line comment naming it.
+
+IF mixer
+--------
+
+Sample index n counts ADC samples from the datapath start (see `Resets and the datapath start`_).
+ADC pair k holds x[2k] from ``adc_sample0`` and x[2k+1] from ``adc_sample1``.
+F[k] is the 24-bit frequency word in use for pair k, per ADC sample, with 2^24 equal to 2457.6 MHz.
+The nominal beat of 614.4 MHz is 0x400000, and 1 MHz is 6826.67 units::
+
+   P[0] = 0
+   P[k+1] = (P[k] + 2*F[k]) mod 2^24
+   phase of x[2k]   = P[k]
+   phase of x[2k+1] = (P[k] + F[k]) mod 2^24
+
+   p = th[23:14],  c = COS[p],  s = SIN[p]
+   mi = (x*c) >>> 6
+   mq = (-(x*s)) >>> 6
+
+The mixer multiplies by exp(-j*th), so a beat above the word appears at a positive frequency.
+
+Halfbands
+---------
+
+Both halfbands decimate by two, separately for I and Q, with histories that start at zero::
+
+   h1 = [21, 0, -302, 0, 1419, 0, -4792, 0, 20032, 32768, 20032, 0, -4792, 0, 1419, 0, -302, 0, 21]
+   y[k] = (sum for j = 0..18 of h1[j] * m[2k+1-j]) >>> 16          m[n] = 0 for n < 0
+
+   h2 = [-12, 0, 154, 0, -660, 0, 2003, 0, -5379, 0, 20282, 32768, 20282, 0, -5379, 0, 2003, 0, -660, 0, 154, 0, -12]
+   z[m] = (sum for j = 0..22 of h2[j] * y[2m+1-j]) >>> 16          y[k] = 0 for k < 0
+
+The first halfband runs in the core domain and the second in the baseband domain, at one z sample per ``clk_bb`` cycle (614.4 MS/s).
+The pair crossing carries y[2m] and y[2m+1] together.
+
+No part overflows before the FIR.
+The table's vector length is at most 2047.7, so the mixer output has a complex magnitude of at most 512 x 2047.7 / 64, about 16,400.
+The halfbands have absolute tap sums of 85,900 and 89,748 against a unity gain of 65,536, which bounds y by about 21,500 and z by about 29,400.
+
+Carrier NCO and gather
+----------------------
+
+Carrier c (0 or 1) has the 24-bit word Wc from ``CARRIERc_WORD``, per z sample, with 2^24 equal to 614.4 MHz::
+
+   Q[0] = 0
+   Q[m+1] = (Q[m] + Wc) mod 2^24
+   p = Q[m][23:14],  co = COS[p],  si = SIN[p]
+   ui = (zi*co + zq*si) >>> 12
+   uq = (zq*co - zi*si) >>> 12
+
+History word w (256 bits) holds u[8w+i] in bits [32i+31 : 32i] for i = 0..7, with I in the upper 16 bits of each slot and Q in the lower.
+Word w is written to history address w mod 64.
+The rotation keeps the magnitude of u below about 14,700.
+
+FIR
+---
+
+The FIR length is the parameter ``FIR_TAPS`` (T), planned at 65 and allowed from 57 to 69.
+The coefficients a[0..T-1] are 6-bit signed.
+Output r of carrier c, for r >= 0, is::
+
+   accI = sum for t = 0..T-1 of a[t] * ui[10r + T-1 - t]        accQ likewise with uq
+   out_I = sat16(accI >>> 6)
+   out_Q = sat16(accQ >>> 6)
+   frm_dataC = {out_I[15:0], out_Q[15:0]}
+
+Output 0 uses samples 0 to T-1 written since the datapath start, and no output is ever made from samples older than the start.
+A clamp sets the carrier's sticky saturation flag.
+The sum stays within 26 bits at T = 69, so only the final ``sat16`` can clamp.
+
+Coefficient store
+-----------------
+
+Each carrier has a 32 x 46 coefficient SRAM that holds three sets.
+Set s (0 to 2) occupies addresses 10s to 10s+9, and coefficient t of a set is in word 10s + t/7 (integer division), bits [6*(t mod 7)+5 : 6*(t mod 7)].
+Bits 45 to 42 are unused, and coefficients of index T or above are ignored.
+Writing ``COEF_SEL`` loads the selected set of both carriers from their SRAMs into registers, and the core adopts the loaded set at the next output boundary after the load completes.
+An output is computed entirely with one set.
+After the pin reset the active coefficients are 0, and soft resets keep them.
+
+Search
+------
+
+The search (module ``search``) captures 1,024 consecutive z samples z[i], i = 0..1023, into X and transforms them with a 1,024-point radix-2 decimation-in-frequency FFT with a scaling in every stage::
+
+   for s = 0..9:
+      half = 512 >> s
+      for each group base g in steps of 2*half, each i in 0..half-1:
+         a = X[g+i];  b = X[g+i+half]
+         X[g+i]      = ((a.re + b.re) >>> 1, (a.im + b.im) >>> 1)
+         d           = ((a.re - b.re) >>> 1, (a.im - b.im) >>> 1)
+         X[g+i+half] = cmul(d, W(i << s))
+
+   cmul(d, W) = ((Wr*d.re - Wi*d.im) >>> 15, (Wr*d.im + Wi*d.re) >>> 15)
+
+   W(k), k < 256:   Wr = round(32767*cos(2*pi*k/1024)),  Wi = round(-32767*sin(2*pi*k/1024))
+   W(k), k >= 256:  Wr(k) = Wi(k-256),  Wi(k) = -Wr(k-256)        (W(k) = -j*W(k-256))
+
+Twiddle SRAM word k (k < 256) is {Wr[15:0], Wi[15:0]}.
+Bin b, in natural order, is X at position bitrev10(b).
+Each stage halves the sum and rotates the difference, so no value grows past the input's bound of about 29,400 and the 16-bit parts hold every stage.
+
+The peak is taken over the signed bins bs = b for b < 512 and bs = b - 1024 otherwise, restricted to \|bs\| <= 416 (the beat range of +/-250 MHz)::
+
+   power(b) = re^2 + im^2                 unsigned 32-bit
+
+The largest power wins, and a tie goes to the lowest b.
+If the peak power is at least ``SEARCH_THRESHOLD``, the search hands over the coarse word ``Fc = IF_WORD + 4096*bs`` (4,096 units are one bin of 0.6 MHz).
+Otherwise the search repeats from the flush and counts a miss.
+``SEARCH_RESULT`` holds bs and ``PEAK_POWER`` its power after every attempt.
+
+Pilot loop
+----------
+
+In TRACK the pilot loop (module ``pilot_loop``) mixes z with its own NCO, integrates and dumps over a window of M = ``LOOP_CONFIG.window`` samples (1 to 16, default 16), and filters the phase error::
+
+   R[0] = 0 at handover,  R[m+1] = (R[m] + PILOT_WORD) mod 2^24
+   v = z * exp(-j*R)                       as the carrier NCO, >>> 12
+   SI = sum of vi over the window,  SQ = sum of vq
+   power = (SI >>> 4)^2 + (SQ >>> 4)^2      unsigned 32-bit
+   e = SQ if SI >= 0, else -SQ
+
+   per dump:
+   acc  = acc + e                                           signed 32-bit, saturating
+   word = clamp(Fc + (e >>> KP) + (acc >>> KI), 0x400000 - 1706667, 0x400000 + 1706667)
+
+KP is ``LOOP_CONFIG.kp_shift`` and KI is ``LOOP_CONFIG.ki_shift``.
+The sum inside the clamp is formed without wrap-around, and the clamp range is +/-250 MHz around the nominal beat.
+At handover the loop clears ``acc``, the window count and R, and its word is ``clamp(Fc)`` until the first dump.
+The default shifts are chosen with the model so that a pilot 0.3 MHz off after handover is pulled in within 3 us at the bench's pilot level.
+
+============  ==============
+default       value
+============  ==============
+``kp_shift``  not yet chosen
+``ki_shift``  not yet chosen
+============  ==============
+
+Loss of lock is a power below ``LOSS_THRESHOLD`` on ``LOSS_COUNT`` consecutive dumps.
+It sets the sticky ``STATUS.loss_event`` and starts a search.
+
+Acquisition and tracking
+========================
+
+The search and the loop share one state, which is IDLE after a reset, SEARCH while a search runs and TRACK after a handover.
+A search starts on any of three events: a rising ``CTRL.track_enable``, a 1 written to ``CTRL.search_start``, or a loss of lock in TRACK.
+Events that arrive together start one search.
+An event during SEARCH is ignored and sets the sticky ``STATUS.start_ignored``, because a restart would overwrite the buffer that the FFT is using.
+
+=================================================  ===========  =======
+step of a search                                   bb cycles    time
+=================================================  ===========  =======
+flush of the new word through mixer and halfbands  64           0.10 us
+capture of 1,024 z samples into the ping buffer    1,024        1.67 us
+FFT, ten stages, with the peak taken in the last   about 2,600  4.23 us
+total, start to handover or repeat                 about 3,690  6.0 us
+=================================================  ===========  =======
+
+From the start of a search until its handover, the loss counter is held at 0.
+With ``track_enable`` at 1 the mixer uses ``IF_WORD`` during SEARCH and IDLE and the loop word in TRACK, so every search starts from ``IF_WORD`` rather than from the last loop word.
+With ``track_enable`` at 0 the mixer always uses ``IF_WORD``, and the search and the loop still run when started, which lets software measure the beat without closing the loop.
+Clearing ``track_enable`` changes only the word in use.
+
+The loop word crosses into the core domain through one capture register and is used by the phase accumulator on the next core cycle.
+The twiddle table is loaded after the pin reset by a sequencer from RTL constants in about 260 baseband cycles, after which ``STATUS.twiddle_ready`` is 1.
+The FFT does not start before ``twiddle_ready``, which never delays a search because the first capture ends at least 1,088 cycles after the reset.
+Soft resets keep the table.
+
+FFT schedule
+------------
+
+The four 256x64 banks hold two complex samples of 16+16 bits per word.
+Banks 0 and 1 form the ping buffer and banks 2 and 3 the pong buffer, each holding 1,024 samples.
+The capture writes ping, stage 0 reads ping and writes pong, and the stages alternate, so stage 9 writes ping.
+In every cycle of a stage the FFT reads one word from each bank of one buffer and writes one word to each bank of the other, which gives two butterflies per cycle on single-port SRAMs.
+The two butterflies of a cycle share one twiddle read.
+In stage 0 they are butterflies i and i+256, which use W(i) and W(i+256) = -j*W(i), and in later stages they are butterflies with the same i in two groups, which use the same twiddle.
+A stage takes 256 cycles and a few more to drain its pipeline, so ten stages take about 2,600 cycles.
+The storage order and the bank of each sample are free as long as every butterfly is the one given in `Search`_.
+
+The peak picker follows the last stage's outputs, maps each position to its bin and compares power with the tie rule on b.
+Because bins arrive in bit-reversed order, a later bin of equal power wins only if its b is lower.
+
+FIR engine schedule
+===================
+
+The history SRAM (64x256, single port) is read on every other core cycle into a 256-bit read register.
+The FIR engine forms the 8 I products of a word in the cycle after its read and the 8 Q products in the next, and history writes use the cycles that reads leave free.
+The read register is needed because the SRAM's output changes on every enabled edge (a write returns the old word and an idle enabled edge gives X in the model), so ``rd_out`` is never used except in the cycle after a read.
+
+An output starts at sample 10r, whose offset in its word is 0, 2, 4 or 6, so the number of words it spans depends on T.
+
+==  =========================  ===========
+T   words per output, at most  read cycles
+==  =========================  ===========
+57  8                          16
+65  9                          18
+69  10                         20
+==  =========================  ===========
+
+One output per carrier leaves every 20 core cycles across the whole range.
+The carrier writes one history word per 16 core cycles, and at least 10 of every 20 cycles are free of reads, so a write waits at most one cycle.
+A window of 69 samples and the word being gathered occupy at most 12 of the 64 history words.
+The result and a toggle are held for 20 core cycles and captured by the output lane on ``clk_out``.
+
+The active coefficients sit in registers in the core domain, next to the engine.
+A set load reads the ten words of each carrier's selected set into a staged set in the baseband domain and then flips a toggle.
+The core adopts the staged set in one edge at its next output boundary, or at once while its engine is in reset or has no output in progress, and returns the toggle.
+``STATUS.coef_loading`` is 1 from the ``COEF_SEL`` write until the returned toggle is seen, and coefficient accesses and ``COEF_SEL`` writes wait while it is 1, so the staged set never changes before the core has adopted it.
+The active set and the core's side of this handshake are reset only by the pin.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 10 12 30
+
+   * - clock
+     - source
+     - frequency
+     - period
+     - setup uncertainty
+     - contents
+   * - ``clk_core``
+     - port ``clk_core``, west edge
+     - 1228.8 MHz
+     - 813.8 ps
+     - 24.4 ps
+     - ADC capture, IF mixer, first halfband, FIR engines, history SRAMs
+   * - ``clk_bb``
+     - divide-by-2 of ``clk_core``
+     - 614.4 MHz
+     - 1627.6 ps
+     - 48.8 ps
+     - second halfband, carrier NCOs, coefficient stores, search, pilot loop, AXI slave and registers
+   * - ``clk_out``
+     - divide-by-4 of ``clk_core``
+     - 307.2 MHz
+     - 3255.2 ps
+     - 97.7 ps
+     - framer lanes
+   * - ``clk_scan``
+     - port ``scan_clk``, west edge
+     - 100 MHz
+     - 10 ns
+     - 300 ps
+     - every register in shift
+
+Hold uncertainty is 10 ps on every clock, and 5% OCV derates apply early and late.
+``axi_aclk`` and ``frm_clk`` are generated clocks on their output ports, forwarded from ``clk_bb`` and ``clk_out``.
+
+The clock structure in ``clock_reset`` sits just inside the west edge beside the ``clk_core`` pin.
+A mux selects ``scan_clk`` in test mode and ``clk_core`` otherwise onto the root net ``clk_root``.
+Two divider registers are clocked from ``clk_root`` ahead of the core tree.
+``div2`` toggles on every edge, and ``div4`` toggles only on edges where ``div2`` is 0 before the edge, so every rising edge of ``clk_out`` is a rising edge of ``clk_bb`` and every rising edge of ``clk_bb`` a rising edge of ``clk_core``.
+Each divider register drives its own mux to ``scan_clk``, and the generated clocks ``clk_bb`` and ``clk_out`` are defined on those muxes' outputs.
+All clock cells use SLVT or LVT cells and count toward the SLVT share.
+
+There are two modes.
+In ``func``, ``test_mode`` and ``scan_en`` are 0 by case analysis.
+In ``shift`` both are 1, ``scan_clk`` reaches every register through the three muxes, and the 16 scan chains inserted in layout shift between ``scan_in`` and ``scan_out``.
+In ``shift`` every port has a budget of 2.0 ns of the 10 ns period.
+
+Every crossing among ``clk_core``, ``clk_bb`` and ``clk_out`` is timed as synchronous, with no false path and no clock group.
+A path between ``clk_core`` and a divided clock is checked over one core period, and one between ``clk_bb`` and ``clk_out`` over one baseband period.
+A multicycle path between these clocks is allowed only where a qualifier register fixes the launch and capture edges, with a written reason and a testbench assertion on the qualifier, and none is planned.
+
+Resets and the datapath start
+=============================
+
+The pin ``rst_n`` is asserted asynchronously and released through a two-register synchronizer in each domain, ``sync_core`` on ``clk_root``, ``sync_bb`` on ``clk_bb`` and ``sync_out`` on ``clk_out``.
+The divider registers are reset from ``sync_core`` through two more ``clk_root`` registers without asynchronous reset, so the dividers stop and start on clock edges.
+``div4`` takes this reset only on edges where ``div2`` is 0, like its toggle, so a ``frm_clk`` high phase is never cut to one core period.
+The dividers reset to 0, so the divided clocks stop low while ``rst_n`` is low.
+In test mode the synchronizer outputs are taken from ``rst_n`` directly.
+The edge-by-edge release after the pin reset is given in *Copper-DFE ports and registers*, section Resets.
+
+Every functional register has a synchronous reset, so that it can become a scan register.
+The AXI slave, the registers, the coefficient store and the dividers are reset only by the pin, so software can always clear a soft reset.
+The datapath resets are synchronous and active high::
+
+   bb_dp_rst    = sync_bb | CTRL.soft_rst_bb | CTRL.soft_rst_core
+   bb_track_rst = sync_bb | CTRL.soft_rst_bb
+   core_dp_rst  = clk_core register of (sync_core | sync_bb | CTRL.soft_rst_bb | CTRL.soft_rst_core)
+   out_rst      = sync_out | clk_out register of (sync_bb | CTRL.soft_rst_out | CTRL.soft_rst_bb | CTRL.soft_rst_core)
+
+``bb_dp_rst`` resets the second halfband, the carrier NCOs and gathers and any pending history write.
+``bb_track_rst`` resets the search and the pilot loop.
+``core_dp_rst`` resets the ADC capture, the mixer and its phase accumulator, the first halfband, the pair gather and the FIR engines.
+During ``core_dp_rst`` the ADC capture register holds 0.
+The IF word in use is not reset by a datapath reset, since it belongs to the registers or the loop.
+
+The datapath starts at the clk_bb edge at which the last of these resets clears.
+The ADC pair sampled by the capture register at the second ``clk_core`` edge after that edge is pair 0 (sample n = 0), with P[0] = 0, every filter history zero, the carrier NCO phases 0 and the history empty.
+This edge is itself a ``clk_bb`` edge, so the core datapath's cycle count is even exactly on ``clk_bb`` edges, and the pair gather and FIR slot counter take their phase from it without a phase detector.
+A lane's valid stays low after any reset behind it until its first FIR output is ready.
+
+Crossings
+=========
+
+Every crossing is register to register with no logic between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 40
+
+   * - direction
+     - what
+     - form
+   * - core to bb
+     - first halfband pair y[2m], y[2m+1] and valid
+     - pair register held for two core cycles, captured on a ``clk_bb`` edge
+   * - bb to core
+     - IF frequency word
+     - one core capture register, used by the accumulator on the next cycle
+   * - bb to core
+     - history word (256 bits) and request toggle
+     - held in bb for 8 bb cycles until core writes it in a free cycle
+   * - bb to core
+     - staged coefficient set and toggle, returned toggle
+     - staged set unchanged until the core returns the toggle
+   * - core to out
+     - FIR results (2 x 32 bits) and toggles
+     - held for 20 core cycles, captured on ``clk_out``
+   * - core to bb
+     - sticky saturation flags
+     - read through ``STATUS``
+   * - bb to core
+     - sticky clear, soft reset bits
+     - register outputs
+   * - bb to out
+     - lane enables and the output soft reset
+     - register outputs
+
+The divided clocks arrive about 100 ps after the core clock (see `Clock trees`_).
+A path from core into a divided clock therefore has one core period plus the offset for setup, and is padded by the offset plus the 10 ps hold uncertainty.
+A path from a divided clock into core has one core period less the offset, 813.8 - 100 - 24.4 = 689 ps, less clock-to-output and setup.
+Paths between ``clk_bb`` and ``clk_out`` see no offset and have one baseband period.
+Holding a value longer than one cycle, as the pair, history and result registers do, is functional margin and needs no timing exception.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle twice as wide (east to west) as it is tall, sized from the synthesized cell and macro area at 53% utilization and fixed at RTL freeze.
+The first estimate follows.
+
+===================  ============  =====  ==========
+macro                size (um)     count  area (um2)
+===================  ============  =====  ==========
+``fakeram_256x64``   16.72 x 42.0  4      2,809
+``fakeram7_256x32``  8.36 x 42.0   1      351
+``fakeram7_64x256``  33.25 x 46.8  2      3,112
+``fakeram_32x46``    6.08 x 11.2   2      136
+all macros                         9      6,408
+===================  ============  =====  ==========
+
+With about 5,600 um2 of cells (55,000 cells at about 0.10 um2 each), the total is about 12,000 um2.
+At 53% that needs 22,640 um2, so the core is 212 x 106 um, of which the macros fill 28.5%.
+The outline is recomputed from the first synthesized area and recorded in `Measured results`_.
+
+Macros
+------
+
+Macro pins are all on the west edge at M4, so a macro in R0 faces west and one in MY faces east.
+Every macro faces the logic that uses it.
+A placement row narrower than 14 um beside a macro gets no tap cells, so every gap beside a macro is either at least 14 um wide or blocked for placement.
+
+The search's five SRAMs stand in one row flush with the south edge in the western half, in pairs facing a 14 um channel, with the FFT datapath and the pilot loop above them.
+The two history SRAMs stand in the eastern half, facing east toward their FIR engines, one flush with the north edge and one with the south edge.
+Stacked in one column they would leave a gap of 106 - 2 x 46.8 = 12.4 um, so they stand side by side in x with a 14 um gap.
+The coefficient SRAMs stand in the north-east and south-east corners, facing west toward their carriers.
+Positions are lower-left corners in core coordinates before snapping to the placement grid.
+
+========================  ===========  ======  ======
+instance                  orientation  x (um)  y (um)
+========================  ===========  ======  ======
+``u_search.u_buffer0``    MY           2.00    0.00
+``u_search.u_buffer1``    R0           32.72   0.00
+``u_search.u_buffer2``    MY           51.44   0.00
+``u_search.u_buffer3``    R0           82.16   0.00
+``u_search.u_twiddle``    MY           100.88  0.00
+``u_carrier0.u_history``  MY           106.00  59.20
+``u_carrier1.u_history``  MY           153.25  0.00
+``u_carrier0.u_coeffs``   R0           205.92  94.80
+``u_carrier1.u_coeffs``   R0           205.92  0.00
+========================  ===========  ======  ======
+
+The twiddle SRAM ends the row at x = 109.2 and faces a 14 um channel east of it.
+A 14 um channel between two facing 256x64 banks carries their 278 signals against nearly 900 vertical tracks on M3, M5 and M7, less the M5 straps.
+Each history SRAM has 521 pins on its 46.8 um edge, against 975 M4 tracks.
+The 2 um gaps between back-to-back banks and the strips beside the corner SRAMs are blocked for placement.
+
+Logic
+-----
+
+The ADC capture registers stand in a column at the west edge beside their pins, with the clock muxes and dividers just inside it at the middle of the edge.
+The IF mixer and first halfband fill the western third above the search row, the second halfband and carrier NCOs the middle, and the FIR engines and framer lanes the eastern third.
+The AXI slave and registers sit at the north edge west of the north history SRAM, near their pins.
+Carrier 0's FIR engine takes the north-east region east of its history SRAM, and carrier 1's the south-east region and the band between the history SRAMs, with the framer lanes at the middle of the east edge.
+The floorplan leaves room at the macro pin edges for about 5,000 hold buffers on the 972 SRAM data, address and enable inputs.
+
+Pins
+----
+
+=====  ======================================================================================  =====  =====================
+edge   ports                                                                                   count  span and layer
+=====  ======================================================================================  =====  =====================
+west   ``clk_core``, ``rst_n``, ``scan_clk``, ``test_mode``, ``adc_sample0``, ``adc_sample1``  24     y = 44 to 80 um, M4
+north  AXI4-Lite and ``axi_aclk``                                                              107    x = 20 to 100 um, M5
+east   ``frm_data0``, ``frm_data1``, ``frm_valid0``, ``frm_valid1``, ``frm_clk``               67     y = 14 to 92 um, M4
+south  ``scan_en``, ``scan_in``, ``scan_out``                                                  33     x = 112 to 150 um, M5
+=====  ======================================================================================  =====  =====================
+
+The west pins keep clear of the search row below y = 42 um, and the north pins keep clear of the north history SRAM.
+Signals route on M1 to M7, and M8 and M9 carry power.
+
+Power
+=====
+
+Rails run on M1 and M2 and straps on M5 and M6 across the core and over the macros, whose supply pins are on M4.
+A mesh on M8 and M9 carries power from the block pins, which are the M9 straps.
+M7 carries signals, and power only in the via stacks between M6 and M8.
+
+The static IR drop limit is 3% of the supply per rail, 18.9 mV at 0.63 V.
+The design is one flat level, so the whole limit belongs to it.
+The plan shares it as about 6 mV each for the M8 and M9 mesh with its pins, the M5 and M6 straps with their via stacks, and the rails.
+Each SRAM is taken at 3 mW (4.8 mA at 0.63 V), 27 mW for all nine, and the cells at the activity of the sustained workload.
+The straps over each macro land on its M4 supply pins along its full height, so a macro's current does not crowd into one via stack.
+
+Clock trees
+===========
+
+The core tree is built from the west root across the die.
+The divided clocks pass the divider register and their mux before their trees, about 100 ps at the slow corner with SLVT or LVT cells, and their trees are built to the same depth after their muxes.
+The trees are not padded to meet one another, because that would put the divider and mux into the core tree's length.
+The divided clocks therefore arrive about 100 ps after the core clock in ``func``, and this offset is budgeted at the crossings.
+In ``shift`` the scan clock enters all three muxes, so the three trees meet within the skew target.
+
+======================================================  ======  ======================
+quantity                                                limit   plan
+======================================================  ======  ======================
+core insertion delay                                    350 ps  320 ps or less
+``clk_bb`` and ``clk_out`` insertion delay              420 ps  core plus about 100 ps
+skew in each domain, and across all trees in ``shift``  80 ps   80 ps
+port registers from their domain's mean arrival         30 ps   30 ps
+forwarded clock from its domain's mean arrival          30 ps   30 ps
+======================================================  ======  ======================
+
+Because the divided insertion is the core insertion plus about 100 ps, the core tree must stay within 320 ps for the divided trees to meet 420 ps, and the core's own limit of 350 ps does not bind.
+If the divider and mux measure longer than 100 ps, the core target shrinks by the difference.
+The port-skew bar on ASAP7 is 5% of the period or 30 ps, whichever is less, which is 30 ps in every domain.
+The ADC capture registers, close to the root, must still arrive within 30 ps of the core clock's mean arrival.
+``axi_aclk`` and ``frm_clk`` each leave through a clock buffer placed near their port and balanced as a sink of its domain's tree, and the targets script checks their offset.
+The clock trees route on M5 and above with a non-default rule, and the macros' clock pins hang on the register trees.
+
+Budgets
+=======
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the registers.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 30
+
+   * - path
+     - budget inside the block
+     - after the 30 ps skew or offset
+   * - ADC pin to capture register
+     - 813.8 - 530 - 24.4 = 259 ps
+     - 229 ps for input buffer, wire and setup
+   * - framer register to pin
+     - 3255.2 - 1400 - 97.7 = 1,758 ps
+     - 1,728 ps
+   * - AXI input and output
+     - 1627.6 - 800 - 48.8 = 779 ps
+     - 749 ps
+
+The ADC input delay of 530 ps is 65% of the core period, because the converter's retiming registers sit in the analog island across the die.
+The framer and AXI budgets include the forwarded clock's offset from the domain's mean register arrival.
+
+Core datapath
+-------------
+
+The NCO's phase accumulator closes one 24-bit add in 813.8 ps.
+The word in use is registered before the adder, the doubling is a shift, and the table lookup is pipelined after it.
+
+Loop latency
+------------
+
+The bound is 96 core cycles from the ADC pin to the new word in use, for a step at any position in a window.
+A step in the last sample of a window reaches the word in about 50 core cycles.
+
+================================  ===========
+stage                             core cycles
+================================  ===========
+ADC capture                       1
+IF mixer                          5
+first halfband                    8
+pair gather                       2
+second halfband                   12
+pilot mixer and integrator        8
+phase error                       6
+loop filter                       6
+crossing and use                  2
+from the last sample of a window  50
+================================  ===========
+
+A step in sample j of an M-sample window waits for the rest of the window, 2(M-1-j) core cycles, so the worst case is 50 + 2(M-1), which is 80 at M = 16.
+The window is capped at 16 samples for this reason, and 16 cycles of margin remain.
+
+Reacquisition
+-------------
+
+The limit is 20 us from loss of lock to a settled loop in the drift workload.
+
+=========================================================  ============
+step                                                       time
+=========================================================  ============
+loss detection, 8 dumps of 16 samples at the reset values  0.21 us
+search, start to handover                                  6.0 us
+pull-in after handover, pilot within 0.3 MHz               3 us or less
+total                                                      about 9.2 us
+=========================================================  ============
+
+A search that misses repeats in 6.0 us, so one miss still meets the limit (15.2 us) and two do not.
+A loss of lock cannot restart a running search, and a start requested during a search is ignored.
+
+SLVT share
+----------
+
+At most 32% of cells may be SLVT, about 17,600 of 55,000.
+The core domain (ADC capture, mixer, first halfband and FIR engines) holds roughly half of the cells and every path at 1228.8 MHz.
+Synthesis maps with LVT and RVT, and repair uses SLVT only on failing paths, mostly in the NCO add, the mixer's multipliers and the FIR's product sums.
+The clock cells count toward the share, and hold buffers are RVT.
+
+Size
+====
+
+The first estimate is given by unit, and the first synthesis count will be compared with it unit by unit.
+
+=============================  =========  ================
+unit                           estimate   first synthesis
+=============================  =========  ================
+ADC capture                    300        not yet measured
+IF mixer with NCO              7,000      not yet measured
+first halfband                 6,000      not yet measured
+second halfband                5,000      not yet measured
+acquisition search             10,000     not yet measured
+pilot loop                     3,500      not yet measured
+carrier decimators             2 x 9,500  not yet measured
+FIR read registers             1,000      not yet measured
+AXI4-Lite slave and registers  2,500      not yet measured
+framer lanes                   800        not yet measured
+clocks and resets              100        not yet measured
+total                          55,200     not yet measured
+=============================  =========  ================
+
+With 8 products per cycle fixed, ``FIR_TAPS`` changes only the coefficient registers (6 bits per tap in the active and staged sets), about 150 cells per carrier over the range 57 to 69.
+It cannot move the count by much, so an estimate that proves wrong is corrected in this table rather than by the tap count.
+The layout adds about 5,000 hold buffers on the SRAM inputs and more on the crossings into the divided clocks.
+
+Verification
+============
+
+The bit-exact Python model in ``model/`` writes stimulus and expected outputs into ``tests/cases/``, and the self-checking SystemVerilog testbench in ``tb/`` compares the design with them.
+Each run is selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 12
+
+   * - run
+     - what it checks
+     - result
+   * - workload
+     - sustained traffic on both lanes, bit-exact at 57, 65 and 69 taps with history writes in Q cycles, prints ``FIGURE output_interval_cycles`` (at most 20) and gives the activity for power
+     - not yet run
+   * - drift
+     - beat drift and steps that break lock, a second loss of lock and a software start during a search, prints ``FIGURE reacquire_us`` (at most 20)
+     - not yet run
+   * - dark
+     - pilot absent through several missed searches, then back at up to 250 MHz from nominal, lock to the true bin and not its mirror
+     - not yet run
+   * - axi
+     - every register, strobes, unmapped addresses, address-first and data-first writes, and every collision in *Copper-DFE ports and registers*
+     - not yet run
+   * - coef_change
+     - coefficient set changes in traffic, each output made with one set, coefficient accesses and a ``COEF_SEL`` write during a load
+     - not yet run
+   * - pin_reset
+     - ``rst_n`` during an AXI write and a framer transfer, the release timeline, an access in the first cycle after release
+     - not yet run
+   * - soft_core, soft_bb, soft_out
+     - each soft reset alone in traffic, first outputs after release against the model, an AXI access in the first cycle after release
+     - not yet run
+
+The reacquisition time runs from the first ADC sample after the step in the beat to the first dump after which the word in use stays within 683 units (0.1 MHz) of the beat's word.
+Testbench assertions check that every rising edge of ``clk_out`` meets a rising edge of ``clk_bb``, that every high phase of ``axi_aclk`` and ``frm_clk`` lasts exactly its nominal width and every low phase at least that, and that the handshake outputs are low during the pin reset.
+
+Unit benches in ``tb/unit/`` cover the clock and reset block (release timeline, pulse widths, test mode), the 64x256 model (its output changes on a write and on an idle enabled edge), the FIR engine at 57, 65 and 69 taps, the FFT and peak picker against the model (tie rule and the +/-416 bin limit), and the loop path.
+``scripts/loop_latency.sh`` drives the loop path bench with a step at every position of the window for every M from 1 to 16 and fails above 96 core cycles.
+A scan shift simulation on the netlist shifts a pattern through every chain in ``shift``.
+A short four-state simulation checks that no control output (the AXI handshakes, the lane valids and the forwarded clocks) is unknown after reset.
+The targets script checks each target that the sign-off command does not measure: insertion delay and skew per domain, the forwarded clock offsets, the shift-mode skew, the SLVT share and the loop latency.
+A floorplan check in CI holds the placed design to utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
+Each of the project's own checks is shown to fail once on a bad input.
+Nothing in this section has run yet.
+
+Measured results
+================
+
+Each figure will name the run that made it.
+Figures that rest on the typical-only SRAM Liberty are estimates.
+
+=================================================================  ====================  ================  ====
+figure                                                             limit                 value             run
+=================================================================  ====================  ================  ====
+cells at synthesis                                                 55,000 planned        not yet measured  none
+core outline at 53%                                                2:1                   not yet measured  none
+hold buffers after placement                                                             not yet measured  none
+worst setup and hold slack, ``func`` and ``shift``, slow and fast  0                     not yet measured  none
+insertion delay, core                                              350 ps                not yet measured  none
+insertion delay, ``clk_bb`` and ``clk_out``                        420 ps                not yet measured  none
+skew per domain and in ``shift``                                   80 ps                 not yet measured  none
+offset of the divided clocks from the core clock                   about 100 ps planned  not yet measured  none
+forwarded clock offsets                                            30 ps                 not yet measured  none
+SLVT share                                                         32%                   not yet measured  none
+static IR drop, VDD and VSS                                        3%                    not yet measured  none
+loop latency, worst window position                                96 cycles             not yet measured  none
+reacquisition, drift workload                                      20 us                 not yet measured  none
+output interval, sustained workload                                20 cycles             not yet measured  none
+=================================================================  ====================  ================  ====
