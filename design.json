@@ -1,0 +1,75 @@
+{
+  "top": "copper_dfe",
+  "files": [
+    "rtl/dfe_tables_pkg.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_buffer.sv",
+    "rtl/divider_register.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/clock_reset.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/sram_32x46.sv",
+    "rtl/nco_sine_table.sv",
+    "rtl/adc_capture.sv",
+    "rtl/if_mixer.sv",
+    "rtl/halfband1.sv",
+    "rtl/halfband2.sv",
+    "rtl/fft_butterfly.sv",
+    "rtl/search_peak.sv",
+    "rtl/search.sv",
+    "rtl/pilot_loop.sv",
+    "rtl/carrier_nco.sv",
+    "rtl/fir_engine.sv",
+    "rtl/carrier_decimator.sv",
+    "rtl/axi_regs.sv",
+    "rtl/output_lanes.sv",
+    "rtl/copper_dfe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "copper_dfe_tb",
+    "files": [
+      "tb/copper_dfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/copper_dfe_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/copper_dfe_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
