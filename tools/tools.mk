@@ -1,0 +1,17 @@
+# synthesis
+SYNTH ?= gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_FLAGS ?=
+SYNTH_DERATE ?= 0.15
+
+# place and route, running the flow's OpenROAD scripts
+PNR ?= laypnr
+PNR_FLAGS ?= -exit -no_init
+
+# simulation
+SIM ?= poppy
+SIM_FLAGS ?= sim
+
+# equivalence
+EQUIV ?= eqcheck
+EQUIV_FLAGS ?=
