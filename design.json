@@ -43,13 +43,27 @@
   "bench": {
     "top": "copper_dfe_tb",
     "files": [
+      "tb/axi_lite_master.sv",
+      "tb/framer_lane_checker.sv",
+      "tb/forwarded_clock_checker.sv",
       "tb/copper_dfe_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drift",
+      "+test=axi",
+      "+test=coef_change",
+      "+test=pin_reset",
+      "+test=soft_core",
+      "+test=soft_bb",
+      "+test=soft_out",
+      "+test=dark",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",
@@ -62,7 +76,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.mk",
     "sdc": [
       "constraints/copper_dfe_func.sdc"
     ]

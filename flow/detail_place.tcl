@@ -1,0 +1,66 @@
+source $env(FLOW_DIR)/setup.tcl
+load_stage 6_scan_stitch
+load_timing
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# timing at the slow corner with placement parasitics, by capture clock
+estimate_parasitics -placement
+set report [open $env(BUILD_DIR)/7_detail_place.timing.txt w]
+foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+    set failing [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set tns 0.0
+    set count 0
+    foreach path $failing {
+        if {[$path slack] < 0} {
+            set tns [expr {$tns + [$path slack]}]
+            incr count
+        }
+    }
+    set worst [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
+    if {[llength $worst] == 0} {
+        puts "timing: $clock no setup paths"
+        continue
+    }
+    set path [lindex $worst 0]
+    set cells {}
+    foreach pin [[$path path] pins] {
+        if {![$pin is_top_level_port]} {
+            set cell [get_name [$pin instance]]
+            if {$cell ni $cells} { lappend cells $cell }
+        }
+    }
+    set depth [expr {max(0, [llength $cells] - 2)}]
+    set line [format "timing: %-9s WNS %8.1f ps  TNS %10.1f ps  failing %5d  worst %s -> %s, %d cells of logic" \
+        $clock [sta::time_sta_ui [$path slack]] [sta::time_sta_ui $tns] $count \
+        [get_full_name [$path startpoint]] [get_full_name [$path endpoint]] $depth]
+    puts $line
+    puts $report $line
+}
+close $report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $env(BUILD_DIR)/7_detail_place.paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(BUILD_DIR)/7_detail_place.drv.txt
+report_design_area
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {![$master isBlock]} { incr cells }
+}
+puts [format "utilization: %.1f%% of a %.1f um2 core (%d cells, macros and taps %.1f um2)" \
+    [expr {100 * $cell_area / $core_area}] $core_area $cells $cell_area]
+
+save_stage 7_detail_place

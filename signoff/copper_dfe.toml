@@ -1,0 +1,43 @@
+include = "signoff/copper_dfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/1_synth.v"
+def = "build/7_detail_place.def"
+gds = "build/copper_dfe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/copper_dfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/copper_dfe_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout, after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and reaches only the two-register synchronizers of the three domains"
