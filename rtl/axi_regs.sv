@@ -65,13 +65,11 @@ module axi_regs #(
   output logic [4:0]  coef0_address,
   output logic [45:0] coef0_write_data,
   input  logic [45:0] coef0_read_data,
-  input  logic        coef0_done,
   output logic        coef1_request,
   output logic        coef1_write,
   output logic [4:0]  coef1_address,
   output logic [45:0] coef1_write_data,
-  input  logic [45:0] coef1_read_data,
-  input  logic        coef1_done
+  input  logic [45:0] coef1_read_data
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -353,11 +351,11 @@ module axi_regs #(
   end
 
   // coefficient ports
-  // every request is issued only when the carrier will take it in that cycle: no load, no access
-  // in the previous cycle and no done pending. A write goes to the memory in the cycle before edge B
+  // every request is issued only when the carrier will take it in that cycle: no load and no access
+  // in the previous cycle. A write goes to the memory in the cycle before edge B
   // when its carrier is free, and otherwise waits there with BVALID, so a set load delays the response.
-  assign carrier_free[0] = ~carrier_started[0] & ~coef0_done & ~load_activity;
-  assign carrier_free[1] = ~carrier_started[1] & ~coef1_done & ~load_activity;
+  assign carrier_free[0] = ~carrier_started[0] & ~load_activity;
+  assign carrier_free[1] = ~carrier_started[1] & ~load_activity;
   assign write_go[0] = write_coef_go & aw_address[2] & ~aw_address[8];
   assign write_go[1] = write_coef_go & aw_address[2] & aw_address[8];
   assign read_go_carrier = read_fast ? axi_araddr[8] : ar_address[8];

@@ -114,7 +114,7 @@ module carrier_decimator #(
 
   // a new set waits until the core has adopted the last one
   assign load_start = load_pending && !load_active && !capture_valid && !access_wait && !coef_done && ack_q == staged_toggle;
-  assign access_start = coef_request && !access_wait && !coef_done && !load_pending && !load_active && !capture_valid;
+  assign access_start = coef_request && !access_wait && !load_pending && !load_active && !capture_valid;
   assign coef_loading = load_pending || load_active || capture_valid;
 
   always_ff @(posedge clk_bb) begin

@@ -53,8 +53,10 @@ module clock_reset (
   end
 
   // dividers
+  // div4 moves, and takes its reset, only on the edges where div2 is 0, so a reset that
+  // lands inside a clk_out high phase cannot cut that phase short.
   assign div2_d = ~divider_reset & ~div2_q;
-  assign div4_d = ~divider_reset & (div4_q ^ ~div2_q);
+  assign div4_d = div2_q ? div4_q : (~divider_reset & ~div4_q);
 
   divider_register u_div2 (
     .clock(clk_root),

@@ -89,13 +89,11 @@ module copper_dfe #(
   logic [4:0]  coef0_address;
   logic [45:0] coef0_write_data;
   logic [45:0] coef0_read_data;
-  logic        coef0_done;
   logic        coef1_request;
   logic        coef1_write;
   logic [4:0]  coef1_address;
   logic [45:0] coef1_write_data;
   logic [45:0] coef1_read_data;
-  logic        coef1_done;
 
   // datapath
   logic signed [9:0]  sample0;
@@ -275,7 +273,7 @@ module copper_dfe #(
     .coef_address(coef0_address),
     .coef_write_data(coef0_write_data),
     .coef_read_data(coef0_read_data),
-    .coef_done(coef0_done),
+    .coef_done(),
     .coef_loading(coef_loading0),
     .saturation_clear(saturation0_clear),
     .result_data(result0_data),
@@ -302,7 +300,7 @@ module copper_dfe #(
     .coef_address(coef1_address),
     .coef_write_data(coef1_write_data),
     .coef_read_data(coef1_read_data),
-    .coef_done(coef1_done),
+    .coef_done(),
     .coef_loading(coef_loading1),
     .saturation_clear(saturation1_clear),
     .result_data(result1_data),
@@ -371,13 +369,11 @@ module copper_dfe #(
     .coef0_address(coef0_address),
     .coef0_write_data(coef0_write_data),
     .coef0_read_data(coef0_read_data),
-    .coef0_done(coef0_done),
     .coef1_request(coef1_request),
     .coef1_write(coef1_write),
     .coef1_address(coef1_address),
     .coef1_write_data(coef1_write_data),
-    .coef1_read_data(coef1_read_data),
-    .coef1_done(coef1_done)
+    .coef1_read_data(coef1_read_data)
   );
 
   // framer

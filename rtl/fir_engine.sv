@@ -30,12 +30,18 @@ module fir_engine #(
   logic history_toggle_q;
   logic staged_toggle_q;
   logic clear_q;
+  logic clear_held;
+  logic clear_pulse;
 
   always_ff @(posedge clk) begin
     history_toggle_q <= history_toggle;
     staged_toggle_q <= staged_toggle;
     clear_q <= saturation_clear;
+    clear_held <= clear_q;
   end
+
+  // the clear lasts one bb cycle, two core edges: act on the first only
+  assign clear_pulse = clear_q && !clear_held;
 
   // frame control
   logic       running;
@@ -311,7 +317,7 @@ module fir_engine #(
       saturation <= 1'b0;
     end else if (finished && (clamp_i || clamp_q)) begin
       saturation <= 1'b1;
-    end else if (clear_q) begin
+    end else if (clear_pulse) begin
       saturation <= 1'b0;
     end
   end
