@@ -63,7 +63,9 @@
       "+test=soft_bb",
       "+test=soft_out",
       "+test=dark",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=lanes",
+      "+test=clamp"
     ]
   },
   "spec": "doc/plan.rst",
