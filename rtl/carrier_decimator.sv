@@ -1,5 +1,5 @@
 module carrier_decimator #(
-  parameter int FIR_TAPS = 65
+  parameter int FIR_TAPS = 69
 ) (
   input  logic        clk_core,
   input  logic        clk_bb,

@@ -1,5 +1,5 @@
 module copper_dfe #(
-  parameter int FIR_TAPS = 65
+  parameter int FIR_TAPS = 69
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

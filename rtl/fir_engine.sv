@@ -1,5 +1,5 @@
 module fir_engine #(
-  parameter int FIR_TAPS = 65
+  parameter int FIR_TAPS = 69
 ) (
   input  logic                    clk,
   input  logic                    rst,

@@ -38,7 +38,7 @@ module pilot_loop (
 );
 
   localparam logic signed [33:0] WORD_LOW = 34'sd2487637;
-  localparam logic signed [33:0] WORD_HIGH = 34'sd5901971;
+  localparam logic signed [33:0] WORD_HIGH = 34'sd5900971;
 
   typedef enum logic [1:0] {
     IDLE,
