@@ -63,7 +63,9 @@ module fir_engine #(
   assign next_words = words_needed(next_phase);
   assign available = written - next_base;
   assign boundary = !running || frame_cycle == 5'(FRAME_LAST);
-  assign start = boundary && available >= 7'(next_words);
+  // the first frame waits for one word more than it needs: the phase that needs its newest
+  // word latest then still finds it written, and the frames keep a fixed 20-cycle grid
+  assign start = boundary && available >= 7'(next_words) + 7'(!running);
 
   always_ff @(posedge clk) begin
     if (rst) begin
