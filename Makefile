@@ -83,3 +83,4 @@ clean:
 
 FORCE:
 -include flow/late.mk
+-include scripts/checks.mk

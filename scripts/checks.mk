@@ -1,0 +1,36 @@
+# the project's own checks, beside the sign-off command; included by the Makefile after tools/tools.mk
+
+CHECK_DEF ?= $(BUILD_DIR)/6_scan_stitch.def
+FINAL_DEF ?= $(BUILD_DIR)/final.def
+FINAL_NETLIST ?= $(BUILD_DIR)/final.v
+
+CHECK_ENV = BUILD_DIR=$(BUILD_DIR) PNR="$(PNR)" PNR_FLAGS="$(PNR_FLAGS)" SIM="$(SIM) $(SIM_FLAGS)"
+
+.PHONY: check_floorplan check_floorplan_bad scan_shift scan_shift_bad targets targets_bad checks
+
+# floorplan, keep-outs, pins, layers and chains of the stitched placement
+check_floorplan: $(BUILD_DIR)/6_scan_stitch.odb
+	CHECK_DEF=$(CHECK_DEF) $(CHECK_ENV) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+		> $(BUILD_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	grep -E '^(CHECK|NOTE)' $(BUILD_DIR)/check_floorplan.log | grep -Ev ' PASS$$'; exit $$status
+
+check_floorplan_bad: $(BUILD_DIR)/6_scan_stitch.odb
+	$(CHECK_ENV) tests/check_floorplan_bad.sh $(CHECK_DEF)
+
+# scan shift through every chain of the final netlist
+scan_shift:
+	$(CHECK_ENV) scripts/scan_shift_sim.sh $(FINAL_NETLIST)
+
+scan_shift_bad:
+	$(CHECK_ENV) tests/scan_shift_bad.sh $(FINAL_NETLIST)
+
+# targets that sign-off does not measure, on the routed design and its extracted parasitics
+targets:
+	TARGETS_DEF=$(FINAL_DEF) $(CHECK_ENV) $(PNR) $(PNR_FLAGS) scripts/targets.tcl \
+		> $(BUILD_DIR)/targets.log 2>&1; status=$$?; \
+	grep -E '^(CHECK|NOTE|CHECKS)' $(BUILD_DIR)/targets.log; cat $(BUILD_DIR)/cross_ratio.txt; exit $$status
+
+targets_bad:
+	$(CHECK_ENV) tests/targets_bad.sh $(FINAL_DEF)
+
+checks: check_floorplan scan_shift targets

@@ -1,0 +1,376 @@
+# Usage: openroad -no_init -exit scripts/targets.tcl
+# Reads TARGETS_DEF (build/final.def) and SS.spef and FF.spef from TARGETS_SPEF_DIR (signoff's parasitics folder),
+# else the flow's build/final_ss.spef and final_ff.spef; TARGETS_PARASITICS=placement estimates them instead.
+# Each mode and corner is timed in a session of its own.
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set script [file normalize [info script]]
+
+proc setting {key default} {
+    if {[info exists ::env($key)] && $::env($key) ne ""} { return $::env($key) }
+    return $default
+}
+
+set build [file normalize [setting BUILD_DIR $root/build]]
+set platform [setting PLATFORM_DIR $env(FLOW_HOME)/platforms/asap7]
+set macro_masters [setting MACROS {fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram_32x46}]
+set def_file [file normalize [setting TARGETS_DEF $build/final.def]]
+set spef_dir [file normalize [setting TARGETS_SPEF_DIR $build/signoff/copper_dfe/parasitics]]
+set parasitics [setting TARGETS_PARASITICS spef]
+set modes {func constraints/copper_dfe_func.sdc shift constraints/copper_dfe_shift.sdc}
+set corners {SS FF}
+
+set failures 0
+proc check {name value limit ok} {
+    global failures
+    puts "CHECK $name $value $limit [expr {$ok ? "PASS" : "FAIL"}]"
+    if {!$ok} { incr failures }
+}
+
+proc read_views {} {
+    global platform macro_masters def_file
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $platform/lef/$macro.lef
+    }
+    read_def $def_file
+}
+
+proc ps {value} { format %.1f $value }
+
+# signoff's extraction first, then the flow's own
+proc spef_file {corner} {
+    global spef_dir build
+    foreach file [list $spef_dir/$corner.spef $build/final_[string tolower $corner].spef] {
+        if {[file exists $file]} { return $file }
+    }
+    return ""
+}
+
+if {![file exists $def_file]} {
+    puts "CHECK targets_input no_def $def_file FAIL"
+    exit 2
+}
+
+# one mode at one corner
+if {[info exists env(TARGETS_MODE)]} {
+    set mode $env(TARGETS_MODE)
+    set corner $env(TARGETS_CORNER)
+    set tag $mode.$corner
+
+    foreach vt {LVT RVT SLVT} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    foreach macro $macro_masters {
+        read_liberty $platform/lib/NLDM/$macro.lib
+    }
+    read_views
+
+    proc load_parasitics {} {
+        global parasitics platform corner
+        if {$parasitics eq "placement"} {
+            source $platform/setRC.tcl
+            estimate_parasitics -placement
+        } else {
+            read_spef [spef_file $corner]
+        }
+    }
+    load_parasitics
+    if {$parasitics eq "placement"} {
+        puts "NOTE $tag parasitics estimated from placement, one RC set for both corners"
+    } else {
+        puts "NOTE $tag parasitics from [spef_file $corner]"
+    }
+
+    # the routed design has its tree, so port budgets count from the mean register arrival
+    set ::clock_tree_built 1
+    cd $root
+    read_sdc [dict get $modes $mode]
+    set_propagated_clock [all_clocks]
+
+    # the SDC's port loads came after the parasitics, which are read again so that they count
+    load_parasitics
+
+    # register clock pins by clock, without macros and the divider registers, which are no sinks of the tree
+    set block [ord::get_db_block]
+    set skip [setting SCAN_EXCLUDE u_clock_reset.u_div*]
+    proc sinks {clock} {
+        global block skip
+        set pins {}
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            set name [get_full_name [$pin instance]]
+            set inst [$block findInst $name]
+            if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+            set excluded 0
+            foreach pattern $skip {
+                if {[string match $pattern $name]} { set excluded 1 }
+            }
+            if {!$excluded} { lappend pins $pin }
+        }
+        return $pins
+    }
+
+    # latency of the rising clock edge at a pin: late, early, and midway
+    proc latency {pin} {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} { return {} }
+        list $late $early [expr {($late + $early) / 2.0}]
+    }
+
+    set limits {clk_core 350 clk_bb 420 clk_out 420}
+    set clocks [expr {$mode eq "func" ? {clk_core clk_bb clk_out} : {clk_scan}}]
+    set means {}
+    foreach clock $clocks {
+        set pins [sinks $clock]
+        set worst -1e9
+        set low 1e9
+        set high -1e9
+        set total 0.0
+        set count 0
+        set unread 0
+        foreach pin $pins {
+            set times [latency $pin]
+            if {![llength $times]} {
+                incr unread
+                continue
+            }
+            lassign $times late early middle
+            set worst [expr {max($worst, $late)}]
+            set low [expr {min($low, $middle)}]
+            set high [expr {max($high, $middle)}]
+            set total [expr {$total + $middle}]
+            incr count
+        }
+        check clock_pins_read.$tag.$clock $count/[llength $pins] all [expr {$count > 0 && $unread == 0}]
+        if {!$count} continue
+        set mean [expr {$total / $count}]
+        dict set means $clock $mean
+        set skew [expr {$high - $low}]
+        puts "NOTE $tag $clock: $count register clock pins, mean arrival [ps $mean] ps"
+
+        # limits bind at the slow corner; the fast one is reported
+        set judged [expr {$corner eq "SS"}]
+        if {[dict exists $limits $clock]} {
+            set limit [dict get $limits $clock]
+            check insertion.$tag.$clock [ps $worst]ps [expr {$judged ? "${limit}ps" : "report"}] \
+                [expr {!$judged || $worst <= $limit}]
+        } else {
+            check insertion.$tag.$clock [ps $worst]ps report 1
+        }
+        check skew.$tag.$clock [ps $skew]ps [expr {$judged ? "80ps" : "report"}] [expr {!$judged || $skew <= 80}]
+    }
+
+    # offsets between the domains' mean arrivals
+    if {$mode eq "func" && [dict size $means] == 3} {
+        foreach {late early} {clk_bb clk_core clk_out clk_core clk_out clk_bb} {
+            set offset [expr {[dict get $means $late] - [dict get $means $early]}]
+            check offset.$tag.$late-$early [ps $offset]ps report 1
+        }
+    }
+
+    # forwarded clocks at their ports against the mean register arrival of their domain
+    if {$mode eq "func"} {
+        foreach {port clock} {axi_aclk clk_bb frm_clk clk_out} {
+            with_output_to_variable text [list report_arrival [get_ports $port]]
+            set pattern "\\(($port|$clock) \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
+            if {![regexp $pattern $text -> - early late] || ![dict exists $means $clock]} {
+                check forwarded.$tag.$port unread 30ps 0
+                continue
+            }
+            set arrival [expr {($early + $late) / 2.0}]
+            set offset [expr {$arrival - [dict get $means $clock]}]
+            check forwarded.$tag.$port [ps $offset]ps +-30ps [expr {abs($offset) <= 30}]
+        }
+    }
+
+    # worst slack of each cross-ratio direction, between registers and macros: port paths hold port budgets,
+    # which are timed against a clock of their own choosing, so they are left out
+    # the path's pins run from the endpoint back through the data to the launching clock
+    proc data_start {path} {
+        set start ""
+        foreach pin [[$path path] pins] {
+            if {[sta::is_clock $pin]} break
+            set start $pin
+        }
+        return $start
+    }
+    proc inside {path} {
+        set start [data_start $path]
+        expr {$start ne "" && ![$start is_top_level_port] && ![[$path pin] is_top_level_port]}
+    }
+    if {$mode eq "func"} {
+        foreach {from to} {clk_core clk_bb clk_bb clk_core clk_core clk_out clk_out clk_core clk_bb clk_out clk_out clk_bb} {
+            foreach {check_kind delay} {setup max hold min} {
+                set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                    -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+                set worst ""
+                foreach path $paths {
+                    if {[inside $path]} {
+                        set worst $path
+                        break
+                    }
+                }
+                if {$worst ne ""} {
+                    set slack [ps [sta::time_sta_ui [$worst slack]]]
+                    set start [get_full_name [data_start $worst]]
+                    set endpoint [get_full_name [$worst pin]]
+                    puts "CROSS $from $to $corner $check_kind $slack [regsub -all {\s} $start->$endpoint _]"
+                } else {
+                    puts "CROSS $from $to $corner $check_kind none -"
+                }
+            }
+        }
+    }
+    puts "SESSION $tag done"
+    exit 0
+}
+
+# the sessions, side by side
+set logs [file join $build targets]
+file mkdir $logs
+set running {}
+set chosen [setting TARGETS_MODES {func shift}]
+foreach {mode sdc} $modes {
+    foreach corner $corners {
+        if {$mode ni $chosen} {
+            check session.$mode.$corner left_out ran 0
+            continue
+        }
+        if {$parasitics ne "placement" && [spef_file $corner] eq ""} {
+            check session.$mode.$corner no_spef $spef_dir/$corner.spef 0
+            continue
+        }
+        set ::env(TARGETS_MODE) $mode
+        set ::env(TARGETS_CORNER) $corner
+        set log [file join $logs $mode.$corner.log]
+        set command {exec "$0" -no_init -exit "$1" > "$2" 2>&1}
+        lappend running $mode $corner $log [open |[list sh -c $command [info nameofexecutable] $script $log] r]
+    }
+}
+set cross {}
+foreach {mode corner log channel} $running {
+    catch {close $channel}
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    foreach line [split $text \n] {
+        if {[string match "CHECK *" $line] || [string match "NOTE *" $line]} {
+            puts $line
+            if {[string match "* FAIL" $line]} { incr failures }
+        } elseif {[string match "CROSS *" $line]} {
+            lappend cross [lrange $line 1 end]
+        }
+    }
+    set done [string match "*SESSION $mode.$corner done*" $text]
+    check session.$mode.$corner [expr {$done ? "ran" : "crashed"}] ran $done
+}
+array unset ::env TARGETS_MODE
+array unset ::env TARGETS_CORNER
+
+# SLVT share and utilization, from the layout alone
+read_views
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^(FILLER|DECAP)} $name]} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock] || [string match TAPCELL* $name]} continue
+    incr cells
+    if {[string match *_SL $name]} { incr slvt }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+check slvt_share_pct [format %.1f $share] 32 [expr {$cells > 0 && $share <= 32.0}]
+set core [$block getCoreArea]
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+check utilization_pct [format %.1f $utilization] 40-70 [expr {$utilization >= 40 && $utilization <= 70}]
+
+# pilot loop latency, from its bench or its last log
+set loop_log [setting TARGETS_LOOP_LOG $build/loop_latency/run.log]
+if {[info exists env(SIM)] && $env(SIM) ne ""} {
+    set ::env(BUILD_DIR) $build
+    catch {exec bash $root/scripts/loop_latency.sh >@stdout 2>@stderr}
+}
+set latency ""
+if {[file exists $loop_log]} {
+    set stream [open $loop_log]
+    foreach line [split [read $stream] \n] {
+        regexp {^FIGURE loop_latency_cycles (\d+)$} $line -> latency
+    }
+    close $stream
+}
+if {$latency eq ""} {
+    check loop_latency_cycles unread 96 0
+} else {
+    check loop_latency_cycles $latency 96 [expr {$latency <= 96}]
+}
+
+# cross-ratio table; out->core and out->bb carry no path by design
+set expected {
+    clk_core clk_bb "halfband pairs, status"
+    clk_bb clk_core "frequency word, history words, coefficients, soft resets"
+    clk_core clk_out "FIR results"
+    clk_bb clk_out "lane enables, output reset"
+}
+set table [file join $build cross_ratio.txt]
+set stream [open $table w]
+set header [format "%-20s %10s %10s %10s %10s  %s" direction "SS setup" "SS hold" "FF setup" "FF hold" "paths"]
+puts $stream "Cross-ratio path groups, worst slack in ps (func mode; [expr {$parasitics eq "placement" ? "placement estimates" : "extracted parasitics"}])"
+puts $stream "Layout: $def_file"
+puts $stream ""
+puts $stream $header
+foreach {from to} {clk_core clk_bb clk_bb clk_core clk_core clk_out clk_out clk_core clk_bb clk_out clk_out clk_bb} {
+    set row [list]
+    set found 0
+    set read_all 1
+    foreach corner $corners {
+        foreach kind {setup hold} {
+            set cell "unread"
+            foreach item $cross {
+                lassign $item a b c k slack
+                if {$a eq $from && $b eq $to && $c eq $corner && $k eq $kind} {
+                    set cell [expr {$slack eq "none" ? "no path" : $slack}]
+                }
+            }
+            if {$cell eq "unread"} { set read_all 0 }
+            if {$cell ni {"no path" unread}} { set found 1 }
+            lappend row $cell
+        }
+    }
+    set wanted 0
+    set content "none expected"
+    foreach {a b what} $expected {
+        if {$a eq $from && $b eq $to} { set wanted 1; set content $what }
+    }
+    puts $stream [format "%-20s %10s %10s %10s %10s  %s" "$from->$to" {*}$row $content]
+
+    set worst [tcl::mathfunc::min {*}[lmap cell $row { expr {[string is double -strict $cell] ? $cell : 1e9} }]]
+    set ok [expr {$read_all && ($found || !$wanted) && $worst >= 0}]
+    if {!$read_all} {
+        set value unread
+    } elseif {!$found} {
+        set value no_path
+    } else {
+        set value [ps $worst]ps
+    }
+    check cross_ratio.$from->$to $value [expr {$wanted ? "path,slack>=0" : "slack>=0_if_any"}] $ok
+}
+close $stream
+puts ""
+set stream [open $table]
+puts -nonewline [read $stream]
+close $stream
+
+puts "CHECKS [expr {$failures ? "FAIL" : "PASS"}] $failures failed"
+exit [expr {$failures ? 1 : 0}]

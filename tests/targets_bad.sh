@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Usage: tests/targets_bad.sh [DEF]
+# Runs targets.tcl on a copy of a layout whose RVT cells all became SLVT, with a loop latency log over
+# its bound and no timing session, and expects each of those to fail.
+set -euo pipefail
+
+root="$(cd "$(dirname "$0")/.." && pwd)"
+source_def="$(realpath "${1:-${BUILD_DIR:-$root/build}/final.def}")"
+runner="${PNR:-openroad} ${PNR_FLAGS:--no_init -exit}"
+
+if [ ! -f "$source_def" ]; then
+  echo "targets_bad: no DEF at $source_def" >&2
+  exit 2
+fi
+
+work="$(mktemp -d)"
+trap 'rm -rf "$work"' EXIT
+
+sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' "$source_def" > "$work/slvt.def"
+printf 'FIGURE loop_latency_cycles 120\n' > "$work/loop.log"
+
+status=0
+(cd "$root" && env -u SIM BUILD_DIR="$work" TARGETS_DEF="$work/slvt.def" TARGETS_LOOP_LOG="$work/loop.log" \
+  TARGETS_MODES=none $runner scripts/targets.tcl) > "$work/run.log" 2>&1 || status=$?
+
+missed=0
+for item in slvt_share_pct loop_latency_cycles session.func.SS cross_ratio.clk_core-\>clk_bb; do
+  line="$(grep -F "CHECK $item " "$work/run.log" || true)"
+  if [[ "$line" == *" FAIL" ]]; then
+    echo "caught: $line"
+  else
+    echo "missed $item: ${line:-no line}" >&2
+    missed=$((missed + 1))
+  fi
+done
+if [ "$status" -eq 0 ] || [ "$missed" -ne 0 ]; then
+  echo "targets_bad: exit $status with $missed items not failing" >&2
+  exit 1
+fi
+echo "targets_bad: every broken input failed"
