@@ -5,6 +5,7 @@
     "rtl/clock_mux.sv",
     "rtl/clock_buffer.sv",
     "rtl/divider_register.sv",
+    "rtl/test_mux.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/clock_reset.sv",
     "rtl/sram_256x64.sv",

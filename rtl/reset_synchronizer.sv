@@ -28,6 +28,15 @@ module reset_synchronizer (
   );
 
   // test bypass
-  assign reset = test_mode ? ~rst_n : ~released;
+  logic released_or_pin;
+
+  test_mux u_bypass (
+    .functional(released),
+    .test(rst_n),
+    .test_mode(test_mode),
+    .selected(released_or_pin)
+  );
+
+  assign reset = ~released_or_pin;
 
 endmodule

@@ -1,10 +1,13 @@
 include = "signoff/copper_dfe.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/1_synth.v"
-def = "build/7_detail_place.def"
-gds = "build/copper_dfe.gds"
+synth = "$build/1_synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -41,3 +44,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the reset pin is asynchronous and reaches only the two-register synchronizers of the three domains"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, so that shift keeps its hold margin"
