@@ -26,7 +26,12 @@ set_input_delay {*}$scan_outside -min 0 $inputs
 set_output_delay {*}$scan_outside -max $port_budget $outputs
 set_output_delay {*}$scan_outside -min 0 $outputs
 
-# the forwarded clock ports carry the scan clock in this mode, timed as data to the tester
-set forwarded [get_ports {axi_aclk frm_clk}]
-set_output_delay {*}$scan_outside -max $port_budget $forwarded
-set_output_delay {*}$scan_outside -min 0 $forwarded
+# the forwarded clock ports carry the scan clock through the divided clock muxes in this mode,
+# so they are generated clocks on their ports as in func
+proc clock_mux_output {mux} {
+    get_pins -of_objects [get_cells -filter "ref_name =~ AO22*" u_clock_reset*${mux}*] -filter "direction == output"
+}
+create_generated_clock -name axi_aclk -source [clock_mux_output u_bb_mux] -master_clock clk_scan -divide_by 1 [get_ports axi_aclk]
+create_generated_clock -name frm_clk -source [clock_mux_output u_out_mux] -master_clock clk_scan -divide_by 1 [get_ports frm_clk]
+set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks {axi_aclk frm_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {axi_aclk frm_clk}]
