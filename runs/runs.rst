@@ -10,4 +10,5 @@ run    commit    stage reached    setup WNS     setup TNS    hold WNS      overf
                                   (ps)          (ps)         (ps)                                 (um2)
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
 r01    239c49f   detailed place   +29.8 core    0            \-            \-          \-         14,057      r01_trial_placement.rst
+r02    80d8389   signoff (whole)  +16.6 func    0            -18.5 shift   0           91 (M7)    9,197       r02_first_signoff.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
