@@ -1,0 +1,110 @@
+source $env(FLOW_DIR)/corners.tcl
+source $env(FLOW_DIR)/late_procs.tcl
+load_stage 10_detail_route
+set ::clock_tree_built 1
+load_timing
+set_propagated_clock [all_clocks]
+add_shift_mode
+
+set hooks tools/late_hooks.tcl
+if {[file exists $hooks]} {
+    source $hooks
+}
+
+set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
+lassign [split $env(SIGNAL_LAYERS) -] bottom_layer top_layer
+set_dont_use $env(DONT_USE)
+
+# the kit has one set of extraction rules, so one extraction serves both corners
+extract_for_timing $env(BUILD_DIR)/11_eco.before.spef
+report_slack_by_clock $env(BUILD_DIR)/11_eco.timing_before.txt
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# nets at every new, resized or moved cell, and nets whose pins changed where a buffer went,
+# lose their wires and are routed again
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set_thread_count $env(ROUTE_THREADS)
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $env(BUILD_DIR)/11_eco.drc.rpt \
+    -verbose 1
+drt::check_drc -output_file $env(BUILD_DIR)/11_eco.markers.rpt
+puts "route: router violations [count_route_markers $env(BUILD_DIR)/11_eco.markers.rpt]"
+set_thread_count $env(THREADS)
+check_placement -verbose
+
+if {[info procs after_stage] ne ""} {
+    after_stage 11_eco
+}
+save_stage 11_eco
+
+extract_for_timing $env(BUILD_DIR)/11_eco.spef
+report_clock_trees $env(BUILD_DIR)/11_eco.tree.txt
+report_slack_by_clock $env(BUILD_DIR)/11_eco.timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(BUILD_DIR)/11_eco.drv.txt
+if {[report_cells] > $env(SLVT_LIMIT)} {
+    error "SLVT share above $env(SLVT_LIMIT)%"
+}
+report_clock_cells

@@ -1,0 +1,106 @@
+include flow/settings_late.mk
+
+export TIMING_CORNERS SIGNAL_LAYERS CLOCK_LAYERS DONT_USE SLVT_LIMIT SETUP_MARGIN HOLD_MARGIN
+export CLOCK_WIRE_LAYER CLOCK_CELL_VT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW
+export CTS_DELAY_BUFFER CTS_DELAY_LIMIT FORWARD_CANDIDATES FORWARD_BUFFERS ROUTE_THREADS FILL_CELLS VIEW_CORNERS
+
+PYTHON_EXE ?= python3
+VIEWS_DIR = $(BUILD_DIR)/views
+
+LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/late_procs.tcl \
+	$(FUNC_SDC) $(SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
+
+.PHONY: cts global_route detail_route eco final final_reports gds late_image views clean_late
+
+cts: $(BUILD_DIR)/8_cts.odb
+global_route: $(BUILD_DIR)/9_global_route.odb
+detail_route: $(BUILD_DIR)/10_detail_route.odb
+eco: $(BUILD_DIR)/11_eco.odb
+
+# stages after placement: as layout_stage, with the shared late scripts among the inputs
+define late_stage
+$(BUILD_DIR)/$(1).stamp: FORCE $(2)
+	$$(call stamp,$(FLOW_DIR)/$(3).tcl $(LATE_COMMON) $(2))
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
+	@date +%s > $(BUILD_DIR)/$(1).start
+	$$(PNR_RUN) -log $(BUILD_DIR)/$(1).log $(FLOW_DIR)/$(3).tcl > /dev/null 2>&1 \
+	|| { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
+	@grep -E "^(clock|timing|cells|route|eco):|GRT-9038|^Total +[0-9]" $(BUILD_DIR)/$(1).log || true
+	@echo "stage: $(1) took $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD_DIR)/$(1).start) )) s"
+endef
+
+$(eval $(call late_stage,8_cts,$(BUILD_DIR)/7_detail_place.odb,cts))
+$(eval $(call late_stage,9_global_route,$(BUILD_DIR)/8_cts.odb,global_route))
+$(eval $(call late_stage,10_detail_route,$(BUILD_DIR)/9_global_route.odb,detail_route))
+$(eval $(call late_stage,11_eco,$(BUILD_DIR)/10_detail_route.odb,eco))
+$(eval $(call late_stage,12_final,$(BUILD_DIR)/11_eco.odb,finish))
+
+# final timing, one session per mode and corner, as sign-off reads it
+define final_report
+$(BUILD_DIR)/12_final.$(1).$(2).timing.txt: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/final_report.tcl $(3) $(LATE_COMMON)
+	REPORT_MODE=$(1) REPORT_SDC=$(3) TIMING_CORNERS=$(2) \
+	$$(PNR_RUN) -log $(BUILD_DIR)/12_final.$(1).$(2).log $(FLOW_DIR)/final_report.tcl > /dev/null 2>&1 \
+	|| { tail -30 $(BUILD_DIR)/12_final.$(1).$(2).log; exit 1; }
+	@grep -E "^(clock|timing):" $(BUILD_DIR)/12_final.$(1).$(2).log || true
+endef
+
+$(foreach corner,$(TIMING_CORNERS),$(eval $(call final_report,func,$(corner),$(FUNC_SDC))))
+$(foreach corner,$(TIMING_CORNERS),$(eval $(call final_report,shift,$(corner),$(SHIFT_SDC))))
+FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(BUILD_DIR)/12_final.$(mode).$(corner).timing.txt))
+
+final_reports: $(FINAL_REPORTS)
+final: $(BUILD_DIR)/12_final.odb $(FINAL_REPORTS)
+
+# GDS from the final DEF, the cells' layouts merged and the SRAMs left as black boxes
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,L R SL SRAM,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/12_final.odb scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py $(BUILD_DIR)/final.def $@ $(TOP) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(GDS_LEFS) --cells $(GDS_CELLS) --black-box '^fakeram'
+
+gds: $(BUILD_DIR)/final.gds
+
+# layout picture for the README
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/image.tcl
+	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -log $(BUILD_DIR)/final.image.log $(FLOW_DIR)/image.tcl > /dev/null 2>&1
+
+late_image: $(BUILD_DIR)/final.png
+
+# hand-off views: Liberty one corner a session, the LEF abstract with the first corner
+$(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/views.tcl $(LATE_COMMON)
+	VIEWS_DIR=$(VIEWS_DIR) TIMING_CORNERS=$* \
+	$(PNR_RUN) -log $(BUILD_DIR)/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
+	|| { tail -30 $(BUILD_DIR)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_$(firstword $(VIEW_CORNERS)).lib
+
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+	$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
+	$(foreach mode,func shift,$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/12_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/final_$*.spef $@
+
+$(VIEWS_DIR)/$(TOP).v: $(BUILD_DIR)/12_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/final.v $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(BUILD_DIR)/12_final.%.$(firstword $(TIMING_CORNERS)).timing.txt
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/final_$*.$(firstword $(TIMING_CORNERS)).sdc $@
+
+views: $(VIEW_FILES)
+
+clean: clean_late
+clean_late:
+	rm -rf $(BUILD_DIR)/1[0-9]_* $(BUILD_DIR)/final* $(BUILD_DIR)/views*

@@ -1,0 +1,326 @@
+# arrival of a clock at a pin in one scene, midway between early and late, as the port budgets take it
+proc clock_arrival {pin clock scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# nets of a clock tree, from the net at its mux output down through the tree's buffers
+proc tree_nets {root} {
+    set nets [list $root]
+    set index 0
+    while {$index < [llength $nets]} {
+        set net [lindex $nets $index]
+        incr index
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ![regexp {^(BUF|INV)} [$master getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc has_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# a leaf net drives registers or an SRAM
+proc is_leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    has_registers $net
+}
+
+# the trees after the muxes of the clock and reset unit
+set clock_muxes {clk_core u_core_mux clk_bb u_bb_mux clk_out u_out_mux}
+proc mux_net {domain} {
+    set mux [[ord::get_db_block] findInst u_clock_reset.[dict get $::clock_muxes $domain].u_cell]
+    [$mux findITerm Y] getNet
+}
+
+# register clock pins of one clock, by the tree they hang on; SRAMs and dividers left out,
+# as the port budgets count them
+proc domain_registers {clock} {
+    set domain_of {}
+    foreach domain [dict keys $::clock_muxes] {
+        foreach net [tree_nets [mux_net $domain]] {
+            dict set domain_of [$net getName] $domain
+        }
+    }
+    set found {}
+    foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set name [get_full_name [$pin instance]]
+        if {[[[[ord::get_db_block] findInst $name] getMaster] isBlock]} continue
+        if {[string match u_clock_reset.u_div* $name]} continue
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {[dict exists $domain_of $net]} {
+            dict lappend found [dict get $domain_of $net] $pin
+        }
+    }
+    return $found
+}
+
+# register clock pins of every functional clock, by tree
+proc domain_registers_all {} {
+    set found {}
+    foreach clock [dict keys $::clock_muxes] {
+        dict for {domain pins} [domain_registers $clock] {
+            dict lappend found $domain {*}$pins
+        }
+    }
+    return $found
+}
+
+# {min max mean count} of the arrivals of a clock at some pins in one scene
+proc arrival_spread {pins clock scene} {
+    set times {}
+    foreach pin $pins {
+        set time [clock_arrival $pin $clock $scene]
+        if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} {
+        return {}
+    }
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]
+}
+
+proc clock_insertion {clock scene} {
+    set pins {}
+    dict for {domain found} [domain_registers $clock] {
+        lappend pins {*}$found
+    }
+    arrival_spread $pins $clock $scene
+}
+
+proc report_line {report line} {
+    puts $line
+    puts $report $line
+}
+
+proc spread_line {label scene spread} {
+    lassign $spread least most mean count
+    format "clock: %-8s %-8s insertion min %6.1f max %6.1f mean %6.1f ps  skew %5.1f ps  (%d registers)" \
+        $label $scene $least $most $mean [expr {$most - $least}] $count
+}
+
+# insertion delay, skew and offset between the domains per corner, and the forwarded clocks
+# against their domain; in shift, the scan clock's spread over all registers and on each tree
+proc report_clock_trees {file} {
+    set report [open $file w]
+    dict for {scene mode} $::scene_modes {
+        set_mode $mode
+        if {$mode eq "shift"} {
+            set registers [domain_registers clk_scan]
+            set all {}
+            dict for {domain pins} $registers {
+                lappend all {*}$pins
+            }
+            report_line $report [spread_line clk_scan $scene [arrival_spread $all clk_scan $scene]]
+            dict for {domain pins} $registers {
+                report_line $report [spread_line "  $domain" $scene [arrival_spread $pins clk_scan $scene]]
+            }
+            continue
+        }
+        set means {}
+        if {![info exists slowest]} {
+            set slowest 0.0
+            set slowest_pin ""
+            dict for {domain pins} [domain_registers_all] {
+                foreach pin $pins {
+                    set slew [get_property $pin slew_max]
+                    if {$slew > $slowest} {
+                        set slowest $slew
+                        set slowest_pin [get_full_name $pin]
+                    }
+                }
+            }
+            report_line $report [format "clock: slowest register clock edge %.1f ps at %s, over the corners loaded" \
+                $slowest $slowest_pin]
+        }
+        foreach clock [dict keys $::clock_muxes] {
+            set spread [clock_insertion $clock $scene]
+            if {![llength $spread]} {
+                report_line $report "clock: $clock $scene no register reached"
+                continue
+            }
+            dict set means $clock [lindex $spread 2]
+            report_line $report [spread_line $clock $scene $spread]
+        }
+        foreach clock {clk_bb clk_out} {
+            if {[dict exists $means $clock] && [dict exists $means clk_core]} {
+                report_line $report [format "clock: offset %s after clk_core %s %6.1f ps" $clock $scene \
+                    [expr {[dict get $means $clock] - [dict get $means clk_core]}]]
+            }
+        }
+        foreach {port clock} {axi_aclk clk_bb frm_clk clk_out} {
+            set time [clock_arrival [get_ports $port] $port $scene]
+            if {$time eq "" || ![dict exists $means $clock]} {
+                report_line $report "clock: forwarded $port $scene not reached by $clock"
+            } else {
+                report_line $report [format "clock: forwarded %-8s %s port %6.1f ps, %s mean %6.1f ps, difference %6.1f ps" \
+                    $port $scene $time $clock [dict get $means $clock] [expr {$time - [dict get $means $clock]}]]
+            }
+        }
+    }
+    set_mode $::main_mode
+    puts $report ""
+    close $report
+    dict for {scene mode} $::scene_modes {
+        set_mode $mode
+        report_clock_skew -setup -scenes $scene -digits 1 >> $file
+        report_clock_skew -hold -scenes $scene -digits 1 >> $file
+    }
+    set_mode $::main_mode
+}
+
+proc timing_line {check scene group paths} {
+    set tns 0.0
+    set failing 0
+    set worst ""
+    foreach path $paths {
+        if {$worst eq "" || [$path slack] < [$worst slack]} { set worst $path }
+        if {[$path slack] < 0} {
+            set tns [expr {$tns + [$path slack]}]
+            incr failing
+        }
+    }
+    if {$worst eq ""} {
+        return "timing: $check $scene $group no paths"
+    }
+    format "timing: %-5s %-8s %-9s WNS %8.1f ps  TNS %10.1f ps  failing %5d  worst %s -> %s" \
+        $check $scene $group [sta::time_sta_ui [$worst slack]] [sta::time_sta_ui $tns] $failing \
+        [get_full_name [$worst startpoint]] [get_full_name [$worst endpoint]]
+}
+
+# worst and total slack per clock and over all ends; by default setup at the slow corner and hold
+# at the fast one, in each mode loaded
+proc report_slack_by_clock {file {checks {}}} {
+    if {![llength $checks]} {
+        dict for {scene mode} $::scene_modes {
+            if {[string match *ss $scene]} { lappend checks max $scene }
+            if {[string match *ff $scene]} { lappend checks min $scene }
+        }
+    }
+    set report [open $file w]
+    foreach {side scene} $checks {
+        set_mode [dict get $::scene_modes $scene]
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        set all {}
+        foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+            set paths [find_timing_paths -path_group $clock -path_delay $side -scene $scene \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+            if {![llength $paths]} {
+                set paths [find_timing_paths -path_group $clock -path_delay $side -scene $scene -group_path_count 1]
+            }
+            if {![llength $paths]} continue
+            report_line $report [timing_line $check $scene $clock $paths]
+        }
+        set paths [find_timing_paths -path_delay $side -scene $scene \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        if {![llength $paths]} {
+            set paths [find_timing_paths -path_delay $side -scene $scene -group_path_count 1]
+        }
+        report_line $report [timing_line $check $scene all $paths]
+    }
+    puts $report ""
+    close $report
+    foreach {side scene} $checks {
+        set_mode [dict get $::scene_modes $scene]
+        report_checks -path_delay $side -scene $scene -group_path_count 2 -format full_clock_expanded >> $file
+    }
+    set_mode $::main_mode
+}
+
+# cells by threshold voltage, fill and taps left out; returns the SLVT share
+proc report_cells {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set counts {L 0 R 0 SL 0}
+    set cells 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [string match DECAP* [$master getName]]} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        incr cells
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+            dict incr counts $vt
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set slvt [expr {100.0 * [dict get $counts SL] / $cells}]
+    puts [format "cells: %d (LVT %d, RVT %d, SLVT %d, SLVT share %.1f%%), utilization %.1f%% of %.1f um2" \
+        $cells [dict get $counts L] [dict get $counts R] [dict get $counts SL] $slvt \
+        [expr {100 * $area / $core_area}] $core_area]
+    return $slvt
+}
+
+# markers in a report of the router's checker, one "violation type" entry each
+proc count_route_markers {file} {
+    if {![file exists $file]} {
+        error "no report of the router's checker in $file"
+    }
+    set count 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match -nocase "*violation type*" $line]} { incr count }
+    }
+    close $channel
+    return $count
+}
+
+# cells of the three trees, muxes and forwarded clock buffers by threshold; returns the RVT count
+proc report_clock_cells {} {
+    set counts {L 0 R 0 SL 0}
+    set seen {}
+    foreach domain [dict keys $::clock_muxes] {
+        foreach net [tree_nets [mux_net $domain]] {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+                if {![$iterm isOutputSignal] && ![regexp {^(BUF|INV)} $master]} continue
+                dict set seen [$inst getName] 1
+                if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+                    dict incr counts $vt
+                }
+            }
+        }
+    }
+    foreach name {u_core_mux u_bb_mux u_out_mux u_div2 u_div4} {
+        set master [[[[ord::get_db_block] findInst u_clock_reset.$name.u_cell] getMaster] getName]
+        if {![dict exists $seen u_clock_reset.$name.u_cell] && [regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+            dict incr counts $vt
+        }
+    }
+    puts [format "clock: tree cells LVT %d, SLVT %d, RVT %d" [dict get $counts L] [dict get $counts SL] [dict get $counts R]]
+    return [dict get $counts R]
+}
+
+# parasitics of the routed wires for the timer, through a SPEF file as any reader takes them
+proc extract_for_timing {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
