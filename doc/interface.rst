@@ -85,8 +85,10 @@ Address and data may arrive in either order, or together, and each is held after
 Edge H is the ``axi_aclk`` edge at which the later of the two handshakes completes.
 The write takes effect at the next edge, edge B, and ``axi_bvalid`` rises at B with the response.
 ``axi_bvalid`` stays high until the handshake with ``axi_bready``, and both readies are high again after that edge.
-While ``STATUS.coef_loading`` is 1, ``axi_wready`` stays low unless a held address lies outside the coefficient window and is not ``COEF_SEL``, so a coefficient or ``COEF_SEL`` write completes its data handshake only after the load.
-A high-half coefficient write takes effect when the SRAM takes it, one or more edges after H, and ``axi_bvalid`` rises at that edge.
+The readies do not depend on the address, so a coefficient write is accepted like any other while a set load runs.
+A coefficient write that meets a running load goes to the SRAM (or, for a low half, to the staging register) after the load, and ``axi_bvalid`` rises at that edge instead of at B.
+A high-half write otherwise takes effect at B, when the SRAM takes it.
+Holding a ready low by address would need a combinational path from the address inputs to the ready outputs, which the 0.8 ns input and output budgets do not leave room for.
 With a master that is always ready, a write takes three ``axi_aclk`` cycles.
 
 Reads
@@ -95,8 +97,9 @@ Reads
 ``axi_arready`` is high while no read is outstanding.
 Edge A is the ``axi_aclk`` edge of the address handshake.
 For a register, ``axi_rdata`` samples the register at edge A+1, and ``axi_rvalid`` rises at that edge.
-A coefficient word read that finds no load running and no coefficient write held sends its address to the SRAM at edge A and returns at A+1.
-Otherwise it waits for them and returns later.
+A coefficient word read that finds its carrier's SRAM free sends its address to the SRAM in the cycle before edge A and returns at A+1.
+If a high-half write of the same carrier reaches the SRAM in that same cycle, the write goes first, the read goes to the SRAM one cycle later and ``axi_rvalid`` rises at A+2.
+A read that meets a running set load goes to the SRAM after the load, and ``axi_rvalid`` rises correspondingly later.
 ``axi_rvalid`` and the data stay until the handshake with ``axi_rready``, and ``axi_arready`` is high again after that edge.
 
 Responses and strobes
@@ -230,10 +233,11 @@ A read of either half returns the SRAM word's bits, never the staging register, 
 The staging registers reset to 0.
 A write to the words of the active set changes nothing in use until the next ``COEF_SEL`` write.
 
-A ``COEF_SEL`` write sets ``STATUS.coef_loading`` at its edge B.
+A ``COEF_SEL`` write takes effect at its edge B like any register, sets ``STATUS.coef_loading`` and queues a load of both carriers' selected sets.
 The load reads the ten words of each carrier's selected set, and the core adopts the new set at the next output boundary of each carrier.
-``coef_loading`` falls when both carriers have adopted their sets, about 12 to 25 baseband cycles after B.
-Each output is computed entirely with the old or the new set, and every output after the first with the new set uses it.
+If a load is running, or its set has not yet been adopted by the core, the queued load starts only after the core has adopted the previous set.
+``coef_loading`` stays 1 until the last queued set has been adopted by both carriers, about 12 to 25 baseband cycles after B for a single load.
+No output mixes two sets, and every output after the first with the new set uses it.
 
 Framer lanes
 ============
@@ -247,7 +251,8 @@ After a reset behind a lane, ``frm_validC`` stays low until the lane's first FIR
 
 ``CTRL.laneC_enable`` is sampled at the ``frm_clk`` edge that would raise ``frm_validC``.
 With it at 0 the lane holds valid low and its data unchanged, while the carrier keeps computing, so an output is delivered whole or not at all.
-After the enable returns to 1 the lane delivers the next output, which follows the outputs dropped in between.
+After the enable returns to 1 the first output delivered is the next FIR result whose toggle the lane sees, and the outputs made in between are dropped.
+The latency from the FIR result register to ``frm_validC`` is fixed, so the index of that output follows from the number of 20-cycle output slots that have passed since the last output delivered.
 
 Resets
 ======
@@ -299,11 +304,11 @@ The shortest soft reset that two writes can make lasts three ``axi_aclk`` cycles
    * - ``soft_rst_bb``
      - all that ``soft_rst_core`` resets, and the search and pilot loop with their results and miss count
      - word selection, which falls back to ``IF_WORD``
-     - As for ``soft_rst_core``. The loop stays IDLE after B', even with ``track_enable`` at 1, until software writes ``search_start``.
+     - As for ``soft_rst_core``. The loop is IDLE after B'. With ``track_enable`` at 1 the loop takes B' as a rising ``track_enable``, so a search starts at once.
    * - ``soft_rst_out``
      - framer lane registers
      - the whole datapath, whose outputs during the reset are dropped
-     - Both valids are low from the first ``frm_clk`` edge after B. After B' the lanes deliver the next result that reaches them, and from then on a contiguous run of the model's outputs.
+     - Both valids are low from the first ``frm_clk`` edge after B. After B' each lane delivers the next FIR result whose toggle it sees, and from then on a contiguous run of the model's outputs.
 
 A start event is ignored while ``soft_rst_bb`` is 1.
 A core soft reset held longer than ``LOSS_COUNT`` dumps while tracking can end in a loss event and a new search, because the loop sees no pilot.
@@ -319,16 +324,16 @@ Colliding requests
      - outcome
    * - a read and a write of one register, the read sampled at the write's edge B
      - the read returns the value before the write, and a read sampled after B the new value
-   * - a coefficient read and a high-half write of the same carrier
-     - a read whose address handshake is no later than the write's last handshake takes the SRAM first and returns the old word, and a later read waits for the write and returns the new word
+   * - a coefficient read and a high-half write of the same carrier that reach the SRAM in the same cycle
+     - the write goes first, and the read goes one cycle later, returns the new word and raises ``axi_rvalid`` at A+2 instead of A+1
    * - a W1C write and a hardware set of one ``STATUS`` bit at one edge
      - the bit stays set
    * - a clamp and a W1C of its saturation flag
      - a clamp in an output made at or after B sets the flag again
-   * - a coefficient word access during a set load
-     - the load goes first, and the access completes after ``coef_loading`` falls
-   * - a ``COEF_SEL`` write during a set load
-     - the write waits until ``coef_loading`` falls, then updates ``COEF_SEL`` and starts a new load
+   * - a coefficient word access, read or write of either half, during a set load
+     - the access is accepted on its handshakes, goes to the SRAM after the load, and its ``axi_bvalid`` or ``axi_rvalid`` is delayed until then
+   * - a ``COEF_SEL`` write during a set load, or before the core has adopted the last set
+     - the write takes effect at its edge B and queues a load, which starts after the core has adopted the previous set, and ``coef_loading`` stays 1 until the last queued set is adopted
    * - a low-half write and a high-half write of different words
      - the high-half write stores the last staged low half, whatever word it was written for
    * - a search start event during a search
@@ -344,7 +349,7 @@ Colliding requests
    * - a soft reset bit set while samples, outputs and AXI traffic run
      - the datapath part resets from B, the output in progress and pending history writes are dropped, and the AXI write completes with OKAY
    * - a soft reset bit set together with ``search_start`` or a rising ``track_enable``
-     - ``soft_rst_bb`` wins and no search starts, while with ``soft_rst_core`` alone the search starts on the held datapath
+     - ``soft_rst_bb`` wins and no search starts while it is 1, and at B' a search starts only if ``track_enable`` is 1, while with ``soft_rst_core`` alone the search starts on the held datapath
    * - a lane enable change while an output is in flight
      - the enable at the edge that would raise valid decides, and the output is delivered whole or dropped
    * - a second write or read while one is outstanding

@@ -200,6 +200,7 @@ Acquisition and tracking
 
 The search and the loop share one state, which is IDLE after a reset, SEARCH while a search runs and TRACK after a handover.
 A search starts on any of three events: a rising ``CTRL.track_enable``, a 1 written to ``CTRL.search_start``, or a loss of lock in TRACK.
+The release of ``soft_rst_bb`` with ``track_enable`` at 1 counts as a rising ``track_enable``.
 Events that arrive together start one search.
 An event during SEARCH is ignored and sets the sticky ``STATUS.start_ignored``, because a restart would overwrite the buffer that the FFT is using.
 
@@ -262,7 +263,9 @@ The result and a toggle are held for 20 core cycles and captured by the output l
 The active coefficients sit in registers in the core domain, next to the engine.
 A set load reads the ten words of each carrier's selected set into a staged set in the baseband domain and then flips a toggle.
 The core adopts the staged set in one edge at its next output boundary, or at once while its engine is in reset or has no output in progress, and returns the toggle.
-``STATUS.coef_loading`` is 1 from the ``COEF_SEL`` write until the returned toggle is seen, and coefficient accesses and ``COEF_SEL`` writes wait while it is 1, so the staged set never changes before the core has adopted it.
+A ``COEF_SEL`` write takes effect at its edge B and queues a load, which starts only after the core has returned the toggle of the previous set, so the staged set never changes before the core has adopted it.
+``STATUS.coef_loading`` is 1 from the ``COEF_SEL`` write until the toggle of the last queued set is returned.
+Coefficient accesses are accepted on the AXI handshakes during a load and reach the SRAM after it, because the load has priority on the SRAM port.
 The active set and the core's side of this handshake are reset only by the pin.
 
 Clocks and modes
@@ -637,29 +640,44 @@ Each run is selected with ``+test=NAME``.
      - what it checks
      - result
    * - workload
-     - sustained traffic on both lanes, bit-exact at 57, 65 and 69 taps with history writes in Q cycles, prints ``FIGURE output_interval_cycles`` (at most 20) and gives the activity for power
-     - not yet run
+     - sustained traffic on both lanes, bit-exact at 69 taps with history writes in Q cycles, prints ``FIGURE output_interval_cycles`` (at most 20) and gives the activity for power
+     - passes, 20.000
    * - drift
      - beat drift and steps that break lock, a second loss of lock and a software start during a search, prints ``FIGURE reacquire_us`` (at most 20)
-     - not yet run
+     - passes, 8.85 us
    * - dark
-     - pilot absent through several missed searches, then back at up to 250 MHz from nominal, lock to the true bin and not its mirror
-     - not yet run
+     - pilot absent through several missed searches, then back at up to 250 MHz from nominal, lock to the true bin and not its mirror, and a search after ``soft_rst_bb`` is released with ``track_enable`` at 1
+     - fails: the miss count survives ``soft_rst_bb``
    * - axi
      - every register, strobes, unmapped addresses, address-first and data-first writes, and every collision in *Copper-DFE ports and registers*
-     - not yet run
+     - fails: a coefficient read that meets a high-half write of its carrier returns at A+3, not A+2
    * - coef_change
      - coefficient set changes in traffic, each output made with one set, coefficient accesses and a ``COEF_SEL`` write during a load
-     - not yet run
+     - passes
    * - pin_reset
      - ``rst_n`` during an AXI write and a framer transfer, the release timeline, an access in the first cycle after release
-     - not yet run
+     - fails: lane outputs 16 and 24 core cycles apart
    * - soft_core, soft_bb, soft_out
      - each soft reset alone in traffic, first outputs after release against the model, an AXI access in the first cycle after release
-     - not yet run
+     - fail: lane outputs 16 and 24 core cycles apart
+   * - saturation
+     - clamped outputs, the sticky saturation flags and their clear, one carrier at a time, a set field of 3
+     - passes
+   * - lanes
+     - each lane disabled and re-enabled in traffic, first output after the enable against the grid of output slots
+     - fails: lane outputs 16 and 24 core cycles apart
+   * - clamp
+     - beats beyond both edges of the drift range, the loop word held at the clamp, and ``track_enable`` cleared during a search
+     - passes
 
 The reacquisition time runs from the first ADC sample after the step in the beat to the first dump after which the word in use stays within 683 units (0.1 MHz) of the beat's word.
 Testbench assertions check that every rising edge of ``clk_out`` meets a rising edge of ``clk_bb``, that every high phase of ``axi_aclk`` and ``frm_clk`` lasts exactly its nominal width and every low phase at least that, and that the handshake outputs are low during the pin reset.
+The lane checkers hold consecutive outputs of a lane to exactly 20 core cycles apart.
+After a lane is re-enabled or ``soft_rst_out`` is released, they count the output slots that passed since the last output delivered, on the grid of valid edges measured before the stop, and expect the first output to be exactly that many outputs later in the model's sequence.
+The AXI master expects each response at its edge in *Copper-DFE ports and registers*, including A+2 for a coefficient read that meets a high-half write of its carrier, and for an access that meets a set load it expects the response no earlier than ten edges after the ``COEF_SEL`` write.
+
+In zero-delay simulation the divided clocks come from register outputs, so registers clocked by ``clk_bb`` or ``clk_out`` take the new value of a ``clk_core`` register that changes at a shared edge, where silicon takes the old value.
+Every crossing from the core clock into a divided clock is held or toggle-coded, so both capture each value exactly once, but a latency measured in simulation can be one divided-clock cycle shorter than in silicon.
 
 Unit benches in ``tb/unit/`` cover the clock and reset block (release timeline, pulse widths, test mode), the 64x256 model (its output changes on a write and on an idle enabled edge), the FIR engine at 57, 65 and 69 taps, the FFT and peak picker against the model (tie rule and the +/-416 bin limit), and the loop path.
 ``scripts/loop_latency.sh`` drives the loop path bench with a step at every position of the window for every M from 1 to 16 and fails above 96 core cycles.
@@ -668,7 +686,7 @@ A short four-state simulation checks that no control output (the AXI handshakes,
 The targets script checks each target that the sign-off command does not measure: insertion delay and skew per domain, the forwarded clock offsets, the shift-mode skew, the SLVT share and the loop latency.
 A floorplan check in CI holds the placed design to utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
 Each of the project's own checks is shown to fail once on a bad input.
-Nothing in this section has run yet.
+The results above are those of the top-level bench in the sign-off command's bench check, and the unit benches, scripts and netlist simulations have not run yet.
 
 Measured results
 ================
@@ -691,6 +709,6 @@ forwarded clock offsets                                            30 ps        
 SLVT share                                                         32%                   not yet measured  none
 static IR drop, VDD and VSS                                        3%                    not yet measured  none
 loop latency, worst window position                                96 cycles             not yet measured  none
-reacquisition, drift workload                                      20 us                 not yet measured  none
-output interval, sustained workload                                20 cycles             not yet measured  none
+reacquisition, drift workload                                      20 us                 8.85 us           bench, drift
+output interval, sustained workload                                20 cycles             20.000 mean       bench, workload
 =================================================================  ====================  ================  ====

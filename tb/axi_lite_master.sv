@@ -46,9 +46,18 @@ module axi_lite_master (
   // set by the testbench once the slave is out of reset
   bit judge_ready = 0;
 
-  // coefficient words sit behind their SRAMs, so their response edges are judged only where the
-  // testbench asks for it, and register accesses everywhere
-  bit judge_coefficient_timing = 0;
+  // coefficient ports: the edges at which each carrier's memory took the last read and the last
+  // high-half write, and the effect edge of the last COEF_SEL write, which starts a set load
+  longint memory_read_edge [2] = '{-10, -10};
+  longint memory_write_edge [2] = '{-10, -10};
+  longint load_edge = -1;
+  bit load_open = 0;
+
+  // a load takes at least its ten reads, and with one more queued behind it ends well within
+  // 64 edges of the last COEF_SEL write, unless STATUS has shown it over before that
+  localparam int LOAD_READS = 10;
+  localparam int LOAD_WINDOW = 64;
+
   longint write_response_edge = -1;
   bit write_busy = 0;
   bit read_busy = 0;
@@ -120,9 +129,60 @@ module axi_lite_master (
     end
   end
 
-  function automatic bit judged(input logic [11:0] address);
-    return judge_coefficient_timing || address < 12'h400 || address >= 12'h600;
+  function automatic bit coefficient_window(input logic [11:0] address);
+    return address[1:0] == 2'd0 && address[11:9] == 3'b010;
   endfunction
+
+  // response edge of a coefficient access from the edge at which its memory would take it: exact
+  // as earliest == latest, or a bound alone with latest = -1. A set load takes the memory first,
+  // and a read that meets a high-half write of its carrier goes one edge after the write. An
+  // access right after another on the same carrier has no edge of its own in the specification.
+  task automatic coefficient_response(input logic [11:0] address, input bit is_read, input longint memory_edge,
+                                      output longint earliest, output longint latest);
+    int carrier;
+    longint nominal;
+    carrier = address[8];
+    nominal = memory_edge + longint'(is_read);
+    earliest = nominal;
+    latest = nominal;
+    if (load_open && memory_edge > load_edge && memory_edge <= load_edge + LOAD_WINDOW) begin
+      if (load_edge + LOAD_READS + 1 + longint'(is_read) > earliest) earliest = load_edge + LOAD_READS + 1 + longint'(is_read);
+      latest = -1;
+    end else if (is_read && memory_write_edge[carrier] == memory_edge) begin
+      earliest = nominal + 1;
+      latest = nominal + 1;
+    end else if ((is_read || address[2]) && (memory_read_edge[carrier] == memory_edge - 1
+                                             || memory_write_edge[carrier] == memory_edge - 1)) begin
+      latest = -1;
+    end
+  endtask
+
+  task automatic judge_response(input string kind, input logic [11:0] address, input longint seen,
+                                input longint earliest, input longint latest, input longint origin);
+    if (seen < earliest || (latest >= 0 && seen > latest)) begin
+      if (latest == earliest) begin
+        report($sformatf("%s for %03h at edge +%0d, expected +%0d", kind, address, seen - origin, earliest - origin));
+      end else begin
+        report($sformatf("%s for %03h at edge +%0d, expected no earlier than +%0d", kind, address, seen - origin,
+                         earliest - origin));
+      end
+    end
+  endtask
+
+  // a coefficient response is judged one edge after it rose, when the memory edges of the other
+  // channel's accesses up to that edge are known
+  task automatic judge_coefficient(input string kind, input logic [11:0] address, input bit is_read,
+                                   input longint memory_edge, input longint seen, input longint origin);
+    longint earliest;
+    longint latest;
+    fork
+      begin
+        @(negedge aclk);
+        coefficient_response(address, is_read, memory_edge, earliest, latest);
+        judge_response(kind, address, seen, earliest, latest, origin);
+      end
+    join_none
+  endtask
 
   // order 0 offers address and data together, 1 the address and 2 the data first, with the other
   // channel gap cycles later; a write starts just after a rising edge of aclk
@@ -132,6 +192,7 @@ module axi_lite_master (
     bit data_done;
     longint last_handshake;
     longint effect_edge;
+    longint first_seen;
     int waited;
 
     address_done = 0;
@@ -176,21 +237,28 @@ module axi_lite_master (
       write_handshakes++;
     end
 
-    // response: the write takes effect and bvalid rises at the edge after the last handshake
+    // response: the write takes effect and bvalid rises at the edge after the last handshake,
+    // later only for a coefficient word whose memory is busy
     effect_edge = last_handshake + 1;
+    first_seen = -1;
     while (!aborted) begin
       sample_point(aborted);
       if (aborted) break;
-      if (edge_count < effect_edge && bvalid === 1'b1) begin
-        report($sformatf("bvalid for %03h before the edge after the handshakes", address));
-      end
-      if (bvalid === 1'b1 && write_response_edge < last_handshake) write_response_edge = edge_count;
-      if (edge_count == effect_edge) begin
-        if (bvalid !== 1'b1 && judged(address)) begin
-          report($sformatf("bvalid for %03h not raised at the edge after the handshakes", address));
+      if (bvalid === 1'b1 && first_seen < 0) begin
+        first_seen = edge_count;
+        write_response_edge = edge_count;
+        if (coefficient_window(address)) begin
+          judge_coefficient("bvalid", address, 0, effect_edge, first_seen, last_handshake);
+          if (address[2]) memory_write_edge[address[8]] = first_seen;
+        end else begin
+          judge_response("bvalid", address, first_seen, effect_edge, effect_edge, last_handshake);
         end
-        write_effect_edge = effect_edge;
+        if (address == 12'h038) begin
+          load_edge = first_seen;
+          load_open = 1;
+        end
       end
+      if (edge_count == effect_edge) write_effect_edge = effect_edge;
       if (bvalid === 1'b1 && bready) begin
         response = bresp;
         drive_point(aborted);
@@ -212,6 +280,7 @@ module axi_lite_master (
   task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                       output bit aborted);
     longint sample_edge;
+    longint first_seen;
     int waited;
 
     aborted = !rst_n;
@@ -241,19 +310,28 @@ module axi_lite_master (
       end
     end
 
-    // data is sampled at the edge after the address handshake, where rvalid rises
+    // data is sampled at the edge after the address handshake, where rvalid rises, later only
+    // for a coefficient word whose memory is busy
     sample_edge = read_address_edge + 1;
+    first_seen = -1;
     while (!aborted) begin
       sample_point(aborted);
       if (aborted) break;
-      if (edge_count == sample_edge && rvalid !== 1'b1 && judged(address)) begin
-        report($sformatf("rvalid for %03h not raised at the edge after the handshake", address));
+      if (rvalid === 1'b1 && first_seen < 0) begin
+        first_seen = edge_count;
+        if (coefficient_window(address)) begin
+          judge_coefficient("rvalid", address, 1, read_address_edge, first_seen, read_address_edge);
+          memory_read_edge[address[8]] = first_seen - 1;
+        end else begin
+          judge_response("rvalid", address, first_seen, sample_edge, sample_edge, read_address_edge);
+        end
       end
       if (rvalid === 1'b1 && rready) begin
         data = rdata;
         response = rresp;
-        read_sample_edge = sample_edge;
-        read_sample_core_edge = read_address_core_edge + 2;
+        read_sample_edge = first_seen;
+        read_sample_core_edge = read_address_core_edge + 2 * (first_seen - read_address_edge);
+        if (address == 12'h008 && load_open && first_seen > load_edge && !rdata[3]) load_open = 0;
         drive_point(aborted);
         break;
       end

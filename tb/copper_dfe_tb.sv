@@ -501,12 +501,7 @@ module copper_dfe_tb;
     bit write_aborted;
     logic [11:0] unmapped [8] = '{12'h03C, 12'h040, 12'h3FC, 12'h600, 12'h7F8, 12'hFFC, 12'h006, 12'h402};
     logic [3:0] strobes [5] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0101};
-    longint sample_edges [$];
-    longint coefficient_effect;
-    longint low_effect;
     logic [31:0] old_word;
-
-    u_master.judge_coefficient_timing = 1;
 
     // reset values
     u_lane0.restart(u_lane0.ZERO);
@@ -534,6 +529,18 @@ module copper_dfe_tb;
     end
     check_register_model("strobed write");
     expect_register(ADDR_IF_WORD_IN_USE, registers[1].value, 32'h00FFFFFF, "word in use follows IF_WORD");
+
+    // an address held while its data is late must not take the data of the write before it
+    strobed_write(8, 32'h00001F00, 4'hF, 0);
+    u_master.write(ADDR_LOOP_CONFIG, 32'h00000005, 4'b0001, 1, 4, response, aborted);
+    registers[3].value = merge(registers[3].value, 32'h00000005, 4'b0001);
+    check_register_model("address held before its data");
+
+    // a read of one carrier's word leaves the other carrier's memory free for a write
+    fork
+      write_register(ADDR_COEF0 + 12'h0F4, 32'h00000321);
+      u_master.read(ADDR_COEF1 + 12'h0F0, data, response, aborted);
+    join
 
     // read-only registers ignore writes
     write_register(ADDR_ID, 32'h12345678);
@@ -636,7 +643,9 @@ module copper_dfe_tb;
     expect_register(ADDR_COEF0 + 12'h030, 32'h11BB33DD, 32'hFFFFFFFF, "strobed staging register");
     expect_register(ADDR_COEF0 + 12'h034, 32'h00000777, 32'h00003FFF, "coefficient word high");
 
-    // coefficient write during a set load
+    // coefficient accesses during a set load are taken on the handshakes and answered after the
+    // load, which the master judges from the COEF_SEL write's edge; a second COEF_SEL write takes
+    // effect at once and queues a second load
     write_register(ADDR_COEF_SEL, 32'h00000021);
     registers[9].value = 32'h21;
     u_lane0.restart(u_lane0.IGNORE);
@@ -644,31 +653,21 @@ module copper_dfe_tb;
     fork
       begin
         u_master.write(ADDR_COEF0 + 12'h050, 32'h0F0F0F0F, 4'hF, 0, 0, write_response, write_aborted);
-        low_effect = u_master.write_response_edge;
         if (write_aborted || write_response !== 2'b00) fail("coefficient write during the load failed");
         u_master.write(ADDR_COEF0 + 12'h054, 32'h00001234, 4'hF, 0, 0, write_response, write_aborted);
-        coefficient_effect = u_master.write_response_edge;
         if (write_aborted || write_response !== 2'b00) fail("coefficient write during the load failed");
       end
       begin
-        for (int i = 0; i < 6; i++) begin
-          read_register(ADDR_STATUS, status);
-          if (status & COEF_LOADING) sample_edges.push_back(u_master.read_sample_edge);
-        end
+        read_register(ADDR_STATUS, status);
+        if (!(status & COEF_LOADING)) fail("STATUS.coef_loading not set after the COEF_SEL write");
+        u_master.read(ADDR_COEF1 + 12'h0F8, data, response, aborted);
+        if (aborted || data !== 32'h87654321) fail($sformatf("coefficient read during the load gave %08h", data));
       end
     join
-    if (sample_edges.size() == 0) begin
-      fail("STATUS.coef_loading never seen after the COEF_SEL write");
-    end else begin
-      if (low_effect < sample_edges[sample_edges.size() - 1]) begin
-        fail($sformatf("coefficient low word answered at edge %0d while the load still ran at edge %0d",
-                       low_effect, sample_edges[sample_edges.size() - 1]));
-      end
-      if (coefficient_effect < sample_edges[sample_edges.size() - 1]) begin
-        fail($sformatf("coefficient high word answered at edge %0d while the load still ran at edge %0d",
-                       coefficient_effect, sample_edges[sample_edges.size() - 1]));
-      end
-    end
+    write_register(ADDR_COEF_SEL, 32'h00000012);
+    registers[9].value = 32'h12;
+    expect_register(ADDR_COEF_SEL, 32'h00000012, 32'h00000033, "COEF_SEL written during a load");
+    expect_register(ADDR_STATUS, COEF_LOADING, COEF_LOADING, "second load queued");
     wait_status_clear(COEF_LOADING, 100, "set load");
     expect_register(ADDR_COEF0 + 12'h050, 32'h0F0F0F0F, 32'hFFFFFFFF, "coefficient written during the load");
     expect_register(ADDR_COEF0 + 12'h054, 32'h00001234, 32'h00003FFF, "coefficient written during the load");
@@ -1192,6 +1191,18 @@ module copper_dfe_tb;
       read_register(ADDR_PEAK_POWER, peak);
       if (peak < parameter_of("search_threshold")) fail($sformatf("handover with peak power %08h below the threshold", peak));
     end
+
+    // soft_rst_bb clears the loop and its results, and its release with track_enable at 1 is a
+    // rising track_enable to the loop, so a search starts at once
+    write_register(ADDR_CTRL, 32'(parameter_of("track_enable_ctrl")) | SOFT_RST_BB);
+    expect_register(ADDR_STATUS, 32'h0, TRACKING | SEARCHING, "loop state in soft_rst_bb");
+    expect_register(ADDR_SEARCH_RESULT, 32'h0, 32'h000003FF, "search bin in soft_rst_bb");
+    expect_register(ADDR_SEARCH_RESULT, 32'h0, 32'hFFFF0000, "miss count in soft_rst_bb");
+    expect_register(ADDR_PEAK_POWER, 32'h0, 32'hFFFFFFFF, "PEAK_POWER in soft_rst_bb");
+    write_register(ADDR_STATUS, START_IGNORED);
+    write_register(ADDR_CTRL, 32'(parameter_of("track_enable_ctrl")));
+    expect_register(ADDR_STATUS, SEARCHING, TRACKING | SEARCHING | START_IGNORED,
+                    "search after soft_rst_bb released with track_enable at 1");
   endtask
 
   // pilot tone of a given word (per ADC sample) into pairs first to end - 1 of the stimulus
@@ -1272,10 +1283,29 @@ module copper_dfe_tb;
     clamp_side(24'h400000 + 24'd1638400, word_high, 1);
     wait_pair(30000);
     clamp_side(24'h400000 - 24'd1638400, word_low, 0);
+
+    // track_enable cleared during a search: the search runs to its end, and the word in use
+    // stays IF_WORD
+    write_register(ADDR_CTRL, CTRL_RESET | TRACK_ENABLE);
+    expect_register(ADDR_STATUS, SEARCHING, SEARCHING, "search after track_enable rose");
+    write_register(ADDR_CTRL, CTRL_RESET);
+    u_master.idle(100);
+    expect_register(ADDR_STATUS, SEARCHING, SEARCHING, "search after track_enable cleared");
+    wait_status_clear(SEARCHING, 3000, "search with track_enable cleared");
+    expect_register(ADDR_IF_WORD_IN_USE, 32'h400000 - 32'd1638400, 32'h00FFFFFF, "word in use after that search");
+
+    // a core soft reset in the capture stops the z samples, and the search waits for them
+    write_register(ADDR_CTRL, CTRL_RESET | SEARCH_START);
+    u_master.idle(300);
+    write_register(ADDR_CTRL, CTRL_RESET | SOFT_RST_CORE);
+    u_master.idle(50);
+    write_register(ADDR_CTRL, CTRL_RESET);
+    expect_register(ADDR_STATUS, SEARCHING, SEARCHING, "search through a core soft reset");
+    wait_status_clear(SEARCHING, 3000, "search through a core soft reset");
   endtask
 
-  // a full-scale tone at a quarter of the ADC rate lands at DC, where coefficients of 31 clamp
-  // every output and the case's own sets do not
+  // a full-scale tone at a quarter of the ADC rate, at 45 degrees, lands at DC in both I and Q,
+  // where coefficients of 31 clamp every output and the case's own sets do not
   task automatic test_saturation();
     logic [45:0] loud;
     int clamped0;
@@ -1283,7 +1313,9 @@ module copper_dfe_tb;
 
     load_case("sustained");
     stimulus_pairs = 20000;
-    for (int k = 0; k < stimulus_pairs; k++) stimulus[k] = {10'd0, (k % 2 == 0) ? 10'sd500 : -10'sd500};
+    for (int k = 0; k < stimulus_pairs; k++) begin
+      stimulus[k] = (k % 2 == 0) ? {-10'sd500, 10'sd500} : {10'sd500, -10'sd500};
+    end
     loud = '0;
     for (int i = 0; i < 7; i++) loud[6 * i +: 6] = 6'd31;
     u_lane0.restart(u_lane0.ZERO);
@@ -1301,6 +1333,7 @@ module copper_dfe_tb;
     u_master.idle(200);
     expect_register(ADDR_STATUS, SATURATION0 | SATURATION1, SATURATION0 | SATURATION1, "clamping set");
     if (u_lane0.clamped_words == 0 || u_lane1.clamped_words == 0) fail("no clamped word on the lanes");
+    if (u_lane0.clamped_q_words == 0 || u_lane1.clamped_q_words == 0) fail("no word with Q clamped on the lanes");
 
     // sticky through a quiet set, cleared by writing 1
     load_set(32'h00000000);

@@ -43,6 +43,14 @@ module framer_lane_checker #(
   int last_index = -1;
   int resumed_index = -1;
 
+  // valid edges of the last four outputs, newest last: the delivery pattern repeats every four
+  // outputs (40 samples, five history words, 80 core cycles, 20 clk_out cycles)
+  localparam int PATTERN_OUTPUTS = 4;
+  localparam int PATTERN_CYCLES = 80;
+  longint grid [PATTERN_OUTPUTS];
+  int grid_count = 0;
+  int spacing_errors = 0;
+
   task automatic report(input string text);
     errors++;
     if (errors <= 12) $display("ERROR %0t lane %0d: %s", $time, LANE, text);
@@ -75,6 +83,7 @@ module framer_lane_checker #(
     outputs = 0;
     longest_gap = 0;
     last_index = -1;
+    grid_count = 0;
   endtask
 
   int quiet_from = IGNORE;
@@ -95,6 +104,7 @@ module framer_lane_checker #(
 
   // words with a part at full scale
   int clamped_words = 0;
+  int clamped_q_words = 0;
 
   // take a sample in the middle of the frm_clk cycle, where the framer's value is settled
   always @(negedge frm_clk) begin
@@ -104,17 +114,43 @@ module framer_lane_checker #(
       if (data[31:16] == 16'h7FFF || data[31:16] == 16'h8000 || data[15:0] == 16'h7FFF || data[15:0] == 16'h8000) begin
         clamped_words++;
       end
+      if (data[15:0] == 16'h7FFF || data[15:0] == 16'h8000) clamped_q_words++;
       check(data);
     end
   end
 
+  // consecutive outputs of one sequence leave exactly 20 core cycles apart
   task automatic note_output(input int at_index);
+    if (outputs > 0 && at_index == last_index + 1 && core_edge - last_time != 20) begin
+      spacing_errors++;
+      report($sformatf("outputs %0d and %0d are %0d core cycles apart, expected 20", last_index, at_index,
+                       core_edge - last_time));
+    end
     if (outputs > 0 && core_edge - last_time > longest_gap) longest_gap = core_edge - last_time;
     if (outputs == 0) first_time = core_edge;
     last_time = core_edge;
     last_index = at_index;
     outputs++;
+    for (int i = 0; i < PATTERN_OUTPUTS - 1; i++) grid[i] = grid[i + 1];
+    grid[PATTERN_OUTPUTS - 1] = core_edge;
+    if (grid_count < PATTERN_OUTPUTS) grid_count++;
   endtask
+
+  // outputs that the carrier made between the last delivered one and this edge, counted on the
+  // delivery grid measured before the lane stopped; -1 if the edge is off that grid
+  function automatic int grid_slots(input longint at_edge);
+    int slots;
+    bit on_grid;
+    slots = 0;
+    on_grid = 0;
+    for (int i = 0; i < PATTERN_OUTPUTS; i++) begin
+      for (longint slot = grid[i] + PATTERN_CYCLES; slot <= at_edge; slot += PATTERN_CYCLES) begin
+        slots++;
+        if (slot == at_edge) on_grid = 1;
+      end
+    end
+    return on_grid ? slots : -1;
+  endfunction
 
   task automatic check(input logic [31:0] value);
     int expected_index;
@@ -167,8 +203,8 @@ module framer_lane_checker #(
         end
       end
       RESUME: begin
-        // the lane picks up the FIR results where they stand, one every twenty core cycles
-        expected_index = last_index + int'((core_edge - last_time) / 20);
+        // the lane picks up the carrier's results where they stand: the first output is the one
+        // made in the grid slot where valid rises again
         resumed_index = -1;
         for (int i = last_index + 1; i < first_count; i++) begin
           if (value === first_set[i]) begin
@@ -176,13 +212,24 @@ module framer_lane_checker #(
             break;
           end
         end
+        if (grid_count < PATTERN_OUTPUTS) begin
+          report($sformatf("only %0d outputs before the lane stopped, too few to know the grid", grid_count));
+          expected_index = resumed_index;
+        end else if (grid_slots(core_edge) < 0) begin
+          report($sformatf("first output after the reset at core edge %0d is off the grid of the outputs before it",
+                           core_edge));
+          expected_index = resumed_index;
+        end else begin
+          expected_index = last_index + grid_slots(core_edge);
+        end
         if (resumed_index < 0) begin
           report($sformatf("first output after the reset %s is no later output of the sequence", word(value)));
         end else if (resumed_index != expected_index) begin
-          report($sformatf("first output after the reset is output %0d, the cadence gives %0d",
+          report($sformatf("first output after the reset is output %0d, the grid gives %0d",
                            resumed_index, expected_index));
         end
         index = (resumed_index < 0) ? expected_index : resumed_index;
+        outputs = 0;
         note_output(index);
         index++;
         mode = EXACT;
