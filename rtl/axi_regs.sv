@@ -125,7 +125,6 @@ module axi_regs #(
   logic [31:0] staging1_low;
   logic [13:0] staging1_high;
   logic        load_activity;
-  logic [1:0]  carrier_started;
   logic [1:0]  carrier_free;
   logic [1:0]  write_go;
   logic [1:0]  read_go;
@@ -351,11 +350,11 @@ module axi_regs #(
   end
 
   // coefficient ports
-  // every request is issued only when the carrier will take it in that cycle: no load and no access
-  // in the previous cycle. A write goes to the memory in the cycle before edge B
-  // when its carrier is free, and otherwise waits there with BVALID, so a set load delays the response.
-  assign carrier_free[0] = ~carrier_started[0] & ~load_activity;
-  assign carrier_free[1] = ~carrier_started[1] & ~load_activity;
+  // every request is issued only when the carrier will take it in that cycle, which is whenever
+  // no set load runs. A write goes to the memory in the cycle before edge B when its carrier is
+  // free, and otherwise waits there with BVALID, so a set load delays the response.
+  assign carrier_free[0] = ~load_activity;
+  assign carrier_free[1] = ~load_activity;
   assign write_go[0] = write_coef_go & aw_address[2] & ~aw_address[8];
   assign write_go[1] = write_coef_go & aw_address[2] & aw_address[8];
   assign read_go_carrier = read_fast ? axi_araddr[8] : ar_address[8];
@@ -374,14 +373,6 @@ module axi_regs #(
 
   assign read_word = read_carrier ? coef1_read_data : coef0_read_data;
   assign read_word_half = read_high ? {18'd0, read_word[45:32]} : read_word[31:0];
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      carrier_started <= '0;
-    end else begin
-      carrier_started <= {coef1_request, coef0_request};
-    end
-  end
 
   // staging registers
   always_ff @(posedge clock) begin
@@ -478,7 +469,10 @@ module axi_regs #(
       saturation0_clear <= status_clear[2];
       saturation1_clear <= status_clear[3];
 
-      if (search_miss & (search_misses != 16'hFFFF)) begin
+      // the miss count belongs to the search, so the baseband soft reset clears it too
+      if (soft_rst_bb) begin
+        search_misses <= '0;
+      end else if (search_miss & (search_misses != 16'hFFFF)) begin
         search_misses <= search_misses + 16'd1;
       end
     end

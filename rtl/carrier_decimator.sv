@@ -114,8 +114,8 @@ module carrier_decimator #(
 
   // a new set waits until the core has adopted the last one
   assign load_start = load_pending && !load_active && !capture_valid && !access_wait && !coef_done && ack_q == staged_toggle;
-  assign access_start = coef_request && !access_wait && !load_pending && !load_active && !capture_valid;
-  assign coef_loading = load_pending || load_active || capture_valid;
+  assign access_start = coef_request && !load_pending && !load_active && !capture_valid;
+  assign coef_loading = load_pending || load_active || capture_valid || ack_q != staged_toggle;
 
   always_ff @(posedge clk_bb) begin
     if (coef_rst) begin

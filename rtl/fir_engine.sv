@@ -19,6 +19,7 @@ module fir_engine #(
 
   localparam int LANES = 8;
   localparam int FRAME_LAST = 19;
+  localparam int PUBLISH_CYCLE = 12;
   localparam int TABLE_SIZE = 64;
 
   // words per output for each decimation phase (offset 2*phase in the first word)
@@ -303,13 +304,39 @@ module fir_engine #(
   assign out_i = clamp_i ? {scaled_i[21], {15{!scaled_i[21]}}} : scaled_i[15:0];
   assign out_q = clamp_q ? {scaled_q[21], {15{!scaled_q[21]}}} : scaled_q[15:0];
 
-  // results held for the output lanes
+  // results held until a fixed cycle of the next frame
+  // an output ends 2 cycles earlier for each word fewer that it reads, so results are
+  // published at one frame cycle to keep them exactly 20 core cycles apart
+  logic [31:0] pending_data;
+  logic        pending_clamp;
+  logic        pending;
+  logic        publish;
+
+  assign publish = pending && (!running || frame_cycle == 5'(PUBLISH_CYCLE));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+    end else if (finished) begin
+      pending <= 1'b1;
+    end else if (publish) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finished) begin
+      pending_data <= {out_i, out_q};
+      pending_clamp <= clamp_i || clamp_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       result_data <= '0;
       result_toggle <= 1'b0;
-    end else if (finished) begin
-      result_data <= {out_i, out_q};
+    end else if (publish) begin
+      result_data <= pending_data;
       result_toggle <= ~result_toggle;
     end
   end
@@ -317,7 +344,7 @@ module fir_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       saturation <= 1'b0;
-    end else if (finished && (clamp_i || clamp_q)) begin
+    end else if (publish && pending_clamp) begin
       saturation <= 1'b1;
     end else if (clear_pulse) begin
       saturation <= 1'b0;
