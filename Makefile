@@ -84,3 +84,4 @@ clean:
 FORCE:
 -include flow/late.mk
 -include scripts/checks.mk
+include make/ci.mk

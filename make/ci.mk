@@ -1,0 +1,158 @@
+# continuous integration: the README's test command is make ci
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+PENDING = signoff/pending
+CI_SOURCE_STEPS = signoff_lock bench model_check unit loop_latency xprop
+CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
+CI_OWN_STEPS = model_check unit loop_latency xprop place_checks check_floorplan equivalence
+
+UNIT_DIR = $(BUILD_DIR)/unit
+UNIT_TAPS = 57 65 69
+UNIT_BENCHES = search front_end $(foreach taps,$(UNIT_TAPS),carrier_t$(taps)) sram_model axi_regs clock_reset
+BENCH_MODELS = $(wildcard tb/models/*.v)
+BENCH_SOURCES = $(RTL_FILES) $(BENCH_MODELS) $(UNIT_DIR)/cells.v
+BENCH_ENV = SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(UNIT_DIR)
+
+# build starts as a plain folder where the checkout has none
+$(shell mkdir -p $(BUILD_DIR))
+
+.PHONY: ci signoff_lock bench early model_check unit $(addprefix unit_,$(UNIT_BENCHES)) loop_latency \
+	xprop xprop_bad place_checks place_checks_bad equivalence equivalence_bad
+
+# every step in order, with its time. A failed step does not stop the next ones, and one of the
+# project's own checks that the pending list names (a row whose key is the step) is a listed
+# miss; sign-off reads that list itself. The steps on the layout are not run where the flow failed.
+ci:
+	@status=0; layout=1; : > $(BUILD_DIR)/ci_steps.txt; \
+	for step in $(CI_SOURCE_STEPS) scan_stitch $(CI_LAYOUT_STEPS); do \
+		start=$$(date +%s); \
+		if [ $$layout -eq 0 ] && [ $$step != scan_stitch ]; then \
+			result="not run"; status=1; \
+		else \
+			echo "ci: $$step"; \
+			if $(MAKE) --no-print-directory $$step; then result=passed; \
+			elif echo " $(CI_OWN_STEPS) " | grep -q " $$step " && [ -f $(PENDING) ] \
+				&& grep -Eq "^$$step([[:space:]]|\$$)" $(PENDING); then result=pending; \
+			else result=FAILED; status=1; fi; \
+			[ $$step = scan_stitch ] && [ $$result != passed ] && layout=0; \
+		fi; \
+		printf '%-16s %-8s %5d s\n' $$step "$$result" $$(( $$(date +%s) - start )) >> $(BUILD_DIR)/ci_steps.txt; \
+	done; \
+	echo "ci: steps"; cat $(BUILD_DIR)/ci_steps.txt; \
+	[ $$status -eq 0 ] && echo "ci: PASS" || echo "ci: FAIL"; exit $$status
+
+# sign-off groups that need only the sources, and the early run on the stitched placement
+signoff_lock:
+	$(SIGNOFF_RUN) --only lock --out $(BUILD_DIR)/signoff_lock
+
+bench:
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_bench
+
+early: $(BUILD_DIR)/6_scan_stitch.odb
+	$(SIGNOFF_RUN) --early $(BUILD_DIR)/6_scan_stitch.def --out $(BUILD_DIR)/signoff_early
+
+model_check:
+	python3 model/test_model.py
+
+# unit benches on the RTL, with models of the kit cells that the RTL instantiates
+$(UNIT_DIR)/cells.v: $(RTL_FILES) scripts/cell_models.py
+	@mkdir -p $(UNIT_DIR)
+	grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_(R|L|SL)\b' $(RTL_FILES) | sort -u > $(UNIT_DIR)/masters.txt
+	python3 scripts/cell_models.py $(UNIT_DIR)/masters.txt $@
+
+$(UNIT_DIR)/search_vectors/count.hex: tb/unit/search_vectors.py $(wildcard model/*.py)
+	python3 tb/unit/search_vectors.py $(UNIT_DIR)/search_vectors > $(UNIT_DIR)/search_vectors.log
+
+$(UNIT_DIR)/front_end_vectors/segment1/z.txt: tb/unit/front_end_vectors.py $(wildcard model/*.py)
+	python3 tb/unit/front_end_vectors.py $(UNIT_DIR)/front_end_vectors
+
+$(UNIT_DIR)/carrier_t%/params.hex: tb/unit/carrier_vectors.py $(wildcard model/*.py)
+	python3 tb/unit/carrier_vectors.py --taps $* --out $(UNIT_DIR)/carrier_t$* > $(UNIT_DIR)/carrier_t$*_vectors.log
+
+unit_search: $(UNIT_DIR)/cells.v $(UNIT_DIR)/search_vectors/count.hex
+	@$(BENCH_ENV) scripts/run_bench.sh search '^PASS$$' $(BENCH_SOURCES) tb/unit/search_tb.sv \
+		--top search_tb +vectors=$(UNIT_DIR)/search_vectors
+
+unit_front_end: $(UNIT_DIR)/cells.v $(UNIT_DIR)/front_end_vectors/segment1/z.txt
+	@$(BENCH_ENV) scripts/run_bench.sh front_end '^PASS front_end_tb$$' $(BENCH_SOURCES) tb/unit/front_end_tb.sv \
+		--top front_end_tb +vectors=$(UNIT_DIR)/front_end_vectors
+
+define carrier_bench
+unit_carrier_t$(1): $(UNIT_DIR)/cells.v $(UNIT_DIR)/carrier_t$(1)/params.hex
+	@$$(BENCH_ENV) scripts/run_bench.sh carrier_t$(1) '^carrier_tb: 1 passed, 0 failed$$$$' $$(BENCH_SOURCES) \
+		tb/unit/carrier_tb.sv --top carrier_tb -G FIR_TAPS=$(1) +VECTORS=$(UNIT_DIR)/carrier_t$(1)
+endef
+$(foreach taps,$(UNIT_TAPS),$(eval $(call carrier_bench,$(taps))))
+
+unit_sram_model: $(UNIT_DIR)/cells.v
+	@$(BENCH_ENV) scripts/run_bench.sh sram_model '^sram_model_tb: [0-9]+ passed, 0 failed$$' $(BENCH_SOURCES) \
+		tb/unit/sram_model_tb.sv --top sram_model_tb
+
+unit_axi_regs: $(UNIT_DIR)/cells.v
+	@$(BENCH_ENV) scripts/run_bench.sh axi_regs '^axi_regs_tb PASS$$' $(BENCH_SOURCES) tb/unit/axi_regs_tb.sv \
+		--top axi_regs_tb
+
+unit_clock_reset: $(UNIT_DIR)/cells.v
+	@$(BENCH_ENV) scripts/run_bench.sh clock_reset '^clock_reset_tb PASS$$' $(BENCH_SOURCES) \
+		tb/unit/clock_reset_tb.sv --top clock_reset_tb
+
+# every bench runs; one that fails fails the step unless the pending list names it (unit_NAME)
+unit:
+	@failed=""; listed=""; \
+	for bench in $(UNIT_BENCHES); do \
+		$(MAKE) --no-print-directory unit_$$bench && continue; \
+		if [ -f $(PENDING) ] && grep -Eq "^unit_$$bench([[:space:]]|\$$)" $(PENDING); then listed="$$listed $$bench"; \
+		else failed="$$failed $$bench"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL unit benches:$$failed"; exit 1; fi; \
+	if [ -n "$$listed" ]; then echo "CHECKS OPEN unit benches failing and pending:$$listed"; exit 0; fi; \
+	echo "CHECKS PASS $(words $(UNIT_BENCHES)) unit benches"
+
+loop_latency:
+	SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) scripts/loop_latency.sh
+
+# four-state run of the top: no control output unknown after reset
+xprop: $(UNIT_DIR)/cells.v
+	@$(BENCH_ENV) scripts/run_bench.sh xprop '^XPROP PASS$$' $(BENCH_SOURCES) tb/xprop/copper_dfe_xprop_tb.sv \
+		--top copper_dfe_xprop_tb
+
+xprop_bad: $(UNIT_DIR)/cells.v
+	$(BENCH_ENV) RTL_FILES="$(RTL_FILES)" BENCH_MODELS="$(BENCH_MODELS) $(UNIT_DIR)/cells.v" tests/xprop_bad.sh
+
+# the stitched placement against the constraints, macro rules and supplies
+place_checks: $(BUILD_DIR)/6_scan_stitch.odb
+	@$(PNR_RUN) -log $(BUILD_DIR)/place_checks.log flow/place_checks.tcl > /dev/null 2>&1; status=$$?; \
+	grep -E '^(CHECK|NOTE|CHECKS) ' $(BUILD_DIR)/place_checks.log; \
+	grep -q '^CHECKS PASS$$' $(BUILD_DIR)/place_checks.log && exit $$status; \
+	tail -5 $(BUILD_DIR)/place_checks.log; exit 1
+
+place_checks_bad: $(BUILD_DIR)/6_scan_stitch.odb
+	PNR="$(PNR)" PNR_FLAGS="$(PNR_FLAGS) -threads $(THREADS)" tests/place_checks_bad.sh $<
+
+# equivalence of the stitched placement's netlist with the RTL
+$(BUILD_DIR)/6_scan_stitch.v: $(BUILD_DIR)/6_scan_stitch.odb flow/write_netlist.tcl
+	$(PNR_RUN) -log $(BUILD_DIR)/6_scan_stitch.netlist.log flow/write_netlist.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(BUILD_DIR)/6_scan_stitch.netlist.log; exit 1; }
+
+# synthesis once more, with the inner stages that guide the proof; a netlist that differs
+# from the flow's is only noted, since the proof takes nothing from the stages on trust
+$(BUILD_DIR)/1_synth_stages/ladder.txt: $(BUILD_DIR)/1_synth.v tools/synth_stages.tcl
+	rm -rf $(BUILD_DIR)/1_synth_stages
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_MACROS="$(MACROS)" SYNTH_THREADS=$(THREADS) SYNTH_DERATE=$(SYNTH_DERATE) \
+	SYNTH_NETLIST=$(BUILD_DIR)/1_synth_stages.v SYNTH_STAGES=$(BUILD_DIR)/1_synth_stages \
+	$(SYNTH) $(SYNTH_FLAGS) tools/synth_stages.tcl > $(BUILD_DIR)/1_synth_stages.log 2>&1 \
+	|| { tail -20 $(BUILD_DIR)/1_synth_stages.log; exit 1; }
+	@cmp -s $(BUILD_DIR)/1_synth_stages.v $(BUILD_DIR)/1_synth.v \
+	|| echo "NOTE the synthesis with stages gave another netlist than $(BUILD_DIR)/1_synth.v"
+
+EQUIVALENCE_ENV = RTL_FILES="$(RTL_FILES)" SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" EQUIV_THREADS=$(THREADS) \
+	EQUIV_STAGES=$(BUILD_DIR)/1_synth_stages
+
+equivalence: $(BUILD_DIR)/6_scan_stitch.v $(BUILD_DIR)/1_synth_stages/ladder.txt
+	$(EQUIVALENCE_ENV) tools/equivalence.sh $< $(BUILD_DIR)/equivalence
+
+equivalence_bad: $(BUILD_DIR)/6_scan_stitch.v $(BUILD_DIR)/1_synth_stages/ladder.txt
+	$(EQUIVALENCE_ENV) tests/equivalence_bad.sh $< $(BUILD_DIR)/equivalence_bad
