@@ -244,13 +244,15 @@ Framer lanes
 
 Lane C carries carrier C.
 ``frm_dataC`` is ``{out_I[15:0], out_Q[15:0]}`` of one FIR output, I in bits 31:16 and Q in bits 15:0.
-``frm_validC`` is high for exactly one ``frm_clk`` cycle per output, and apart from resets ``frm_dataC`` changes only at the edge that raises it and holds until the next.
+``frm_validC`` is high for exactly one ``frm_clk`` cycle per output, and ``frm_dataC`` carries that output in the same cycle.
+``frm_dataC`` is not defined while ``frm_validC`` is low, and the framer must not use it then.
 In steady traffic the valid cycles of a lane are 5 ``frm_clk`` cycles (20 core cycles) apart, and the framer samples both at the rising edge of ``frm_clk``.
 The lanes carry no back-pressure, and the framer must take every valid word.
-After a reset behind a lane, ``frm_validC`` stays low until the lane's first FIR output, and ``frm_dataC`` is 0 until then.
+After a reset behind a lane, ``frm_validC`` stays low until the lane's first FIR output.
 
 ``CTRL.laneC_enable`` is sampled at the ``frm_clk`` edge that would raise ``frm_validC``.
-With it at 0 the lane holds valid low and its data unchanged, while the carrier keeps computing, so an output is delivered whole or not at all.
+With it at 0 the lane holds valid low while the carrier keeps computing, so an output is delivered whole or not at all.
+A disabled lane may still change ``frm_dataC`` as the results pass.
 After the enable returns to 1 the first output delivered is the next FIR result whose toggle the lane sees, and the outputs made in between are dropped.
 The latency from the FIR result register to ``frm_validC`` is fixed, so the index of that output follows from the number of 20-cycle output slots that have passed since the last output delivered.
 
@@ -343,7 +345,7 @@ Colliding requests
    * - a loss of lock during a search
      - cannot occur, because the loss counter is held at 0 from the start to the handover
    * - ``track_enable`` cleared during a search
-     - the search runs on, and the mixer keeps ``IF_WORD`` after the handover
+     - the attempt runs to its end and updates ``SEARCH_RESULT`` and ``PEAK_POWER``, and the loop then returns to IDLE without a handover, so the mixer keeps ``IF_WORD``
    * - an ``IF_WORD`` write during a search
      - the mixer uses it at once and the search runs on, with Fc formed from ``IF_WORD`` at the handover, so software should not do this
    * - a soft reset bit set while samples, outputs and AXI traffic run

@@ -215,8 +215,10 @@ total, start to handover or repeat                 about 3,690  6.0 us
 
 From the start of a search until its handover, the loss counter is held at 0.
 With ``track_enable`` at 1 the mixer uses ``IF_WORD`` during SEARCH and IDLE and the loop word in TRACK, so every search starts from ``IF_WORD`` rather than from the last loop word.
-With ``track_enable`` at 0 the mixer always uses ``IF_WORD``, and the search and the loop still run when started, which lets software measure the beat without closing the loop.
-Clearing ``track_enable`` changes only the word in use.
+With ``track_enable`` at 0 the mixer always uses ``IF_WORD``.
+A search started by ``search_start`` still runs and reports its bin and power, which lets software measure the beat without closing the loop, but it ends without a handover and the loop returns to IDLE.
+Clearing ``track_enable`` in TRACK returns the loop to IDLE at once, so ``STATUS.tracking`` falls to 0 and the word in use becomes ``IF_WORD``.
+Cleared during a search, it lets the running attempt finish, and the loop then returns to IDLE without a handover.
 
 The loop word crosses into the core domain through one capture register and is used by the phase accumulator on the next core cycle.
 The twiddle table is loaded after the pin reset by a sequencer from RTL constants in about 260 baseband cycles, after which ``STATUS.twiddle_ready`` is 1.

@@ -71,13 +71,11 @@ module axi_regs_tb;
   logic [4:0]  coef0_address;
   logic [45:0] coef0_write_data;
   logic [45:0] coef0_read_data;
-  logic        coef0_done;
   logic        coef1_request;
   logic        coef1_write;
   logic [4:0]  coef1_address;
   logic [45:0] coef1_write_data;
   logic [45:0] coef1_read_data;
-  logic        coef1_done;
 
   integer errors = 0;
   integer cycle = 0;
@@ -123,8 +121,8 @@ module axi_regs_tb;
   end
 
   // carrier coefficient stores
-  // Each follows the carrier's port: an access starts in a cycle with the request high and no
-  // load, the memory output is registered one edge later, and done rises with the read data.
+  // Each follows the carrier's port: an access starts in any cycle with the request high and no
+  // load, also right after another, and the read data is registered two edges later.
   logic [45:0] store0 [0:31];
   logic [45:0] store1 [0:31];
   logic        access_wait0 = 1'b0;
@@ -134,17 +132,11 @@ module axi_regs_tb;
   logic        access_start0;
   logic        access_start1;
 
-  initial begin
-    coef0_done = 1'b0;
-    coef1_done = 1'b0;
-  end
-
-  assign access_start0 = coef0_request && !access_wait0 && !coef0_done && !coef_loading0;
-  assign access_start1 = coef1_request && !access_wait1 && !coef1_done && !coef_loading1;
+  assign access_start0 = coef0_request && !coef_loading0;
+  assign access_start1 = coef1_request && !coef_loading1;
 
   always @(posedge clock) begin
     access_wait0 <= access_start0;
-    coef0_done <= access_wait0;
     if (access_wait0) begin
       coef0_read_data <= memory_out0;
     end
@@ -155,7 +147,6 @@ module axi_regs_tb;
       end
     end
     access_wait1 <= access_start1;
-    coef1_done <= access_wait1;
     if (access_wait1) begin
       coef1_read_data <= memory_out1;
     end
@@ -168,9 +159,29 @@ module axi_regs_tb;
   end
 
   // every request must be one that the carrier takes at once
+  // The cycle of the last write and read request of each carrier is kept for the
+  // back-to-back cases, where the edge that ends the cycle is given.
+  integer write_request_edge [2] = '{-1, -1};
+  integer read_request_edge [2] = '{-1, -1};
+  integer back_to_back = 0;
+  logic [1:0] request_seen = 2'b00;
+
   always @(negedge clock_free) begin
+    #0.05;
     if ((coef0_request && !access_start0) || (coef1_request && !access_start1)) begin
       fail("request that the carrier cannot take");
+    end
+    if (clock_enable && !reset) begin
+      back_to_back += (request_seen[0] && coef0_request) + (request_seen[1] && coef1_request);
+      request_seen = {coef1_request, coef0_request};
+      if (coef0_request) begin
+        if (coef0_write) write_request_edge[0] = cycle + 1;
+        else read_request_edge[0] = cycle + 1;
+      end
+      if (coef1_request) begin
+        if (coef1_write) write_request_edge[1] = cycle + 1;
+        else read_request_edge[1] = cycle + 1;
+      end
     end
   end
 
@@ -593,6 +604,19 @@ module axi_regs_tb;
     search_miss = 1'b0;
     expect_read(12'h018, 32'hFFFF03A5, 2'b00);
 
+    // the baseband soft reset clears the miss count and holds it at 0
+    write(12'h004, 32'h00000320, 4'hF, 0, 0, response, effect_edge);
+    search_miss = 1'b1;
+    repeat (4) @(negedge clock_free);
+    search_miss = 1'b0;
+    expect_read(12'h018, 32'h000003A5, 2'b00);
+    write_ok(12'h004, 32'h00000300, 4'hF);
+    expect_read(12'h018, 32'h000003A5, 2'b00);
+    search_miss = 1'b1;
+    repeat (2) @(negedge clock_free);
+    search_miss = 1'b0;
+    expect_read(12'h018, 32'h000203A5, 2'b00);
+
     // coefficient window
     for (int w = 0; w < 32; w++) begin
       for (int carrier = 0; carrier < 2; carrier++) begin
@@ -695,14 +719,67 @@ module axi_regs_tb;
         expect_read(12'h5FC, 32'h00000DEF, 2'b00);
       end
     join
+    // read then write of one carrier on consecutive port cycles: the read returns the old word
     value = {18'd0, store0[31][45:32]};
     fork
       write(12'h4FC, 32'h00000F0F, 4'hF, 0, 0, response, effect_edge);
       read(12'h4FC, data, response, address_edge, data_edge);
     join
-    if (data !== value || data_edge != address_edge + 1 || effect_edge != address_edge + 3) begin
+    if (data !== value || data_edge != address_edge + 1 || effect_edge != address_edge + 1) begin
       fail($sformatf("coefficient read beside its write gave %h at %0d, write at %0d, AR at %0d", data, data_edge, effect_edge, address_edge));
     end
+    if (read_request_edge[0] != address_edge || write_request_edge[0] != address_edge + 1) begin
+      fail($sformatf("read and write of carrier 0 at port edges %0d and %0d, %0d and %0d expected",
+                     read_request_edge[0], write_request_edge[0], address_edge, address_edge + 1));
+    end
+    if (store0[31][45:32] !== 14'h0F0F) fail("coefficient write right after a read");
+
+    // write then read of one carrier on consecutive port cycles: the read returns the new word at A+1
+    fork
+      write(12'h4FC, 32'h00000A1A, 4'hF, 0, 0, response, effect_edge);
+      begin
+        repeat (2) @(negedge clock_free);
+        read(12'h4FC, data, response, address_edge, data_edge);
+      end
+    join
+    if (address_edge != effect_edge + 1 || data !== 32'h00000A1A || data_edge != address_edge + 1) begin
+      fail($sformatf("read right after its write gave %h at %0d, write at %0d, AR at %0d", data, data_edge, effect_edge, address_edge));
+    end
+    if (write_request_edge[0] != effect_edge || read_request_edge[0] != effect_edge + 1) begin
+      fail($sformatf("write and read of carrier 0 at port edges %0d and %0d, %0d and %0d expected",
+                     write_request_edge[0], read_request_edge[0], effect_edge, effect_edge + 1));
+    end
+
+    // write and read that meet on one carrier: the write goes first, the read one cycle later
+    // and RVALID rises at A+2 with the new word
+    fork
+      write(12'h4FC, 32'h00000B2B, 4'hF, 0, 0, response, effect_edge);
+      begin
+        @(negedge clock_free);
+        read(12'h4FC, data, response, address_edge, data_edge);
+      end
+    join
+    if (address_edge != effect_edge || data !== 32'h00000B2B || data_edge != address_edge + 2) begin
+      fail($sformatf("read meeting its write gave %h at %0d, write at %0d, AR at %0d", data, data_edge, effect_edge, address_edge));
+    end
+    if (write_request_edge[0] != effect_edge || read_request_edge[0] != effect_edge + 1) begin
+      fail($sformatf("meeting write and read of carrier 0 at port edges %0d and %0d, %0d and %0d expected",
+                     write_request_edge[0], read_request_edge[0], effect_edge, effect_edge + 1));
+    end
+
+    // the same meeting with the read on the other carrier takes both at once
+    fork
+      write(12'h4FC, 32'h00000C3C, 4'hF, 0, 0, response, effect_edge);
+      begin
+        @(negedge clock_free);
+        read(12'h5FC, data, response, address_edge, data_edge);
+      end
+    join
+    if (address_edge != effect_edge || data !== {18'd0, store1[31][45:32]} || data_edge != address_edge + 1) begin
+      fail($sformatf("carrier 1 read beside a carrier 0 write gave %h at %0d, write at %0d, AR at %0d", data, data_edge, effect_edge, address_edge));
+    end
+    if (store0[31][45:32] !== 14'h0C3C) fail("carrier 0 write beside a carrier 1 read");
+
     fork
       begin
         axi_rready = 1'b0;
@@ -731,13 +808,14 @@ module axi_regs_tb;
       expect_read(12'h5FC, 32'h00000DEF, 2'b00);
     join
 
-    // a read of the carrier written just before waits for the carrier's done cycle
+    // a read of the carrier written just before is answered at A+1
     write_ok(12'h504, 32'h00000321, 4'hF);
-    slow_access_allowed = 1;
     read(12'h504, data, response, address_edge, data_edge);
-    slow_access_allowed = 0;
-    if (data !== 32'h00000321 || data_edge != address_edge + 2) begin
+    if (data !== 32'h00000321 || data_edge != address_edge + 1) begin
       fail($sformatf("read after a write to its carrier gave %h after %0d edges", data, data_edge - address_edge));
+    end
+    if (back_to_back < 2) begin
+      fail($sformatf("%0d back-to-back coefficient port cycles, at least 2 expected", back_to_back));
     end
 
     // set selection and load pulse
@@ -772,6 +850,7 @@ module axi_regs_tb;
     expect_read(12'h004, 32'h00000300, 2'b00);
     expect_read(12'h00C, 32'h00400000, 2'b00);
 
+    $display("axi_regs_tb: %0d back-to-back coefficient port cycles", back_to_back);
     if (errors == 0) begin
       $display("axi_regs_tb PASS");
     end else begin

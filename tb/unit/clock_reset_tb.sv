@@ -25,6 +25,7 @@ module clock_reset_tb;
   logic out_rst;
 
   integer errors = 0;
+  logic [3:0] phases_met = 4'b0000;
 
   clock_reset dut (.*);
 
@@ -64,23 +65,33 @@ module clock_reset_tb;
   end
 
   // pulse widths
-  // Every high and low phase of a divided clock must last at least one core period.
+  // A high phase lasts exactly its nominal width, one core period for clk_bb and two for
+  // clk_out, also when rst_n falls inside it; a low phase lasts at least that long.
   realtime bb_change_time = 0.0;
   realtime out_change_time = 0.0;
   integer short_phases = 0;
 
-  always @(clk_bb) begin
-    if (!test_mode && bb_change_time > 0.0 && $realtime - bb_change_time < CORE_PERIOD - 0.01) begin
+  task automatic check_phase(input string name, input logic level, input realtime width, input real nominal);
+    if (level === 1'b0 && (width < nominal - 0.01 || width > nominal + 0.01)) begin
       short_phases = short_phases + 1;
-      fail($sformatf("clk_bb phase of %0.4f ns", $realtime - bb_change_time));
+      fail($sformatf("%s high phase of %0.4f ns, %0.4f ns expected", name, width, nominal));
+    end
+    if (level === 1'b1 && width < nominal - 0.01) begin
+      short_phases = short_phases + 1;
+      fail($sformatf("%s low phase of %0.4f ns, at least %0.4f ns expected", name, width, nominal));
+    end
+  endtask
+
+  always @(clk_bb) begin
+    if (!test_mode && bb_change_time > 0.0) begin
+      check_phase("clk_bb", clk_bb, $realtime - bb_change_time, CORE_PERIOD);
     end
     bb_change_time = $realtime;
   end
 
   always @(clk_out) begin
-    if (!test_mode && out_change_time > 0.0 && $realtime - out_change_time < CORE_PERIOD - 0.01) begin
-      short_phases = short_phases + 1;
-      fail($sformatf("clk_out phase of %0.4f ns", $realtime - out_change_time));
+    if (!test_mode && out_change_time > 0.0) begin
+      check_phase("clk_out", clk_out, $realtime - out_change_time, 2.0 * CORE_PERIOD);
     end
     out_change_time = $realtime;
   end
@@ -152,18 +163,21 @@ module clock_reset_tb;
   endtask
 
   // stopped clocks during reset
+  // Counting core edges from the fall of rst_n, clk_bb is low from the third and clk_out from
+  // the fourth at the latest, since a clk_out high phase in progress is finished first.
   task automatic check_stopped(input integer edges);
-    repeat (3) @(posedge clk_core);
-    #0.1;
-    for (int k = 0; k < edges; k++) begin
-      if (clk_bb !== 1'b0 || clk_out !== 1'b0) begin
-        fail("divided clock not held low in reset");
-      end
-      if (sync_core !== 1'b1 || sync_bb !== 1'b1 || sync_out !== 1'b1 || core_dp_rst !== 1'b1 || out_rst !== 1'b1) begin
-        fail("a reset is not asserted during rst_n low");
-      end
+    for (int k = 1; k <= 4 + edges; k++) begin
       @(posedge clk_core);
       #0.1;
+      if (k >= 3 && clk_bb !== 1'b0) begin
+        fail($sformatf("clk_bb not held low at core edge %0d of the reset", k));
+      end
+      if (k >= 4 && clk_out !== 1'b0) begin
+        fail($sformatf("clk_out not held low at core edge %0d of the reset", k));
+      end
+      if (k >= 3 && (sync_core !== 1'b1 || sync_bb !== 1'b1 || sync_out !== 1'b1 || core_dp_rst !== 1'b1 || out_rst !== 1'b1)) begin
+        fail("a reset is not asserted during rst_n low");
+      end
     end
   endtask
 
@@ -233,11 +247,13 @@ module clock_reset_tb;
     check_release();
 
     // reset asserted at every phase of clk_out
+    // The phase is the pair of clock levels when rst_n falls, and each of the four must be met.
     for (int edge_offset = 0; edge_offset < 4; edge_offset++) begin
       for (int fraction = 1; fraction < 10; fraction += 4) begin
         repeat (16) @(posedge clk_core);
         repeat (edge_offset) @(posedge clk_core);
         #(CORE_PERIOD * fraction / 10.0);
+        phases_met[{clk_out, clk_bb}] = 1'b1;
         rst_n = 1'b0;
         #0.001;
         if (sync_core !== 1'b1 || sync_bb !== 1'b1 || sync_out !== 1'b1) begin
@@ -250,6 +266,10 @@ module clock_reset_tb;
         record_release();
         check_release();
       end
+    end
+
+    if (phases_met !== 4'b1111) begin
+      fail($sformatf("rst_n fell in clock phases %b only, all four expected", phases_met));
     end
 
     // soft resets
