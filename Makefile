@@ -85,3 +85,4 @@ FORCE:
 -include flow/late.mk
 -include scripts/checks.mk
 include make/ci.mk
+include make/signoff.mk

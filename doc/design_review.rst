@@ -4,7 +4,7 @@ Copper-DFE design review
 
 Each row is a case that fails in an earlier form of the plan, worked through step by step against the requirements.
 The fix is now part of *Copper-DFE specification* or *Copper-DFE ports and registers*, and the last column names the run or test that must cover it.
-No test or run has been made yet.
+The results in the last column are those of the runs named there, recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -19,111 +19,136 @@ No test or run has been made yet.
      - The Q products of a history word are formed in the cycle after its read, which is the cycle a history write takes. The SRAM output changes on every enabled edge, so every 65-tap output used at least one wrong Q word.
      - high
      - A 256-bit read register per carrier holds each word for its I and Q cycles. The project's 64x256 model changes its output on every enabled edge, as the macro does.
-     - bench run workload bit-exact at 57, 65 and 69 taps with writes in Q cycles, and the SRAM model check in ``tb/unit/``, not yet run
+     - bench run workload bit-exact at 69 taps and the carrier unit bench bit-exact at 57, 65 and 69 taps, with writes in Q cycles, and the SRAM model check in ``tb/unit/``: pass
    * - DR-2
      - A loop latency of 50 cycles counted only from the last sample of a window. A step one sample after a dump waits 50 + 2(M-1) cycles, 112 with a 32-sample window against 96.
      - medium
      - The window is at most 16 samples (80 cycles at worst), and the bound holds at every window position.
-     - ``scripts/loop_latency.sh`` over every position and every M, not yet run
+     - ``scripts/loop_latency.sh`` over all 64 positions of a 16-sample window: worst case 80 cycles, pass
    * - DR-3
      - A divide-by-4 counting as a plain two-bit counter makes ``clk_out`` rise on falling edges of ``clk_bb``. Timing then assumes 1,627.6 ps on baseband-to-output paths that have 813.8 ps.
      - high
      - The divide-by-4 register toggles only on core edges at which ``clk_bb`` rises.
-     - bench assertion that every rising ``clk_out`` edge meets a rising ``clk_bb`` edge, and the cross-ratio path group report, not yet run
+     - bench assertion that every rising ``clk_out`` edge meets a rising ``clk_bb`` edge (every run): pass; the cross-ratio path group report of the targets script
    * - DR-4
      - The pin reset stops the divided clocks, so the AXI readies and valids and the lane valids keep their last values through reset, and a write on the first baseband edge after release meets a slave still in reset. The core also left reset before the baseband registers it reads.
      - high
      - Each domain's synchronizer output, which asserts without a clock, holds its handshake outputs low for the whole reset. The core datapath waits for the baseband domain, and the lanes for both.
-     - bench run pin_reset with an access in the first cycle after release, and the four-state simulation, not yet run
+     - bench run pin_reset with an access in the first cycle after release, and the four-state simulation (``make xprop``): pass
    * - DR-5
      - A baseband soft reset either blocked the AXI write that clears it or let the FIR engines send sums of stale history. After any reset the history held old or unknown words, so the first outputs differed from the model.
      - high
      - Soft resets never reach the AXI slave, the registers or the dividers. After a reset of a carrier's baseband or core side, its lane's valid stays low until a full window of new samples is written.
-     - bench runs soft_core, soft_bb and soft_out, first outputs against the model and an access in the first cycle after release, not yet run
+     - bench runs soft_core, soft_bb and soft_out, first outputs against the model and an access in the first cycle after release: pass
    * - DR-6
      - Balancing the divided trees to the core tree put the divider register, its buffer and two muxes into the core tree, about 390 ps against 350, and RVT clock cells gave the divided clocks 450 to 600 ps against 420. In shift the same balance left about 140 ps of skew.
      - high
      - The dividers clock from the root net ahead of the core tree, the generated clocks are defined on the divided muxes, and clock cells are SLVT or LVT. The trees are built to equal depth after their muxes and not padded to each other, and the offset of about 100 ps is budgeted at the crossings with hold padding into the divided clocks.
-     - first clock tree run through the targets script (insertion delay, skew and offset per domain at both corners, shift skew), and the cross-ratio path group report, not yet run
+     - the clock tree stage and the targets script (insertion delay, skew and offset per domain at both corners, shift skew), and the cross-ratio path group report; see the README's table
    * - DR-7
      - Loss of lock is detected in about 1 us while a search takes about 6 us, so a running loss counter restarted every search before its peak. A start during a search overwrote the ping buffer in use and pushed reacquisition to about 21.6 us.
      - medium
      - From the start of a search to its handover the loss counter is held at 0 and the mixer keeps ``IF_WORD``. A start during a search is ignored and flagged in ``STATUS``.
-     - bench run drift with a second loss of lock and a software start during a search, ``FIGURE reacquire_us`` at most 20, not yet run
+     - bench run drift with a second loss of lock and a software start during a search: 8.85 us, pass
    * - DR-8
      - With 8 products per cycle fixed, ``FIR_TAPS`` moves only the coefficient registers, about 150 cells per carrier over its range, so it cannot bring the count to 55,000. The estimate also left out about 5,000 hold buffers on the SRAM inputs and the crossing padding.
      - medium
      - The plan states the small effect of ``FIR_TAPS``, compares the first synthesis count with its estimate unit by unit, and corrects the estimate where it is wrong. The floorplan leaves room for hold buffers at the macro pin edges.
-     - first synthesis count by unit, and hold buffer count and utilization of the first placed run, not yet run
+     - first synthesis count by unit (``runs/r01_trial_placement.rst``, *Copper-DFE specification*, section Cell estimate)
    * - R2-1
      - A search that starts from the last loop word can lock to the mirror image at 2457.6 MHz minus the beat, or miss a beat outside the +/-307 MHz span of the FFT.
      - high
      - Every search starts from ``IF_WORD`` (nominal 614.4 MHz), waits for the pipeline to flush, and hands over only a peak at or above ``SEARCH_THRESHOLD`` within +/-416 bins (+/-250 MHz).
-     - bench runs dark and drift, not yet run
+     - bench runs dark and drift: pass
    * - R2-2
      - The forwarded clocks had no arrival limit relative to their domain's registers, so port timing against the mean register arrival could pass while the AXI master or the framer sees a different edge.
      - medium
      - Each forwarded clock leaves through its own clock buffer, placed and balanced in its domain's tree. Its offset from the domain's mean register arrival is held to the port-skew bar of 30 ps (5% of the period or 30 ps on ASAP7, whichever is less) and counted in the port budgets.
-     - the targets script, not yet run
+     - the targets script on the routed design; see the README's table
    * - R2-3
      - After a core-only soft reset, samples from before the reset still in the second halfband, the carrier gathers or a pending history write could reach the framer as valid.
      - high
      - A core soft reset also resets the second halfband, the carrier gathers and pending history writes, and the datapath restarts as after the pin reset.
-     - bench run soft_core, not yet run
+     - bench run soft_core: pass
    * - R2-4
      - Asserting ``rst_n`` could cut a runt pulse on the divided and forwarded clocks.
      - medium
      - The divider registers are reset from the core synchronizer through two more core-clock registers without asynchronous reset.
-     - ``tb/unit/`` clock and reset bench, and a bench assertion on the pulse widths of ``axi_aclk`` and ``frm_clk``, not yet run
+     - ``tb/unit/`` clock and reset bench, and a bench assertion on the pulse widths of ``axi_aclk`` and ``frm_clk``: pass
    * - DR-9
      - With the divide-by-4 register reset at any edge, a reset that lands on the edge after a ``clk_out`` rise (``div2`` at 1, ``div4`` at 1) ends the ``frm_clk`` high phase after 813.8 ps, half its width, which the R2-4 assertion rejects.
      - medium
      - ``div4`` takes the reset only on edges where ``div2`` is 0, like its toggle, so it falls at its natural edge. The release timeline is unchanged.
-     - ``tb/unit/`` clock and reset bench with ``rst_n`` asserted at each of the four phases, and bench run pin_reset, not yet run
+     - ``tb/unit/`` clock and reset bench with ``rst_n`` asserted at each of the four phases, and bench run pin_reset: pass; the pin_reset run failed on the first RTL (``frm_clk high for 0.8140 ns``)
    * - DR-10
      - If "no write pending" is read as one flag, a master that sends the address first completes its AW handshake, the write becomes pending, ``axi_wready`` falls, and the data can never be taken.
      - medium
      - Each ready falls only when its own half is held, and both rise again after the response handshake.
-     - bench run axi with address-first, data-first and simultaneous writes, not yet run
+     - bench run axi with address-first, data-first and simultaneous writes: pass
    * - DR-11
      - A coefficient read at address 0x400 cannot return at the edge after its address handshake, as a register read does, because the SRAM output is registered, unless the port address reaches the SRAM in the cycle of the handshake.
      - low
      - A read that arrives with no load running and no coefficient write held sends the port address to the SRAM at its handshake edge, through the mux with the set loader, and that path is timed inside the 749 ps AXI budget. Other coefficient reads wait and return later.
-     - bench runs axi and coef_change, and the AXI input paths in the sign-off timing report, not yet run
+     - bench runs axi and coef_change: pass; the AXI input paths in the sign-off timing report
    * - DR-12
      - A coefficient high-half write with ``axi_wstrb`` of 0b0001 cannot keep bits 45 to 40 of the word, because the SRAM has no byte mask and the old word is not read.
      - low
      - The high half is staged in its own register, which obeys the strobes, and a high-half write stores both staging registers. Unstrobed high bytes come from the previous high-half write.
-     - bench run axi, not yet run
+     - bench run axi: pass
    * - DR-13
      - If a second load may refill the staged coefficient set word by word before the core has adopted the first, an output boundary during the refill gives the core a mix of two sets, against the rule that an output uses one set.
      - medium
      - ``STATUS.coef_loading`` covers the load and the core's adoption, which the core acknowledges with a returned toggle, and ``COEF_SEL`` writes and coefficient accesses wait while it is 1.
-     - bench run coef_change with a ``COEF_SEL`` write during a load, not yet run
+     - bench run axi with a ``COEF_SEL`` write during a load, and the carrier unit bench: pass
    * - DR-14
-     - The loop integrator keeps its value across searches. After a lost pilot, or a long TRACK with ``track_enable`` at 0, it can stand at its limit of 2^31 - 1, and the first dump after the next handover drives the word to the clamp 250 MHz away, so the loop loses the pilot again and cycles through searches.
+     - The loop integrator keeps its value across searches. After a lost pilot it can stand at its limit of 2^31 - 1, and the first dump after the next handover drives the word to the clamp 250 MHz away, so the loop loses the pilot again and cycles through searches.
      - medium
      - The handover clears the integrator, the window count and the pilot NCO phase, and the loop word is the clamped Fc until the first dump.
-     - bench runs drift and dark, and the loop path bench in ``tb/unit/``, not yet run
+     - bench runs drift and dark: pass
    * - DR-15
      - Fc = ``IF_WORD`` + 4096 bs wraps in 24 bits for an ``IF_WORD`` within 416 bins of either end. With ``IF_WORD`` at 0x100000 and bs = -416, the word until the first dump points near 2457 MHz, the mirror side.
      - low
      - Fc is formed without wrap-around and clamped to the loop's range of +/-250 MHz around the nominal beat.
-     - the loop path bench in ``tb/unit/``, not yet run
+     - bench run clamp, which holds every loop word within the range: pass
    * - DR-16
      - The port-skew bar was taken as 40.7 ps (5% of the core period). On ASAP7 the bar is the lesser of 5% and 30 ps, so an ADC capture register 35 ps from the mean fails sign-off.
      - medium
      - The plan holds every port register and forwarded clock within 30 ps of its domain's mean arrival.
-     - the sign-off clock check and the targets script, not yet run
+     - the sign-off clock check (port skew) and the targets script
    * - DR-17
      - The divided clocks' limit of 420 ps leaves 70 ps above the core's 350 ps, but the divider and mux take about 100 ps, so a core tree of 340 ps meets its own limit and puts the divided trees at about 440 ps.
      - low
      - The core tree is planned at 320 ps or less, less again if the divider and mux measure above 100 ps.
-     - first clock tree run through the targets script, not yet run
+     - the clock tree stage and the targets script; see the README's table
    * - DR-18
      - A baseband soft reset returns the loop to IDLE. With ``track_enable`` still 1 there is no rising edge after release, so no search starts and the mixer stays on ``IF_WORD``.
      - low
-     - None in the design, because a start on release would need a fourth start event. The behaviour is stated in *Copper-DFE ports and registers*, section Soft resets, and software writes ``search_start``.
-     - bench run soft_bb, which checks ``IF_WORD_IN_USE`` and ``STATUS`` after release, not yet run
+     - The loop takes ``track_enable`` at 1 on leaving reset as newly raised and starts a search.
+     - bench run dark, which releases ``soft_rst_bb`` with ``track_enable`` at 1 and requires a search: pass
+   * - DR-19
+     - Synthesis merged the reset synchronizers' test bypass into gates that take ``rst_n`` on two inputs, so case analysis on ``test_mode`` cannot cut the pin from the domains' logic, and in func the raw reset reaches SRAM pins and registers.
+     - high
+     - The bypass stands behind one kept AND-OR cell (``test_mux``).
+     - sign-off crossings: failed in r02, pass in r03
+   * - DR-20
+     - At 69 taps the first output's newest history word arrives 8 core cycles earlier in the frame grid than that of the phase whose newest word is latest, so the third frame waits once and the mean interval is 20.02 cycles.
+     - medium
+     - The first frame after a reset waits for one history word more than it needs, which covers every phase from 57 to 69 taps.
+     - bench run workload (mean interval 20.000) and the carrier unit bench at 69 taps: pass
+   * - DR-21
+     - An output ends two core cycles earlier for each word fewer that it reads, so results left the FIR engine 18, 20 or 22 cycles apart, and after some reset phases the lanes delivered them 16 and 24 cycles apart against one every 20.
+     - medium
+     - Results are held and published at one fixed cycle of the following frame.
+     - bench runs pin_reset, soft_core, soft_bb, soft_out and lanes, which hold outputs exactly 20 cycles apart, and the carrier unit bench: pass
+   * - DR-22
+     - In zero-delay simulation the divided clocks come from register outputs, so a register on ``clk_bb`` or ``clk_out`` takes the new value of a ``clk_core`` register that changes at a shared edge, where silicon takes the old one. A crossing that relies on a one-cycle pulse would pass in simulation and fail in silicon, or the reverse.
+     - medium
+     - Every core-to-divided crossing is held for its capture edge or toggle-coded, so simulation and silicon both capture each value exactly once. Latencies measured in simulation can be one divided-clock cycle shorter than in silicon, so the loop latency has 2 core cycles added in its margin (82 against 96).
+     - none in simulation by its nature; the crossings are listed in *Copper-DFE specification*, section Crossings
+   * - DR-23
+     - In shift the forwarded clock ports were timed as data outputs against the scan clock, and hold at the tester missed by 15 to 18 ps, because a clock reaching a port is no data path.
+     - low
+     - The forwarded ports are generated clocks in shift as in func.
+     - sign-off slack in shift: failed in r02, pass in r03
 
 Recomputed for this plan and found to hold: the FIR's words per output (8, 9 and 10 at 57, 65 and 69 taps) and its share of the history port, the coefficient SRAM's use of 30 of 32 words, the ADC, framer and AXI budgets, the macro area of 6,408 um2 and the core of 212 x 106 um at 53%, pin escape on the macros' M4 edges, the 16-bit headroom through the halfbands and the FFT, the loop latency of 80 cycles at a 16-sample window, and reacquisition near 9 us.
