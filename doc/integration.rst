@@ -1,0 +1,163 @@
+============================
+Copper-DFE integration notes
+============================
+
+Copper-DFE is delivered as one flat hardened block, ``copper_dfe``, in ASAP7, with nine SRAM macros inside it.
+It takes ADC samples on its west edge at 1228.8 MHz, delivers two carrier lanes to the framer on its east edge, is configured through an AXI4-Lite slave on its north edge and is tested through scan ports on its south edge.
+The ports and registers are specified in *Copper-DFE ports and registers*, and the clocking, floorplan and power plan in *Copper-DFE specification*.
+The last whole sign-off run on record (r02 in *Runs*) ended in SIGNOFF FAIL, and the README states whether the block is signed off now.
+
+Hand-off views
+==============
+
+``make views`` builds the views, running every flow stage that is out of date up to the final database and the GDS.
+``make signoff`` builds the same views and then runs the sign-off command and the project's own checks on them.
+The views are placed in ``build/views/``, or under ``$(BUILD_DIR)/views/`` when another build folder is given.
+
+=================================================  ================================================================
+file                                               content
+=================================================  ================================================================
+``copper_dfe.gds``                                 layout, streamed from the final DEF with the cell layouts merged
+``copper_dfe.lef``                                 abstract with the outline, the pins and the blockages
+``copper_dfe_ss.lib``, ``copper_dfe_ff.lib``       timing model of the functional mode, one per corner
+``copper_dfe.v``                                   routed netlist, written from the final database
+``copper_dfe_ss.spef``, ``copper_dfe_ff.spef``     extracted parasitics, one per corner
+``copper_dfe_func.sdc``, ``copper_dfe_shift.sdc``  block constraints, one per mode
+=================================================  ================================================================
+
+The Liberty models are written from the functional constraints with propagated clocks and the routed parasitics of their corner.
+They leave out the driving cell assumed at the block inputs, because it would be counted into every arc and make hold at the top look better than it is.
+The chip's own drivers therefore time the block inputs.
+No model is written for the shift mode.
+The SDC of each mode is the one the final timing session wrote at the slow corner, with propagated clocks.
+In it the mean clock arrival, from which the port budgets count, appears as a reference pin on one register of the domain, so the file applies to the block netlist with its SPEF and not to the Liberty model at the chip's top level.
+
+Outline and pins
+================
+
+The outline is a rectangle twice as wide (east to west) as it is tall.
+The floorplan sizes the core from the synthesized cell and macro area at 53% utilization, rounds its height up to whole 0.27 um rows and adds a 0.54 um margin on each side.
+For the current netlist (7,759.8 um2 of cells and 6,408.5 um2 of macros) it gives a die of 233.28 x 116.64 um and a core of 232.20 x 115.56 um.
+No run record holds this outline yet, and the trial placement of r01 sized the core at 231.12 x 115.02 um from an earlier netlist.
+The LEF abstract of a hand-off carries the outline that was built.
+
+Pins are spread by the pin placer within one region per edge, at least two tracks apart.
+The spans below follow from the outline above, and the exact positions are in the LEF abstract.
+
+=====  ======================================================================================  =====  ====================  =====
+edge   ports                                                                                   count  span (um)             layer
+=====  ======================================================================================  =====  ====================  =====
+west   ``clk_core``, ``rst_n``, ``scan_clk``, ``test_mode``, ``adc_sample0``, ``adc_sample1``  24     y = 46.54 to 86.54    M4
+north  AXI4-Lite ports and ``axi_aclk``                                                        107    x = 46.66 to 114.64   M5
+east   ``frm_data0``, ``frm_data1``, ``frm_valid0``, ``frm_valid1``, ``frm_clk``               67     y = 15.74 to 112.64   M4
+south  ``scan_en``, ``scan_in``, ``scan_out``                                                  33     x = 107.78 to 161.89  M5
+=====  ======================================================================================  =====  ====================  =====
+
+``clk_core`` is placed at the middle of the west edge (y = 58.32 um), beside the clock muxes and dividers inside it.
+The west pins keep above the row of search SRAMs, and the north pins keep west of the north history SRAM.
+
+Signals route on M1 to M7 inside the block and the clock trees on M5 to M7.
+M8 and M9 carry only the power mesh, and no routing channel over the block is reserved for the chip.
+
+Power
+=====
+
+The supply pins are the M9 straps of ``VDD`` and ``VSS``.
+They are 1.6 um wide, run north to south over the whole outline and come in one ``VDD`` and ``VSS`` pair per 21.6 um, 1.0 um apart.
+Under them an M8 mesh of the same pitch, straps on M5 and M6 and rails on M1 and M2 carry the current to the cells.
+The SRAM supply pins are on M4 and are reached from the M5 straps above them.
+M7 carries no straps, only the via stacks between M6 and M8.
+
+The static IR drop limit is 3% of the supply per rail (18.9 mV at 0.63 V).
+The block is flat, so the whole limit belongs to it.
+A drop in the chip's grid up to the M9 pins adds to the drop inside the block and is not covered by this budget.
+Each SRAM is assumed to draw 3 mW, and the cells are taken at the activity of the sustained workload.
+The measured drop is in the README's table.
+
+Clocks and modes
+================
+
+=============  =====  ==============  ==========  ======================================================
+clock          dir    source          frequency   use
+=============  =====  ==============  ==========  ======================================================
+``clk_core``   in     port            1228.8 MHz  core domain, and the source of both divided clocks
+``axi_aclk``   out    ``clk_bb``      614.4 MHz   forwarded clock for the AXI master
+``frm_clk``    out    ``clk_out``     307.2 MHz   forwarded clock for the framer
+``scan_clk``   in     port            100 MHz     every register in shift, unused in func
+=============  =====  ==============  ==========  ======================================================
+
+``clk_bb`` and ``clk_out`` divide ``clk_core`` by 2 and 4 inside the block and are defined on the outputs of their clock muxes.
+``axi_aclk`` and ``frm_clk`` are generated clocks on their output ports, each driven by a clock buffer that is balanced as a sink of its domain's tree.
+Their arrival at the port is held within 30 ps of the mean register arrival of their domain (*Copper-DFE specification*, section Clock trees).
+The AXI master and the framer must be clocked from these ports, because the port budgets assume it.
+``clk_core`` must keep running through every reset.
+
+Setup uncertainty is 3% of each period, hold uncertainty is 10 ps, and 5% OCV derates apply early and late.
+There are two modes.
+In ``func`` the constraints hold ``test_mode`` and ``scan_en`` at 0 by case analysis, and the chip must hold them low.
+In ``shift`` both are 1, and ``scan_clk`` reaches every register through the three clock muxes and appears on both forwarded clock ports.
+
+Port timing
+===========
+
+Every budget counts from the mean arrival of its clock at the registers of its domain inside the block.
+An input budget is the delay allowed outside the block after the launching edge, and an output budget the delay left outside the block before the capturing edge.
+Every minimum is 0, so the data at a port, input or output, must not change before that mean arrival.
+
+============================================================  ============  =====  =========  ==========
+ports                                                         clock         mode   input max  output max
+============================================================  ============  =====  =========  ==========
+``adc_sample0``, ``adc_sample1``                              ``clk_core``  func   530 ps
+AXI4-Lite inputs                                              ``clk_bb``    func   0.80 ns
+AXI4-Lite outputs                                             ``clk_bb``    func              0.80 ns
+``frm_data0``, ``frm_data1``, ``frm_valid0``, ``frm_valid1``  ``clk_out``   func              1.40 ns
+``scan_in``, ``scan_out``                                     ``clk_core``  func   203.45 ps  203.45 ps
+every data port and ``rst_n``                                 ``clk_scan``  shift  2.0 ns     2.0 ns
+============================================================  ============  =====  =========  ==========
+
+In ``func`` the scan ports get a quarter of the core period, since the tester holds them still in that mode.
+The timing of every input assumes a ``BUFx4_ASAP7_75t_R`` driver, and every output carries 5 fF.
+
+Reset
+=====
+
+``rst_n`` is active low, asserted asynchronously and released through a two-register synchronizer in each domain (``u_sync_core``, ``u_sync_bb`` and ``u_sync_out`` in ``u_clock_reset``).
+The divider registers are reset from the core synchronizer through two more core registers, so the divided clocks stop and start on clock edges without a runt pulse.
+In ``func`` the paths from the pin are bounded to 1627.6 ps (one baseband period), and there is no hold check on the pin.
+In test mode the synchronizers are bypassed and ``rst_n`` is an ordinary input timed against ``scan_clk``.
+
+During reset the outputs behave as follows:
+
+* ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``, ``frm_valid0`` and ``frm_valid1`` go low at once, forced by their domain's synchronizer, and an AXI transfer in progress is lost.
+* ``axi_aclk`` and ``frm_clk`` stop low within four ``clk_core`` edges, without a shortened high phase.
+* The other AXI and framer outputs keep their values until the first edges of their clocks after release, which reset them to 0.
+
+The release is counted in ``clk_core`` edges, and the earliest AXI handshake comes at the ninth edge after ``rst_n`` rises, as set out edge by edge in *Copper-DFE ports and registers*, section Resets.
+
+Scan
+====
+
+The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge, with ``scan_en`` beside them and ``test_mode`` and ``scan_clk`` on the west edge.
+Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1.
+The scan flops pass their inverted output to the next flop, so a bit is inverted once at every flop it passes.
+A lockup latch, which does not invert, stands where a chain passes from one clock tree to another.
+The stitching stage lists the order of every chain in ``scan_chains.txt`` in the build folder, which is not among the views.
+In r01 the chains held at most 652 flops with two lockup latches, and the six synchronizer registers and two divider registers were left unscanned.
+Of the test modes only shift is constrained, and no capture mode or test patterns are delivered.
+
+SRAM views
+==========
+
+The Liberty of the SRAM macros has only a typical view, which the flow uses at every corner.
+Their cell delays get a 10% derate early and late in place of 5%.
+Every timing figure that touches an SRAM is therefore an estimate, among them the arcs of the block Liberty models that start or end at an SRAM.
+
+Not delivered or not verified
+=============================
+
+* ASAP7 has no LVS deck. The sign-off LVS holds each cell to its library layout and traces the metal and vias of the GDS to every pin, supplies included, and extracts no devices.
+* The SRAMs have no GDS. They stand in the block GDS as black boxes, and the chip must merge their layouts and check them.
+* Views are written for the slow and fast corners only, and the Liberty models cover only the functional mode.
+* No run on record has built the views or read them back at a level above the block.
+* The failures of r02 and the changes that followed them are listed in *r02: first routed layout and the first whole sign-off run*, and no later whole run is on record.
+* Insertion delays, forwarded clock offsets, slack and IR drop of the hand-off are in the README's table.
