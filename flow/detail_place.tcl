@@ -5,10 +5,76 @@ load_timing
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# a buffer at every port that switches; buffer_ports leaves out the inputs held by case analysis
+# (test_mode and scan_en in func) and those whose loads are kept cells (scan_clk and rst_n), so
+# these get one by insert_buffer at their pin
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc port_net {port} {
+    [$::block findBTerm [get_name $port]] getNet
+}
+proc drives_one_buffer {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getMaster] }
+    }
+    expr {[llength $loads] == 1 && [string match BUF* [[lindex $loads 0] getName]]}
+}
+proc driven_by_buffer {net} {
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}
+}
+
+set inserted 0
+foreach port [get_ports $env(PORT_BUFFER_INPUTS)] {
+    set net [port_net $port]
+    if {$net eq "NULL" || [drives_one_buffer $net]} continue
+    set box [[lindex [[$block findBTerm [get_name $port]] getBPins] 0] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax], [$box xCenter])) / double($dbu)}]
+    set y [expr {max([$core yMin], min([$core yMax], [$box yCenter])) / double($dbu)}]
+    insert_buffer -buffer_cell $env(PORT_BUFFER_CELL) -net [$net getName] -location [list $x $y] \
+        -buffer_name port_buffer -net_name [get_name $port]_buffered
+    incr inserted
+}
+
+set bare {}
+foreach port [all_inputs -no_clocks] {
+    set net [port_net $port]
+    if {$net ne "NULL" && ![drives_one_buffer $net]} { lappend bare [get_name $port] }
+}
+foreach port [all_outputs] {
+    set net [port_net $port]
+    if {$net ne "NULL" && ![driven_by_buffer $net]} { lappend bare [get_name $port] }
+}
+puts "place: $inserted port buffers inserted by net, [llength $bare] ports without one $bare"
+
+# scan_en is held by case analysis in both modes, so the timer gives its buffer tree no slew and
+# repair would leave it; the case is lifted for the repair, with a margin for the extracted wires
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
+
+# port buffers stay beside their pins from here on, because the timing repairs of the later
+# stages would otherwise pull them toward their logic
+set held 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            incr held
+        }
+    }
+}
+puts "place: $held port buffers held in place"
 
 # timing at the slow corner with placement parasitics, by capture clock
 estimate_parasitics -placement

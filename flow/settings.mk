@@ -18,6 +18,21 @@ WEST_PIN_SPAN = 40
 PLACE_DENSITY = 0.62
 PLACE_SEED = 1
 
+# placement regions at the west edge, in um
+CLOCK_REGION_CELLS = u_clock_reset.u_*_mux.u_cell u_clock_reset.u_div*.u_cell
+CLOCK_REGION_WIDTH = 4.32
+CLOCK_REGION_HEIGHT = 4.32
+ADC_CAPTURE_CELLS = u_adc_capture.*
+ADC_COLUMN_WIDTH = 3.24
+ADC_COLUMN_MARGIN = 2.7
+export CLOCK_REGION_CELLS CLOCK_REGION_WIDTH CLOCK_REGION_HEIGHT ADC_CAPTURE_CELLS ADC_COLUMN_WIDTH ADC_COLUMN_MARGIN
+
+# detailed placement: ports that buffer_ports leaves out, buffered by net
+PORT_BUFFER_INPUTS = test_mode scan_en scan_clk rst_n
+PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+SLEW_MARGIN = 10
+export PORT_BUFFER_INPUTS PORT_BUFFER_CELL SLEW_MARGIN
+
 # scan
 SCAN_CHAINS = 16
 SCAN_EXCLUDE = u_clock_reset.u_div*
