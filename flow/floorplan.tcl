@@ -43,6 +43,14 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {(-2 * $margin + sqrt(4 * $margin * $margin + 8 * $core_target)) / 4}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: %.0f%% of the synthesized area gives a die %.3f um tall" \
+    [expr {$utilization * 100}] $die_height]
+
+# the outline was fixed at RTL freeze, so a later netlist keeps it
+if {$env(FROZEN_DIE_HEIGHT) ne ""} {
+    set die_height $env(FROZEN_DIE_HEIGHT)
+    set core_height [expr {$die_height - 2 * $margin}]
+}
 set die_width [expr {2 * $die_height}]
 set core_width [expr {$die_width - 2 * $margin}]
 

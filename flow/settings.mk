@@ -9,6 +9,7 @@ SHIFT_SDC = constraints/copper_dfe_shift.sdc
 # floorplan
 CLOCK_CELLS = u_clock_reset.*.u_cell u_clock_reset.*.u_first u_clock_reset.*.u_second
 CORE_UTILIZATION = 53
+FROZEN_DIE_HEIGHT = 116.64
 MACRO_HALO = 2.0
 MACRO_CHANNEL = 14.0
 TAP_DISTANCE = 20
