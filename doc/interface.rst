@@ -129,7 +129,7 @@ address    name                  access  reset         content
 0x014      ``SEARCH_THRESHOLD``  RW      0x00010000    31:0 least peak power for a handover
 0x018      ``SEARCH_RESULT``     RO      0x00000000    see below
 0x01C      ``PEAK_POWER``        RO      0x00000000    31:0 peak power of the last search attempt
-0x020      ``LOOP_CONFIG``       RW      see below     see below
+0x020      ``LOOP_CONFIG``       RW      0x00060210    see below
 0x024      ``LOSS_THRESHOLD``    RW      0x00000100    31:0 least pilot power in lock
 0x028      ``LOSS_COUNT``        RW      0x00000008    7:0 dumps below threshold for a loss (0 acts as 1)
 0x02C      ``PILOT_WORD``        RW      0x00000000    23:0 pilot NCO word
@@ -191,8 +191,8 @@ bits   field               meaning
 bits   field           reset            meaning
 =====  ==============  ===============  ======================================================
 4:0    ``window``      16               samples per dump, 1 to 16, where 0 and above 16 act as 16
-12:8   ``kp_shift``    not yet chosen   proportional shift KP
-20:16  ``ki_shift``    not yet chosen   integral shift KI
+12:8   ``kp_shift``    2                proportional shift KP
+20:16  ``ki_shift``    6                integral shift KI
 =====  ==============  ===============  ======================================================
 
 ``window`` reads back as written.

@@ -111,7 +111,7 @@ The rotation keeps the magnitude of u below about 14,700.
 FIR
 ---
 
-The FIR length is the parameter ``FIR_TAPS`` (T), planned at 65 and allowed from 57 to 69.
+The FIR length is the parameter ``FIR_TAPS`` (T), allowed from 57 to 69 and set to 69 (see `Size`_).
 The coefficients a[0..T-1] are 6-bit signed.
 Output r of carrier c, for r >= 0, is::
 
@@ -183,14 +183,15 @@ In TRACK the pilot loop (module ``pilot_loop``) mixes z with its own NCO, integr
 KP is ``LOOP_CONFIG.kp_shift`` and KI is ``LOOP_CONFIG.ki_shift``.
 The sum inside the clamp is formed without wrap-around, and the clamp range is +/-250 MHz around the nominal beat.
 At handover the loop clears ``acc``, the window count and R, and its word is ``clamp(Fc)`` until the first dump.
-The default shifts are chosen with the model so that a pilot 0.3 MHz off after handover is pulled in within 3 us at the bench's pilot level.
+The default shifts were chosen with the model so that a pilot 0.3 MHz off after handover is pulled in within 3 us at the bench's pilot level.
+The model settles within 0.15 MHz in about 1.2 us, and the loop is unstable at a ``kp_shift`` of 0.
 
-============  ==============
+============  =====
 default       value
-============  ==============
-``kp_shift``  not yet chosen
-``ki_shift``  not yet chosen
-============  ==============
+============  =====
+``kp_shift``  2
+``ki_shift``  6
+============  =====
 
 Loss of lock is a power below ``LOSS_THRESHOLD`` on ``LOSS_COUNT`` consecutive dumps.
 It sets the sticky ``STATUS.loss_event`` and starts a search.
@@ -605,24 +606,28 @@ The clock cells count toward the share, and hold buffers are RVT.
 Size
 ====
 
-The first estimate is given by unit, and the first synthesis count will be compared with it unit by unit.
+The first estimate is given by unit, beside the first synthesis count of each unit.
+The unit counts come from a synthesis that kept the units apart, at 65 taps (run r01); the flow's flat netlist at that size had 52,130 cells.
 
 =============================  =========  ================
 unit                           estimate   first synthesis
 =============================  =========  ================
-ADC capture                    300        not yet measured
-IF mixer with NCO              7,000      not yet measured
-first halfband                 6,000      not yet measured
-second halfband                5,000      not yet measured
-acquisition search             10,000     not yet measured
-pilot loop                     3,500      not yet measured
-carrier decimators             2 x 9,500  not yet measured
-FIR read registers             1,000      not yet measured
-AXI4-Lite slave and registers  2,500      not yet measured
-framer lanes                   800        not yet measured
-clocks and resets              100        not yet measured
-total                          55,200     not yet measured
+ADC capture                    300        63
+IF mixer with NCO              7,000      3,348
+first halfband                 6,000      4,328
+second halfband                5,000      4,082
+acquisition search             10,000     9,382
+pilot loop                     3,500      4,485
+carrier decimators             2 x 9,500  11,884 and 12,003
+FIR read registers             1,000      in the carriers
+AXI4-Lite slave and registers  2,500      1,949
+framer lanes                   800        215
+clocks and resets              100        33
+total                          55,200     51,806
 =============================  =========  ================
+
+The mixer and halfbands came out at about half their estimates, because their constant multipliers map to few adders, and the carriers at a quarter above theirs, mostly in the NCO's four 16 x 12 multipliers and the FIR's coefficient selection.
+``FIR_TAPS`` was then set to 69, the end of the accepted range nearest the planned size, and the flat netlist has 53,034 cells (run r05), about 4% under the planned 55,000.
 
 With 8 products per cycle fixed, ``FIR_TAPS`` changes only the coefficient registers (6 bits per tap in the active and staged sets), about 150 cells per carrier over the range 57 to 69.
 It cannot move the count by much, so an estimate that proves wrong is corrected in this table rather than by the tap count.

@@ -48,7 +48,7 @@ signoff_lock:
 	$(SIGNOFF_RUN) --only lock --out $(BUILD_DIR)/signoff_lock
 
 bench:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_bench
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_bench
 
 early: $(BUILD_DIR)/6_scan_stitch.odb
 	$(SIGNOFF_RUN) --early $(BUILD_DIR)/6_scan_stitch.def --out $(BUILD_DIR)/signoff_early
