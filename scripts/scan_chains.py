@@ -66,7 +66,11 @@ def trace(instances, aliases, chains):
             if current in seen:
                 continue
             seen.add(current)
-            for port in ports.get(current, []):
+            # a port is reached by an assign, or by a cell that drives the port's own net
+            reached = list(ports.get(current, []))
+            if current.startswith("scan_out["):
+                reached.append(current)
+            for port in reached:
                 if port.startswith("scan_out["):
                     found.append(("port", port, inverted))
             for name, pin in loads.get(current, []):
