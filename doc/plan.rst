@@ -654,25 +654,25 @@ Each run is selected with ``+test=NAME``.
      - passes, 8.85 us
    * - dark
      - pilot absent through several missed searches, then back at up to 250 MHz from nominal, lock to the true bin and not its mirror, and a search after ``soft_rst_bb`` is released with ``track_enable`` at 1
-     - fails: the miss count survives ``soft_rst_bb``
+     - passes
    * - axi
      - every register, strobes, unmapped addresses, address-first and data-first writes, and every collision in *Copper-DFE ports and registers*
-     - fails: a coefficient read that meets a high-half write of its carrier returns at A+3, not A+2
+     - passes
    * - coef_change
      - coefficient set changes in traffic, each output made with one set, coefficient accesses and a ``COEF_SEL`` write during a load
      - passes
    * - pin_reset
      - ``rst_n`` during an AXI write and a framer transfer, the release timeline, an access in the first cycle after release
-     - fails: lane outputs 16 and 24 core cycles apart
+     - passes
    * - soft_core, soft_bb, soft_out
      - each soft reset alone in traffic, first outputs after release against the model, an AXI access in the first cycle after release
-     - fail: lane outputs 16 and 24 core cycles apart
+     - pass
    * - saturation
      - clamped outputs, the sticky saturation flags and their clear, one carrier at a time, a set field of 3
      - passes
    * - lanes
      - each lane disabled and re-enabled in traffic, first output after the enable against the grid of output slots
-     - fails: lane outputs 16 and 24 core cycles apart
+     - passes
    * - clamp
      - beats beyond both edges of the drift range, the loop word held at the clamp, and ``track_enable`` cleared during a search
      - passes
@@ -687,35 +687,39 @@ In zero-delay simulation the divided clocks come from register outputs, so regis
 Every crossing from the core clock into a divided clock is held or toggle-coded, so both capture each value exactly once, but a latency measured in simulation can be one divided-clock cycle shorter than in silicon.
 
 Unit benches in ``tb/unit/`` cover the clock and reset block (release timeline, pulse widths, test mode), the 64x256 model (its output changes on a write and on an idle enabled edge), the FIR engine at 57, 65 and 69 taps, the FFT and peak picker against the model (tie rule and the +/-416 bin limit), and the loop path.
-``scripts/loop_latency.sh`` drives the loop path bench with a step at every position of the window for every M from 1 to 16 and fails above 96 core cycles.
+``scripts/loop_latency.sh`` drives the loop path bench with a step at each of the 64 ADC sample positions of a 16-sample window (the longest) and fails above 96 core cycles.
 A scan shift simulation on the netlist shifts a pattern through every chain in ``shift``.
 A short four-state simulation checks that no control output (the AXI handshakes, the lane valids and the forwarded clocks) is unknown after reset.
 The targets script checks each target that the sign-off command does not measure: insertion delay and skew per domain, the forwarded clock offsets, the shift-mode skew, the SLVT share and the loop latency.
 A floorplan check in CI holds the placed design to utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
 Each of the project's own checks is shown to fail once on a bad input.
-The results above are those of the top-level bench in the sign-off command's bench check, and the unit benches, scripts and netlist simulations have not run yet.
+The results above are those of the top-level bench in the sign-off command's bench check of run r05, where the bench also passed on the synthesized and final netlists from three random starts and from all ones. The unit benches pass under ``make unit``, and the scripts' results are in `Measured results`_.
 
 Measured results
 ================
 
-Each figure will name the run that made it.
+Each figure names the run that made it (``runs/``), and the runs of the bench are those of the sign-off command in run r05.
 Figures that rest on the typical-only SRAM Liberty are estimates.
 
-=================================================================  ====================  ================  ====
-figure                                                             limit                 value             run
-=================================================================  ====================  ================  ====
-cells at synthesis                                                 55,000 planned        not yet measured  none
-core outline at 53%                                                2:1                   not yet measured  none
-hold buffers after placement                                                             not yet measured  none
-worst setup and hold slack, ``func`` and ``shift``, slow and fast  0                     not yet measured  none
-insertion delay, core                                              350 ps                not yet measured  none
-insertion delay, ``clk_bb`` and ``clk_out``                        420 ps                not yet measured  none
-skew per domain and in ``shift``                                   80 ps                 not yet measured  none
-offset of the divided clocks from the core clock                   about 100 ps planned  not yet measured  none
-forwarded clock offsets                                            30 ps                 not yet measured  none
-SLVT share                                                         32%                   not yet measured  none
-static IR drop, VDD and VSS                                        3%                    not yet measured  none
-loop latency, worst window position                                96 cycles             not yet measured  none
-reacquisition, drift workload                                      20 us                 8.85 us           bench, drift
-output interval, sustained workload                                20 cycles             20.000 mean       bench, workload
-=================================================================  ====================  ================  ====
+=================================================================  ====================  ==================================  ==========================
+figure                                                             limit                 value                               run
+=================================================================  ====================  ==================================  ==========================
+cells at synthesis                                                 55,000 planned        53,025                              r05
+outline at 53%                                                     2:1                   233.28 x 116.64 um die              r05 (fixed at RTL freeze)
+placed utilization                                                                       58.2%                               r05
+worst setup slack, ``func``, SS / TT / FF                          0                     +22.3 / +102.8 / +140.4 ps          r05
+worst hold slack, ``func`` and ``shift``, SS / TT / FF             0                     +27.7 / +16.9 / +10.2 ps            r05
+insertion delay, core (SS)                                         350 ps                253.1 ps                            r05, targets script
+insertion delay, ``clk_bb`` and ``clk_out`` (SS)                   420 ps                349.1 and 333.7 ps                  r05, targets script
+skew per domain (SS), and in ``shift``                             80 ps                 23.1, 13.3, 1.4 ps; 24.7 ps         r05, targets script
+offset of the divided clocks from the core clock (SS / FF)         about 100 ps planned  88 / 42 ps                          r05, targets script
+forwarded clock offsets (SS)                                       30 ps                 -2.1 ps and +2.8 ps                 r05, targets script
+SLVT share                                                         32%                   6.3%                                r05, targets script
+static IR drop, VDD and VSS                                        3%                    2.22%                               r05 (estimate)
+power on the workload                                                                    71.6 mW                             r05 (estimate)
+loop latency, worst window position                                96 cycles             80 cycles                           ``scripts/loop_latency.sh``
+reacquisition, drift workload                                      20 us                 8.85 us                             r05, bench drift
+output interval, sustained workload                                20 cycles             20.000 mean                         r05, bench workload
+=================================================================  ====================  ==================================  ==========================
+
+The loop latency is measured in simulation, where a crossing into a divided clock can take one divided-clock cycle less than in silicon (see `Verification`_), so the silicon figure is at most 82 cycles.
