@@ -65,4 +65,6 @@ both corners, and ``clk_out`` launches nothing into the other two clocks. The
 scan shift simulation flushed a 64-bit pattern through all 16 chains of the
 final netlist (656 to 662 flops each), and the four-state run found no unknown
 control output after reset. The check verdicts are in
-``r05_signoff_verdicts.txt``.
+``r05_signoff_verdicts.txt``, and the worst setup and hold path of each mode in
+``r05_worst_paths.txt``: the worst setup path is the ADC input into its capture
+register, which carries four hold buffers for the input's minimum delay of 0.
