@@ -237,6 +237,17 @@ module copper_dfe_tb;
     end
   end
 
+  // after rst_n rises the synchronizers still hold the bus handshakes low up to e7 and the lane
+  // valids up to e9, while the divided clocks are still stopped
+  always @(negedge clk_core) begin
+    if (rst_n && core_edge < release_edge + 7 && handshakes[6:2] !== '0) begin
+      fail($sformatf("AXI handshakes %b at e%0d, before sync_bb releases", handshakes[6:2], core_edge - release_edge));
+    end
+    if (rst_n && core_edge < release_edge + 9 && handshakes[1:0] !== '0) begin
+      fail($sformatf("frm_valid %b at e%0d, before sync_out releases", handshakes[1:0], core_edge - release_edge));
+    end
+  end
+
   // release sequence, with e1 the first rising core edge after rst_n rises: clk_bb and clk_out
   // first rise at e5, sync_bb releases at e7 and clk_out rises again at e9
   task automatic check_release();
@@ -491,6 +502,169 @@ module copper_dfe_tb;
     registers[index].value = merge(registers[index].value, data, strobe);
   endtask
 
+  // search reference for the bus test
+  // IF_WORD keeps its reset value of a quarter of the ADC rate from the datapath start, so every
+  // mixer cosine and sine is 0 or +/-2047 and the bench can form z exactly from its own stimulus
+  localparam int REFERENCE_PAIRS = 8192;
+  localparam int REFERENCE_Z = REFERENCE_PAIRS / 2;
+  int h1_taps [19] = '{21, 0, -302, 0, 1419, 0, -4792, 0, 20032, 32768, 20032, 0, -4792, 0, 1419, 0, -302, 0, 21};
+  int h2_taps [23] = '{-12, 0, 154, 0, -660, 0, 2003, 0, -5379, 0, 20282, 32768, 20282, 0, -5379, 0, 2003, 0, -660, 0,
+                       154, 0, -12};
+  int reference_zi [REFERENCE_Z];
+  int reference_zq [REFERENCE_Z];
+
+  function automatic int nearest(input real value);
+    return value >= 0.0 ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
+  endfunction
+
+  task automatic make_search_stimulus();
+    int mixed_i [2 * REFERENCE_PAIRS];
+    int mixed_q [2 * REFERENCE_PAIRS];
+    int y_i [REFERENCE_PAIRS];
+    int y_q [REFERENCE_PAIRS];
+    int x;
+    int cosine;
+    int sine;
+    longint sum_i;
+    longint sum_q;
+
+    stimulus_pairs = REFERENCE_PAIRS;
+    for (int k = 0; k < REFERENCE_PAIRS; k++) begin
+      stimulus[k] = {10'($urandom_range(800) - 400), 10'($urandom_range(800) - 400)};
+    end
+
+    // sample n has the phase n * 0x400000, a quarter turn per sample
+    for (int n = 0; n < 2 * REFERENCE_PAIRS; n++) begin
+      x = $signed(stimulus[n / 2][10 * (n % 2) +: 10]);
+      cosine = (n % 4 == 0) ? 2047 : (n % 4 == 2) ? -2047 : 0;
+      sine = (n % 4 == 1) ? 2047 : (n % 4 == 3) ? -2047 : 0;
+      mixed_i[n] = (x * cosine) >>> 6;
+      mixed_q[n] = (-(x * sine)) >>> 6;
+    end
+    for (int k = 0; k < REFERENCE_PAIRS; k++) begin
+      sum_i = 0;
+      sum_q = 0;
+      for (int j = 0; j < 19; j++) begin
+        if (2 * k + 1 - j >= 0) begin
+          sum_i += longint'(h1_taps[j]) * mixed_i[2 * k + 1 - j];
+          sum_q += longint'(h1_taps[j]) * mixed_q[2 * k + 1 - j];
+        end
+      end
+      y_i[k] = int'(sum_i >>> 16);
+      y_q[k] = int'(sum_q >>> 16);
+    end
+    for (int m = 0; m < REFERENCE_Z; m++) begin
+      sum_i = 0;
+      sum_q = 0;
+      for (int j = 0; j < 23; j++) begin
+        if (2 * m + 1 - j >= 0) begin
+          sum_i += longint'(h2_taps[j]) * y_i[2 * m + 1 - j];
+          sum_q += longint'(h2_taps[j]) * y_q[2 * m + 1 - j];
+        end
+      end
+      reference_zi[m] = int'(sum_i >>> 16);
+      reference_zq[m] = int'(sum_q >>> 16);
+    end
+  endtask
+
+  // transform of z[first..first+1023] and its peak, as the search specifies them
+  task automatic reference_peak(input int first, input int twiddle_re [1024], input int twiddle_im [1024],
+                                output int peak_bin, output logic [31:0] peak_power);
+    int re [1024];
+    int im [1024];
+    int half;
+    int a_re;
+    int a_im;
+    int d_re;
+    int d_im;
+    int position;
+    logic [31:0] power;
+    longint best;
+
+    for (int i = 0; i < 1024; i++) begin
+      re[i] = reference_zi[first + i];
+      im[i] = reference_zq[first + i];
+    end
+    for (int s = 0; s < 10; s++) begin
+      half = 512 >> s;
+      for (int g = 0; g < 1024; g += 2 * half) begin
+        for (int i = 0; i < half; i++) begin
+          a_re = re[g + i];
+          a_im = im[g + i];
+          re[g + i] = (a_re + re[g + i + half]) >>> 1;
+          im[g + i] = (a_im + im[g + i + half]) >>> 1;
+          d_re = (a_re - re[g + i + half]) >>> 1;
+          d_im = (a_im - im[g + i + half]) >>> 1;
+          re[g + i + half] = int'((longint'(twiddle_re[i << s]) * d_re - longint'(twiddle_im[i << s]) * d_im) >>> 15);
+          im[g + i + half] = int'((longint'(twiddle_re[i << s]) * d_im + longint'(twiddle_im[i << s]) * d_re) >>> 15);
+        end
+      end
+    end
+    best = -1;
+    peak_bin = 0;
+    peak_power = '0;
+    for (int b = 0; b < 1024; b++) begin
+      if (b > 416 && b < 608) continue;
+      position = 0;
+      for (int bit_index = 0; bit_index < 10; bit_index++) position |= ((b >> bit_index) & 1) << (9 - bit_index);
+      power = 32'(longint'(re[position]) * re[position] + longint'(im[position]) * im[position]);
+      if (longint'(power) > best) begin
+        best = longint'(power);
+        peak_bin = b < 512 ? b : b - 1024;
+        peak_power = power;
+      end
+    end
+  endtask
+
+  // A software search of the noise: the capture starts about 64 z samples after the start, at an
+  // offset that the pipeline latency moves by a few samples, so every nearby window is tried and
+  // the result must be exactly that of one of them.
+  task automatic search_against_reference(inout int misses);
+    int twiddle_re [1024];
+    int twiddle_im [1024];
+    int start_z;
+    int bin;
+    int windows_matched;
+    int matched_first;
+    logic [31:0] power;
+    logic [31:0] result;
+    logic [31:0] peak;
+
+    for (int k = 0; k < 256; k++) begin
+      twiddle_re[k] = nearest(32767.0 * $cos(6.283185307179586 * k / 1024.0));
+      twiddle_im[k] = nearest(-32767.0 * $sin(6.283185307179586 * k / 1024.0));
+    end
+    for (int k = 256; k < 1024; k++) begin
+      twiddle_re[k] = twiddle_im[k - 256];
+      twiddle_im[k] = -twiddle_re[k - 256];
+    end
+
+    write_register(ADDR_CTRL, CTRL_RESET | SEARCH_START);
+    start_z = int'((u_master.write_handshake_core_edge + 2 - stream_base) / 2);
+    wait_status_clear(SEARCHING, 3000, "search of the noise");
+    read_register(ADDR_SEARCH_RESULT, result);
+    read_register(ADDR_PEAK_POWER, peak);
+    if (peak < 32'h00010000) misses++;
+    if (result[31:16] != misses) fail($sformatf("search of the noise counted %0d misses, expected %0d", result[31:16], misses));
+
+    windows_matched = 0;
+    matched_first = -1;
+    for (int first = start_z + 48; first < start_z + 112; first++) begin
+      if (first + 1024 > REFERENCE_Z) break;
+      reference_peak(first, twiddle_re, twiddle_im, bin, power);
+      if (power == peak && 10'(bin) == result[9:0]) begin
+        if (matched_first < 0) matched_first = first - start_z;
+        windows_matched++;
+      end
+    end
+    $display("search of the noise: bin %0d, peak power %08h, capture from z %0d after the start", $signed(result[9:0]),
+             peak, matched_first);
+    if (windows_matched == 0) begin
+      fail($sformatf("search of the noise gave bin %0d and peak power %08h, which no capture window near the start gives",
+                     $signed(result[9:0]), peak));
+    end
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [31:0] loop_config;
@@ -502,8 +676,10 @@ module copper_dfe_tb;
     logic [11:0] unmapped [8] = '{12'h03C, 12'h040, 12'h3FC, 12'h600, 12'h7F8, 12'hFFC, 12'h006, 12'h402};
     logic [3:0] strobes [5] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0101};
     logic [31:0] old_word;
+    int misses;
 
     // reset values
+    make_search_stimulus();
     u_lane0.restart(u_lane0.ZERO);
     u_lane1.restart(u_lane1.ZERO);
     first_access_after_pin_reset(ADDR_SEARCH_THRESHOLD, 32'h00010000, ADDR_CTRL, CTRL_RESET);
@@ -516,6 +692,14 @@ module copper_dfe_tb;
     expect_register(ADDR_PEAK_POWER, 32'h0, 32'hFFFFFFFF, "PEAK_POWER after reset");
     expect_register(ADDR_STATUS, 32'h0, 32'h00000F0B, "STATUS after reset");
     wait_status_set(TWIDDLE_READY, 400, "twiddle load");
+    misses = 0;
+    search_against_reference(misses);
+    read_register(ADDR_SEARCH_RESULT, registers[11].value);
+
+    // end the noise and let the carriers drain it, because the full write to COEF_SEL below loads
+    // whatever the coefficient memories held since power-up, and the lanes must then stay zero
+    stimulus_pairs = int'(current_pair());
+    u_master.idle(150);
 
     // full writes, then every byte lane alone, in all three channel orders
     for (int i = 1; i < 10; i++) begin
@@ -1306,6 +1490,77 @@ module copper_dfe_tb;
 
   // a full-scale tone at a quarter of the ADC rate, at 45 degrees, lands at DC in both I and Q,
   // where coefficients of 31 clamp every output and the case's own sets do not
+  function automatic bit clamped_word(input logic [31:0] value);
+    return value[31:16] == 16'h7FFF || value[31:16] == 16'h8000 || value[15:0] == 16'h7FFF || value[15:0] == 16'h8000;
+  endfunction
+
+  // core edge of the next word on a lane that is clamped, or not, as asked
+  task automatic wait_lane_word(input int lane, input bit clamped, output longint at_edge);
+    at_edge = -1;
+    for (int cycles = 0; cycles < 200 && at_edge < 0; cycles++) begin
+      @(negedge frm_clk);
+      if (lane == 0 && frm_valid0 === 1'b1 && clamped_word(frm_data0) == clamped) at_edge = core_edge;
+      if (lane == 1 && frm_valid1 === 1'b1 && clamped_word(frm_data1) == clamped) at_edge = core_edge;
+    end
+  endtask
+
+  // One COEF_SEL write, a given number of clk_bb cycles after a lane 0 output, alone or with a
+  // read of one carrier's word handshaken at the write's edge B. Gives for each lane the core
+  // cycles from the write's handshake to its first output with the new set.
+  task automatic timed_load(input int phase, input bit loud, input int read_carrier, output longint delay [2]);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    longint handshake_edge;
+    longint seen [2];
+
+    wait_lane_word(0, !loud, seen[0]);
+    u_master.idle(phase + 1);
+    fork
+      write_register(ADDR_COEF_SEL, loud ? 32'h00000022 : 32'h00000000);
+      if (read_carrier >= 0) begin
+        u_master.idle(1);
+        u_master.read((read_carrier == 0 ? ADDR_COEF0 : ADDR_COEF1) + 12'h0A0, data, response, aborted);
+        if (u_master.read_address_edge != u_master.write_handshake_edge + 1) begin
+          fail("coefficient read not handshaken at the COEF_SEL edge B");
+        end
+      end
+    join
+    handshake_edge = u_master.write_handshake_core_edge;
+    fork
+      wait_lane_word(0, loud, seen[0]);
+      wait_lane_word(1, loud, seen[1]);
+    join
+    for (int lane = 0; lane < 2; lane++) delay[lane] = seen[lane] < 0 ? -1 : seen[lane] - handshake_edge;
+    if (seen[0] < 0 || seen[1] < 0) fail($sformatf("no output with the new set %0d", loud ? 2 : 0));
+    wait_status_clear(COEF_LOADING, 200, "timed set load");
+  endtask
+
+  // The two carriers load their sets side by side, each from its own memory, so a read of one
+  // carrier's word at the COEF_SEL edge may delay that carrier's load but never the other's.
+  // Every phase of the 10-cycle output grid is tried, since a delay shows only where it pushes
+  // the load past an output boundary.
+  task automatic load_beside_reads();
+    longint to_quiet [2];
+    longint to_loud [2];
+    longint quiet_read [2];
+    longint loud_read [2];
+    for (int phase = 0; phase < 10; phase++) begin
+      timed_load(phase, 0, -1, to_quiet);
+      timed_load(phase, 1, 1, loud_read);
+      timed_load(phase, 0, 0, quiet_read);
+      timed_load(phase, 1, -1, to_loud);
+      if (loud_read[0] != to_loud[0]) begin
+        fail($sformatf("a carrier 1 read at the COEF_SEL edge moved lane 0's new set from %0d to %0d core cycles",
+                       to_loud[0], loud_read[0]));
+      end
+      if (quiet_read[1] != to_quiet[1]) begin
+        fail($sformatf("a carrier 0 read at the COEF_SEL edge moved lane 1's new set from %0d to %0d core cycles",
+                       to_quiet[1], quiet_read[1]));
+      end
+    end
+  endtask
+
   task automatic test_saturation();
     logic [45:0] loud;
     int clamped0;
@@ -1368,6 +1623,7 @@ module copper_dfe_tb;
     load_set(32'h00000033);
     u_master.idle(200);
     expect_register(ADDR_STATUS, SATURATION0 | SATURATION1, SATURATION0 | SATURATION1, "set field of 3");
+    load_beside_reads();
   endtask
 
   string test_name;
