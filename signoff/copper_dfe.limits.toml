@@ -107,3 +107,10 @@ max = 20.0
 [[goal]]
 figure = "bench_max_reacquire_us"
 max = 20.0
+
+# outline fixed at RTL freeze: 53% of the frozen netlist's cell and macro area, twice as wide as tall
+# (die 233.28 x 116.64 um)
+[[goal]]
+figure = "die_area_um2"
+min = 27200.0
+max = 27220.0
