@@ -33,7 +33,7 @@ module carrier_nco (
   );
 
   // align samples with the table
-  logic               align_valid [0:TABLE_LATENCY];
+  logic [TABLE_LATENCY:0] align_valid;
   logic signed [15:0] align_i [0:TABLE_LATENCY];
   logic signed [15:0] align_q [0:TABLE_LATENCY];
 
