@@ -245,6 +245,7 @@ def find_peak(bins):
 
 # acquisition and pilot loop (behavioural timing, bit-exact arithmetic)
 
+# loop settings, with the register reset values as defaults
 @dataclass
 class LoopSettings:
     if_word: int = NOMINAL_WORD

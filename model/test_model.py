@@ -100,6 +100,28 @@ def check_pull_in(settings, offset_words, limit_us):
     assert settled / model.PAIRS_PER_US <= limit_us, "pulled in after %.2f us" % (settled / model.PAIRS_PER_US)
 
 
+def check_loss_threshold(settings, lit):
+    scene = stimulus.default_scene(seed=5)
+    pair_count = 24000
+    pairs, _ = stimulus.adc_pairs(pair_count, scene, stimulus.constant_beat(stimulus.NOMINAL_BEAT_MHZ),
+                                  dark=() if lit else [(0, pair_count)])
+    loop = model.PilotLoop(settings, model.NOMINAL_WORD)
+    powers = [power for power in map(loop.push, model.front_end(pairs)[64:]) if power is not None]
+    count = settings.effective_loss_count
+    run = longest = losses = 0
+    for power in powers:
+        run = run + 1 if power < settings.loss_threshold else 0
+        longest = max(longest, run)
+        if run == count:
+            losses += 1
+            run = 0
+    if lit:
+        assert longest < count, "%d dumps in a row below the threshold with the pilot on" % longest
+    else:
+        # in the dark a loss is due every LOSS_COUNT dumps, and a dump at the threshold delays it
+        assert losses * count >= 0.9 * len(powers), "%d losses in %d dark dumps" % (losses, len(powers))
+
+
 def check_coefficient_sets(sets, taps):
     for values in sets:
         assert len(values) == taps, "length %d" % len(values)
@@ -158,6 +180,15 @@ def test_pull_in():
     check_pull_in(model.LoopSettings(), -2048, 3.0)
 
 
+def test_loss_threshold():
+    for window in (16, 8, 4, 1):
+        settings = model.LoopSettings(window=window, loss_threshold=64 * window * window)
+        check_loss_threshold(settings, True)
+        check_loss_threshold(settings, False)
+    check_loss_threshold(model.LoopSettings(), True)
+    check_loss_threshold(model.LoopSettings(), False)
+
+
 def test_coefficient_sets():
     for taps in coefficients.TAPS_RANGE:
         check_coefficient_sets(coefficients.coefficient_sets(taps), taps)
@@ -176,6 +207,8 @@ BAD_INPUTS = [
     ("saturation", check_saturation, (2000, True)),
     ("search", check_search, (20.4, 34, True)),
     ("pull in", check_pull_in, (model.LoopSettings(kp_shift=12, ki_shift=20), 2048, 3.0)),
+    ("loss threshold near the noise", check_loss_threshold, (model.LoopSettings(loss_threshold=0x100), False)),
+    ("loss threshold above the pilot", check_loss_threshold, (model.LoopSettings(loss_threshold=0x100000), True)),
     ("coefficient sets", check_coefficient_sets, ([[0] * 30 + [2] * 5 + [0] * 30] * 3, 65)),
 ]
 

@@ -414,7 +414,7 @@ module axi_regs #(
       loop_window_q <= 5'd16;
       kp_shift <= KP_SHIFT_RESET;
       ki_shift <= KI_SHIFT_RESET;
-      loss_threshold <= 32'h00000100;
+      loss_threshold <= 32'h00004000;
       loss_count_q <= 8'd8;
       pilot_word <= '0;
       carrier0_word <= '0;

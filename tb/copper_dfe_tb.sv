@@ -470,7 +470,7 @@ module copper_dfe_tb;
     registers[1] = '{ADDR_IF_WORD, 32'h00400000, 32'h00FFFFFF};
     registers[2] = '{ADDR_SEARCH_THRESHOLD, 32'h00010000, 32'hFFFFFFFF};
     registers[3] = '{ADDR_LOOP_CONFIG, loop_config, 32'h001F1F1F};
-    registers[4] = '{ADDR_LOSS_THRESHOLD, 32'h00000100, 32'hFFFFFFFF};
+    registers[4] = '{ADDR_LOSS_THRESHOLD, 32'h00004000, 32'hFFFFFFFF};
     registers[5] = '{ADDR_LOSS_COUNT, 32'h00000008, 32'h000000FF};
     registers[6] = '{ADDR_PILOT_WORD, 32'h0, 32'h00FFFFFF};
     registers[7] = '{ADDR_CARRIER0_WORD, 32'h0, 32'h00FFFFFF};
