@@ -134,6 +134,14 @@ During reset the outputs behave as follows:
 
 The release is counted in ``clk_core`` edges, and the earliest AXI handshake comes at the ninth edge after ``rst_n`` rises, as set out edge by edge in *Copper-DFE ports and registers*, section Resets.
 
+Loop settings
+=============
+
+At their reset values the loop registers track a pilot of 16 LSB or more at the ADC (-30 dBFS) with a window of 16 samples, and a loss of lock is declared 8 dumps after the pilot goes.
+The testbench's drift run tracks, loses the lock and reacquires with these values, ``LOSS_THRESHOLD`` at 0x4000 among them.
+Software that sets a window of M samples in ``LOOP_CONFIG`` must also write ``LOSS_THRESHOLD`` as 64 M^2 before it sets ``CTRL.track_enable``, and for a weakest pilot of A LSB it writes (MA/2)^2 instead.
+The derivation, with the noise margin that bounds such a choice, is in *Copper-DFE specification*, section Loss threshold.
+
 Scan
 ====
 

@@ -130,7 +130,7 @@ address    name                  access  reset         content
 0x018      ``SEARCH_RESULT``     RO      0x00000000    see below
 0x01C      ``PEAK_POWER``        RO      0x00000000    31:0 peak power of the last search attempt
 0x020      ``LOOP_CONFIG``       RW      0x00060210    see below
-0x024      ``LOSS_THRESHOLD``    RW      0x00000100    31:0 least pilot power in lock
+0x024      ``LOSS_THRESHOLD``    RW      0x00004000    31:0 least pilot power in lock
 0x028      ``LOSS_COUNT``        RW      0x00000008    7:0 dumps below threshold for a loss (0 acts as 1)
 0x02C      ``PILOT_WORD``        RW      0x00000000    23:0 pilot NCO word
 0x030      ``CARRIER0_WORD``     RW      0x00000000    23:0 carrier 0 NCO word
@@ -197,6 +197,7 @@ bits   field           reset            meaning
 
 ``window`` reads back as written.
 A new window length applies from the next window, and new shifts from the next dump.
+The reset value of ``LOSS_THRESHOLD`` suits a window of 16 samples, and a window of M samples needs a threshold of 64 M^2 (*Copper-DFE specification*, section Loss threshold).
 
 ``COEF_SEL``
 

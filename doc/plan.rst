@@ -196,6 +196,52 @@ default       value
 Loss of lock is a power below ``LOSS_THRESHOLD`` on ``LOSS_COUNT`` consecutive dumps.
 It sets the sticky ``STATUS.loss_event`` and starts a search.
 
+Loss threshold
+--------------
+
+The threshold is set from the pilot and noise levels at the ADC, whose full scale is 512 LSB in amplitude (0 dBFS for a sine), through the gains of the path to the dump.
+A pilot of amplitude A LSB at the frequency of the word in use leaves the IF mixer at DC with a complex amplitude of A x 2047/128, about 16A, because the mixer scales by 2047/64 and only half of a real tone lands at DC.
+The halfbands pass DC with gains of 65,524/65,536 and 65,544/65,536, and the pilot mixer scales by 2047/4096, so in lock v has a magnitude of about 8A and SQ is near 0.
+A dump of M samples then gives SI of about 8MA, and the power after the shift by 4 is about (MA/2)^2.
+
+White ADC noise of sigma LSB rms leaves the IF mixer as complex noise of variance (2047/64)^2 sigma^2, spread evenly over the 2457.6 MHz band.
+A dump integrates only a narrow band around DC, where both halfbands have unit gain, so after the decimation by 4 the noise that counts is about 256 sigma^2 per z sample and 64 sigma^2 per v sample.
+The noise power of a dump therefore has a mean of about M sigma^2/4.
+It is the sum of two squared Gaussian parts, so a dump without pilot reaches a threshold T with a probability of exp(-4T/(M sigma^2)).
+
+==========================  ===========  ======================================
+quantity                    value        bench stimulus, M = 16
+==========================  ===========  ======================================
+pilot amplitude at the ADC  A            96 LSB (-14.5 dBFS)
+noise at the ADC            sigma        6 LSB rms (-35.6 dBFS)
+pilot power of a dump       (MA/2)^2     589,824 (588,601 with the exact gains)
+mean noise power of a dump  M sigma^2/4  144
+==========================  ===========  ======================================
+
+The threshold must lie well below the power of the weakest pilot that should keep the lock, and far enough above the noise that no dark dump reaches it, so that a loss is declared on the ``LOSS_COUNT``-th dump after the pilot goes.
+The reset value of 0x4000 (16,384) is the power of a pilot of 16 LSB (-30.1 dBFS) at M = 16, which is 15.6 dB under the bench's pilot.
+It is 114 times the bench's mean noise power, so a dark dump reaches it with a probability of about exp(-114), and the loss is declared after 8 dumps (0.21 us) for any noise up to 24 LSB rms, where that probability rises to 8e-4.
+A threshold near the noise does not serve.
+At 0x100 about 17% of the dark dumps at the bench's noise reach the threshold, so a loss takes about 20 dumps instead of 8, and at 10 LSB rms it takes about 750 dumps (20 us).
+
+For a shorter window the pilot power falls as M^2 and the noise power only as M.
+The same least pilot of 16 LSB then needs a threshold of 64 M^2, which software must program with the window.
+
+==========  ==================
+M           ``LOSS_THRESHOLD``
+==========  ==================
+16          0x4000
+8           0x1000
+4           0x400
+2           0x100
+1           0x40
+==========  ==================
+
+The margin over the noise shrinks with the window, and at M = 1 a dark dump at the bench's noise reaches 0x40 with a probability of 8e-4.
+The model's check of the threshold (``make model_check``) runs the bench's stimulus with and without light through the front end and the loop at M = 16, 8, 4 and 1 with these values.
+With light, no run of 8 dumps falls below the threshold, and in the dark a loss is declared at least 90% as often as once per 8 dumps.
+The same check rejects 0x100 in the dark and 0x100000 with light.
+
 Acquisition and tracking
 ========================
 
