@@ -2,7 +2,7 @@ module pilot_loop (
   input  logic               clk,
   input  logic               rst,
 
-  // control registers
+  // control registers, window 1 to 16 and loss_count 1 to 255 as the register block maps them
   input  logic               track_enable,
   input  logic               search_request,
   input  logic [23:0]        if_word,
@@ -198,7 +198,6 @@ module pilot_loop (
   assign v_valid = sample_pipe[3];
 
   // integrate and dump
-  logic [4:0]         window_length;
   logic [4:0]         window_count;
   logic signed [19:0] integral_i;
   logic signed [19:0] integral_q;
@@ -209,10 +208,9 @@ module pilot_loop (
   logic               dump_valid;
   logic               window_end;
 
-  assign window_length = (window == 5'd0 || window > 5'd16) ? 5'd16 : window;
   assign next_i = (window_count == 5'd0 ? 20'sd0 : integral_i) + 20'(v_i);
   assign next_q = (window_count == 5'd0 ? 20'sd0 : integral_q) + 20'(v_q);
-  assign window_end = window_count + 5'd1 >= window_length;
+  assign window_end = window_count + 5'd1 >= window;
 
   always_ff @(posedge clk) begin
     if (rst || handover) begin
@@ -318,9 +316,6 @@ module pilot_loop (
   logic [31:0] power;
   logic        power_valid;
   logic [7:0]  low_count;
-  logic [7:0]  low_limit;
-
-  assign low_limit = loss_count == 8'd0 ? 8'd1 : loss_count;
 
   always_ff @(posedge clk) begin
     power <= 32'(power_i) + 32'(power_q);
@@ -337,7 +332,7 @@ module pilot_loop (
       if (power_valid) begin
         if (power >= loss_threshold) begin
           low_count <= '0;
-        end else if (low_count + 8'd1 >= low_limit) begin
+        end else if (low_count + 8'd1 >= loss_count) begin
           low_count <= '0;
           loss_detected <= 1'b1;
         end else begin

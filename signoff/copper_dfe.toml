@@ -56,11 +56,6 @@ text = ["if (floor_re) begin", "if (floor_im) begin"]
 reason = "the floor case needs a last-stage input of -32768 against 32767, but every FFT value stays within the z bound of about 29,400, because each stage halves the sum and rotates the halved difference"
 
 [[coverage.exclude]]
-module = "pilot_loop"
-text = ["assign window_length = (window == 5'd0 || window > 5'd16) ? 5'd16 : window;", "assign low_limit = loss_count == 8'd0 ? 8'd1 : loss_count;"]
-reason = "axi_regs already maps a window field of 0 or above 16 to 16 and a LOSS_COUNT of 0 to 1, so the loop's own mapping never receives those values"
-
-[[coverage.exclude]]
 module = "search"
 text = ["end else if (start) begin"]
 reason = "the pilot loop raises start only while the search is idle and the twiddle table is loaded, and the table stays loaded through every soft reset, so every start launches at once and pending is never set"
