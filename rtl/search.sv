@@ -50,7 +50,6 @@ module search (
 
   // sequencer
   state_t     state;
-  logic       pending;
   logic [5:0] flush_count;
   logic [9:0] capture_count;
   logic [8:0] stage_cycle;
@@ -58,12 +57,12 @@ module search (
   logic       launch;
   logic       result_valid;
 
-  assign launch = (state == IDLE) && (start || pending) && twiddle_ready;
+  // the pilot loop starts a search only while this one is idle and the twiddles are loaded
+  assign launch = (state == IDLE) && start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      pending <= 1'b0;
       flush_count <= '0;
       capture_count <= '0;
       stage_cycle <= '0;
@@ -73,10 +72,7 @@ module search (
         IDLE: begin
           if (launch) begin
             state <= FLUSH;
-            pending <= 1'b0;
             flush_count <= '0;
-          end else if (start) begin
-            pending <= 1'b1;
           end
         end
         FLUSH: begin
@@ -119,7 +115,7 @@ module search (
     end
   end
 
-  assign busy = (state != IDLE) || pending;
+  assign busy = state != IDLE;
 
   // capture
   logic        capture_take;

@@ -57,10 +57,5 @@ reason = "the floor case needs a last-stage input of -32768 against 32767, but e
 
 [[coverage.exclude]]
 module = "search"
-text = ["end else if (start) begin"]
-reason = "the pilot loop raises start only while the search is idle and the twiddle table is loaded, and the table stays loaded through every soft reset, so every start launches at once and pending is never set"
-
-[[coverage.exclude]]
-module = "search"
 text = ["default: begin"]
 reason = "the state register holds one of the five named codes from reset on, so no input leads to the three unused codes"

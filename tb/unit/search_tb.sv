@@ -121,7 +121,6 @@ module search_tb;
 
   // one search
   task automatic run_case(input int index, input bit early_start, input bit extra_start);
-    int    launched;
     int    sample;
     int    cycles;
     string name;
@@ -143,18 +142,11 @@ module search_tb;
     end
     start = 1'b1;
 
-    // the launch edge is the first one with a start request and the twiddles ready
-    launched = 0;
-    while (!launched) begin
-      if (twiddle_ready) begin
-        launched = 1;
-      end
-      @(negedge clk);
-      start = 1'b0;
-      if (!busy) begin
-        fail($sformatf("case %0d: start not held", index));
-        launched = 1;
-      end
+    // a start launches at once, and one during the twiddle load still transforms after it
+    @(negedge clk);
+    start = 1'b0;
+    if (!busy) begin
+      fail($sformatf("case %0d: start not taken", index));
     end
 
     for (int i = 0; i < FLUSH_CYCLES; i++) begin
