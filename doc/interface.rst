@@ -282,14 +282,14 @@ e11   earliest write edge B for handshakes at e9
 ====  ==================================================================================
 
 The registers hold their reset values, the active coefficients are 0, the loop is IDLE and the mixer uses ``IF_WORD``.
-``STATUS.twiddle_ready`` rises about 260 ``axi_aclk`` cycles after e7.
+``STATUS.twiddle_ready`` rises about 260 ``axi_aclk`` cycles after e7, and again about 260 cycles after edge B' of a baseband soft reset, which reloads the table.
 
 Soft resets
 -----------
 
 Each soft reset bit in ``CTRL`` holds its part of the datapath in reset from the write's edge B while the bit is 1.
 Software clears it with a second write, whose edge B' ends the reset.
-The AXI slave, the registers, the coefficient store, the twiddle table and the clocks run through every soft reset, so the write that clears the bit completes normally, and an access in the first cycle after its response is served as usual.
+The AXI slave, the registers, the coefficient store and the clocks run through every soft reset, so the write that clears the bit completes normally, and an access in the first cycle after its response is served as usual.
 The shortest soft reset that two writes can make lasts three ``axi_aclk`` cycles, which always includes a ``frm_clk`` edge.
 
 .. list-table::

@@ -268,9 +268,9 @@ Clearing ``track_enable`` in TRACK returns the loop to IDLE at once, so ``STATUS
 Cleared during a search, it lets the running attempt finish, and the loop then returns to IDLE without a handover.
 
 The loop word crosses into the core domain through one capture register and is used by the phase accumulator on the next core cycle.
-The twiddle table is loaded after the pin reset by a sequencer from RTL constants in about 260 baseband cycles, after which ``STATUS.twiddle_ready`` is 1.
+The twiddle table is loaded by a sequencer from RTL constants in about 260 baseband cycles after the pin reset and after a baseband soft reset, which both reset the search, and ``STATUS.twiddle_ready`` is 1 once it is loaded.
 The FFT does not start before ``twiddle_ready``, which never delays a search because the first capture ends at least 1,088 cycles after the reset.
-Soft resets keep the table.
+The core and output soft resets keep the table.
 
 FFT schedule
 ------------
