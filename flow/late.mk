@@ -7,6 +7,10 @@ export CTS_DELAY_BUFFER CTS_DELAY_LIMIT FORWARD_CANDIDATES FORWARD_BUFFERS ROUTE
 PYTHON_EXE ?= python3
 VIEWS_DIR = $(BUILD_DIR)/views
 
+# sessions that only read the final database, which need few threads
+VIEW_THREADS = 4
+VIEW_RUN = THREADS=$(VIEW_THREADS) $(PNR) $(PNR_FLAGS) -threads $(VIEW_THREADS)
+
 LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/late_procs.tcl \
 	$(FUNC_SDC) $(SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
 
@@ -74,14 +78,14 @@ late_image: $(BUILD_DIR)/final.png
 # hand-off views: Liberty one corner a session, the LEF abstract with the first corner
 $(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/views.tcl $(LATE_COMMON)
 	VIEWS_DIR=$(VIEWS_DIR) TIMING_CORNERS=$* \
-	$(PNR_RUN) -log $(BUILD_DIR)/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
+	$(VIEW_RUN) -log $(BUILD_DIR)/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
 	|| { tail -30 $(BUILD_DIR)/views_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_$(firstword $(VIEW_CORNERS)).lib
 
+VIEW_SDCS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-	$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
-	$(foreach mode,func shift,$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+	$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds $(VIEW_SDCS)
 
 $(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/12_final.odb
 	@mkdir -p $(VIEWS_DIR)
@@ -95,9 +99,18 @@ $(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(BUILD_DIR)/12_final.%.$(firstword $(TIMING_CORNERS)).timing.txt
+# constraints of each mode at each corner, with the port budgets resolved to plain delays
+define view_sdc
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/view_sdc.tcl $(3) $(LATE_COMMON)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(BUILD_DIR)/final_$*.$(firstword $(TIMING_CORNERS)).sdc $@
+	REPORT_MODE=$(1) REPORT_SDC=$(3) TIMING_CORNERS=$(2) VIEWS_DIR=$(VIEWS_DIR) \
+	$$(VIEW_RUN) -log $(BUILD_DIR)/views_$(1)_$(2).log $(FLOW_DIR)/view_sdc.tcl > /dev/null 2>&1 \
+	|| { tail -30 $(BUILD_DIR)/views_$(1)_$(2).log; exit 1; }
+	@grep -E "^views:" $(BUILD_DIR)/views_$(1)_$(2).log
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,func,$(corner),$(FUNC_SDC))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,shift,$(corner),$(SHIFT_SDC))))
 
 views: $(VIEW_FILES)
 
