@@ -14,7 +14,7 @@ VIEW_RUN = THREADS=$(VIEW_THREADS) $(PNR) $(PNR_FLAGS) -threads $(VIEW_THREADS)
 LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/late_procs.tcl \
 	$(FUNC_SDC) $(SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
 
-.PHONY: cts global_route detail_route eco final final_reports gds late_image views clean_late
+.PHONY: cts global_route detail_route eco final final_reports gds late_image views read_views read_views_bad clean_late
 
 cts: $(BUILD_DIR)/8_cts.odb
 global_route: $(BUILD_DIR)/9_global_route.odb
@@ -113,6 +113,17 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,func,$(corner),$(FUNC_SD
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,shift,$(corner),$(SHIFT_SDC))))
 
 views: $(VIEW_FILES)
+
+# one reading of each view as delivered, as the chip team reads it; READ_VIEWS_DIR names another copy
+READ_VIEWS_DIR ?= $(VIEWS_DIR)
+
+READ_ENV = PNR="$(PNR)" PNR_FLAGS="$(PNR_FLAGS)" THREADS=$(VIEW_THREADS) PYTHON_EXE=$(PYTHON_EXE)
+
+read_views:
+	$(READ_ENV) scripts/read_views.sh $(READ_VIEWS_DIR) $(BUILD_DIR)/read_views.log
+
+read_views_bad:
+	$(READ_ENV) tests/read_views_bad.sh $(READ_VIEWS_DIR)
 
 clean: clean_late
 clean_late:
