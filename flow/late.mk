@@ -14,7 +14,7 @@ VIEW_RUN = THREADS=$(VIEW_THREADS) $(PNR) $(PNR_FLAGS) -threads $(VIEW_THREADS)
 LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/late_procs.tcl \
 	$(FUNC_SDC) $(SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
 
-.PHONY: cts global_route detail_route eco final final_reports gds late_image views read_views read_views_bad clean_late
+.PHONY: cts global_route detail_route eco final final_reports gds late_image views cross_ratio cross_ratio_bad read_views read_views_bad clean_late
 
 cts: $(BUILD_DIR)/8_cts.odb
 global_route: $(BUILD_DIR)/9_global_route.odb
@@ -113,6 +113,24 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,func,$(corner),$(FUNC_SD
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,shift,$(corner),$(SHIFT_SDC))))
 
 views: $(VIEW_FILES)
+
+# cross-ratio paths in func, one session a corner, from the final database and its parasitics
+CROSS_RATIO_TABLES = $(foreach corner,$(TIMING_CORNERS),$(BUILD_DIR)/cross_ratio.$(corner).tsv)
+
+$(BUILD_DIR)/cross_ratio.%.tsv: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/cross_ratio.tcl $(LATE_COMMON)
+	TIMING_CORNERS=$* CROSS_RATIO_TSV=$@ $(VIEW_RUN) -log $(BUILD_DIR)/cross_ratio.$*.log $(FLOW_DIR)/cross_ratio.tcl \
+		> /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/cross_ratio.$*.log; rm -f $@; exit 1; }
+	@grep -E "^cross: $* [0-9]+" $(BUILD_DIR)/cross_ratio.$*.log
+
+$(BUILD_DIR)/cross_ratio.txt: $(CROSS_RATIO_TABLES) scripts/cross_ratio.py
+	python3 scripts/cross_ratio.py $@ $(CROSS_RATIO_TABLES) \
+		--source "$(BUILD_DIR)/12_final.odb with $(foreach corner,$(TIMING_CORNERS),$(BUILD_DIR)/final_$(corner).spef)" \
+		|| { rm -f $@; exit 1; }
+
+cross_ratio: $(BUILD_DIR)/cross_ratio.txt
+
+cross_ratio_bad: $(CROSS_RATIO_TABLES)
+	tests/cross_ratio_bad.sh $(CROSS_RATIO_TABLES)
 
 # one reading of each view as delivered, as the chip team reads it; READ_VIEWS_DIR names another copy
 READ_VIEWS_DIR ?= $(VIEWS_DIR)

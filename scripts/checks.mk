@@ -28,7 +28,7 @@ scan_shift_bad:
 targets:
 	TARGETS_DEF=$(FINAL_DEF) $(CHECK_ENV) $(PNR) $(PNR_FLAGS) scripts/targets.tcl \
 		> $(BUILD_DIR)/targets.log 2>&1; status=$$?; \
-	grep -E '^(CHECK|NOTE|CHECKS)' $(BUILD_DIR)/targets.log; cat $(BUILD_DIR)/cross_ratio.txt; exit $$status
+	grep -E '^(CHECK|NOTE|CHECKS)' $(BUILD_DIR)/targets.log; exit $$status
 
 targets_bad:
 	$(CHECK_ENV) tests/targets_bad.sh $(FINAL_DEF)

@@ -191,44 +191,6 @@ if {[info exists env(TARGETS_MODE)]} {
         }
     }
 
-    # worst slack of each cross-ratio direction, between registers and macros: port paths hold port budgets,
-    # which are timed against a clock of their own choosing, so they are left out
-    # the path's pins run from the endpoint back through the data to the launching clock
-    proc data_start {path} {
-        set start ""
-        foreach pin [[$path path] pins] {
-            if {[sta::is_clock $pin]} break
-            set start $pin
-        }
-        return $start
-    }
-    proc inside {path} {
-        set start [data_start $path]
-        expr {$start ne "" && ![$start is_top_level_port] && ![[$path pin] is_top_level_port]}
-    }
-    if {$mode eq "func"} {
-        foreach {from to} {clk_core clk_bb clk_bb clk_core clk_core clk_out clk_out clk_core clk_bb clk_out clk_out clk_bb} {
-            foreach {check_kind delay} {setup max hold min} {
-                set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
-                    -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
-                set worst ""
-                foreach path $paths {
-                    if {[inside $path]} {
-                        set worst $path
-                        break
-                    }
-                }
-                if {$worst ne ""} {
-                    set slack [ps [sta::time_sta_ui [$worst slack]]]
-                    set start [get_full_name [data_start $worst]]
-                    set endpoint [get_full_name [$worst pin]]
-                    puts "CROSS $from $to $corner $check_kind $slack [regsub -all {\s} $start->$endpoint _]"
-                } else {
-                    puts "CROSS $from $to $corner $check_kind none -"
-                }
-            }
-        }
-    }
     puts "SESSION $tag done"
     exit 0
 }
@@ -255,7 +217,6 @@ foreach {mode sdc} $modes {
         lappend running $mode $corner $log [open |[list sh -c $command [info nameofexecutable] $script $log] r]
     }
 }
-set cross {}
 foreach {mode corner log channel} $running {
     catch {close $channel}
     set stream [open $log]
@@ -265,8 +226,6 @@ foreach {mode corner log channel} $running {
         if {[string match "CHECK *" $line] || [string match "NOTE *" $line]} {
             puts $line
             if {[string match "* FAIL" $line]} { incr failures }
-        } elseif {[string match "CROSS *" $line]} {
-            lappend cross [lrange $line 1 end]
         }
     }
     set done [string match "*SESSION $mode.$corner done*" $text]
@@ -315,62 +274,6 @@ if {$latency eq ""} {
 } else {
     check loop_latency_cycles $latency 96 [expr {$latency <= 96}]
 }
-
-# cross-ratio table; out->core and out->bb carry no path by design
-set expected {
-    clk_core clk_bb "halfband pairs, status"
-    clk_bb clk_core "frequency word, history words, coefficients, soft resets"
-    clk_core clk_out "FIR results"
-    clk_bb clk_out "lane enables, output reset"
-}
-set table [file join $build cross_ratio.txt]
-set stream [open $table w]
-set header [format "%-20s %10s %10s %10s %10s  %s" direction "SS setup" "SS hold" "FF setup" "FF hold" "paths"]
-puts $stream "Cross-ratio path groups, worst slack in ps (func mode; [expr {$parasitics eq "placement" ? "placement estimates" : "extracted parasitics"}])"
-puts $stream "Layout: $def_file"
-puts $stream ""
-puts $stream $header
-foreach {from to} {clk_core clk_bb clk_bb clk_core clk_core clk_out clk_out clk_core clk_bb clk_out clk_out clk_bb} {
-    set row [list]
-    set found 0
-    set read_all 1
-    foreach corner $corners {
-        foreach kind {setup hold} {
-            set cell "unread"
-            foreach item $cross {
-                lassign $item a b c k slack
-                if {$a eq $from && $b eq $to && $c eq $corner && $k eq $kind} {
-                    set cell [expr {$slack eq "none" ? "no path" : $slack}]
-                }
-            }
-            if {$cell eq "unread"} { set read_all 0 }
-            if {$cell ni {"no path" unread}} { set found 1 }
-            lappend row $cell
-        }
-    }
-    set wanted 0
-    set content "none expected"
-    foreach {a b what} $expected {
-        if {$a eq $from && $b eq $to} { set wanted 1; set content $what }
-    }
-    puts $stream [format "%-20s %10s %10s %10s %10s  %s" "$from->$to" {*}$row $content]
-
-    set worst [tcl::mathfunc::min {*}[lmap cell $row { expr {[string is double -strict $cell] ? $cell : 1e9} }]]
-    set ok [expr {$read_all && ($found || !$wanted) && $worst >= 0}]
-    if {!$read_all} {
-        set value unread
-    } elseif {!$found} {
-        set value no_path
-    } else {
-        set value [ps $worst]ps
-    }
-    check cross_ratio.$from->$to $value [expr {$wanted ? "path,slack>=0" : "slack>=0_if_any"}] $ok
-}
-close $stream
-puts ""
-set stream [open $table]
-puts -nonewline [read $stream]
-close $stream
 
 puts "CHECKS [expr {$failures ? "FAIL" : "PASS"}] $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -24,7 +24,7 @@ status=0
   TARGETS_MODES=none $runner scripts/targets.tcl) > "$work/run.log" 2>&1 || status=$?
 
 missed=0
-for item in slvt_share_pct loop_latency_cycles session.func.SS cross_ratio.clk_core-\>clk_bb; do
+for item in slvt_share_pct loop_latency_cycles session.func.SS; do
   line="$(grep -F "CHECK $item " "$work/run.log" || true)"
   if [[ "$line" == *" FAIL" ]]; then
     echo "caught: $line"
