@@ -2,12 +2,12 @@
 # project's own checks of what the command does not measure
 
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(TOP)
-SIGNOFF_CHECKS = targets scan_shift loop_latency xprop
+SIGNOFF_CHECKS = targets scan_shift loop_latency xprop read_views
 
 .PHONY: signoff signoff_checks
 
 signoff:
-	$(MAKE) --no-print-directory final gds late_image views
+	$(MAKE) --no-print-directory final gds late_image views cross_ratio
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
