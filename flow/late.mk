@@ -14,7 +14,7 @@ VIEW_RUN = THREADS=$(VIEW_THREADS) $(PNR) $(PNR_FLAGS) -threads $(VIEW_THREADS)
 LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/late_procs.tcl \
 	$(FUNC_SDC) $(SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
 
-.PHONY: cts global_route detail_route eco final final_reports gds late_image views cross_ratio cross_ratio_bad read_views read_views_bad clean_late
+.PHONY: cts global_route detail_route eco final final_reports gds late_image handoff_image views cross_ratio cross_ratio_bad read_views read_views_bad clean_late
 
 cts: $(BUILD_DIR)/8_cts.odb
 global_route: $(BUILD_DIR)/9_global_route.odb
@@ -74,6 +74,17 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/image.tcl
 	openroad -exit -no_init -log $(BUILD_DIR)/final.image.log $(FLOW_DIR)/image.tcl > /dev/null 2>&1
 
 late_image: $(BUILD_DIR)/final.png
+
+# hand-off picture: units, SRAMs and pins, without the routing
+$(BUILD_DIR)/handoff_cells.tsv: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/handoff_cells.tcl
+	HANDOFF_CELLS=$@ $(VIEW_RUN) -log $(BUILD_DIR)/handoff_image.log $(FLOW_DIR)/handoff_cells.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(BUILD_DIR)/handoff_image.log; rm -f $@; exit 1; }
+	@grep -E "^image: [0-9]+ cells" $(BUILD_DIR)/handoff_image.log
+
+$(BUILD_DIR)/handoff.png: $(BUILD_DIR)/handoff_cells.tsv scripts/handoff_image.py
+	$(PYTHON_EXE) scripts/handoff_image.py $< $@ --width 1200
+
+handoff_image: $(BUILD_DIR)/handoff.png
 
 # hand-off views: Liberty one corner a session, the LEF abstract with the first corner
 $(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/views.tcl $(LATE_COMMON)

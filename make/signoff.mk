@@ -7,7 +7,7 @@ SIGNOFF_CHECKS = targets scan_shift loop_latency xprop read_views
 .PHONY: signoff signoff_checks
 
 signoff:
-	$(MAKE) --no-print-directory final gds late_image views cross_ratio
+	$(MAKE) --no-print-directory final gds late_image handoff_image views cross_ratio
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
