@@ -94,7 +94,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/views.tcl $(LAT
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_$(firstword $(VIEW_CORNERS)).lib
 
-VIEW_SDCS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+VIEW_SDCS = $(foreach mode,func shift abstract,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
 	$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds $(VIEW_SDCS)
 
@@ -122,6 +122,11 @@ endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,func,$(corner),$(FUNC_SDC))))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,shift,$(corner),$(SHIFT_SDC))))
+
+# the abstract's constraints come out of the func session of their corner
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_abstract_$(corner).sdc): $(VIEWS_DIR)/$(TOP)_abstract_%.sdc: \
+		$(VIEWS_DIR)/$(TOP)_func_%.sdc
+	@test -f $@
 
 views: $(VIEW_FILES)
 

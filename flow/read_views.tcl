@@ -19,6 +19,44 @@ proc view {name} {
     return $file
 }
 
+# check_setup's findings, and the endpoints that it finds unconstrained, other than a port that
+# carries a clock or an end that a path delay bounds (rst_n)
+proc stray_endpoints {tag} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    with_output_to_variable setup_check {check_setup -verbose}
+    set section ""
+    set stray {}
+    foreach line [split [string trim $setup_check] \n] {
+        if {[regexp {^Warning: (.*)$} $line -> section]} {
+            puts "READ sdc $tag: $section"
+        } elseif {[string trim $line] in $clock_ports} {
+            puts "READ   [string trim $line], a clock port"
+        } elseif {[string match "*unconstrained endpoint*" $section]} {
+            set name [string trim $line]
+            set end [get_pins -quiet $name]
+            if {![llength $end]} {
+                set end [get_ports -quiet $name]
+            }
+            if {![llength $end] || ![llength [find_timing_paths -to $end -group_path_count 1]]} {
+                lappend stray $name
+            } else {
+                puts "READ   $name, bounded by a path delay"
+            }
+        } elseif {[string trim $line] ne ""} {
+            puts "READ   [string trim $line]"
+        }
+    }
+    if {[llength $stray]} {
+        puts "READ sdc $tag: [llength $stray] unconstrained endpoints that carry no clock, [lrange $stray 0 4] ..."
+    }
+    return $stray
+}
+
 proc um {dbu} {
     format %.3f [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
@@ -97,6 +135,63 @@ if {$part eq "abstract"} {
     exit 0
 }
 
+# the abstract timed at one corner with its constraints, in a netlist that holds the block alone
+if {$part eq "abstract_timing"} {
+    set corner $env(READ_CORNER)
+    step "LEF abstract" {
+        read_lef [view $top.lef]
+    }
+    step "Liberty $corner" {
+        read_liberty [view ${top}_$corner.lib]
+    }
+    set directions {}
+    set msb {}
+    foreach pin [get_lib_pins ${top}_$corner/$top/*] {
+        set name [get_name $pin]
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> name index]} {
+            dict set msb $name [expr {[dict exists $msb $name] ? max($index, [dict get $msb $name]) : $index}]
+        }
+        dict set directions $name [get_property $pin direction]
+    }
+    set netlist [file tempfile path .v]
+    puts $netlist "module ${top}_chip ([join [dict keys $directions] {, }]);"
+    dict for {name direction} $directions {
+        set range [expr {[dict exists $msb $name] ? "\[[dict get $msb $name]:0\] " : ""}]
+        puts $netlist "  $direction $range$name;"
+    }
+    puts $netlist "  $top u_block ([join [lmap name [dict keys $directions] { format ".%s(%s)" $name $name }] {, }]);"
+    puts $netlist "endmodule"
+    close $netlist
+    step "netlist of the block alone" {
+        read_verilog $path
+        link_design ${top}_chip
+    }
+    file delete $path
+    step "SDC abstract $corner" {
+        read_sdc [view ${top}_abstract_$corner.sdc]
+    }
+    set clocks [lmap clock [all_clocks] { format "%s %.1f" [get_name $clock] [get_property $clock period] }]
+    puts "READ abstract $corner: clocks [join $clocks {, }]"
+    set stray [stray_endpoints "abstract $corner"]
+    foreach {kind delay} {setup max hold min} {
+        foreach {label through} {inputs -from outputs -to} {
+            set ports [expr {$label eq "inputs" ? [all_inputs] : [all_outputs]}]
+            set paths [find_timing_paths $through $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+            if {![llength $paths]} continue
+            set path [lindex $paths 0]
+            set port [expr {$label eq "inputs" ? [lindex [[$path path] pins] end] : [$path pin]}]
+            puts [format "READ timing abstract %s %-5s %-7s worst %9.1f ps at %s" $corner $kind $label \
+                [sta::time_sta_ui [$path slack]] [get_full_name $port]]
+        }
+    }
+    if {![llength $clocks] || [llength $stray]} {
+        puts "READ FAIL abstract $corner: constraints incomplete"
+        exit 1
+    }
+    puts "READ abstract timing $corner done"
+    exit 0
+}
+
 # flat: the routed netlist with the cells' views, the corner's parasitics and one mode's constraints
 set corner $env(READ_CORNER)
 set mode $env(READ_MODE)
@@ -158,28 +253,7 @@ puts "READ spef $tag: $unannotated drivers with loads lack parasitics, [expr {$l
 
 set clocks [lmap clock [all_clocks] { format "%s %.1f" [get_name $clock] [get_property $clock period] }]
 puts "READ sdc $tag: clocks [join $clocks {, }]"
-# an endpoint left unconstrained must be a port on which a clock is defined
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-with_output_to_variable setup_check {check_setup -verbose}
-set section ""
-set stray {}
-foreach line [split [string trim $setup_check] \n] {
-    if {[regexp {^Warning: (.*)$} $line -> section]} {
-        puts "READ sdc $tag: $section"
-    } elseif {[string match "*unconstrained endpoint*" $section] && [string trim $line] ni $clock_ports} {
-        lappend stray [string trim $line]
-    } elseif {[string trim $line] ne ""} {
-        puts "READ   [string trim $line]"
-    }
-}
-if {[llength $stray]} {
-    puts "READ sdc $tag: [llength $stray] unconstrained endpoints that carry no clock, [lrange $stray 0 4] ..."
-}
+set stray [stray_endpoints $tag]
 
 # timing summary, worst slack per clock group; a path's pins run from its end back to the clock
 proc start_pin {path} {

@@ -31,6 +31,10 @@ export READ_VIEWS_DIR="$views"
 run "LEF and Liberty, corners $corners" "READ abstract done" \
   env READ_PART=abstract READ_CORNERS="$corners" $runner flow/read_views.tcl
 for corner in $corners; do
+  run "LEF, Liberty $corner and SDC abstract $corner, the block alone" "READ abstract timing $corner done" \
+    env READ_PART=abstract_timing READ_CORNER="$corner" $runner flow/read_views.tcl
+done
+for corner in $corners; do
   for mode in func shift; do
     run "netlist, SPEF $corner, SDC $mode" "READ flat $mode $corner done" \
       env READ_PART=flat READ_CORNER="$corner" READ_MODE="$mode" $runner flow/read_views.tcl

@@ -15,7 +15,7 @@ cut_bytes() { head -c $(($(stat -c %s "$1") / 2)) "$1"; }
 cut_lines() { head -n $(($(wc -l < "$1") * 2 / 3)) "$1"; }
 
 missed=0
-for case in "${top}_ss.spef bytes" "${top}_ff.spef lines" "${top}_func_ss.sdc lines" "${top}.v lines" \
+for case in "${top}_ss.spef bytes" "${top}_ff.spef lines" "${top}_func_ss.sdc lines" "${top}_abstract_ff.sdc lines" "${top}.v lines" \
   "${top}_ff.lib bytes" "${top}.lef lines" "${top}.gds bytes"; do
   read -r file how <<< "$case"
   copy="$work/${file}_$how"
