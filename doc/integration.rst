@@ -14,23 +14,45 @@ Hand-off views
 ``make signoff`` builds the same views and then runs the sign-off command and the project's own checks on them.
 The views are placed in ``build/views/``, or under ``$(BUILD_DIR)/views/`` when another build folder is given.
 
-=================================================  ================================================================
-file                                               content
-=================================================  ================================================================
-``copper_dfe.gds``                                 layout, streamed from the final DEF with the cell layouts merged
-``copper_dfe.lef``                                 abstract with the outline, the pins and the blockages
-``copper_dfe_ss.lib``, ``copper_dfe_ff.lib``       timing model of the functional mode, one per corner
-``copper_dfe.v``                                   routed netlist, written from the final database
-``copper_dfe_ss.spef``, ``copper_dfe_ff.spef``     extracted parasitics, one per corner
-``copper_dfe_func.sdc``, ``copper_dfe_shift.sdc``  block constraints, one per mode
-=================================================  ================================================================
+==============================================================  ================================================================
+file                                                            content
+==============================================================  ================================================================
+``copper_dfe.gds``                                              layout, streamed from the final DEF with the cell layouts merged
+``copper_dfe.lef``                                              abstract with the outline, the pins and the blockages
+``copper_dfe_ss.lib``, ``copper_dfe_ff.lib``                    timing model of the functional mode, one per corner
+``copper_dfe_abstract_ss.sdc``, ``copper_dfe_abstract_ff.sdc``  constraints at the block's pins for the LEF and Liberty
+``copper_dfe.v``                                                routed netlist, written from the final database
+``copper_dfe_ss.spef``, ``copper_dfe_ff.spef``                  extracted parasitics, one per corner
+``copper_dfe_func_ss.sdc``, ``copper_dfe_func_ff.sdc``          block constraints of ``func`` for the netlist and SPEF
+``copper_dfe_shift_ss.sdc``, ``copper_dfe_shift_ff.sdc``        block constraints of ``shift`` for the netlist and SPEF
+==============================================================  ================================================================
+
+Each file named for a corner goes with the other files of that corner, and no SDC needs the sign-off command's helper script.
+The block can be read in two ways:
+
+* At the chip's top level the block is its LEF and Liberty, in which no inner pin exists. The abstract SDC of the same corner names only ports and the clocks on them: ``clk_core``, and ``axi_aclk`` and ``frm_clk`` as clocks divided by 2 and 4 from ``clk_core`` on their own ports.
+* Timed flat, the block is its netlist with the SPEF of one corner and the SDC of one mode at that corner, which defines ``clk_bb`` and ``clk_out`` on the outputs of the clock muxes as the flow does.
 
 The Liberty models are written from the functional constraints with propagated clocks and the routed parasitics of their corner.
 They leave out the driving cell assumed at the block inputs, because it would be counted into every arc and make hold at the top look better than it is.
 The chip's own drivers therefore time the block inputs.
 No model is written for the shift mode.
-The SDC of each mode is the one the final timing session wrote at the slow corner, with propagated clocks.
-In it the mean clock arrival, from which the port budgets count, appears as a reference pin on one register of the domain, so the file applies to the block netlist with its SPEF and not to the Liberty model at the chip's top level.
+
+The port budgets count from the mean clock arrival at the domain's registers, which the flow's constraints take as the clock arrival at one register near the mean (a reference pin).
+In the views each budget is resolved, at its corner, into a plain ``set_input_delay`` or ``set_output_delay`` with ``-source_latency_included``, so that it counts from the clock edge at the ``clk_core`` port.
+An input's latest and an output's hold value take the reference register's late arrival, and an input's earliest and an output's setup value its early arrival.
+An output path also has a reconvergence credit for the clock path that it shares with the reference register, and each output's credit is added into its delay.
+Timed on the netlist and SPEF, the views therefore give the port paths the slack that the flow's own constraints give them on the same parasitics.
+The abstract SDC carries the same delays, against ``axi_aclk`` and ``frm_clk`` in place of ``clk_bb`` and ``clk_out``.
+The Liberty relates every arc to ``clk_core``, while the AXI and framer registers take only every second and fourth ``clk_core`` edge, so the abstract SDC gives those ports multicycle paths of 2 and 4 (hold 1 and 3) and the AXI inputs the setup uncertainty of ``clk_bb``.
+The Liberty has no arc to the forwarded clock ports, so their arrival is given as the source latency of ``axi_aclk`` and ``frm_clk``.
+Its delay arcs carry no on-chip variation derate, unlike its setup and hold arcs, so the abstract SDC derates the block's cell by 5% early and late.
+
+``make read_views`` reads each view once as the chip team would and writes ``build/read_views.log``.
+The place-and-route tool loads the LEF with the Liberty of both corners and checks that their ports agree, times the abstract with its SDC in a netlist that holds the block alone, and times the netlist with each corner's SPEF and each mode's SDC.
+KLayout reads the GDS and reports its top cell, extent and layers.
+The target fails when a view does not read, a loaded net has no parasitics or an endpoint is left unconstrained.
+``make cross_ratio`` writes ``build/cross_ratio.txt``, the worst setup and hold slack between ``clk_core``, ``clk_bb`` and ``clk_out`` at both corners, with the kinds of paths that cross in each direction.
 
 Outline and pins
 ================
@@ -158,6 +180,6 @@ Not delivered or not verified
 * ASAP7 has no LVS deck. The sign-off LVS holds each cell to its library layout and traces the metal and vias of the GDS to every pin, supplies included, and extracts no devices.
 * The SRAMs have no GDS. They stand in the block GDS as black boxes, and the chip must merge their layouts and check them.
 * Views are written for the slow and fast corners only, and the Liberty models cover only the functional mode.
-* No run on record has built the views or read them back at a level above the block.
+* No run on record has placed the block in a chip. ``make read_views`` times the abstract only in a netlist that holds the block alone, with no load or driver at its ports.
 * The failures of r02 and the changes that followed them are listed in *r02: first routed layout and the first whole sign-off run*, and no later whole run is on record.
 * Insertion delays, forwarded clock offsets, slack and IR drop of the hand-off are in the README's table.
