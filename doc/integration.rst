@@ -27,7 +27,7 @@ file                                                            content
 ``copper_dfe_shift_ss.sdc``, ``copper_dfe_shift_ff.sdc``        block constraints of ``shift`` for the netlist and SPEF
 ==============================================================  ================================================================
 
-Each file named for a corner goes with the other files of that corner, and no SDC needs the sign-off command's helper script.
+Each file named for a corner goes with the other files of that corner, and no SDC sources /opt/signoff/sdc.tcl, which the flow's constraints use for the port budgets.
 The block can be read in two ways:
 
 * At the chip's top level the block is its LEF and Liberty, in which no inner pin exists. The abstract SDC of the same corner names only ports and the clocks on them: ``clk_core``, and ``axi_aclk`` and ``frm_clk`` as clocks divided by 2 and 4 from ``clk_core`` on their own ports.
