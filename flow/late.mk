@@ -14,7 +14,8 @@ VIEW_RUN = THREADS=$(VIEW_THREADS) $(PNR) $(PNR_FLAGS) -threads $(VIEW_THREADS)
 LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/late_procs.tcl \
 	$(FUNC_SDC) $(SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
 
-.PHONY: cts global_route detail_route eco final final_reports gds late_image handoff_image views cross_ratio cross_ratio_bad read_views read_views_bad clean_late
+.PHONY: cts global_route detail_route eco final final_reports gds late_image handoff_image views \
+	cross_ratio cross_ratio_bad read_views read_views_bad clean_late
 
 cts: $(BUILD_DIR)/8_cts.odb
 global_route: $(BUILD_DIR)/9_global_route.odb
@@ -161,4 +162,5 @@ read_views_bad:
 
 clean: clean_late
 clean_late:
-	rm -rf $(BUILD_DIR)/1[0-9]_* $(BUILD_DIR)/final* $(BUILD_DIR)/views*
+	rm -rf $(BUILD_DIR)/1[0-9]_* $(BUILD_DIR)/final* $(BUILD_DIR)/views* $(BUILD_DIR)/handoff* \
+		$(BUILD_DIR)/cross_ratio* $(BUILD_DIR)/read_views.log
