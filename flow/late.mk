@@ -7,10 +7,15 @@ export CTS_DELAY_BUFFER CTS_DELAY_LIMIT FORWARD_CANDIDATES FORWARD_BUFFERS ROUTE
 PYTHON_EXE ?= python3
 VIEWS_DIR = $(BUILD_DIR)/views
 
+# sessions that only read the final database, which need few threads
+VIEW_THREADS = 4
+VIEW_RUN = THREADS=$(VIEW_THREADS) $(PNR) $(PNR_FLAGS) -threads $(VIEW_THREADS)
+
 LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/late_procs.tcl \
 	$(FUNC_SDC) $(SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
 
-.PHONY: cts global_route detail_route eco final final_reports gds late_image views clean_late
+.PHONY: cts global_route detail_route eco final final_reports gds late_image handoff_image views \
+	cross_ratio cross_ratio_bad read_views read_views_bad clean_late
 
 cts: $(BUILD_DIR)/8_cts.odb
 global_route: $(BUILD_DIR)/9_global_route.odb
@@ -71,17 +76,28 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/image.tcl
 
 late_image: $(BUILD_DIR)/final.png
 
+# hand-off picture: units, SRAMs and pins, without the routing
+$(BUILD_DIR)/handoff_cells.tsv: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/handoff_cells.tcl
+	HANDOFF_CELLS=$@ $(VIEW_RUN) -log $(BUILD_DIR)/handoff_image.log $(FLOW_DIR)/handoff_cells.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(BUILD_DIR)/handoff_image.log; rm -f $@; exit 1; }
+	@grep -E "^image: [0-9]+ cells" $(BUILD_DIR)/handoff_image.log
+
+$(BUILD_DIR)/handoff.png: $(BUILD_DIR)/handoff_cells.tsv scripts/handoff_image.py
+	$(PYTHON_EXE) scripts/handoff_image.py $< $@ --width 1200
+
+handoff_image: $(BUILD_DIR)/handoff.png
+
 # hand-off views: Liberty one corner a session, the LEF abstract with the first corner
 $(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/views.tcl $(LATE_COMMON)
 	VIEWS_DIR=$(VIEWS_DIR) TIMING_CORNERS=$* \
-	$(PNR_RUN) -log $(BUILD_DIR)/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
+	$(VIEW_RUN) -log $(BUILD_DIR)/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
 	|| { tail -30 $(BUILD_DIR)/views_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_$(firstword $(VIEW_CORNERS)).lib
 
+VIEW_SDCS = $(foreach mode,func shift abstract,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-	$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
-	$(foreach mode,func shift,$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+	$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds $(VIEW_SDCS)
 
 $(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/12_final.odb
 	@mkdir -p $(VIEWS_DIR)
@@ -95,12 +111,56 @@ $(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(BUILD_DIR)/12_final.%.$(firstword $(TIMING_CORNERS)).timing.txt
+# constraints of each mode at each corner, with the port budgets resolved to plain delays
+define view_sdc
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/view_sdc.tcl $(3) $(LATE_COMMON)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(BUILD_DIR)/final_$*.$(firstword $(TIMING_CORNERS)).sdc $@
+	REPORT_MODE=$(1) REPORT_SDC=$(3) TIMING_CORNERS=$(2) VIEWS_DIR=$(VIEWS_DIR) \
+	$$(VIEW_RUN) -log $(BUILD_DIR)/views_$(1)_$(2).log $(FLOW_DIR)/view_sdc.tcl > /dev/null 2>&1 \
+	|| { tail -30 $(BUILD_DIR)/views_$(1)_$(2).log; exit 1; }
+	@grep -E "^views:" $(BUILD_DIR)/views_$(1)_$(2).log
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,func,$(corner),$(FUNC_SDC))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,shift,$(corner),$(SHIFT_SDC))))
+
+# the abstract's constraints come out of the func session of their corner
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_abstract_$(corner).sdc): $(VIEWS_DIR)/$(TOP)_abstract_%.sdc: \
+		$(VIEWS_DIR)/$(TOP)_func_%.sdc
+	@test -f $@
 
 views: $(VIEW_FILES)
 
+# cross-ratio paths in func, one session a corner, from the final database and its parasitics
+CROSS_RATIO_TABLES = $(foreach corner,$(TIMING_CORNERS),$(BUILD_DIR)/cross_ratio.$(corner).tsv)
+
+$(BUILD_DIR)/cross_ratio.%.tsv: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/cross_ratio.tcl $(LATE_COMMON)
+	TIMING_CORNERS=$* CROSS_RATIO_TSV=$@ $(VIEW_RUN) -log $(BUILD_DIR)/cross_ratio.$*.log $(FLOW_DIR)/cross_ratio.tcl \
+		> /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/cross_ratio.$*.log; rm -f $@; exit 1; }
+	@grep -E "^cross: $* [0-9]+" $(BUILD_DIR)/cross_ratio.$*.log
+
+$(BUILD_DIR)/cross_ratio.txt: $(CROSS_RATIO_TABLES) scripts/cross_ratio.py
+	python3 scripts/cross_ratio.py $@ $(CROSS_RATIO_TABLES) \
+		--source "$(BUILD_DIR)/12_final.odb with $(foreach corner,$(TIMING_CORNERS),$(BUILD_DIR)/final_$(corner).spef)" \
+		|| { rm -f $@; exit 1; }
+
+cross_ratio: $(BUILD_DIR)/cross_ratio.txt
+
+cross_ratio_bad: $(CROSS_RATIO_TABLES)
+	tests/cross_ratio_bad.sh $(CROSS_RATIO_TABLES)
+
+# one reading of each view as delivered, as the chip team reads it; READ_VIEWS_DIR names another copy
+READ_VIEWS_DIR ?= $(VIEWS_DIR)
+
+READ_ENV = PNR="$(PNR)" PNR_FLAGS="$(PNR_FLAGS)" THREADS=$(VIEW_THREADS) PYTHON_EXE=$(PYTHON_EXE)
+
+read_views:
+	$(READ_ENV) scripts/read_views.sh $(READ_VIEWS_DIR) $(BUILD_DIR)/read_views.log
+
+read_views_bad:
+	$(READ_ENV) tests/read_views_bad.sh $(READ_VIEWS_DIR)
+
 clean: clean_late
 clean_late:
-	rm -rf $(BUILD_DIR)/1[0-9]_* $(BUILD_DIR)/final* $(BUILD_DIR)/views*
+	rm -rf $(BUILD_DIR)/1[0-9]_* $(BUILD_DIR)/final* $(BUILD_DIR)/views* $(BUILD_DIR)/handoff* \
+		$(BUILD_DIR)/cross_ratio* $(BUILD_DIR)/read_views.log
