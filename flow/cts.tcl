@@ -230,6 +230,10 @@ foreach {buffer domain port} $forwarded_clocks {
     lassign $best net master
     $input connect $net
     $buffer swapMaster [$db findMaster $master]
+
+    # a wider master can overlap the next cell, so the buffer, held since placement, is
+    # legalized once more below and held again after that
+    $buffer setPlacementStatus PLACED
     puts [format "clock: %s on %s net %s by %s, port within %.1f ps of the mean" \
         $port $domain [$net getName] $master $best_error]
 }
@@ -308,6 +312,9 @@ repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
+foreach {buffer domain port} $forwarded_clocks {
+    $buffer setPlacementStatus FIRM
+}
 
 estimate_parasitics -placement
 report_clock_trees $env(BUILD_DIR)/8_cts.tree.txt
