@@ -518,6 +518,15 @@ module copper_dfe_tb;
   endfunction
 
   task automatic make_search_stimulus();
+    stimulus_pairs = REFERENCE_PAIRS;
+    for (int k = 0; k < REFERENCE_PAIRS; k++) begin
+      stimulus[k] = {10'($urandom_range(800) - 400), 10'($urandom_range(800) - 400)};
+    end
+    make_search_reference();
+  endtask
+
+  // z of the stimulus from the datapath start, with IF_WORD at its reset value
+  task automatic make_search_reference();
     int mixed_i [2 * REFERENCE_PAIRS];
     int mixed_q [2 * REFERENCE_PAIRS];
     int y_i [REFERENCE_PAIRS];
@@ -527,11 +536,6 @@ module copper_dfe_tb;
     int sine;
     longint sum_i;
     longint sum_q;
-
-    stimulus_pairs = REFERENCE_PAIRS;
-    for (int k = 0; k < REFERENCE_PAIRS; k++) begin
-      stimulus[k] = {10'($urandom_range(800) - 400), 10'($urandom_range(800) - 400)};
-    end
 
     // sample n has the phase n * 0x400000, a quarter turn per sample
     for (int n = 0; n < 2 * REFERENCE_PAIRS; n++) begin
@@ -856,6 +860,8 @@ module copper_dfe_tb;
     expect_register(ADDR_COEF0 + 12'h050, 32'h0F0F0F0F, 32'hFFFFFFFF, "coefficient written during the load");
     expect_register(ADDR_COEF0 + 12'h054, 32'h00001234, 32'h00003FFF, "coefficient written during the load");
     check_register_model("end of the bus test");
+    search_odd_bin();
+    search_cut_at_end();
   endtask
 
   // case files
@@ -1046,6 +1052,7 @@ module copper_dfe_tb;
     wait_outputs(lane_outputs(), stimulus_pairs + 1000);
     if (!u_lane0.switched || !u_lane1.switched) fail("a lane never switched to the new set");
     $display("new set from output %0d on lane 0 and %0d on lane 1", u_lane0.first_new_index, u_lane1.first_new_index);
+    queued_loads_alike();
   endtask
 
   task automatic test_soft(input logic [31:0] bits);
@@ -1624,6 +1631,144 @@ module copper_dfe_tb;
     u_master.idle(200);
     expect_register(ADDR_STATUS, SATURATION0 | SATURATION1, SATURATION0 | SATURATION1, "set field of 3");
     load_beside_reads();
+  endtask
+
+  // search checks after the bus test
+  // Every odd bin comes from the rotated differences of the first FFT stage, so a tone on odd bin
+  // 37 over the noise makes its twiddles decide the peak power, which must equal the reference's.
+  localparam int ODD_BIN = 37;
+
+  task automatic search_odd_bin();
+    int misses;
+    int sample;
+    logic [31:0] result;
+
+    write_register(ADDR_IF_WORD, 32'h00400000);
+    stimulus_pairs = REFERENCE_PAIRS;
+    write_tone(0, REFERENCE_PAIRS, 24'h400000 + 24'(4096 * ODD_BIN), 150.0);
+    for (int k = 0; k < REFERENCE_PAIRS; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        sample = $signed(stimulus[k][10 * half +: 10]) + $urandom_range(400) - 200;
+        stimulus[k][10 * half +: 10] = 10'(sample);
+      end
+    end
+    make_search_reference();
+
+    write_register(ADDR_SEARCH_THRESHOLD, 32'h00010000);
+    soft_reset(SOFT_RST_BB, 16, 1, u_lane0.IGNORE);
+    wait_status_set(TWIDDLE_READY, 400, "twiddle table after soft_rst_bb");
+    misses = 0;
+    search_against_reference(misses);
+    read_register(ADDR_SEARCH_RESULT, result);
+    if ($signed(result[9:0]) != ODD_BIN) begin
+      fail($sformatf("search of the tone on bin %0d found bin %0d", ODD_BIN, $signed(result[9:0])));
+    end
+  endtask
+
+  // A soft_rst_bb of two back-to-back writes that meets the end of the last FFT stage ends the
+  // attempt without a result, so SEARCH_RESULT and PEAK_POWER read 0 after it. The last butterfly
+  // pair is issued SEARCH_END_EDGES clk_bb edges after the start's edge B, and the reset is moved
+  // over the edges around it.
+  localparam int SEARCH_END_EDGES = 3687;
+
+  task automatic search_cut_at_end();
+    longint start_edge;
+    longint target;
+
+    for (int offset = -1; offset <= 4; offset++) begin
+      soft_reset(SOFT_RST_BB, 4, 1, u_lane0.IGNORE);
+      wait_status_set(TWIDDLE_READY, 400, "twiddle table after soft_rst_bb");
+      write_register(ADDR_CTRL, CTRL_RESET | SEARCH_START);
+      start_edge = u_master.write_effect_edge;
+      target = start_edge + SEARCH_END_EDGES + offset;
+      while (u_master.edge_count < target - 2) u_master.idle(1);
+      write_register(ADDR_CTRL, CTRL_RESET | SOFT_RST_BB);
+      if (u_master.write_effect_edge != target) begin
+        fail($sformatf("soft_rst_bb took effect %0d edges after the search start, expected %0d",
+                       u_master.write_effect_edge - start_edge, target - start_edge));
+      end
+      write_register(ADDR_CTRL, CTRL_RESET);
+      expect_register(ADDR_SEARCH_RESULT, 32'h0, 32'hFFFF03FF,
+                      $sformatf("SEARCH_RESULT after soft_rst_bb %0d edges from the transform's end", offset));
+      expect_register(ADDR_PEAK_POWER, 32'h0, 32'hFFFFFFFF,
+                      $sformatf("PEAK_POWER after soft_rst_bb %0d edges from the transform's end", offset));
+    end
+  endtask
+
+  // queued coefficient loads
+  // Both carriers get the same word and the same sets, so their lanes must carry the same words.
+  // After a core soft reset the engines wait for history and adopt a staged set at once. Three
+  // COEF_SEL writes then queue three loads, and the third write is moved over the cycle in which
+  // the second load starts, so that its own load follows the second one in some trial. The trials
+  // also move the second set's adoption across the first output after the reset.
+  logic [31:0] recorded0 [$];
+  logic [31:0] recorded1 [$];
+  bit record_lanes = 0;
+
+  always @(negedge frm_clk) begin
+    if (record_lanes && frm_valid0 === 1'b1) recorded0.push_back(frm_data0);
+    if (record_lanes && frm_valid1 === 1'b1) recorded1.push_back(frm_data1);
+  end
+
+  // a register write whose edge B is the given clk_bb edge of the master
+  task automatic write_at_edge(input logic [11:0] address, input logic [31:0] data, input longint target);
+    if (u_master.edge_count > target - 2) fail($sformatf("write to %03h cannot reach edge %0d", address, target));
+    while (u_master.edge_count < target - 2) u_master.idle(1);
+    write_register(address, data);
+    if (u_master.write_effect_edge != target) begin
+      fail($sformatf("write to %03h took effect at edge %0d, expected %0d", address, u_master.write_effect_edge, target));
+    end
+  endtask
+
+  localparam int QUEUE_FIRST = 63;
+  localparam int QUEUE_LAST = 71;
+  localparam int QUEUE_GAP_FIRST = 12;
+  localparam int QUEUE_GAP_LAST = 16;
+
+  task automatic queued_loads_alike();
+    longint release_edge_bb;
+    int waited;
+
+    write_register(ADDR_CARRIER1_WORD, 32'(parameter_of("carrier0_word")));
+    for (int w = 0; w < 30; w++) begin
+      write_coefficient(0, w, coefficient_words[w][45:0]);
+      write_coefficient(1, w, coefficient_words[w][45:0]);
+    end
+    u_lane0.restart(u_lane0.IGNORE);
+    u_lane1.restart(u_lane1.IGNORE);
+
+    for (int offset = QUEUE_FIRST; offset <= QUEUE_LAST; offset++) begin
+      for (int gap = QUEUE_GAP_FIRST; gap <= QUEUE_GAP_LAST; gap++) begin
+        write_register(ADDR_COEF_SEL, 32'h00000000);
+        wait_status_clear(COEF_LOADING, 200, "set 0 before the queued loads");
+        soft_reset(SOFT_RST_CORE, 4, 1, u_lane0.IGNORE);
+        release_edge_bb = u_master.write_effect_edge;
+        recorded0.delete();
+        recorded1.delete();
+        record_lanes = 1;
+        write_at_edge(ADDR_COEF_SEL, 32'h00000000, release_edge_bb + offset);
+        write_at_edge(ADDR_COEF_SEL, 32'h00000011, release_edge_bb + offset + 3);
+        write_at_edge(ADDR_COEF_SEL, 32'h00000022, release_edge_bb + offset + gap);
+        waited = 0;
+        while ((recorded0.size() < 3 || recorded1.size() < 3) && waited < 200) begin
+          u_master.idle(1);
+          waited++;
+        end
+        record_lanes = 0;
+        if (recorded0.size() < 3 || recorded1.size() < 3) begin
+          fail($sformatf("queued loads %0d and %0d edges after the reset: %0d and %0d outputs", offset, offset + gap,
+                         recorded0.size(), recorded1.size()));
+        end else begin
+          for (int i = 0; i < 3; i++) begin
+            if (recorded0[i] !== recorded1[i]) begin
+              fail($sformatf("queued loads %0d and %0d edges after the reset: output %0d is %08h on lane 0, %08h on lane 1",
+                             offset, offset + gap, i, recorded0[i], recorded1[i]));
+            end
+          end
+        end
+        wait_status_clear(COEF_LOADING, 200, "queued loads");
+      end
+    end
   endtask
 
   string test_name;
