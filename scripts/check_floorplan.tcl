@@ -351,7 +351,7 @@ proc def_routing_layers {file} {
     list $special $signal
 }
 if {[string match *.odb $database]} {
-    set routing_def [file join [setting TMPDIR /tmp] check_floorplan_[pid].def]
+    set routing_def [file join $build check_floorplan_[pid].def]
     write_def $routing_def
 } else {
     set routing_def $database

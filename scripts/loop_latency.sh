@@ -5,7 +5,8 @@ set -euo pipefail
 
 limit="${1:-96}"
 root="$(cd "$(dirname "$0")/.." && pwd)"
-build="${BUILD_DIR:-/var/cache/copper_dfe/frontend}/loop_latency"
+cd "$root"
+build="${BUILD_DIR:-build}/loop_latency"
 
 if [ -z "${SIM:-}" ]; then
   echo "loop_latency: SIM is not set, no simulator to run" >&2
@@ -13,7 +14,6 @@ if [ -z "${SIM:-}" ]; then
 fi
 
 mkdir -p "$build"
-cd "$root"
 
 status=0
 $SIM -f tb/unit/loop_latency.f --top loop_latency_tb > "$build/run.log" 2>&1 || status=$?

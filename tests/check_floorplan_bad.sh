@@ -4,7 +4,8 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-source_def="$(realpath "${1:-${BUILD_DIR:-$root/build}/6_scan_stitch.def}")"
+build="${BUILD_DIR:-$root/build}"
+source_def="$(realpath "${1:-$build/6_scan_stitch.def}")"
 runner="${PNR:-openroad} ${PNR_FLAGS:--no_init -exit}"
 
 if [ ! -f "$source_def" ]; then
@@ -12,7 +13,8 @@ if [ ! -f "$source_def" ]; then
   exit 2
 fi
 
-work="$(mktemp -d)"
+mkdir -p "$build"
+work="$(realpath "$(mktemp -d "$build/check_floorplan_bad.XXXXXX")")"
 trap 'rm -rf "$work"' EXIT
 
 # name, expected failing item, sed script on the DEF copy

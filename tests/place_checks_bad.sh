@@ -6,7 +6,8 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-database="$(realpath "${1:-${BUILD_DIR:-$root/build}/6_scan_stitch.odb}")"
+build="${BUILD_DIR:-$root/build}"
+database="$(realpath "${1:-$build/6_scan_stitch.odb}")"
 
 if [ -z "${PNR:-}" ]; then
   echo "place_checks_bad: PNR is not set, no layout tool to run" >&2
@@ -20,7 +21,8 @@ runner="$PNR ${PNR_FLAGS:--exit -no_init}"
 func_sdc="${FUNC_SDC:-constraints/copper_dfe_func.sdc}"
 shift_sdc="${SHIFT_SDC:-constraints/copper_dfe_shift.sdc}"
 
-work="$(mktemp -d)"
+mkdir -p "$build"
+work="$(realpath "$(mktemp -d "$build/place_checks_bad.XXXXXX")")"
 trap 'rm -rf "$work"' EXIT
 cd "$root"
 

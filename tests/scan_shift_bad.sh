@@ -12,7 +12,8 @@ if [ ! -f "$netlist" ]; then
   exit 2
 fi
 
-work="$(mktemp -d)"
+mkdir -p "$build"
+work="$(realpath "$(mktemp -d "$build/scan_shift_bad.XXXXXX")")"
 trap 'rm -rf "$work"' EXIT
 
 # the 10th and the 5000th scan input connections trade nets

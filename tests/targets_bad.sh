@@ -5,7 +5,8 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-source_def="$(realpath "${1:-${BUILD_DIR:-$root/build}/final.def}")"
+build="${BUILD_DIR:-$root/build}"
+source_def="$(realpath "${1:-$build/final.def}")"
 runner="${PNR:-openroad} ${PNR_FLAGS:--no_init -exit}"
 
 if [ ! -f "$source_def" ]; then
@@ -13,7 +14,8 @@ if [ ! -f "$source_def" ]; then
   exit 2
 fi
 
-work="$(mktemp -d)"
+mkdir -p "$build"
+work="$(realpath "$(mktemp -d "$build/targets_bad.XXXXXX")")"
 trap 'rm -rf "$work"' EXIT
 
 sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' "$source_def" > "$work/slvt.def"

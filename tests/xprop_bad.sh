@@ -6,12 +6,14 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
+build="${BUILD_DIR:-$root/build}"
 if [ -z "${SIM:-}" ] || [ -z "${RTL_FILES:-}" ]; then
   echo "xprop_bad: SIM and RTL_FILES must be set" >&2
   exit 2
 fi
 
-work="$(mktemp -d)"
+mkdir -p "$build"
+work="$(realpath "$(mktemp -d "$build/xprop_bad.XXXXXX")")"
 trap 'rm -rf "$work"' EXIT
 cd "$root"
 

@@ -223,7 +223,7 @@ module search_tb;
     int cases;
 
     if (!$value$plusargs("vectors=%s", folder)) begin
-      folder = "/var/cache/copper_dfe/search/vectors";
+      folder = "build/unit/search_vectors";
     end
     $readmemh({folder, "/count.hex"}, count_words);
     if ($isunknown(count_words[0]) || count_words[0] == 0) begin
