@@ -1,16 +1,16 @@
 name,figure,value
 copper_dfe,bench_output_interval_cycles,20
 copper_dfe,bench_reacquire_us,8.85
-copper_dfe,cell_area_um2,9088.84
+copper_dfe,cell_area_um2,9138.23
 copper_dfe,core_area_um2,26833
 copper_dfe,die_area_um2,27209.8
 copper_dfe,excepted_endpoints,18
 copper_dfe,exceptions,6
-copper_dfe,hold_slack_ns,0.010222
+copper_dfe,hold_slack_ns,0.010391
 copper_dfe,max_delays_ns,1.6276
 copper_dfe,period_ns,0.8138
-copper_dfe,power_mw,71.5833
-copper_dfe,setup_slack_ns,0.022276
-copper_dfe,synth_cells,53025
-copper_dfe,timed_endpoints,44331
-copper_dfe,wire_length_um,353045
+copper_dfe,power_mw,71.5412
+copper_dfe,setup_slack_ns,0.017722
+copper_dfe,synth_cells,53054
+copper_dfe,timed_endpoints,44327
+copper_dfe,wire_length_um,351456
