@@ -150,5 +150,50 @@ The results in the last column are those of the runs named there, recorded in ``
      - low
      - The forwarded ports are generated clocks in shift as in func.
      - sign-off slack in shift: failed in r02, pass in r03
+   * - DR-24
+     - The sign-off rtl check failed on 180 registers of the baseband sample path. Its reading of the RTL lays the ascending unpacked array ``align_valid [0:2]`` of the carrier NCO out with element 0 in the top bit and names the bits by position, so the name ``align_valid[2]`` fell on ``z_valid``, and the check paired the RTL's ``valid_pipe[3]`` with the netlist's ``align_valid[2]``, two cycles later.
+     - high
+     - ``align_valid`` is a packed vector, which both readings name alike. The logic is unchanged.
+     - the rtl check on the synthesized, scan-swapped, stitched and final netlists (r06), and in the closing run r07: pass on the final netlists of r05 (recoded RTL) and r07
+   * - DR-25
+     - Four mutants survived the bench: the twiddle SRAM's clock inverted (stage 0 then takes W(k+1), which turns every odd bin by 0.35 degrees, and no run compared an odd-bin power exactly), the peak picker's pipeline valid left out of reset, a queued coefficient load folded into the one starting, and a reset value of the second halfband's history.
+     - medium
+     - The axi run ends with a search of a tone on odd bin 37 compared exactly with the bench's transform, and with six searches cut by a baseband soft reset around the last butterfly, after which ``SEARCH_RESULT`` and ``PEAK_POWER`` must read 0. The coef_change run sweeps three ``COEF_SEL`` writes after each core soft reset and requires equal lanes. The halfband reset value is an equivalent mutant (*r07: the closing run, make signoff from a clean checkout*, section Mutants).
+     - sign-off mutants in r07: 29 of 30 and 20 of 20 caught, the one survivor equivalent, pass
+   * - DR-26
+     - The reset value of ``LOSS_THRESHOLD`` (0x100) lay 2.5 dB above the mean power of a dark dump at 6 LSB rms of noise, so 17% of dark dumps reached it and a loss took about 20 dumps, or about 750 at 10 LSB rms. The plan derived neither it nor the value that the drift run programs.
+     - medium
+     - The threshold is derived from the pilot and noise levels, the reset value is 0x4000 (a 16 LSB pilot at a 16-sample window), and software writes 64 M^2 for a window of M samples.
+     - the model's threshold check in ``make model_check`` (lit and dark at M = 16, 8, 4 and 1, seen to fail on 0x100), and bench runs drift and axi in r07: reacquisition 8.85 us with the reset values, pass
+   * - DR-27
+     - The pilot loop mapped a window of 0 or above 16 and a ``LOSS_COUNT`` of 0 again after the register block had mapped them, and the search kept a pending start that the pilot loop never let it set. Both stood behind coverage exclusions.
+     - low
+     - Both are removed from the RTL and their exclusions dropped. The search launches on a start in IDLE, and ``STATUS.start_ignored`` still comes from the pilot loop.
+     - sign-off coverage in r07 and the search unit bench's early-start case: lines 99.6% and branches 99.6% with 3 of 607 points excluded, pass
+   * - DR-28
+     - The loop latency script and the search unit bench wrote into a fixed folder outside the build folder, and five of the project's own failure tests worked in ``/tmp``, so a checkout on a new machine wrote where make did not look.
+     - low
+     - Every path is taken from the build folder.
+     - ``make ci`` from a clean clone with an empty HOME, and the closing run r07: pass
+   * - DR-29
+     - The README's picture showed every routed wire, which hides the floorplan and the data flow.
+     - low
+     - ``make handoff_image`` draws the standard cells coloured by unit, the SRAMs with their names and the pins, without routing.
+     - the picture of r07 in the README, drawn by ``make signoff``
+   * - DR-30
+     - The plan said that soft resets keep the twiddle table, but the search and its table loader are reset by a baseband soft reset, which reloads the table (``twiddle_ready`` is 0 for about 260 cycles).
+     - low
+     - The documents now state the RTL's behaviour. A search waits for ``twiddle_ready``, and its capture takes longer than the load.
+     - bench runs soft_bb and axi, whose searches after a baseband soft reset wait for ``twiddle_ready``: pass
+   * - DR-31
+     - On the netlist of the current RTL, the tree stage gave the ``frm_clk`` buffer a wider master where it was held since placement, and it overlapped the end cap beside it (DPL-0033).
+     - low
+     - The forwarded clock buffers are legalized again after their size is chosen and held after that.
+     - the clock tree stage and the sign-off placement check of r07: pass
+   * - DR-32
+     - The block's Liberty models carry the 5% OCV derate on their setup and hold arcs but not on their clock-to-output arcs, so at the chip's top an output path from the abstract would read up to 5% of the block's share too fast.
+     - low
+     - The abstract SDC of each corner derates the block's cell by 5% early and late.
+     - ``make read_views`` in r07, which times the abstract against its SDC: pass
 
 Recomputed for this plan and found to hold: the FIR's words per output (8, 9 and 10 at 57, 65 and 69 taps) and its share of the history port, the coefficient SRAM's use of 30 of 32 words, the ADC, framer and AXI budgets, the macro area of 6,408 um2 and the core of 212 x 106 um at 53%, pin escape on the macros' M4 edges, the 16-bit headroom through the halfbands and the FFT, the loop latency of 80 cycles at a 16-sample window, and reacquisition near 9 us.

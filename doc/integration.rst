@@ -57,28 +57,45 @@ The target fails when a view does not read, a loaded net has no parasitics or an
 Outline and pins
 ================
 
-The outline is a rectangle twice as wide (east to west) as it is tall.
-The floorplan sizes the core from the synthesized cell and macro area at 53% utilization, rounds its height up to whole 0.27 um rows and adds a 0.54 um margin on each side.
-For the current netlist (7,759.8 um2 of cells and 6,408.5 um2 of macros) it gives a die of 233.28 x 116.64 um and a core of 232.20 x 115.56 um.
-No run record holds this outline yet, and the trial placement of r01 sized the core at 231.12 x 115.02 um from an earlier netlist.
-The LEF abstract of a hand-off carries the outline that was built.
+The outline is a rectangle twice as wide (east to west) as it is tall, fixed at RTL freeze: a die of 233.28 x 116.64 um (27,209.8 um2) and a core of 232.20 x 115.56 um.
+The floorplan sized it from the synthesized cell and macro area at 53% utilization, with the core height rounded up to whole 0.27 um rows and a 0.54 um margin on each side.
 
-Pins are spread by the pin placer within one region per edge, at least two tracks apart.
-The spans below follow from the outline above, and the exact positions are in the LEF abstract.
+Pins are spread by the pin placer within one region per edge, at least two tracks apart, so their order within an edge follows the placement and not the bus order.
+The spans below are those of the released layout, and the exact positions are in the LEF abstract.
 
-=====  ======================================================================================  =====  ====================  =====
-edge   ports                                                                                   count  span (um)             layer
-=====  ======================================================================================  =====  ====================  =====
-west   ``clk_core``, ``rst_n``, ``scan_clk``, ``test_mode``, ``adc_sample0``, ``adc_sample1``  24     y = 46.54 to 86.54    M4
-north  AXI4-Lite ports and ``axi_aclk``                                                        107    x = 46.66 to 114.64   M5
-east   ``frm_data0``, ``frm_data1``, ``frm_valid0``, ``frm_valid1``, ``frm_clk``               67     y = 15.74 to 112.64   M4
-south  ``scan_en``, ``scan_in``, ``scan_out``                                                  33     x = 107.78 to 161.89  M5
-=====  ======================================================================================  =====  ====================  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60 8 18 6
 
-``clk_core`` is placed at the middle of the west edge (y = 58.32 um), beside the clock muxes and dividers inside it.
-The west pins keep above the row of search SRAMs, and the north pins keep west of the north history SRAM.
+   * - edge
+     - ports, in order along the edge
+     - count
+     - span (um)
+     - layer
+   * - west
+     - ``clk_core``, then ``scan_clk``, ``test_mode``, ``rst_n``, ``adc_sample0`` and ``adc_sample1``, south to north
+     - 24
+     - y = 58.33 to 86.46
+     - M4
+   * - north
+     - ``axi_aclk`` at the west end, then the AXI4-Lite ports interleaved
+     - 107
+     - x = 101.63 to 114.59
+     - M5
+   * - east
+     - ``frm_data1``, ``frm_valid1``, ``frm_valid0``, ``frm_clk``, ``frm_data0``, south to north
+     - 67
+     - y = 77.82 to 97.88
+     - M4
+   * - south
+     - ``scan_en``, then ``scan_in`` and ``scan_out`` interleaved, and six ``scan_in`` bits at the east end
+     - 33
+     - x = 107.87 to 161.82
+     - M5
 
-Signals route on M1 to M7 inside the block and the clock trees on M5 to M7.
+``clk_core`` is placed at the middle of the west edge (y = 58.33 um), beside the clock muxes and dividers inside it, and the ADC pins stand beside their capture registers.
+
+Signals route on M2 to M7 inside the block (M1 only inside the cells), and the clock trees on M5 to M7, their trunks at double spacing.
 M8 and M9 carry only the power mesh, and no routing channel over the block is reserved for the chip.
 
 Power
@@ -156,6 +173,11 @@ During reset the outputs behave as follows:
 
 The release is counted in ``clk_core`` edges, and the earliest AXI handshake comes at the ninth edge after ``rst_n`` rises, as set out edge by edge in *Copper-DFE ports and registers*, section Resets.
 
+Each datapath domain also has a soft reset bit in ``CTRL``, which resets that domain's datapath while the others run.
+``soft_rst_core`` resets the ADC capture, the mixer, both halfbands, the carrier NCOs and gathers, the FIR engines and the framer lanes, ``soft_rst_bb`` resets all of that and the search and pilot loop (the twiddle table is then loaded again), and ``soft_rst_out`` resets the framer lanes.
+During any of them ``frm_valid0`` and ``frm_valid1`` stay low, ADC samples are discarded, and the AXI slave, the registers and the clocks keep running, so software can always clear the bit.
+The outcome at the ports, and the first access after each reset ends, are given in *Copper-DFE ports and registers*, section Soft resets.
+
 Loop settings
 =============
 
@@ -168,11 +190,12 @@ Scan
 ====
 
 The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge, with ``scan_en`` beside them and ``test_mode`` and ``scan_clk`` on the west edge.
-Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1.
+Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, and ``scan_clk`` then clocks every register through the three clock muxes.
+Chains 0 to 14 hold 662 flops each and chain 15 holds 655, 10,585 in all.
 The scan flops pass their inverted output to the next flop, so a bit is inverted once at every flop it passes.
-A lockup latch, which does not invert, stands where a chain passes from one clock tree to another.
+A lockup latch, which does not invert, stands where a chain passes from one clock tree to another: in chain 9 after position 140 (``clk_bb`` to ``clk_core``) and in chain 15 after position 582 (``clk_core`` to ``clk_out``).
+The six synchronizer registers and the two divider registers are not scanned.
 The stitching stage lists the order of every chain in ``scan_chains.txt`` in the build folder, which is not among the views.
-In r01 the chains held at most 652 flops with two lockup latches, and the six synchronizer registers and two divider registers were left unscanned.
 Of the test modes only shift is constrained, and no capture mode or test patterns are delivered.
 
 SRAM views

@@ -17,7 +17,7 @@ checks. It took 2,946 s and ended::
     signoff: command and checks passed
 
 ``record`` is not applicable because the run wrote ``runs/signoff.csv`` anew
-with ``--record``, which this commit carries. The verdict lines are in
+with ``--record``, committed with this record. The verdict lines are in
 ``r07_signoff_verdicts.txt``, the worst setup and hold path of each mode in
 ``r07_worst_paths.txt``, the targets script's figures in ``r07_targets.txt``,
 and the cross-ratio path groups in ``r07_cross_ratio.txt``.
