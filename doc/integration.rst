@@ -5,7 +5,7 @@ Copper-DFE integration notes
 Copper-DFE is delivered as one flat hardened block, ``copper_dfe``, in ASAP7, with nine SRAM macros inside it.
 It takes ADC samples on its west edge at 1228.8 MHz, delivers two carrier lanes to the framer on its east edge, is configured through an AXI4-Lite slave on its north edge and is tested through scan ports on its south edge.
 The ports and registers are specified in *Copper-DFE ports and registers*, and the clocking, floorplan and power plan in *Copper-DFE specification*.
-The last whole sign-off run on record (r02 in *Runs*) ended in SIGNOFF FAIL, and the README states whether the block is signed off now.
+The released layout is that of run r07 (commit 06be28e), whose ``make signoff`` ended SIGNOFF PASS with every check of the project passing, and the figures below come from it.
 
 Hand-off views
 ==============
@@ -27,7 +27,7 @@ file                                                            content
 ``copper_dfe_shift_ss.sdc``, ``copper_dfe_shift_ff.sdc``        block constraints of ``shift`` for the netlist and SPEF
 ==============================================================  ================================================================
 
-Each file named for a corner goes with the other files of that corner, and no SDC sources /opt/signoff/sdc.tcl, which the flow's constraints use for the port budgets.
+Each file named for a corner goes with the other files of that corner. No SDC view sources the sign-off command's helper script, which the flow's own constraints use for the port budgets.
 The block can be read in two ways:
 
 * At the chip's top level the block is its LEF and Liberty, in which no inner pin exists. The abstract SDC of the same corner names only ports and the clocks on them: ``clk_core``, and ``axi_aclk`` and ``frm_clk`` as clocks divided by 2 and 4 from ``clk_core`` on their own ports.
@@ -111,7 +111,10 @@ The static IR drop limit is 3% of the supply per rail (18.9 mV at 0.63 V).
 The block is flat, so the whole limit belongs to it.
 A drop in the chip's grid up to the M9 pins adds to the drop inside the block and is not covered by this budget.
 Each SRAM is assumed to draw 3 mW, and the cells are taken at the activity of the sustained workload.
-The measured drop is in the README's table.
+In r07 the block's own drop was 15.6 mV on the sustained workload, with ideal supplies on the M9 pin shapes.
+The sign-off command reports it as 2.22% of the 0.7 V at which it runs the power analysis, and it is 2.47% of 0.63 V, so at most 3.3 mV of the 18.9 mV limit is left.
+When the block is placed in a chip, the two drops add: the chip's grid must hold its own drop up to the M9 straps within that remainder, or the chip must budget the whole path itself and count the block's 15.6 mV in it.
+The SRAM figures in this drop are estimates, since their power is taken as the assumed 3 mW each.
 
 Clocks and modes
 ================
@@ -128,6 +131,8 @@ clock          dir    source          frequency   use
 ``clk_bb`` and ``clk_out`` divide ``clk_core`` by 2 and 4 inside the block and are defined on the outputs of their clock muxes.
 ``axi_aclk`` and ``frm_clk`` are generated clocks on their output ports, each driven by a clock buffer that is balanced as a sink of its domain's tree.
 Their arrival at the port is held within 30 ps of the mean register arrival of their domain (*Copper-DFE specification*, section Clock trees).
+In r07 ``axi_aclk`` was 1.7 ps (SS) and 3.8 ps (FF) ahead of the ``clk_bb`` mean, and ``frm_clk`` 2.5 ps and 2.9 ps ahead of the ``clk_out`` mean.
+The mean register arrivals at SS were 234 ps for ``clk_core``, 320 ps for ``clk_bb`` and 333 ps for ``clk_out``, and 153, 199 and 212 ps at FF, measured from the ``clk_core`` pin.
 The AXI master and the framer must be clocked from these ports, because the port budgets assume it.
 ``clk_core`` must keep running through every reset.
 
@@ -209,8 +214,9 @@ Not delivered or not verified
 =============================
 
 * ASAP7 has no LVS deck. The sign-off LVS holds each cell to its library layout and traces the metal and vias of the GDS to every pin, supplies included, and extracts no devices.
-* The SRAMs have no GDS. They stand in the block GDS as black boxes, and the chip must merge their layouts and check them.
+* The SRAMs have no GDS. They stand in the block GDS as black boxes, and the chip must merge their layouts and run DRC and LVS on the merged GDS.
+* The SRAM views are typical only, so every timing, power and IR figure that touches an SRAM is an estimate.
 * Views are written for the slow and fast corners only, and the Liberty models cover only the functional mode.
-* No run on record has placed the block in a chip. ``make read_views`` times the abstract only in a netlist that holds the block alone, with no load or driver at its ports.
-* The failures of r02 and the changes that followed them are listed in *r02: first routed layout and the first whole sign-off run*, and no later whole run is on record.
-* Insertion delays, forwarded clock offsets, slack and IR drop of the hand-off are in the README's table.
+* No run has placed the block in a chip. ``make read_views`` times the abstract only in a netlist that holds the block alone, with no load or driver at its ports, and there the abstract read output setup slack up to 19 ps better and output hold slack up to 16 ps worse than flat timing at SS.
+* The sign-off DRC deck ran on 58 of the die's 288 windows, and markers in the rules that stock blocks also break were not judged.
+* The loop latency (80 cycles against 96) is measured in zero-delay simulation, which can be one divided-clock cycle shorter than silicon.
