@@ -673,7 +673,7 @@ total                          55,200     51,806
 =============================  =========  ================
 
 The mixer and halfbands came out at about half their estimates, because their constant multipliers map to few adders, and the carriers at a quarter above theirs, mostly in the NCO's four 16 x 12 multipliers and the FIR's coefficient selection.
-``FIR_TAPS`` was then set to 69, the end of the accepted range nearest the planned size, and the flat netlist has 53,034 cells (run r05), about 4% under the planned 55,000.
+``FIR_TAPS`` was then set to 69, the end of the accepted range nearest the planned size, and the flat netlist has 53,054 cells (run r07), about 4% under the planned 55,000.
 
 With 8 products per cycle fixed, ``FIR_TAPS`` changes only the coefficient registers (6 bits per tap in the active and staged sets), about 150 cells per carrier over the range 57 to 69.
 It cannot move the count by much, so an estimate that proves wrong is corrected in this table rather than by the tap count.
@@ -702,10 +702,10 @@ Each run is selected with ``+test=NAME``.
      - pilot absent through several missed searches, then back at up to 250 MHz from nominal, lock to the true bin and not its mirror, and a search after ``soft_rst_bb`` is released with ``track_enable`` at 1
      - passes
    * - axi
-     - every register, strobes, unmapped addresses, address-first and data-first writes, and every collision in *Copper-DFE ports and registers*
+     - every register, strobes, unmapped addresses, address-first and data-first writes, and every collision in *Copper-DFE ports and registers*, then a search of a tone on odd bin 37 whose peak power must equal the bench's own transform exactly, and six searches cut by a baseband soft reset around the last butterfly, after which ``SEARCH_RESULT`` and ``PEAK_POWER`` must read 0
      - passes
    * - coef_change
-     - coefficient set changes in traffic, each output made with one set, coefficient accesses and a ``COEF_SEL`` write during a load
+     - coefficient set changes in traffic, each output made with one set, coefficient accesses and a ``COEF_SEL`` write during a load, and three ``COEF_SEL`` writes swept over 45 start times and gaps after each core soft reset, with both carriers given the same sets, whose lanes must then be equal
      - passes
    * - pin_reset
      - ``rst_n`` during an AXI write and a framer transfer, the release timeline, an access in the first cycle after release
@@ -739,33 +739,33 @@ A short four-state simulation checks that no control output (the AXI handshakes,
 The targets script checks each target that the sign-off command does not measure: insertion delay and skew per domain, the forwarded clock offsets, the shift-mode skew, the SLVT share and the loop latency.
 A floorplan check in CI holds the placed design to utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
 Each of the project's own checks is shown to fail once on a bad input.
-The results above are those of the top-level bench in the sign-off command's bench check of run r05, where the bench also passed on the synthesized and final netlists from three random starts and from all ones. The unit benches pass under ``make unit``, and the scripts' results are in `Measured results`_.
+The results above are those of the top-level bench in the sign-off command's bench check of run r07, where the bench also passed on the synthesized and final netlists from three random starts and from all ones. The unit benches pass under ``make unit``, and the scripts' results are in `Measured results`_.
 
 Measured results
 ================
 
-Each figure names the run that made it (``runs/``), and the runs of the bench are those of the sign-off command in run r05.
+Each figure names the run that made it (``runs/``), and the runs of the bench are those of the sign-off command in run r07.
 Figures that rest on the typical-only SRAM Liberty are estimates.
 
 =================================================================  ====================  ==================================  ==========================
 figure                                                             limit                 value                               run
 =================================================================  ====================  ==================================  ==========================
-cells at synthesis                                                 55,000 planned        53,025                              r05
-outline at 53%                                                     2:1                   233.28 x 116.64 um die              r05 (fixed at RTL freeze)
-placed utilization                                                                       58.2%                               r05
-worst setup slack, ``func``, SS / TT / FF                          0                     +22.3 / +102.8 / +140.4 ps          r05
-worst hold slack, ``func`` and ``shift``, SS / TT / FF             0                     +27.7 / +16.9 / +10.2 ps            r05
-insertion delay, core (SS)                                         350 ps                253.1 ps                            r05, targets script
-insertion delay, ``clk_bb`` and ``clk_out`` (SS)                   420 ps                349.1 and 333.7 ps                  r05, targets script
-skew per domain (SS), and in ``shift``                             80 ps                 23.1, 13.3, 1.4 ps; 24.7 ps         r05, targets script
-offset of the divided clocks from the core clock (SS / FF)         about 100 ps planned  88 / 42 ps                          r05, targets script
-forwarded clock offsets (SS)                                       30 ps                 -2.1 ps and +2.8 ps                 r05, targets script
-SLVT share                                                         32%                   6.3%                                r05, targets script
-static IR drop, VDD and VSS                                        3%                    2.22%                               r05 (estimate)
-power on the workload                                                                    71.6 mW                             r05 (estimate)
-loop latency, worst window position                                96 cycles             80 cycles                           ``scripts/loop_latency.sh``
-reacquisition, drift workload                                      20 us                 8.85 us                             r05, bench drift
-output interval, sustained workload                                20 cycles             20.000 mean                         r05, bench workload
+cells at synthesis                                                 55,000 planned        53,054                              r07
+outline at 53%                                                     2:1                   233.28 x 116.64 um die              r07 (fixed at RTL freeze)
+placed utilization                                                                       58.3%                               r07
+worst setup slack, ``func``, SS / TT / FF                          0                     +17.7 / +97.1 / +135.8 ps           r07
+worst hold slack, ``func`` and ``shift``, SS / TT / FF             0                     +26.8 / +17.7 / +10.4 ps            r07
+insertion delay, core (SS)                                         350 ps                257.0 ps                            r07, targets script
+insertion delay, ``clk_bb`` and ``clk_out`` (SS)                   420 ps                349.3 and 354.6 ps                  r07, targets script
+skew per domain (SS), and in ``shift``                             80 ps                 14.8, 15.8, 0.6 ps; 21.6 ps         r07, targets script
+offset of the divided clocks from the core clock (SS / FF)         about 100 ps planned  85 and 97 / 46 and 59 ps            r07, targets script
+forwarded clock offsets (SS)                                       30 ps                 -1.7 ps and -2.5 ps                 r07, targets script
+SLVT share                                                         32%                   5.4%                                r07, targets script
+static IR drop, VDD and VSS                                        3%                    2.22%                               r07 (estimate)
+power on the workload                                                                    71.5 mW                             r07 (estimate)
+loop latency, worst window position                                96 cycles             80 cycles                           r07, ``scripts/loop_latency.sh``
+reacquisition, drift workload                                      20 us                 8.85 us                             r07, bench drift
+output interval, sustained workload                                20 cycles             20.000 mean                         r07, bench workload
 =================================================================  ====================  ==================================  ==========================
 
 The loop latency is measured in simulation, where a crossing into a divided clock can take one divided-clock cycle less than in silicon (see `Verification`_), so the silicon figure is at most 82 cycles.
