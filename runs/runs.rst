@@ -16,4 +16,5 @@ r04    7f1cd3a   signoff (9)      +22.3 func    0            +10.2 func    0    
 r05    24adf59   signoff (whole)  +22.3 func    0            +10.2 func    0           0          9,089       r05_rtl_freeze_final.rst
 r06    6b88f3d   signoff (rtl)    \-            \-           \-            \-          \-         \-          r06_rtl_check.rst
 r07    06be28e   signoff (whole)  +17.7 func    0            +10.4 func    0           0          9,138       r07_closing_signoff.rst
+1.0    06be28e   signoff release  +17.7 func    0            +10.4 func    0           0          9,138       release_1.0.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
