@@ -29,7 +29,7 @@ The results in the last column are those of the runs named there, recorded in ``
      - A divide-by-4 counting as a plain two-bit counter makes ``clk_out`` rise on falling edges of ``clk_bb``. Timing then assumes 1,627.6 ps on baseband-to-output paths that have 813.8 ps.
      - high
      - The divide-by-4 register toggles only on core edges at which ``clk_bb`` rises.
-     - bench assertion that every rising ``clk_out`` edge meets a rising ``clk_bb`` edge (every run): pass; the cross-ratio path group report of the targets script
+     - bench assertion that every rising ``clk_out`` edge meets a rising ``clk_bb`` edge (every run): pass; the cross-ratio path group report (``make cross_ratio``, r07): every direction met at SS and FF
    * - DR-4
      - The pin reset stops the divided clocks, so the AXI readies and valids and the lane valids keep their last values through reset, and a write on the first baseband edge after release meets a slave still in reset. The core also left reset before the baseband registers it reads.
      - high
@@ -44,7 +44,7 @@ The results in the last column are those of the runs named there, recorded in ``
      - Balancing the divided trees to the core tree put the divider register, its buffer and two muxes into the core tree, about 390 ps against 350, and RVT clock cells gave the divided clocks 450 to 600 ps against 420. In shift the same balance left about 140 ps of skew.
      - high
      - The dividers clock from the root net ahead of the core tree, the generated clocks are defined on the divided muxes, and clock cells are SLVT or LVT. The trees are built to equal depth after their muxes and not padded to each other, and the offset of about 100 ps is budgeted at the crossings with hold padding into the divided clocks.
-     - the clock tree stage and the targets script (insertion delay, skew and offset per domain at both corners, shift skew), and the cross-ratio path group report; see the README's table
+     - the clock tree stage and the targets script (insertion delay, skew and offset per domain at both corners, shift skew), and the cross-ratio path group report (``make cross_ratio``); see the README's table
    * - DR-7
      - Loss of lock is detected in about 1 us while a search takes about 6 us, so a running loss counter restarted every search before its peak. A start during a search overwrote the ping buffer in use and pushed reacquisition to about 21.6 us.
      - medium
