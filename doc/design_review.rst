@@ -5,6 +5,7 @@ Copper-DFE design review
 Each row is a case that fails in an earlier form of the plan, worked through step by step against the requirements.
 The fix is now part of *Copper-DFE specification* or *Copper-DFE ports and registers*, and the last column names the run or test that must cover it.
 The results in the last column are those of the runs named there, recorded in ``runs/``.
+Rows DR-E1 to DR-E10 were found on the change of release 1.1 (``PILOT_POWER`` as an ECO on the release 1.0 layout): DR-E1 to DR-E5 on the change as it was requested, and DR-E6 to DR-E10 on the written change and ECO method, before the patch.
 
 .. list-table::
    :header-rows: 1
@@ -195,5 +196,55 @@ The results in the last column are those of the runs named there, recorded in ``
      - low
      - The abstract SDC of each corner derates the block's cell by 5% early and late.
      - ``make read_views`` in r07, which times the abstract against its SDC: pass
+   * - DR-E1
+     - ``power`` and the dump registers behind it have no reset, so a read of 0x03C after the pin reset or a baseband soft reset, before the first dump, returned unknown bits, and a reset on ``power`` alone is overwritten two cycles later. The two-state bench and the four-state run (handshakes only) did not see it.
+     - high
+     - A flag register ``power_loaded``, reset by ``bb_track_rst`` and set by the dump's valid as the power register takes the dump, masks the read to 0, and so does ``bb_track_rst`` itself. Cost to the frozen table: one new register, a new clock sink excepted from ``clock_tree``.
+     - four-state run (reads of 0x03C after the pin reset and during and after ``soft_rst_bb``), bench runs pin_reset and soft_bb, and the gate-level bench of the sign-off command from random starts
+   * - DR-E2
+     - The final database of release 1.0 is filled to the last site and has no spare cells, so new cells have no free sites and a metal-only change is not possible.
+     - high
+     - The ECO removes filler and decap cells only where its new cells go, with every release 1.0 cell locked, and fills again after routing. ``base_layers`` is left out of the frozen table.
+     - frozen check with ``placement`` kept, and the ECO's goals on the frozen figures
+   * - DR-E3
+     - With a window of 8 or fewer, a dump of samples still in the pipeline completes after a loss in SEARCH, so ``power`` changes while no comparison uses it, and a model that stops the loop at the loss disagrees.
+     - medium
+     - Every dump updates ``PILOT_POWER`` in any loop state, and the model does the same.
+     - bench read in SEARCH after a loss with a short window
+   * - DR-E4
+     - The interface document said that the loop sees z = 0 during ``soft_rst_core`` and can lose lock, while the RTL clears the second halfband's valid pipe, so the loop receives no samples.
+     - medium
+     - The document states the RTL's behaviour, refined by DR-E7.
+     - bench read of ``PILOT_POWER`` and ``loss_event`` while ``soft_rst_core`` is held in TRACK longer than ``LOSS_COUNT`` dumps
+   * - DR-E5
+     - No read can be made while the pin reset is held (the read ready is low and ``axi_aclk`` stops), and the top bench already has the twelve runs that the sign-off design check accepts.
+     - low
+     - Reads during soft resets only, and for the pin reset a read in the first cycle after release. The reads go into the existing runs.
+     - bench runs pin_reset, soft_core, soft_bb, soft_out, axi and drift
+   * - DR-E6
+     - The loop leaves TRACK also when ``track_enable`` is cleared or software starts a search, and the four samples in its valid pipe then still reach the integrator, so a dump completes in IDLE or SEARCH at any window length whenever the window lacked at most four samples. The written change allowed such a dump only after a loss with a window of 8 or fewer.
+     - high
+     - The interface document and the specification give the rule for every exit from TRACK, and the model keeps the window count and the tail of samples at each exit.
+     - bench reads after ``track_enable`` is cleared and after a software start in TRACK
+   * - DR-E7
+     - ``soft_rst_core`` clears the halfband's valid pipe one edge after B and leaves the loop's own pipe, so up to five samples still reach the integrator, and a dump that they complete is compared and can end in a loss, with the loop leaving TRACK up to the ninth edge after B.
+     - high
+     - The document says so, and that from the ninth edge after B the loop receives no samples, makes no dump and cannot lose lock while the bit is 1. No gate changes release 1.0's behaviour.
+     - bench run soft_core: reads after the ninth edge of the hold, ``loss_event`` and ``tracking`` over a hold longer than ``LOSS_COUNT`` dumps
+   * - DR-E8
+     - A flag register left out of the scan chains breaks the rule that every functional register can be scanned, and the select of the 32 new read data terms could not be set from scan.
+     - medium
+     - ``power_loaded`` is a scan flip-flop in the chain of ``error_valid``, right after it, so that chain grows by one register.
+     - scan shift simulation through every chain of the ECO netlist
+   * - DR-E9
+     - The specification's argument against resetting the dump registers counted two cycles of an old value readable after a soft reset, where it is one.
+     - low
+     - Corrected.
+     - none needed (text)
+   * - DR-E10
+     - When the change was written, nothing built it: the make include, the bench and model patches, the ECO stage and its sign-off configuration did not exist yet.
+     - low
+     - All of them are part of release 1.1, and ``make signoff`` builds release 1.0 and then the ECO from a clean checkout.
+     - the closing run of release 1.1
 
 Recomputed for this plan and found to hold: the FIR's words per output (8, 9 and 10 at 57, 65 and 69 taps) and its share of the history port, the coefficient SRAM's use of 30 of 32 words, the ADC, framer and AXI budgets, the macro area of 6,408 um2 and the core of 212 x 106 um at 53%, pin escape on the macros' M4 edges, the 16-bit headroom through the halfbands and the FFT, the loop latency of 80 cycles at a 16-sample window, and reacquisition near 9 us.

@@ -191,6 +191,25 @@ The testbench's drift run tracks, loses the lock and reacquires with these value
 Software that sets a window of M samples in ``LOOP_CONFIG`` must also write ``LOSS_THRESHOLD`` as 64 M^2 before it sets ``CTRL.track_enable``, and for a weakest pilot of A LSB it writes (MA/2)^2 instead.
 The derivation, with the noise margin that bounds such a choice, is in *Copper-DFE specification*, section Loss threshold.
 
+Setting the loss threshold
+--------------------------
+
+From release 1.1, ``PILOT_POWER`` (0x03C) shows the power of the last dump, the value that the loss comparison holds against ``LOSS_THRESHOLD``.
+The link budget differs between fibers, so software should set the threshold from the pilot that each fiber delivers rather than from the specified level alone:
+
+#. Set the window M in ``LOOP_CONFIG`` and a provisional ``LOSS_THRESHOLD`` of 64 M^2, then set ``CTRL.track_enable``.
+#. Wait for ``STATUS.tracking`` at 1, then for at least 64 dumps (64 (M + 8) ``axi_aclk`` cycles), so that the loop has settled.
+#. Read ``PILOT_POWER`` 64 times, at least M + 4 ``axi_aclk`` cycles apart, and check after the last read that ``STATUS.tracking`` is still 1 and ``STATUS.loss_event`` is 0. Otherwise clear ``loss_event`` and start again from step 2.
+#. Take the least reading P. A reading of 0 means that no dump has completed since a baseband reset and is discarded.
+#. Write ``LOSS_THRESHOLD`` as P / 36, which declares a loss when the pilot falls 15.6 dB under its measured level, the margin that the reset value gives the specified pilot at M = 16.
+   If P / 36 is below 64 M^2, the fiber's pilot is weaker than 96 LSB at the ADC, and 64 M^2 is kept, since a lower threshold comes too close to the noise.
+
+The power of a dump follows (MA/2)^2 for a pilot of A LSB at the ADC, so the amplitude that the fiber delivers is A = 2 sqrt(P) / M.
+Each reading is one dump's power, so its spread shows the noise and the residual phase error, and a single reading is not a measure of the pilot.
+A read returns the whole value of one dump, also when it meets an update.
+After the loop leaves TRACK, ``PILOT_POWER`` keeps the last dump, which may be one completed just after the exit, and after a baseband reset it reads 0 until the first dump.
+The core and output soft resets do not change it.
+
 Scan
 ====
 

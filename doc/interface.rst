@@ -136,6 +136,7 @@ address    name                  access  reset         content
 0x030      ``CARRIER0_WORD``     RW      0x00000000    23:0 carrier 0 NCO word
 0x034      ``CARRIER1_WORD``     RW      0x00000000    23:0 carrier 1 NCO word
 0x038      ``COEF_SEL``          RW      0x00000000    see below
+0x03C      ``PILOT_POWER``       RO      0x00000000    31:0 power of the last pilot dump (from release 1.1)
 0x400+8w   ``COEF0`` low, w<32   RW      SRAM          31:0 of carrier 0 coefficient word w
 0x404+8w   ``COEF0`` high, w<32  RW      SRAM          13:0 hold bits 45:32 of carrier 0 word w
 0x500+8w   ``COEF1`` low, w<32   RW      SRAM          31:0 of carrier 1 coefficient word w
@@ -143,6 +144,7 @@ address    name                  access  reset         content
 =========  ====================  ======  ============  ===============================================
 
 Every other address is unmapped.
+Release 1.0 has no ``PILOT_POWER`` and answers SLVERR at 0x03C.
 The SRAM contents are unknown after power-up until software writes them.
 
 ``CTRL``
@@ -198,6 +200,21 @@ bits   field           reset            meaning
 ``window`` reads back as written.
 A new window length applies from the next window, and new shifts from the next dump.
 The reset value of ``LOSS_THRESHOLD`` suits a window of 16 samples, and a window of M samples needs a threshold of 64 M^2 (*Copper-DFE specification*, section Loss threshold).
+
+``PILOT_POWER``
+
+``PILOT_POWER`` holds the power of the last dump of the pilot loop, ``(SI >>> 4)^2 + (SQ >>> 4)^2`` as unsigned 32 bits (*Copper-DFE specification*, section Pilot loop), which is the value that the loss-of-lock comparison holds against ``LOSS_THRESHOLD``.
+It takes each dump's power at one ``axi_aclk`` edge, all 32 bits together, one edge before the comparison uses it.
+Every dump updates it, in any loop state.
+The four samples in the loop's pipeline at the edge where it leaves TRACK still reach the integrator, and a dump that they complete updates ``PILOT_POWER`` although no comparison uses it.
+After ``track_enable`` is cleared or software starts a search, this happens when at most four samples of the window were missing, at any window length.
+After a loss of lock, which leaves TRACK four edges after the dump that decided it, eight samples follow that dump, so a further dump completes only with a window of 8 or fewer.
+No other dump completes in IDLE or SEARCH, so the register then keeps its value.
+
+After the pin reset, and from the edge B of a write that sets ``CTRL.soft_rst_bb``, ``PILOT_POWER`` reads 0.
+It keeps reading 0 after the reset ends until the first dump after the release.
+The core and output soft resets do not change it.
+Software can use it to set ``LOSS_THRESHOLD`` from the pilot level that a fiber delivers (*Copper-DFE integration notes*, section Setting the loss threshold).
 
 ``COEF_SEL``
 
@@ -302,10 +319,10 @@ The shortest soft reset that two writes can make lasts three ``axi_aclk`` cycles
      - ports and first access after B'
    * - ``soft_rst_core``
      - ADC capture, mixer and its phase, both halfbands, carrier NCOs and gathers, pending history writes, FIR engines, framer lanes
-     - search and pilot loop, which see z = 0 and can lose lock, the word in use
+     - search and pilot loop, which receive no samples from the ninth ``axi_aclk`` edge after B while the bit is 1 (see below), the word in use
      - ADC samples are discarded and both valids are low. The pair at the second ``clk_core`` edge after B' is sample 0, and each lane's valid stays low until its first output.
    * - ``soft_rst_bb``
-     - all that ``soft_rst_core`` resets, and the search and pilot loop with their results and miss count
+     - all that ``soft_rst_core`` resets, and the search and pilot loop with their results and miss count, so ``PILOT_POWER`` reads 0
      - word selection, which falls back to ``IF_WORD``
      - As for ``soft_rst_core``. The loop is IDLE after B'. With ``track_enable`` at 1 the loop takes B' as a rising ``track_enable``, so a search starts at once.
    * - ``soft_rst_out``
@@ -314,7 +331,11 @@ The shortest soft reset that two writes can make lasts three ``axi_aclk`` cycles
      - Both valids are low from the first ``frm_clk`` edge after B. After B' each lane delivers the next FIR result whose toggle it sees, and from then on a contiguous run of the model's outputs.
 
 A start event is ignored while ``soft_rst_bb`` is 1.
-A core soft reset held longer than ``LOSS_COUNT`` dumps while tracking can end in a loss event and a new search, because the loop sees no pilot.
+The core soft reset clears the second halfband's valid pipe at the first edge after B, so one more sample leaves the halfband after B, and the samples already in the loop's pipeline still reach the integrator.
+A dump that these samples complete is compared like any other, so it can be the last low dump of a loss of lock, and the loop can leave TRACK up to the ninth edge after B.
+From that edge on, the search and the loop receive no samples while the bit is 1.
+The loop then makes no dump and cannot lose lock, it stays in its state with its word and window count, and ``PILOT_POWER`` keeps its value.
+After B' the loop resumes with the first sample that reaches it.
 
 Colliding requests
 ==================
@@ -355,5 +376,11 @@ Colliding requests
      - ``soft_rst_bb`` wins and no search starts while it is 1, and at B' a search starts only if ``track_enable`` is 1, while with ``soft_rst_core`` alone the search starts on the held datapath
    * - a lane enable change while an output is in flight
      - the enable at the edge that would raise valid decides, and the output is delivered whole or dropped
+   * - a read of ``PILOT_POWER`` sampled at the edge at which a dump updates it
+     - the read returns the previous dump's power, and a read sampled after that edge the new one, each whole
+   * - a read of ``PILOT_POWER`` sampled at the edge B of a write that sets ``soft_rst_bb``
+     - the read returns the value before the reset, and a read sampled after B returns 0
+   * - a write to ``PILOT_POWER``
+     - ignored with OKAY, as for every read-only register
    * - a second write or read while one is outstanding
      - its ready is low, and the master waits

@@ -196,6 +196,19 @@ default       value
 Loss of lock is a power below ``LOSS_THRESHOLD`` on ``LOSS_COUNT`` consecutive dumps.
 It sets the sticky ``STATUS.loss_event`` and starts a search.
 
+From release 1.1 the power of the last dump is readable as ``PILOT_POWER``.
+The power register is formed from the dump registers two ``clk_bb`` edges after a dump, so it holds each dump's power from then until the next dump, and the comparison reads it one edge later.
+A dump is the end of a window in the integrator, whatever the loop state.
+The valid pipe from the sample input to the integrator is four registers deep and is not cleared when the loop leaves TRACK, so the four samples in it at that edge still reach the integrator.
+A dump that they complete updates ``PILOT_POWER`` while no comparison uses it.
+After a loss, which leaves TRACK four edges after the last sample of the deciding dump, eight samples follow that dump, so this happens with M of 8 or less.
+After ``track_enable`` is cleared or a software start, it happens whenever the window lacked at most four samples, at any M.
+The model follows the same definition, and the register is read straight from the power register, so no second copy can disagree with the comparison.
+
+The power and dump registers have no reset, so a flag register (``power_loaded``), reset by ``bb_track_rst`` and set by the dump's valid one stage before the power register, masks the read value to 0 until a dump has reached the power register since the reset.
+The mask also holds while ``bb_track_rst`` is asserted, so a read sampled after the edge that sets ``soft_rst_bb`` returns 0.
+Resetting the dump and power registers instead would take a reset on 132 registers of the loop's datapath, and a read sampled at the first edge after the soft reset's edge B would still return the old power.
+
 Loss threshold
 --------------
 
@@ -678,6 +691,79 @@ The mixer and halfbands came out at about half their estimates, because their co
 With 8 products per cycle fixed, ``FIR_TAPS`` changes only the coefficient registers (6 bits per tap in the active and staged sets), about 150 cells per carrier over the range 57 to 69.
 It cannot move the count by much, so an estimate that proves wrong is corrected in this table rather than by the tap count.
 The layout adds about 5,000 hold buffers on the SRAM inputs and more on the crossings into the divided clocks.
+
+Engineering change: PILOT_POWER
+===============================
+
+Release 1.1 adds ``PILOT_POWER`` as a functional ECO on the final database of release 1.0 (run r07, commit 06be28e).
+The RTL, scripts and bench of release 1.0 are not changed, so ``make`` still rebuilds its database exactly.
+The RTL, bench and model changes are patches in ``eco/pilot_power/``, which ``make eco_source`` applies to a copy of the sources under the build folder.
+The ECO itself is the flow stage ``flow/eco_pilot_power.tcl``, run on the release 1.0 database after its last stage.
+
+Logic
+-----
+
+The patched RTL adds the flag ``power_loaded`` and the output ``pilot_power`` to ``pilot_loop``, maps ``pilot_power`` at 0x03C in ``axi_regs``, and counts 0x03C as mapped for reads and writes.
+In the netlist this changes the next state of four groups of registers, and the ECO adds gates in front of them instead of resynthesizing the block:
+
+=====================================  ==========================================================================  ==========================
+register                               next state in release 1.1                                                   gates added
+=====================================  ==========================================================================  ==========================
+``u_pilot_loop.power_loaded`` (new)    0 in ``bb_track_rst``, else set by ``error_valid``                          a scan flip-flop, three gates
+``u_axi_regs.rdata_q[31:0]``           release 1.0's next state, or ``power[i]`` for a register read of 0x03C     an inverter and an AND-OR
+                                       with ``power_loaded`` set and ``bb_track_rst`` clear                        per bit, a shared select
+``u_axi_regs.rresp_q[1]``              release 1.0's next state, cleared for a register read of 0x03C             one gate
+``u_axi_regs.bresp_q[1]``              release 1.0's next state, cleared for a write of 0x03C                     one gate
+=====================================  ==========================================================================  ==========================
+
+Release 1.0 answers a read of 0x03C with 0 and SLVERR and a write with SLVERR, so the new terms only set a data bit or clear the error bit in exactly the cases where the address is 0x03C.
+The select of a read is ``ar_held``, the address decode and ``read_state`` other than READ_FIRST, as in the RTL, in which the coefficient word's second cycle takes priority over a register read.
+The address decodes (12 bits each for reads and writes), the select and its buffers bring the estimate to about 90 new cells, of which 64 are the per-bit inverters and AND-ORs.
+
+The new flag is a flip-flop because no register of release 1.0 tells whether a dump has reached the power register since the reset.
+It is a scan register like every functional register, and it joins the scan chain of ``error_valid`` right after it, so that chain grows by one register and keeps its order otherwise.
+
+Layout
+------
+
+The final database of release 1.0 is filled to the last site and has no spare cells, so a metal-only change is not possible.
+The ECO stage finds each object by its name in the database and then:
+
+* removes only filler and decap cells, and only from the sites that the new cells take;
+* places each new cell next to its load (the inverters beside the power registers, the AND-ORs beside the ``rdata_q`` registers, the decodes beside the address registers), with every release 1.0 cell locked where it is;
+* repairs the slew and timing of the nets that it touched, without moving or sizing release 1.0 cells unless a path needs it;
+* routes again only the nets whose pins changed, with the global and detailed router in incremental mode, and fills the remaining gaps again.
+
+Frozen items
+------------
+
+The sign-off configuration ``signoff/copper_dfe_pilot_power.toml`` compares the ECO's final database with release 1.0's.
+
+==============  ========  ===========================================================================================
+item            kept      reason
+==============  ========  ===========================================================================================
+ports           yes       the change adds no port
+pins            yes       no pin shape moves
+pin_order       yes       no pin moves
+outline         yes       die and core are fixed
+placement       yes       every release 1.0 logic cell stays where it is, and the check does not count filler or decap cells
+clock_tree      yes       the tree is not rebuilt, and the new flag's sink is excepted
+netlist         no        the change adds logic
+logic           no        the change adds logic, which the equivalence checks judge instead
+base_layers     no        new cells replace fill, so the base layers change
+==============  ========  ===========================================================================================
+
+Its own targets are goals on the frozen figures, from the estimate above, written before the first ECO run:
+
+=================  =====  ===============================================================================
+figure             goal   estimate
+=================  =====  ===============================================================================
+``cells_added``    250    about 90 logic cells, and fill cells for the gaps that they leave
+``cells_removed``  200    one or two filler or decap cells for each new cell
+``cells_moved``    0      every release 1.0 cell locked
+``cells_resized``  10     a driver of a touched net that repair sizes up
+``nets_rerouted``  250    about 190 nets whose pins change, and neighbours that the router must move
+=================  =====  ===============================================================================
 
 Verification
 ============
