@@ -1,0 +1,291 @@
+diff --git a/model/copper_dfe_model.py b/model/copper_dfe_model.py
+index d68956d..29b8db2 100644
+--- a/model/copper_dfe_model.py
++++ b/model/copper_dfe_model.py
+@@ -33,6 +33,10 @@ PEAK_RANGE = 416
+ FFT_CYCLES = 2600
+ LOOP_LATENCY_PAIRS = 50
+ 
++# samples that still reach the integrator after a loss: the valid pipe is four registers deep,
++# and the loss is seen four edges after the last sample of its dump
++LOSS_TAIL_SAMPLES = 8
++
+ SIN = [tables.sine(p) for p in range(1024)]
+ COS = [tables.cosine(p) for p in range(1024)]
+ TWIDDLES = [tables.twiddle(k) for k in range(512)]
+@@ -314,6 +318,9 @@ class Acquisition:
+     search_misses: int = 0
+     search_result: int = 0
+     peak_power: int = 0
++    pilot_power: int = 0
++    tail_loop: PilotLoop = None
++    tail_samples: int = 0
+     log: list = field(default_factory=list)
+ 
+     def start_search(self, cycle, cause):
+@@ -325,6 +332,7 @@ class Acquisition:
+         self.log.append((cycle, "search_start", cause))
+ 
+     def handover(self, cycle, coarse_word):
++        self.tail_samples = 0
+         self.state = "track"
+         self.loop = PilotLoop(self.settings, coarse_word)
+         self.loss_run = 0
+@@ -335,7 +343,38 @@ class Acquisition:
+             return self.loop.word
+         return self.settings.if_word
+ 
++    # PILOT_POWER keeps the power of the last dump in every state. The pin reset and soft_rst_bb
++    # clear it with the loop and the search results, and soft_rst_core and soft_rst_out leave it.
++    def reset(self, kind):
++        if kind not in ("pin", "bb", "core", "out"):
++            raise ValueError("unknown reset %s" % kind)
++        if kind in ("core", "out"):
++            return
++        self.state = "idle"
++        self.search_cycle = 0
++        self.capture = []
++        self.loop = None
++        self.loss_run = 0
++        self.tail_loop = None
++        self.tail_samples = 0
++        self.track_enable = False
++        self.search_result = 0
++        self.peak_power = 0
++        self.search_misses = 0
++        self.pilot_power = 0
++
++    def dump(self, cycle, power):
++        self.pilot_power = power
++        self.log.append((cycle, "dump", (self.state, power)))
++
+     def step(self, cycle, sample, track_enable, software_start):
++        # samples of the pipe after a loss complete their window, which no comparison uses
++        if self.tail_samples:
++            self.tail_samples -= 1
++            power = self.tail_loop.push(sample)
++            if power is not None:
++                self.dump(cycle, power)
++
+         start = software_start or (track_enable and not self.track_enable)
+         if self.track_enable and not track_enable and self.state == "track":
+             self.state = "idle"
+@@ -356,6 +395,7 @@ class Acquisition:
+         power = self.loop.push(sample)
+         if power is None:
+             return
++        self.dump(cycle, power)
+         if power < self.settings.loss_threshold:
+             self.loss_run += 1
+         else:
+@@ -363,6 +403,8 @@ class Acquisition:
+         if self.loss_run >= self.settings.effective_loss_count:
+             self.loss_event = True
+             self.log.append((cycle, "loss", power))
++            self.tail_loop = self.loop
++            self.tail_samples = LOSS_TAIL_SAMPLES
+             self.start_search(cycle, "loss")
+ 
+     def advance_search(self, cycle, sample):
+diff --git a/model/make_cases.py b/model/make_cases.py
+index 8821e8f..e029fc1 100644
+--- a/model/make_cases.py
++++ b/model/make_cases.py
+@@ -1,4 +1,6 @@
++import math
+ import shutil
++import statistics
+ import sys
+ from pathlib import Path
+ 
+@@ -19,6 +21,10 @@ CHANGED_COEF_SEL = 0x00000021
+ OVERLOAD = [(5000, 5048, 2.5)]
+ UNIT_SAMPLES = 1200
+ TRACKING_SETTLE_PAIRS = 2458
++PILOT_PAIRS = 24576
++PILOT_WINDOWS = (16, 8, 2)
++PILOT_SETTLE_SAMPLES = 512
++POWER_SIGMAS = 5
+ 
+ 
+ def write_hex(path, values, digits):
+@@ -192,6 +198,38 @@ def saturation_case():
+     write_params(folder / "params.txt", items)
+ 
+ 
++# pilot and noise alone at the nominal beat, tracked with each window from a handover at pair 0
++def pilot_case():
++    scene = stimulus.Scene(seed=6)
++    folder = CASES / "pilot"
++    folder.mkdir(parents=True, exist_ok=True)
++    pairs, clipped = stimulus.adc_pairs(PILOT_PAIRS, scene, stimulus.constant_beat(stimulus.NOMINAL_BEAT_MHZ))
++    write_hex(folder / "adc_pairs.hex", [pair_word(pair) for pair in pairs], 5)
++    items = [
++        ("case", "pilot"),
++        ("pairs", PILOT_PAIRS),
++        ("adc_file", "adc_pairs.hex"),
++        ("clipped_samples", clipped),
++        ("pilot_amplitude", scene.pilot_amplitude),
++        ("noise_sigma", scene.noise_sigma),
++        ("if_word", hex_word(model.NOMINAL_WORD)),
++        ("track_enable_ctrl", hex_word(0x301, 8)),
++    ]
++    for window in PILOT_WINDOWS:
++        settings = model.LoopSettings(window=window, loss_threshold=64 * window * window)
++        result = model.run_closed_loop(pairs, settings, coarse_word=model.NOMINAL_WORD)
++        assert not result.acquisition.loss_event, "loss of lock with a window of %d" % window
++        mean, tolerance = power_band(dump_powers(result, 2 * PILOT_SETTLE_SAMPLES, PILOT_PAIRS))
++        items += [
++            ("loop_config_w%d" % window, hex_word(settings.loop_config, 8)),
++            ("loss_threshold_w%d" % window, hex_word(settings.loss_threshold, 8)),
++            ("model_power_w%d_mean" % window, mean),
++            ("model_power_w%d_tolerance" % window, tolerance),
++        ]
++        print("pilot: window %d, dump power %d +/- %d" % (window, mean, tolerance))
++    write_params(folder / "params.txt", items)
++
++
+ def search_case(drift_z):
+     folder = CASES / "search"
+     folder.mkdir(parents=True, exist_ok=True)
+@@ -213,6 +251,20 @@ def search_case(drift_z):
+     write_params(folder / "params.txt", items)
+ 
+ 
++# The closed loop is behavioural, so a dump of the design matches none of the model's exactly.
++# The bench holds PILOT_POWER to the mean of the model's dumps within five standard deviations.
++def power_band(powers):
++    mean = statistics.fmean(powers)
++    tolerance = math.ceil(POWER_SIGMAS * statistics.pstdev(powers))
++    assert all(abs(power - mean) <= tolerance for power in powers), "a model dump outside its own band"
++    return round(mean), tolerance
++
++
++def dump_powers(result, first_pair, end_pair):
++    return [value[1] for cycle, kind, value in result.log
++            if kind == "dump" and value[0] == "track" and first_pair <= 2 * cycle + 1 < end_pair]
++
++
+ def drift_case():
+     scenario = stimulus.DriftScenario()
+     scene = stimulus.default_scene(seed=2)
+@@ -251,6 +303,8 @@ def drift_case():
+     reacquire_us = (settle - scenario.dark_end) / model.PAIRS_PER_US
+     steady = settle + TRACKING_SETTLE_PAIRS
+     tail = [result.words[k] - true_words[k] for k in range(steady, scenario.pairs)]
++    power_mean, power_tolerance = power_band(dump_powers(result, first_settle, scenario.dark_first)
++                                             + dump_powers(result, settle, scenario.pairs))
+ 
+     items = [
+         ("case", "drift"),
+@@ -293,6 +347,8 @@ def drift_case():
+         ("model_reacquire_us", "%.2f" % reacquire_us),
+         ("model_steady_from_pair", steady),
+         ("model_steady_error_max", max(abs(e) for e in tail)),
++        ("model_track_power_mean", power_mean),
++        ("model_track_power_tolerance", power_tolerance),
+     ]
+     write_params(folder / "params.txt", items)
+     print("drift: search starts %s, repeats %s, handovers %s, loss %s, start ignored %s"
+@@ -357,6 +413,8 @@ drift              closed loop with a drifting beat, a loss of lock, a dark
+ carrier_tNN        unit vectors of ``carrier_decimator`` at NN taps
+ carrier_saturation unit vectors that clamp the FIR output
+ search             FFT and peak vectors of ``search``
++pilot              pilot and noise alone at the nominal beat, for the reads of
++                   ``PILOT_POWER`` with windows of 16, 8 and 2 samples
+ ================== ============================================================
+ 
+ In the coefficient change every output must equal the old set's or the new
+@@ -380,6 +438,16 @@ and ``model_loop_latency_pairs`` core cycles from the last sample of a window
+ to the new word in use. The search started by the loss of lock sees only
+ noise and misses, and the gap and the software start fall after the capture
+ of the repeated search.
++
++The closed loop of the model is not cycle-exact, so no dump of the design
++equals one of the model's. The keys ``model_track_power_mean`` and
++``model_track_power_tolerance`` of the drift case, and
++``model_power_wM_mean`` and ``model_power_wM_tolerance`` of the pilot case,
++give the mean power of the model's dumps while tracking in the light, and five
++times their standard deviation, which every model dump lies within. The drift
++case counts the dumps after each settled lock, and the pilot case those after
++the first 512 samples of a loop handed over at pair 0 with the window M and a
++``LOSS_THRESHOLD`` of 64 M^2.
+ """.format(command=COMMAND)
+ 
+ 
+@@ -398,6 +466,7 @@ def main():
+     saturation_case()
+     drift_z = drift_case()
+     search_case(drift_z)
++    pilot_case()
+     total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
+     print("cases written to %s (%d bytes)" % (CASES, total))
+ 
+diff --git a/model/test_model.py b/model/test_model.py
+index 3c26a24..8ef72f3 100644
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -122,6 +122,35 @@ def check_loss_threshold(settings, lit):
+         assert losses * count >= 0.9 * len(powers), "%d losses in %d dark dumps" % (losses, len(powers))
+ 
+ 
++# a loss forced on the second dump, then the dumps that the samples of the pipe complete
++def check_loss_tail(window, tail_dumps):
++    settings = model.LoopSettings(window=window, loss_threshold=0xFFFFFFFF, loss_count=2)
++    acquisition = model.Acquisition(settings)
++    acquisition.track_enable = True
++    acquisition.handover(0, model.NOMINAL_WORD)
++    for n in range(200):
++        acquisition.step(n, (2000 + 64 * n, -32 * n), True, False)
++    dumps = [value for _, kind, value in acquisition.log if kind == "dump"]
++    states = [state for state, _ in dumps]
++    assert states == ["track"] * 2 + ["search"] * tail_dumps, "dumps in %s" % states
++    assert acquisition.pilot_power == dumps[-1][1], "PILOT_POWER is not the last dump's power"
++    assert len({power for _, power in dumps}) == len(dumps), "dumps of equal power"
++
++
++def check_power_reset(kind, cleared):
++    acquisition = model.Acquisition(model.LoopSettings())
++    acquisition.track_enable = True
++    acquisition.handover(0, model.NOMINAL_WORD)
++    for n in range(40):
++        acquisition.step(n, (3000, 1000), True, False)
++    before = acquisition.pilot_power
++    v_i, v_q = model.rotate((3000, 1000), 0)
++    assert before == v_i ** 2 + v_q ** 2, "power %d" % before
++    acquisition.reset(kind)
++    assert acquisition.pilot_power == (0 if cleared else before), "PILOT_POWER %d after the %s reset" % (
++        acquisition.pilot_power, kind)
++
++
+ def check_coefficient_sets(sets, taps):
+     for values in sets:
+         assert len(values) == taps, "length %d" % len(values)
+@@ -189,6 +218,16 @@ def test_loss_threshold():
+     check_loss_threshold(model.LoopSettings(), False)
+ 
+ 
++def test_loss_tail():
++    for window, tail_dumps in ((16, 0), (9, 0), (8, 1), (5, 1), (4, 2), (2, 4), (1, 8)):
++        check_loss_tail(window, tail_dumps)
++
++
++def test_power_reset():
++    for kind, cleared in (("pin", True), ("bb", True), ("core", False), ("out", False)):
++        check_power_reset(kind, cleared)
++
++
+ def test_coefficient_sets():
+     for taps in coefficients.TAPS_RANGE:
+         check_coefficient_sets(coefficients.coefficient_sets(taps), taps)
+@@ -209,6 +248,10 @@ BAD_INPUTS = [
+     ("pull in", check_pull_in, (model.LoopSettings(kp_shift=12, ki_shift=20), 2048, 3.0)),
+     ("loss threshold near the noise", check_loss_threshold, (model.LoopSettings(loss_threshold=0x100), False)),
+     ("loss threshold above the pilot", check_loss_threshold, (model.LoopSettings(loss_threshold=0x100000), True)),
++    ("no dump after the loss", check_loss_tail, (8, 0)),
++    ("a dump after the loss with a long window", check_loss_tail, (16, 1)),
++    ("power kept by the baseband reset", check_power_reset, ("bb", False)),
++    ("power cleared by the core reset", check_power_reset, ("core", True)),
+     ("coefficient sets", check_coefficient_sets, ([[0] * 30 + [2] * 5 + [0] * 30] * 3, 65)),
+ ]
+ 
