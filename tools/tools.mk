@@ -22,3 +22,6 @@ SIM_FLAGS ?= sim
 # equivalence
 EQUIV ?= eqcheck
 EQUIV_FLAGS ?=
+# the ECO's netlist against the synthesized patched RTL, where the sign-off command's own
+# comparison leaves the restructured multipliers undecided
+ECO_EQUIV_SCRIPT ?= tools/eco_equivalence.sh
