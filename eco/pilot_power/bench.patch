@@ -1,5 +1,5 @@
 diff --git a/tb/copper_dfe_tb.sv b/tb/copper_dfe_tb.sv
-index 3b4f350..ef7dff8 100644
+index 3b4f350..4fd87a0 100644
 --- a/tb/copper_dfe_tb.sv
 +++ b/tb/copper_dfe_tb.sv
 @@ -18,6 +18,7 @@ module copper_dfe_tb;
@@ -107,7 +107,7 @@ index 3b4f350..ef7dff8 100644
    endtask
  
    // a disabled lane keeps valid low and then picks up the FIR results where they stand
-@@ -1192,6 +1220,307 @@ module copper_dfe_tb;
+@@ -1192,6 +1220,390 @@ module copper_dfe_tb;
          || (pair >= parameter_of("gap_first_pair") && pair < parameter_of("gap_end_pair"));
    endfunction
  
@@ -329,29 +329,110 @@ index 3b4f350..ef7dff8 100644
 +    write_register(ADDR_STATUS, LOSS_EVENT);
 +  endtask
 +
++  // A CTRL write timed against the update grid of a window of 16, which power_burst has just
++  // found. The loop sees track_enable or a search start one edge after the write, and
++  // soft_rst_core cuts the samples at the write's own edge, so the write lands `missing` samples
++  // before the last sample of a window. That sample is integrated two edges before the grid edge
++  // at which its dump reaches PILOT_POWER.
++  task automatic write_ctrl_on_grid(input logic [31:0] value, input int missing, input bit leaves_track,
++                                    output longint update_edge);
++    int phase;
++    int phases;
++    longint target;
++    phases = 0;
++    phase = 0;
++    for (int p = 0; p < 16; p++) begin
++      if (burst_phase[p]) begin
++        phases++;
++        phase = p;
++      end
++    end
++    if (phases != 1) fail($sformatf("%0d phases of the update grid fit the reads, expected one", phases));
++    update_edge = u_master.edge_count + 12 + missing;
++    update_edge += ((longint'(phase) - update_edge) % 16 + 16) % 16;
++    target = update_edge - 2 - missing - longint'(leaves_track);
++    write_at_edge(ADDR_CTRL, value, target);
++  endtask
++
++  // Reads every three edges after such a write. PILOT_POWER must change exactly as often as the
++  // model's dumps of the same case, once at most and then between the reads around the grid edge,
++  // to a dump's power, and keep the last value to the end of the reads.
++  task automatic power_after_write(input longint update_edge, input string model_key, input int reads,
++                                   input string label, output logic [31:0] last);
++    logic [31:0] previous;
++    longint previous_edge;
++    int changes;
++    int expected;
++    expected = parameter_of(model_key);
++    changes = 0;
++    read_power();
++    if (power_read_edge >= update_edge) fail($sformatf("%s: first read at edge %0d, not before the grid edge %0d", label,
++                                                       power_read_edge, update_edge));
++    for (int i = 1; i < reads; i++) begin
++      previous = power_read;
++      previous_edge = power_read_edge;
++      read_power();
++      if (power_read === previous) continue;
++      changes++;
++      if (previous_edge > update_edge || power_read_edge <= update_edge) begin
++        fail($sformatf("%s: PILOT_POWER changed between edges %0d and %0d, expected at the grid edge %0d", label,
++                       previous_edge, power_read_edge, update_edge));
++      end
++      if (!dump_power(power_read)) begin
++        fail($sformatf("%s: PILOT_POWER %0d is no dump of the window 16 within %0d +/- %0d", label, power_read,
++                       power_mean, power_tolerance));
++      end
++    end
++    if (changes != expected) begin
++      fail($sformatf("%s: PILOT_POWER changed %0d times after the write, the model dumps %0d times (%s)", label, changes,
++                     expected, model_key));
++    end
++    last = power_read;
++    $display("%s: grid edge %0d, %0d changes, model %0d, last %0d", label, update_edge, changes, expected, last);
++  endtask
++
++  // track_enable cleared or a search started in TRACK with `missing` samples of the window to come
++  task automatic exit_near_dump(input logic [31:0] value, input int missing, input string label,
++                                output logic [31:0] last);
++    longint update_edge;
++    power_burst(36, 4, {label, ", grid"});
++    write_ctrl_on_grid(value, missing, 1, update_edge);
++    power_after_write(update_edge, $sformatf("model_exit_dumps_w16_m%0d", missing), 20, label, last);
++    expect_register(ADDR_STATUS, 32'h0, TRACKING | LOSS_EVENT, {label, ", out of TRACK"});
++  endtask
++
 +  task automatic power_in_core_reset();
-+    logic [31:0] held;
 +    track_pilot();
 +    write_register(ADDR_STATUS, LOSS_EVENT);
-+    write_register(ADDR_CTRL, ctrl_value | SOFT_RST_CORE);
++    core_hold_near_dump(5);
++    u_master.idle(100);
++    expect_dump_power("tracking after soft_rst_core");
++    core_hold_near_dump(6);
++  endtask
 +
-+    // samples already in the loop's pipe complete their window, at most seven edges after B
-+    u_master.idle(8);
-+    read_power();
-+    held = power_read;
-+    if (!dump_power(held)) fail($sformatf("PILOT_POWER %0d in soft_rst_core is no dump of the pilot", held));
-+    $display("PILOT_POWER %0d through soft_rst_core", held);
++  // soft_rst_core set in TRACK with `missing` samples of the window to come, and held for 300
++  // edges, longer than LOSS_COUNT (8) dumps of 16 samples
++  task automatic core_hold_near_dump(input int missing);
++    logic [31:0] held;
++    longint update_edge;
++    string label;
++    label = $sformatf("soft_rst_core with %0d samples missing", missing);
++    power_burst(36, 4, {label, ", before"});
++    write_ctrl_on_grid(ctrl_value | SOFT_RST_CORE, missing, 0, update_edge);
++    power_after_write(update_edge, $sformatf("model_core_dumps_w16_m%0d", missing), 12, label, held);
 +
-+    // held for longer than LOSS_COUNT dumps: no loss, the loop stays in TRACK and the power is kept
-+    u_master.idle(300);
-+    expect_register(ADDR_STATUS, TRACKING, TRACKING | SEARCHING | LOSS_EVENT, "soft_rst_core held in TRACK");
-+    expect_power(held, "soft_rst_core held past LOSS_COUNT dumps");
++    // reads through the hold, which must all give the power that the samples on their way left
++    for (int i = 0; i < 10; i++) begin
++      u_master.idle(30);
++      expect_power(held, {label, ", held past LOSS_COUNT dumps"});
++    end
++    expect_register(ADDR_STATUS, TRACKING, TRACKING | SEARCHING | LOSS_EVENT, {label, ", held in TRACK"});
 +    write_ctrl_read_power(ctrl_value, "PILOT_POWER after soft_rst_core");
 +    if (power_read !== held) fail($sformatf("PILOT_POWER %0d in the first cycle after soft_rst_core, expected %0d", power_read, held));
 +    u_master.idle(100);
-+    expect_register(ADDR_STATUS, TRACKING, TRACKING | SEARCHING | LOSS_EVENT, "tracking after soft_rst_core");
-+    expect_dump_power("tracking after soft_rst_core");
-+    if (power_read === held) fail("no dump after soft_rst_core was released");
++    expect_register(ADDR_STATUS, TRACKING, TRACKING | SEARCHING | LOSS_EVENT, {label, ", tracking after the release"});
++    expect_dump_power({label, ", after the release"});
++    if (power_read === held) fail({label, ": no dump after the release"});
 +  endtask
 +
 +  task automatic power_in_bb_reset();
@@ -397,11 +478,13 @@ index 3b4f350..ef7dff8 100644
 +  task automatic power_in_out_reset();
 +    logic [31:0] held;
 +    track_pilot();
++
++    // both ways out of TRACK that the registers give, on either side of the pipe's reach
++    exit_near_dump(ctrl_value | SEARCH_START, 5, "search started with 5 samples missing", held);
++    wait_status_set(TRACKING, 3000, "handover after the search start");
++    u_master.idle(40);
 +    ctrl_value = CTRL_RESET;
-+    write_register(ADDR_CTRL, ctrl_value);
-+    u_master.idle(8);
-+    read_power();
-+    held = power_read;
++    exit_near_dump(ctrl_value, 4, "track_enable cleared with 4 samples missing", held);
 +    if (!dump_power(held)) fail($sformatf("PILOT_POWER %0d after tracking is no dump of the pilot", held));
 +    $display("PILOT_POWER %0d through soft_rst_out", held);
 +    write_register(ADDR_CTRL, ctrl_value | SOFT_RST_OUT);
@@ -415,7 +498,7 @@ index 3b4f350..ef7dff8 100644
    task automatic test_drift();
      longint tolerance;
      longint light_return;
-@@ -1211,11 +1540,19 @@ module copper_dfe_tb;
+@@ -1211,11 +1623,19 @@ module copper_dfe_tb;
      logic [31:0] previous_word;
      longint previous_word_pair;
      logic [31:0] peak;
@@ -435,7 +518,7 @@ index 3b4f350..ef7dff8 100644
      u_lane0.restart(u_lane0.IGNORE);
      u_lane1.restart(u_lane1.IGNORE);
      first_access_after_pin_reset(ADDR_CARRIER0_WORD, 32'(parameter_of("carrier0_word")), ADDR_CTRL, CTRL_RESET);
-@@ -1233,6 +1570,12 @@ module copper_dfe_tb;
+@@ -1233,6 +1653,12 @@ module copper_dfe_tb;
      gap_checked = 0;
      start_done = 0;
      enable_done = 0;
@@ -448,7 +531,7 @@ index 3b4f350..ef7dff8 100644
      while (current_pair() < stimulus_pairs) begin
        if (!enable_done && current_pair() >= parameter_of("track_enable_pair")) begin
          write_register(ADDR_CTRL, 32'(parameter_of("track_enable_ctrl")));
-@@ -1302,7 +1645,49 @@ module copper_dfe_tb;
+@@ -1302,7 +1728,49 @@ module copper_dfe_tb;
            locked = 0;
          end
        end
@@ -498,7 +581,7 @@ index 3b4f350..ef7dff8 100644
  
      read_register(ADDR_SEARCH_RESULT, data);
      read_register(ADDR_PEAK_POWER, peak);
-@@ -1352,9 +1737,13 @@ module copper_dfe_tb;
+@@ -1352,9 +1820,13 @@ module copper_dfe_tb;
  
      first_result = 0;
      found_pair = -1;
@@ -512,7 +595,7 @@ index 3b4f350..ef7dff8 100644
        if (poll_word[23:0] !== parameter_of("if_word") && !(poll_status & TRACKING)) begin
          fail($sformatf("IF_WORD_IN_USE %06h before any handover", poll_word[23:0]));
        end
-@@ -1381,6 +1770,8 @@ module copper_dfe_tb;
+@@ -1381,6 +1853,8 @@ module copper_dfe_tb;
        end
        read_register(ADDR_PEAK_POWER, peak);
        if (peak < parameter_of("search_threshold")) fail($sformatf("handover with peak power %08h below the threshold", peak));
@@ -521,7 +604,7 @@ index 3b4f350..ef7dff8 100644
      end
  
      // soft_rst_bb clears the loop and its results, and its release with track_enable at 1 is a
-@@ -1390,10 +1781,14 @@ module copper_dfe_tb;
+@@ -1390,10 +1864,14 @@ module copper_dfe_tb;
      expect_register(ADDR_SEARCH_RESULT, 32'h0, 32'h000003FF, "search bin in soft_rst_bb");
      expect_register(ADDR_SEARCH_RESULT, 32'h0, 32'hFFFF0000, "miss count in soft_rst_bb");
      expect_register(ADDR_PEAK_POWER, 32'h0, 32'hFFFFFFFF, "PEAK_POWER in soft_rst_bb");
@@ -537,7 +620,7 @@ index 3b4f350..ef7dff8 100644
    endtask
  
    // pilot tone of a given word (per ADC sample) into pairs first to end - 1 of the stimulus
-@@ -1409,6 +1804,10 @@ module copper_dfe_tb;
+@@ -1409,6 +1887,10 @@ module copper_dfe_tb;
      end
    endtask
  
@@ -548,7 +631,7 @@ index 3b4f350..ef7dff8 100644
    // A beat beyond the edge of the drift range is handed over from a search near the edge. Until the
    // first dump the loop word is the coarse word, which is not clamped; every word after it is.
    task automatic clamp_side(input logic [23:0] if_value, input logic [23:0] limit, input bit upper);
-@@ -1427,8 +1826,9 @@ module copper_dfe_tb;
+@@ -1427,8 +1909,9 @@ module copper_dfe_tb;
        poll_loop();
        if (poll_status & TRACKING) begin
          words.push_back(poll_word[23:0]);
@@ -560,7 +643,7 @@ index 3b4f350..ef7dff8 100644
        end
      end
      read_register(ADDR_SEARCH_RESULT, data);
-@@ -1455,6 +1855,10 @@ module copper_dfe_tb;
+@@ -1455,6 +1938,10 @@ module copper_dfe_tb;
      u_master.idle(8);
      expect_register(ADDR_STATUS, 32'h0, TRACKING, "tracking after track_enable cleared");
      expect_register(ADDR_IF_WORD_IN_USE, {8'd0, if_value}, 32'h00FFFFFF, "word in use after track_enable cleared");
@@ -571,7 +654,7 @@ index 3b4f350..ef7dff8 100644
    endtask
  
    task automatic test_clamp();
-@@ -1484,6 +1888,7 @@ module copper_dfe_tb;
+@@ -1484,6 +1971,7 @@ module copper_dfe_tb;
      expect_register(ADDR_STATUS, SEARCHING, SEARCHING, "search after track_enable cleared");
      wait_status_clear(SEARCHING, 3000, "search with track_enable cleared");
      expect_register(ADDR_IF_WORD_IN_USE, 32'h400000 - 32'd1638400, 32'h00FFFFFF, "word in use after that search");
@@ -579,7 +662,7 @@ index 3b4f350..ef7dff8 100644
  
      // a core soft reset in the capture stops the z samples, and the search waits for them
      write_register(ADDR_CTRL, CTRL_RESET | SEARCH_START);
-@@ -1493,6 +1898,7 @@ module copper_dfe_tb;
+@@ -1493,6 +1981,7 @@ module copper_dfe_tb;
      write_register(ADDR_CTRL, CTRL_RESET);
      expect_register(ADDR_STATUS, SEARCHING, SEARCHING, "search through a core soft reset");
      wait_status_clear(SEARCHING, 3000, "search through a core soft reset");

@@ -1,29 +1,35 @@
 diff --git a/model/copper_dfe_model.py b/model/copper_dfe_model.py
-index d68956d..29b8db2 100644
+index d68956d..0275dd5 100644
 --- a/model/copper_dfe_model.py
 +++ b/model/copper_dfe_model.py
-@@ -33,6 +33,10 @@ PEAK_RANGE = 416
+@@ -33,6 +33,14 @@ PEAK_RANGE = 416
  FFT_CYCLES = 2600
  LOOP_LATENCY_PAIRS = 50
  
-+# samples that still reach the integrator after a loss: the valid pipe is four registers deep,
-+# and the loss is seen four edges after the last sample of its dump
-+LOSS_TAIL_SAMPLES = 8
++# The loop's valid pipe is four registers deep, so the samples in it still reach the integrator
++# at whatever edge the loop leaves TRACK. A loss leaves TRACK four edges after the last sample of
++# its dump, and soft_rst_core lets one more sample out of the second halfband.
++PIPE_SAMPLES = 4
++LOSS_EXIT_EDGES = 4
++LOSS_TAIL_SAMPLES = LOSS_EXIT_EDGES + PIPE_SAMPLES
++CORE_RESET_SAMPLES = 1 + PIPE_SAMPLES
 +
  SIN = [tables.sine(p) for p in range(1024)]
  COS = [tables.cosine(p) for p in range(1024)]
  TWIDDLES = [tables.twiddle(k) for k in range(512)]
-@@ -314,6 +318,9 @@ class Acquisition:
+@@ -314,6 +322,11 @@ class Acquisition:
      search_misses: int = 0
      search_result: int = 0
      peak_power: int = 0
 +    pilot_power: int = 0
 +    tail_loop: PilotLoop = None
 +    tail_samples: int = 0
++    core_held: bool = False
++    core_samples: int = 0
      log: list = field(default_factory=list)
  
      def start_search(self, cycle, cause):
-@@ -325,6 +332,7 @@ class Acquisition:
+@@ -325,6 +338,7 @@ class Acquisition:
          self.log.append((cycle, "search_start", cause))
  
      def handover(self, cycle, coarse_word):
@@ -31,16 +37,22 @@ index d68956d..29b8db2 100644
          self.state = "track"
          self.loop = PilotLoop(self.settings, coarse_word)
          self.loss_run = 0
-@@ -335,7 +343,38 @@ class Acquisition:
+@@ -335,10 +349,74 @@ class Acquisition:
              return self.loop.word
          return self.settings.if_word
  
 +    # PILOT_POWER keeps the power of the last dump in every state. The pin reset and soft_rst_bb
-+    # clear it with the loop and the search results, and soft_rst_core and soft_rst_out leave it.
++    # clear it with the loop and the search results, soft_rst_out leaves it, and soft_rst_core
++    # stops the samples after those already on their way to the integrator.
 +    def reset(self, kind):
 +        if kind not in ("pin", "bb", "core", "out"):
 +            raise ValueError("unknown reset %s" % kind)
-+        if kind in ("core", "out"):
++        if kind == "out":
++            return
++        if kind == "core":
++            if not self.core_held:
++                self.core_held = True
++                self.core_samples = CORE_RESET_SAMPLES
 +            return
 +        self.state = "idle"
 +        self.search_cycle = 0
@@ -49,28 +61,71 @@ index d68956d..29b8db2 100644
 +        self.loss_run = 0
 +        self.tail_loop = None
 +        self.tail_samples = 0
++        self.core_held = False
++        self.core_samples = 0
 +        self.track_enable = False
 +        self.search_result = 0
 +        self.peak_power = 0
 +        self.search_misses = 0
 +        self.pilot_power = 0
 +
++    def release(self, kind):
++        if kind == "core":
++            self.core_held = False
++            self.core_samples = 0
++
 +    def dump(self, cycle, power):
 +        self.pilot_power = power
 +        self.log.append((cycle, "dump", (self.state, power)))
 +
++    # Leaving TRACK, the loop keeps its window for the sample of this step and the pipe behind it.
++    # Their dumps update PILOT_POWER, and no comparison uses them.
++    def leave_track(self, cycle, sample, loop):
++        self.tail_loop = loop
++        self.tail_samples = PIPE_SAMPLES
++        self.tail_push(cycle, sample)
++
++    def tail_push(self, cycle, sample):
++        if sample is None:
++            return
++        power = self.tail_loop.push(sample)
++        if power is not None:
++            self.dump(cycle, power)
++
++    # One call per clk_bb edge, with the sample that reaches the integrator there, or None.
      def step(self, cycle, sample, track_enable, software_start):
-+        # samples of the pipe after a loss complete their window, which no comparison uses
++        if self.core_held:
++            if self.core_samples:
++                self.core_samples -= 1
++            else:
++                sample = None
++
++        # the tail counts edges, so samples that a core reset stops never join it
 +        if self.tail_samples:
 +            self.tail_samples -= 1
-+            power = self.tail_loop.push(sample)
-+            if power is not None:
-+                self.dump(cycle, power)
++            self.tail_push(cycle, sample)
 +
          start = software_start or (track_enable and not self.track_enable)
-         if self.track_enable and not track_enable and self.state == "track":
+-        if self.track_enable and not track_enable and self.state == "track":
++        if self.track_enable and not track_enable and self.state == "track" and not start:
              self.state = "idle"
-@@ -356,6 +395,7 @@ class Acquisition:
++            self.leave_track(cycle, sample, self.loop)
+         self.track_enable = track_enable
+ 
+         if self.state == "search":
+@@ -348,14 +426,18 @@ class Acquisition:
+             self.advance_search(cycle, sample)
+             return
+         if start:
++            loop = self.loop if self.state == "track" else None
+             self.start_search(cycle, "track_enable" if not software_start else "search_start")
++            if loop:
++                self.leave_track(cycle, sample, loop)
+             return
+-        if self.state != "track":
++        if self.state != "track" or sample is None:
+             return
+ 
          power = self.loop.push(sample)
          if power is None:
              return
@@ -78,7 +133,7 @@ index d68956d..29b8db2 100644
          if power < self.settings.loss_threshold:
              self.loss_run += 1
          else:
-@@ -363,6 +403,8 @@ class Acquisition:
+@@ -363,14 +445,19 @@ class Acquisition:
          if self.loss_run >= self.settings.effective_loss_count:
              self.loss_event = True
              self.log.append((cycle, "loss", power))
@@ -87,8 +142,20 @@ index d68956d..29b8db2 100644
              self.start_search(cycle, "loss")
  
      def advance_search(self, cycle, sample):
+         position = self.search_cycle
+-        self.search_cycle += 1
+         if FLUSH_CYCLES <= position < FLUSH_CYCLES + FFT_SIZE:
++            if sample is None:
++                return
++            self.search_cycle += 1
+             self.capture.append(sample)
+             return
++        self.search_cycle += 1
+         if position < FLUSH_CYCLES + FFT_SIZE + FFT_CYCLES:
+             return
+ 
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 8821e8f..e029fc1 100644
+index 8821e8f..a6230c5 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -1,4 +1,6 @@
@@ -98,7 +165,7 @@ index 8821e8f..e029fc1 100644
  import sys
  from pathlib import Path
  
-@@ -19,6 +21,10 @@ CHANGED_COEF_SEL = 0x00000021
+@@ -19,6 +21,11 @@ CHANGED_COEF_SEL = 0x00000021
  OVERLOAD = [(5000, 5048, 2.5)]
  UNIT_SAMPLES = 1200
  TRACKING_SETTLE_PAIRS = 2458
@@ -106,10 +173,11 @@ index 8821e8f..e029fc1 100644
 +PILOT_WINDOWS = (16, 8, 2)
 +PILOT_SETTLE_SAMPLES = 512
 +POWER_SIGMAS = 5
++EDGE_MISSING = (4, 5, 6)
  
  
  def write_hex(path, values, digits):
-@@ -192,6 +198,38 @@ def saturation_case():
+@@ -192,6 +199,82 @@ def saturation_case():
      write_params(folder / "params.txt", items)
  
  
@@ -142,13 +210,57 @@ index 8821e8f..e029fc1 100644
 +            ("model_power_w%d_tolerance" % window, tolerance),
 +        ]
 +        print("pilot: window %d, dump power %d +/- %d" % (window, mean, tolerance))
++        if window == 16:
++            for missing in EDGE_MISSING:
++                exit_dumps = len(dumps_after_exit(result.z, settings, missing))
++                core_dumps = len(dumps_in_core_reset(result.z, settings, missing))
++                items += [
++                    ("model_exit_dumps_w16_m%d" % missing, exit_dumps),
++                    ("model_core_dumps_w16_m%d" % missing, core_dumps),
++                ]
++                print("pilot: window 16, %d samples missing, %d dumps after leaving TRACK, %d in soft_rst_core"
++                      % (missing, exit_dumps, core_dumps))
 +    write_params(folder / "params.txt", items)
++
++
++# the loop tracking the samples z from a handover, with a window begun at sample PILOT_SETTLE_SAMPLES
++def settled_acquisition(z, settings, steps):
++    acquisition = model.Acquisition(settings)
++    acquisition.track_enable = True
++    acquisition.handover(-1, model.NOMINAL_WORD)
++    for n in range(steps):
++        acquisition.step(n, z[n], True, False)
++    return acquisition
++
++
++def dumps_since(acquisition, first_cycle):
++    return [value for cycle, kind, value in acquisition.log if kind == "dump" and cycle >= first_cycle]
++
++
++# track_enable cleared with the window short of `missing` samples where the loop leaves TRACK
++def dumps_after_exit(z, settings, missing):
++    exit_cycle = PILOT_SETTLE_SAMPLES + settings.effective_window - missing - 1
++    acquisition = settled_acquisition(z, settings, exit_cycle)
++    for n in range(exit_cycle, exit_cycle + 4 * settings.effective_window):
++        acquisition.step(n, z[n], False, False)
++    return dumps_since(acquisition, exit_cycle)
++
++
++# soft_rst_core set with the window short of `missing` samples, held for 20 windows
++def dumps_in_core_reset(z, settings, missing):
++    set_cycle = PILOT_SETTLE_SAMPLES + settings.effective_window - missing
++    acquisition = settled_acquisition(z, settings, set_cycle)
++    acquisition.reset("core")
++    for n in range(set_cycle, set_cycle + 20 * settings.effective_window):
++        acquisition.step(n, z[n], True, False)
++    assert acquisition.state == "track" and not acquisition.loss_event, "soft_rst_core ended the tracking"
++    return dumps_since(acquisition, set_cycle)
 +
 +
  def search_case(drift_z):
      folder = CASES / "search"
      folder.mkdir(parents=True, exist_ok=True)
-@@ -213,6 +251,20 @@ def search_case(drift_z):
+@@ -213,6 +296,20 @@ def search_case(drift_z):
      write_params(folder / "params.txt", items)
  
  
@@ -169,7 +281,7 @@ index 8821e8f..e029fc1 100644
  def drift_case():
      scenario = stimulus.DriftScenario()
      scene = stimulus.default_scene(seed=2)
-@@ -251,6 +303,8 @@ def drift_case():
+@@ -251,6 +348,8 @@ def drift_case():
      reacquire_us = (settle - scenario.dark_end) / model.PAIRS_PER_US
      steady = settle + TRACKING_SETTLE_PAIRS
      tail = [result.words[k] - true_words[k] for k in range(steady, scenario.pairs)]
@@ -178,7 +290,7 @@ index 8821e8f..e029fc1 100644
  
      items = [
          ("case", "drift"),
-@@ -293,6 +347,8 @@ def drift_case():
+@@ -293,6 +392,8 @@ def drift_case():
          ("model_reacquire_us", "%.2f" % reacquire_us),
          ("model_steady_from_pair", steady),
          ("model_steady_error_max", max(abs(e) for e in tail)),
@@ -187,7 +299,7 @@ index 8821e8f..e029fc1 100644
      ]
      write_params(folder / "params.txt", items)
      print("drift: search starts %s, repeats %s, handovers %s, loss %s, start ignored %s"
-@@ -357,6 +413,8 @@ drift              closed loop with a drifting beat, a loss of lock, a dark
+@@ -357,6 +458,8 @@ drift              closed loop with a drifting beat, a loss of lock, a dark
  carrier_tNN        unit vectors of ``carrier_decimator`` at NN taps
  carrier_saturation unit vectors that clamp the FIR output
  search             FFT and peak vectors of ``search``
@@ -196,7 +308,7 @@ index 8821e8f..e029fc1 100644
  ================== ============================================================
  
  In the coefficient change every output must equal the old set's or the new
-@@ -380,6 +438,16 @@ and ``model_loop_latency_pairs`` core cycles from the last sample of a window
+@@ -380,6 +483,23 @@ and ``model_loop_latency_pairs`` core cycles from the last sample of a window
  to the new word in use. The search started by the loss of lock sees only
  noise and misses, and the gap and the software start fall after the capture
  of the repeated search.
@@ -210,10 +322,17 @@ index 8821e8f..e029fc1 100644
 +case counts the dumps after each settled lock, and the pilot case those after
 +the first 512 samples of a loop handed over at pair 0 with the window M and a
 +``LOSS_THRESHOLD`` of 64 M^2.
++
++The keys ``model_exit_dumps_w16_mN`` give the number of dumps that the model
++completes after ``track_enable`` is cleared at the edge where N samples of a
++window of 16 are still missing, and ``model_core_dumps_w16_mN`` the number of
++dumps after ``soft_rst_core`` is set with N samples missing, held for 20
++windows. A software search start leaves TRACK as the cleared ``track_enable``
++does.
  """.format(command=COMMAND)
  
  
-@@ -398,6 +466,7 @@ def main():
+@@ -398,6 +518,7 @@ def main():
      saturation_case()
      drift_z = drift_case()
      search_case(drift_z)
@@ -222,10 +341,10 @@ index 8821e8f..e029fc1 100644
      print("cases written to %s (%d bytes)" % (CASES, total))
  
 diff --git a/model/test_model.py b/model/test_model.py
-index 3c26a24..8ef72f3 100644
+index 3c26a24..b2852bf 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -122,6 +122,35 @@ def check_loss_threshold(settings, lit):
+@@ -122,6 +122,95 @@ def check_loss_threshold(settings, lit):
          assert losses * count >= 0.9 * len(powers), "%d losses in %d dark dumps" % (losses, len(powers))
  
  
@@ -242,6 +361,66 @@ index 3c26a24..8ef72f3 100644
 +    assert states == ["track"] * 2 + ["search"] * tail_dumps, "dumps in %s" % states
 +    assert acquisition.pilot_power == dumps[-1][1], "PILOT_POWER is not the last dump's power"
 +    assert len({power for _, power in dumps}) == len(dumps), "dumps of equal power"
++
++
++def ramp(n):
++    return (2000 + 64 * n, -32 * n)
++
++
++def tracking(settings, steps):
++    acquisition = model.Acquisition(settings)
++    acquisition.track_enable = True
++    acquisition.handover(0, model.NOMINAL_WORD)
++    for n in range(steps):
++        acquisition.step(n, ramp(n), True, False)
++    return acquisition
++
++
++def dumps_from(acquisition, first_cycle):
++    return [value for cycle, kind, value in acquisition.log if kind == "dump" and cycle >= first_cycle]
++
++
++# track_enable cleared or a search started with the window short of `missing` samples at the edge
++# where the loop leaves TRACK; the sample of that edge is the last of the window's own
++def check_exit_tail(window, missing, how, tail_dumps):
++    settings = model.LoopSettings(window=window)
++    exit_cycle = 2 * window + window - missing - 1
++    acquisition = tracking(settings, exit_cycle)
++    held = acquisition.pilot_power
++    for n in range(exit_cycle, exit_cycle + 40):
++        acquisition.step(n, ramp(n), how != "track_enable", how == "search_start" and n == exit_cycle)
++    dumps = dumps_from(acquisition, exit_cycle)
++    assert len(dumps) == tail_dumps, "%d dumps after leaving TRACK" % len(dumps)
++    assert all(state != "track" for state, _ in dumps), "a dump of the pipe in TRACK"
++    assert acquisition.state == ("idle" if how == "track_enable" else "search"), "state %s" % acquisition.state
++    assert not acquisition.loss_event, "loss event"
++    assert acquisition.pilot_power == (dumps[-1][1] if dumps else held), "PILOT_POWER is not the last dump's power"
++
++
++# soft_rst_core set with the window short of `missing` samples, held for 20 windows and released.
++# With LOSS_THRESHOLD at its maximum and LOSS_COUNT at 2, the dump before the reset is the first
++# low one, so a dump that the samples on their way complete is the second.
++def check_core_hold(window, missing, drained_dumps, loss):
++    settings = model.LoopSettings(window=window, loss_threshold=0xFFFFFFFF, loss_count=2)
++    set_cycle = 2 * window - missing
++    acquisition = tracking(settings, set_cycle)
++    acquisition.loss_run = 1
++    acquisition.reset("core")
++    release_cycle = set_cycle + 20 * window
++    for n in range(set_cycle, release_cycle):
++        acquisition.step(n, ramp(n), True, False)
++    dumps = dumps_from(acquisition, set_cycle)
++    compared = [state for state, _ in dumps if state == "track"]
++    assert len(compared) == drained_dumps, "%d dumps in TRACK after soft_rst_core" % len(compared)
++    assert acquisition.loss_event == loss, "loss event %s" % acquisition.loss_event
++    assert acquisition.state == ("search" if loss else "track"), "state %s" % acquisition.state
++    if not loss:
++        held = acquisition.pilot_power
++        assert dumps_from(acquisition, set_cycle + model.CORE_RESET_SAMPLES) == [], "dump while the samples stop"
++        acquisition.release("core")
++        for n in range(release_cycle, release_cycle + window):
++            acquisition.step(n, ramp(n), True, False)
++        assert acquisition.pilot_power != held, "no dump after the release"
 +
 +
 +def check_power_reset(kind, cleared):
@@ -261,7 +440,7 @@ index 3c26a24..8ef72f3 100644
  def check_coefficient_sets(sets, taps):
      for values in sets:
          assert len(values) == taps, "length %d" % len(values)
-@@ -189,6 +218,16 @@ def test_loss_threshold():
+@@ -189,6 +278,39 @@ def test_loss_threshold():
      check_loss_threshold(model.LoopSettings(), False)
  
  
@@ -275,10 +454,33 @@ index 3c26a24..8ef72f3 100644
 +        check_power_reset(kind, cleared)
 +
 +
++EXIT_CASES = ((16, 0, 1), (16, 4, 1), (16, 5, 0), (16, 15, 0), (9, 4, 1), (8, 5, 0), (5, 4, 1), (4, 3, 1),
++              (4, 0, 2), (2, 1, 2), (1, 0, 5))
++
++
++def test_exit_tail():
++    for how in ("track_enable", "search_start"):
++        for window, missing, tail_dumps in EXIT_CASES:
++            check_exit_tail(window, missing, how, tail_dumps)
++
++
++def test_core_hold():
++    for window, missing, drained_dumps, loss in ((16, 5, 1, True), (16, 6, 0, False), (8, 5, 1, True),
++                                                 (8, 8, 0, False), (2, 2, 1, True), (1, 1, 1, True)):
++        check_core_hold(window, missing, drained_dumps, loss)
++    settings = model.LoopSettings(window=16)
++    acquisition = tracking(settings, 40)
++    held = acquisition.pilot_power
++    acquisition.reset("core")
++    for n in range(40, 600):
++        acquisition.step(n, ramp(n), True, False)
++    assert acquisition.pilot_power == held and acquisition.state == "track", "soft_rst_core held past LOSS_COUNT dumps"
++
++
  def test_coefficient_sets():
      for taps in coefficients.TAPS_RANGE:
          check_coefficient_sets(coefficients.coefficient_sets(taps), taps)
-@@ -209,6 +248,10 @@ BAD_INPUTS = [
+@@ -209,6 +331,14 @@ BAD_INPUTS = [
      ("pull in", check_pull_in, (model.LoopSettings(kp_shift=12, ki_shift=20), 2048, 3.0)),
      ("loss threshold near the noise", check_loss_threshold, (model.LoopSettings(loss_threshold=0x100), False)),
      ("loss threshold above the pilot", check_loss_threshold, (model.LoopSettings(loss_threshold=0x100000), True)),
@@ -286,6 +488,10 @@ index 3c26a24..8ef72f3 100644
 +    ("a dump after the loss with a long window", check_loss_tail, (16, 1)),
 +    ("power kept by the baseband reset", check_power_reset, ("bb", False)),
 +    ("power cleared by the core reset", check_power_reset, ("core", True)),
++    ("no dump from the pipe after track_enable is cleared", check_exit_tail, (16, 4, "track_enable", 0)),
++    ("a dump from the pipe with five samples missing", check_exit_tail, (16, 5, "search_start", 1)),
++    ("no dump from the samples on their way at soft_rst_core", check_core_hold, (16, 5, 0, False)),
++    ("a dump with six samples missing at soft_rst_core", check_core_hold, (16, 6, 1, True)),
      ("coefficient sets", check_coefficient_sets, ([[0] * 30 + [2] * 5 + [0] * 30] * 3, 65)),
  ]
  
