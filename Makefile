@@ -49,7 +49,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_MACROS="$(MACROS)" SYNTH_THREADS=$(THREADS) SYNTH_DERATE=$(SYNTH_DERATE) \
 	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) > $(BUILD_DIR)/1_synth.log 2>&1 \
 	|| { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
-	@grep -E "FLOW-040|^cells|^area|worst slack" $(BUILD_DIR)/1_synth.log
+	@grep -E "$(SYNTH_SUMMARY)" $(BUILD_DIR)/1_synth.log
 
 # layout stages: script, shared setup, settings and the previous stage's database
 LAYOUT_COMMON = $(FLOW_DIR)/setup.tcl flow/settings.mk tools/tools.mk
@@ -86,3 +86,4 @@ FORCE:
 -include scripts/checks.mk
 include make/ci.mk
 include make/signoff.mk
+include make/eco.mk

@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = signoff/pending
-CI_SOURCE_STEPS = signoff_lock bench model_check unit loop_latency xprop
+CI_SOURCE_STEPS = signoff_lock bench eco_bench model_check unit loop_latency xprop
 CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
 CI_OWN_STEPS = model_check unit loop_latency xprop place_checks check_floorplan equivalence
 
@@ -114,8 +114,10 @@ loop_latency:
 	SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) scripts/loop_latency.sh
 
 # four-state run of the top: no control output unknown after reset
+XPROP_BENCH ?= tb/xprop/copper_dfe_xprop_tb.sv
+
 xprop: $(UNIT_DIR)/cells.v
-	@$(BENCH_ENV) scripts/run_bench.sh xprop '^XPROP PASS$$' $(BENCH_SOURCES) tb/xprop/copper_dfe_xprop_tb.sv \
+	@$(BENCH_ENV) scripts/run_bench.sh xprop '^XPROP PASS$$' $(BENCH_SOURCES) $(XPROP_BENCH) \
 		--top copper_dfe_xprop_tb
 
 xprop_bad: $(UNIT_DIR)/cells.v

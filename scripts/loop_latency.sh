@@ -5,8 +5,10 @@ set -euo pipefail
 
 limit="${1:-96}"
 root="$(cd "$(dirname "$0")/.." && pwd)"
-cd "$root"
-build="${BUILD_DIR:-build}/loop_latency"
+build="$(realpath -m "${BUILD_DIR:-$root/build}")/loop_latency"
+
+# LOOP_LATENCY_ROOT names another copy of the sources, such as a patched one
+cd "${LOOP_LATENCY_ROOT:-$root}"
 
 if [ -z "${SIM:-}" ]; then
   echo "loop_latency: SIM is not set, no simulator to run" >&2
