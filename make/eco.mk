@@ -88,8 +88,11 @@ eco_gds: eco_layout
 eco_views: eco_gds
 	$(ECO_MAKE) views
 
+# the routed and hand-off pictures of the ECO's database, and the cells that it added
 eco_images: eco_layout
 	$(ECO_MAKE) late_image handoff_image
+	$(PYTHON_EXE) scripts/eco_image.py $(ECO_DIR)/handoff_cells.tsv $(ECO_DIR)/eco.cells.txt $(ECO_DIR)/eco_cells.png \
+		--width 900
 
 $(addprefix eco_,$(ECO_CHECKS)): eco_%: $(ECO_DESIGN) eco_layout
 	$(ECO_MAKE) $*
