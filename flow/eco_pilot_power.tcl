@@ -190,6 +190,31 @@ add_cell AND2x2_ASAP7_75t_R u_pilot_loop.power_loaded_next $near_flag \
     [list A $flag_set_n B $track_running Y $flag_d]
 add_cell INVx1_ASAP7_75t_R u_pilot_loop.power_loaded_out $near_flag [list A $flag_n Y $flag]
 
+# the stitch stage's chain listing, with the flag after error_valid and the rest of its chain
+# one position later, for the scan shift check of the ECO netlist
+set listing_in [open $env(ECO_SCAN_CHAINS)]
+set listing_out [open $env(ECO_DIR)/scan_chains.txt w]
+set flag_chain none
+set listed 0
+while {[gets $listing_in line] >= 0} {
+    lassign [split $line \t] chain position instance clock
+    if {$chain eq $flag_chain} {
+        set line [join [list $chain [expr {$position + 1}] $instance $clock] \t]
+    }
+    puts $listing_out $line
+    if {[string map {\\ {}} $instance] eq [string map {\\ {}} [$neighbour getName]]} {
+        puts $listing_out [join [list $chain [expr {$position + 1}] u_pilot_loop.power_loaded\$_SDFFE_PP0P_ $clock] \t]
+        set flag_chain $chain
+        incr listed
+    }
+}
+close $listing_in
+close $listing_out
+if {$listed != 1} {
+    error "eco: error_valid is listed $listed times in $env(ECO_SCAN_CHAINS)"
+}
+puts "eco: power_loaded listed in chain $flag_chain"
+
 # power in true polarity, one inverter beside each power register
 set power {}
 for {set bit 0} {$bit < 32} {incr bit} {

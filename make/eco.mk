@@ -34,11 +34,11 @@ ECO_STAGE = $(FLOW_DIR)/eco_pilot_power.tcl
 
 $(ECO_DIR)/eco.stamp: FORCE $(BUILD_DIR)/12_final.odb
 	@mkdir -p $(ECO_DIR)
-	$(call stamp,$(ECO_STAGE) $(LATE_COMMON) $(BUILD_DIR)/12_final.odb)
+	$(call stamp,$(ECO_STAGE) $(LATE_COMMON) $(BUILD_DIR)/12_final.odb $(BUILD_DIR)/scan_chains.txt)
 
 $(ECO_DIR)/12_final.odb: $(ECO_DIR)/eco.stamp
 	@date +%s > $(ECO_DIR)/eco.start
-	ECO_START=$(BUILD_DIR)/12_final.odb ECO_DIR=$(ECO_DIR) \
+	ECO_START=$(BUILD_DIR)/12_final.odb ECO_SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt ECO_DIR=$(ECO_DIR) \
 	$(PNR_RUN) -log $(ECO_DIR)/eco.log $(ECO_STAGE) > /dev/null 2>&1 \
 	|| { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E "^(eco|route|timing|cells):|^Total +[0-9]" $(ECO_DIR)/eco.log || true
@@ -49,7 +49,7 @@ eco_layout: $(ECO_DIR)/12_final.odb
 # every later step of the ECO runs the level's own rules in the ECO's folder, with the patched
 # sources; the ECO's final database has no stage stamp there, which is taken as old so that
 # the level's own stages are never started in that folder
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_DIR)/12_final.stamp \
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_DIR)/12_final.stamp ECO_SUBMAKE=1 \
 	XPROP_BENCH=$(ECO_SOURCE)/tb/xprop/copper_dfe_xprop_tb.sv LOOP_LATENCY_ROOT=$(abspath $(ECO_SOURCE))
 ECO_CONFIG = signoff/$(TOP)_$(ECO_NAME).toml
 ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff/$(TOP)_$(ECO_NAME)
@@ -85,8 +85,14 @@ eco_synth: $(ECO_DIR)/1_synth.v
 eco_gds: eco_layout
 	$(ECO_MAKE) gds
 
-eco_views: eco_gds
+eco_views: eco_source eco_gds
 	$(ECO_MAKE) views
+
+# make views writes the views of both releases, 1.0's in $(BUILD_DIR)/views and 1.1's in
+# $(ECO_DIR)/views; the ECO's own sub-make runs the level's rule alone
+ifndef ECO_SUBMAKE
+views: eco_views
+endif
 
 # the routed and hand-off pictures of the ECO's database, and the cells that it added
 eco_images: eco_layout
