@@ -49,10 +49,13 @@ eco_layout: $(ECO_DIR)/12_final.odb
 # every later step of the ECO runs the level's own rules in the ECO's folder, with the patched
 # sources; the ECO's final database has no stage stamp there, which is taken as old so that
 # the level's own stages are never started in that folder
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_DIR)/12_final.stamp ECO_SUBMAKE=1 \
-	XPROP_BENCH=$(ECO_SOURCE)/tb/xprop/copper_dfe_xprop_tb.sv LOOP_LATENCY_ROOT=$(abspath $(ECO_SOURCE))
+# the targets script reads the parasitics that the sign-off command extracted, as for release 1.0,
+# from the ECO configuration's output folder
 ECO_CONFIG = signoff/$(TOP)_$(ECO_NAME).toml
 ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff/$(TOP)_$(ECO_NAME)
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_DIR)/12_final.stamp ECO_SUBMAKE=1 \
+	XPROP_BENCH=$(ECO_SOURCE)/tb/xprop/copper_dfe_xprop_tb.sv LOOP_LATENCY_ROOT=$(abspath $(ECO_SOURCE)) \
+	TARGETS_SPEF_DIR=$(abspath $(ECO_SIGNOFF_OUT))/parasitics
 ECO_CHECKS = targets scan_shift loop_latency xprop cross_ratio read_views
 
 .PHONY: eco_synth eco_views eco_images eco_signoff eco_equivalence eco_equiv_bad eco_bench eco_checks $(addprefix eco_,$(ECO_CHECKS))
