@@ -5,7 +5,7 @@ Copper-DFE design review
 Each row is a case that fails in an earlier form of the plan, worked through step by step against the requirements.
 The fix is now part of *Copper-DFE specification* or *Copper-DFE ports and registers*, and the last column names the run or test that must cover it.
 The results in the last column are those of the runs named there, recorded in ``runs/``.
-Rows DR-E1 to DR-E10 were found on the change of release 1.1 (``PILOT_POWER`` as an ECO on the release 1.0 layout): DR-E1 to DR-E5 on the change as it was requested, and DR-E6 to DR-E10 on the written change and ECO method, before the patch.
+Rows DR-E1 to DR-E12 were found on the change of release 1.1 (``PILOT_POWER`` as an ECO on the release 1.0 layout): DR-E1 to DR-E5 on the change as it was requested, DR-E6 to DR-E10 on the written change and ECO method, before the patch, and DR-E11 and DR-E12 by reading the RTL against the patched model, after it.
 
 .. list-table::
    :header-rows: 1
@@ -246,5 +246,15 @@ Rows DR-E1 to DR-E10 were found on the change of release 1.1 (``PILOT_POWER`` as
      - low
      - All of them are part of release 1.1, and ``make signoff`` builds release 1.0 and then the ECO from a clean checkout.
      - the closing run of release 1.1
+   * - DR-E11
+     - With a window of 1, the dump that completes one edge after the one that decides a loss is still compared in TRACK, so with a ``LOSS_COUNT`` of 1 the loop can signal a second loss, while the document said that no dump of the tail is compared.
+     - low
+     - The document states the RTL's behaviour. The logic of release 1.0 is kept, since the ECO changes no comparison.
+     - none: found by reading the RTL, not simulated
+   * - DR-E12
+     - The model still compares a dump that completes one or two edges before the loop leaves TRACK on a cleared ``track_enable`` or a search start, where the RTL no longer does, so the model can count a low dump, or a loss, that the RTL does not.
+     - low
+     - None yet. The bench's exits come with at least four samples missing from the window, so no compared dump falls in those edges.
+     - open: found by reading the RTL, not simulated
 
 Recomputed for this plan and found to hold: the FIR's words per output (8, 9 and 10 at 57, 65 and 69 taps) and its share of the history port, the coefficient SRAM's use of 30 of 32 words, the ADC, framer and AXI budgets, the macro area of 6,408 um2 and the core of 212 x 106 um at 53%, pin escape on the macros' M4 edges, the 16-bit headroom through the halfbands and the FFT, the loop latency of 80 cycles at a 16-sample window, and reacquisition near 9 us.

@@ -209,6 +209,7 @@ Every dump updates it, in any loop state.
 The four samples in the loop's pipeline at the edge where it leaves TRACK still reach the integrator, and a dump that they complete updates ``PILOT_POWER`` although no comparison uses it.
 After ``track_enable`` is cleared or software starts a search, this happens when at most four samples of the window were missing, at any window length.
 After a loss of lock, which leaves TRACK four edges after the dump that decided it, eight samples follow that dump, so a further dump completes only with a window of 8 or fewer.
+With a window of 1 the first of these dumps completes while the loop is still in TRACK and is compared, so with a ``LOSS_COUNT`` of 1 it can signal a second loss.
 No other dump completes in IDLE or SEARCH, so the register then keeps its value.
 
 After the pin reset, and from the edge B of a write that sets ``CTRL.soft_rst_bb``, ``PILOT_POWER`` reads 0.

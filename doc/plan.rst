@@ -731,8 +731,17 @@ The ECO stage finds each object by its name in the database and then:
 
 * removes only filler and decap cells, and only from the sites that the new cells take;
 * places each new cell next to its load (the inverters beside the power registers, the AND-ORs beside the ``rdata_q`` registers, the decodes beside the address registers), with every release 1.0 cell locked where it is;
-* repairs the slew and timing of the nets that it touched, without moving or sizing release 1.0 cells unless a path needs it;
+* times every register input on a touched net at both corners in both modes, and stops on a negative slack rather than move or size a release 1.0 cell;
 * routes again only the nets whose pins changed, with the global and detailed router in incremental mode, and fills the remaining gaps again.
+
+Proof
+-----
+
+The ECO's netlist is compared with the patched RTL synthesized alone, and with the patched RTL itself.
+That synthesis is built like release 1.0's wherever the text is the same, from the choices that release 1.0's synthesis reports, so that the unchanged logic keeps its structure.
+The operators whose results reach the power register do not follow those choices, since the change makes that register readable, and synthesis builds the two derotation multipliers of the pilot loop in another structure than the ECO keeps.
+The sign-off equivalence check does not decide that pair of multipliers, so the ECO's netlist is also proved equal to the synthesized netlist by the project's own equivalence run, register by register, in functional mode.
+A copy of the ECO stage with one read data bit crossed must fail both.
 
 Frozen items
 ------------

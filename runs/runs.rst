@@ -5,6 +5,12 @@ One row for each run of the flow that decided something. Timing is at SS with
 5% derates and the specified uncertainty; hold is at FF. A dash marks a figure
 that the run did not reach. The record of each run is beside this table.
 
+The area column is the sign-off figure ``cell_area_um2``: the area of the
+standard cells, without the SRAMs and without filler and decap cells. For
+scale, the die is 27,210 um2 and the nine SRAMs take 6,408 um2 of it. Run
+r01 stopped at detailed placement, before sign-off, so its figure is the
+placed standard cells and the SRAMs together (7,649 and 6,409 um2).
+
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
 run    commit    stage reached    setup WNS     setup TNS    hold WNS      overflow    DRC        area        record
                                   (ps)          (ps)         (ps)                                 (um2)
@@ -17,4 +23,5 @@ r05    24adf59   signoff (whole)  +22.3 func    0            +10.2 func    0    
 r06    6b88f3d   signoff (rtl)    \-            \-           \-            \-          \-         \-          r06_rtl_check.rst
 r07    06be28e   signoff (whole)  +17.7 func    0            +10.4 func    0           0          9,138       r07_closing_signoff.rst
 1.0    06be28e   signoff release  +17.7 func    0            +10.4 func    0           0          9,138       release_1.0.rst
+r08    7b00c34   ECO, signoff     +17.9 func    0            +10.4 func    0           0          9,145       r08_pilot_power_eco.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
