@@ -706,15 +706,15 @@ Logic
 The patched RTL adds the flag ``power_loaded`` and the output ``pilot_power`` to ``pilot_loop``, maps ``pilot_power`` at 0x03C in ``axi_regs``, and counts 0x03C as mapped for reads and writes.
 In the netlist this changes the next state of four groups of registers, and the ECO adds gates in front of them instead of resynthesizing the block:
 
-=====================================  ==========================================================================  ==========================
-register                               next state in release 1.1                                                   gates added
-=====================================  ==========================================================================  ==========================
-``u_pilot_loop.power_loaded`` (new)    0 in ``bb_track_rst``, else set by ``error_valid``                          a scan flip-flop, three gates
-``u_axi_regs.rdata_q[31:0]``           release 1.0's next state, or ``power[i]`` for a register read of 0x03C     an inverter and an AND-OR
-                                       with ``power_loaded`` set and ``bb_track_rst`` clear                        per bit, a shared select
-``u_axi_regs.rresp_q[1]``              release 1.0's next state, cleared for a register read of 0x03C             one gate
-``u_axi_regs.bresp_q[1]``              release 1.0's next state, cleared for a write of 0x03C                     one gate
-=====================================  ==========================================================================  ==========================
+=====================================  ============================================================================  ==========================
+register                               next state in release 1.1                                                     gates added
+=====================================  ============================================================================  ==========================
+``u_pilot_loop.power_loaded`` (new)    0 in ``bb_track_rst``, else set by ``error_valid``                            a scan flip-flop, three gates
+``u_axi_regs.rdata_q[31:0]``           release 1.0's next state, or ``power[i]`` for a register read of 0x03C        an inverter and an AND-OR
+                                       with ``power_loaded`` set and ``bb_track_rst`` clear                          per bit, a shared select
+``u_axi_regs.rresp_q[1]``              release 1.0's next state, cleared for a register read of 0x03C                one gate
+``u_axi_regs.bresp_q[1]``              release 1.0's next state, cleared for a write of 0x03C                        one gate
+=====================================  ============================================================================  ==========================
 
 Release 1.0 answers a read of 0x03C with 0 and SLVERR and a write with SLVERR, so the new terms only set a data bit or clear the error bit in exactly the cases where the address is 0x03C.
 The select of a read is ``ar_held``, the address decode and ``read_state`` other than READ_FIRST, as in the RTL, in which the coefficient word's second cycle takes priority over a register read.
