@@ -110,10 +110,9 @@ to the same synthesized netlist, register by register from the first frame,
 with ``scan_en`` and ``test_mode`` at 0::
 
     eco_equivalence: 2 lockup latches taken as buffers
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, ...
     CHECK eco_equivalence proved PASS
 
-It took 10 s. The lockup latches have no partner in the synthesized netlist,
+It took 10 s, and the checker's own verdict lines are kept with the tools. The lockup latches have no partner in the synthesized netlist,
 and in functional mode they feed only scan inputs that ``scan_en`` = 0
 deselects, so the stand-in takes them as buffers in its copy.
 
@@ -126,7 +125,7 @@ netlist. Both failed on the crossed register::
 
     FAIL  equiv        5 of 6 items passed, 1320 s
             fail registers: 1 of 10594 registers' next states differ from the synthesised netlist: u_axi_regs.rdata_q[3]
-    Verdict: NOT-EQUIVALENT (exit 1)
+    CHECK eco_equivalence not_equivalent FAIL
     CHECK eco_crossed_bit PASS: equivalence and its stand-in fail on the crossed bit
 
 The test passes only when ``rdata_q[3]`` is reported as a difference, not as
