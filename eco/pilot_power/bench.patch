@@ -1,5 +1,5 @@
 diff --git a/tb/copper_dfe_tb.sv b/tb/copper_dfe_tb.sv
-index 3b4f350..4fd87a0 100644
+index 3b4f350..2b0a356 100644
 --- a/tb/copper_dfe_tb.sv
 +++ b/tb/copper_dfe_tb.sv
 @@ -18,6 +18,7 @@ module copper_dfe_tb;
@@ -107,7 +107,7 @@ index 3b4f350..4fd87a0 100644
    endtask
  
    // a disabled lane keeps valid low and then picks up the FIR results where they stand
-@@ -1192,6 +1220,390 @@ module copper_dfe_tb;
+@@ -1192,6 +1220,432 @@ module copper_dfe_tb;
          || (pair >= parameter_of("gap_first_pair") && pair < parameter_of("gap_end_pair"));
    endfunction
  
@@ -401,6 +401,45 @@ index 3b4f350..4fd87a0 100644
 +    expect_register(ADDR_STATUS, 32'h0, TRACKING | LOSS_EVENT, {label, ", out of TRACK"});
 +  endtask
 +
++  localparam int LOW_DUMP_MISSING = 15;
++
++  // LOSS_COUNT at 1 and LOSS_THRESHOLD at its maximum from seven edges before the loop sees a
++  // search start, one edge after the last sample of a window. The loop leaves TRACK before that
++  // dump is compared, so the model's keys decide whether a loss and an ignored start may follow.
++  task automatic search_after_low_dump();
++    int phase;
++    int phases;
++    longint update_edge;
++    longint target;
++    string label;
++    label = "search started one edge after a low dump";
++    write_register(ADDR_LOSS_COUNT, 32'd1);
++    write_register(ADDR_STATUS, START_IGNORED | LOSS_EVENT);
++    power_burst(36, 4, {label, ", grid"});
++    phases = 0;
++    phase = 0;
++    for (int p = 0; p < 16; p++) begin
++      if (burst_phase[p]) begin
++        phases++;
++        phase = p;
++      end
++    end
++    if (phases != 1) fail($sformatf("%s: %0d phases of the update grid fit the reads, expected one", label, phases));
++    update_edge = u_master.edge_count + 40;
++    update_edge += ((longint'(phase) - update_edge) % 16 + 16) % 16;
++    target = update_edge - 2 - LOW_DUMP_MISSING - 1;
++    write_at_edge(ADDR_LOSS_THRESHOLD, 32'hFFFFFFFF, target - 6);
++    write_at_edge(ADDR_CTRL, ctrl_value | SEARCH_START, target);
++    u_master.idle(20);
++    write_register(ADDR_LOSS_THRESHOLD, 32'(parameter_of("loss_threshold_w16")));
++    write_register(ADDR_LOSS_COUNT, 32'd8);
++    expect_register(ADDR_STATUS,
++                    SEARCHING | (parameter_of("model_low_dump_loss_w16") ? LOSS_EVENT : 32'h0)
++                    | (parameter_of("model_low_dump_ignored_w16") ? START_IGNORED : 32'h0),
++                    TRACKING | SEARCHING | LOSS_EVENT | START_IGNORED, label);
++    write_register(ADDR_STATUS, START_IGNORED | LOSS_EVENT);
++  endtask
++
 +  task automatic power_in_core_reset();
 +    track_pilot();
 +    write_register(ADDR_STATUS, LOSS_EVENT);
@@ -483,6 +522,9 @@ index 3b4f350..4fd87a0 100644
 +    exit_near_dump(ctrl_value | SEARCH_START, 5, "search started with 5 samples missing", held);
 +    wait_status_set(TRACKING, 3000, "handover after the search start");
 +    u_master.idle(40);
++    search_after_low_dump();
++    wait_status_set(TRACKING, 3000, "handover after the search start one edge after a low dump");
++    u_master.idle(40);
 +    ctrl_value = CTRL_RESET;
 +    exit_near_dump(ctrl_value, 4, "track_enable cleared with 4 samples missing", held);
 +    if (!dump_power(held)) fail($sformatf("PILOT_POWER %0d after tracking is no dump of the pilot", held));
@@ -498,7 +540,7 @@ index 3b4f350..4fd87a0 100644
    task automatic test_drift();
      longint tolerance;
      longint light_return;
-@@ -1211,11 +1623,19 @@ module copper_dfe_tb;
+@@ -1211,11 +1665,19 @@ module copper_dfe_tb;
      logic [31:0] previous_word;
      longint previous_word_pair;
      logic [31:0] peak;
@@ -518,7 +560,7 @@ index 3b4f350..4fd87a0 100644
      u_lane0.restart(u_lane0.IGNORE);
      u_lane1.restart(u_lane1.IGNORE);
      first_access_after_pin_reset(ADDR_CARRIER0_WORD, 32'(parameter_of("carrier0_word")), ADDR_CTRL, CTRL_RESET);
-@@ -1233,6 +1653,12 @@ module copper_dfe_tb;
+@@ -1233,6 +1695,12 @@ module copper_dfe_tb;
      gap_checked = 0;
      start_done = 0;
      enable_done = 0;
@@ -531,7 +573,7 @@ index 3b4f350..4fd87a0 100644
      while (current_pair() < stimulus_pairs) begin
        if (!enable_done && current_pair() >= parameter_of("track_enable_pair")) begin
          write_register(ADDR_CTRL, 32'(parameter_of("track_enable_ctrl")));
-@@ -1302,7 +1728,49 @@ module copper_dfe_tb;
+@@ -1302,7 +1770,49 @@ module copper_dfe_tb;
            locked = 0;
          end
        end
@@ -581,7 +623,7 @@ index 3b4f350..4fd87a0 100644
  
      read_register(ADDR_SEARCH_RESULT, data);
      read_register(ADDR_PEAK_POWER, peak);
-@@ -1352,9 +1820,13 @@ module copper_dfe_tb;
+@@ -1352,9 +1862,13 @@ module copper_dfe_tb;
  
      first_result = 0;
      found_pair = -1;
@@ -595,7 +637,7 @@ index 3b4f350..4fd87a0 100644
        if (poll_word[23:0] !== parameter_of("if_word") && !(poll_status & TRACKING)) begin
          fail($sformatf("IF_WORD_IN_USE %06h before any handover", poll_word[23:0]));
        end
-@@ -1381,6 +1853,8 @@ module copper_dfe_tb;
+@@ -1381,6 +1895,8 @@ module copper_dfe_tb;
        end
        read_register(ADDR_PEAK_POWER, peak);
        if (peak < parameter_of("search_threshold")) fail($sformatf("handover with peak power %08h below the threshold", peak));
@@ -604,7 +646,7 @@ index 3b4f350..4fd87a0 100644
      end
  
      // soft_rst_bb clears the loop and its results, and its release with track_enable at 1 is a
-@@ -1390,10 +1864,14 @@ module copper_dfe_tb;
+@@ -1390,10 +1906,14 @@ module copper_dfe_tb;
      expect_register(ADDR_SEARCH_RESULT, 32'h0, 32'h000003FF, "search bin in soft_rst_bb");
      expect_register(ADDR_SEARCH_RESULT, 32'h0, 32'hFFFF0000, "miss count in soft_rst_bb");
      expect_register(ADDR_PEAK_POWER, 32'h0, 32'hFFFFFFFF, "PEAK_POWER in soft_rst_bb");
@@ -620,7 +662,7 @@ index 3b4f350..4fd87a0 100644
    endtask
  
    // pilot tone of a given word (per ADC sample) into pairs first to end - 1 of the stimulus
-@@ -1409,6 +1887,10 @@ module copper_dfe_tb;
+@@ -1409,6 +1929,10 @@ module copper_dfe_tb;
      end
    endtask
  
@@ -631,7 +673,7 @@ index 3b4f350..4fd87a0 100644
    // A beat beyond the edge of the drift range is handed over from a search near the edge. Until the
    // first dump the loop word is the coarse word, which is not clamped; every word after it is.
    task automatic clamp_side(input logic [23:0] if_value, input logic [23:0] limit, input bit upper);
-@@ -1427,8 +1909,9 @@ module copper_dfe_tb;
+@@ -1427,8 +1951,9 @@ module copper_dfe_tb;
        poll_loop();
        if (poll_status & TRACKING) begin
          words.push_back(poll_word[23:0]);
@@ -643,7 +685,7 @@ index 3b4f350..4fd87a0 100644
        end
      end
      read_register(ADDR_SEARCH_RESULT, data);
-@@ -1455,6 +1938,10 @@ module copper_dfe_tb;
+@@ -1455,6 +1980,10 @@ module copper_dfe_tb;
      u_master.idle(8);
      expect_register(ADDR_STATUS, 32'h0, TRACKING, "tracking after track_enable cleared");
      expect_register(ADDR_IF_WORD_IN_USE, {8'd0, if_value}, 32'h00FFFFFF, "word in use after track_enable cleared");
@@ -654,7 +696,7 @@ index 3b4f350..4fd87a0 100644
    endtask
  
    task automatic test_clamp();
-@@ -1484,6 +1971,7 @@ module copper_dfe_tb;
+@@ -1484,6 +2013,7 @@ module copper_dfe_tb;
      expect_register(ADDR_STATUS, SEARCHING, SEARCHING, "search after track_enable cleared");
      wait_status_clear(SEARCHING, 3000, "search with track_enable cleared");
      expect_register(ADDR_IF_WORD_IN_USE, 32'h400000 - 32'd1638400, 32'h00FFFFFF, "word in use after that search");
@@ -662,7 +704,7 @@ index 3b4f350..4fd87a0 100644
  
      // a core soft reset in the capture stops the z samples, and the search waits for them
      write_register(ADDR_CTRL, CTRL_RESET | SEARCH_START);
-@@ -1493,6 +1981,7 @@ module copper_dfe_tb;
+@@ -1493,6 +2023,7 @@ module copper_dfe_tb;
      write_register(ADDR_CTRL, CTRL_RESET);
      expect_register(ADDR_STATUS, SEARCHING, SEARCHING, "search through a core soft reset");
      wait_status_clear(SEARCHING, 3000, "search through a core soft reset");

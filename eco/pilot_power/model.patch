@@ -1,8 +1,8 @@
 diff --git a/model/copper_dfe_model.py b/model/copper_dfe_model.py
-index d68956d..0275dd5 100644
+index d68956d..58d0fa9 100644
 --- a/model/copper_dfe_model.py
 +++ b/model/copper_dfe_model.py
-@@ -33,6 +33,14 @@ PEAK_RANGE = 416
+@@ -33,6 +33,18 @@ PEAK_RANGE = 416
  FFT_CYCLES = 2600
  LOOP_LATENCY_PAIRS = 50
  
@@ -14,10 +14,14 @@ index d68956d..0275dd5 100644
 +LOSS_TAIL_SAMPLES = LOSS_EXIT_EDGES + PIPE_SAMPLES
 +CORE_RESET_SAMPLES = 1 + PIPE_SAMPLES
 +
++# A dump is compared three edges after its last sample, and only while the loop is still in TRACK
++# at that edge and the one before. A loss then leaves TRACK one edge later.
++COMPARE_EDGES = 3
++
  SIN = [tables.sine(p) for p in range(1024)]
  COS = [tables.cosine(p) for p in range(1024)]
  TWIDDLES = [tables.twiddle(k) for k in range(512)]
-@@ -314,6 +322,11 @@ class Acquisition:
+@@ -314,6 +326,16 @@ class Acquisition:
      search_misses: int = 0
      search_result: int = 0
      peak_power: int = 0
@@ -26,18 +30,24 @@ index d68956d..0275dd5 100644
 +    tail_samples: int = 0
 +    core_held: bool = False
 +    core_samples: int = 0
++    edge: int = 0
++    compares: list = field(default_factory=list)
++    loss_exit: int = None
++    word_lag: int = 0
++    ignore_next: bool = False
      log: list = field(default_factory=list)
  
      def start_search(self, cycle, cause):
-@@ -325,6 +338,7 @@ class Acquisition:
+@@ -325,6 +347,8 @@ class Acquisition:
          self.log.append((cycle, "search_start", cause))
  
      def handover(self, cycle, coarse_word):
 +        self.tail_samples = 0
++        self.loss_exit = None
          self.state = "track"
          self.loop = PilotLoop(self.settings, coarse_word)
          self.loss_run = 0
-@@ -335,10 +349,74 @@ class Acquisition:
+@@ -335,42 +359,165 @@ class Acquisition:
              return self.loop.word
          return self.settings.if_word
  
@@ -63,6 +73,9 @@ index d68956d..0275dd5 100644
 +        self.tail_samples = 0
 +        self.core_held = False
 +        self.core_samples = 0
++        self.compares = []
++        self.loss_exit = None
++        self.ignore_next = False
 +        self.track_enable = False
 +        self.search_result = 0
 +        self.peak_power = 0
@@ -94,11 +107,23 @@ index d68956d..0275dd5 100644
 +
 +    # One call per clk_bb edge, with the sample that reaches the integrator there, or None.
      def step(self, cycle, sample, track_enable, software_start):
++        self.edge += 1
++        self.word_lag = 0
++        ignore = self.ignore_next
++        self.ignore_next = False
 +        if self.core_held:
 +            if self.core_samples:
 +                self.core_samples -= 1
 +            else:
 +                sample = None
++
++        self.compare()
++
++        # an exit seen at the edge that decides a loss leaves TRACK there, one edge early, so the
++        # tail ends a sample sooner and the next edge compares nothing
++        if self.edge + 1 == self.loss_exit and (software_start or not track_enable):
++            self.tail_samples -= 1
++            self.compares = []
 +
 +        # the tail counts edges, so samples that a core reset stops never join it
 +        if self.tail_samples:
@@ -109,15 +134,21 @@ index d68956d..0275dd5 100644
 -        if self.track_enable and not track_enable and self.state == "track":
 +        if self.track_enable and not track_enable and self.state == "track" and not start:
              self.state = "idle"
++            self.compares = []
 +            self.leave_track(cycle, sample, self.loop)
          self.track_enable = track_enable
  
          if self.state == "search":
-@@ -348,14 +426,18 @@ class Acquisition:
+-            if start:
++            # a start at the edge where a loss leaves TRACK meets the loss's own start
++            if ignore or (start and self.edge != self.loss_exit):
+                 self.start_ignored = True
+                 self.log.append((cycle, "start_ignored", None))
              self.advance_search(cycle, sample)
              return
          if start:
 +            loop = self.loop if self.state == "track" else None
++            self.compares = []
              self.start_search(cycle, "track_enable" if not software_start else "search_start")
 +            if loop:
 +                self.leave_track(cycle, sample, loop)
@@ -129,17 +160,55 @@ index d68956d..0275dd5 100644
          power = self.loop.push(sample)
          if power is None:
              return
+-        if power < self.settings.loss_threshold:
+-            self.loss_run += 1
+-        else:
 +        self.dump(cycle, power)
-         if power < self.settings.loss_threshold:
-             self.loss_run += 1
-         else:
-@@ -363,14 +445,19 @@ class Acquisition:
-         if self.loss_run >= self.settings.effective_loss_count:
-             self.loss_event = True
++        self.compares.append((self.edge + COMPARE_EDGES, self.edge, cycle, power, len(self.log) - 1))
++
++    def compare(self):
++        while self.compares and self.compares[0][0] == self.edge:
++            _, edge, cycle, power, index = self.compares.pop(0)
++            if power < self.settings.loss_threshold:
++                self.loss_run += 1
++            else:
++                self.loss_run = 0
++            if self.loss_run >= self.settings.effective_loss_count:
++                self.lose_lock(edge, cycle, power, index)
++        if self.state != "track":
+             self.loss_run = 0
+-        if self.loss_run >= self.settings.effective_loss_count:
+-            self.loss_event = True
++
++    # The search of a loss is dated from its dump, as if the loop had left TRACK there, so the
++    # edges since the dump go to the loss's tail and to the search's flush.
++    def lose_lock(self, edge, cycle, power, index):
++        self.loss_event = True
++        if self.state != "track":
++            # only with a window of 1, from the dump compared at the edge where the first loss
++            # leaves TRACK; the search is already running, so the next edge ignores the new start
++            # unless a baseband reset comes first
              self.log.append((cycle, "loss", power))
-+            self.tail_loop = self.loop
-+            self.tail_samples = LOSS_TAIL_SAMPLES
-             self.start_search(cycle, "loss")
+-            self.start_search(cycle, "loss")
++            self.ignore_next = True
++            return
++
++        passed = self.edge - edge
++        for position in range(index + 1, len(self.log)):
++            entry_cycle, kind, value = self.log[position]
++            if kind == "dump":
++                self.log[position] = (entry_cycle, kind, ("search", value[1]))
++        later = self.log[index + 1:]
++        del self.log[index + 1:]
++        self.log.append((cycle, "loss", power))
++        self.tail_loop = self.loop
++        self.tail_samples = LOSS_TAIL_SAMPLES - (passed - 1)
++        self.start_search(cycle, "loss")
++        self.log.extend(later)
++        self.search_cycle = passed - 1
++        self.word_lag = passed
++        self.loss_exit = self.edge + 1
++        self.compares = [entry for entry in self.compares if entry[0] <= self.loss_exit]
  
      def advance_search(self, cycle, sample):
          position = self.search_cycle
@@ -154,18 +223,33 @@ index d68956d..0275dd5 100644
          if position < FLUSH_CYCLES + FFT_SIZE + FFT_CYCLES:
              return
  
+@@ -423,7 +570,12 @@ def run_closed_loop(pairs, settings, track_enable_pair=0, start_pairs=(), coarse
+         new_word = acquisition.word()
+         if new_word != requested:
+             requested = new_word
+-            pending.append((k + latency_pairs, new_word))
++
++            # a loss returns to IF_WORD from its dump, a few samples back, so the words that the
++            # loop asked for since then are dropped
++            due = k - 2 * acquisition.word_lag + latency_pairs
++            pending = [entry for entry in pending if entry[0] < due]
++            pending.append((due, new_word))
+     return ClosedLoopResult(words, states, acquisition.log, acquisition, unit.z)
+ 
+ 
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 8821e8f..a6230c5 100644
+index 8821e8f..7d5cba6 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -1,4 +1,6 @@
+@@ -1,4 +1,7 @@
++import dataclasses
 +import math
  import shutil
 +import statistics
  import sys
  from pathlib import Path
  
-@@ -19,6 +21,11 @@ CHANGED_COEF_SEL = 0x00000021
+@@ -19,6 +22,13 @@ CHANGED_COEF_SEL = 0x00000021
  OVERLOAD = [(5000, 5048, 2.5)]
  UNIT_SAMPLES = 1200
  TRACKING_SETTLE_PAIRS = 2458
@@ -174,10 +258,12 @@ index 8821e8f..a6230c5 100644
 +PILOT_SETTLE_SAMPLES = 512
 +POWER_SIGMAS = 5
 +EDGE_MISSING = (4, 5, 6)
++LOW_DUMP_MISSING = 15
++LOW_DUMP_LEAD = 6
  
  
  def write_hex(path, values, digits):
-@@ -192,6 +199,82 @@ def saturation_case():
+@@ -192,6 +202,102 @@ def saturation_case():
      write_params(folder / "params.txt", items)
  
  
@@ -220,6 +306,13 @@ index 8821e8f..a6230c5 100644
 +                ]
 +                print("pilot: window 16, %d samples missing, %d dumps after leaving TRACK, %d in soft_rst_core"
 +                      % (missing, exit_dumps, core_dumps))
++            loss, ignored = search_after_low_dump(result.z, settings, LOW_DUMP_MISSING)
++            items += [
++                ("model_low_dump_loss_w16", int(loss)),
++                ("model_low_dump_ignored_w16", int(ignored)),
++            ]
++            print("pilot: window 16, search started one edge after a low dump, loss %s, start ignored %s"
++                  % (loss, ignored))
 +    write_params(folder / "params.txt", items)
 +
 +
@@ -257,10 +350,23 @@ index 8821e8f..a6230c5 100644
 +    return dumps_since(acquisition, set_cycle)
 +
 +
++# LOSS_COUNT at 1 throughout, and LOSS_THRESHOLD at its maximum from LOW_DUMP_LEAD edges before
++# a search start that comes `missing` samples before the last sample of a window
++def search_after_low_dump(z, settings, missing):
++    low = dataclasses.replace(settings, loss_count=1)
++    start_cycle = PILOT_SETTLE_SAMPLES + low.effective_window - missing - 1
++    acquisition = settled_acquisition(z, low, start_cycle - LOW_DUMP_LEAD)
++    assert not acquisition.loss_event, "loss of lock with LOSS_COUNT at 1"
++    low.loss_threshold = 0xFFFFFFFF
++    for n in range(start_cycle - LOW_DUMP_LEAD, start_cycle + 4 * low.effective_window):
++        acquisition.step(n, z[n], True, n == start_cycle)
++    return acquisition.loss_event, acquisition.start_ignored
++
++
  def search_case(drift_z):
      folder = CASES / "search"
      folder.mkdir(parents=True, exist_ok=True)
-@@ -213,6 +296,20 @@ def search_case(drift_z):
+@@ -213,6 +319,20 @@ def search_case(drift_z):
      write_params(folder / "params.txt", items)
  
  
@@ -281,7 +387,7 @@ index 8821e8f..a6230c5 100644
  def drift_case():
      scenario = stimulus.DriftScenario()
      scene = stimulus.default_scene(seed=2)
-@@ -251,6 +348,8 @@ def drift_case():
+@@ -251,6 +371,8 @@ def drift_case():
      reacquire_us = (settle - scenario.dark_end) / model.PAIRS_PER_US
      steady = settle + TRACKING_SETTLE_PAIRS
      tail = [result.words[k] - true_words[k] for k in range(steady, scenario.pairs)]
@@ -290,7 +396,7 @@ index 8821e8f..a6230c5 100644
  
      items = [
          ("case", "drift"),
-@@ -293,6 +392,8 @@ def drift_case():
+@@ -293,6 +415,8 @@ def drift_case():
          ("model_reacquire_us", "%.2f" % reacquire_us),
          ("model_steady_from_pair", steady),
          ("model_steady_error_max", max(abs(e) for e in tail)),
@@ -299,7 +405,7 @@ index 8821e8f..a6230c5 100644
      ]
      write_params(folder / "params.txt", items)
      print("drift: search starts %s, repeats %s, handovers %s, loss %s, start ignored %s"
-@@ -357,6 +458,8 @@ drift              closed loop with a drifting beat, a loss of lock, a dark
+@@ -357,6 +481,8 @@ drift              closed loop with a drifting beat, a loss of lock, a dark
  carrier_tNN        unit vectors of ``carrier_decimator`` at NN taps
  carrier_saturation unit vectors that clamp the FIR output
  search             FFT and peak vectors of ``search``
@@ -308,7 +414,7 @@ index 8821e8f..a6230c5 100644
  ================== ============================================================
  
  In the coefficient change every output must equal the old set's or the new
-@@ -380,6 +483,23 @@ and ``model_loop_latency_pairs`` core cycles from the last sample of a window
+@@ -380,6 +506,30 @@ and ``model_loop_latency_pairs`` core cycles from the last sample of a window
  to the new word in use. The search started by the loss of lock sees only
  noise and misses, and the gap and the software start fall after the capture
  of the repeated search.
@@ -329,10 +435,17 @@ index 8821e8f..a6230c5 100644
 +dumps after ``soft_rst_core`` is set with N samples missing, held for 20
 +windows. A software search start leaves TRACK as the cleared ``track_enable``
 +does.
++
++The keys ``model_low_dump_loss_w16`` and ``model_low_dump_ignored_w16`` give
++``loss_event`` and ``start_ignored`` after a search start that the loop sees
++15 samples before the last sample of a window of 16, with ``LOSS_COUNT`` at 1
++and ``LOSS_THRESHOLD`` at its maximum from 6 edges before the start. The dump
++that completes one edge before the start is compared only after the loop has
++left TRACK, so it can cause no loss.
  """.format(command=COMMAND)
  
  
-@@ -398,6 +518,7 @@ def main():
+@@ -398,6 +548,7 @@ def main():
      saturation_case()
      drift_z = drift_case()
      search_case(drift_z)
@@ -341,10 +454,10 @@ index 8821e8f..a6230c5 100644
      print("cases written to %s (%d bytes)" % (CASES, total))
  
 diff --git a/model/test_model.py b/model/test_model.py
-index 3c26a24..b2852bf 100644
+index 3c26a24..20b0331 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -122,6 +122,95 @@ def check_loss_threshold(settings, lit):
+@@ -122,6 +122,174 @@ def check_loss_threshold(settings, lit):
          assert losses * count >= 0.9 * len(powers), "%d losses in %d dark dumps" % (losses, len(powers))
  
  
@@ -404,7 +517,6 @@ index 3c26a24..b2852bf 100644
 +    settings = model.LoopSettings(window=window, loss_threshold=0xFFFFFFFF, loss_count=2)
 +    set_cycle = 2 * window - missing
 +    acquisition = tracking(settings, set_cycle)
-+    acquisition.loss_run = 1
 +    acquisition.reset("core")
 +    release_cycle = set_cycle + 20 * window
 +    for n in range(set_cycle, release_cycle):
@@ -437,10 +549,90 @@ index 3c26a24..b2852bf 100644
 +        acquisition.pilot_power, kind)
 +
 +
++# LOSS_THRESHOLD at its maximum and LOSS_COUNT at 1, so the first dump, made at the last sample
++# of the first window, decides a loss if it is compared. The loop leaves TRACK `after` edges later,
++# at the edge that sees track_enable cleared or the search start, or at the edge B of the
++# soft_rst_bb write. A dump is compared three edges after its last sample. track_enable stays 1
++# through the baseband reset, so its release starts a search.
++def check_exit_edge(window, after, how, loss, ignored):
++    settings = model.LoopSettings(window=window, loss_threshold=0xFFFFFFFF, loss_count=1)
++    acquisition = model.Acquisition(settings)
++    acquisition.track_enable = True
++    acquisition.handover(-1, model.NOMINAL_WORD)
++    exit_cycle = window - 1 + after
++    for n in range(exit_cycle + 3 * window + 10):
++        acquisition.step(n, ramp(n), how != "track_enable" or n < exit_cycle,
++                         how == "search_start" and n == exit_cycle)
++        if how == "bb" and n == exit_cycle:
++            acquisition.reset("bb")
++    assert acquisition.loss_event == loss, "loss event %s" % acquisition.loss_event
++    assert acquisition.start_ignored == ignored, "start ignored %s" % acquisition.start_ignored
++    state = "idle" if how == "track_enable" and not loss else "search"
++    assert acquisition.state == state, "state %s" % acquisition.state
++    causes = [value for _, kind, value in acquisition.log if kind == "search_start"]
++    if how == "search_start" and not loss:
++        assert causes == ["search_start"], "searches %s" % causes
++
++
++# As above, with the loop's own counts: the dumps after the first, the losses and the ignored
++# starts. An exit at the edge that decides the loss leaves TRACK one edge before the loss would,
++# so the tail is a sample shorter, and a baseband reset at the edge of the second loss of a
++# window of 1 clears the start that it would have ignored.
++def check_exit_counts(window, after, how, dumps, losses, ignored):
++    settings = model.LoopSettings(window=window, loss_threshold=0xFFFFFFFF, loss_count=1)
++    acquisition = model.Acquisition(settings)
++    acquisition.track_enable = True
++    acquisition.handover(-1, model.NOMINAL_WORD)
++    exit_cycle = window - 1 + after
++    for n in range(exit_cycle + 40):
++        acquisition.step(n, (3000, 1000), how != "track_enable" or n < exit_cycle,
++                         how == "search_start" and n == exit_cycle)
++        if how == "bb" and n == exit_cycle:
++            acquisition.reset("bb")
++    kinds = [kind for _, kind, _ in acquisition.log]
++    counts = [kinds.count(kind) for kind in ("dump", "loss", "start_ignored")]
++    assert counts == [dumps + 1, losses, ignored], "dumps, losses and ignored starts %s" % counts
++
++
++# With a window of 1 the dump after the one that decides a loss is compared at the edge where
++# the loop leaves TRACK, and with LOSS_COUNT at 1 it signals a second loss during the search.
++def check_second_loss(window, count, losses, ignored):
++    settings = model.LoopSettings(window=window, loss_threshold=0xFFFFFFFF, loss_count=count)
++    acquisition = model.Acquisition(settings)
++    acquisition.track_enable = True
++    acquisition.handover(-1, model.NOMINAL_WORD)
++    for n in range(40):
++        acquisition.step(n, ramp(n), True, False)
++    found = [cycle for cycle, kind, _ in acquisition.log if kind == "loss"]
++    assert len(found) == losses, "losses at %s" % found
++    assert acquisition.start_ignored == ignored, "start ignored %s" % acquisition.start_ignored
++    assert acquisition.state == "search", "state %s" % acquisition.state
++
++
++# soft_rst_core set with 5 samples of the first window missing, so the samples on their way
++# complete it at the fifth edge of the hold; with no exit the loss leaves TRACK at the ninth
++def check_core_exit(after, how, loss, ignored):
++    settings = model.LoopSettings(window=16, loss_threshold=0xFFFFFFFF, loss_count=1)
++    acquisition = model.Acquisition(settings)
++    acquisition.track_enable = True
++    acquisition.handover(-1, model.NOMINAL_WORD)
++    for n in range(11):
++        acquisition.step(n, ramp(n), True, False)
++    acquisition.reset("core")
++    exit_cycle = 15 + after
++    for n in range(11, 80):
++        acquisition.step(n, ramp(n), how != "track_enable" or n < exit_cycle,
++                         how == "search_start" and n == exit_cycle)
++    dumps = [value for _, kind, value in acquisition.log if kind == "dump"]
++    assert len(dumps) == 1, "%d dumps" % len(dumps)
++    assert acquisition.loss_event == loss, "loss event %s" % acquisition.loss_event
++    assert acquisition.start_ignored == ignored, "start ignored %s" % acquisition.start_ignored
++
++
  def check_coefficient_sets(sets, taps):
      for values in sets:
          assert len(values) == taps, "length %d" % len(values)
-@@ -189,6 +278,39 @@ def test_loss_threshold():
+@@ -189,6 +357,71 @@ def test_loss_threshold():
      check_loss_threshold(model.LoopSettings(), False)
  
  
@@ -477,10 +669,42 @@ index 3c26a24..b2852bf 100644
 +    assert acquisition.pilot_power == held and acquisition.state == "track", "soft_rst_core held past LOSS_COUNT dumps"
 +
 +
++def test_exit_edges():
++    for window in (16, 4, 2):
++        for after in range(6):
++            loss = after >= 3
++            check_exit_edge(window, after, "track_enable", loss, False)
++            check_exit_edge(window, after, "search_start", loss, after in (3, 5))
++            check_exit_edge(window, after, "bb", loss, False)
++
++
++EXIT_COUNTS = ((8, 3, "track_enable", 0, 1, 0), (8, 4, "track_enable", 1, 1, 0), (8, 3, "search_start", 0, 1, 1),
++               (8, 4, "search_start", 1, 1, 0), (8, 5, "search_start", 1, 1, 1), (8, 4, "bb", 0, 1, 0),
++               (1, 3, "track_enable", 7, 1, 0), (1, 4, "track_enable", 8, 2, 1), (1, 3, "search_start", 7, 1, 1),
++               (1, 4, "search_start", 8, 2, 1), (1, 3, "bb", 3, 1, 0), (1, 4, "bb", 4, 2, 0), (1, 5, "bb", 5, 2, 1))
++
++
++def test_exit_counts():
++    for case in EXIT_COUNTS:
++        check_exit_counts(*case)
++
++
++def test_second_loss():
++    for window, count, losses, ignored in ((1, 1, 2, True), (1, 2, 1, False), (2, 1, 1, False)):
++        check_second_loss(window, count, losses, ignored)
++
++
++def test_core_exit():
++    for after in range(6):
++        check_core_exit(after, "track_enable", after >= 3, False)
++        check_core_exit(after, "search_start", after >= 3, after in (3, 5))
++    check_core_exit(40, "none", True, False)
++
++
  def test_coefficient_sets():
      for taps in coefficients.TAPS_RANGE:
          check_coefficient_sets(coefficients.coefficient_sets(taps), taps)
-@@ -209,6 +331,14 @@ BAD_INPUTS = [
+@@ -209,6 +442,24 @@ BAD_INPUTS = [
      ("pull in", check_pull_in, (model.LoopSettings(kp_shift=12, ki_shift=20), 2048, 3.0)),
      ("loss threshold near the noise", check_loss_threshold, (model.LoopSettings(loss_threshold=0x100), False)),
      ("loss threshold above the pilot", check_loss_threshold, (model.LoopSettings(loss_threshold=0x100000), True)),
@@ -492,6 +716,16 @@ index 3c26a24..b2852bf 100644
 +    ("a dump from the pipe with five samples missing", check_exit_tail, (16, 5, "search_start", 1)),
 +    ("no dump from the samples on their way at soft_rst_core", check_core_hold, (16, 5, 0, False)),
 +    ("a dump with six samples missing at soft_rst_core", check_core_hold, (16, 6, 1, True)),
++    ("a loss from a dump two edges before track_enable is cleared", check_exit_edge,
++     (16, 2, "track_enable", True, False)),
++    ("no loss from a dump three edges before a search start", check_exit_edge, (4, 3, "search_start", False, False)),
++    ("a start flagged at the edge where a loss leaves TRACK", check_exit_edge, (16, 4, "search_start", True, True)),
++    ("a loss from a dump two edges before soft_rst_bb", check_exit_edge, (16, 2, "bb", True, False)),
++    ("one loss with a window of 1", check_second_loss, (1, 1, 1, False)),
++    ("the loss's whole tail after a search start at the edge that decides it", check_exit_counts,
++     (8, 3, "search_start", 1, 1, 1)),
++    ("an ignored start after soft_rst_bb at the second loss", check_exit_counts, (1, 4, "bb", 4, 2, 1)),
++    ("a loss from the drained dump one edge before a search start", check_core_exit, (1, "search_start", True, True)),
      ("coefficient sets", check_coefficient_sets, ([[0] * 30 + [2] * 5 + [0] * 30] * 3, 65)),
  ]
  
