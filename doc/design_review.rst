@@ -249,12 +249,12 @@ Rows DR-E1 to DR-E12 were found on the change of release 1.1 (``PILOT_POWER`` as
    * - DR-E11
      - With a window of 1, the dump that completes one edge after the one that decides a loss is still compared in TRACK, so with a ``LOSS_COUNT`` of 1 the loop can signal a second loss, while the document said that no dump of the tail is compared.
      - low
-     - The document states the RTL's behaviour. The logic of release 1.0 is kept, since the ECO changes no comparison.
-     - none: found by reading the RTL, not simulated
+     - The document states the RTL's behaviour, and the model follows it. The logic of release 1.0 is kept, since the ECO changes no comparison.
+     - model self-test of the second loss at a window of 1; not in the bench
    * - DR-E12
      - The model still compares a dump that completes one or two edges before the loop leaves TRACK on a cleared ``track_enable`` or a search start, where the RTL no longer does, so the model can count a low dump, or a loss, that the RTL does not.
      - low
-     - None yet. The bench's exits come with at least four samples missing from the window, so no compared dump falls in those edges.
-     - open: found by reading the RTL, not simulated
+     - The model compares each dump three edges after it completes and only while the loop is in TRACK, and drops the waiting comparisons at every exit, as the RTL does. The document gives the edges (*Copper-DFE ports and registers*, section PILOT_POWER).
+     - model self-tests of the exit edges at windows of 16, 8, 4, 2 and 1 for every exit, and bench run soft_out: a search start one edge after a low dump with ``LOSS_COUNT`` at 1, which fails on cases made by the old model: pass (r10)
 
 Recomputed for this plan and found to hold: the FIR's words per output (8, 9 and 10 at 57, 65 and 69 taps) and its share of the history port, the coefficient SRAM's use of 30 of 32 words, the ADC, framer and AXI budgets, the macro area of 6,408 um2 and the core of 212 x 106 um at 53%, pin escape on the macros' M4 edges, the 16-bit headroom through the halfbands and the FFT, the loop latency of 80 cycles at a 16-sample window, and reacquisition near 9 us.

@@ -205,11 +205,14 @@ The reset value of ``LOSS_THRESHOLD`` suits a window of 16 samples, and a window
 
 ``PILOT_POWER`` holds the power of the last dump of the pilot loop, ``(SI >>> 4)^2 + (SQ >>> 4)^2`` as unsigned 32 bits (*Copper-DFE specification*, section Pilot loop), which is the value that the loss-of-lock comparison holds against ``LOSS_THRESHOLD``.
 It takes each dump's power at one ``axi_aclk`` edge, all 32 bits together, one edge before the comparison uses it.
+The comparison is made at the third edge after the edge at which the last sample of the window is integrated, and only if the loop is in TRACK at the second and third edges, so a dump that completes one or two edges before the loop leaves TRACK is not compared.
 Every dump updates it, in any loop state.
 The four samples in the loop's pipeline at the edge where it leaves TRACK still reach the integrator, and a dump that they complete updates ``PILOT_POWER`` although no comparison uses it.
 After ``track_enable`` is cleared or software starts a search, this happens when at most four samples of the window were missing, at any window length.
 After a loss of lock, which leaves TRACK four edges after the dump that decided it, eight samples follow that dump, so a further dump completes only with a window of 8 or fewer.
-With a window of 1 the first of these dumps completes while the loop is still in TRACK and is compared, so with a ``LOSS_COUNT`` of 1 it can signal a second loss.
+With a window of 1 the first of these dumps completes while the loop is still in TRACK and is compared, so with a ``LOSS_COUNT`` of 1 it can signal a second loss, which sets ``START_IGNORED`` one edge later as a start during a search.
+When ``track_enable`` is cleared or software starts a search at the edge at which a loss is decided, the loss still counts and the loop leaves TRACK one edge earlier, so seven samples follow the deciding dump.
+A software start that the loop sees at the edge at which a loss makes it leave TRACK merges with the loss's own start and is not flagged.
 No other dump completes in IDLE or SEARCH, so the register then keeps its value.
 
 After the pin reset, and from the edge B of a write that sets ``CTRL.soft_rst_bb``, ``PILOT_POWER`` reads 0.
