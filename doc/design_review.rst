@@ -200,42 +200,42 @@ Rows DR-E1 to DR-E12 were found on the change of release 1.1 (``PILOT_POWER`` as
      - ``power`` and the dump registers behind it have no reset, so a read of 0x03C after the pin reset or a baseband soft reset, before the first dump, returned unknown bits, and a reset on ``power`` alone is overwritten two cycles later. The two-state bench and the four-state run (handshakes only) did not see it.
      - high
      - A flag register ``power_loaded``, reset by ``bb_track_rst`` and set by the dump's valid as the power register takes the dump, masks the read to 0, and so does ``bb_track_rst`` itself. Cost to the frozen table: one new register, a new clock sink excepted from ``clock_tree``.
-     - four-state run (reads of 0x03C after the pin reset and during and after ``soft_rst_bb``), bench runs pin_reset and soft_bb, and the gate-level bench of the sign-off command from random starts: pass (r09)
+     - four-state run (reads of 0x03C after the pin reset and during and after ``soft_rst_bb``), bench runs pin_reset and soft_bb, and the gate-level bench of the sign-off command from random starts: pass (r10)
    * - DR-E2
      - The final database of release 1.0 is filled to the last site and has no spare cells, so new cells have no free sites and a metal-only change is not possible.
      - high
      - The ECO removes filler and decap cells only where its new cells go, with every release 1.0 cell locked, and fills again after routing. ``base_layers`` is left out of the frozen table.
-     - frozen check with ``placement`` kept, and the ECO's goals on the frozen figures: pass, 88 cells added and none moved (r09)
+     - frozen check with ``placement`` kept, and the ECO's goals on the frozen figures: pass, 88 cells added and none moved (r10)
    * - DR-E3
      - With a window of 8 or fewer, a dump of samples still in the pipeline completes after a loss in SEARCH, so ``power`` changes while no comparison uses it, and a model that stops the loop at the loss disagrees.
      - medium
      - Every dump updates ``PILOT_POWER`` in any loop state, and the model does the same.
-     - bench read in SEARCH after a loss with a short window: pass (r09)
+     - bench read in SEARCH after a loss with a short window: pass (r10)
    * - DR-E4
      - The interface document said that the loop sees z = 0 during ``soft_rst_core`` and can lose lock, while the RTL clears the second halfband's valid pipe, so the loop receives no samples.
      - medium
      - The document states the RTL's behaviour, refined by DR-E7.
-     - bench read of ``PILOT_POWER`` and ``loss_event`` while ``soft_rst_core`` is held in TRACK longer than ``LOSS_COUNT`` dumps: pass (r09)
+     - bench read of ``PILOT_POWER`` and ``loss_event`` while ``soft_rst_core`` is held in TRACK longer than ``LOSS_COUNT`` dumps: pass (r10)
    * - DR-E5
      - No read can be made while the pin reset is held (the read ready is low and ``axi_aclk`` stops), and the top bench already has the twelve runs that the sign-off design check accepts.
      - low
      - Reads during soft resets only, and for the pin reset a read in the first cycle after release. The reads go into the existing runs.
-     - bench runs pin_reset, soft_core, soft_bb, soft_out, axi and drift: pass (r09)
+     - bench runs pin_reset, soft_core, soft_bb, soft_out, axi and drift: pass (r10)
    * - DR-E6
      - The loop leaves TRACK also when ``track_enable`` is cleared or software starts a search, and the four samples in its valid pipe then still reach the integrator, so a dump completes in IDLE or SEARCH at any window length whenever the window lacked at most four samples. The written change allowed such a dump only after a loss with a window of 8 or fewer.
      - high
      - The interface document and the specification give the rule for every exit from TRACK, and the model keeps the window count and the tail of samples at each exit.
-     - bench reads after ``track_enable`` is cleared and after a software start in TRACK, run soft_out at a window of 16: pass (r09)
+     - bench reads after ``track_enable`` is cleared and after a software start in TRACK, run soft_out at a window of 16: pass (r10)
    * - DR-E7
      - ``soft_rst_core`` clears the halfband's valid pipe one edge after B and leaves the loop's own pipe, so up to five samples still reach the integrator, and a dump that they complete is compared and can end in a loss, with the loop leaving TRACK up to the ninth edge after B.
      - high
      - The document says so, and that from the ninth edge after B the loop receives no samples, makes no dump and cannot lose lock while the bit is 1. No gate changes release 1.0's behaviour.
-     - bench run soft_core: reads after the ninth edge of the hold, ``loss_event`` and ``tracking`` over a hold longer than ``LOSS_COUNT`` dumps: pass (r09)
+     - bench run soft_core: reads after the ninth edge of the hold, ``loss_event`` and ``tracking`` over a hold longer than ``LOSS_COUNT`` dumps: pass (r10)
    * - DR-E8
      - A flag register left out of the scan chains breaks the rule that every functional register can be scanned, and the select of the 32 new read data terms could not be set from scan.
      - medium
      - ``power_loaded`` is a scan flip-flop in the chain of ``error_valid``, right after it, so that chain grows by one register.
-     - scan shift simulation through every chain of the ECO netlist: pass, chain 1 with 663 registers (r09)
+     - scan shift simulation through every chain of the ECO netlist: pass, chain 1 with 663 registers (r10)
    * - DR-E9
      - The specification's argument against resetting the dump registers counted two cycles of an old value readable after a soft reset, where it is one.
      - low
@@ -245,7 +245,7 @@ Rows DR-E1 to DR-E12 were found on the change of release 1.1 (``PILOT_POWER`` as
      - When the change was written, nothing built it: the make include, the bench and model patches, the ECO stage and its sign-off configuration did not exist yet.
      - low
      - All of them are part of release 1.1, and ``make signoff`` builds release 1.0 and then the ECO from a clean checkout.
-     - the closing run of release 1.1: SIGNOFF PASS on release 1.0, SIGNOFF OPEN on release 1.1 with the equivalence check pending, every own check passing (r09)
+     - the closing run of release 1.1: SIGNOFF PASS on release 1.0, SIGNOFF OPEN on release 1.1 with the equivalence check pending, every own check passing (r10)
    * - DR-E11
      - With a window of 1, the dump that completes one edge after the one that decides a loss is still compared in TRACK, so with a ``LOSS_COUNT`` of 1 the loop can signal a second loss, while the document said that no dump of the tail is compared.
      - low

@@ -5,8 +5,8 @@ Copper-DFE integration notes
 Copper-DFE is delivered as one flat hardened block, ``copper_dfe``, in ASAP7, with nine SRAM macros inside it.
 It takes ADC samples on its west edge at 1228.8 MHz, delivers two carrier lanes to the framer on its east edge, is configured through an AXI4-Lite slave on its north edge and is tested through scan ports on its south edge.
 The ports and registers are specified in *Copper-DFE ports and registers*, and the clocking, floorplan and power plan in *Copper-DFE specification*.
-The released layout is release 1.1: the layout of release 1.0 (run r07, commit 06be28e) with the register ``PILOT_POWER`` added as an ECO, built and checked by run r09.
-The figures below come from r09 unless they name another run.
+The released layout is release 1.1: the layout of release 1.0 (run r07, commit 06be28e) with the register ``PILOT_POWER`` added as an ECO, built and checked by run r10.
+The figures below come from r10 unless they name another run.
 
 Release 1.1
 ===========
@@ -126,7 +126,7 @@ The static IR drop limit is 3% of the supply per rail (18.9 mV at 0.63 V).
 The block is flat, so the whole limit belongs to it.
 A drop in the chip's grid up to the M9 pins adds to the drop inside the block and is not covered by this budget.
 Each SRAM is assumed to draw 3 mW, and the cells are taken at the activity of the sustained workload.
-In r09 (release 1.1), as in r07, the block's own drop was 15.6 mV on the sustained workload, with ideal supplies on the M9 pin shapes.
+In r10 (release 1.1), as in r07, the block's own drop was 15.6 mV on the sustained workload, with ideal supplies on the M9 pin shapes.
 The sign-off command reports it as 2.22% of the 0.7 V at which it runs the power analysis, and it is 2.47% of 0.63 V, so at most 3.3 mV of the 18.9 mV limit is left.
 When the block is placed in a chip, the two drops add: the chip's grid must hold its own drop up to the M9 straps within that remainder, or the chip must budget the whole path itself and count the block's 15.6 mV in it.
 The SRAM figures in this drop are estimates, since their power is taken as the assumed 3 mW each.
@@ -146,7 +146,7 @@ clock          dir    source          frequency   use
 ``clk_bb`` and ``clk_out`` divide ``clk_core`` by 2 and 4 inside the block and are defined on the outputs of their clock muxes.
 ``axi_aclk`` and ``frm_clk`` are generated clocks on their output ports, each driven by a clock buffer that is balanced as a sink of its domain's tree.
 Their arrival at the port is held within 30 ps of the mean register arrival of their domain (*Copper-DFE specification*, section Clock trees).
-In r09 (release 1.1), as in r07, ``axi_aclk`` was 1.7 ps (SS) and 3.8 ps (FF) ahead of the ``clk_bb`` mean, and ``frm_clk`` 2.5 ps and 2.9 ps ahead of the ``clk_out`` mean.
+In r10 (release 1.1), as in r07, ``axi_aclk`` was 1.7 ps (SS) and 3.8 ps (FF) ahead of the ``clk_bb`` mean, and ``frm_clk`` 2.5 ps and 2.9 ps ahead of the ``clk_out`` mean.
 The mean register arrivals at SS were 234 ps for ``clk_core``, 320 ps for ``clk_bb`` and 333 ps for ``clk_out``, and 153, 199 and 212 ps at FF, measured from the ``clk_core`` pin.
 The AXI master and the framer must be clocked from these ports, because the port budgets assume it.
 ``clk_core`` must keep running through every reset.
@@ -254,4 +254,4 @@ Not delivered or not verified
 * No run has placed the block in a chip. ``make read_views`` times the abstract only in a netlist that holds the block alone, with no load or driver at its ports, and there the abstract read output setup slack up to 19 ps better and output hold slack up to 16 ps worse than flat timing at SS.
 * The sign-off DRC deck ran on 58 of the die's 288 windows, and markers in the rules that stock blocks also break were not judged.
 * The loop latency (80 cycles against 96) is measured in zero-delay simulation, which can be one divided-clock cycle shorter than silicon.
-* In release 1.1 the sign-off command's equivalence check leaves 46 registers of two pilot loop multipliers undecided between the ECO's netlist and the synthesized patched RTL. The project's own equivalence run proves that pair of netlists equal, register by register in functional mode (runs r08 and r09).
+* In release 1.1 the sign-off command's equivalence check leaves 46 registers of two pilot loop multipliers undecided between the ECO's netlist and the synthesized patched RTL. The project's own equivalence run proves that pair of netlists equal, register by register in functional mode (runs r08 and r10).

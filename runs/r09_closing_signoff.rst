@@ -1,5 +1,10 @@
-r09: the closing run of release 1.1
-===================================
+r09: the first closing run of release 1.1
+=========================================
+
+Release 1.1's closing run is r10, made after a correction of the model. The
+layout of r09 and every figure of its layout, views and own checks are those
+of r10, whose excerpts (``r10_targets.txt``, ``r10_worst_paths.txt``,
+``r10_cross_ratio.txt``) were equal to r09's apart from their first line.
 
 Commit 9080e90 was cloned into a new folder, ``build/`` was linked to an empty
 folder, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran once, as one
@@ -22,11 +27,7 @@ took 2,134 s and ended::
 ``record`` is not applicable on either configuration because the run wrote
 their rows of ``runs/signoff.csv`` anew with ``--record``, committed with this
 record; release 1.0's rows came out as r07 had written them. The verdict
-lines are in ``r09_signoff_verdicts.txt``, the worst setup and hold path of
-each mode of release 1.1 in ``r09_worst_paths.txt``, the targets script's
-figures in ``r09_targets.txt``, the cross-ratio path groups in
-``r09_cross_ratio.txt``, and the reading of the views in
-``release_1.1_read_views.txt``.
+lines are in ``r09_signoff_verdicts.txt``.
 
 A first run of the same command at commit 7b00c34 (2,387 s) ended with the
 same verdicts. Its targets script read the flow's own SPEF for the ECO layout,
@@ -101,7 +102,7 @@ branches. The open ``equiv`` check left the same 46 registers undecided as in
 r08, and the stand-in proved the pair equal in a few seconds.
 
 The targets script on the sign-off parasitics of the ECO layout gave the
-figures of release 1.0 within 0.2 ps (``r09_targets.txt``). The scan shift
+figures of release 1.0 within 0.2 ps (``r10_targets.txt``, equal in r09). The scan shift
 check held the ECO netlist to the ECO's chain listing and shifted all 16
 chains, chain 1 with 663 registers. The loop latency bench measured 80 cycles
 on the patched RTL, and the four-state run read 0x03C after the pin reset and

@@ -3,16 +3,16 @@ Release 1.1
 
 Release 1.1 is release 1.0's layout (commit 06be28e, run r07) with the
 read-only register ``PILOT_POWER`` at 0x03C, added as a functional ECO on the
-final database. It was built and checked by run r09 from commit 9080e90, which
+final database. It was built and checked by run r10 from commit c01600b, which
 the tag ``v1.1`` marks. Release 1.0 is still built exactly, from the same
-commit, and its verdict and figures in r09 are those of r07.
+commit, and its verdict and figures in r10 are those of r07.
 
 Build
 -----
 
-Commit 9080e90 was cloned into a new folder with ``build/`` linked to an empty
+Commit c01600b was cloned into a new folder with ``build/`` linked to an empty
 folder, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran once, as one
-command (run r09, 2,134 s). It built release 1.0 from synthesis to GDS with
+command (run r10, 2,566 s). It built release 1.0 from synthesis to GDS with
 its pictures, views and cross-ratio report, then patched a copy of the
 sources, synthesized it, ran the ECO stage on release 1.0's final database and
 wrote the ECO's GDS, pictures and views. It ran the sign-off command on both
@@ -28,8 +28,8 @@ configurations and the project's own checks on the ECO layout::
     CHECK eco_equivalence proved PASS
     signoff: command and checks passed, 1 items open in signoff/pending
 
-The verdict lines of both configurations are in ``r09_signoff_verdicts.txt``,
-and the figures in *r09: the closing run of release 1.1*.
+The verdict lines of both configurations are in ``r10_signoff_verdicts.txt``,
+and the figures in *r10: the closing run of release 1.1*.
 
 The release bars
 ----------------

@@ -25,5 +25,6 @@ r07    06be28e   signoff (whole)  +17.7 func    0            +10.4 func    0    
 1.0    06be28e   signoff release  +17.7 func    0            +10.4 func    0           0          9,138       release_1.0.rst
 r08    7b00c34   ECO, signoff     +17.9 func    0            +10.4 func    0           0          9,145       r08_pilot_power_eco.rst
 r09    9080e90   signoff (both)   +17.9 func    0            +10.4 func    0           0          9,145       r09_closing_signoff.rst
-1.1    9080e90   ECO, OPEN        +17.9 func    0            +10.4 func    0           0          9,145       release_1.1.rst
+r10    c01600b   signoff (both)   +17.9 func    0            +10.4 func    0           0          9,145       r10_closing_signoff.rst
+1.1    c01600b   ECO, OPEN        +17.9 func    0            +10.4 func    0           0          9,145       release_1.1.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
