@@ -97,7 +97,11 @@ attempt                                                    undecided registers  
 synthesis of the patched RTL anew                          46 (an earlier build)   \-
 synthesis built like release 1.0 from its choices          46                      646 s
 the same with ``patience = 4``                             36                      2,176 s
+the same with ``patience = 16``                            36                      2,534 s
 =========================================================  ======================  ==============
+
+The run with ``patience = 16`` was made later on the same build, after r09,
+and decided no more registers than ``patience = 4``.
 
 Synthesis built like release 1.0 followed its choices for 147 of 165
 operators. The 18 others are the operators whose results reach the power
