@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 
 # release 1.0 is built and signed off first, then the ECO of release 1.1 on its final database,
 # whose layout the project's own checks then read, with the stand-in for the equivalence check
-# that signoff/pending lists
+# that tb/pending lists
 signoff:
 	$(MAKE) --no-print-directory final gds late_image handoff_image views cross_ratio
 	$(MAKE) --no-print-directory eco_source eco_synth eco_gds eco_images eco_views

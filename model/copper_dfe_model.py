@@ -33,6 +33,18 @@ PEAK_RANGE = 416
 FFT_CYCLES = 2600
 LOOP_LATENCY_PAIRS = 50
 
+# The loop's valid pipe is four registers deep, so the samples in it still reach the integrator
+# at whatever edge the loop leaves TRACK. A loss leaves TRACK four edges after the last sample of
+# its dump, and soft_rst_core lets one more sample out of the second halfband.
+PIPE_SAMPLES = 4
+LOSS_EXIT_EDGES = 4
+LOSS_TAIL_SAMPLES = LOSS_EXIT_EDGES + PIPE_SAMPLES
+CORE_RESET_SAMPLES = 1 + PIPE_SAMPLES
+
+# A dump is compared three edges after its last sample, and only while the loop is still in TRACK
+# at that edge and the one before. A loss then leaves TRACK one edge later.
+COMPARE_EDGES = 3
+
 SIN = [tables.sine(p) for p in range(1024)]
 COS = [tables.cosine(p) for p in range(1024)]
 TWIDDLES = [tables.twiddle(k) for k in range(512)]
@@ -314,6 +326,16 @@ class Acquisition:
     search_misses: int = 0
     search_result: int = 0
     peak_power: int = 0
+    pilot_power: int = 0
+    tail_loop: PilotLoop = None
+    tail_samples: int = 0
+    core_held: bool = False
+    core_samples: int = 0
+    edge: int = 0
+    compares: list = field(default_factory=list)
+    loss_exit: int = None
+    word_lag: int = 0
+    ignore_next: bool = False
     log: list = field(default_factory=list)
 
     def start_search(self, cycle, cause):
@@ -325,6 +347,8 @@ class Acquisition:
         self.log.append((cycle, "search_start", cause))
 
     def handover(self, cycle, coarse_word):
+        self.tail_samples = 0
+        self.loss_exit = None
         self.state = "track"
         self.loop = PilotLoop(self.settings, coarse_word)
         self.loss_run = 0
@@ -335,42 +359,165 @@ class Acquisition:
             return self.loop.word
         return self.settings.if_word
 
+    # PILOT_POWER keeps the power of the last dump in every state. The pin reset and soft_rst_bb
+    # clear it with the loop and the search results, soft_rst_out leaves it, and soft_rst_core
+    # stops the samples after those already on their way to the integrator.
+    def reset(self, kind):
+        if kind not in ("pin", "bb", "core", "out"):
+            raise ValueError("unknown reset %s" % kind)
+        if kind == "out":
+            return
+        if kind == "core":
+            if not self.core_held:
+                self.core_held = True
+                self.core_samples = CORE_RESET_SAMPLES
+            return
+        self.state = "idle"
+        self.search_cycle = 0
+        self.capture = []
+        self.loop = None
+        self.loss_run = 0
+        self.tail_loop = None
+        self.tail_samples = 0
+        self.core_held = False
+        self.core_samples = 0
+        self.compares = []
+        self.loss_exit = None
+        self.ignore_next = False
+        self.track_enable = False
+        self.search_result = 0
+        self.peak_power = 0
+        self.search_misses = 0
+        self.pilot_power = 0
+
+    def release(self, kind):
+        if kind == "core":
+            self.core_held = False
+            self.core_samples = 0
+
+    def dump(self, cycle, power):
+        self.pilot_power = power
+        self.log.append((cycle, "dump", (self.state, power)))
+
+    # Leaving TRACK, the loop keeps its window for the sample of this step and the pipe behind it.
+    # Their dumps update PILOT_POWER, and no comparison uses them.
+    def leave_track(self, cycle, sample, loop):
+        self.tail_loop = loop
+        self.tail_samples = PIPE_SAMPLES
+        self.tail_push(cycle, sample)
+
+    def tail_push(self, cycle, sample):
+        if sample is None:
+            return
+        power = self.tail_loop.push(sample)
+        if power is not None:
+            self.dump(cycle, power)
+
+    # One call per clk_bb edge, with the sample that reaches the integrator there, or None.
     def step(self, cycle, sample, track_enable, software_start):
+        self.edge += 1
+        self.word_lag = 0
+        ignore = self.ignore_next
+        self.ignore_next = False
+        if self.core_held:
+            if self.core_samples:
+                self.core_samples -= 1
+            else:
+                sample = None
+
+        self.compare()
+
+        # an exit seen at the edge that decides a loss leaves TRACK there, one edge early, so the
+        # tail ends a sample sooner and the next edge compares nothing
+        if self.edge + 1 == self.loss_exit and (software_start or not track_enable):
+            self.tail_samples -= 1
+            self.compares = []
+
+        # the tail counts edges, so samples that a core reset stops never join it
+        if self.tail_samples:
+            self.tail_samples -= 1
+            self.tail_push(cycle, sample)
+
         start = software_start or (track_enable and not self.track_enable)
-        if self.track_enable and not track_enable and self.state == "track":
+        if self.track_enable and not track_enable and self.state == "track" and not start:
             self.state = "idle"
+            self.compares = []
+            self.leave_track(cycle, sample, self.loop)
         self.track_enable = track_enable
 
         if self.state == "search":
-            if start:
+            # a start at the edge where a loss leaves TRACK meets the loss's own start
+            if ignore or (start and self.edge != self.loss_exit):
                 self.start_ignored = True
                 self.log.append((cycle, "start_ignored", None))
             self.advance_search(cycle, sample)
             return
         if start:
+            loop = self.loop if self.state == "track" else None
+            self.compares = []
             self.start_search(cycle, "track_enable" if not software_start else "search_start")
+            if loop:
+                self.leave_track(cycle, sample, loop)
             return
-        if self.state != "track":
+        if self.state != "track" or sample is None:
             return
 
         power = self.loop.push(sample)
         if power is None:
             return
-        if power < self.settings.loss_threshold:
-            self.loss_run += 1
-        else:
+        self.dump(cycle, power)
+        self.compares.append((self.edge + COMPARE_EDGES, self.edge, cycle, power, len(self.log) - 1))
+
+    def compare(self):
+        while self.compares and self.compares[0][0] == self.edge:
+            _, edge, cycle, power, index = self.compares.pop(0)
+            if power < self.settings.loss_threshold:
+                self.loss_run += 1
+            else:
+                self.loss_run = 0
+            if self.loss_run >= self.settings.effective_loss_count:
+                self.lose_lock(edge, cycle, power, index)
+        if self.state != "track":
             self.loss_run = 0
-        if self.loss_run >= self.settings.effective_loss_count:
-            self.loss_event = True
+
+    # The search of a loss is dated from its dump, as if the loop had left TRACK there, so the
+    # edges since the dump go to the loss's tail and to the search's flush.
+    def lose_lock(self, edge, cycle, power, index):
+        self.loss_event = True
+        if self.state != "track":
+            # only with a window of 1, from the dump compared at the edge where the first loss
+            # leaves TRACK; the search is already running, so the next edge ignores the new start
+            # unless a baseband reset comes first
             self.log.append((cycle, "loss", power))
-            self.start_search(cycle, "loss")
+            self.ignore_next = True
+            return
+
+        passed = self.edge - edge
+        for position in range(index + 1, len(self.log)):
+            entry_cycle, kind, value = self.log[position]
+            if kind == "dump":
+                self.log[position] = (entry_cycle, kind, ("search", value[1]))
+        later = self.log[index + 1:]
+        del self.log[index + 1:]
+        self.log.append((cycle, "loss", power))
+        self.tail_loop = self.loop
+        self.tail_samples = LOSS_TAIL_SAMPLES - (passed - 1)
+        self.start_search(cycle, "loss")
+        self.log.extend(later)
+        self.search_cycle = passed - 1
+        self.word_lag = passed
+        self.loss_exit = self.edge + 1
+        self.compares = [entry for entry in self.compares if entry[0] <= self.loss_exit]
 
     def advance_search(self, cycle, sample):
         position = self.search_cycle
-        self.search_cycle += 1
         if FLUSH_CYCLES <= position < FLUSH_CYCLES + FFT_SIZE:
+            if sample is None:
+                return
+            self.search_cycle += 1
             self.capture.append(sample)
             return
+        self.search_cycle += 1
         if position < FLUSH_CYCLES + FFT_SIZE + FFT_CYCLES:
             return
 
@@ -423,7 +570,12 @@ def run_closed_loop(pairs, settings, track_enable_pair=0, start_pairs=(), coarse
         new_word = acquisition.word()
         if new_word != requested:
             requested = new_word
-            pending.append((k + latency_pairs, new_word))
+
+            # a loss returns to IF_WORD from its dump, a few samples back, so the words that the
+            # loop asked for since then are dropped
+            due = k - 2 * acquisition.word_lag + latency_pairs
+            pending = [entry for entry in pending if entry[0] < due]
+            pending.append((due, new_word))
     return ClosedLoopResult(words, states, acquisition.log, acquisition, unit.z)
 
 

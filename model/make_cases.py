@@ -1,4 +1,7 @@
+import dataclasses
+import math
 import shutil
+import statistics
 import sys
 from pathlib import Path
 
@@ -19,6 +22,13 @@ CHANGED_COEF_SEL = 0x00000021
 OVERLOAD = [(5000, 5048, 2.5)]
 UNIT_SAMPLES = 1200
 TRACKING_SETTLE_PAIRS = 2458
+PILOT_PAIRS = 24576
+PILOT_WINDOWS = (16, 8, 2)
+PILOT_SETTLE_SAMPLES = 512
+POWER_SIGMAS = 5
+EDGE_MISSING = (4, 5, 6)
+LOW_DUMP_MISSING = 15
+LOW_DUMP_LEAD = 6
 
 
 def write_hex(path, values, digits):
@@ -192,6 +202,102 @@ def saturation_case():
     write_params(folder / "params.txt", items)
 
 
+# pilot and noise alone at the nominal beat, tracked with each window from a handover at pair 0
+def pilot_case():
+    scene = stimulus.Scene(seed=6)
+    folder = CASES / "pilot"
+    folder.mkdir(parents=True, exist_ok=True)
+    pairs, clipped = stimulus.adc_pairs(PILOT_PAIRS, scene, stimulus.constant_beat(stimulus.NOMINAL_BEAT_MHZ))
+    write_hex(folder / "adc_pairs.hex", [pair_word(pair) for pair in pairs], 5)
+    items = [
+        ("case", "pilot"),
+        ("pairs", PILOT_PAIRS),
+        ("adc_file", "adc_pairs.hex"),
+        ("clipped_samples", clipped),
+        ("pilot_amplitude", scene.pilot_amplitude),
+        ("noise_sigma", scene.noise_sigma),
+        ("if_word", hex_word(model.NOMINAL_WORD)),
+        ("track_enable_ctrl", hex_word(0x301, 8)),
+    ]
+    for window in PILOT_WINDOWS:
+        settings = model.LoopSettings(window=window, loss_threshold=64 * window * window)
+        result = model.run_closed_loop(pairs, settings, coarse_word=model.NOMINAL_WORD)
+        assert not result.acquisition.loss_event, "loss of lock with a window of %d" % window
+        mean, tolerance = power_band(dump_powers(result, 2 * PILOT_SETTLE_SAMPLES, PILOT_PAIRS))
+        items += [
+            ("loop_config_w%d" % window, hex_word(settings.loop_config, 8)),
+            ("loss_threshold_w%d" % window, hex_word(settings.loss_threshold, 8)),
+            ("model_power_w%d_mean" % window, mean),
+            ("model_power_w%d_tolerance" % window, tolerance),
+        ]
+        print("pilot: window %d, dump power %d +/- %d" % (window, mean, tolerance))
+        if window == 16:
+            for missing in EDGE_MISSING:
+                exit_dumps = len(dumps_after_exit(result.z, settings, missing))
+                core_dumps = len(dumps_in_core_reset(result.z, settings, missing))
+                items += [
+                    ("model_exit_dumps_w16_m%d" % missing, exit_dumps),
+                    ("model_core_dumps_w16_m%d" % missing, core_dumps),
+                ]
+                print("pilot: window 16, %d samples missing, %d dumps after leaving TRACK, %d in soft_rst_core"
+                      % (missing, exit_dumps, core_dumps))
+            loss, ignored = search_after_low_dump(result.z, settings, LOW_DUMP_MISSING)
+            items += [
+                ("model_low_dump_loss_w16", int(loss)),
+                ("model_low_dump_ignored_w16", int(ignored)),
+            ]
+            print("pilot: window 16, search started one edge after a low dump, loss %s, start ignored %s"
+                  % (loss, ignored))
+    write_params(folder / "params.txt", items)
+
+
+# the loop tracking the samples z from a handover, with a window begun at sample PILOT_SETTLE_SAMPLES
+def settled_acquisition(z, settings, steps):
+    acquisition = model.Acquisition(settings)
+    acquisition.track_enable = True
+    acquisition.handover(-1, model.NOMINAL_WORD)
+    for n in range(steps):
+        acquisition.step(n, z[n], True, False)
+    return acquisition
+
+
+def dumps_since(acquisition, first_cycle):
+    return [value for cycle, kind, value in acquisition.log if kind == "dump" and cycle >= first_cycle]
+
+
+# track_enable cleared with the window short of `missing` samples where the loop leaves TRACK
+def dumps_after_exit(z, settings, missing):
+    exit_cycle = PILOT_SETTLE_SAMPLES + settings.effective_window - missing - 1
+    acquisition = settled_acquisition(z, settings, exit_cycle)
+    for n in range(exit_cycle, exit_cycle + 4 * settings.effective_window):
+        acquisition.step(n, z[n], False, False)
+    return dumps_since(acquisition, exit_cycle)
+
+
+# soft_rst_core set with the window short of `missing` samples, held for 20 windows
+def dumps_in_core_reset(z, settings, missing):
+    set_cycle = PILOT_SETTLE_SAMPLES + settings.effective_window - missing
+    acquisition = settled_acquisition(z, settings, set_cycle)
+    acquisition.reset("core")
+    for n in range(set_cycle, set_cycle + 20 * settings.effective_window):
+        acquisition.step(n, z[n], True, False)
+    assert acquisition.state == "track" and not acquisition.loss_event, "soft_rst_core ended the tracking"
+    return dumps_since(acquisition, set_cycle)
+
+
+# LOSS_COUNT at 1 throughout, and LOSS_THRESHOLD at its maximum from LOW_DUMP_LEAD edges before
+# a search start that comes `missing` samples before the last sample of a window
+def search_after_low_dump(z, settings, missing):
+    low = dataclasses.replace(settings, loss_count=1)
+    start_cycle = PILOT_SETTLE_SAMPLES + low.effective_window - missing - 1
+    acquisition = settled_acquisition(z, low, start_cycle - LOW_DUMP_LEAD)
+    assert not acquisition.loss_event, "loss of lock with LOSS_COUNT at 1"
+    low.loss_threshold = 0xFFFFFFFF
+    for n in range(start_cycle - LOW_DUMP_LEAD, start_cycle + 4 * low.effective_window):
+        acquisition.step(n, z[n], True, n == start_cycle)
+    return acquisition.loss_event, acquisition.start_ignored
+
+
 def search_case(drift_z):
     folder = CASES / "search"
     folder.mkdir(parents=True, exist_ok=True)
@@ -211,6 +317,20 @@ def search_case(drift_z):
         items.append(("%s_peak_bin" % name, signed))
         items.append(("%s_peak_power" % name, hex_word(power, 8)))
     write_params(folder / "params.txt", items)
+
+
+# The closed loop is behavioural, so a dump of the design matches none of the model's exactly.
+# The bench holds PILOT_POWER to the mean of the model's dumps within five standard deviations.
+def power_band(powers):
+    mean = statistics.fmean(powers)
+    tolerance = math.ceil(POWER_SIGMAS * statistics.pstdev(powers))
+    assert all(abs(power - mean) <= tolerance for power in powers), "a model dump outside its own band"
+    return round(mean), tolerance
+
+
+def dump_powers(result, first_pair, end_pair):
+    return [value[1] for cycle, kind, value in result.log
+            if kind == "dump" and value[0] == "track" and first_pair <= 2 * cycle + 1 < end_pair]
 
 
 def drift_case():
@@ -251,6 +371,8 @@ def drift_case():
     reacquire_us = (settle - scenario.dark_end) / model.PAIRS_PER_US
     steady = settle + TRACKING_SETTLE_PAIRS
     tail = [result.words[k] - true_words[k] for k in range(steady, scenario.pairs)]
+    power_mean, power_tolerance = power_band(dump_powers(result, first_settle, scenario.dark_first)
+                                             + dump_powers(result, settle, scenario.pairs))
 
     items = [
         ("case", "drift"),
@@ -293,6 +415,8 @@ def drift_case():
         ("model_reacquire_us", "%.2f" % reacquire_us),
         ("model_steady_from_pair", steady),
         ("model_steady_error_max", max(abs(e) for e in tail)),
+        ("model_track_power_mean", power_mean),
+        ("model_track_power_tolerance", power_tolerance),
     ]
     write_params(folder / "params.txt", items)
     print("drift: search starts %s, repeats %s, handovers %s, loss %s, start ignored %s"
@@ -357,6 +481,8 @@ drift              closed loop with a drifting beat, a loss of lock, a dark
 carrier_tNN        unit vectors of ``carrier_decimator`` at NN taps
 carrier_saturation unit vectors that clamp the FIR output
 search             FFT and peak vectors of ``search``
+pilot              pilot and noise alone at the nominal beat, for the reads of
+                   ``PILOT_POWER`` with windows of 16, 8 and 2 samples
 ================== ============================================================
 
 In the coefficient change every output must equal the old set's or the new
@@ -380,6 +506,30 @@ and ``model_loop_latency_pairs`` core cycles from the last sample of a window
 to the new word in use. The search started by the loss of lock sees only
 noise and misses, and the gap and the software start fall after the capture
 of the repeated search.
+
+The closed loop of the model is not cycle-exact, so no dump of the design
+equals one of the model's. The keys ``model_track_power_mean`` and
+``model_track_power_tolerance`` of the drift case, and
+``model_power_wM_mean`` and ``model_power_wM_tolerance`` of the pilot case,
+give the mean power of the model's dumps while tracking in the light, and five
+times their standard deviation, which every model dump lies within. The drift
+case counts the dumps after each settled lock, and the pilot case those after
+the first 512 samples of a loop handed over at pair 0 with the window M and a
+``LOSS_THRESHOLD`` of 64 M^2.
+
+The keys ``model_exit_dumps_w16_mN`` give the number of dumps that the model
+completes after ``track_enable`` is cleared at the edge where N samples of a
+window of 16 are still missing, and ``model_core_dumps_w16_mN`` the number of
+dumps after ``soft_rst_core`` is set with N samples missing, held for 20
+windows. A software search start leaves TRACK as the cleared ``track_enable``
+does.
+
+The keys ``model_low_dump_loss_w16`` and ``model_low_dump_ignored_w16`` give
+``loss_event`` and ``start_ignored`` after a search start that the loop sees
+15 samples before the last sample of a window of 16, with ``LOSS_COUNT`` at 1
+and ``LOSS_THRESHOLD`` at its maximum from 6 edges before the start. The dump
+that completes one edge before the start is compared only after the loop has
+left TRACK, so it can cause no loss.
 """.format(command=COMMAND)
 
 
@@ -398,6 +548,7 @@ def main():
     saturation_case()
     drift_z = drift_case()
     search_case(drift_z)
+    pilot_case()
     total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     print("cases written to %s (%d bytes)" % (CASES, total))
 

@@ -122,6 +122,174 @@ def check_loss_threshold(settings, lit):
         assert losses * count >= 0.9 * len(powers), "%d losses in %d dark dumps" % (losses, len(powers))
 
 
+# a loss forced on the second dump, then the dumps that the samples of the pipe complete
+def check_loss_tail(window, tail_dumps):
+    settings = model.LoopSettings(window=window, loss_threshold=0xFFFFFFFF, loss_count=2)
+    acquisition = model.Acquisition(settings)
+    acquisition.track_enable = True
+    acquisition.handover(0, model.NOMINAL_WORD)
+    for n in range(200):
+        acquisition.step(n, (2000 + 64 * n, -32 * n), True, False)
+    dumps = [value for _, kind, value in acquisition.log if kind == "dump"]
+    states = [state for state, _ in dumps]
+    assert states == ["track"] * 2 + ["search"] * tail_dumps, "dumps in %s" % states
+    assert acquisition.pilot_power == dumps[-1][1], "PILOT_POWER is not the last dump's power"
+    assert len({power for _, power in dumps}) == len(dumps), "dumps of equal power"
+
+
+def ramp(n):
+    return (2000 + 64 * n, -32 * n)
+
+
+def tracking(settings, steps):
+    acquisition = model.Acquisition(settings)
+    acquisition.track_enable = True
+    acquisition.handover(0, model.NOMINAL_WORD)
+    for n in range(steps):
+        acquisition.step(n, ramp(n), True, False)
+    return acquisition
+
+
+def dumps_from(acquisition, first_cycle):
+    return [value for cycle, kind, value in acquisition.log if kind == "dump" and cycle >= first_cycle]
+
+
+# track_enable cleared or a search started with the window short of `missing` samples at the edge
+# where the loop leaves TRACK; the sample of that edge is the last of the window's own
+def check_exit_tail(window, missing, how, tail_dumps):
+    settings = model.LoopSettings(window=window)
+    exit_cycle = 2 * window + window - missing - 1
+    acquisition = tracking(settings, exit_cycle)
+    held = acquisition.pilot_power
+    for n in range(exit_cycle, exit_cycle + 40):
+        acquisition.step(n, ramp(n), how != "track_enable", how == "search_start" and n == exit_cycle)
+    dumps = dumps_from(acquisition, exit_cycle)
+    assert len(dumps) == tail_dumps, "%d dumps after leaving TRACK" % len(dumps)
+    assert all(state != "track" for state, _ in dumps), "a dump of the pipe in TRACK"
+    assert acquisition.state == ("idle" if how == "track_enable" else "search"), "state %s" % acquisition.state
+    assert not acquisition.loss_event, "loss event"
+    assert acquisition.pilot_power == (dumps[-1][1] if dumps else held), "PILOT_POWER is not the last dump's power"
+
+
+# soft_rst_core set with the window short of `missing` samples, held for 20 windows and released.
+# With LOSS_THRESHOLD at its maximum and LOSS_COUNT at 2, the dump before the reset is the first
+# low one, so a dump that the samples on their way complete is the second.
+def check_core_hold(window, missing, drained_dumps, loss):
+    settings = model.LoopSettings(window=window, loss_threshold=0xFFFFFFFF, loss_count=2)
+    set_cycle = 2 * window - missing
+    acquisition = tracking(settings, set_cycle)
+    acquisition.reset("core")
+    release_cycle = set_cycle + 20 * window
+    for n in range(set_cycle, release_cycle):
+        acquisition.step(n, ramp(n), True, False)
+    dumps = dumps_from(acquisition, set_cycle)
+    compared = [state for state, _ in dumps if state == "track"]
+    assert len(compared) == drained_dumps, "%d dumps in TRACK after soft_rst_core" % len(compared)
+    assert acquisition.loss_event == loss, "loss event %s" % acquisition.loss_event
+    assert acquisition.state == ("search" if loss else "track"), "state %s" % acquisition.state
+    if not loss:
+        held = acquisition.pilot_power
+        assert dumps_from(acquisition, set_cycle + model.CORE_RESET_SAMPLES) == [], "dump while the samples stop"
+        acquisition.release("core")
+        for n in range(release_cycle, release_cycle + window):
+            acquisition.step(n, ramp(n), True, False)
+        assert acquisition.pilot_power != held, "no dump after the release"
+
+
+def check_power_reset(kind, cleared):
+    acquisition = model.Acquisition(model.LoopSettings())
+    acquisition.track_enable = True
+    acquisition.handover(0, model.NOMINAL_WORD)
+    for n in range(40):
+        acquisition.step(n, (3000, 1000), True, False)
+    before = acquisition.pilot_power
+    v_i, v_q = model.rotate((3000, 1000), 0)
+    assert before == v_i ** 2 + v_q ** 2, "power %d" % before
+    acquisition.reset(kind)
+    assert acquisition.pilot_power == (0 if cleared else before), "PILOT_POWER %d after the %s reset" % (
+        acquisition.pilot_power, kind)
+
+
+# LOSS_THRESHOLD at its maximum and LOSS_COUNT at 1, so the first dump, made at the last sample
+# of the first window, decides a loss if it is compared. The loop leaves TRACK `after` edges later,
+# at the edge that sees track_enable cleared or the search start, or at the edge B of the
+# soft_rst_bb write. A dump is compared three edges after its last sample. track_enable stays 1
+# through the baseband reset, so its release starts a search.
+def check_exit_edge(window, after, how, loss, ignored):
+    settings = model.LoopSettings(window=window, loss_threshold=0xFFFFFFFF, loss_count=1)
+    acquisition = model.Acquisition(settings)
+    acquisition.track_enable = True
+    acquisition.handover(-1, model.NOMINAL_WORD)
+    exit_cycle = window - 1 + after
+    for n in range(exit_cycle + 3 * window + 10):
+        acquisition.step(n, ramp(n), how != "track_enable" or n < exit_cycle,
+                         how == "search_start" and n == exit_cycle)
+        if how == "bb" and n == exit_cycle:
+            acquisition.reset("bb")
+    assert acquisition.loss_event == loss, "loss event %s" % acquisition.loss_event
+    assert acquisition.start_ignored == ignored, "start ignored %s" % acquisition.start_ignored
+    state = "idle" if how == "track_enable" and not loss else "search"
+    assert acquisition.state == state, "state %s" % acquisition.state
+    causes = [value for _, kind, value in acquisition.log if kind == "search_start"]
+    if how == "search_start" and not loss:
+        assert causes == ["search_start"], "searches %s" % causes
+
+
+# As above, with the loop's own counts: the dumps after the first, the losses and the ignored
+# starts. An exit at the edge that decides the loss leaves TRACK one edge before the loss would,
+# so the tail is a sample shorter, and a baseband reset at the edge of the second loss of a
+# window of 1 clears the start that it would have ignored.
+def check_exit_counts(window, after, how, dumps, losses, ignored):
+    settings = model.LoopSettings(window=window, loss_threshold=0xFFFFFFFF, loss_count=1)
+    acquisition = model.Acquisition(settings)
+    acquisition.track_enable = True
+    acquisition.handover(-1, model.NOMINAL_WORD)
+    exit_cycle = window - 1 + after
+    for n in range(exit_cycle + 40):
+        acquisition.step(n, (3000, 1000), how != "track_enable" or n < exit_cycle,
+                         how == "search_start" and n == exit_cycle)
+        if how == "bb" and n == exit_cycle:
+            acquisition.reset("bb")
+    kinds = [kind for _, kind, _ in acquisition.log]
+    counts = [kinds.count(kind) for kind in ("dump", "loss", "start_ignored")]
+    assert counts == [dumps + 1, losses, ignored], "dumps, losses and ignored starts %s" % counts
+
+
+# With a window of 1 the dump after the one that decides a loss is compared at the edge where
+# the loop leaves TRACK, and with LOSS_COUNT at 1 it signals a second loss during the search.
+def check_second_loss(window, count, losses, ignored):
+    settings = model.LoopSettings(window=window, loss_threshold=0xFFFFFFFF, loss_count=count)
+    acquisition = model.Acquisition(settings)
+    acquisition.track_enable = True
+    acquisition.handover(-1, model.NOMINAL_WORD)
+    for n in range(40):
+        acquisition.step(n, ramp(n), True, False)
+    found = [cycle for cycle, kind, _ in acquisition.log if kind == "loss"]
+    assert len(found) == losses, "losses at %s" % found
+    assert acquisition.start_ignored == ignored, "start ignored %s" % acquisition.start_ignored
+    assert acquisition.state == "search", "state %s" % acquisition.state
+
+
+# soft_rst_core set with 5 samples of the first window missing, so the samples on their way
+# complete it at the fifth edge of the hold; with no exit the loss leaves TRACK at the ninth
+def check_core_exit(after, how, loss, ignored):
+    settings = model.LoopSettings(window=16, loss_threshold=0xFFFFFFFF, loss_count=1)
+    acquisition = model.Acquisition(settings)
+    acquisition.track_enable = True
+    acquisition.handover(-1, model.NOMINAL_WORD)
+    for n in range(11):
+        acquisition.step(n, ramp(n), True, False)
+    acquisition.reset("core")
+    exit_cycle = 15 + after
+    for n in range(11, 80):
+        acquisition.step(n, ramp(n), how != "track_enable" or n < exit_cycle,
+                         how == "search_start" and n == exit_cycle)
+    dumps = [value for _, kind, value in acquisition.log if kind == "dump"]
+    assert len(dumps) == 1, "%d dumps" % len(dumps)
+    assert acquisition.loss_event == loss, "loss event %s" % acquisition.loss_event
+    assert acquisition.start_ignored == ignored, "start ignored %s" % acquisition.start_ignored
+
+
 def check_coefficient_sets(sets, taps):
     for values in sets:
         assert len(values) == taps, "length %d" % len(values)
@@ -189,6 +357,71 @@ def test_loss_threshold():
     check_loss_threshold(model.LoopSettings(), False)
 
 
+def test_loss_tail():
+    for window, tail_dumps in ((16, 0), (9, 0), (8, 1), (5, 1), (4, 2), (2, 4), (1, 8)):
+        check_loss_tail(window, tail_dumps)
+
+
+def test_power_reset():
+    for kind, cleared in (("pin", True), ("bb", True), ("core", False), ("out", False)):
+        check_power_reset(kind, cleared)
+
+
+EXIT_CASES = ((16, 0, 1), (16, 4, 1), (16, 5, 0), (16, 15, 0), (9, 4, 1), (8, 5, 0), (5, 4, 1), (4, 3, 1),
+              (4, 0, 2), (2, 1, 2), (1, 0, 5))
+
+
+def test_exit_tail():
+    for how in ("track_enable", "search_start"):
+        for window, missing, tail_dumps in EXIT_CASES:
+            check_exit_tail(window, missing, how, tail_dumps)
+
+
+def test_core_hold():
+    for window, missing, drained_dumps, loss in ((16, 5, 1, True), (16, 6, 0, False), (8, 5, 1, True),
+                                                 (8, 8, 0, False), (2, 2, 1, True), (1, 1, 1, True)):
+        check_core_hold(window, missing, drained_dumps, loss)
+    settings = model.LoopSettings(window=16)
+    acquisition = tracking(settings, 40)
+    held = acquisition.pilot_power
+    acquisition.reset("core")
+    for n in range(40, 600):
+        acquisition.step(n, ramp(n), True, False)
+    assert acquisition.pilot_power == held and acquisition.state == "track", "soft_rst_core held past LOSS_COUNT dumps"
+
+
+def test_exit_edges():
+    for window in (16, 4, 2):
+        for after in range(6):
+            loss = after >= 3
+            check_exit_edge(window, after, "track_enable", loss, False)
+            check_exit_edge(window, after, "search_start", loss, after in (3, 5))
+            check_exit_edge(window, after, "bb", loss, False)
+
+
+EXIT_COUNTS = ((8, 3, "track_enable", 0, 1, 0), (8, 4, "track_enable", 1, 1, 0), (8, 3, "search_start", 0, 1, 1),
+               (8, 4, "search_start", 1, 1, 0), (8, 5, "search_start", 1, 1, 1), (8, 4, "bb", 0, 1, 0),
+               (1, 3, "track_enable", 7, 1, 0), (1, 4, "track_enable", 8, 2, 1), (1, 3, "search_start", 7, 1, 1),
+               (1, 4, "search_start", 8, 2, 1), (1, 3, "bb", 3, 1, 0), (1, 4, "bb", 4, 2, 0), (1, 5, "bb", 5, 2, 1))
+
+
+def test_exit_counts():
+    for case in EXIT_COUNTS:
+        check_exit_counts(*case)
+
+
+def test_second_loss():
+    for window, count, losses, ignored in ((1, 1, 2, True), (1, 2, 1, False), (2, 1, 1, False)):
+        check_second_loss(window, count, losses, ignored)
+
+
+def test_core_exit():
+    for after in range(6):
+        check_core_exit(after, "track_enable", after >= 3, False)
+        check_core_exit(after, "search_start", after >= 3, after in (3, 5))
+    check_core_exit(40, "none", True, False)
+
+
 def test_coefficient_sets():
     for taps in coefficients.TAPS_RANGE:
         check_coefficient_sets(coefficients.coefficient_sets(taps), taps)
@@ -209,6 +442,24 @@ BAD_INPUTS = [
     ("pull in", check_pull_in, (model.LoopSettings(kp_shift=12, ki_shift=20), 2048, 3.0)),
     ("loss threshold near the noise", check_loss_threshold, (model.LoopSettings(loss_threshold=0x100), False)),
     ("loss threshold above the pilot", check_loss_threshold, (model.LoopSettings(loss_threshold=0x100000), True)),
+    ("no dump after the loss", check_loss_tail, (8, 0)),
+    ("a dump after the loss with a long window", check_loss_tail, (16, 1)),
+    ("power kept by the baseband reset", check_power_reset, ("bb", False)),
+    ("power cleared by the core reset", check_power_reset, ("core", True)),
+    ("no dump from the pipe after track_enable is cleared", check_exit_tail, (16, 4, "track_enable", 0)),
+    ("a dump from the pipe with five samples missing", check_exit_tail, (16, 5, "search_start", 1)),
+    ("no dump from the samples on their way at soft_rst_core", check_core_hold, (16, 5, 0, False)),
+    ("a dump with six samples missing at soft_rst_core", check_core_hold, (16, 6, 1, True)),
+    ("a loss from a dump two edges before track_enable is cleared", check_exit_edge,
+     (16, 2, "track_enable", True, False)),
+    ("no loss from a dump three edges before a search start", check_exit_edge, (4, 3, "search_start", False, False)),
+    ("a start flagged at the edge where a loss leaves TRACK", check_exit_edge, (16, 4, "search_start", True, True)),
+    ("a loss from a dump two edges before soft_rst_bb", check_exit_edge, (16, 2, "bb", True, False)),
+    ("one loss with a window of 1", check_second_loss, (1, 1, 1, False)),
+    ("the loss's whole tail after a search start at the edge that decides it", check_exit_counts,
+     (8, 3, "search_start", 1, 1, 1)),
+    ("an ignored start after soft_rst_bb at the second loss", check_exit_counts, (1, 4, "bb", 4, 2, 1)),
+    ("a loss from the drained dump one edge before a search start", check_core_exit, (1, "search_start", True, True)),
     ("coefficient sets", check_coefficient_sets, ([[0] * 30 + [2] * 5 + [0] * 30] * 3, 65)),
 ]
 

@@ -59,6 +59,7 @@ module axi_regs #(
   input  logic [23:0] if_word_in_use,
   input  logic [9:0]  search_bin,
   input  logic [31:0] peak_power,
+  input  logic [31:0] pilot_power,
 
   output logic        coef0_request,
   output logic        coef0_write,
@@ -90,6 +91,7 @@ module axi_regs #(
   localparam logic [9:0] ADDR_CARRIER0_WORD = 10'h00C;
   localparam logic [9:0] ADDR_CARRIER1_WORD = 10'h00D;
   localparam logic [9:0] ADDR_COEF_SEL = 10'h00E;
+  localparam logic [9:0] ADDR_PILOT_POWER = 10'h00F;
 
   localparam logic [31:0] ID_VALUE = 32'hC0DFE001;
 
@@ -182,12 +184,12 @@ module axi_regs #(
   assign write_coef_go = write_coef_access & (aw_address[2] ? carrier_free[aw_address[8]] : ~load_activity);
   assign write_register = write_ready & ~write_coef_access;
   assign write_enable = write_register & write_aligned;
-  assign write_mapped = write_coef_window | (write_aligned & (aw_address[11:6] == 6'd0) & (aw_address[5:2] != 4'hF));
+  assign write_mapped = write_coef_window | (write_aligned & (aw_address[11:6] == 6'd0));
 
   // read decode
   assign read_aligned = ar_address[1:0] == 2'd0;
   assign read_coef_window = read_aligned & (ar_address[11:9] == 3'b010);
-  assign read_mapped = read_coef_window | (read_aligned & (ar_address[11:6] == 6'd0) & (ar_address[5:2] != 4'hF));
+  assign read_mapped = read_coef_window | (read_aligned & (ar_address[11:6] == 6'd0));
   assign read_now = ar_held & ~read_coef_window;
 
   // a coefficient read whose carrier is free goes to the memory in its own handshake cycle, so
@@ -246,6 +248,7 @@ module axi_regs #(
       ADDR_CARRIER0_WORD: read_value = {8'd0, carrier0_word};
       ADDR_CARRIER1_WORD: read_value = {8'd0, carrier1_word};
       ADDR_COEF_SEL: read_value = {26'd0, coef_set1_q, 2'd0, coef_set0_q};
+      ADDR_PILOT_POWER: read_value = pilot_power;
       default: read_value = 32'd0;
     endcase
   end

@@ -121,6 +121,7 @@ module copper_dfe #(
   logic        search_found;
   logic [9:0]  search_bin;
   logic [31:0] peak_power;
+  logic [31:0] pilot_power;
 
   // carrier results
   logic [31:0] result0_data;
@@ -250,7 +251,8 @@ module copper_dfe #(
     .searching(searching),
     .start_ignored(start_ignored),
     .loss_event(loss_event),
-    .search_miss(search_miss)
+    .search_miss(search_miss),
+    .pilot_power(pilot_power)
   );
 
   // carriers
@@ -364,6 +366,7 @@ module copper_dfe #(
     .if_word_in_use(frequency_word),
     .search_bin(search_bin),
     .peak_power(peak_power),
+    .pilot_power(pilot_power),
     .coef0_request(coef0_request),
     .coef0_write(coef0_write),
     .coef0_address(coef0_address),

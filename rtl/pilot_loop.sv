@@ -34,7 +34,10 @@ module pilot_loop (
   output logic               searching,
   output logic               start_ignored,
   output logic               loss_event,
-  output logic               search_miss
+  output logic               search_miss,
+
+  // power of the last dump for the registers
+  output logic [31:0]        pilot_power
 );
 
   localparam logic signed [33:0] WORD_LOW = 34'sd2487637;
@@ -343,5 +346,18 @@ module pilot_loop (
   end
 
   assign loss_event = loss_detected;
+
+  // power of the last dump, read as 0 until a dump follows the reset
+  logic power_loaded;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      power_loaded <= 1'b0;
+    end else if (error_valid) begin
+      power_loaded <= 1'b1;
+    end
+  end
+
+  assign pilot_power = (power_loaded && !rst) ? power : 32'd0;
 
 endmodule

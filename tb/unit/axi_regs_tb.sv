@@ -65,6 +65,7 @@ module axi_regs_tb;
   logic [23:0] if_word_in_use = 24'h3FF00F;
   logic [9:0]  search_bin = 10'h3A5;
   logic [31:0] peak_power = 32'h89ABCDEF;
+  logic [31:0] pilot_power = 32'h5A3C96E1;
 
   logic        coef0_request;
   logic        coef0_write;
@@ -101,8 +102,21 @@ module axi_regs_tb;
   logic [23:0] if_word_seen [0:4095];
   logic [6:0]  pulses_seen [0:4095];
 
+  // pilot power as the loop drives it, from a register that steps every fifth edge while enabled
+  logic [31:0] power_seen [0:4095];
+  bit power_stepping = 0;
+  integer power_steps = 0;
+
+  always @(posedge clock) begin
+    if (power_stepping && cycle % 5 == 0) begin
+      pilot_power <= {pilot_power[30:0], pilot_power[31]} ^ 32'h00FF0F00;
+      power_steps <= power_steps + 1;
+    end
+  end
+
   always @(negedge clock_free) begin
     if_word_seen[cycle % 4096] = if_word;
+    power_seen[cycle % 4096] = pilot_power;
     pulses_seen[cycle % 4096] = {coef_load, search_start, soft_rst_out, soft_rst_bb, soft_rst_core, track_enable, axi_bvalid};
   end
 
@@ -427,6 +441,7 @@ module axi_regs_tb;
     expect_read(12'h010, 32'h003FF00F, 2'b00);
     expect_read(12'h018, 32'h000003A5, 2'b00);
     expect_read(12'h01C, 32'h89ABCDEF, 2'b00);
+    expect_read(12'h03C, 32'h5A3C96E1, 2'b00);
     if (loop_window !== 5'd16 || kp_shift !== 5'd3 || ki_shift !== 5'd9 || loss_count !== 8'd8 || !lane0_enable || !lane1_enable) begin
       fail("reset field outputs");
     end
@@ -476,11 +491,13 @@ module axi_regs_tb;
     write_ok(12'h028, 32'h000000FF, 4'h1);
     if (loss_count !== 8'hFF) fail("loss count 255");
 
-    // unmapped and read-only
-    for (int k = 0; k < 7; k++) begin
+    // unmapped and read-only; 0x03D to 0x03F are unaligned, and 0x07C and 0x13C are outside the
+    // register block, whose decode must not fold them onto PILOT_POWER
+    for (int k = 0; k < 11; k++) begin
       logic [11:0] address;
-      address = (k == 0) ? 12'h03C : (k == 1) ? 12'h040 : (k == 2) ? 12'h3FC : (k == 3) ? 12'h600 :
-                (k == 4) ? 12'hFFC : (k == 5) ? 12'h00D : 12'h401;
+      address = (k == 0) ? 12'h03D : (k == 1) ? 12'h040 : (k == 2) ? 12'h3FC : (k == 3) ? 12'h600 :
+                (k == 4) ? 12'hFFC : (k == 5) ? 12'h00D : (k == 6) ? 12'h401 : (k == 7) ? 12'h03E :
+                (k == 8) ? 12'h03F : (k == 9) ? 12'h07C : 12'h13C;
       expect_read(address, 32'h0, 2'b10);
       write(address, 32'hFFFFFFFF, 4'hF, 0, 0, response, effect_edge);
       if (response !== 2'b10) fail($sformatf("write to %h not SLVERR", address));
@@ -489,10 +506,37 @@ module axi_regs_tb;
     write_ok(12'h010, 32'h0, 4'hF);
     write_ok(12'h018, 32'h0, 4'hF);
     write_ok(12'h01C, 32'h0, 4'hF);
+    write_ok(12'h03C, 32'hFFFFFFFF, 4'hF);
+    expect_read(12'h03C, 32'h5A3C96E1, 2'b00);
     expect_read(12'h000, 32'hC0DFE001, 2'b00);
     expect_read(12'h00C, {8'd0, if_word}, 2'b00);
     expect_read(12'h004, 32'h00000300, 2'b00);
     expect_read(12'h038, rw_model[9], 2'b00);
+
+    // pilot power changing under back-to-back reads
+    // Each read must return the value held before its sample edge, which is the old one where
+    // the input changes at that very edge.
+    begin
+      integer met;
+      integer sample_edges [40];
+      met = 0;
+      power_stepping = 1;
+      for (int k = 0; k < 40; k++) begin
+        read(12'h03C, data, response, address_edge, data_edge);
+        sample_edges[k] = data_edge;
+        if (response !== 2'b00 || data !== power_seen[(data_edge - 1) % 4096]) begin
+          fail($sformatf("PILOT_POWER read at edge %0d gave %h, expected %h", data_edge, data,
+                         power_seen[(data_edge - 1) % 4096]));
+        end
+      end
+      power_stepping = 0;
+      @(negedge clock_free);
+      foreach (sample_edges[k]) begin
+        if (power_seen[sample_edges[k] % 4096] !== power_seen[(sample_edges[k] - 1) % 4096]) met++;
+      end
+      if (met < 4) fail($sformatf("only %0d PILOT_POWER reads met a change of the input", met));
+      $display("axi_regs_tb: %0d of 40 PILOT_POWER reads met a change over %0d steps", met, power_steps);
+    end
 
     // search start pulse and soft resets at edge B
     write(12'h004, 32'h00000373, 4'hF, 1, 0, response, effect_edge);
