@@ -86,4 +86,3 @@ FORCE:
 -include scripts/checks.mk
 include make/ci.mk
 include make/signoff.mk
-include make/eco.mk

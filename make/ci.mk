@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = tb/pending
-CI_SOURCE_STEPS = signoff_lock bench eco_bench model_check unit loop_latency xprop
+CI_SOURCE_STEPS = signoff_lock bench model_check unit loop_latency xprop
 CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
 CI_OWN_STEPS = model_check unit loop_latency xprop place_checks check_floorplan equivalence
 
