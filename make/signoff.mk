@@ -7,7 +7,7 @@ SIGNOFF_CHECKS = targets scan_shift loop_latency xprop read_views
 # --record renews runs/signoff.csv, after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff_checks
+.PHONY: signoff signoff_checks power_breakdown
 
 # the level rebuilt to GDS, the sign-off command, then the project's own checks on the layout; the
 # pending list's locked first row lets any item be listed, so only the rows after it are counted
@@ -18,9 +18,17 @@ signoff:
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory power_breakdown || status=1; \
 	open=$$(grep -v '^\*[[:space:]]' $(PENDING) | grep -cv '^\s*$$' || true); \
 	if [ $$status -ne 0 ]; then echo "signoff: not passed"; \
 	elif [ $$open -gt 0 ]; then echo "signoff: command and checks passed, $$open items open in $(PENDING)"; \
 	else echo "signoff: command and checks passed"; fi; exit $$status
 
 signoff_checks: $(SIGNOFF_CHECKS)
+
+# power of the sign-off run by group and by unit; cells that synthesis named afresh count
+# for the unit of the nearest register or macro that they feed
+power_breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT) --netlist $(FINAL_NETLIST) > $(BUILD_DIR)/power_breakdown.txt \
+		|| { cat $(BUILD_DIR)/power_breakdown.txt; exit 1; }
+	cat $(BUILD_DIR)/power_breakdown.txt
