@@ -56,6 +56,14 @@ soft_rst_core                  no change of behaviour; the interface document no
                                the RTL, in which the loop receives no samples while it is held
 =============================  ==============================================================
 
+The 88 cells that the ECO added are drawn in red below, over release 1.0's
+cells in a window around the AXI registers and the pilot loop. Run r10 drew
+the picture with ``make eco_images`` of commit c01600b from the ECO stage's
+cell report.
+
+.. image:: release_1.1_eco_cells.png
+   :width: 320
+
 Views
 -----
 
@@ -71,3 +79,39 @@ Open at release
 The README lists every open item with its reason. One is a check of the
 sign-off command, the equivalence of the ECO's netlist with the synthesized
 patched RTL, with its stand-in passing.
+
+The stand-in compares a copy of the ECO's final netlist of run r10
+(``build/pilot_power/final.v`` from commit c01600b) with the synthesized
+patched RTL. The copy has ``scan_out`` made an internal wire and the two
+lockup latches taken as buffers. Its verdict line in r10, the same as in r09,
+ends::
+
+    instances dropped: 0 in the golden, 80972 in the candidate
+
+The checker's log and report give this count alone and name no instance. The
+80,972 are the filler, decap and tap cells of the netlist, which have no pins
+there and no cell in the Liberty files. Counted by master in ``final.v``,
+these three classes make up exactly 80,972 of its 141,385 instances, and
+``final.def`` has the same number of such components. The netlist has no
+antenna cells, and each of its 120 tie cells, 60,284 other logic cells and
+nine SRAMs drives at least one load. A one-off script counted the instances
+by master and looked for a load on every output pin, with the pin directions
+from the Liberty files.
+
+==============  ===============================================  =======
+class           masters                                          dropped
+==============  ===============================================  =======
+filler          ``FILLER``, ``FILLERxp5`` (R, L, SL)              32,295
+decap           ``DECAPx1`` to ``DECAPx10`` (R, L, SL)            44,937
+tap             ``TAPCELL`` (R)                                    3,740
+antenna         none in the netlist                                    0
+tie             ``TIEHIx1``, ``TIELOx1`` (L), 120, each loaded         0
+logic, no load  none in ``final.v``                                    0
+total                                                             80,972
+==============  ===============================================  =======
+
+The edits to the copy leave 18 buffers in it without a load: the 16 output
+buffers of ``scan_out`` and the two clock leaf buffers that fed only the
+lockup latches. The three classes already make up the count exactly, so it
+has no room for these buffers, but which instances were dropped is known from
+the count alone, since the checker lists none.
