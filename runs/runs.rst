@@ -27,4 +27,5 @@ r08    7b00c34   ECO, signoff     +17.9 func    0            +10.4 func    0    
 r09    9080e90   signoff (both)   +17.9 func    0            +10.4 func    0           0          9,145       r09_closing_signoff.rst
 r10    c01600b   signoff (both)   +17.9 func    0            +10.4 func    0           0          9,145       r10_closing_signoff.rst
 1.1    c01600b   ECO, OPEN        +17.9 func    0            +10.4 func    0           0          9,145       release_1.1.rst
+r11    e6d4959   signoff (whole)  +2.1 func     0            +10.5 func    0           0          9,159       r11_baseline.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
