@@ -59,3 +59,9 @@ reason = "the floor case needs a last-stage input of -32768 against 32767, but e
 module = "search"
 text = ["default: begin"]
 reason = "the state register holds one of the five named codes from reset on, so no input leads to the three unused codes"
+
+# release 1.2: the sustained workload at least 20% below release 1.1's 71.5 mW (run r10); a
+# goal of the release, not a limit of the specification
+[[goal]]
+figure = "power_mw"
+max = 57.2
