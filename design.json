@@ -7,6 +7,7 @@
     "rtl/divider_register.sv",
     "rtl/test_mux.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_reset.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x32.sv",

@@ -6,6 +6,7 @@ module carrier_decimator #(
   input  logic        core_rst,
   input  logic        bb_rst,
   input  logic        coef_rst,
+  input  logic        scan_en,
   input  logic        z_valid,
   input  logic [15:0] z_i,
   input  logic [15:0] z_q,
@@ -47,9 +48,19 @@ module carrier_decimator #(
   logic         history_we;
   logic [5:0]   history_address;
   logic [255:0] history_read_data;
+  logic         history_clock;
+
+  // the engine decides a write at the edge itself, from the toggle it captured, so the
+  // gate takes the same decode as the macro's enable and no registered copy of it
+  clock_gate u_gate_history (
+    .clock       (clk_core),
+    .enable      (history_ce),
+    .test_enable (scan_en),
+    .gated_clock (history_clock)
+  );
 
   sram_64x256 u_history (
-    .clk        (clk_core),
+    .clk        (history_clock),
     .ce         (history_ce),
     .we         (history_we),
     .address    (history_address),
@@ -86,9 +97,19 @@ module carrier_decimator #(
   logic        coef_we;
   logic [4:0]  coef_memory_address;
   logic [45:0] coef_memory_data;
+  logic        coef_clock;
+
+  // a free carrier's access comes from the AXI pins in its handshake cycle, so this
+  // enable is an input path and must not be taken from a register
+  clock_gate u_gate_coeffs (
+    .clock       (clk_bb),
+    .enable      (coef_ce),
+    .test_enable (scan_en),
+    .gated_clock (coef_clock)
+  );
 
   sram_32x46 u_coeffs (
-    .clk        (clk_bb),
+    .clk        (coef_clock),
     .ce         (coef_ce),
     .we         (coef_we),
     .address    (coef_memory_address),

@@ -132,7 +132,7 @@ module copper_dfe #(
   // scan chains are stitched in the layout
   logic scan_unused;
 
-  assign scan_unused = ^{scan_en, scan_in};
+  assign scan_unused = ^scan_in;
   assign scan_out = '0;
 
   clock_reset u_clock_reset (
@@ -212,6 +212,7 @@ module copper_dfe #(
   search u_search (
     .clk(clk_bb),
     .rst(bb_track_rst),
+    .scan_en(scan_en),
     .start(search_start),
     .threshold(search_threshold),
     .z_valid(z_valid),
@@ -264,6 +265,7 @@ module copper_dfe #(
     .core_rst(core_dp_rst),
     .bb_rst(bb_dp_rst),
     .coef_rst(sync_bb),
+    .scan_en(scan_en),
     .z_valid(z_valid),
     .z_i(z_i),
     .z_q(z_q),
@@ -291,6 +293,7 @@ module copper_dfe #(
     .core_rst(core_dp_rst),
     .bb_rst(bb_dp_rst),
     .coef_rst(sync_bb),
+    .scan_en(scan_en),
     .z_valid(z_valid),
     .z_i(z_i),
     .z_q(z_q),

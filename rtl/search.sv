@@ -1,6 +1,7 @@
 module search (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [31:0] threshold,
   input  logic        z_valid,
@@ -186,8 +187,17 @@ module search (
 
   assign twiddle_wd = dfe_tables_pkg::TWIDDLE[twiddle_addr];
 
+  logic twiddle_clock;
+
+  clock_gate u_gate_twiddle (
+    .clock       (clk),
+    .enable      (twiddle_ce),
+    .test_enable (scan_en),
+    .gated_clock (twiddle_clock)
+  );
+
   sram_256x32 u_twiddle (
-    .clk     (clk),
+    .clk     (twiddle_clock),
     .ce_in   (twiddle_ce),
     .we_in   (twiddle_we),
     .addr_in (twiddle_addr),
@@ -271,8 +281,38 @@ module search (
     end
   end
 
+  logic [3:0] bank_clock;
+
+  clock_gate u_gate_buffer0 (
+    .clock       (clk),
+    .enable      (bank_ce[0]),
+    .test_enable (scan_en),
+    .gated_clock (bank_clock[0])
+  );
+
+  clock_gate u_gate_buffer1 (
+    .clock       (clk),
+    .enable      (bank_ce[1]),
+    .test_enable (scan_en),
+    .gated_clock (bank_clock[1])
+  );
+
+  clock_gate u_gate_buffer2 (
+    .clock       (clk),
+    .enable      (bank_ce[2]),
+    .test_enable (scan_en),
+    .gated_clock (bank_clock[2])
+  );
+
+  clock_gate u_gate_buffer3 (
+    .clock       (clk),
+    .enable      (bank_ce[3]),
+    .test_enable (scan_en),
+    .gated_clock (bank_clock[3])
+  );
+
   sram_256x64 u_buffer0 (
-    .clk     (clk),
+    .clk     (bank_clock[0]),
     .ce_in   (bank_ce[0]),
     .we_in   (bank_we[0]),
     .addr_in (bank_addr[0]),
@@ -281,7 +321,7 @@ module search (
   );
 
   sram_256x64 u_buffer1 (
-    .clk     (clk),
+    .clk     (bank_clock[1]),
     .ce_in   (bank_ce[1]),
     .we_in   (bank_we[1]),
     .addr_in (bank_addr[1]),
@@ -290,7 +330,7 @@ module search (
   );
 
   sram_256x64 u_buffer2 (
-    .clk     (clk),
+    .clk     (bank_clock[2]),
     .ce_in   (bank_ce[2]),
     .we_in   (bank_we[2]),
     .addr_in (bank_addr[2]),
@@ -299,7 +339,7 @@ module search (
   );
 
   sram_256x64 u_buffer3 (
-    .clk     (clk),
+    .clk     (bank_clock[3]),
     .ce_in   (bank_ce[3]),
     .we_in   (bank_we[3]),
     .addr_in (bank_addr[3]),

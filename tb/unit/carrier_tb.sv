@@ -70,6 +70,7 @@ module carrier_tb;
     .core_rst         (core_rst),
     .bb_rst           (bb_rst),
     .coef_rst         (coef_rst),
+    .scan_en          (1'b0),
     .z_valid          (z_valid),
     .z_i              (z_i),
     .z_q              (z_q),

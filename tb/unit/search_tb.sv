@@ -26,6 +26,7 @@ module search_tb;
   search dut (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .start         (start),
     .threshold     (threshold),
     .z_valid       (z_valid),
