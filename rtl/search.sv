@@ -57,11 +57,21 @@ module search (
   logic [3:0] stage;
   logic       launch;
   logic       result_valid;
+  logic       sequencer_enable;
+  logic       sequencer_clock;
 
   // the pilot loop starts a search only while this one is idle and the twiddles are loaded
   assign launch = (state == IDLE) && start;
+  assign sequencer_enable = rst || busy || launch;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_sequencer (
+    .clock       (clk),
+    .enable      (sequencer_enable),
+    .test_enable (scan_en),
+    .gated_clock (sequencer_clock)
+  );
+
+  always_ff @(posedge sequencer_clock) begin
     if (rst) begin
       state <= IDLE;
       flush_count <= '0;
@@ -118,20 +128,55 @@ module search (
 
   assign busy = state != IDLE;
 
+  // datapath activity
+  // the free-running stages of the datapath and the peak picker are clocked through a
+  // search and for SETTLE_CYCLES after it or a reset. That is the depth of their longest
+  // chain, from the sequencer to result_valid, so each stage then holds what it would load.
+  localparam int SETTLE_CYCLES = 9;
+
+  logic [3:0] settle_count;
+  logic       active;
+
+  always_ff @(posedge clk) begin
+    if (rst || busy) begin
+      settle_count <= 4'(SETTLE_CYCLES);
+    end else if (settle_count != 4'd0) begin
+      settle_count <= settle_count - 4'd1;
+    end
+  end
+
+  assign active = rst || busy || launch || settle_count != 4'd0;
+
+  logic datapath_clock;
+
+  clock_gate u_gate_datapath (
+    .clock       (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clock (datapath_clock)
+  );
+
   // capture
   logic        capture_take;
   logic        capture_write;
   logic [63:0] capture_word;
+  logic        capture_clock;
 
   assign capture_take = (state == CAPTURE) && z_valid;
   assign capture_write = capture_take && capture_count[0];
 
-  always_ff @(posedge clk) begin
-    if (capture_take && !capture_count[0]) begin
-      capture_word[31:0] <= {z_i, z_q};
-    end
-    if (capture_write) begin
+  clock_gate u_gate_capture (
+    .clock       (clk),
+    .enable      (capture_take),
+    .test_enable (scan_en),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    if (capture_count[0]) begin
       capture_word[63:32] <= {z_i, z_q};
+    end else begin
+      capture_word[31:0] <= {z_i, z_q};
     end
   end
 
@@ -143,7 +188,7 @@ module search (
 
   assign issue_valid = (state == TRANSFORM) && !stage_cycle[8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clock) begin
     if (rst) begin
       pipe_valid <= '0;
     end else begin
@@ -153,7 +198,7 @@ module search (
 
   // the word pair of slot t is t rotated right by one bit, so that even
   // slots take words 0..127 and odd slots words 128..255
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clock) begin
     pipe_stage[1] <= stage;
     pipe_word[1] <= {stage_cycle[0], stage_cycle[7:1]};
     for (int i = 2; i <= DEPTH; i++) begin
@@ -209,24 +254,41 @@ module search (
   logic [31:0] twiddle_even;
   logic [31:0] operand0;
   logic [31:0] operand1;
+  logic        even_enable;
+  logic        operand_enable;
+  logic        even_clock;
+  logic        operand_clock;
 
-  always_ff @(posedge clk) begin
-    if (pipe_valid[2] && !pipe_word[2][7]) begin
-      twiddle_even <= twiddle_rd;
-    end
+  assign even_enable = pipe_valid[2] && !pipe_word[2][7];
+  assign operand_enable = pipe_valid[3] && (!pipe_word[3][7] || pipe_stage[3] != 4'(STAGES - 1));
+
+  clock_gate u_gate_twiddle_even (
+    .clock       (clk),
+    .enable      (even_enable),
+    .test_enable (scan_en),
+    .gated_clock (even_clock)
+  );
+
+  clock_gate u_gate_operands (
+    .clock       (clk),
+    .enable      (operand_enable),
+    .test_enable (scan_en),
+    .gated_clock (operand_clock)
+  );
+
+  always_ff @(posedge even_clock) begin
+    twiddle_even <= twiddle_rd;
   end
 
   // stage 0 needs W(2p) and W(2p+1) in one slot, read in slots 2p and
   // 2p+1; the odd slot uses -j times the even slot's twiddles
-  always_ff @(posedge clk) begin
-    if (pipe_valid[3]) begin
-      if (!pipe_word[3][7]) begin
-        operand0 <= twiddle_even;
-        operand1 <= (pipe_stage[3] == 4'd0) ? twiddle_rd : twiddle_even;
-      end else if (pipe_stage[3] != 4'(STAGES - 1)) begin
-        operand0 <= {operand0[15:0], 16'(-operand0[31:16])};
-        operand1 <= {operand1[15:0], 16'(-operand1[31:16])};
-      end
+  always_ff @(posedge operand_clock) begin
+    if (!pipe_word[3][7]) begin
+      operand0 <= twiddle_even;
+      operand1 <= (pipe_stage[3] == 4'd0) ? twiddle_rd : twiddle_even;
+    end else begin
+      operand0 <= {operand0[15:0], 16'(-operand0[31:16])};
+      operand1 <= {operand1[15:0], 16'(-operand1[31:16])};
     end
   end
 
@@ -270,7 +332,7 @@ module search (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clock) begin
       if (capture_hit) begin
         bank_addr[b] <= capture_count[9:2];
       end else if (write_hit) begin
@@ -355,7 +417,7 @@ module search (
   logic [63:0] write_low;
   logic [63:0] write_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clock) begin
     write_capture <= capture_write;
     write_swap <= write_word[7];
   end
@@ -391,7 +453,7 @@ module search (
   logic last_product;
   logic last_combine;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clock) begin
     last_sum <= (pipe_stage[2] == 4'(STAGES - 1));
     last_product <= last_sum;
     last_combine <= last_product;
@@ -404,7 +466,7 @@ module search (
   logic [31:0] power3;
 
   fft_butterfly u_butterfly0 (
-    .clk          (clk),
+    .clk          (datapath_clock),
     .a            (word_a[31:0]),
     .b            (word_b[31:0]),
     .last_sum     (last_sum),
@@ -417,7 +479,7 @@ module search (
   );
 
   fft_butterfly u_butterfly1 (
-    .clk          (clk),
+    .clk          (datapath_clock),
     .a            (word_a[63:32]),
     .b            (word_b[63:32]),
     .last_sum     (last_sum),
@@ -436,6 +498,8 @@ module search (
   search_peak u_peak (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
+    .active       (active),
     .clear        (launch),
     .in_valid     (pipe_valid[DEPTH] && pipe_stage[DEPTH] == 4'(STAGES - 1)),
     .in_last      (pipe_word[DEPTH] == 8'd255),
@@ -450,19 +514,35 @@ module search (
   );
 
   // result
-  always_ff @(posedge clk) begin
+  logic result_enable;
+  logic result_clock;
+
+  assign result_enable = rst || result_valid;
+
+  clock_gate u_gate_result (
+    .clock       (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     if (rst) begin
-      done <= 1'b0;
       found <= 1'b0;
       bin <= '0;
       peak_power <= '0;
     end else begin
+      found <= (best_power >= threshold);
+      bin <= best_bin;
+      peak_power <= best_power;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+    end else begin
       done <= result_valid;
-      if (result_valid) begin
-        found <= (best_power >= threshold);
-        bin <= best_bin;
-        peak_power <= best_power;
-      end
     end
   end
 

@@ -1,6 +1,8 @@
 module search_peak (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
+  input  logic        active,
   input  logic        clear,
   input  logic        in_valid,
   input  logic        in_last,
@@ -46,18 +48,28 @@ module search_peak (
   assign key2 = {range2, power2, ~{2'b01, low_bin}};
   assign key3 = {1'b1, power3, ~{2'b11, low_bin}};
 
+  // the stages run while the search's datapath is active
+  logic peak_clock;
+
+  clock_gate u_gate_peak (
+    .clock       (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clock (peak_clock)
+  );
+
   // pairs
   logic [KEY_BITS-1:0] pair0_q;
   logic [KEY_BITS-1:0] pair1_q;
   logic                pair_valid_q;
   logic                pair_last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clock) begin
     pair0_q <= larger(key0, key1);
     pair1_q <= larger(key2, key3);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clock) begin
     if (rst) begin
       pair_valid_q <= 1'b0;
       pair_last_q <= 1'b0;
@@ -72,11 +84,11 @@ module search_peak (
   logic                slot_valid_q;
   logic                slot_last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clock) begin
     slot_q <= larger(pair0_q, pair1_q);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clock) begin
     if (rst) begin
       slot_valid_q <= 1'b0;
       slot_last_q <= 1'b0;
@@ -88,16 +100,27 @@ module search_peak (
 
   // running best
   logic [KEY_BITS-1:0] best_q;
+  logic                best_enable;
+  logic                best_clock;
 
-  always_ff @(posedge clk) begin
+  assign best_enable = rst || clear || slot_valid_q;
+
+  clock_gate u_gate_best (
+    .clock       (clk),
+    .enable      (best_enable),
+    .test_enable (scan_en),
+    .gated_clock (best_clock)
+  );
+
+  always_ff @(posedge best_clock) begin
     if (rst || clear) begin
       best_q <= '0;
-    end else if (slot_valid_q) begin
+    end else begin
       best_q <= larger(best_q, slot_q);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clock) begin
     if (rst) begin
       result_valid <= 1'b0;
     end else begin
