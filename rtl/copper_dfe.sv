@@ -229,6 +229,7 @@ module copper_dfe #(
   pilot_loop u_pilot_loop (
     .clk(clk_bb),
     .rst(bb_track_rst),
+    .scan_en(scan_en),
     .track_enable(track_enable),
     .search_request(search_request),
     .if_word(if_word),

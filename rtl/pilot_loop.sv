@@ -1,6 +1,7 @@
 module pilot_loop (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // control registers, window 1 to 16 and loss_count 1 to 255 as the register block maps them
   input  logic               track_enable,
@@ -117,10 +118,17 @@ module pilot_loop (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handover) begin
-      coarse_word <= if_word + {{2{search_bin[9]}}, search_bin, 12'd0};
-    end
+  logic coarse_clock;
+
+  clock_gate u_gate_coarse (
+    .clock       (clk),
+    .enable      (handover),
+    .test_enable (scan_en),
+    .gated_clock (coarse_clock)
+  );
+
+  always_ff @(posedge coarse_clock) begin
+    coarse_word <= if_word + {{2{search_bin[9]}}, search_bin, 12'd0};
   end
 
   // pilot nco, phase follows the samples entering
@@ -210,10 +218,13 @@ module pilot_loop (
   logic signed [19:0] dump_q;
   logic               dump_valid;
   logic               window_end;
+  logic               dump_enable;
+  logic               dump_clock;
 
   assign next_i = (window_count == 5'd0 ? 20'sd0 : integral_i) + 20'(v_i);
   assign next_q = (window_count == 5'd0 ? 20'sd0 : integral_q) + 20'(v_q);
   assign window_end = window_count + 5'd1 >= window;
+  assign dump_enable = v_valid && window_end;
 
   always_ff @(posedge clk) begin
     if (rst || handover) begin
@@ -232,10 +243,18 @@ module pilot_loop (
       integral_i <= next_i;
       integral_q <= next_q;
     end
-    if (v_valid && window_end) begin
-      dump_i <= next_i;
-      dump_q <= next_q;
-    end
+  end
+
+  clock_gate u_gate_dump (
+    .clock       (clk),
+    .enable      (dump_enable),
+    .test_enable (scan_en),
+    .gated_clock (dump_clock)
+  );
+
+  always_ff @(posedge dump_clock) begin
+    dump_i <= next_i;
+    dump_q <= next_q;
   end
 
   // phase error and power terms
@@ -245,11 +264,26 @@ module pilot_loop (
   logic signed [15:0] scaled_i;
   logic signed [15:0] scaled_q;
   logic               error_valid;
+  logic               dump_taken;
+  logic               terms_clock;
 
   assign scaled_i = 16'(dump_i >>> 4);
   assign scaled_q = 16'(dump_q >>> 4);
 
+  // these follow the dump one edge later, so they load only after it loaded; dump_valid
+  // cannot stand in, since a reset clears it at an edge where the dump still loads
   always_ff @(posedge clk) begin
+    dump_taken <= dump_enable;
+  end
+
+  clock_gate u_gate_terms (
+    .clock       (clk),
+    .enable      (dump_taken),
+    .test_enable (scan_en),
+    .gated_clock (terms_clock)
+  );
+
+  always_ff @(posedge terms_clock) begin
     error <= dump_i[19] ? -21'(dump_q) : 21'(dump_q);
     power_i <= 30'(scaled_i * scaled_i);
     power_q <= 30'(scaled_q * scaled_q);
@@ -262,20 +296,28 @@ module pilot_loop (
   logic               filter_valid;
   logic signed [33:0] word_sum;
   logic               sum_valid;
+  logic               integrator_enable;
+  logic               integrator_clock;
 
   assign integrator_sum = 33'(integrator) + 33'(error);
+  assign integrator_enable = rst || handover || error_valid;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_integrator (
+    .clock       (clk),
+    .enable      (integrator_enable),
+    .test_enable (scan_en),
+    .gated_clock (integrator_clock)
+  );
+
+  always_ff @(posedge integrator_clock) begin
     if (rst || handover) begin
       integrator <= '0;
-    end else if (error_valid) begin
-      if (integrator_sum > 33'sh0_7fff_ffff) begin
-        integrator <= 32'sh7fff_ffff;
-      end else if (integrator_sum < -33'sh0_8000_0000) begin
-        integrator <= -32'sh8000_0000;
-      end else begin
-        integrator <= 32'(integrator_sum);
-      end
+    end else if (integrator_sum > 33'sh0_7fff_ffff) begin
+      integrator <= 32'sh7fff_ffff;
+    end else if (integrator_sum < -33'sh0_8000_0000) begin
+      integrator <= -32'sh8000_0000;
+    end else begin
+      integrator <= 32'(integrator_sum);
     end
   end
 
@@ -319,8 +361,21 @@ module pilot_loop (
   logic [31:0] power;
   logic        power_valid;
   logic [7:0]  low_count;
+  logic        power_taken;
+  logic        power_clock;
 
   always_ff @(posedge clk) begin
+    power_taken <= dump_taken;
+  end
+
+  clock_gate u_gate_power (
+    .clock       (clk),
+    .enable      (power_taken),
+    .test_enable (scan_en),
+    .gated_clock (power_clock)
+  );
+
+  always_ff @(posedge power_clock) begin
     power <= 32'(power_i) + 32'(power_q);
   end
 

@@ -17,8 +17,16 @@ fi
 
 mkdir -p "$build"
 
+# models of the kit cells that the listed sources instantiate
+grep -v '^tb/' tb/unit/loop_latency.f | xargs grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_(R|L|SL)\b' \
+  | sort -u > "$build/masters.txt" || true
+if ! python3 scripts/cell_models.py "$build/masters.txt" "$build/cells.v"; then
+  echo "loop_latency: no cell models" >&2
+  exit 1
+fi
+
 status=0
-$SIM -f tb/unit/loop_latency.f --top loop_latency_tb > "$build/run.log" 2>&1 || status=$?
+$SIM -f tb/unit/loop_latency.f "$build/cells.v" --top loop_latency_tb > "$build/run.log" 2>&1 || status=$?
 if [ "$status" -ne 0 ]; then
   tail -20 "$build/run.log" >&2
   echo "loop_latency: simulation failed with status $status" >&2

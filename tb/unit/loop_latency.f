@@ -1,4 +1,5 @@
 rtl/dfe_tables_pkg.sv
+rtl/clock_gate.sv
 rtl/nco_sine_table.sv
 rtl/adc_capture.sv
 rtl/if_mixer.sv

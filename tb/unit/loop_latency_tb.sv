@@ -144,6 +144,7 @@ module loop_path (
   pilot_loop u_pilot_loop (
     .clk(clk_bb),
     .rst(bb_dp_rst),
+    .scan_en(1'b0),
     .track_enable(track_enable),
     .search_request(1'b0),
     .if_word(24'h400000),
