@@ -35,6 +35,7 @@ module carrier_decimator #(
   carrier_nco u_nco (
     .clk            (clk_bb),
     .rst            (bb_rst),
+    .scan_en        (scan_en),
     .z_valid        (z_valid),
     .z_i            (z_i),
     .z_q            (z_q),
@@ -78,6 +79,7 @@ module carrier_decimator #(
   ) u_fir (
     .clk                 (clk_core),
     .rst                 (core_rst),
+    .scan_en             (scan_en),
     .history_toggle      (history_toggle),
     .history_ce          (history_ce),
     .history_we          (history_we),
@@ -178,13 +180,27 @@ module carrier_decimator #(
     end
   end
 
-  // staged bank, word w holds coefficients 7w..7w+6
-  for (genvar tap = 0; tap < FIR_TAPS; tap++) begin : g_staged
-    always_ff @(posedge clk_bb) begin
-      if (coef_rst) begin
-        staged_coefficients[6*tap +: 6] <= '0;
-      end else if (capture_valid && capture_word == 4'(tap / 7)) begin
-        staged_coefficients[6*tap +: 6] <= coef_memory_data[6*(tap%7) +: 6];
+  // staged bank, word w holds coefficients 7w..7w+6 and has a gate of its own
+  for (genvar word = 0; word < LOAD_WORDS; word++) begin : g_staged
+    logic staged_enable;
+    logic staged_clock;
+
+    assign staged_enable = coef_rst || (capture_valid && capture_word == 4'(word));
+
+    clock_gate u_gate_staged (
+      .clock       (clk_bb),
+      .enable      (staged_enable),
+      .test_enable (scan_en),
+      .gated_clock (staged_clock)
+    );
+
+    for (genvar tap = 7 * word; tap < FIR_TAPS && tap < 7 * word + 7; tap++) begin : g_tap
+      always_ff @(posedge staged_clock) begin
+        if (coef_rst) begin
+          staged_coefficients[6*tap +: 6] <= '0;
+        end else begin
+          staged_coefficients[6*tap +: 6] <= coef_memory_data[6*(tap%7) +: 6];
+        end
       end
     end
   end
@@ -198,13 +214,30 @@ module carrier_decimator #(
     if (coef_rst) begin
       access_wait <= 1'b0;
       coef_done <= 1'b0;
-      coef_read_data <= '0;
     end else begin
       access_wait <= access_start;
       coef_done <= access_wait;
-      if (access_wait) begin
-        coef_read_data <= coef_memory_data;
-      end
+    end
+  end
+
+  // read register
+  logic read_enable;
+  logic read_clock;
+
+  assign read_enable = coef_rst || access_wait;
+
+  clock_gate u_gate_read (
+    .clock       (clk_bb),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (coef_rst) begin
+      coef_read_data <= '0;
+    end else begin
+      coef_read_data <= coef_memory_data;
     end
   end
 

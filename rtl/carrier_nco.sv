@@ -1,6 +1,7 @@
 module carrier_nco (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               z_valid,
   input  logic signed [15:0] z_i,
   input  logic signed [15:0] z_q,
@@ -124,10 +125,20 @@ module carrier_nco (
   end
 
   // held until the core writes it
-  always_ff @(posedge clk) begin
-    if (mixed_valid && gather_count == 3'd7) begin
-      history_word <= {mixed_i, mixed_q, gather};
-    end
+  logic word_enable;
+  logic word_clock;
+
+  assign word_enable = mixed_valid && gather_count == 3'd7;
+
+  clock_gate u_gate_history_word (
+    .clock       (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    history_word <= {mixed_i, mixed_q, gather};
   end
 
 endmodule

@@ -3,6 +3,7 @@ module fir_engine #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    history_toggle,
   output logic                    history_ce,
   output logic                    history_we,
@@ -72,21 +73,40 @@ module fir_engine #(
     if (rst) begin
       running <= 1'b0;
       frame_cycle <= '0;
-      current_base <= '0;
-      current_phase <= '0;
-      next_base <= '0;
-      next_phase <= '0;
     end else if (start) begin
       running <= 1'b1;
       frame_cycle <= '0;
-      current_base <= next_base[5:0];
-      current_phase <= next_phase;
-      next_base <= next_base + 7'd1 + 7'(next_phase == 2'd3);
-      next_phase <= next_phase + 2'd1;
     end else if (boundary) begin
       running <= 1'b0;
     end else begin
       frame_cycle <= frame_cycle + 5'd1;
+    end
+  end
+
+  // output positions, which move once per frame
+  logic frame_enable;
+  logic frame_clock;
+
+  assign frame_enable = rst || start;
+
+  clock_gate u_gate_frame (
+    .clock       (clk),
+    .enable      (frame_enable),
+    .test_enable (scan_en),
+    .gated_clock (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock) begin
+    if (rst) begin
+      current_base <= '0;
+      current_phase <= '0;
+      next_base <= '0;
+      next_phase <= '0;
+    end else begin
+      current_base <= next_base[5:0];
+      current_phase <= next_phase;
+      next_base <= next_base + 7'd1 + 7'(next_phase == 2'd3);
+      next_phase <= next_phase + 2'd1;
     end
   end
 
@@ -114,13 +134,22 @@ module fir_engine #(
   // coefficients, adopted at an output boundary
   logic signed [5:0] active [FIR_TAPS];
   logic              coef_seen;
+  logic              adopt;
+  logic              active_clock;
 
-  always_ff @(posedge clk) begin
-    if (rst || (boundary && staged_toggle_q != coef_seen)) begin
-      coef_seen <= staged_toggle_q;
-      for (int tap = 0; tap < FIR_TAPS; tap++) begin
-        active[tap] <= staged_coefficients[6*tap +: 6];
-      end
+  assign adopt = rst || (boundary && staged_toggle_q != coef_seen);
+
+  clock_gate u_gate_active (
+    .clock       (clk),
+    .enable      (adopt),
+    .test_enable (scan_en),
+    .gated_clock (active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
+    coef_seen <= staged_toggle_q;
+    for (int tap = 0; tap < FIR_TAPS; tap++) begin
+      active[tap] <= staged_coefficients[6*tap +: 6];
     end
   end
 
@@ -179,22 +208,34 @@ module fir_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_valid) begin
-      operand_first <= data_first;
-      operand_last <= data_last;
-    end
+  // q_hold and the coefficients load only in read data cycles, the operands in every
+  // cycle of a frame, so only the former are gated
+  logic hold_clock;
+
+  clock_gate u_gate_hold (
+    .clock       (clk),
+    .enable      (data_valid),
+    .test_enable (scan_en),
+    .gated_clock (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    operand_first <= data_first;
+    operand_last <= data_last;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
     always_ff @(posedge clk) begin
       if (data_valid) begin
         operand[lane] <= history_read_data[32*lane+16 +: 16];
-        q_hold[lane] <= history_read_data[32*lane +: 16];
-        coefficient[lane] <= lane_table[lane][data_index];
       end else if (operand_valid && !operand_q) begin
         operand[lane] <= q_hold[lane];
       end
+    end
+
+    always_ff @(posedge hold_clock) begin
+      q_hold[lane] <= history_read_data[32*lane +: 16];
+      coefficient[lane] <= lane_table[lane][data_index];
     end
   end
 
@@ -324,18 +365,36 @@ module fir_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finished) begin
-      pending_data <= {out_i, out_q};
-      pending_clamp <= clamp_i || clamp_q;
-    end
+  logic pending_clock;
+  logic result_enable;
+  logic result_clock;
+
+  assign result_enable = rst || publish;
+
+  clock_gate u_gate_pending (
+    .clock       (clk),
+    .enable      (finished),
+    .test_enable (scan_en),
+    .gated_clock (pending_clock)
+  );
+
+  clock_gate u_gate_result (
+    .clock       (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    pending_data <= {out_i, out_q};
+    pending_clamp <= clamp_i || clamp_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clock) begin
     if (rst) begin
       result_data <= '0;
       result_toggle <= 1'b0;
-    end else if (publish) begin
+    end else begin
       result_data <= pending_data;
       result_toggle <= ~result_toggle;
     end
