@@ -4,6 +4,7 @@ module axi_regs #(
 ) (
   input  logic        clock,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        axi_awvalid,
   input  logic [11:0] axi_awaddr,
@@ -294,7 +295,6 @@ module axi_regs #(
       ar_held <= 1'b0;
       ar_address <= '0;
       rvalid_q <= 1'b0;
-      rdata_q <= '0;
       rresp_q <= RESP_OKAY;
       read_state <= READ_IDLE;
       read_carrier <= 1'b0;
@@ -336,7 +336,6 @@ module axi_regs #(
 
       if (read_now) begin
         rvalid_q <= 1'b1;
-        rdata_q <= read_mapped ? read_value : 32'd0;
         rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
       end else if (read_state == READ_ACCESS) begin
         rvalid_q <= 1'b1;
@@ -344,11 +343,30 @@ module axi_regs #(
       end else if (axi_rready) begin
         rvalid_q <= 1'b0;
       end
+    end
+  end
 
-      // hold the word, since the carrier's read register changes with its next access
-      if (read_state == READ_FIRST) begin
-        rdata_q <= read_word_half;
-      end
+  // read data
+  logic read_data_enable;
+  logic read_data_clock;
+
+  assign read_data_enable = reset | read_now | (read_state == READ_FIRST);
+
+  clock_gate u_gate_read_data (
+    .clock       (clock),
+    .enable      (read_data_enable),
+    .test_enable (scan_en),
+    .gated_clock (read_data_clock)
+  );
+
+  // hold the word, since the carrier's read register changes with its next access
+  always_ff @(posedge read_data_clock) begin
+    if (reset) begin
+      rdata_q <= '0;
+    end else if (read_state == READ_FIRST) begin
+      rdata_q <= read_word_half;
+    end else begin
+      rdata_q <= read_mapped ? read_value : 32'd0;
     end
   end
 
@@ -378,25 +396,73 @@ module axi_regs #(
   assign read_word_half = read_high ? {18'd0, read_word[45:32]} : read_word[31:0];
 
   // staging registers
-  always_ff @(posedge clock) begin
+  logic [1:0] low_enable;
+  logic [1:0] high_enable;
+  logic [1:0] low_clock;
+  logic [1:0] high_clock;
+
+  assign low_enable[0] = reset | (write_coef_go & ~aw_address[2] & ~aw_address[8]);
+  assign low_enable[1] = reset | (write_coef_go & ~aw_address[2] & aw_address[8]);
+  assign high_enable[0] = reset | write_go[0];
+  assign high_enable[1] = reset | write_go[1];
+
+  clock_gate u_gate_staging0_low (
+    .clock       (clock),
+    .enable      (low_enable[0]),
+    .test_enable (scan_en),
+    .gated_clock (low_clock[0])
+  );
+
+  clock_gate u_gate_staging1_low (
+    .clock       (clock),
+    .enable      (low_enable[1]),
+    .test_enable (scan_en),
+    .gated_clock (low_clock[1])
+  );
+
+  clock_gate u_gate_staging0_high (
+    .clock       (clock),
+    .enable      (high_enable[0]),
+    .test_enable (scan_en),
+    .gated_clock (high_clock[0])
+  );
+
+  clock_gate u_gate_staging1_high (
+    .clock       (clock),
+    .enable      (high_enable[1]),
+    .test_enable (scan_en),
+    .gated_clock (high_clock[1])
+  );
+
+  always_ff @(posedge low_clock[0]) begin
     if (reset) begin
       staging0_low <= '0;
-      staging0_high <= '0;
+    end else begin
+      staging0_low <= write_merged;
+    end
+  end
+
+  always_ff @(posedge low_clock[1]) begin
+    if (reset) begin
       staging1_low <= '0;
+    end else begin
+      staging1_low <= write_merged;
+    end
+  end
+
+  always_ff @(posedge high_clock[0]) begin
+    if (reset) begin
+      staging0_high <= '0;
+    end else begin
+      staging0_high <= write_merged[13:0];
+    end
+  end
+
+  always_ff @(posedge high_clock[1]) begin
+    if (reset) begin
       staging1_high <= '0;
     end else begin
-      if (write_coef_go & ~aw_address[2] & ~aw_address[8]) begin
-        staging0_low <= write_merged;
-      end
-      if (write_coef_go & ~aw_address[2] & aw_address[8]) begin
-        staging1_low <= write_merged;
-      end
-      if (write_go[0]) begin
-        staging0_high <= write_merged[13:0];
-      end
-      if (write_go[1]) begin
-        staging1_high <= write_merged[13:0];
-      end
+      staging1_high <= write_merged[13:0];
     end
   end
 
@@ -412,16 +478,6 @@ module axi_regs #(
       soft_rst_out <= 1'b0;
       lane0_enable <= 1'b1;
       lane1_enable <= 1'b1;
-      if_word <= 24'h400000;
-      search_threshold <= 32'h00010000;
-      loop_window_q <= 5'd16;
-      kp_shift <= KP_SHIFT_RESET;
-      ki_shift <= KI_SHIFT_RESET;
-      loss_threshold <= 32'h00004000;
-      loss_count_q <= 8'd8;
-      pilot_word <= '0;
-      carrier0_word <= '0;
-      carrier1_word <= '0;
       coef_set0_q <= '0;
       coef_set1_q <= '0;
       coef_load <= 1'b0;
@@ -429,39 +485,22 @@ module axi_regs #(
       loss_event <= 1'b0;
       saturation0_clear <= 1'b0;
       saturation1_clear <= 1'b0;
-      search_misses <= '0;
     end else begin
       search_start <= write_enable & (aw_address[11:2] == ADDR_CTRL) & w_strb[0] & w_data[1];
       coef_load <= write_enable & (aw_address[11:2] == ADDR_COEF_SEL);
 
-      if (write_enable) begin
-        case (aw_address[11:2])
-          ADDR_CTRL: begin
-            track_enable <= write_merged[0];
-            soft_rst_core <= write_merged[4];
-            soft_rst_bb <= write_merged[5];
-            soft_rst_out <= write_merged[6];
-            lane0_enable <= write_merged[8];
-            lane1_enable <= write_merged[9];
-          end
-          ADDR_IF_WORD: if_word <= write_merged[23:0];
-          ADDR_SEARCH_THRESHOLD: search_threshold <= write_merged;
-          ADDR_LOOP_CONFIG: begin
-            loop_window_q <= write_merged[4:0];
-            kp_shift <= write_merged[12:8];
-            ki_shift <= write_merged[20:16];
-          end
-          ADDR_LOSS_THRESHOLD: loss_threshold <= write_merged;
-          ADDR_LOSS_COUNT: loss_count_q <= write_merged[7:0];
-          ADDR_PILOT_WORD: pilot_word <= write_merged[23:0];
-          ADDR_CARRIER0_WORD: carrier0_word <= write_merged[23:0];
-          ADDR_CARRIER1_WORD: carrier1_word <= write_merged[23:0];
-          ADDR_COEF_SEL: begin
-            coef_set0_q <= write_merged[1:0];
-            coef_set1_q <= write_merged[5:4];
-          end
-          default: ;
-        endcase
+      if (write_enable & (aw_address[11:2] == ADDR_CTRL)) begin
+        track_enable <= write_merged[0];
+        soft_rst_core <= write_merged[4];
+        soft_rst_bb <= write_merged[5];
+        soft_rst_out <= write_merged[6];
+        lane0_enable <= write_merged[8];
+        lane1_enable <= write_merged[9];
+      end
+
+      if (write_enable & (aw_address[11:2] == ADDR_COEF_SEL)) begin
+        coef_set0_q <= write_merged[1:0];
+        coef_set1_q <= write_merged[5:4];
       end
 
       // sticky status, where a set at the clearing edge wins
@@ -472,12 +511,178 @@ module axi_regs #(
       saturation0_clear <= status_clear[2];
       saturation1_clear <= status_clear[3];
 
-      // the miss count belongs to the search, so the baseband soft reset clears it too
-      if (soft_rst_bb) begin
-        search_misses <= '0;
-      end else if (search_miss & (search_misses != 16'hFFFF)) begin
-        search_misses <= search_misses + 16'd1;
-      end
+    end
+  end
+
+  // configuration registers, each behind a gate opened by a write to its address
+  logic write_if_word;
+  logic write_threshold;
+  logic write_loop_config;
+  logic write_loss_threshold;
+  logic write_loss_count;
+  logic write_pilot_word;
+  logic write_carrier0_word;
+  logic write_carrier1_word;
+  logic if_word_clock;
+  logic threshold_clock;
+  logic loop_config_clock;
+  logic loss_threshold_clock;
+  logic loss_count_clock;
+  logic pilot_word_clock;
+  logic carrier0_word_clock;
+  logic carrier1_word_clock;
+
+  assign write_if_word = reset | (write_enable & (aw_address[11:2] == ADDR_IF_WORD));
+  assign write_threshold = reset | (write_enable & (aw_address[11:2] == ADDR_SEARCH_THRESHOLD));
+  assign write_loop_config = reset | (write_enable & (aw_address[11:2] == ADDR_LOOP_CONFIG));
+  assign write_loss_threshold = reset | (write_enable & (aw_address[11:2] == ADDR_LOSS_THRESHOLD));
+  assign write_loss_count = reset | (write_enable & (aw_address[11:2] == ADDR_LOSS_COUNT));
+  assign write_pilot_word = reset | (write_enable & (aw_address[11:2] == ADDR_PILOT_WORD));
+  assign write_carrier0_word = reset | (write_enable & (aw_address[11:2] == ADDR_CARRIER0_WORD));
+  assign write_carrier1_word = reset | (write_enable & (aw_address[11:2] == ADDR_CARRIER1_WORD));
+
+  clock_gate u_gate_if_word (
+    .clock       (clock),
+    .enable      (write_if_word),
+    .test_enable (scan_en),
+    .gated_clock (if_word_clock)
+  );
+
+  clock_gate u_gate_threshold (
+    .clock       (clock),
+    .enable      (write_threshold),
+    .test_enable (scan_en),
+    .gated_clock (threshold_clock)
+  );
+
+  clock_gate u_gate_loop_config (
+    .clock       (clock),
+    .enable      (write_loop_config),
+    .test_enable (scan_en),
+    .gated_clock (loop_config_clock)
+  );
+
+  clock_gate u_gate_loss_threshold (
+    .clock       (clock),
+    .enable      (write_loss_threshold),
+    .test_enable (scan_en),
+    .gated_clock (loss_threshold_clock)
+  );
+
+  clock_gate u_gate_loss_count (
+    .clock       (clock),
+    .enable      (write_loss_count),
+    .test_enable (scan_en),
+    .gated_clock (loss_count_clock)
+  );
+
+  clock_gate u_gate_pilot_word (
+    .clock       (clock),
+    .enable      (write_pilot_word),
+    .test_enable (scan_en),
+    .gated_clock (pilot_word_clock)
+  );
+
+  clock_gate u_gate_carrier0_word (
+    .clock       (clock),
+    .enable      (write_carrier0_word),
+    .test_enable (scan_en),
+    .gated_clock (carrier0_word_clock)
+  );
+
+  clock_gate u_gate_carrier1_word (
+    .clock       (clock),
+    .enable      (write_carrier1_word),
+    .test_enable (scan_en),
+    .gated_clock (carrier1_word_clock)
+  );
+
+  always_ff @(posedge if_word_clock) begin
+    if (reset) begin
+      if_word <= 24'h400000;
+    end else begin
+      if_word <= write_merged[23:0];
+    end
+  end
+
+  always_ff @(posedge threshold_clock) begin
+    if (reset) begin
+      search_threshold <= 32'h00010000;
+    end else begin
+      search_threshold <= write_merged;
+    end
+  end
+
+  always_ff @(posedge loop_config_clock) begin
+    if (reset) begin
+      loop_window_q <= 5'd16;
+      kp_shift <= KP_SHIFT_RESET;
+      ki_shift <= KI_SHIFT_RESET;
+    end else begin
+      loop_window_q <= write_merged[4:0];
+      kp_shift <= write_merged[12:8];
+      ki_shift <= write_merged[20:16];
+    end
+  end
+
+  always_ff @(posedge loss_threshold_clock) begin
+    if (reset) begin
+      loss_threshold <= 32'h00004000;
+    end else begin
+      loss_threshold <= write_merged;
+    end
+  end
+
+  always_ff @(posedge loss_count_clock) begin
+    if (reset) begin
+      loss_count_q <= 8'd8;
+    end else begin
+      loss_count_q <= write_merged[7:0];
+    end
+  end
+
+  always_ff @(posedge pilot_word_clock) begin
+    if (reset) begin
+      pilot_word <= '0;
+    end else begin
+      pilot_word <= write_merged[23:0];
+    end
+  end
+
+  always_ff @(posedge carrier0_word_clock) begin
+    if (reset) begin
+      carrier0_word <= '0;
+    end else begin
+      carrier0_word <= write_merged[23:0];
+    end
+  end
+
+  always_ff @(posedge carrier1_word_clock) begin
+    if (reset) begin
+      carrier1_word <= '0;
+    end else begin
+      carrier1_word <= write_merged[23:0];
+    end
+  end
+
+  // the miss count belongs to the search, so the baseband soft reset clears it too
+  logic misses_enable;
+  logic misses_clock;
+
+  assign misses_enable = reset | soft_rst_bb | (search_miss & (search_misses != 16'hFFFF));
+
+  clock_gate u_gate_misses (
+    .clock       (clock),
+    .enable      (misses_enable),
+    .test_enable (scan_en),
+    .gated_clock (misses_clock)
+  );
+
+  always_ff @(posedge misses_clock) begin
+    if (reset | soft_rst_bb) begin
+      search_misses <= '0;
+    end else begin
+      search_misses <= search_misses + 16'd1;
     end
   end
 

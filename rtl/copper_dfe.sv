@@ -318,6 +318,7 @@ module copper_dfe #(
   axi_regs u_axi_regs (
     .clock(clk_bb),
     .reset(sync_bb),
+    .scan_en(scan_en),
     .axi_awvalid(axi_awvalid),
     .axi_awaddr(axi_awaddr),
     .axi_awready(axi_awready),

@@ -8,6 +8,7 @@ module axi_regs_tb;
   logic clock_enable = 1'b1;
   logic clock;
   logic reset = 1'b1;
+  logic scan_en = 1'b0;
 
   logic        axi_awvalid = 1'b0;
   logic [11:0] axi_awaddr = '0;
