@@ -295,6 +295,7 @@ module axi_regs #(
       ar_held <= 1'b0;
       ar_address <= '0;
       rvalid_q <= 1'b0;
+      rdata_q <= '0;
       rresp_q <= RESP_OKAY;
       read_state <= READ_IDLE;
       read_carrier <= 1'b0;
@@ -336,6 +337,7 @@ module axi_regs #(
 
       if (read_now) begin
         rvalid_q <= 1'b1;
+        rdata_q <= read_mapped ? read_value : 32'd0;
         rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
       end else if (read_state == READ_ACCESS) begin
         rvalid_q <= 1'b1;
@@ -343,30 +345,11 @@ module axi_regs #(
       end else if (axi_rready) begin
         rvalid_q <= 1'b0;
       end
-    end
-  end
 
-  // read data
-  logic read_data_enable;
-  logic read_data_clock;
-
-  assign read_data_enable = reset | read_now | (read_state == READ_FIRST);
-
-  clock_gate u_gate_read_data (
-    .clock       (clock),
-    .enable      (read_data_enable),
-    .test_enable (scan_en),
-    .gated_clock (read_data_clock)
-  );
-
-  // hold the word, since the carrier's read register changes with its next access
-  always_ff @(posedge read_data_clock) begin
-    if (reset) begin
-      rdata_q <= '0;
-    end else if (read_state == READ_FIRST) begin
-      rdata_q <= read_word_half;
-    end else begin
-      rdata_q <= read_mapped ? read_value : 32'd0;
+      // hold the word, since the carrier's read register changes with its next access
+      if (read_state == READ_FIRST) begin
+        rdata_q <= read_word_half;
+      end
     end
   end
 

@@ -51,8 +51,8 @@ module carrier_decimator #(
   logic [255:0] history_read_data;
   logic         history_clock;
 
-  // the engine decides a write at the edge itself, from the toggle it captured, so the
-  // gate takes the same decode as the macro's enable and no registered copy of it
+  // a write is decided from the toggle captured at the edge before it, so the gate takes
+  // the macro's own enable, which a registered copy would see a cycle late
   clock_gate u_gate_history (
     .clock       (clk_core),
     .enable      (history_ce),
@@ -195,13 +195,17 @@ module carrier_decimator #(
     );
 
     for (genvar tap = 7 * word; tap < FIR_TAPS && tap < 7 * word + 7; tap++) begin : g_tap
+      logic [5:0] coefficient;
+
       always_ff @(posedge staged_clock) begin
         if (coef_rst) begin
-          staged_coefficients[6*tap +: 6] <= '0;
+          coefficient <= '0;
         end else begin
-          staged_coefficients[6*tap +: 6] <= coef_memory_data[6*(tap%7) +: 6];
+          coefficient <= coef_memory_data[6*(tap%7) +: 6];
         end
       end
+
+      assign staged_coefficients[6*tap +: 6] = coefficient;
     end
   end
 

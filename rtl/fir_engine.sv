@@ -121,11 +121,23 @@ module fir_engine #(
   assign history_we = write_now;
   assign history_address = read_now ? current_base + 6'(step) : written[5:0];
 
-  always_ff @(posedge clk) begin
+  logic written_enable;
+  logic written_clock;
+
+  assign written_enable = rst || write_now;
+
+  clock_gate u_gate_written (
+    .clock       (clk),
+    .enable      (written_enable),
+    .test_enable (scan_en),
+    .gated_clock (written_clock)
+  );
+
+  always_ff @(posedge written_clock) begin
     if (rst) begin
       history_seen <= 1'b0;
       written <= '0;
-    end else if (write_now) begin
+    end else begin
       history_seen <= history_toggle_q;
       written <= written + 7'd1;
     end

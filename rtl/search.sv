@@ -32,19 +32,34 @@ module search (
   // twiddle load
   logic       loading;
   logic [7:0] load_count;
+  logic       load_enable;
+  logic       load_clock;
 
-  always_ff @(posedge clk) begin
+  assign load_enable = rst || loading;
+
+  clock_gate u_gate_load (
+    .clock       (clk),
+    .enable      (load_enable),
+    .test_enable (scan_en),
+    .gated_clock (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
     if (rst) begin
       loading <= 1'b1;
       load_count <= '0;
+    end else begin
+      load_count <= load_count + 8'd1;
+      if (load_count == 8'd255) begin
+        loading <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       twiddle_ready <= 1'b0;
     end else begin
-      if (loading) begin
-        load_count <= load_count + 8'd1;
-        if (load_count == 8'd255) begin
-          loading <= 1'b0;
-        end
-      end
       twiddle_ready <= twiddle_ready || !loading;
     end
   end
@@ -160,25 +175,39 @@ module search (
   logic        capture_take;
   logic        capture_write;
   logic [63:0] capture_word;
-  logic        capture_clock;
+  logic [31:0] capture_even;
+  logic [31:0] capture_odd;
+  logic        even_take;
+  logic        even_sample_clock;
+  logic        odd_sample_clock;
 
   assign capture_take = (state == CAPTURE) && z_valid;
   assign capture_write = capture_take && capture_count[0];
+  assign even_take = capture_take && !capture_count[0];
 
-  clock_gate u_gate_capture (
+  clock_gate u_gate_capture_even (
     .clock       (clk),
-    .enable      (capture_take),
+    .enable      (even_take),
     .test_enable (scan_en),
-    .gated_clock (capture_clock)
+    .gated_clock (even_sample_clock)
   );
 
-  always_ff @(posedge capture_clock) begin
-    if (capture_count[0]) begin
-      capture_word[63:32] <= {z_i, z_q};
-    end else begin
-      capture_word[31:0] <= {z_i, z_q};
-    end
+  clock_gate u_gate_capture_odd (
+    .clock       (clk),
+    .enable      (capture_write),
+    .test_enable (scan_en),
+    .gated_clock (odd_sample_clock)
+  );
+
+  always_ff @(posedge even_sample_clock) begin
+    capture_even <= {z_i, z_q};
   end
+
+  always_ff @(posedge odd_sample_clock) begin
+    capture_odd <= {z_i, z_q};
+  end
+
+  assign capture_word = {capture_odd, capture_even};
 
   // slot pipeline
   logic             issue_valid;
