@@ -33,7 +33,7 @@ clocks and resets (``u_clock_reset``)                all
 ===================================================  ========  ===================================================  ======================
 
 Each carrier decimator contains its NCO (``u_nco``, baseband), the coefficient store logic and SRAM (``u_coeffs``, baseband), the history SRAM (``u_history``, core) and the FIR engine (``u_fir``, core).
-Every SRAM, clock mux, clock buffer, divider register and reset synchronizer stands behind a wrapper module.
+Every SRAM, clock mux, clock buffer, clock gate, divider register and reset synchronizer stands behind a wrapper module.
 The macros have the pins ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and ``rd_out``, and ``rd_out`` is registered on ``clk`` whenever ``ce_in`` is high.
 
 Numerics
@@ -387,6 +387,332 @@ Every crossing among ``clk_core``, ``clk_bb`` and ``clk_out`` is timed as synchr
 A path between ``clk_core`` and a divided clock is checked over one core period, and one between ``clk_bb`` and ``clk_out`` over one baseband period.
 A multicycle path between these clocks is allowed only where a qualifier register fixes the launch and capture edges, with a written reason and a testbench assertion on the qualifier, and none is planned.
 
+Clock gating
+============
+
+The nine SRAM macros and the register banks that load rarely take their clock through clock gates, so that they see no edge while they are idle.
+The function is that of release 1.1 cycle for cycle, with the same ports in the same order.
+Every register takes the value that it took in release 1.1 at every edge, and no path gains or loses a cycle.
+
+Each gate is an instance of ``clock_gate``, named ``u_gate_<bank>`` and placed in the module of the macro or bank that it clocks.
+It holds one kit cell, ``ICGx2_ASAP7_75t_L`` (instance ``u_cell``).
+
+=================  =========  ===================================================
+port               direction  use
+=================  =========  ===================================================
+``clock``          input      ``clk_core`` or ``clk_bb``, to the cell's ``CLK``
+``enable``         input      the bank's load condition, to ``ENA``
+``test_enable``    input      the port ``scan_en`` at every gate, to ``SE``
+``gated_clock``    output     clock of the macro or bank, from ``GCLK``
+=================  =========  ===================================================
+
+The cell's latch is open while ``clock`` is low and holds ``enable | test_enable`` while it is high, so a rising edge passes exactly when the enable was high before it.
+The enable is therefore a setup path to the rising edge at the gate, and the clock gating checks of ``func`` time it.
+``scan_en`` is 0 in ``func`` and 1 in ``shift``, so in ``shift`` every gate is open and every gated register shifts on its chain, and in capture the gates follow their enables.
+The gates are nodes of their domain's tree, and the limits of `Clock trees`_ hold for every sink, gated or not.
+
+Macro gates
+-----------
+
+A macro's gate takes exactly the decode that release 1.1 drives to the macro's ``ce_in``, and ``ce_in`` still receives it, so every access stays in its cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 18 28 22
+
+   * - gate
+     - clock
+     - macro
+     - enable
+     - RTL signal
+   * - ``u_search.u_gate_twiddle``
+     - bb
+     - ``u_search.u_twiddle``
+     - a twiddle write of the load after a reset, or an FFT twiddle read
+     - ``twiddle_ce`` (register)
+   * - ``u_search.u_gate_bufferN``, N = 0 to 3
+     - bb
+     - ``u_search.u_bufferN``
+     - a capture write, or an FFT read or write, in bank N
+     - ``bank_ce[N]`` (register)
+   * - ``u_carrierC.u_gate_coeffs``, C = 0, 1
+     - bb
+     - ``u_carrierC.u_coeffs``
+     - a word of a set load, or a coefficient access started in this cycle
+     - ``coef_ce = load_active || access_start``
+   * - ``u_carrierC.u_gate_history``, C = 0, 1
+     - core
+     - ``u_carrierC.u_history``
+     - a history read or write
+     - ``history_ce = read_now || write_now`` of ``u_fir``
+
+``access_start`` follows ``coef_request``, which a coefficient read of a free carrier raises from the AXI pins in its handshake cycle, so the enable of ``u_gate_coeffs`` is an AXI input path and is never taken from a register.
+``write_now`` is formed from the toggle captured at the edge before the write (``history_toggle_q``), which an enable registered a cycle earlier could not see.
+
+A macro behind a closed gate sees no edge, so ``rd_out`` keeps the word of its last access.
+The 1.1 model made ``rd_out`` unknown after an idle edge, and the design reads ``rd_out`` only in the cycle after a read in both releases.
+
+Register gates
+--------------
+
+Bit counts are those of the RTL at 69 taps, and C is 0 or 1.
+A gate is open at every edge at which a register of its bank takes a new value in release 1.1, and closed only where every register of the bank holds.
+Where a register had an enable in release 1.1, its gate takes that enable together with the bank's resets, and the register behind the gate loads at every edge that reaches it.
+The search's sequencer keeps its own conditions behind a gate that is open through a search.
+Where a bank loaded on every edge, its gate is open at every edge at which its input can differ from its content, as described below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 5 27 6 20 17
+
+   * - gate
+     - clock
+     - registers
+     - bits
+     - enable
+     - RTL signal
+   * - ``u_search.u_gate_sequencer``
+     - bb
+     - ``state``, ``flush_count``, ``capture_count``, ``stage_cycle``, ``stage``
+     - 32
+     - reset, a launch, or a search in progress
+     - ``rst || busy || launch``
+   * - ``u_search.u_gate_capture_even``
+     - bb
+     - ``capture_word[31:0]``
+     - 32
+     - an even z sample taken in the capture
+     - ``capture_take && !capture_count[0]``
+   * - ``u_search.u_gate_capture_odd``
+     - bb
+     - ``capture_word[63:32]``
+     - 32
+     - an odd z sample taken in the capture
+     - ``capture_write``
+   * - ``u_search.u_gate_datapath``
+     - bb
+     - ``pipe_valid``, ``pipe_stage``, ``pipe_word``, ``bank_addr``, ``write_capture``, ``write_swap``, ``last_sum``, ``last_product``, ``last_combine``, and every register of ``u_butterfly0`` and ``u_butterfly1``
+     - 883
+     - reset, a launch, a search in progress, and nine cycles after a search or reset
+     - ``active``
+   * - ``u_search.u_peak.u_gate_peak``
+     - bb
+     - ``pair0_q``, ``pair1_q``, ``pair_valid_q``, ``pair_last_q``, ``slot_q``, ``slot_valid_q``, ``slot_last_q``, ``result_valid``
+     - 134
+     - as the datapath
+     - ``active``
+   * - ``u_search.u_peak.u_gate_best``
+     - bb
+     - ``best_q``
+     - 43
+     - reset, a launch, or a slot winner
+     - ``rst || clear || slot_valid_q``
+   * - ``u_search.u_gate_twiddle_even``
+     - bb
+     - ``twiddle_even``
+     - 32
+     - the even twiddle read of a slot
+     - ``pipe_valid[2] && !pipe_word[2][7]``
+   * - ``u_search.u_gate_operands``
+     - bb
+     - ``operand0``, ``operand1``
+     - 64
+     - a slot that loads or rotates the twiddle operands
+     - ``pipe_valid[3] && (!pipe_word[3][7] || pipe_stage[3] != 9)``
+   * - ``u_search.u_gate_result``
+     - bb
+     - ``found``, ``bin``, ``peak_power``
+     - 43
+     - reset or the peak picker's result
+     - ``rst || result_valid``
+   * - ``u_search.u_gate_load``
+     - bb
+     - ``loading``, ``load_count``
+     - 9
+     - reset, or the twiddle load that follows it
+     - ``rst || loading``
+   * - ``u_pilot_loop.u_gate_coarse``
+     - bb
+     - ``coarse_word``
+     - 24
+     - the handover
+     - ``handover``
+   * - ``u_pilot_loop.u_gate_dump``
+     - bb
+     - ``dump_i``, ``dump_q``
+     - 40
+     - the last sample of a window
+     - ``dump_enable = v_valid && window_end``
+   * - ``u_pilot_loop.u_gate_terms``
+     - bb
+     - ``error``, ``power_i``, ``power_q``
+     - 81
+     - the edge after a dump load
+     - ``dump_taken``, a register of ``dump_enable``
+   * - ``u_pilot_loop.u_gate_power``
+     - bb
+     - ``power``
+     - 32
+     - the edge after a load of the terms
+     - ``power_taken``, a register of ``dump_taken``
+   * - ``u_pilot_loop.u_gate_integrator``
+     - bb
+     - ``integrator``
+     - 32
+     - reset, the handover, or a new phase error
+     - ``rst || handover || error_valid``
+   * - ``u_carrierC.u_nco.u_gate_history_word``
+     - bb
+     - ``history_word``
+     - 256
+     - the eighth sample of a history word
+     - ``mixed_valid && gather_count == 7``
+   * - ``u_carrierC.g_staged[w].u_gate_staged``, w = 0 to 9
+     - bb
+     - ``staged_coefficients`` of taps 7w to 7w+6
+     - 42, 36 for w = 9
+     - pin reset, or word w captured in a set load
+     - ``coef_rst || (capture_valid && capture_word == w)``
+   * - ``u_carrierC.u_gate_read``
+     - bb
+     - ``coef_read_data``
+     - 46
+     - pin reset, or the cycle after a coefficient access
+     - ``coef_rst || access_wait``
+   * - ``u_carrierC.u_fir.u_gate_active``
+     - core
+     - ``active``, ``coef_seen``
+     - 415
+     - reset, or a staged set adopted at an output boundary
+     - ``adopt = rst || (boundary && staged_toggle_q != coef_seen)``
+   * - ``u_carrierC.u_fir.u_gate_hold``
+     - core
+     - ``q_hold``, ``coefficient``, ``operand_first``, ``operand_last``
+     - 178
+     - a read data cycle
+     - ``data_valid``
+   * - ``u_carrierC.u_fir.u_gate_frame``
+     - core
+     - ``current_base``, ``current_phase``, ``next_base``, ``next_phase``
+     - 17
+     - reset or the start of an output
+     - ``rst || start``
+   * - ``u_carrierC.u_fir.u_gate_pending``
+     - core
+     - ``pending_data``, ``pending_clamp``
+     - 33
+     - the end of an output's accumulation
+     - ``finished``
+   * - ``u_carrierC.u_fir.u_gate_result``
+     - core
+     - ``result_data``, ``result_toggle``
+     - 33
+     - reset or the publication of a result
+     - ``rst || publish``
+   * - ``u_carrierC.u_fir.u_gate_written``
+     - core
+     - ``history_seen``, ``written``
+     - 8
+     - reset or a history write
+     - ``rst || write_now``
+   * - ``u_axi_regs.u_gate_if_word``, ``u_gate_threshold``, ``u_gate_loop_config``, ``u_gate_loss_threshold``, ``u_gate_loss_count``, ``u_gate_pilot_word``, ``u_gate_carrier0_word``, ``u_gate_carrier1_word``
+     - bb
+     - ``if_word``, ``search_threshold``, ``loop_window_q`` with ``kp_shift`` and ``ki_shift``, ``loss_threshold``, ``loss_count_q``, ``pilot_word``, ``carrier0_word``, ``carrier1_word``, one register each
+     - 24, 32, 15, 32, 8, 24, 24, 24
+     - reset, or a register write to the register's own address
+     - ``reset | (write_enable & (aw_address[11:2] == ADDR_...))``
+   * - ``u_axi_regs.u_gate_stagingC_low``
+     - bb
+     - ``stagingC_low``
+     - 32
+     - reset, or a low-half coefficient write of carrier C
+     - ``reset | (write_coef_go & ~aw_address[2] & (aw_address[8] == C))``
+   * - ``u_axi_regs.u_gate_stagingC_high``
+     - bb
+     - ``stagingC_high``
+     - 14
+     - reset, or a high-half coefficient write going to carrier C
+     - ``reset | write_go[C]``
+   * - ``u_axi_regs.u_gate_misses``
+     - bb
+     - ``search_misses``
+     - 16
+     - reset, ``soft_rst_bb``, or a miss below the count's limit
+     - ``reset | soft_rst_bb | (search_miss & (search_misses != 16'hFFFF))``
+
+There are 73 gates: 7 macro gates and 52 register gates on ``clk_bb``, and 2 macro gates and 12 register gates on ``clk_core``.
+They clock 3,236 bits on ``clk_bb`` and 1,368 on ``clk_core``, 4,604 in all.
+Synthesis removes ``dump_i[3:0]``, which nothing reads, in both releases, so the netlist has 4,600 gated registers.
+
+The search's datapath and peak picker load on every edge in release 1.1.
+Their gate is open in reset, at a launch, through a search, and for nine cycles after a search or a reset, counted by ``settle_count``.
+Nine is the depth of their longest chain of such registers, from ``stage`` through the six ``pipe_stage`` registers and two peak stages to ``result_valid``, and the chains through the butterflies are eight deep.
+Outside these cycles their inputs are constant and every stage already holds what it would load.
+The butterfly stages that follow ``rd_out`` were unknown outside a search in the 1.1 model and keep their last values in 1.2.
+
+The error and power terms of the pilot loop also load on every edge in release 1.1, from the dump.
+They can change only at the edge after a dump load, so their gate takes a plain register of the dump's load condition.
+``dump_valid`` cannot stand in for it, because a reset clears ``dump_valid`` at an edge at which the dump still loads.
+
+Banks left on the free clock
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - registers
+     - reason
+   * - ADC capture, IF mixer and its phase accumulator, both halfbands, pair gather
+     - load on every cycle, and sit on the path from the ADC pins to the NCO word
+   * - ``u_pilot_loop``: ``pilot_phase``, ``z_i_delay``, ``z_q_delay``, the derotation products, ``v_i``, ``v_q``, ``integral_i``, ``integral_q``
+     - the NCO phase accumulator and stages that load on every sample while tracking, on the loop path
+   * - ``u_pilot_loop``: ``proportional``, ``word_sum``, ``frequency_word``
+     - load on every cycle, follow ``kp_shift``, ``ki_shift`` and ``IF_WORD``, which software can change at any edge, and end in the NCO word
+   * - ``u_pilot_loop``: ``low_count``, ``window_count``, state and flags
+     - 8 bits or fewer, and ``low_count`` is cleared on every cycle outside tracking
+   * - ``u_carrierC.u_nco``: ``phase``, alignment, products, mixed samples, ``gather``
+     - the NCO phase accumulator and stages that load on every sample
+   * - ``u_carrierC.u_fir``: ``operand``
+     - loads the I half in a read data cycle and ``q_hold`` in the next, so on every cycle of a frame
+   * - ``u_carrierC.u_fir``: ``product``, ``pair_sum``, ``quad_sum``, ``word_sum``, ``data_first``, ``data_last``, ``data_index``, pipeline flags
+     - load on every cycle
+   * - ``u_carrierC.u_fir``: ``accumulator_i``, ``accumulator_q``
+     - each loads on half the cycles of a frame, which is not rare
+   * - ``u_carrierC.u_fir``: ``history_toggle_q``, ``staged_toggle_q``, ``clear_q``, ``clear_held``, ``saturation``
+     - crossing captures that load on every cycle, and single flags
+   * - ``u_carrierC``: set load state (``load_count``, ``load_base``, ``capture_word``, flags)
+     - fewer than 8 bits each
+   * - ``u_search``: ``twiddle_ce``, ``twiddle_we``, ``twiddle_addr``, ``bank_ce``, ``bank_we``
+     - the registers that the macro gates take as enables, kept as in release 1.1
+   * - ``u_search``: ``twiddle_ready``, ``done``, ``settle_count``
+     - 4 bits or fewer, and ``settle_count`` makes the datapath's enable
+   * - ``u_axi_regs``: ``aw_address``, ``w_data``, ``w_strb``, ``ar_address``
+     - load on handshakes decided from the AXI pins in the same cycle, and only the coefficient SRAM gate, which must, takes an enable from the pins
+   * - ``u_axi_regs``: ``rdata_q``, ``bvalid_q``, ``bresp_q``, ``rvalid_q``, ``rresp_q``
+     - port registers, held within 30 ps of their domain's mean arrival
+   * - ``u_axi_regs``: CTRL and COEF_SEL fields, handshake and read state, sticky status, pulses
+     - 6 bits or fewer each, or load on every cycle
+   * - framer lanes
+     - port registers, held within 30 ps of their domain's mean arrival
+   * - clock and reset block (dividers, synchronizers, datapath reset registers), lockup latches added in layout
+     - must see every edge of their clock
+
+Rules
+-----
+
+Every gate's enable contains every synchronous reset of its bank, soft resets included, so a bank behind a closed gate still resets.
+In the search and the pilot loop this is ``bb_track_rst``, in the FIR engines ``core_dp_rst``, in the coefficient store and the registers the pin's ``sync_bb``, and for the search miss count also ``CTRL.soft_rst_bb``.
+A bank without a reset needs no term, and no gated bank has an asynchronous reset, which would need no clock.
+
+No gate adds a cycle.
+An enable is formed in the cycle before the edge at which its bank loads, from the signals that decided that load in release 1.1, so every gated register loads at the same edge as in release 1.1.
+The path from the ADC pins to the NCO word keeps its length.
+
+A gated register and an ungated register of the same domain share each edge.
+A gated register that reads an ungated register which changes at that edge takes the old value, as in silicon, where the gated clock arrives within the skew limit of its domain and hold is met.
+The kit cell's model gives the same in RTL simulation, because its gated clock rises in the same time step as its source, before any register updated by that edge changes, and gate-level simulation must give it too.
+
 Resets and the datapath start
 =============================
 
@@ -576,7 +902,7 @@ If the divider and mux measure longer than 100 ps, the core target shrinks by th
 The port-skew bar on ASAP7 is 5% of the period or 30 ps, whichever is less, which is 30 ps in every domain.
 The ADC capture registers, close to the root, must still arrive within 30 ps of the core clock's mean arrival.
 ``axi_aclk`` and ``frm_clk`` each leave through a clock buffer placed near their port and balanced as a sink of its domain's tree, and the targets script checks their offset.
-The clock trees route on M5 and above with a non-default rule, and the macros' clock pins hang on the register trees.
+The clock trees route on M5 and above with a non-default rule, and the macros' clock pins hang on the register trees behind their gates (see `Clock gating`_).
 
 Budgets
 =======
