@@ -195,17 +195,13 @@ module carrier_decimator #(
     );
 
     for (genvar tap = 7 * word; tap < FIR_TAPS && tap < 7 * word + 7; tap++) begin : g_tap
-      logic [5:0] coefficient;
-
       always_ff @(posedge staged_clock) begin
         if (coef_rst) begin
-          coefficient <= '0;
+          staged_coefficients[6*tap +: 6] <= '0;
         end else begin
-          coefficient <= coef_memory_data[6*(tap%7) +: 6];
+          staged_coefficients[6*tap +: 6] <= coef_memory_data[6*(tap%7) +: 6];
         end
       end
-
-      assign staged_coefficients[6*tap +: 6] = coefficient;
     end
   end
 

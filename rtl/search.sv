@@ -175,8 +175,6 @@ module search (
   logic        capture_take;
   logic        capture_write;
   logic [63:0] capture_word;
-  logic [31:0] capture_even;
-  logic [31:0] capture_odd;
   logic        even_take;
   logic        even_sample_clock;
   logic        odd_sample_clock;
@@ -200,14 +198,12 @@ module search (
   );
 
   always_ff @(posedge even_sample_clock) begin
-    capture_even <= {z_i, z_q};
+    capture_word[31:0] <= {z_i, z_q};
   end
 
   always_ff @(posedge odd_sample_clock) begin
-    capture_odd <= {z_i, z_q};
+    capture_word[63:32] <= {z_i, z_q};
   end
-
-  assign capture_word = {capture_odd, capture_even};
 
   // slot pipeline
   logic             issue_valid;
