@@ -459,7 +459,7 @@ Bit counts are those of the RTL at 69 taps, and C is 0 or 1.
 A gate is open at every edge at which a register of its bank takes a new value in release 1.1, and closed only where every register of the bank holds.
 Where a register had an enable in release 1.1, its gate takes that enable together with the bank's resets, and the register behind the gate loads at every edge that reaches it.
 The search's sequencer keeps its own conditions behind a gate that is open through a search.
-Where a bank loaded on every edge, its gate is open at every edge at which its input can differ from its content, as described below the table.
+A bank that loaded on every edge in release 1.1 has no gate, as the end of this section explains.
 
 .. list-table::
    :header-rows: 1
@@ -489,18 +489,6 @@ Where a bank loaded on every edge, its gate is open at every edge at which its i
      - 32
      - an odd z sample taken in the capture
      - ``capture_write``
-   * - ``u_search.u_gate_datapath``
-     - bb
-     - ``pipe_valid``, ``pipe_stage``, ``pipe_word``, ``bank_addr``, ``write_capture``, ``write_swap``, ``last_sum``, ``last_product``, ``last_combine``, and every register of ``u_butterfly0`` and ``u_butterfly1``
-     - 883
-     - reset, a launch, a search in progress, and nine cycles after a search or reset
-     - ``active``
-   * - ``u_search.u_peak.u_gate_peak``
-     - bb
-     - ``pair0_q``, ``pair1_q``, ``pair_valid_q``, ``pair_last_q``, ``slot_q``, ``slot_valid_q``, ``slot_last_q``, ``result_valid``
-     - 134
-     - as the datapath
-     - ``active``
    * - ``u_search.u_peak.u_gate_best``
      - bb
      - ``best_q``
@@ -543,18 +531,6 @@ Where a bank loaded on every edge, its gate is open at every edge at which its i
      - 40
      - the last sample of a window
      - ``dump_enable = v_valid && window_end``
-   * - ``u_pilot_loop.u_gate_terms``
-     - bb
-     - ``error``, ``power_i``, ``power_q``
-     - 81
-     - the edge after a dump load
-     - ``dump_taken``, a register of ``dump_enable``
-   * - ``u_pilot_loop.u_gate_power``
-     - bb
-     - ``power``
-     - 32
-     - the edge after a load of the terms
-     - ``power_taken``, a register of ``dump_taken``
    * - ``u_pilot_loop.u_gate_integrator``
      - bb
      - ``integrator``
@@ -640,19 +616,13 @@ Where a bank loaded on every edge, its gate is open at every edge at which its i
      - reset, ``soft_rst_bb``, or a miss below the count's limit
      - ``reset | soft_rst_bb | (search_miss & (search_misses != 16'hFFFF))``
 
-There are 73 gates: 7 macro gates and 52 register gates on ``clk_bb``, and 2 macro gates and 12 register gates on ``clk_core``.
-They clock 3,236 bits on ``clk_bb`` and 1,368 on ``clk_core``, 4,604 in all.
-Synthesis removes ``dump_i[3:0]``, which nothing reads, in both releases, so the netlist has 4,600 gated registers.
+There are 69 gates: 7 macro gates and 48 register gates on ``clk_bb``, and 2 macro gates and 12 register gates on ``clk_core``.
+They clock 2,106 bits on ``clk_bb`` and 1,368 on ``clk_core``, 3,474 in all.
+Synthesis removes ``dump_i[3:0]``, which nothing reads, in both releases, so the netlist has 3,470 gated registers.
 
-The search's datapath and peak picker load on every edge in release 1.1.
-Their gate is open in reset, at a launch, through a search, and for nine cycles after a search or a reset, counted by ``settle_count``.
-Nine is the depth of their longest chain of such registers, from ``stage`` through the six ``pipe_stage`` registers and two peak stages to ``result_valid``, and the chains through the butterflies are eight deep.
-Outside these cycles their inputs are constant and every stage already holds what it would load.
-The butterfly stages that follow ``rd_out`` were unknown outside a search in the 1.1 model and keep their last values in 1.2.
-
-The error and power terms of the pilot loop also load on every edge in release 1.1, from the dump.
-They can change only at the edge after a dump load, so their gate takes a plain register of the dump's load condition.
-``dump_valid`` cannot stand in for it, because a reset clears ``dump_valid`` at an edge at which the dump still loads.
+The search's datapath and peak picker, and the pilot loop's error and power terms, load on every edge in release 1.1, though their inputs stand still outside a search or between dumps.
+A gate on them would leave them holding values that release 1.1 does not hold (the butterfly stages that follow ``rd_out`` most of all), so that the release could no longer be proved equal to release 1.1 register by register.
+They stay on the free clock, and the power that they draw in the sustained workload is left as it is.
 
 Banks left on the free clock
 ----------------------------
@@ -685,8 +655,12 @@ Banks left on the free clock
      - fewer than 8 bits each
    * - ``u_search``: ``twiddle_ce``, ``twiddle_we``, ``twiddle_addr``, ``bank_ce``, ``bank_we``
      - the registers that the macro gates take as enables, kept as in release 1.1
-   * - ``u_search``: ``twiddle_ready``, ``done``, ``settle_count``
-     - 4 bits or fewer, and ``settle_count`` makes the datapath's enable
+   * - ``u_search``: ``pipe_valid``, ``pipe_stage``, ``pipe_word``, ``bank_addr``, ``write_capture``, ``write_swap``, ``last_sum``, ``last_product``, ``last_combine``, both butterflies, and the peak picker's pair and slot stages and ``result_valid``
+     - load on every edge, 1,017 bits
+   * - ``u_pilot_loop``: ``error``, ``power_i``, ``power_q``, ``power``
+     - load on every edge from the dump, 113 bits
+   * - ``u_search``: ``twiddle_ready``, ``done``
+     - single bits
    * - ``u_axi_regs``: ``aw_address``, ``w_data``, ``w_strb``, ``ar_address``
      - load on handshakes decided from the AXI pins in the same cycle, and only the coefficient SRAM gate, which must, takes an enable from the pins
    * - ``u_axi_regs``: ``rdata_q``, ``bvalid_q``, ``bresp_q``, ``rvalid_q``, ``rresp_q``

@@ -264,26 +264,11 @@ module pilot_loop (
   logic signed [15:0] scaled_i;
   logic signed [15:0] scaled_q;
   logic               error_valid;
-  logic               dump_taken;
-  logic               terms_clock;
 
   assign scaled_i = 16'(dump_i >>> 4);
   assign scaled_q = 16'(dump_q >>> 4);
 
-  // these follow the dump one edge later, so they load only after it loaded; dump_valid
-  // cannot stand in, since a reset clears it at an edge where the dump still loads
   always_ff @(posedge clk) begin
-    dump_taken <= dump_enable;
-  end
-
-  clock_gate u_gate_terms (
-    .clock       (clk),
-    .enable      (dump_taken),
-    .test_enable (scan_en),
-    .gated_clock (terms_clock)
-  );
-
-  always_ff @(posedge terms_clock) begin
     error <= dump_i[19] ? -21'(dump_q) : 21'(dump_q);
     power_i <= 30'(scaled_i * scaled_i);
     power_q <= 30'(scaled_q * scaled_q);
@@ -361,21 +346,8 @@ module pilot_loop (
   logic [31:0] power;
   logic        power_valid;
   logic [7:0]  low_count;
-  logic        power_taken;
-  logic        power_clock;
 
   always_ff @(posedge clk) begin
-    power_taken <= dump_taken;
-  end
-
-  clock_gate u_gate_power (
-    .clock       (clk),
-    .enable      (power_taken),
-    .test_enable (scan_en),
-    .gated_clock (power_clock)
-  );
-
-  always_ff @(posedge power_clock) begin
     power <= 32'(power_i) + 32'(power_q);
   end
 

@@ -143,34 +143,6 @@ module search (
 
   assign busy = state != IDLE;
 
-  // datapath activity
-  // the free-running stages of the datapath and the peak picker are clocked through a
-  // search and for SETTLE_CYCLES after it or a reset. That is the depth of their longest
-  // chain, from the sequencer to result_valid, so each stage then holds what it would load.
-  localparam int SETTLE_CYCLES = 9;
-
-  logic [3:0] settle_count;
-  logic       active;
-
-  always_ff @(posedge clk) begin
-    if (rst || busy) begin
-      settle_count <= 4'(SETTLE_CYCLES);
-    end else if (settle_count != 4'd0) begin
-      settle_count <= settle_count - 4'd1;
-    end
-  end
-
-  assign active = rst || busy || launch || settle_count != 4'd0;
-
-  logic datapath_clock;
-
-  clock_gate u_gate_datapath (
-    .clock       (clk),
-    .enable      (active),
-    .test_enable (scan_en),
-    .gated_clock (datapath_clock)
-  );
-
   // capture
   logic        capture_take;
   logic        capture_write;
@@ -213,7 +185,7 @@ module search (
 
   assign issue_valid = (state == TRANSFORM) && !stage_cycle[8];
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       pipe_valid <= '0;
     end else begin
@@ -223,7 +195,7 @@ module search (
 
   // the word pair of slot t is t rotated right by one bit, so that even
   // slots take words 0..127 and odd slots words 128..255
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge clk) begin
     pipe_stage[1] <= stage;
     pipe_word[1] <= {stage_cycle[0], stage_cycle[7:1]};
     for (int i = 2; i <= DEPTH; i++) begin
@@ -357,7 +329,7 @@ module search (
       end
     end
 
-    always_ff @(posedge datapath_clock) begin
+    always_ff @(posedge clk) begin
       if (capture_hit) begin
         bank_addr[b] <= capture_count[9:2];
       end else if (write_hit) begin
@@ -442,7 +414,7 @@ module search (
   logic [63:0] write_low;
   logic [63:0] write_high;
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge clk) begin
     write_capture <= capture_write;
     write_swap <= write_word[7];
   end
@@ -478,7 +450,7 @@ module search (
   logic last_product;
   logic last_combine;
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge clk) begin
     last_sum <= (pipe_stage[2] == 4'(STAGES - 1));
     last_product <= last_sum;
     last_combine <= last_product;
@@ -491,7 +463,7 @@ module search (
   logic [31:0] power3;
 
   fft_butterfly u_butterfly0 (
-    .clk          (datapath_clock),
+    .clk          (clk),
     .a            (word_a[31:0]),
     .b            (word_b[31:0]),
     .last_sum     (last_sum),
@@ -504,7 +476,7 @@ module search (
   );
 
   fft_butterfly u_butterfly1 (
-    .clk          (datapath_clock),
+    .clk          (clk),
     .a            (word_a[63:32]),
     .b            (word_b[63:32]),
     .last_sum     (last_sum),
@@ -524,7 +496,6 @@ module search (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .active       (active),
     .clear        (launch),
     .in_valid     (pipe_valid[DEPTH] && pipe_stage[DEPTH] == 4'(STAGES - 1)),
     .in_last      (pipe_word[DEPTH] == 8'd255),

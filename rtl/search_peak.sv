@@ -2,7 +2,6 @@ module search_peak (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
-  input  logic        active,
   input  logic        clear,
   input  logic        in_valid,
   input  logic        in_last,
@@ -48,28 +47,18 @@ module search_peak (
   assign key2 = {range2, power2, ~{2'b01, low_bin}};
   assign key3 = {1'b1, power3, ~{2'b11, low_bin}};
 
-  // the stages run while the search's datapath is active
-  logic peak_clock;
-
-  clock_gate u_gate_peak (
-    .clock       (clk),
-    .enable      (active),
-    .test_enable (scan_en),
-    .gated_clock (peak_clock)
-  );
-
   // pairs
   logic [KEY_BITS-1:0] pair0_q;
   logic [KEY_BITS-1:0] pair1_q;
   logic                pair_valid_q;
   logic                pair_last_q;
 
-  always_ff @(posedge peak_clock) begin
+  always_ff @(posedge clk) begin
     pair0_q <= larger(key0, key1);
     pair1_q <= larger(key2, key3);
   end
 
-  always_ff @(posedge peak_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       pair_valid_q <= 1'b0;
       pair_last_q <= 1'b0;
@@ -84,11 +73,11 @@ module search_peak (
   logic                slot_valid_q;
   logic                slot_last_q;
 
-  always_ff @(posedge peak_clock) begin
+  always_ff @(posedge clk) begin
     slot_q <= larger(pair0_q, pair1_q);
   end
 
-  always_ff @(posedge peak_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid_q <= 1'b0;
       slot_last_q <= 1'b0;
@@ -120,7 +109,7 @@ module search_peak (
     end
   end
 
-  always_ff @(posedge peak_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       result_valid <= 1'b0;
     end else begin
