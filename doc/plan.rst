@@ -687,6 +687,29 @@ A gated register and an ungated register of the same domain share each edge.
 A gated register that reads an ungated register which changes at that edge takes the old value, as in silicon, where the gated clock arrives within the skew limit of its domain and hold is met.
 The kit cell's model gives the same in RTL simulation, because its gated clock rises in the same time step as its source, before any register updated by that edge changes, and gate-level simulation must give it too.
 
+Power estimate
+--------------
+
+The estimate below was made from the baseline layout of release 1.1 (run r11, 71.28 mW on the sustained workload) before the first layout with gates.
+The sustained workload runs no search and no set load after its start, keeps the loop off, and runs both FIR engines at 69 taps.
+An SRAM's Liberty charges 1.345 pJ at each clock edge, rising and falling, and a register that holds costs about 0.74 uW on ``clk_bb`` and 1.5 uW on ``clk_core`` in r11, almost all of it at its clock pin.
+The 27 mW that sign-off assumes for the nine SRAMs does not move.
+
+========================================  ==========  ======================================================
+saving                                    estimate    basis
+========================================  ==========  ======================================================
+five search SRAMs                         8.2 mW      1.65 mW each in r11, no access in the workload
+two coefficient SRAMs                     3.2 mW      1.65 mW each, accessed only in the set loads at the start
+two history SRAMs                         3.0 mW      3.32 mW each, accessed in 11 of 20 core cycles
+registers on ``clk_bb``                   1.4 mW      2,106 gated bits, about nine in ten idle
+registers on ``clk_core``                 1.7 mW      830 coefficient bits idle, 356 hold bits idle half the time, 182 others mostly idle
+clock tree below closed gates             0.8 mW      4.27 mW of tree for 10,600 sinks in r11, about a fifth behind closed gates
+69 gate cells and their enables           -0.2 mW     about 3 uW each
+total                                     18.1 mW     about 53 mW against the goal of 57.2 mW
+========================================  ==========  ======================================================
+
+Hold buffers on the SRAM inputs draw little in r11 (0.21 mW for all 5,371 hold buffers of the design), so a lead of an SRAM's clock saves area and routing rather than power.
+
 Resets and the datapath start
 =============================
 
