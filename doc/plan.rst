@@ -690,7 +690,7 @@ The kit cell's model gives the same in RTL simulation, because its gated clock r
 Power estimate
 --------------
 
-The estimate below was made from the baseline layout of release 1.1 (run r11, 71.28 mW on the sustained workload) before the first layout with gates.
+The estimate below was made from the baseline layout of release 1.1 (run r11, 71.28 mW on the sustained workload) before any layout with gates was measured.
 The sustained workload runs no search and no set load after its start, keeps the loop off, and runs both FIR engines at 69 taps.
 An SRAM's Liberty charges 1.345 pJ at each clock edge, rising and falling, and a register that holds costs about 0.74 uW on ``clk_bb`` and 1.5 uW on ``clk_core`` in r11, almost all of it at its clock pin.
 The 27 mW that sign-off assumes for the nine SRAMs does not move.
