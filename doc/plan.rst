@@ -392,7 +392,7 @@ Clock gating
 
 The nine SRAM macros and the register banks that load rarely take their clock through clock gates, so that they see no edge while they are idle.
 The function is that of release 1.1 cycle for cycle, with the same ports in the same order.
-Every register takes the value that it took in release 1.1 at every edge, and no path gains or loses a cycle.
+Every register loads under the same conditions and at the same edges as in release 1.1, every port carries the same values, and no path gains or loses a cycle.
 
 Each gate is an instance of ``clock_gate``, named ``u_gate_<bank>`` and placed in the module of the macro or bank that it clocks.
 It holds one kit cell, ``ICGx2_ASAP7_75t_L`` (instance ``u_cell``).
@@ -450,7 +450,7 @@ A macro's gate takes exactly the decode that release 1.1 drives to the macro's `
 ``write_now`` is formed from the toggle captured at the edge before the write (``history_toggle_q``), which an enable registered a cycle earlier could not see.
 
 A macro behind a closed gate sees no edge, so ``rd_out`` keeps the word of its last access.
-The 1.1 model made ``rd_out`` unknown after an idle edge, and the design reads ``rd_out`` only in the cycle after a read in both releases.
+The 1.1 model made ``rd_out`` unknown after an edge with ``ce_in`` low, so in simulation the butterfly stages of the search, which load from ``rd_out`` on every edge, hold unknown values outside a search in release 1.1 and the last word's results in release 1.2. Their values are used only in the cycles that follow a read, in both releases.
 
 Register gates
 --------------
@@ -692,7 +692,7 @@ Power estimate
 
 The estimate below was made from the baseline layout of release 1.1 (run r11, 71.28 mW on the sustained workload) before any layout with gates was measured.
 The sustained workload runs no search and no set load after its start, keeps the loop off, and runs both FIR engines at 69 taps.
-An SRAM's Liberty charges 1.345 pJ at each clock edge, rising and falling, and a register that holds costs about 0.74 uW on ``clk_bb`` and 1.5 uW on ``clk_core`` in r11, almost all of it at its clock pin.
+An SRAM's Liberty charges 1.345 pJ at each clock edge, rising and falling, and a register that holds costs about 0.74 uW on ``clk_bb`` in r11 (``u_axi_regs`` and ``u_search``), almost all of it at its clock pin, and is taken at twice that, 1.5 uW, on ``clk_core``.
 The 27 mW that sign-off assumes for the nine SRAMs does not move.
 
 ========================================  ==========  ======================================================
@@ -705,7 +705,7 @@ registers on ``clk_bb``                   1.4 mW      2,106 gated bits, about ni
 registers on ``clk_core``                 1.7 mW      830 coefficient bits idle, 356 hold bits idle half the time, 182 others mostly idle
 clock tree below closed gates             0.8 mW      4.27 mW of tree for 10,600 sinks in r11, about a fifth behind closed gates
 69 gate cells and their enables           -0.2 mW     about 3 uW each
-total                                     18.1 mW     about 53 mW against the goal of 57.2 mW
+total                                     18.1 mW     about 53 mW against the goal of 57.2 mW, 20% below release 1.1's 71.5 mW in run r10
 ========================================  ==========  ======================================================
 
 Hold buffers on the SRAM inputs draw little in r11 (0.21 mW for all 5,371 hold buffers of the design), so a lead of an SRAM's clock saves area and routing rather than power.
@@ -720,7 +720,7 @@ The dividers reset to 0, so the divided clocks stop low while ``rst_n`` is low.
 In test mode the synchronizer outputs are taken from ``rst_n`` directly.
 The edge-by-edge release after the pin reset is given in *Copper-DFE ports and registers*, section Resets.
 
-Every functional register has a synchronous reset, so that it can become a scan register.
+No functional register has an asynchronous reset, so that every one can become a scan register. Registers that hold only data, such as capture words, operands, pipeline stages and results, have no reset, and the control registers have a synchronous one.
 The AXI slave, the registers, the coefficient store and the dividers are reset only by the pin, so software can always clear a soft reset.
 The datapath resets are synchronous and active high::
 
