@@ -1,6 +1,7 @@
 module pilot_loop (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // control registers, window 1 to 16 and loss_count 1 to 255 as the register block maps them
   input  logic               track_enable,
@@ -117,10 +118,17 @@ module pilot_loop (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handover) begin
-      coarse_word <= if_word + {{2{search_bin[9]}}, search_bin, 12'd0};
-    end
+  logic coarse_clock;
+
+  clock_gate u_gate_coarse (
+    .clock       (clk),
+    .enable      (handover),
+    .test_enable (scan_en),
+    .gated_clock (coarse_clock)
+  );
+
+  always_ff @(posedge coarse_clock) begin
+    coarse_word <= if_word + {{2{search_bin[9]}}, search_bin, 12'd0};
   end
 
   // pilot nco, phase follows the samples entering
@@ -210,10 +218,13 @@ module pilot_loop (
   logic signed [19:0] dump_q;
   logic               dump_valid;
   logic               window_end;
+  logic               dump_enable;
+  logic               dump_clock;
 
   assign next_i = (window_count == 5'd0 ? 20'sd0 : integral_i) + 20'(v_i);
   assign next_q = (window_count == 5'd0 ? 20'sd0 : integral_q) + 20'(v_q);
   assign window_end = window_count + 5'd1 >= window;
+  assign dump_enable = v_valid && window_end;
 
   always_ff @(posedge clk) begin
     if (rst || handover) begin
@@ -232,10 +243,18 @@ module pilot_loop (
       integral_i <= next_i;
       integral_q <= next_q;
     end
-    if (v_valid && window_end) begin
-      dump_i <= next_i;
-      dump_q <= next_q;
-    end
+  end
+
+  clock_gate u_gate_dump (
+    .clock       (clk),
+    .enable      (dump_enable),
+    .test_enable (scan_en),
+    .gated_clock (dump_clock)
+  );
+
+  always_ff @(posedge dump_clock) begin
+    dump_i <= next_i;
+    dump_q <= next_q;
   end
 
   // phase error and power terms
@@ -262,20 +281,28 @@ module pilot_loop (
   logic               filter_valid;
   logic signed [33:0] word_sum;
   logic               sum_valid;
+  logic               integrator_enable;
+  logic               integrator_clock;
 
   assign integrator_sum = 33'(integrator) + 33'(error);
+  assign integrator_enable = rst || handover || error_valid;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_integrator (
+    .clock       (clk),
+    .enable      (integrator_enable),
+    .test_enable (scan_en),
+    .gated_clock (integrator_clock)
+  );
+
+  always_ff @(posedge integrator_clock) begin
     if (rst || handover) begin
       integrator <= '0;
-    end else if (error_valid) begin
-      if (integrator_sum > 33'sh0_7fff_ffff) begin
-        integrator <= 32'sh7fff_ffff;
-      end else if (integrator_sum < -33'sh0_8000_0000) begin
-        integrator <= -32'sh8000_0000;
-      end else begin
-        integrator <= 32'(integrator_sum);
-      end
+    end else if (integrator_sum > 33'sh0_7fff_ffff) begin
+      integrator <= 32'sh7fff_ffff;
+    end else if (integrator_sum < -33'sh0_8000_0000) begin
+      integrator <= -32'sh8000_0000;
+    end else begin
+      integrator <= 32'(integrator_sum);
     end
   end
 

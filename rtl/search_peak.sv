@@ -1,6 +1,7 @@
 module search_peak (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        in_valid,
   input  logic        in_last,
@@ -88,11 +89,22 @@ module search_peak (
 
   // running best
   logic [KEY_BITS-1:0] best_q;
+  logic                best_enable;
+  logic                best_clock;
 
-  always_ff @(posedge clk) begin
+  assign best_enable = rst || clear || slot_valid_q;
+
+  clock_gate u_gate_best (
+    .clock       (clk),
+    .enable      (best_enable),
+    .test_enable (scan_en),
+    .gated_clock (best_clock)
+  );
+
+  always_ff @(posedge best_clock) begin
     if (rst || clear) begin
       best_q <= '0;
-    end else if (slot_valid_q) begin
+    end else begin
       best_q <= larger(best_q, slot_q);
     end
   end
