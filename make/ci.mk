@@ -158,3 +158,11 @@ equivalence: $(BUILD_DIR)/6_scan_stitch.v $(BUILD_DIR)/1_synth_stages/ladder.txt
 
 equivalence_bad: $(BUILD_DIR)/6_scan_stitch.v $(BUILD_DIR)/1_synth_stages/ladder.txt
 	$(EQUIVALENCE_ENV) tests/equivalence_bad.sh $< $(BUILD_DIR)/equivalence_bad
+
+# release 1.1's RTL, the golden design of the RTL equivalence proof, written anew from git
+GOLDEN_RTL_LIST = ref/release_1.1/files.txt
+
+.PHONY: golden_rtl
+
+golden_rtl:
+	scripts/golden_rtl.sh
