@@ -4,9 +4,9 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = tb/pending
-CI_SOURCE_STEPS = signoff_lock bench model_check unit loop_latency xprop
+CI_SOURCE_STEPS = signoff_lock bench model_check unit loop_latency xprop rtl_equivalence
 CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
-CI_OWN_STEPS = model_check unit loop_latency xprop place_checks check_floorplan equivalence
+CI_OWN_STEPS = model_check unit loop_latency xprop rtl_equivalence place_checks check_floorplan equivalence
 
 UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_TAPS = 57 65 69
@@ -159,10 +159,21 @@ equivalence: $(BUILD_DIR)/6_scan_stitch.v $(BUILD_DIR)/1_synth_stages/ladder.txt
 equivalence_bad: $(BUILD_DIR)/6_scan_stitch.v $(BUILD_DIR)/1_synth_stages/ladder.txt
 	$(EQUIVALENCE_ENV) tests/equivalence_bad.sh $< $(BUILD_DIR)/equivalence_bad
 
-# release 1.1's RTL, the golden design of the RTL equivalence proof, written anew from git
+# the RTL against release 1.1's, register by register, with the clock gates read as enables;
+# golden_rtl writes release 1.1's copy anew from git
 GOLDEN_RTL_LIST = ref/release_1.1/files.txt
+GOLDEN_RTL_FILES = $(shell grep -v '^\#' $(GOLDEN_RTL_LIST))
+RTL_EQUIVALENCE_THREADS = 3
+RTL_EQUIVALENCE_ENV = GOLDEN_FILES="$(GOLDEN_RTL_FILES)" CANDIDATE_FILES="$(RTL_FILES)" SYNTH="$(SYNTH)" \
+	EQUIV="$(EQUIV)" EQUIV_THREADS=$(RTL_EQUIVALENCE_THREADS)
 
-.PHONY: golden_rtl
+.PHONY: golden_rtl rtl_equivalence rtl_equivalence_bad
 
 golden_rtl:
 	scripts/golden_rtl.sh
+
+rtl_equivalence:
+	@$(RTL_EQUIVALENCE_ENV) tools/rtl_equivalence.sh $(BUILD_DIR)/rtl_equivalence
+
+rtl_equivalence_bad:
+	@$(RTL_EQUIVALENCE_ENV) tests/rtl_equivalence_bad.sh $(BUILD_DIR)/rtl_equivalence_bad
