@@ -87,14 +87,15 @@ done
 # as a signal, so a gated macro is rewritten: its clock pin takes the gate's input clock, and
 # ce_in takes ce_in and the gate's enable (ENA or SE). This takes an edge with ce_in low to
 # change nothing that the design reads, where the bench's macro models make rd_out unknown.
-# The gate before the pin stays, unread.
+# The gate before the pin stays, unread. Both designs are written anew this way, and their
+# flip-flops renamed.
 for design in golden candidate; do
-  python3 - "$work/in/$design.raw.gates.v" "$work/in/$design.gates.v" "$top" "$macros" > "$work/$design.macro_gates.txt" <<'EOF' \
-    || fail macro_gates "the macro clock gates of the $design could not be read as enables"
+  python3 - "$work/in/$design.raw.gates.v" "$work/in/$design.gates.v" "$macros" > "$work/$design.macro_gates.txt" <<'EOF' \
+    || fail gate_level_copy "the $design gates could not be prepared for the comparison of the releases"
 import re
 import sys
 
-source, target, top, macros = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4].split()
+source, target, macros = sys.argv[1], sys.argv[2], sys.argv[3].split()
 text = open(source).read()
 pin = re.compile(r"\.(\w+)\(([^()]*)\)")
 
@@ -108,48 +109,62 @@ def connections(body):
     return found
 
 
-gates = {}
-for match in re.finditer(r"^  (ICG\w+) +(\S+) +\((.*?)\n  \);\n", text, re.M | re.S):
-    pins = connections(match.group(3))
-    if not {"GCLK", "CLK", "ENA", "SE"} <= pins.keys():
-        sys.exit("clock gate %s without the pins GCLK, CLK, ENA and SE" % match.group(2))
-    gates[pins["GCLK"]] = pins
-
-wires = []
-logic = []
-
-def rewire(match):
-    cell, name, body = match.groups()
-    pins = connections(body)
-    gate = gates.get(pins.get("clk"))
-    if gate is None:
-        return match.group(0)
-    if "ce_in" not in pins:
-        sys.exit("gated macro %s without a ce_in pin" % name)
-    index = len(logic)
-    opened = "_macro_gate_open_%d_" % index
-    enable = "_macro_gate_ce_%d_" % index
-    wires.append("  wire %s;\n  wire %s;\n" % (opened, enable))
-    logic.append("  \\$_OR_  _macro_gate_or_%d_ (\n    .A(%s),\n    .B(%s),\n    .Y(%s)\n  );\n"
-                 "  \\$_AND_  _macro_gate_and_%d_ (\n    .A(%s),\n    .B(%s),\n    .Y(%s)\n  );\n"
-                 % (index, gate["ENA"], gate["SE"], opened, index, pins["ce_in"], opened, enable))
-    body = re.sub(r"\.clk\([^()]*\)", ".clk(%s)" % gate["CLK"], body, count=1)
-    body = re.sub(r"\.ce_in\([^()]*\)", ".ce_in(%s)" % enable, body, count=1)
-    print("%s %s" % (cell, name.lstrip("\\")))
-    return "  %s %s  (%s\n  );\n" % (cell, name, body)
-
 cells = "|".join(re.escape(macro) for macro in macros)
-text = re.sub(r"^  (%s) +(\S+) +\((.*?)\n  \);\n" % cells, rewire, text, flags=re.M | re.S)
 
-# the new wires are declared ahead of every use, the new gates at the end of the top module
-start = text.index("module %s(" % top)
-first_wire = text.index("\n  wire ", start) + 1
-text = text[:first_wire] + "".join(wires) + text[first_wire:]
-end = text.index("endmodule", start)
-text = text[:end] + "".join(logic) + text[end:]
+
+def rewrite(module):
+    # the gates and macros of one module of the text, which keeps repeated modules apart
+    name = re.match(r"module\s+([^\s(]+)", module).group(1)
+    gates = {}
+    for match in re.finditer(r"^  (ICG\w+) +(\S+) +\((.*?)\n  \);\n", module, re.M | re.S):
+        pins = connections(match.group(3))
+        if not {"GCLK", "CLK", "ENA", "SE"} <= pins.keys():
+            sys.exit("clock gate %s without the pins GCLK, CLK, ENA and SE" % match.group(2))
+        gates[pins["GCLK"]] = pins
+
+    wires = []
+    logic = []
+
+    def rewire(match):
+        cell, instance, body = match.groups()
+        pins = connections(body)
+        gate = gates.get(pins.get("clk"))
+        if gate is None:
+            return match.group(0)
+        if "ce_in" not in pins:
+            sys.exit("gated macro %s without a ce_in pin" % instance)
+        index = len(logic)
+        opened = "_macro_gate_open_%d_" % index
+        enable = "_macro_gate_ce_%d_" % index
+        wires.append("  wire %s;\n  wire %s;\n" % (opened, enable))
+        logic.append("  \\$_OR_  _macro_gate_or_%d_ (\n    .A(%s),\n    .B(%s),\n    .Y(%s)\n  );\n"
+                     "  \\$_AND_  _macro_gate_and_%d_ (\n    .A(%s),\n    .B(%s),\n    .Y(%s)\n  );\n"
+                     % (index, gate["ENA"], gate["SE"], opened, index, pins["ce_in"], opened, enable))
+        body = re.sub(r"\.clk\([^()]*\)", ".clk(%s)" % gate["CLK"], body, count=1)
+        body = re.sub(r"\.ce_in\([^()]*\)", ".ce_in(%s)" % enable, body, count=1)
+        print("%s: %s %s" % (name, cell, instance.lstrip("\\")))
+        return "  %s %s  (%s\n  );\n" % (cell, instance, body)
+
+    module = re.sub(r"^  (%s) +(\S+) +\((.*?)\n  \);\n" % cells, rewire, module, flags=re.M | re.S)
+    if not logic:
+        return module
+
+    # the new wires are declared ahead of every use, the new gates at the end
+    first_wire = module.index("\n  wire ") + 1
+    module = module[:first_wire] + "".join(wires) + module[first_wire:]
+    end = module.rindex("endmodule")
+    return module[:end] + "".join(logic) + module[end:]
+
+
+parts = re.split(r"(?m)^(?=module )", text)
+text = "".join(rewrite(part) if part.startswith("module ") else part for part in parts)
+
+# a flip-flop is named by its register and its kind of cell, and a gated register loses its
+# enable pin, so the kind goes from the name and registers pair by their names alone
+text = re.sub(r"^(  \\\$_\w+_  \\?\S+)\$_\w+_ ", r"\1$reg ", text, flags=re.M)
 open(target, "w").write(text)
 EOF
-  echo "NOTE $design: $(grep -c . "$work/$design.macro_gates.txt" || true) gated macros read as enables of ce_in"
+  echo "NOTE $design: $(grep -c . "$work/$design.macro_gates.txt" || true) gated macro instances of the gate-level text read as enables of ce_in"
 done
 
 # both clock ports tick, and the clocks reach the registers through the kit's and-or mux cells
