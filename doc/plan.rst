@@ -392,7 +392,7 @@ Clock gating
 
 The nine SRAM macros and the register banks that load rarely take their clock through clock gates, so that they see no edge while they are idle.
 The function is that of release 1.1 cycle for cycle, with the same ports in the same order.
-Every register takes the value that it took in release 1.1 at every edge, and no path gains or loses a cycle.
+Every register loads under the same conditions and at the same edges as in release 1.1, every port carries the same values, and no path gains or loses a cycle.
 
 Each gate is an instance of ``clock_gate``, named ``u_gate_<bank>`` and placed in the module of the macro or bank that it clocks.
 It holds one kit cell, ``ICGx2_ASAP7_75t_L`` (instance ``u_cell``).
@@ -450,7 +450,7 @@ A macro's gate takes exactly the decode that release 1.1 drives to the macro's `
 ``write_now`` is formed from the toggle captured at the edge before the write (``history_toggle_q``), which an enable registered a cycle earlier could not see.
 
 A macro behind a closed gate sees no edge, so ``rd_out`` keeps the word of its last access.
-The 1.1 model made ``rd_out`` unknown after an idle edge, and the design reads ``rd_out`` only in the cycle after a read in both releases.
+The 1.1 model made ``rd_out`` unknown after an edge with ``ce_in`` low, so in simulation the butterfly stages of the search, which load from ``rd_out`` on every edge, hold unknown values outside a search in release 1.1 and the last word's results in release 1.2. Their values are used only in the cycles that follow a read, in both releases.
 
 Register gates
 --------------
@@ -459,7 +459,7 @@ Bit counts are those of the RTL at 69 taps, and C is 0 or 1.
 A gate is open at every edge at which a register of its bank takes a new value in release 1.1, and closed only where every register of the bank holds.
 Where a register had an enable in release 1.1, its gate takes that enable together with the bank's resets, and the register behind the gate loads at every edge that reaches it.
 The search's sequencer keeps its own conditions behind a gate that is open through a search.
-Where a bank loaded on every edge, its gate is open at every edge at which its input can differ from its content, as described below the table.
+A bank that loaded on every edge in release 1.1 has no gate, as the end of this section explains.
 
 .. list-table::
    :header-rows: 1
@@ -489,18 +489,6 @@ Where a bank loaded on every edge, its gate is open at every edge at which its i
      - 32
      - an odd z sample taken in the capture
      - ``capture_write``
-   * - ``u_search.u_gate_datapath``
-     - bb
-     - ``pipe_valid``, ``pipe_stage``, ``pipe_word``, ``bank_addr``, ``write_capture``, ``write_swap``, ``last_sum``, ``last_product``, ``last_combine``, and every register of ``u_butterfly0`` and ``u_butterfly1``
-     - 883
-     - reset, a launch, a search in progress, and nine cycles after a search or reset
-     - ``active``
-   * - ``u_search.u_peak.u_gate_peak``
-     - bb
-     - ``pair0_q``, ``pair1_q``, ``pair_valid_q``, ``pair_last_q``, ``slot_q``, ``slot_valid_q``, ``slot_last_q``, ``result_valid``
-     - 134
-     - as the datapath
-     - ``active``
    * - ``u_search.u_peak.u_gate_best``
      - bb
      - ``best_q``
@@ -543,18 +531,6 @@ Where a bank loaded on every edge, its gate is open at every edge at which its i
      - 40
      - the last sample of a window
      - ``dump_enable = v_valid && window_end``
-   * - ``u_pilot_loop.u_gate_terms``
-     - bb
-     - ``error``, ``power_i``, ``power_q``
-     - 81
-     - the edge after a dump load
-     - ``dump_taken``, a register of ``dump_enable``
-   * - ``u_pilot_loop.u_gate_power``
-     - bb
-     - ``power``
-     - 32
-     - the edge after a load of the terms
-     - ``power_taken``, a register of ``dump_taken``
    * - ``u_pilot_loop.u_gate_integrator``
      - bb
      - ``integrator``
@@ -640,19 +616,13 @@ Where a bank loaded on every edge, its gate is open at every edge at which its i
      - reset, ``soft_rst_bb``, or a miss below the count's limit
      - ``reset | soft_rst_bb | (search_miss & (search_misses != 16'hFFFF))``
 
-There are 73 gates: 7 macro gates and 52 register gates on ``clk_bb``, and 2 macro gates and 12 register gates on ``clk_core``.
-They clock 3,236 bits on ``clk_bb`` and 1,368 on ``clk_core``, 4,604 in all.
-Synthesis removes ``dump_i[3:0]``, which nothing reads, in both releases, so the netlist has 4,600 gated registers.
+There are 69 gates: 7 macro gates and 48 register gates on ``clk_bb``, and 2 macro gates and 12 register gates on ``clk_core``.
+They clock 2,106 bits on ``clk_bb`` and 1,368 on ``clk_core``, 3,474 in all.
+Synthesis removes ``dump_i[3:0]``, which nothing reads, in both releases, so the netlist has 3,470 gated registers.
 
-The search's datapath and peak picker load on every edge in release 1.1.
-Their gate is open in reset, at a launch, through a search, and for nine cycles after a search or a reset, counted by ``settle_count``.
-Nine is the depth of their longest chain of such registers, from ``stage`` through the six ``pipe_stage`` registers and two peak stages to ``result_valid``, and the chains through the butterflies are eight deep.
-Outside these cycles their inputs are constant and every stage already holds what it would load.
-The butterfly stages that follow ``rd_out`` were unknown outside a search in the 1.1 model and keep their last values in 1.2.
-
-The error and power terms of the pilot loop also load on every edge in release 1.1, from the dump.
-They can change only at the edge after a dump load, so their gate takes a plain register of the dump's load condition.
-``dump_valid`` cannot stand in for it, because a reset clears ``dump_valid`` at an edge at which the dump still loads.
+The search's datapath and peak picker, and the pilot loop's error and power terms, load on every edge in release 1.1, though their inputs stand still outside a search or between dumps.
+A gate on them would leave them holding values that release 1.1 does not hold (the butterfly stages that follow ``rd_out`` most of all), so that the release could no longer be proved equal to release 1.1 register by register.
+They stay on the free clock, and the power that they draw in the sustained workload is left as it is.
 
 Banks left on the free clock
 ----------------------------
@@ -685,8 +655,12 @@ Banks left on the free clock
      - fewer than 8 bits each
    * - ``u_search``: ``twiddle_ce``, ``twiddle_we``, ``twiddle_addr``, ``bank_ce``, ``bank_we``
      - the registers that the macro gates take as enables, kept as in release 1.1
-   * - ``u_search``: ``twiddle_ready``, ``done``, ``settle_count``
-     - 4 bits or fewer, and ``settle_count`` makes the datapath's enable
+   * - ``u_search``: ``pipe_valid``, ``pipe_stage``, ``pipe_word``, ``bank_addr``, ``write_capture``, ``write_swap``, ``last_sum``, ``last_product``, ``last_combine``, both butterflies, and the peak picker's pair and slot stages and ``result_valid``
+     - load on every edge, 1,017 bits
+   * - ``u_pilot_loop``: ``error``, ``power_i``, ``power_q``, ``power``
+     - load on every edge from the dump, 113 bits
+   * - ``u_search``: ``twiddle_ready``, ``done``
+     - single bits
    * - ``u_axi_regs``: ``aw_address``, ``w_data``, ``w_strb``, ``ar_address``
      - load on handshakes decided from the AXI pins in the same cycle, and only the coefficient SRAM gate, which must, takes an enable from the pins
    * - ``u_axi_regs``: ``rdata_q``, ``bvalid_q``, ``bresp_q``, ``rvalid_q``, ``rresp_q``
@@ -713,6 +687,29 @@ A gated register and an ungated register of the same domain share each edge.
 A gated register that reads an ungated register which changes at that edge takes the old value, as in silicon, where the gated clock arrives within the skew limit of its domain and hold is met.
 The kit cell's model gives the same in RTL simulation, because its gated clock rises in the same time step as its source, before any register updated by that edge changes, and gate-level simulation must give it too.
 
+Power estimate
+--------------
+
+The estimate below was made from the baseline layout of release 1.1 (run r11, 71.28 mW on the sustained workload) before any layout with gates was measured.
+The sustained workload runs no search and no set load after its start, keeps the loop off, and runs both FIR engines at 69 taps.
+An SRAM's Liberty charges 1.345 pJ at each clock edge, rising and falling, and a register that holds costs about 0.74 uW on ``clk_bb`` in r11 (``u_axi_regs`` and ``u_search``), almost all of it at its clock pin, and is taken at twice that, 1.5 uW, on ``clk_core``.
+The 27 mW that sign-off assumes for the nine SRAMs does not move.
+
+========================================  ==========  ======================================================
+saving                                    estimate    basis
+========================================  ==========  ======================================================
+five search SRAMs                         8.2 mW      1.65 mW each in r11, no access in the workload
+two coefficient SRAMs                     3.2 mW      1.65 mW each, accessed only in the set loads at the start
+two history SRAMs                         3.0 mW      3.32 mW each, accessed in 11 of 20 core cycles
+registers on ``clk_bb``                   1.4 mW      2,106 gated bits, about nine in ten idle
+registers on ``clk_core``                 1.7 mW      830 coefficient bits idle, 356 hold bits idle half the time, 182 others mostly idle
+clock tree below closed gates             0.8 mW      4.27 mW of tree for 10,600 sinks in r11, about a fifth behind closed gates
+69 gate cells and their enables           -0.2 mW     about 3 uW each
+total                                     18.1 mW     about 53 mW against the goal of 57.2 mW, 20% below release 1.1's 71.5 mW in run r10
+========================================  ==========  ======================================================
+
+Hold buffers on the SRAM inputs draw little in r11 (0.21 mW for all 5,371 hold buffers of the design), so a lead of an SRAM's clock saves area and routing rather than power.
+
 Resets and the datapath start
 =============================
 
@@ -723,7 +720,7 @@ The dividers reset to 0, so the divided clocks stop low while ``rst_n`` is low.
 In test mode the synchronizer outputs are taken from ``rst_n`` directly.
 The edge-by-edge release after the pin reset is given in *Copper-DFE ports and registers*, section Resets.
 
-Every functional register has a synchronous reset, so that it can become a scan register.
+No functional register has an asynchronous reset, so that every one can become a scan register. Registers that hold only data, such as capture words, operands, pipeline stages and results, have no reset, and the control registers have a synchronous one.
 The AXI slave, the registers, the coefficient store and the dividers are reset only by the pin, so software can always clear a soft reset.
 The datapath resets are synchronous and active high::
 
