@@ -17,3 +17,7 @@ SIM_FLAGS ?= sim
 # equivalence
 EQUIV ?= eqcheck
 EQUIV_FLAGS ?=
+
+# a module run in two states, from random values and from all ones; the module's name follows
+SIM_TWO_STATE_RANDOM ?= --two-state=random:1 --two-state-module
+SIM_TWO_STATE_ONES ?= --two-state=1 --two-state-module
