@@ -4,9 +4,9 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = tb/pending
-CI_SOURCE_STEPS = signoff_lock bench model_check unit loop_latency xprop
+CI_SOURCE_STEPS = signoff_lock bench model_check unit clock_gate loop_latency xprop
 CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
-CI_OWN_STEPS = model_check unit loop_latency xprop place_checks check_floorplan equivalence
+CI_OWN_STEPS = model_check unit clock_gate loop_latency xprop place_checks check_floorplan equivalence
 
 UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_TAPS = 57 65 69
@@ -19,7 +19,7 @@ BENCH_ENV = SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(UNIT_DIR)
 $(shell mkdir -p $(BUILD_DIR))
 
 .PHONY: ci signoff_lock bench early model_check unit $(addprefix unit_,$(UNIT_BENCHES)) loop_latency \
-	xprop xprop_bad place_checks place_checks_bad equivalence equivalence_bad
+	clock_gate clock_gate_bad xprop xprop_bad place_checks place_checks_bad equivalence equivalence_bad
 
 # every step in order, with its time. A failed step does not stop the next ones, and one of the
 # project's own checks that the pending list names (a row whose key is the step) is a listed
@@ -109,6 +109,26 @@ unit:
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL unit benches:$$failed"; exit 1; fi; \
 	if [ -n "$$listed" ]; then echo "CHECKS OPEN unit benches failing and pending:$$listed"; exit 0; fi; \
 	echo "CHECKS PASS $(words $(UNIT_BENCHES)) unit benches"
+
+# an ungated register feeding a gated one at their shared edge, on the RTL and on a netlist of
+# it from the project's synthesis script
+CLOCK_GATE_DIR = $(BUILD_DIR)/clock_gate
+CLOCK_GATE_RTL = rtl/clock_gate.sv tb/unit/shared_edge.sv
+CLOCK_GATE_ENV = SIM="$(SIM) $(SIM_FLAGS)" SIM_TWO_STATE_RANDOM="$(SIM_TWO_STATE_RANDOM)" \
+	SIM_TWO_STATE_ONES="$(SIM_TWO_STATE_ONES)" VERILATOR_THREADS=$(THREADS)
+
+$(CLOCK_GATE_DIR)/shared_edge.v: $(CLOCK_GATE_RTL) tb/unit/shared_edge.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	@mkdir -p $(CLOCK_GATE_DIR)
+	SYNTH_TOP=shared_edge SYNTH_FILES="$(CLOCK_GATE_RTL)" SYNTH_INCLUDES= SYNTH_SDC=tb/unit/shared_edge.sdc \
+	SYNTH_SDC_DIR=tb/unit SYNTH_MACROS= SYNTH_THREADS=$(THREADS) SYNTH_DERATE=$(SYNTH_DERATE) SYNTH_NETLIST=$@ \
+	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) > $(CLOCK_GATE_DIR)/synth.log 2>&1 \
+	|| { tail -20 $(CLOCK_GATE_DIR)/synth.log; exit 1; }
+
+clock_gate: $(CLOCK_GATE_DIR)/shared_edge.v
+	@$(CLOCK_GATE_ENV) scripts/clock_gate_bench.sh $< $(CLOCK_GATE_DIR)/runs
+
+clock_gate_bad: $(CLOCK_GATE_DIR)/shared_edge.v
+	$(CLOCK_GATE_ENV) tests/clock_gate_bad.sh $<
 
 loop_latency:
 	SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) scripts/loop_latency.sh
