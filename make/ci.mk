@@ -4,9 +4,9 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = tb/pending
-CI_SOURCE_STEPS = signoff_lock bench model_check unit clock_gate loop_latency xprop
+CI_SOURCE_STEPS = signoff_lock bench model_check unit clock_gate loop_latency xprop gated_clocks
 CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
-CI_OWN_STEPS = model_check unit clock_gate loop_latency xprop place_checks check_floorplan equivalence
+CI_OWN_STEPS = model_check unit clock_gate loop_latency xprop gated_clocks place_checks check_floorplan equivalence
 
 UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_TAPS = 57 65 69
@@ -19,7 +19,7 @@ BENCH_ENV = SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(UNIT_DIR)
 $(shell mkdir -p $(BUILD_DIR))
 
 .PHONY: ci signoff_lock bench early model_check unit $(addprefix unit_,$(UNIT_BENCHES)) loop_latency \
-	clock_gate clock_gate_bad xprop xprop_bad place_checks place_checks_bad equivalence equivalence_bad
+	clock_gate clock_gate_bad xprop xprop_bad gated_clocks gated_clocks_bad place_checks place_checks_bad equivalence equivalence_bad
 
 # every step in order, with its time. A failed step does not stop the next ones, and one of the
 # project's own checks that the pending list names (a row whose key is the step) is a listed
@@ -142,6 +142,22 @@ xprop: $(UNIT_DIR)/cells.v
 
 xprop_bad: $(UNIT_DIR)/cells.v
 	$(BENCH_ENV) RTL_FILES="$(RTL_FILES)" BENCH_MODELS="$(BENCH_MODELS) $(UNIT_DIR)/cells.v" tests/xprop_bad.sh
+
+# four-state run of the top from the pin reset and through every soft reset: each clock gate's
+# gated clock and enable latch known at every edge, and the gates found equal to those listed from the RTL
+GATED_CLOCKS_DIR = $(BUILD_DIR)/gated_clocks
+
+$(GATED_CLOCKS_DIR)/gates.txt: $(DESIGN_JSON) $(RTL_FILES) scripts/gate_list.py
+	@mkdir -p $(GATED_CLOCKS_DIR)
+	python3 scripts/gate_list.py --design $(DESIGN_JSON) $@ $(RTL_FILES)
+
+gated_clocks: $(UNIT_DIR)/cells.v $(GATED_CLOCKS_DIR)/gates.txt
+	@$(BENCH_ENV) BENCH_LOG_DIR=$(GATED_CLOCKS_DIR) scripts/run_bench.sh gated_clocks '^GATED CLOCKS PASS$$' \
+		$(BENCH_SOURCES) tb/axi_lite_master.sv tb/xprop/gated_clock_tb.sv --top gated_clock_tb \
+		+gate_list=$(GATED_CLOCKS_DIR)/gates.txt
+
+gated_clocks_bad: $(UNIT_DIR)/cells.v
+	$(BENCH_ENV) RTL_FILES="$(RTL_FILES)" BENCH_MODELS="$(BENCH_MODELS) $(UNIT_DIR)/cells.v" tests/gated_clocks_bad.sh
 
 # the stitched placement against the constraints, macro rules and supplies
 place_checks: $(BUILD_DIR)/6_scan_stitch.odb
