@@ -6,7 +6,7 @@ FINAL_NETLIST ?= $(BUILD_DIR)/final.v
 
 CHECK_ENV = BUILD_DIR=$(BUILD_DIR) PNR="$(PNR)" PNR_FLAGS="$(PNR_FLAGS)" SIM="$(SIM) $(SIM_FLAGS)"
 
-.PHONY: check_floorplan check_floorplan_bad scan_shift scan_shift_bad targets targets_bad checks
+.PHONY: check_floorplan check_floorplan_bad scan_shift scan_shift_bad scan_shift_gates targets targets_bad checks
 
 # floorplan, keep-outs, pins, layers and chains of the stitched placement
 check_floorplan: $(BUILD_DIR)/6_scan_stitch.odb
@@ -23,6 +23,10 @@ scan_shift:
 
 scan_shift_bad:
 	$(CHECK_ENV) tests/scan_shift_bad.sh $(FINAL_NETLIST)
+
+# kit clock gates added to a copy of the netlist must open on scan_en, and block the shift without it
+scan_shift_gates:
+	$(CHECK_ENV) tests/scan_shift_gates.sh $(FINAL_NETLIST)
 
 # targets that sign-off does not measure, on the routed design and its extracted parasitics
 targets:
