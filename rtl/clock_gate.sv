@@ -5,6 +5,7 @@ module clock_gate (
   output logic gated_clock
 );
 
+  // the kit's latch-based gate, instantiated so that synthesis keeps it whole
   ICGx2_ASAP7_75t_L u_cell (
     .CLK(clock),
     .ENA(enable),
