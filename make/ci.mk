@@ -10,7 +10,8 @@ CI_OWN_STEPS = model_check unit loop_latency xprop place_checks check_floorplan 
 
 UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_TAPS = 57 65 69
-UNIT_BENCHES = search front_end $(foreach taps,$(UNIT_TAPS),carrier_t$(taps)) sram_model axi_regs clock_reset
+UNIT_BENCHES = search front_end $(foreach taps,$(UNIT_TAPS),carrier_t$(taps)) sram_model axi_regs clock_reset \
+	coef_first_read
 BENCH_MODELS = $(wildcard tb/models/*.v)
 BENCH_SOURCES = $(RTL_FILES) $(BENCH_MODELS) $(UNIT_DIR)/cells.v
 BENCH_ENV = SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(UNIT_DIR)
@@ -97,6 +98,10 @@ unit_axi_regs: $(UNIT_DIR)/cells.v
 unit_clock_reset: $(UNIT_DIR)/cells.v
 	@$(BENCH_ENV) scripts/run_bench.sh clock_reset '^clock_reset_tb PASS$$' $(BENCH_SOURCES) \
 		tb/unit/clock_reset_tb.sv --top clock_reset_tb
+
+unit_coef_first_read: $(UNIT_DIR)/cells.v
+	@$(BENCH_ENV) scripts/run_bench.sh coef_first_read '^coef_first_read_tb PASS$$' $(BENCH_SOURCES) \
+		tb/unit/coef_first_read_tb.sv --top coef_first_read_tb
 
 # every bench runs; one that fails fails the step unless the pending list names it (unit_NAME)
 unit:
