@@ -24,7 +24,8 @@ $(shell mkdir -p $(BUILD_DIR))
 
 # every step in order, with its time. A failed step does not stop the next ones, and one of the
 # project's own checks that the pending list names (a row whose key is the step) is a listed
-# miss; sign-off reads that list itself. The steps on the layout are not run where the flow failed.
+# miss, as is a step that passes with a CHECKS OPEN line; sign-off reads that list itself. The
+# steps on the layout are not run where the flow failed.
 ci:
 	@status=0; layout=1; : > $(BUILD_DIR)/ci_steps.txt; \
 	for step in $(CI_SOURCE_STEPS) scan_stitch $(CI_LAYOUT_STEPS); do \
@@ -33,7 +34,9 @@ ci:
 			result="not run"; status=1; \
 		else \
 			echo "ci: $$step"; \
-			if $(MAKE) --no-print-directory $$step; then result=passed; \
+			$(MAKE) --no-print-directory $$step > $(BUILD_DIR)/ci_$$step.log 2>&1; code=$$?; cat $(BUILD_DIR)/ci_$$step.log; \
+			if [ $$code -eq 0 ] && grep -q "^CHECKS OPEN" $(BUILD_DIR)/ci_$$step.log; then result=pending; \
+			elif [ $$code -eq 0 ]; then result=passed; \
 			elif echo " $(CI_OWN_STEPS) " | grep -q " $$step " && [ -f $(PENDING) ] \
 				&& grep -Eq "^$$step([[:space:]]|\$$)" $(PENDING); then result=pending; \
 			else result=FAILED; status=1; fi; \
