@@ -6,11 +6,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $env(SCAN_CHAINS)
 
-# a clock net by the cell or port that drives it
+# a clock net by the cell or port that drives it, looking through the clock gates, whose registers
+# shift with the rest of their domain
 proc clock_source {net} {
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
-        return [[$driver getInst] getName]
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [clock_source [[$inst findITerm CLK] getNet]]
+        }
+        return [$inst getName]
     }
     return [[lindex [$net getBTerms] 0] getName]
 }
@@ -78,7 +83,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach flop $flops {
         if {$previous eq ""} {
             set input [port_net $block "scan_in\[$chain\]"]
-        } elseif {[[$previous findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+        } elseif {[clock_source [[$previous findITerm CLK] getNet]] ne [clock_source [[$flop findITerm CLK] getNet]]} {
             set input [lockup_latch $previous $flop]
         } else {
             set input [[$previous findITerm QN] getNet]
