@@ -51,12 +51,13 @@ foreach port [all_outputs] {
 }
 puts "place: $inserted port buffers inserted by net, [llength $bare] ports without one $bare"
 
-# scan_en is held by case analysis in both modes, so the timer gives its buffer tree no slew and
-# repair would leave it; the case is lifted for the repair, with a margin for the extracted wires
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode are held by case analysis, so the timer gives their nets no slew and repair
+# would leave them; the cases are lifted for the repair, with a margin for the extracted wires.
+# Sign-off checks the slew on these nets all the same.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin $env(SLEW_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 
