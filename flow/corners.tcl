@@ -23,15 +23,15 @@ source $env(FLOW_DIR)/setup.tcl
 rename read_liberty {}
 rename read_liberty_file read_liberty
 
-# the shift constraints join as a second mode, with scenes shift_ss and shift_ff, so that
-# repairs also keep hold where the scan clock reaches every register through the muxes
+# the layout's shift constraints join as a second mode, with scenes shift_ss and shift_ff, so that
+# repairs also keep hold where the scan clock reaches every register through the muxes and gates
 proc add_shift_mode {} {
     set_mode shift
     foreach corner $::timing_corners {
         define_scene shift_$corner -mode shift -liberty [dict get $::corner_files $corner]
         dict set ::scene_modes shift_$corner shift
     }
-    read_sdc $::env(SHIFT_SDC)
+    read_sdc $::env(LAYOUT_SHIFT_SDC)
     set_propagated_clock [all_clocks]
     set_mode $::main_mode
 }

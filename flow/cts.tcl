@@ -54,27 +54,46 @@ set domain_nets [dict create \
     clk_bb [pin_net [clock_cell u_bb_mux] Y] \
     clk_out [pin_net [clock_cell u_out_mux] Y]]
 
-# the dividers and the SRAMs come off their clock nets while the trees are built, so that none
-# of them is balanced against the registers: the dividers go back on the root net ahead of the
-# core tree and the SRAMs on the register tree; the forwarded clock buffers are hung by hand
+proc domain_of_net {net} {
+    dict for {clock net_of_clock} $::domain_nets {
+        if {$net eq $net_of_clock} { return $clock }
+    }
+    return ""
+}
+
+# the dividers and the SRAMs' clock drivers come off their clock nets while the trees are built,
+# so that none of them is balanced against the registers: the dividers go back on the root net
+# ahead of the core tree and the SRAM drivers on the register tree; the forwarded clock buffers
+# are hung by hand. An SRAM's driver is its clock gate, or a leaf buffer of its own where it hangs
+# on the root net.
 set dividers [list [clock_cell u_div2] [clock_cell u_div4]]
 foreach divider $dividers {
     [$divider findITerm CLK] disconnect
 }
 set srams {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm clk]
     set net [$clock_pin getNet]
-    set domain ""
-    dict for {clock net_of_clock} $domain_nets {
-        if {$net eq $net_of_clock} { set domain $clock }
+    set domain [domain_of_net $net]
+    if {$domain ne ""} {
+        lappend srams [list $inst $domain {}]
+        $clock_pin disconnect
+        continue
     }
+    set gate [[$net getFirstOutput] getInst]
+    if {![is_clock_gate [$gate getMaster]] || [llength [$net getITerms]] != 2} {
+        error "SRAM [$inst getName] is clocked by [$net getName], neither a domain root nor a gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    set domain [domain_of_net [$gate_clock getNet]]
     if {$domain eq ""} {
-        error "SRAM [$inst getName] is clocked by [$net getName], no domain root"
+        error "the clock gate [$gate getName] of SRAM [$inst getName] is clocked by [[$gate_clock getNet] getName], no domain root"
     }
-    lappend srams [list $inst $domain]
-    $clock_pin disconnect
+    lappend srams [list $inst $domain $gate]
+    lappend macro_gates $gate
+    $gate_clock disconnect
 }
 set forwarded_clocks [list [clock_cell u_axi_aclk_buffer] clk_bb axi_aclk [clock_cell u_frm_clk_buffer] clk_out frm_clk]
 foreach {buffer domain port} $forwarded_clocks {
@@ -101,40 +120,6 @@ proc distance {iterm_a iterm_b} {
     expr {abs($xa - $xb) + abs($ya - $yb)}
 }
 
-# each SRAM gets a leaf buffer of its own beside the nearest leaf buffer of its domain's tree, at
-# the registers' depth; its 25 fF clock pin on a register leaf net would slow that net's edges
-# past the clock slew limit
-set sram_buffers 0
-foreach entry $srams {
-    lassign $entry sram domain
-    set clock_pin [$sram findITerm clk]
-    set best ""
-    set best_distance 1e30
-    foreach net [tree_nets [dict get $domain_nets $domain]] {
-        if {![has_registers $net]} continue
-        foreach iterm [$net getITerms] {
-            set gap [distance $clock_pin $iterm]
-            if {$gap < $best_distance} {
-                set best $net
-                set best_distance $gap
-            }
-        }
-    }
-    set leaf_buffer [[$best getFirstOutput] getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_[incr sram_buffers]]
-    set leaf [odb::dbNet_create $block clknet_sram_$sram_buffers]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $leaf
-    $clock_pin connect $leaf
-    lassign [$clock_pin getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "clock: %s on %s beside leaf net %s, %.1f um from its nearest pin" [$sram getName] $domain \
-        [$best getName] [expr {$best_distance / double($dbu)}]]
-}
-
 # dividers back on the core mux's net
 proc hang_dividers {} {
     foreach divider $::dividers {
@@ -147,8 +132,195 @@ proc hang_dividers {} {
 }
 hang_dividers
 
-# port budgets follow the tree from here on
 set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# a sample of at most CTS_SAMPLE_PINS of some pins, evenly spread over the list
+proc sample {pins} {
+    set step [expr {max(1, [llength $pins] / $::env(CTS_SAMPLE_PINS))}]
+    set picked {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend picked [lindex $pins $index]
+    }
+    return $picked
+}
+
+# mean arrival at some pins in each corner
+proc corner_means {pins domain} {
+    set means {}
+    foreach corner $::timing_corners {
+        dict set means $corner [lindex [arrival_spread $pins $domain $corner] 2]
+    }
+    return $means
+}
+
+# nets of a domain's ungated tree from a net up to the root, through the buffers that drive them
+proc tree_ancestors {net} {
+    set chain [list $net]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} break
+        lappend chain $net
+    }
+    return $chain
+}
+
+# a clock driver's input goes on the ungated tree net, with the master, that brings the mean
+# arrival at its sinks nearest a target offset from the domain's register mean at the slow corner.
+# The candidates are the nets nearest the driver and, when climbing, every net above them up to
+# the root, since the levels of the tree set the coarse steps and the nets of one level the fine
+# ones. A net high in the tree reaches far, and the wire to the driver delays all below it, so
+# each picosecond that the register mean grows counts CTS_GROWTH_WEIGHT times against a candidate.
+proc hang_driver {input masters sinks domain target climb trials} {
+    set inst [$input getInst]
+    set old [$input getNet]
+    set nearest {}
+    foreach net [tree_nets [dict get $::domain_nets $domain] 0] {
+        set gap 1e30
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $input} { set gap [expr {min($gap, [distance $input $iterm])}] }
+        }
+        lappend nearest [list $gap $net]
+    }
+    set candidates {}
+    if {$old ne "NULL"} {
+        dict set candidates [$old getName] $old
+    }
+    foreach item [lrange [lsort -real -index 0 $nearest] 0 $::env(CTS_TAP_NEAREST)-1] {
+        set nets [lindex $item 1]
+        if {$climb} {
+            set nets [tree_ancestors $nets]
+        }
+        foreach net $nets {
+            dict set candidates [$net getName] $net
+        }
+    }
+    set reference [dict get $::register_samples $domain]
+    set first [lindex $::timing_corners 0]
+    set sinks [sample $sinks]
+    if {$old eq "NULL"} {
+        set before [corner_means $reference $domain]
+    } else {
+        $input disconnect
+        estimate_parasitics -placement
+        set before [corner_means $reference $domain]
+    }
+    set best {}
+    set best_error 1e30
+    dict for {name net} $candidates {
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $net
+        foreach master $masters {
+            $inst swapMaster [$::db findMaster $master]
+            estimate_parasitics -placement
+            set means [corner_means $reference $domain]
+            set arrivals [corner_means $sinks $domain]
+            set offsets {}
+            foreach corner $::timing_corners {
+                set arrival [dict get $arrivals $corner]
+                dict set offsets $corner [expr {$arrival eq "" ? 1e30 : $arrival - [dict get $means $corner]}]
+            }
+            set growth [expr {max(0.0, [dict get $means $first] - [dict get $before $first])}]
+            set error [expr {abs([dict get $offsets $first] - $target) + $::env(CTS_GROWTH_WEIGHT) * $growth}]
+            puts $trials [format "%s %s %s error %.1f growth %.1f offsets%s" [$inst getName] $name $master \
+                $error $growth [offsets_text $offsets]]
+            if {$error < $best_error} {
+                set best [list $net $master $offsets $growth]
+                set best_error $error
+            }
+        }
+    }
+    lassign $best net master
+    $input disconnect
+    $input connect $net
+    $inst swapMaster [$::db findMaster $master]
+    return $best
+}
+
+proc offsets_text {offsets} {
+    set text ""
+    dict for {corner offset} $offsets {
+        append text [format " %s %+.1f" $corner $offset]
+    }
+    return $text
+}
+
+set register_samples {}
+dict for {domain pins} [domain_registers_all] {
+    dict set register_samples $domain [sample $pins]
+}
+set trials [open $env(BUILD_DIR)/8_cts.taps.txt w]
+
+# each SRAM's clock driver goes beside its clock pin, and on the tree net and in the size that
+# bring the SRAM nearest its planned lead on the register mean at the slow corner. A lead saves
+# hold cells on the SRAM's inputs and costs their setup; it is bounded by the skew limit over every
+# sink, and for an SRAM that ends port paths by the port skew bar. A driver of its own keeps the
+# 25 fF clock pin off the register leaf nets, whose edges it would slow past the clock slew limit.
+set port_srams [port_srams]
+set sram_buffers 0
+foreach entry $srams {
+    lassign $entry sram domain driver
+    set clock_pin [$sram findITerm clk]
+    lassign [$clock_pin getAvgXY] found x y
+    if {$driver eq ""} {
+        set driver [odb::dbInst_create $block [$db findMaster $env(CTS_SRAM_BUFFER)] clkbuf_sram_[incr sram_buffers]]
+        set leaf [odb::dbNet_create $block clknet_sram_$sram_buffers]
+        $leaf setSigType CLOCK
+        [$driver findITerm Y] connect $leaf
+        $clock_pin connect $leaf
+        set input [$driver findITerm A]
+        set masters [list $env(CTS_SRAM_BUFFER)]
+    } else {
+        set input [$driver findITerm CLK]
+        set masters $env(SRAM_GATE_CELLS)
+        [$clock_pin getNet] setSigType CLOCK
+    }
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+
+    set name [$sram getName]
+    set lead [expr {[dict exists $port_srams $name] ? $env(SRAM_PORT_LEAD) : $env(SRAM_LEAD)}]
+    lassign [hang_driver $input $masters [list [get_pins $name/clk]] $domain -$lead 1 $trials] net master offsets growth
+    puts [format "clock: SRAM %s on %s by %s (%s) on net %s, aim -%s ps,%s ps, register mean %+.1f ps" $name $domain \
+        [$driver getName] $master [$net getName] $lead [offsets_text $offsets] $growth]
+}
+
+# the tree builder balances gated branches against the free ones only coarsely, so a gate whose
+# registers' mean lies too far from its domain's, once the SRAMs hang on the tree, is hung on the
+# nearby net of the tree that brings it nearest; nets higher up would carry the long wire to the
+# gate and delay all below them
+set moved 0
+foreach domain [dict keys $clock_muxes] {
+    set pins_on {}
+    foreach pin [dict get [domain_registers $domain] $domain] {
+        dict lappend pins_on [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    foreach gate [domain_gates $domain] {
+        if {[lsearch -exact $macro_gates $gate] >= 0} continue
+        set pins {}
+        foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+            if {[dict exists $pins_on [$net getName]]} { lappend pins {*}[dict get $pins_on [$net getName]] }
+        }
+        set first [lindex $timing_corners 0]
+        set offset [expr {[dict get [corner_means [sample $pins] $domain] $first] - \
+            [dict get [corner_means [dict get $register_samples $domain] $domain] $first]}]
+        if {abs($offset) <= $env(GATE_OFFSET_LIMIT)} continue
+        set input [$gate findITerm CLK]
+        set before [[$input getNet] getName]
+        lassign [hang_driver $input [list [[$gate getMaster] getName]] $pins $domain 0 0 $trials] net master offsets growth
+        incr moved
+        puts [format "clock: gate %s on %s from %s (%+.1f ps) to %s,%s ps" [$gate getName] $domain $before $offset \
+            [$net getName] [offsets_text $offsets]]
+    }
+}
+puts "clock: $moved gates hung anew"
+close $trials
+
+# port budgets follow the tree, the dividers included, from here on
 read_sdc $env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 add_shift_mode
@@ -174,7 +346,7 @@ foreach {buffer domain port} $forwarded_clocks {
         dict set sums $corner $sum
     }
     set candidates {}
-    foreach net [tree_nets [mux_net $domain]] {
+    foreach net [tree_nets [mux_net $domain] 0] {
         set gap 1e30
         foreach iterm [$net getITerms] {
             set gap [expr {min($gap, [distance $input $iterm])}]
@@ -288,11 +460,11 @@ foreach clock {clk_core clk_bb clk_out} {
 assign_ndr -ndr clock_trunk -net [[[$core_mux findITerm A1] getNet] getName]
 puts "clock: [incr trunks] trunk nets on the rule clock_trunk"
 
-# clock cells stay as built
+# clock cells stay as built; the clock gates stay free for repair, which keeps their names
 foreach clock {clk_core clk_bb clk_out} {
     foreach net [tree_nets [mux_net $clock]] {
         set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
+        if {$driver ne "NULL" && ![is_clock_gate [[$driver getInst] getMaster]]} {
             [$driver getInst] setDoNotTouch 1
         }
     }
@@ -319,6 +491,7 @@ foreach {buffer domain port} $forwarded_clocks {
 estimate_parasitics -placement
 report_clock_trees $env(BUILD_DIR)/8_cts.tree.txt
 report_slack_by_clock $env(BUILD_DIR)/8_cts.timing.txt
+report_gating_checks $env(BUILD_DIR)/8_cts.gating.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(BUILD_DIR)/8_cts.drv.txt
 if {[report_cells] > $env(SLVT_LIMIT)} {
     error "SLVT share above $env(SLVT_LIMIT)%"

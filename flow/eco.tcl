@@ -103,6 +103,7 @@ save_stage 11_eco
 extract_for_timing $env(BUILD_DIR)/11_eco.spef
 report_clock_trees $env(BUILD_DIR)/11_eco.tree.txt
 report_slack_by_clock $env(BUILD_DIR)/11_eco.timing.txt
+report_gating_checks $env(BUILD_DIR)/11_eco.gating.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(BUILD_DIR)/11_eco.drv.txt
 if {[report_cells] > $env(SLVT_LIMIT)} {
     error "SLVT share above $env(SLVT_LIMIT)%"

@@ -21,5 +21,8 @@ read_spef $spef
 set stem $env(BUILD_DIR)/12_final.$mode.$corner
 report_clock_trees $stem.tree.txt
 report_slack_by_clock $stem.timing.txt [list max $corner min $corner]
+if {$mode eq "func"} {
+    report_gating_checks $stem.gating.txt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.drv.txt
 write_sdc $env(BUILD_DIR)/final_$mode.$corner.sdc

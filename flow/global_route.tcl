@@ -31,6 +31,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_clock_trees $env(BUILD_DIR)/9_global_route.tree.txt
 report_slack_by_clock $env(BUILD_DIR)/9_global_route.timing.txt
+report_gating_checks $env(BUILD_DIR)/9_global_route.gating.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(BUILD_DIR)/9_global_route.drv.txt
 if {[report_cells] > $env(SLVT_LIMIT)} {
     error "SLVT share above $env(SLVT_LIMIT)%"

@@ -1,8 +1,8 @@
 include flow/settings_late.mk
 
-export TIMING_CORNERS SIGNAL_LAYERS CLOCK_LAYERS DONT_USE SLVT_LIMIT SETUP_MARGIN HOLD_MARGIN
+export TIMING_CORNERS SIGNAL_LAYERS CLOCK_LAYERS DONT_USE SLVT_LIMIT SETUP_MARGIN HOLD_MARGIN LAYOUT_SHIFT_SDC
 export CLOCK_WIRE_LAYER CLOCK_CELL_VT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW
-export CTS_DELAY_BUFFER CTS_DELAY_LIMIT FORWARD_CANDIDATES FORWARD_BUFFERS ROUTE_THREADS FILL_CELLS VIEW_CORNERS
+export CTS_DELAY_BUFFER CTS_DELAY_LIMIT CTS_TAP_NEAREST CTS_SAMPLE_PINS CTS_GROWTH_WEIGHT GATE_OFFSET_LIMIT SRAM_LEAD SRAM_PORT_LEAD SRAM_GATE_CELLS CTS_SRAM_BUFFER FORWARD_CANDIDATES FORWARD_BUFFERS ROUTE_THREADS FILL_CELLS VIEW_CORNERS
 
 PYTHON_EXE ?= python3
 VIEWS_DIR = $(BUILD_DIR)/views
@@ -12,7 +12,7 @@ VIEW_THREADS = 4
 VIEW_RUN = THREADS=$(VIEW_THREADS) $(PNR) $(PNR_FLAGS) -threads $(VIEW_THREADS)
 
 LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/late_procs.tcl \
-	$(FUNC_SDC) $(SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
+	$(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
 
 .PHONY: cts global_route detail_route eco final final_reports gds late_image handoff_image views \
 	cross_ratio cross_ratio_bad read_views read_views_bad clean_late
@@ -51,7 +51,7 @@ $(BUILD_DIR)/12_final.$(1).$(2).timing.txt: $(BUILD_DIR)/12_final.odb $(FLOW_DIR
 endef
 
 $(foreach corner,$(TIMING_CORNERS),$(eval $(call final_report,func,$(corner),$(FUNC_SDC))))
-$(foreach corner,$(TIMING_CORNERS),$(eval $(call final_report,shift,$(corner),$(SHIFT_SDC))))
+$(foreach corner,$(TIMING_CORNERS),$(eval $(call final_report,shift,$(corner),$(LAYOUT_SHIFT_SDC))))
 FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(BUILD_DIR)/12_final.$(mode).$(corner).timing.txt))
 
 final_reports: $(FINAL_REPORTS)

@@ -9,8 +9,13 @@ proc clock_arrival {pin clock scene} {
     expr {($early + $late) / 2.0}
 }
 
-# nets of a clock tree, from the net at its mux output down through the tree's buffers
-proc tree_nets {root} {
+proc is_clock_gate {master} {
+    string match ICG* [$master getName]
+}
+
+# nets of a clock tree, from the net at its mux output down through the tree's buffers and,
+# unless told otherwise, through the clock gates
+proc tree_nets {root {through_gates 1}} {
     set nets [list $root]
     set index 0
     while {$index < [llength $nets]} {
@@ -19,7 +24,8 @@ proc tree_nets {root} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || ![regexp {^(BUF|INV)} [$master getName]]} continue
+            if {[$master isBlock]} continue
+            if {![regexp {^(BUF|INV)} [$master getName]] && !($through_gates && [is_clock_gate $master])} continue
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend nets [$output getNet]
@@ -32,11 +38,70 @@ proc tree_nets {root} {
 
 proc has_registers {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![is_clock_gate $master]} {
             return 1
         }
     }
     return 0
+}
+
+# clock gates of the kit on a domain's tree
+proc domain_gates {domain} {
+    set gates {}
+    foreach net [tree_nets [mux_net $domain]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_clock_gate [[$iterm getInst] getMaster]]} {
+                lappend gates [$iterm getInst]
+            }
+        }
+    }
+    return $gates
+}
+
+# SRAM clock pins on a domain's tree, gated or not, as timer pins
+proc domain_srams {domain} {
+    set pins {}
+    foreach net [tree_nets [mux_net $domain]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+# SRAMs whose inputs come from a port by logic alone, so that they end port paths
+proc port_srams {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set inputs {}
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            if {[get_name $pin] ne "clk"} { lappend inputs $pin }
+        }
+        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+            if {[$start is_top_level_port] && [sta::pin_sim_logic_value $start] ni {0 1} && \
+                ![llength [get_clocks -quiet [get_name $start]]]} {
+                dict set found [$inst getName] [get_name $start]
+            }
+        }
+    }
+    return $found
+}
+
+# names of the register clock nets behind the clock gates of a domain
+proc gated_nets {domain} {
+    set nets {}
+    foreach gate [domain_gates $domain] {
+        set output [$gate findITerm GCLK]
+        if {[$output getNet] eq "NULL"} continue
+        foreach net [tree_nets [$output getNet]] {
+            dict set nets [$net getName] 1
+        }
+    }
+    return $nets
 }
 
 # a leaf net drives registers or an SRAM
@@ -122,8 +187,43 @@ proc spread_line {label scene spread} {
         $label $scene $least $most $mean [expr {$most - $least}] $count
 }
 
+# every sink of some trees, registers behind gates and SRAM clock pins included, and the SRAMs'
+# arrivals against the register mean
+proc sink_lines {report label domains clock scene registers} {
+    set srams {}
+    set gated 0
+    set gates 0
+    foreach domain $domains {
+        lappend srams {*}[domain_srams $domain]
+        set behind [gated_nets $domain]
+        incr gates [llength [domain_gates $domain]]
+        foreach pin $registers {
+            if {[dict exists $behind [get_full_name [get_nets -of_objects $pin]]]} { incr gated }
+        }
+    }
+    set spread [arrival_spread [concat $registers $srams] $clock $scene]
+    set mean [lindex [arrival_spread $registers $clock $scene] 2]
+    if {![llength $spread] || $mean eq ""} {
+        report_line $report "clock: $label $scene no sink reached"
+        return
+    }
+    lassign $spread least most
+    report_line $report [format "clock: %-8s %-8s every sink min %6.1f max %6.1f ps  skew %5.1f ps  (%d registers, %d behind %d gates, %d SRAMs)" \
+        $label $scene $least $most [expr {$most - $least}] [llength $registers] $gated $gates [llength $srams]]
+    foreach pin $srams {
+        set time [clock_arrival $pin $clock $scene]
+        if {$time eq ""} {
+            report_line $report "clock: $label $scene SRAM [get_full_name $pin] not reached"
+            continue
+        }
+        report_line $report [format "clock: %-8s %-8s SRAM %-40s %6.1f ps, lead %5.1f ps on the register mean" \
+            $label $scene [get_full_name $pin] $time [expr {$mean - $time}]]
+    }
+}
+
 # insertion delay, skew and offset between the domains per corner, and the forwarded clocks
-# against their domain; in shift, the scan clock's spread over all registers and on each tree
+# against their domain; in shift, the scan clock's spread over all registers and on each tree;
+# skew over every sink, gated registers and SRAMs included
 proc report_clock_trees {file} {
     set report [open $file w]
     dict for {scene mode} $::scene_modes {
@@ -135,6 +235,7 @@ proc report_clock_trees {file} {
                 lappend all {*}$pins
             }
             report_line $report [spread_line clk_scan $scene [arrival_spread $all clk_scan $scene]]
+            sink_lines $report clk_scan [dict keys $registers] clk_scan $scene $all
             dict for {domain pins} $registers {
                 report_line $report [spread_line "  $domain" $scene [arrival_spread $pins clk_scan $scene]]
             }
@@ -164,6 +265,11 @@ proc report_clock_trees {file} {
             }
             dict set means $clock [lindex $spread 2]
             report_line $report [spread_line $clock $scene $spread]
+            set registers {}
+            dict for {domain pins} [domain_registers $clock] {
+                lappend registers {*}$pins
+            }
+            sink_lines $report $clock $clock $clock $scene $registers
         }
         foreach clock {clk_bb clk_out} {
             if {[dict exists $means $clock] && [dict exists $means clk_core]} {
@@ -248,6 +354,36 @@ proc report_slack_by_clock {file {checks {}}} {
         report_checks -path_delay $side -scene $scene -group_path_count 2 -format full_clock_expanded >> $file
     }
     set_mode $::main_mode
+}
+
+# clock gating checks at the enables of the kit's clock gates, setup and hold in every scene
+# of the main mode
+proc report_gating_checks {file} {
+    set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+    set report [open $file w]
+    if {![llength $enables]} {
+        report_line $report "timing: gating no clock gates"
+        close $report
+        return
+    }
+    set checks {}
+    dict for {scene mode} $::scene_modes {
+        if {$mode ne $::main_mode} continue
+        lappend checks max $scene min $scene
+    }
+    foreach {side scene} $checks {
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        set paths [find_timing_paths -to $enables -path_delay $side -scene $scene \
+            -group_path_count 100000 -endpoint_path_count 1]
+        report_line $report [string map {"timing: " "timing: gating "} [timing_line $check $scene enables $paths]]
+    }
+    report_line $report "timing: gating checks at the enables of [llength $enables] clock gates"
+    puts $report ""
+    close $report
+    foreach {side scene} $checks {
+        report_checks -to $enables -path_delay $side -scene $scene -group_path_count 3 \
+            -format full_clock_expanded >> $file
+    }
 }
 
 # cells by threshold voltage, fill and taps left out; returns the SLVT share

@@ -6,16 +6,29 @@ DONT_USE = DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*
 SLVT_LIMIT = 32
 SETUP_MARGIN = 0
 HOLD_MARGIN = 8
+LAYOUT_SHIFT_SDC = constraints/copper_dfe_shift_layout.sdc
 
 # clock tree
 CLOCK_WIRE_LAYER = M5
 CLOCK_CELL_VT = L
-CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 CTS_MAX_SKEW = 40
 CTS_MAX_SLEW = 60
 CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 CTS_DELAY_LIMIT = 8
+# hanging gates and SRAM drivers on the tree: the nearest nets and those above them are tried,
+# with the arrivals read at a sample of each gate's registers
+CTS_TAP_NEAREST = 4
+CTS_SAMPLE_PINS = 128
+CTS_GROWTH_WEIGHT = 3
+GATE_OFFSET_LIMIT = 12
+# planned lead of an SRAM clock on its domain's register mean at the slow corner, in ps; the
+# coefficient SRAMs end AXI input paths and keep within the port skew bar
+SRAM_LEAD = 45
+SRAM_PORT_LEAD = 15
+SRAM_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+CTS_SRAM_BUFFER = BUFx8_ASAP7_75t_SL
 FORWARD_CANDIDATES = 12
 FORWARD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
 	BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
