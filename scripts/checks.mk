@@ -6,7 +6,8 @@ FINAL_NETLIST ?= $(BUILD_DIR)/final.v
 
 CHECK_ENV = BUILD_DIR=$(BUILD_DIR) PNR="$(PNR)" PNR_FLAGS="$(PNR_FLAGS)" SIM="$(SIM) $(SIM_FLAGS)"
 
-.PHONY: check_floorplan check_floorplan_bad scan_shift scan_shift_bad targets targets_bad checks
+.PHONY: check_floorplan check_floorplan_bad scan_shift scan_shift_bad targets targets_bad hold_buffers \
+	hold_buffers_bad checks
 
 # floorplan, keep-outs, pins, layers and chains of the stitched placement
 check_floorplan: $(BUILD_DIR)/6_scan_stitch.odb
@@ -33,4 +34,16 @@ targets:
 targets_bad:
 	$(CHECK_ENV) tests/targets_bad.sh $(FINAL_DEF)
 
-checks: check_floorplan scan_shift targets
+# hold repair cells on the SRAM inputs of a layout, the final one unless HOLD_DEF names another
+HOLD_DEF ?= $(FINAL_DEF)
+HOLD_REPORT ?= $(BUILD_DIR)/hold_buffers.txt
+
+hold_buffers:
+	HOLD_DEF=$(HOLD_DEF) HOLD_REPORT=$(HOLD_REPORT) $(CHECK_ENV) $(PNR) $(PNR_FLAGS) scripts/hold_buffers.tcl \
+		> $(BUILD_DIR)/hold_buffers.log 2>&1; status=$$?; \
+	grep -E '^(CHECK|NOTE|FIGURE)' $(BUILD_DIR)/hold_buffers.log; exit $$status
+
+hold_buffers_bad:
+	$(CHECK_ENV) tests/hold_buffers_bad.sh $(HOLD_DEF)
+
+checks: check_floorplan scan_shift targets hold_buffers
