@@ -51,8 +51,8 @@ module carrier_decimator #(
   logic [255:0] history_read_data;
   logic         history_clock;
 
-  // the engine decides a write at the edge itself, from the toggle it captured, so the
-  // gate takes the same decode as the macro's enable and no registered copy of it
+  // a write is decided from the toggle captured at the edge before it, so the gate takes
+  // the macro's own enable, which a registered copy would see a cycle late
   clock_gate u_gate_history (
     .clock       (clk_core),
     .enable      (history_ce),

@@ -32,19 +32,34 @@ module search (
   // twiddle load
   logic       loading;
   logic [7:0] load_count;
+  logic       load_enable;
+  logic       load_clock;
 
-  always_ff @(posedge clk) begin
+  assign load_enable = rst || loading;
+
+  clock_gate u_gate_load (
+    .clock       (clk),
+    .enable      (load_enable),
+    .test_enable (scan_en),
+    .gated_clock (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
     if (rst) begin
       loading <= 1'b1;
       load_count <= '0;
+    end else begin
+      load_count <= load_count + 8'd1;
+      if (load_count == 8'd255) begin
+        loading <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       twiddle_ready <= 1'b0;
     end else begin
-      if (loading) begin
-        load_count <= load_count + 8'd1;
-        if (load_count == 8'd255) begin
-          loading <= 1'b0;
-        end
-      end
       twiddle_ready <= twiddle_ready || !loading;
     end
   end
@@ -128,56 +143,38 @@ module search (
 
   assign busy = state != IDLE;
 
-  // datapath activity
-  // the free-running stages of the datapath and the peak picker are clocked through a
-  // search and for SETTLE_CYCLES after it or a reset. That is the depth of their longest
-  // chain, from the sequencer to result_valid, so each stage then holds what it would load.
-  localparam int SETTLE_CYCLES = 9;
-
-  logic [3:0] settle_count;
-  logic       active;
-
-  always_ff @(posedge clk) begin
-    if (rst || busy) begin
-      settle_count <= 4'(SETTLE_CYCLES);
-    end else if (settle_count != 4'd0) begin
-      settle_count <= settle_count - 4'd1;
-    end
-  end
-
-  assign active = rst || busy || launch || settle_count != 4'd0;
-
-  logic datapath_clock;
-
-  clock_gate u_gate_datapath (
-    .clock       (clk),
-    .enable      (active),
-    .test_enable (scan_en),
-    .gated_clock (datapath_clock)
-  );
-
   // capture
   logic        capture_take;
   logic        capture_write;
   logic [63:0] capture_word;
-  logic        capture_clock;
+  logic        even_take;
+  logic        even_sample_clock;
+  logic        odd_sample_clock;
 
   assign capture_take = (state == CAPTURE) && z_valid;
   assign capture_write = capture_take && capture_count[0];
+  assign even_take = capture_take && !capture_count[0];
 
-  clock_gate u_gate_capture (
+  clock_gate u_gate_capture_even (
     .clock       (clk),
-    .enable      (capture_take),
+    .enable      (even_take),
     .test_enable (scan_en),
-    .gated_clock (capture_clock)
+    .gated_clock (even_sample_clock)
   );
 
-  always_ff @(posedge capture_clock) begin
-    if (capture_count[0]) begin
-      capture_word[63:32] <= {z_i, z_q};
-    end else begin
-      capture_word[31:0] <= {z_i, z_q};
-    end
+  clock_gate u_gate_capture_odd (
+    .clock       (clk),
+    .enable      (capture_write),
+    .test_enable (scan_en),
+    .gated_clock (odd_sample_clock)
+  );
+
+  always_ff @(posedge even_sample_clock) begin
+    capture_word[31:0] <= {z_i, z_q};
+  end
+
+  always_ff @(posedge odd_sample_clock) begin
+    capture_word[63:32] <= {z_i, z_q};
   end
 
   // slot pipeline
@@ -188,7 +185,7 @@ module search (
 
   assign issue_valid = (state == TRANSFORM) && !stage_cycle[8];
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       pipe_valid <= '0;
     end else begin
@@ -198,7 +195,7 @@ module search (
 
   // the word pair of slot t is t rotated right by one bit, so that even
   // slots take words 0..127 and odd slots words 128..255
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge clk) begin
     pipe_stage[1] <= stage;
     pipe_word[1] <= {stage_cycle[0], stage_cycle[7:1]};
     for (int i = 2; i <= DEPTH; i++) begin
@@ -332,7 +329,7 @@ module search (
       end
     end
 
-    always_ff @(posedge datapath_clock) begin
+    always_ff @(posedge clk) begin
       if (capture_hit) begin
         bank_addr[b] <= capture_count[9:2];
       end else if (write_hit) begin
@@ -417,7 +414,7 @@ module search (
   logic [63:0] write_low;
   logic [63:0] write_high;
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge clk) begin
     write_capture <= capture_write;
     write_swap <= write_word[7];
   end
@@ -453,7 +450,7 @@ module search (
   logic last_product;
   logic last_combine;
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge clk) begin
     last_sum <= (pipe_stage[2] == 4'(STAGES - 1));
     last_product <= last_sum;
     last_combine <= last_product;
@@ -466,7 +463,7 @@ module search (
   logic [31:0] power3;
 
   fft_butterfly u_butterfly0 (
-    .clk          (datapath_clock),
+    .clk          (clk),
     .a            (word_a[31:0]),
     .b            (word_b[31:0]),
     .last_sum     (last_sum),
@@ -479,7 +476,7 @@ module search (
   );
 
   fft_butterfly u_butterfly1 (
-    .clk          (datapath_clock),
+    .clk          (clk),
     .a            (word_a[63:32]),
     .b            (word_b[63:32]),
     .last_sum     (last_sum),
@@ -499,7 +496,6 @@ module search (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .active       (active),
     .clear        (launch),
     .in_valid     (pipe_valid[DEPTH] && pipe_stage[DEPTH] == 4'(STAGES - 1)),
     .in_last      (pipe_word[DEPTH] == 8'd255),
