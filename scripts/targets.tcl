@@ -17,7 +17,7 @@ set macro_masters [setting MACROS {fakeram_256x64 fakeram7_256x32 fakeram7_64x25
 set def_file [file normalize [setting TARGETS_DEF $build/final.def]]
 set spef_dir [file normalize [setting TARGETS_SPEF_DIR $build/signoff/copper_dfe/parasitics]]
 set parasitics [setting TARGETS_PARASITICS spef]
-set modes {func constraints/copper_dfe_func.sdc shift constraints/copper_dfe_shift.sdc}
+set modes [list func constraints/copper_dfe_func.sdc shift [setting TARGETS_SHIFT_SDC constraints/copper_dfe_shift_layout.sdc]]
 set corners {SS FF}
 
 set failures 0
@@ -53,6 +53,50 @@ proc spef_file {corner} {
 if {![file exists $def_file]} {
     puts "CHECK targets_input no_def $def_file FAIL"
     exit 2
+}
+
+# clock pins on the three trees, from each clock mux through buffers, inverters and the kit's
+# clock gates, by domain: registers, registers behind gates and SRAMs; the divider registers hang
+# on the core tree but are none of its sinks
+set tree_muxes {clk_core u_core_mux clk_bb u_bb_mux clk_out u_out_mux}
+set skip [setting SCAN_EXCLUDE u_clock_reset.u_div*]
+proc excluded {name} {
+    foreach pattern $::skip {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+proc tree_sinks {} {
+    set block [ord::get_db_block]
+    set found {}
+    dict for {domain mux} $::tree_muxes {
+        set inst [$block findInst u_clock_reset.$mux.u_cell]
+        if {$inst eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} continue
+        set queue [list [list [[$inst findITerm Y] getNet] 0]]
+        while {[llength $queue]} {
+            set queue [lassign $queue item]
+            lassign $item net gated
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set cell [$iterm getInst]
+                set master [$cell getMaster]
+                set pin [[$iterm getMTerm] getName]
+                if {[$master isBlock]} {
+                    dict lappend found $domain [list [$cell getName]/$pin sram $gated]
+                } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+                    set output [[$cell findITerm GCLK] getNet]
+                    if {$output ne "NULL"} { lappend queue [list $output 1] }
+                } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $gated] }
+                    }
+                } elseif {$pin eq "CLK" && ![excluded [$cell getName]]} {
+                    dict lappend found $domain [list [$cell getName]/$pin register $gated]
+                }
+            }
+        }
+    }
+    return $found
 }
 
 # one mode at one corner
@@ -98,23 +142,32 @@ if {[info exists env(TARGETS_MODE)]} {
     # the SDC's port loads came after the parasitics, which are read again so that they count
     load_parasitics
 
-    # register clock pins by clock, without macros and the divider registers, which are no sinks of the tree
+    # sinks of each clock's trees, and the registers that the timer gives the clock; the SRAMs
+    # count for skew and insertion but not for the mean, as the port budgets take it
     set block [ord::get_db_block]
-    set skip [setting SCAN_EXCLUDE u_clock_reset.u_div*]
+    set sinks_by_domain [tree_sinks]
     proc sinks {clock} {
-        global block skip
-        set pins {}
+        global sinks_by_domain tree_muxes
+        set domains [expr {[dict exists $tree_muxes $clock] ? [list $clock] : [dict keys $tree_muxes]}]
+        set found {}
+        foreach domain $domains {
+            if {![dict exists $sinks_by_domain $domain]} continue
+            foreach sink [dict get $sinks_by_domain $domain] {
+                lassign $sink name kind gated
+                lappend found [list [get_pins $name] $kind $gated]
+            }
+        }
+        return $found
+    }
+    proc timed_registers {clock} {
+        set names {}
         foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
             set name [get_full_name [$pin instance]]
-            set inst [$block findInst $name]
-            if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
-            set excluded 0
-            foreach pattern $skip {
-                if {[string match $pattern $name]} { set excluded 1 }
-            }
-            if {!$excluded} { lappend pins $pin }
+            set inst [$::block findInst $name]
+            if {[excluded $name] || ($inst ne "NULL" && [[$inst getMaster] isBlock])} continue
+            lappend names [get_full_name $pin]
         }
-        return $pins
+        return $names
     }
 
     # latency of the rising clock edge at a pin: late, early, and midway
@@ -125,38 +178,82 @@ if {[info exists env(TARGETS_MODE)]} {
         list $late $early [expr {($late + $early) / 2.0}]
     }
 
+    # SRAMs whose inputs come from a port by logic alone; these end port paths
+    set port_srams {}
+    if {$mode eq "func"} {
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set inputs {}
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+                if {[get_name $pin] ne "clk"} { lappend inputs $pin }
+            }
+            foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+                if {[$start is_top_level_port] && [sta::pin_sim_logic_value $start] ni {0 1} && \
+                    ![llength [get_clocks -quiet [get_name $start]]]} {
+                    dict set port_srams [$inst getName]/clk [get_name $start]
+                }
+            }
+        }
+    }
+
     set limits {clk_core 350 clk_bb 420 clk_out 420}
     set clocks [expr {$mode eq "func" ? {clk_core clk_bb clk_out} : {clk_scan}}]
     set means {}
     foreach clock $clocks {
-        set pins [sinks $clock]
+        set found [sinks $clock]
         set worst -1e9
         set low 1e9
         set high -1e9
         set total 0.0
-        set count 0
-        set unread 0
-        foreach pin $pins {
+        set registers 0
+        set gated 0
+        set unread {}
+        set sram_times {}
+        set on_trees {}
+        foreach sink $found {
+            lassign $sink pin kind behind
+            set name [get_full_name $pin]
             set times [latency $pin]
             if {![llength $times]} {
-                incr unread
+                lappend unread $name
                 continue
             }
             lassign $times late early middle
             set worst [expr {max($worst, $late)}]
             set low [expr {min($low, $middle)}]
             set high [expr {max($high, $middle)}]
+            if {$kind eq "sram"} {
+                dict set sram_times $name $middle
+                continue
+            }
+            dict set on_trees $name 1
             set total [expr {$total + $middle}]
-            incr count
+            incr registers
+            if {$behind} { incr gated }
         }
-        check clock_pins_read.$tag.$clock $count/[llength $pins] all [expr {$count > 0 && $unread == 0}]
-        if {!$count} continue
-        set mean [expr {$total / $count}]
+        set read [expr {[llength $found] - [llength $unread]}]
+        check clock_pins_read.$tag.$clock $read/[llength $found] all [expr {$read > 0 && ![llength $unread]}]
+        if {[llength $unread]} {
+            puts "NOTE $tag $clock: no rising edge at [lrange $unread 0 4]"
+        }
+
+        # every register that the timer clocks by this clock hangs on its trees
+        set off {}
+        foreach name [timed_registers $clock] {
+            if {![dict exists $on_trees $name]} { lappend off $name }
+        }
+        check registers_on_trees.$tag.$clock [llength $off] 0 [expr {![llength $off]}]
+        if {[llength $off]} {
+            puts "NOTE $tag $clock: off the trees [lrange $off 0 4]"
+        }
+        if {!$registers} continue
+        set mean [expr {$total / $registers}]
         dict set means $clock $mean
         set skew [expr {$high - $low}]
-        puts "NOTE $tag $clock: $count register clock pins, mean arrival [ps $mean] ps"
+        puts "NOTE $tag $clock: $registers register clock pins ($gated behind clock gates) and\
+            [dict size $sram_times] SRAM clock pins, mean register arrival [ps $mean] ps"
 
-        # limits bind at the slow corner; the fast one is reported
+        # limits bind at the slow corner over every sink; the fast one is reported
         set judged [expr {$corner eq "SS"}]
         if {[dict exists $limits $clock]} {
             set limit [dict get $limits $clock]
@@ -166,6 +263,17 @@ if {[info exists env(TARGETS_MODE)]} {
             check insertion.$tag.$clock [ps $worst]ps report 1
         }
         check skew.$tag.$clock [ps $skew]ps [expr {$judged ? "80ps" : "report"}] [expr {!$judged || $skew <= 80}]
+
+        # SRAM clocks against the register mean; one that ends port paths is held to the port skew
+        # bar at every corner
+        dict for {name time} $sram_times {
+            set offset [expr {$time - $mean}]
+            if {[dict exists $port_srams $name]} {
+                check sram_offset.$tag.$name [ps $offset]ps +-30ps [expr {abs($offset) <= 30}]
+            } else {
+                puts "NOTE $tag $clock: SRAM $name at [ps $offset] ps from the register mean"
+            }
+        }
     }
 
     # offsets between the domains' mean arrivals
@@ -237,6 +345,36 @@ array unset ::env TARGETS_CORNER
 # SLVT share and utilization, from the layout alone
 read_views
 set block [ord::get_db_block]
+
+# every register, latch and SRAM clock pin of the layout hangs on one of the three trees
+set on_trees {}
+set counts {register 0 sram 0 gated 0}
+dict for {domain found} [tree_sinks] {
+    foreach sink $found {
+        lassign $sink name kind gated
+        dict set on_trees $name 1
+        dict incr counts $kind
+        if {$gated} { dict incr counts gated }
+    }
+}
+set missing {}
+set gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+        incr gates
+        continue
+    }
+    set pin [expr {[$master isBlock] ? "clk" : "CLK"}]
+    if {[$master findMTerm $pin] eq "NULL" || [excluded [$inst getName]]} continue
+    if {![dict exists $on_trees [$inst getName]/$pin]} { lappend missing [$inst getName]/$pin }
+}
+puts "NOTE clock sinks on the trees: [dict get $counts register] registers, [dict get $counts gated] of the sinks\
+    behind $gates clock gates, [dict get $counts sram] SRAMs"
+check clock_sinks_off_trees [llength $missing] 0 [expr {![llength $missing] && [dict get $counts register] > 0}]
+if {[llength $missing]} {
+    puts "NOTE off the trees: [lrange $missing 0 4]"
+}
 set cells 0
 set slvt 0
 set used 0.0

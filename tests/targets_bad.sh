@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Usage: tests/targets_bad.sh [DEF]
-# Runs targets.tcl on a copy of a layout whose RVT cells all became SLVT, with a loop latency log over
-# its bound and no timing session, and expects each of those to fail.
+# Runs targets.tcl on a copy of a layout whose RVT cells all became SLVT and whose clock gates drive
+# nothing, with a loop latency log over its bound and no timing session, and expects each of those to fail.
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -18,7 +18,11 @@ mkdir -p "$build"
 work="$(realpath "$(mktemp -d "$build/targets_bad.XXXXXX")")"
 trap 'rm -rf "$work"' EXIT
 
-sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' "$source_def" > "$work/slvt.def"
+sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' -e 's/( [^ ]* GCLK )//g' "$source_def" > "$work/slvt.def"
+if ! grep -q ' GCLK ' "$source_def"; then
+  echo "targets_bad: no clock gate output in $source_def to cut" >&2
+  exit 2
+fi
 printf 'FIGURE loop_latency_cycles 120\n' > "$work/loop.log"
 
 status=0
@@ -26,7 +30,7 @@ status=0
   TARGETS_MODES=none $runner scripts/targets.tcl) > "$work/run.log" 2>&1 || status=$?
 
 missed=0
-for item in slvt_share_pct loop_latency_cycles session.func.SS; do
+for item in slvt_share_pct clock_sinks_off_trees loop_latency_cycles session.func.SS; do
   line="$(grep -F "CHECK $item " "$work/run.log" || true)"
   if [[ "$line" == *" FAIL" ]]; then
     echo "caught: $line"
