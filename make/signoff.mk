@@ -2,7 +2,7 @@
 # project's own checks of what the command does not measure
 
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(TOP)
-SIGNOFF_CHECKS = targets scan_shift loop_latency xprop read_views
+SIGNOFF_CHECKS = targets hold_buffers scan_shift loop_latency xprop read_views
 
 # --record renews runs/signoff.csv, after a change that moves the main figures
 SIGNOFF_FLAGS ?=
