@@ -61,11 +61,10 @@ proc domain_of_net {net} {
     return ""
 }
 
-# the dividers and the SRAMs' clock drivers come off their clock nets while the trees are built,
+# the dividers and the SRAMs' clock gates come off their clock nets while the trees are built,
 # so that none of them is balanced against the registers: the dividers go back on the root net
-# ahead of the core tree and the SRAM drivers on the register tree; the forwarded clock buffers
-# are hung by hand. An SRAM's driver is its clock gate, or a leaf buffer of its own where it hangs
-# on the root net.
+# ahead of the core tree and the SRAM gates on the register tree; the forwarded clock buffers are
+# hung by hand
 set dividers [list [clock_cell u_div2] [clock_cell u_div4]]
 foreach divider $dividers {
     [$divider findITerm CLK] disconnect
@@ -74,17 +73,11 @@ set srams {}
 set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm clk]
-    set net [$clock_pin getNet]
-    set domain [domain_of_net $net]
-    if {$domain ne ""} {
-        lappend srams [list $inst $domain {}]
-        $clock_pin disconnect
-        continue
-    }
-    set gate [[$net getFirstOutput] getInst]
-    if {![is_clock_gate [$gate getMaster]] || [llength [$net getITerms]] != 2} {
-        error "SRAM [$inst getName] is clocked by [$net getName], neither a domain root nor a gate of its own"
+    set net [[$inst findITerm clk] getNet]
+    set driver [$net getFirstOutput]
+    set gate [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+    if {$gate eq "" || ![is_clock_gate [$gate getMaster]] || [llength [$net getITerms]] != 2} {
+        error "SRAM [$inst getName] is clocked by [$net getName], not by a clock gate of its own"
     }
     set gate_clock [$gate findITerm CLK]
     set domain [domain_of_net [$gate_clock getNet]]
@@ -255,38 +248,27 @@ dict for {domain pins} [domain_registers_all] {
 }
 set trials [open $env(BUILD_DIR)/8_cts.taps.txt w]
 
-# each SRAM's clock driver goes beside its clock pin, and on the tree net and in the size that
-# bring the SRAM nearest its planned lead on the register mean at the slow corner. A lead saves
-# hold cells on the SRAM's inputs and costs their setup; it is bounded by the skew limit over every
-# sink, and for an SRAM that ends port paths by the port skew bar. A driver of its own keeps the
-# 25 fF clock pin off the register leaf nets, whose edges it would slow past the clock slew limit.
+# each SRAM's gate goes beside its clock pin, in the place of a leaf buffer, and on the tree net
+# and in the size that bring the SRAM nearest its planned lead on the register mean at the slow
+# corner. A lead saves hold cells on the SRAM's inputs and costs their setup; it is bounded by the
+# skew limit over every sink, and for an SRAM that ends port paths by the port skew bar. At the
+# registers' depth the RTL's gate, slow on the 25 fF clock pin, would make the SRAM lag by some
+# 90 ps at SS, so the stronger sizes are tried as well.
 set port_srams [port_srams]
-set sram_buffers 0
 foreach entry $srams {
-    lassign $entry sram domain driver
+    lassign $entry sram domain gate
     set clock_pin [$sram findITerm clk]
+    [$clock_pin getNet] setSigType CLOCK
     lassign [$clock_pin getAvgXY] found x y
-    if {$driver eq ""} {
-        set driver [odb::dbInst_create $block [$db findMaster $env(CTS_SRAM_BUFFER)] clkbuf_sram_[incr sram_buffers]]
-        set leaf [odb::dbNet_create $block clknet_sram_$sram_buffers]
-        $leaf setSigType CLOCK
-        [$driver findITerm Y] connect $leaf
-        $clock_pin connect $leaf
-        set input [$driver findITerm A]
-        set masters [list $env(CTS_SRAM_BUFFER)]
-    } else {
-        set input [$driver findITerm CLK]
-        set masters $env(SRAM_GATE_CELLS)
-        [$clock_pin getNet] setSigType CLOCK
-    }
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 
     set name [$sram getName]
     set lead [expr {[dict exists $port_srams $name] ? $env(SRAM_PORT_LEAD) : $env(SRAM_LEAD)}]
-    lassign [hang_driver $input $masters [list [get_pins $name/clk]] $domain -$lead 1 $trials] net master offsets growth
+    lassign [hang_driver [$gate findITerm CLK] $env(SRAM_GATE_CELLS) [list [get_pins $name/clk]] $domain -$lead 1 $trials] \
+        net master offsets growth
     puts [format "clock: SRAM %s on %s by %s (%s) on net %s, aim -%s ps,%s ps, register mean %+.1f ps" $name $domain \
-        [$driver getName] $master [$net getName] $lead [offsets_text $offsets] $growth]
+        [$gate getName] $master [$net getName] $lead [offsets_text $offsets] $growth]
 }
 
 # the tree builder balances gated branches against the free ones only coarsely, so a gate whose
