@@ -1,4 +1,5 @@
 source $env(FLOW_DIR)/corners.tcl
+source $env(FLOW_DIR)/late_procs.tcl
 load_stage 12_final
 set ::clock_tree_built 1
 
@@ -55,6 +56,22 @@ foreach {from to} {clk_core clk_bb clk_bb clk_core clk_core clk_out clk_out clk_
             incr count
         }
         puts "cross: $from -> $to $corner $check [llength $paths] paths"
+    }
+}
+
+# each SRAM's clock lead on its domain's register mean, which the paths that end at it give up
+foreach domain [dict keys $clock_muxes] {
+    set spread [clock_insertion $domain $corner]
+    if {![llength $spread]} continue
+    set mean [lindex $spread 2]
+    foreach pin [domain_srams $domain] {
+        set time [clock_arrival $pin $domain $corner]
+        if {$time eq ""} {
+            error "cross_ratio: no arrival of $domain at [get_full_name $pin]"
+        }
+        puts $stream [join [list clock $domain $corner lead [get_full_name [$pin instance]] - [get_full_name $pin] - \
+            [format %.1f [expr {$mean - $time}]]] \t]
+        incr count
     }
 }
 close $stream

@@ -58,6 +58,7 @@ def main():
     endpoints = defaultdict(lambda: defaultdict(set))
     ports = defaultdict(set)
     corners = set()
+    leads = defaultdict(dict)
     for table in args.tables:
         with open(table) as stream:
             for number, line in enumerate(stream, 1):
@@ -66,6 +67,11 @@ def main():
                     sys.exit(f"cross_ratio: {table} line {number} unread: {line.strip()}")
                 source, target, corner, check, start, end, start_pin, end_pin, slack = fields
                 corners.add(corner)
+                if source == "clock":
+                    if check != "lead":
+                        sys.exit(f"cross_ratio: {table} line {number} unread: {line.strip()}")
+                    leads[(target, start)][corner] = float(slack)
+                    continue
                 direction = (source, target)
                 column = (corner, check)
                 if start.startswith("port ") or end.startswith("port "):
@@ -125,6 +131,16 @@ def main():
             names = sorted(ports[direction])
             more = " ..." if len(names) > 4 else ""
             lines.append(f"  port paths left out: {len(names)}, {' '.join(names[:4])}{more}")
+
+    lines += ["", "SRAM clock leads in ps on the mean register arrival of their domain; paths into an SRAM",
+              "lose its lead for setup and gain it for hold, also where they cross from another domain",
+              f"  {'SRAM':<34}{'clock':<10}{'SS':>8}{'FF':>8}"]
+    if not leads:
+        lines.append("  no SRAM clock read")
+        unexpected.append("SRAM clocks")
+    for (domain, sram), values in sorted(leads.items(), key=lambda item: (item[0][1], item[0][0])):
+        figures = "".join(f"{values[corner]:>8.1f}" if corner in values else f"{'none':>8}" for corner in ("ss", "ff"))
+        lines.append(f"  {sram:<34}{domain:<10}{figures}")
 
     with open(args.report, "w") as stream:
         stream.write("\n".join(line for line in lines) + "\n")
