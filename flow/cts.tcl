@@ -461,6 +461,7 @@ foreach inst $released {
 estimate_parasitics -placement
 report_clock_trees $env(BUILD_DIR)/8_cts.tree_before_repair.txt
 report_slack_by_clock $env(BUILD_DIR)/8_cts.timing_before_repair.txt
+report_gating_checks $env(BUILD_DIR)/8_cts.gating_before_repair.txt
 
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)

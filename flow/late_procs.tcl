@@ -426,7 +426,8 @@ proc count_route_markers {file} {
     return $count
 }
 
-# cells of the three trees, muxes and forwarded clock buffers by threshold; returns the RVT count
+# cells of the three trees, clock gates, muxes and forwarded clock buffers by threshold; returns
+# the RVT count
 proc report_clock_cells {} {
     set counts {L 0 R 0 SL 0}
     set seen {}
@@ -435,7 +436,9 @@ proc report_clock_cells {} {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+                set cell [$inst getMaster]
+                if {[dict exists $seen [$inst getName]] || [$cell isBlock] || \
+                    ([$cell isSequential] && ![is_clock_gate $cell])} continue
                 if {![$iterm isOutputSignal] && ![regexp {^(BUF|INV)} $master]} continue
                 dict set seen [$inst getName] 1
                 if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {

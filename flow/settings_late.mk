@@ -2,7 +2,8 @@
 TIMING_CORNERS = ss ff
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M5-M7
-DONT_USE = DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*
+# the tree builder and repair size the clock gates too, and the trees keep no RVT cell
+DONT_USE = DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*_ASAP7_75t_R
 SLVT_LIMIT = 32
 SETUP_MARGIN = 0
 HOLD_MARGIN = 8
