@@ -51,9 +51,9 @@ foreach port [all_outputs] {
 }
 puts "place: $inserted port buffers inserted by net, [llength $bare] ports without one $bare"
 
-# scan_en and test_mode are held by case analysis, so the timer gives their buffer trees no slew
-# and repair would leave them (the test mode inverter ahead of the clock muxes among them); the
-# cases are lifted for the repair, with a margin for the extracted wires
+# scan_en and test_mode are held by case analysis, so the timer gives their nets no slew and repair
+# would leave them; the cases are lifted for the repair, with a margin for the extracted wires.
+# Sign-off checks the slew on these nets all the same.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin $env(SLEW_MARGIN)
