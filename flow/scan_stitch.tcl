@@ -20,25 +20,40 @@ proc clock_source {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-# scan flops by clock net, each domain ordered along rows of bands that turn at the edges
+# the gate of a clock net, or its domain where no gate drives it
+proc clock_group {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return [clock_source $net]
+}
+
+# scan flops by domain, and within it by clock gate, each group ordered along rows of bands that
+# turn at the edges. A gate's branch of the tree may arrive some picoseconds apart from the free
+# one, so a chain that passed between them at every flop would need hold cells at half of its links.
 set band [expr {round(5.4 * $dbu)}]
-set domains {}
+set groups {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set clock [clock_source [[$inst findITerm CLK] getNet]]
+    set net [[$inst findITerm CLK] getNet]
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend domains $clock [list $row $key $inst]
+    dict lappend groups [list [clock_source $net] [clock_group $net]] [list $row $key $inst]
 }
 set order {}
-foreach clock [lsort [dict keys $domains]] {
-    set flops [lsort -integer -index 1 [dict get $domains $clock]]
+set counts {}
+foreach group [lsort [dict keys $groups]] {
+    set flops [lsort -integer -index 1 [dict get $groups $group]]
     set flops [lsort -integer -index 0 $flops]
-    puts "scan: domain $clock has [llength $flops] flops"
+    dict incr counts [lindex $group 0] [llength $flops]
     foreach flop $flops {
         lappend order [lindex $flop 2]
     }
+}
+dict for {clock count} $counts {
+    puts "scan: domain $clock has $count flops"
 }
 
 proc port_net {block name} {
