@@ -405,14 +405,34 @@ proc shift_means {} {
     set_mode $::main_mode
     return $means
 }
+# the delay buffer that a mux drives, taken out again with its net
+proc remove_delay_buffer {mux} {
+    foreach iterm [[$mux getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match clock_delay* [$buffer getName]]} continue
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach load [$output getITerms] {
+            if {[$load getInst] eq $buffer} continue
+            $load disconnect
+            $load connect $input
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        return
+    }
+    error "no delay buffer after [[$mux getInst] getName]"
+}
+
+# a buffer that would leave a tree further from the latest than before comes out again, since
+# the whole gap lands on the crossing paths of shift, where the trees are meant to meet
 set means [shift_means]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 dict for {domain mean} $means {
     set mux [[$block findInst u_clock_reset.[dict get $clock_muxes $domain].u_cell] findITerm Y]
     lassign [[$mux getInst] getLocation] x y
-    set step 0.0
     set added 0
-    while {$target - $mean > $step / 2 && $added < $env(CTS_DELAY_LIMIT)} {
+    while {$target - $mean > 0 && $added < $env(CTS_DELAY_LIMIT)} {
         set net [$mux getNet]
         insert_buffer -buffer_cell $env(CTS_DELAY_BUFFER) -net [$net getName] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_delay
@@ -420,7 +440,13 @@ dict for {domain mean} $means {
         estimate_parasitics -placement
         set before $mean
         set mean [dict get [shift_means] $domain]
-        set step [expr {$mean - $before}]
+        if {abs($target - $mean) > abs($target - $before)} {
+            remove_delay_buffer $mux
+            hang_dividers
+            estimate_parasitics -placement
+            set mean [dict get [shift_means] $domain]
+            break
+        }
         incr added
     }
     puts [format "clock: %s tree after its mux %d delay buffers, %.1f ps from the latest in shift" \
