@@ -10,7 +10,7 @@ RTL_INCLUDES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('
 
 SYNTH_SETTINGS = TOP THREADS PLATFORM_DIR MACROS FUNC_SDC SYNTH_DERATE
 SETTINGS = $(SYNTH_SETTINGS) SHIFT_SDC CLOCK_CELLS CORE_UTILIZATION FROZEN_DIE_HEIGHT MACRO_HALO MACRO_CHANNEL \
-	TAP_DISTANCE WEST_PIN_SPAN PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_EXCLUDE
+	TAP_DISTANCE WEST_PIN_SPAN PIN_PLACEMENT PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_EXCLUDE
 
 export BUILD_DIR FLOW_DIR $(SETTINGS)
 export SYNTH_NETLIST = $(BUILD_DIR)/1_synth.v
@@ -64,7 +64,7 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	@grep -E "^(floorplan|pdn|scan|place|timing|utilization):" $(BUILD_DIR)/$(1).log || true
 endef
 
-$(eval $(call layout_stage,2_floorplan,$(BUILD_DIR)/1_synth.v,floorplan,))
+$(eval $(call layout_stage,2_floorplan,$(BUILD_DIR)/1_synth.v,floorplan,$(PIN_PLACEMENT)))
 $(eval $(call layout_stage,3_pdn,$(BUILD_DIR)/2_floorplan.odb,pdn,))
 $(eval $(call layout_stage,4_scan_swap,$(BUILD_DIR)/3_pdn.odb,scan_swap,))
 $(eval $(call layout_stage,5_global_place,$(BUILD_DIR)/4_scan_swap.odb,place,$(FUNC_SDC) constraints/copper_dfe_common.sdc))

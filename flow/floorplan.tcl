@@ -164,24 +164,39 @@ foreach inst $macros {
     $inst setPlacementStatus FIRM
 }
 
-# pins: ADC, clock, reset and test control west, framer east, AXI north, scan south
-set search_top [expr {$core_bottom + [macro_height [lindex $buffers 0]]}]
-set pin_gap 4.0
-set west_pins [concat [get_ports adc_sample*] [get_ports {rst_n scan_clk test_mode}]]
-set west_low [expr {max($search_top + $pin_gap, $die_height / 2 - $env(WEST_PIN_SPAN) / 2)}]
-set_io_pin_constraint -pin_names $west_pins \
-    -region left:$west_low-[expr {$west_low + $env(WEST_PIN_SPAN)}]
-set_io_pin_constraint -pin_names [concat [get_ports frm_*]] \
-    -region right:[expr {$core_bottom + $coeffs_height + $pin_gap}]-[expr {$die_height - $pin_gap}]
-set_io_pin_constraint -pin_names [concat [get_ports axi_*]] \
-    -region top:[expr {$die_width * 0.2}]-[expr {$history0_x - $pin_gap}]
-set_io_pin_constraint -pin_names [concat [get_ports scan_en] [get_ports scan_in*] [get_ports scan_out*]] \
-    -region bottom:[expr {$search_end + $pin_gap}]-[expr {$history1_x - $pin_gap}]
+# pins: a later release keeps its predecessor's pins, read from that release's final DEF, so that
+# the block replaces it in the chip unchanged
+if {$env(PIN_PLACEMENT) ne ""} {
+    source $env(PIN_PLACEMENT)
+    set unplaced {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        if {[llength [$bterm getBPins]] != 1} { lappend unplaced [$bterm getName] }
+    }
+    if {[llength $unplaced] > 0} {
+        error "[llength $unplaced] ports have no pin in $env(PIN_PLACEMENT): [lrange $unplaced 0 9]"
+    }
+    puts "floorplan: [llength [$block getBTerms]] pins placed from $env(PIN_PLACEMENT)"
+} else {
+    # pins: ADC, clock, reset and test control west, framer east, AXI north, scan south
+    set search_top [expr {$core_bottom + [macro_height [lindex $buffers 0]]}]
+    set pin_gap 4.0
+    set west_pins [concat [get_ports adc_sample*] [get_ports {rst_n scan_clk test_mode}]]
+    set west_low [expr {max($search_top + $pin_gap, $die_height / 2 - $env(WEST_PIN_SPAN) / 2)}]
+    set_io_pin_constraint -pin_names $west_pins \
+        -region left:$west_low-[expr {$west_low + $env(WEST_PIN_SPAN)}]
+    set_io_pin_constraint -pin_names [concat [get_ports frm_*]] \
+        -region right:[expr {$core_bottom + $coeffs_height + $pin_gap}]-[expr {$die_height - $pin_gap}]
+    set_io_pin_constraint -pin_names [concat [get_ports axi_*]] \
+        -region top:[expr {$die_width * 0.2}]-[expr {$history0_x - $pin_gap}]
+    set_io_pin_constraint -pin_names [concat [get_ports scan_en] [get_ports scan_in*] [get_ports scan_out*]] \
+        -region bottom:[expr {$search_end + $pin_gap}]-[expr {$history1_x - $pin_gap}]
 
-# the core clock enters at the middle of the west edge
-place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
+    # the core clock enters at the middle of the west edge
+    place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+    place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
 
 # well taps, rows cut around the macros
 tapcell -distance $env(TAP_DISTANCE) \

@@ -14,6 +14,8 @@ MACRO_HALO = 2.0
 MACRO_CHANNEL = 14.0
 TAP_DISTANCE = 20
 WEST_PIN_SPAN = 40
+# release 1.1's pins, which release 1.2 keeps (scripts/pins_from_def.py)
+PIN_PLACEMENT = flow/pins_release_1.1.tcl
 
 # global placement
 PLACE_DENSITY = 0.62

@@ -2,7 +2,7 @@
 # project's own checks of what the command does not measure
 
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/$(TOP)
-SIGNOFF_CHECKS = targets hold_buffers scan_shift scan_shift_gates loop_latency xprop gated_clocks read_views
+SIGNOFF_CHECKS = targets pins hold_buffers scan_shift scan_shift_gates loop_latency xprop gated_clocks read_views
 
 # --record renews runs/signoff.csv, after a change that moves the main figures
 SIGNOFF_FLAGS ?=

@@ -7,7 +7,7 @@ FINAL_NETLIST ?= $(BUILD_DIR)/final.v
 CHECK_ENV = BUILD_DIR=$(BUILD_DIR) PNR="$(PNR)" PNR_FLAGS="$(PNR_FLAGS)" SIM="$(SIM) $(SIM_FLAGS)"
 
 .PHONY: check_floorplan check_floorplan_bad scan_shift scan_shift_bad scan_shift_gates targets targets_bad \
-	hold_buffers hold_buffers_bad checks
+	hold_buffers hold_buffers_bad pins pins_bad checks
 
 # floorplan, keep-outs, pins, layers and chains of the stitched placement
 check_floorplan: $(BUILD_DIR)/6_scan_stitch.odb
@@ -17,6 +17,13 @@ check_floorplan: $(BUILD_DIR)/6_scan_stitch.odb
 
 check_floorplan_bad: $(BUILD_DIR)/6_scan_stitch.odb
 	$(CHECK_ENV) tests/check_floorplan_bad.sh $(CHECK_DEF)
+
+# the final layout's signal pins are those of the released placement that the floorplan took
+pins:
+	python3 scripts/compare_pins.py placement $(PIN_PLACEMENT) $(FINAL_DEF)
+
+pins_bad:
+	tests/pins_bad.sh $(FINAL_DEF) $(PIN_PLACEMENT)
 
 # scan shift through every chain of the final netlist
 scan_shift:
