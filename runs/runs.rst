@@ -28,4 +28,7 @@ r09    9080e90   signoff (both)   +17.9 func    0            +10.4 func    0    
 r10    c01600b   signoff (both)   +17.9 func    0            +10.4 func    0           0          9,145       r10_closing_signoff.rst
 1.1    c01600b   ECO, OPEN        +17.9 func    0            +10.4 func    0           0          9,145       release_1.1.rst
 r11    e6d4959   signoff (whole)  +2.1 func     0            +10.5 func    0           0          9,159       r11_baseline.rst
+r12    8f13a80   signoff (whole)  +17.9 func    0            +10.5 func    0           0          8,755       r12_gated_layouts.rst
+r13    3a6c079   signoff (whole)  +14.9 func    0            +9.7 func     0           0          8,903       r13_closing_signoff.rst
+1.2    3a6c079   signoff release  +14.9 func    0            +9.7 func     0           0          8,903       release_1.2.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
