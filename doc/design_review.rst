@@ -6,6 +6,7 @@ Each row is a case that fails in an earlier form of the plan, worked through ste
 The fix is now part of *Copper-DFE specification* or *Copper-DFE ports and registers*, and the last column names the run or test that must cover it.
 The results in the last column are those of the runs named there, recorded in ``runs/``.
 Rows DR-E1 to DR-E12 were found on the change of release 1.1 (``PILOT_POWER`` as an ECO on the release 1.0 layout): DR-E1 to DR-E5 on the change as it was requested, DR-E6 to DR-E10 on the written change and ECO method, before the patch, and DR-E11 and DR-E12 by reading the RTL against the patched model, after it.
+Rows DR-P1 to DR-P4 were found on the plan of release 1.2 (clock gating for power) before it was written into the specification, and rows RV-1 to RV-7 by one reviewer with no part in the change, who read its specification (*Copper-DFE specification*, section Clock gating, with the list of gates) before the RTL and then the RTL against it.
 
 .. list-table::
    :header-rows: 1
@@ -256,5 +257,62 @@ Rows DR-E1 to DR-E12 were found on the change of release 1.1 (``PILOT_POWER`` as
      - low
      - The model compares each dump three edges after it completes and only while the loop is in TRACK, and drops the waiting comparisons at every exit, as the RTL does. The document gives the edges (*Copper-DFE ports and registers*, section PILOT_POWER).
      - model self-tests of the exit edges at windows of 16, 8, 4, 2 and 1 for every exit, and bench run soft_out: a search start one edge after a low dump with ``LOSS_COUNT`` at 1, which fails on cases made by the old model: pass (r10)
+   * - DR-P1
+     - A coefficient read of a free carrier drives ``coef_ce`` from the AXI pins in the cycle before the handshake edge A. A gate enable taken from a register opens at A+1, so ``axi_rvalid`` rises at A+2 where the interface gives A+1. An enable made from ``axi_arready`` keeps the gate open through the workload and saves nothing.
+     - high
+     - The macro gates take exactly release 1.1's ``ce_in`` decodes (``coef_ce``, ``history_ce`` and the search's). The coefficient gate's enable is an AXI input path, timed by the gating check at the gate.
+     - bench runs axi and coefficient_change (locked), the RTL equivalence proof with release 1.1, and the gating check at ``u_carrierC.u_gate_coeffs.u_cell/ENA``: see bench runs axi and coefficient_change pass (r13); slack at the coefficient gates' enables +178.8 and +221.1 ps at SS and +445.1 ps at FF (r13)
+   * - DR-P2
+     - A history write is decided at e1 from the toggle captured at e1. An enable registered a cycle ahead cannot see it, so the write moves to e3, and a set load that lands just after a boundary is adopted one boundary later. The locked bench accepts either set around a switch, so it would pass while the function differs.
+     - medium
+     - The history gate takes release 1.1's ``history_ce``. The RTL is proved equal to release 1.1's register by register with the gates read as enables, before the first layout, and the proof is shown to fail on an enable with a term missing.
+     - ``make rtl_equivalence``: EQUIVALENT, 10,594 registers paired one to one, 69 gates read as enables; ``make rtl_equivalence_bad``: NOT-EQUIVALENT on the FIR's adoption gate without its reset and on the history gate without its read term
+   * - DR-P3
+     - A macro clock led by the removal of its hold buffers alone (about 75 ps at FF, 113 ps at SS) breaks the 80 ps skew limit. The coefficient SRAMs end AXI input paths and are held to the 30 ps port-skew bar, and the history SRAMs' inputs come from ``clk_bb``, so their lead spends that crossing's budget. Crossing banks were listed both as gated and as not gated.
+     - medium
+     - The lead is planned at 45 ps at SS for the search and history SRAMs and 15 ps for the coefficient SRAMs, within the skew limit at both corners and the port-skew bar. The rarely loaded crossing banks (coefficient sets, AXI configuration) are gated, the crossing registers that load on every cycle are not.
+     - targets script (skew over every sink, SRAMs included), sign-off port skew, the cross-ratio report with each SRAM's lead, and the hold cell count on SRAM inputs: the SRAM clocks lead their domains' register mean by 24 to 49 ps at SS and 17 to 41 ps at FF, skew over every sink is 41.5 ps (core) and 76.3 ps (bb) at SS, the coefficient SRAMs stand at -23.7 and -27.0 ps against the 30 ps bar, the worst port skew is 26.3 ps, and 983 hold cells remain on SRAM inputs against 2,820 in r11 (r13)
+   * - DR-P4
+     - The FIR's ``operand`` registers load the I half in a read data cycle and ``q_hold`` in the next, so on every cycle of a frame. Gating the whole read bank on ``data_valid`` makes the Q products reuse the I samples.
+     - low
+     - Only ``q_hold``, the coefficient operands and the first and last flags are gated, on ``data_valid``.
+     - bench workload at 57, 65 and 69 taps (locked) and the RTL equivalence proof: pass
+   * - RV-1
+     - ``u_carrierC.ack_q`` (and the ``coef_seen`` it follows) has no reset, so after a power-up reset a coefficient read handshaken at e9 can see ``coef_loading`` from power-up values: ``axi_rvalid`` rises at A+2, or ``axi_arready`` stays unknown in four states. The gates carry the unknown into ``coef_read_data``.
+     - medium
+     - None in release 1.2, which must equal release 1.1 cycle for cycle. The fix is a reset of ``ack_q`` with ``coef_rst``. The fault is listed as an open item.
+     - unit bench ``coef_first_read``: fails as expected from a four-state start and with ``staged_toggle`` at 1, passes with it at 0 and on a copy with the reset; listed in ``tb/pending``
+   * - RV-2
+     - The specification said that every register takes its release 1.1 value at every edge. The butterfly stages of the search load ``rd_out`` on every edge, and a gated SRAM keeps its last word where the 1.1 model gave an unknown value after an idle edge, so in simulation they differ outside a search.
+     - low
+     - The specification states equality by load conditions and ports, and names the ``rd_out`` followers.
+     - none needed (text); the RTL equivalence proof takes an edge with ``ce_in`` low as changing nothing that the design reads, which is not itself proved
+   * - RV-3
+     - The coefficient gate's enable from the AXI pins is checked at the gate's clock pin, which leads the SRAM's by the gate's delay, and no budget covered it.
+     - medium
+     - The layout hangs the coefficient gates on the tree so that their SRAMs lead by at most 15 ps, and the gating check times the enable against the gate's own clock.
+     - gating check at SS and FF on ``u_carrierC.u_gate_coeffs.u_cell/ENA``: +178.8 and +221.1 ps at SS, +445.1 ps at FF (r13)
+   * - RV-4
+     - Insertion and skew were not recomputed with a gate level in the trees.
+     - low
+     - The targets script reads insertion and skew over every sink, gated registers and SRAM clock pins included.
+     - targets script: insertion 274.4 ps (core) and 391.1 and 353.3 ps (divided) at SS, skew as in DR-P3 (r13)
+   * - RV-5
+     - The estimate's 1.5 uW for a held register on ``clk_core`` is not in the baseline's record, and the goal's source was not given.
+     - low
+     - The basis is stated as twice the ``clk_bb`` figure, and the goal as 20% below release 1.1's 71.5 mW (run r10).
+     - the power breakdown of the closing run beside the estimate: 53.20 mW against the estimate of about 53 mW; SRAMs -14.70 mW against -14.4, registers -2.33 against -3.1, clock trees -0.71 against -0.8 (r13)
+   * - RV-6
+     - The specification said that every functional register has a synchronous reset, while eight gated banks of data registers have none, as in release 1.1.
+     - low
+     - Corrected: data registers have no reset and control registers a synchronous one.
+     - none needed (text)
+   * - RV-7
+     - Lint reports that ``u_search.capture_word`` and ``u_carrierC.staged_coefficients`` are driven from processes on different gated clocks.
+     - low
+     - Kept, so that the registers keep their release 1.1 names, which the equivalence proof pairs by. The simulators run them correctly.
+     - bench and RTL equivalence proof: pass
 
 Recomputed for this plan and found to hold: the FIR's words per output (8, 9 and 10 at 57, 65 and 69 taps) and its share of the history port, the coefficient SRAM's use of 30 of 32 words, the ADC, framer and AXI budgets, the macro area of 6,408 um2 and the core of 212 x 106 um at 53%, pin escape on the macros' M4 edges, the 16-bit headroom through the halfbands and the FFT, the loop latency of 80 cycles at a 16-sample window, and reacquisition near 9 us.
+
+Checked for release 1.2 and found to hold: every gate enable holds its bank's synchronous and soft resets, the FIR's adoption term covers an idle engine, no register lost its own condition behind a wider gate, the macro gates take exactly release 1.1's ``ce`` decodes, the kit cell's model gives a gated register the old value at a shared edge, the 69 gates and their bit counts in the specification match the RTL, and the power estimate's arithmetic. A lockstep simulation of the two releases' RTL over 11 ms of random traffic with resets, outside the project, found no difference at the ports or in any gated bank, and it caught two enables with a reset term removed.

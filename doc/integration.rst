@@ -5,13 +5,33 @@ Copper-DFE integration notes
 Copper-DFE is delivered as one flat hardened block, ``copper_dfe``, in ASAP7, with nine SRAM macros inside it.
 It takes ADC samples on its west edge at 1228.8 MHz, delivers two carrier lanes to the framer on its east edge, is configured through an AXI4-Lite slave on its north edge and is tested through scan ports on its south edge.
 The ports and registers are specified in *Copper-DFE ports and registers*, and the clocking, floorplan and power plan in *Copper-DFE specification*.
-The released layout is release 1.1: the layout of release 1.0 (run r07, commit 06be28e) with the register ``PILOT_POWER`` added as an ECO, built and checked by run r10.
-The figures below come from r10 unless they name another run.
+The released layout is release 1.2, built from the RTL of release 1.1 with clock gates added, as a new layout in the same outline and with the same pins (run r13).
+The figures below come from r13 unless they name another run.
+
+Release 1.2
+===========
+
+Release 1.2 draws less power than release 1.1 and replaces it in the chip with no other change: the function, the ports, the pins with their shapes, layers and positions, the outline, the supply straps and the names of the views are those of release 1.1.
+Its RTL is proved equal to release 1.1's register by register (``make rtl_equivalence``), and the locked bench of release 1.1 passes on it.
+What changed for the chip:
+
+* Power on the sustained workload is 53.20 mW against 71.5 mW (r10), because the nine SRAMs and 3,470 registers take their clocks through 69 clock gates (*Copper-DFE specification*, section Clock gating).
+* Every view is new: the GDS, LEF obstructions, netlist, SPEF, Liberty models and SDC views, since the block was placed and routed again. The LEF pin section equals release 1.1's.
+* The clock trees hold the gates, so the mean register arrivals and the forwarded clocks' arrivals moved by a few picoseconds, and the SRAMs' clocks lead their domains' registers by 24 to 49 ps at SS.
+* Scan has the same 16 chains with a new order, which the stitching stage lists in ``scan_chains.txt``. The gates' test enable is ``scan_en``, so every gate is open in shift and follows its enable in capture. Patterns must be made again.
+* The static IR drop fell from 15.6 mV to 10.2 mV, and the drop budget left to the chip grew accordingly.
+
+Releases 1.0 and 1.1 are no longer built at the head, since their sources and the ECO stage of release 1.1 have left it. Both build from commit c01600b (tag ``v1.1``), as run r10 built them::
+
+    git checkout c01600b
+    make signoff THREADS=8
+
+``make views`` at that commit writes release 1.0's views to ``build/views/`` and release 1.1's to ``build/pilot_power/views/``.
 
 Release 1.1
 ===========
 
-Release 1.1 adds one read-only register, ``PILOT_POWER`` at 0x03C, which release 1.0 answered with SLVERR (*Copper-DFE ports and registers*, section PILOT_POWER).
+Release 1.1 added one read-only register, ``PILOT_POWER`` at 0x03C, which release 1.0 answered with SLVERR (*Copper-DFE ports and registers*, section PILOT_POWER).
 Software can use it to set the loss threshold of each fiber, as the procedure below describes.
 At the block's boundary nothing else changes:
 
@@ -24,10 +44,9 @@ At the block's boundary nothing else changes:
 Hand-off views
 ==============
 
-``make views`` builds the views of both releases, running every flow stage that is out of date up to the final database and the GDS, and then the ECO.
+``make views`` builds the views, running every flow stage that is out of date up to the final database and the GDS.
 ``make signoff`` builds the same views and then runs the sign-off command and the project's own checks on them.
-Release 1.1's views are placed in ``build/pilot_power/views/`` and release 1.0's in ``build/views/``, or under ``$(BUILD_DIR)`` when another build folder is given.
-Both sets have the same file names.
+The views are placed in ``build/views/``, or under ``$(BUILD_DIR)`` when another build folder is given, with the file names of the earlier releases.
 
 ==============================================================  ================================================================
 file                                                            content
@@ -63,7 +82,7 @@ The Liberty relates every arc to ``clk_core``, while the AXI and framer register
 The Liberty has no arc to the forwarded clock ports, so their arrival is given as the source latency of ``axi_aclk`` and ``frm_clk``.
 Its delay arcs carry no on-chip variation derate, unlike its setup and hold arcs, so the abstract SDC derates the block's cell by 5% early and late.
 
-``make read_views`` reads each view of release 1.0 once as the chip team would and writes ``build/read_views.log``, and ``make eco_read_views`` does the same for release 1.1 in ``build/pilot_power/``.
+``make read_views`` reads each view once as the chip team would and writes ``build/read_views.log``.
 The place-and-route tool loads the LEF with the Liberty of both corners and checks that their ports agree, times the abstract with its SDC in a netlist that holds the block alone, and times the netlist with each corner's SPEF and each mode's SDC.
 KLayout reads the GDS and reports its top cell, extent and layers.
 The target fails when a view does not read, a loaded net has no parasitics or an endpoint is left unconstrained.
@@ -126,9 +145,9 @@ The static IR drop limit is 3% of the supply per rail (18.9 mV at 0.63 V).
 The block is flat, so the whole limit belongs to it.
 A drop in the chip's grid up to the M9 pins adds to the drop inside the block and is not covered by this budget.
 Each SRAM is assumed to draw 3 mW, and the cells are taken at the activity of the sustained workload.
-In r10 (release 1.1), as in r07, the block's own drop was 15.6 mV on the sustained workload, with ideal supplies on the M9 pin shapes.
-The sign-off command reports it as 2.22% of the 0.7 V at which it runs the power analysis, and it is 2.47% of 0.63 V, so at most 3.3 mV of the 18.9 mV limit is left.
-When the block is placed in a chip, the two drops add: the chip's grid must hold its own drop up to the M9 straps within that remainder, or the chip must budget the whole path itself and count the block's 15.6 mV in it.
+In r13 (release 1.2) the block's own drop was 10.2 mV on the sustained workload, with ideal supplies on the M9 pin shapes (15.6 mV in release 1.1).
+The sign-off command reports it as 1.46% of the 0.7 V at which it runs the power analysis, and it is 1.63% of 0.63 V, so 8.7 mV of the 18.9 mV limit is left.
+When the block is placed in a chip, the two drops add: the chip's grid must hold its own drop up to the M9 straps within that remainder, or the chip must budget the whole path itself and count the block's 10.2 mV in it.
 The SRAM figures in this drop are estimates, since their power is taken as the assumed 3 mW each.
 
 Clocks and modes
@@ -146,8 +165,8 @@ clock          dir    source          frequency   use
 ``clk_bb`` and ``clk_out`` divide ``clk_core`` by 2 and 4 inside the block and are defined on the outputs of their clock muxes.
 ``axi_aclk`` and ``frm_clk`` are generated clocks on their output ports, each driven by a clock buffer that is balanced as a sink of its domain's tree.
 Their arrival at the port is held within 30 ps of the mean register arrival of their domain (*Copper-DFE specification*, section Clock trees).
-In r10 (release 1.1), as in r07, ``axi_aclk`` was 1.7 ps (SS) and 3.8 ps (FF) ahead of the ``clk_bb`` mean, and ``frm_clk`` 2.5 ps and 2.9 ps ahead of the ``clk_out`` mean.
-The mean register arrivals at SS were 234 ps for ``clk_core``, 320 ps for ``clk_bb`` and 333 ps for ``clk_out``, and 153, 199 and 212 ps at FF, measured from the ``clk_core`` pin.
+In r13 (release 1.2) ``axi_aclk`` was 8.0 ps (SS) and 8.6 ps (FF) ahead of the ``clk_bb`` mean, and ``frm_clk`` 1.5 ps after and 1.6 ps ahead of the ``clk_out`` mean.
+The mean register arrivals at SS were 242 ps for ``clk_core``, 332 ps for ``clk_bb`` and 328 ps for ``clk_out``, and 159, 211 and 209 ps at FF, measured from the ``clk_core`` pin.
 The AXI master and the framer must be clocked from these ports, because the port budgets assume it.
 ``clk_core`` must keep running through every reset.
 
@@ -230,7 +249,7 @@ Scan
 
 The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge, with ``scan_en`` beside them and ``test_mode`` and ``scan_clk`` on the west edge.
 Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, and ``scan_clk`` then clocks every register through the three clock muxes.
-Chain 1 holds 663 flops, chains 0 and 2 to 14 hold 662 each and chain 15 holds 655, 10,586 in all (in release 1.0 chain 1 held 662).
+Chains 0 to 14 hold 662 flops each and chain 15 holds 656, 10,586 in all (in release 1.1 chain 1 held 663 and chain 15 held 655). The registers behind each clock gate follow one another in their chain, and every gate opens on ``scan_en``, so shift reaches every gated register.
 The scan flops pass their inverted output to the next flop, so a bit is inverted once at every flop it passes.
 A lockup latch, which does not invert, stands where a chain passes from one clock tree to another: in chain 9 after position 140 (``clk_bb`` to ``clk_core``) and in chain 15 after position 582 (``clk_core`` to ``clk_out``).
 The six synchronizer registers and the two divider registers are not scanned.
@@ -254,4 +273,5 @@ Not delivered or not verified
 * No run has placed the block in a chip. ``make read_views`` times the abstract only in a netlist that holds the block alone, with no load or driver at its ports, and there the abstract read output setup slack up to 19 ps better and output hold slack up to 16 ps worse than flat timing at SS.
 * The sign-off DRC deck ran on 58 of the die's 288 windows, and markers in the rules that stock blocks also break were not judged.
 * The loop latency (80 cycles against 96) is measured in zero-delay simulation, which can be one divided-clock cycle shorter than silicon.
-* In release 1.1 the sign-off command's equivalence check leaves 46 registers of two pilot loop multipliers undecided between the ECO's netlist and the synthesized patched RTL. The project's own equivalence run proves that pair of netlists equal, register by register in functional mode (runs r08 and r10).
+* A coefficient read handshaken at the earliest edge after a power-up reset can answer one cycle late, or leave ``axi_arready`` unknown in four-state simulation, because two registers of the coefficient store have no reset. Release 1.1 has the same fault, and release 1.2 keeps it to stay equal to release 1.1 (*Copper-DFE design review*, RV-1).
+* The SRAM clocks lead their domains, and ``clk_bb`` skew is 76.3 ps at SS against the 80 ps limit.

@@ -896,6 +896,8 @@ forwarded clock from its domain's mean arrival          30 ps   30 ps
 
 Because the divided insertion is the core insertion plus about 100 ps, the core tree must stay within 320 ps for the divided trees to meet 420 ps, and the core's own limit of 350 ps does not bind.
 If the divider and mux measure longer than 100 ps, the core target shrinks by the difference.
+With clock gates (release 1.2), a gate hangs on the tree so that its registers arrive with the free ones, and an SRAM's gate so that the SRAM's clock leads its domain's register mean by about 45 ps at SS, which takes hold buffers off its inputs, or by about 15 ps for the coefficient SRAMs, whose inputs are AXI ports held to the 30 ps bar.
+The lead is part of the domain's skew and stays within the 80 ps limit at both corners.
 The port-skew bar on ASAP7 is 5% of the period or 30 ps, whichever is less, which is 30 ps in every domain.
 The ADC capture registers, close to the root, must still arrive within 30 ps of the core clock's mean arrival.
 ``axi_aclk`` and ``frm_clk`` each leave through a clock buffer placed near their port and balanced as a sink of its domain's tree, and the targets script checks their offset.
@@ -1184,6 +1186,27 @@ power on the workload                                                           
 loop latency, worst window position                                96 cycles             80 cycles                           r07, ``scripts/loop_latency.sh``
 reacquisition, drift workload                                      20 us                 8.85 us                             r07, bench drift
 output interval, sustained workload                                20 cycles             20.000 mean                         r07, bench workload
+=================================================================  ====================  ==================================  ==========================
+
+Release 1.2 was measured by run r13 on its own layout, with skew and insertion taken over every sink, gated registers and SRAM clock pins included.
+
+=================================================================  ====================  ==================================  ==========================
+figure                                                             limit                 value                               run
+=================================================================  ====================  ==================================  ==========================
+cells at synthesis                                                 55,000 planned        48,237                              r13
+worst setup slack, ``func``, SS                                    0                     +14.9 ps                            r13
+worst hold slack, ``func`` and ``shift``, FF                       0                     +9.7 ps                             r13
+insertion delay, core (SS)                                         350 ps                274.4 ps                            r13, targets script
+insertion delay, ``clk_bb`` and ``clk_out`` (SS)                   420 ps                391.1 and 353.3 ps                  r13, targets script
+skew per domain (SS), and in ``shift``                             80 ps                 41.5, 76.3, 1.9 ps; 76.3 ps         r13, targets script
+offset of the divided clocks from the core clock (SS / FF)         about 100 ps planned  90 and 87 / 52 and 50 ps            r13, targets script
+SRAM clock lead on the domain's register mean (SS)                 80 ps skew            24 to 49 ps                         r13, cross-ratio report
+coefficient SRAM clocks from their domain's mean (SS)              30 ps                 -23.7 and -27.0 ps                  r13, targets script
+forwarded clock offsets (SS)                                       30 ps                 -8.0 ps and +1.5 ps                 r13, targets script
+SLVT share                                                         32%                   6.4%                                r13, targets script
+static IR drop, VDD and VSS                                        3%                    1.46%                               r13 (estimate)
+power on the workload                                              57.2 mW (release)     53.20 mW                            r13 (estimate)
+loop latency, worst window position                                96 cycles             80 cycles                           r13
 =================================================================  ====================  ==================================  ==========================
 
 The loop latency is measured in simulation, where a crossing into a divided clock can take one divided-clock cycle less than in silicon (see `Verification`_), so the silicon figure is at most 82 cycles.
