@@ -12,7 +12,9 @@ The open item is the project's own unit bench ``coef_first_read``, a fault
 carried from release 1.1 on purpose (*Copper-DFE design review*, RV-1). The
 command's verdict lines are in ``r13_signoff_verdicts.txt``, the targets in
 ``r13_targets.txt``, the crossings in ``r13_cross_ratio.txt`` and the power
-and hold cell tables in ``r13_power.txt``. ``--record`` wrote the new figures
+and hold cell tables in ``r13_power.txt``. The command then ran with
+``--release`` on the same build and ended ``SIGNOFF PASS copper_dfe: 29
+passed`` (``r13_release_verdicts.txt``). ``--record`` wrote the new figures
 to ``signoff.csv``, so its own comparison was not made in this run.
 
 An earlier start of this run, at commit 3a7d3f9, was stopped at the tree
