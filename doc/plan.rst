@@ -1024,6 +1024,7 @@ Release 1.1 adds ``PILOT_POWER`` as a functional ECO on the final database of re
 The RTL, scripts and bench of release 1.0 are not changed, so ``make`` still rebuilds its database exactly.
 The RTL, bench and model changes are patches in ``eco/pilot_power/``, which ``make eco_source`` applies to a copy of the sources under the build folder.
 The ECO itself is the flow stage ``flow/eco_pilot_power.tcl``, run on the release 1.0 database after its last stage.
+This section describes release 1.1 as commit c01600b builds it. From release 1.2 the patches are folded into the sources, and the patches, the ECO stage and its sign-off configuration are no longer at the head.
 
 Logic
 -----
