@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.8138,
-      "target_ns": 0.8138
+      "period_ns": 0.73982,
+      "target_ns": 0.73982
     }
   ],
   "reset": {

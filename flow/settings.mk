@@ -4,6 +4,9 @@ THREADS = 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram_32x46
 FUNC_SDC = constraints/copper_dfe_func.sdc
+# the layout is built at the faster speed grade's core period, in ps, which the constraints read
+# from CORE_PERIOD; the 1228.8 MHz grade is the same layout timed at 813.8 ps
+CORE_PERIOD = 739.82
 SHIFT_SDC = constraints/copper_dfe_shift.sdc
 
 # floorplan

@@ -1,76 +1,26 @@
-include = "signoff/copper_dfe.limits.toml"
+# Copper-DFE at the 1351.68 MHz speed grade (core period 739.82 ps), release 1.3's main grade
+include = ["signoff/copper_dfe.limits.toml", "signoff/copper_dfe_block.toml"]
 design = "design.json"
 
-[vars]
-build = "build"
-
-[files]
-synth = "$build/1_synth.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
-
+# the constraints take the grade's core period from CORE_PERIOD (ps); the divided clocks, the scan
+# ports' budgets and the reset pin's bound follow it
 [[mode]]
 name = "func"
 sdc = ["constraints/copper_dfe_func.sdc"]
+vars = { CORE_PERIOD = "739.82" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/copper_dfe_shift.sdc"]
+vars = { CORE_PERIOD = "739.82" }
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
+# release 1.3's goals at the faster grade, not limits of the specification: the core period, and
+# the sustained workload's power at release 1.2's energy per sample, with the SRAMs' 27 mW and
+# the leakage held fixed: (57.2 - 27 - 1.24) x 1.1 + 28.24 = 60.1 mW
+[[goal]]
+figure = "period_ns"
+max = 0.73982
 
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeram_32x46"
-model = ["tb/models/fakeram_32x46.v"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added in the layout, after synthesis"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the reset pin is asynchronous and reaches only the two-register synchronizers of the three domains"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another, so that shift keeps its hold margin"
-
-[[coverage.exclude]]
-module = "fft_butterfly"
-text = ["if (floor_re) begin", "if (floor_im) begin"]
-reason = "the floor case needs a last-stage input of -32768 against 32767, but every FFT value stays within the z bound of about 29,400, because each stage halves the sum and rotates the halved difference"
-
-[[coverage.exclude]]
-module = "search"
-text = ["default: begin"]
-reason = "the state register holds one of the five named codes from reset on, so no input leads to the three unused codes"
-
-# release 1.2: the sustained workload at least 20% below release 1.1's 71.5 mW (run r10); a
-# goal of the release, not a limit of the specification
 [[goal]]
 figure = "power_mw"
-max = 57.2
-
-# The main bench is locked for this release. This bench adds two runs that it lacks: coefficient
-# writes that interleave the two carriers' low and high halves, read back word by word and used
-# by the lanes, and func traffic with scan_clk running while test_mode is 0.
-[[extra_bench]]
-top = "copper_dfe_extra_tb"
-files = ["tb/axi_lite_master.sv", "tb/framer_lane_checker.sv", "tb/forwarded_clock_checker.sv",
-         "tb/copper_dfe_extra_tb.sv"]
-plusargs = ["+test=coef_interleave", "+test=scan_clk_func"]
+max = 60.1

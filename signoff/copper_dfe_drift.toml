@@ -1,5 +1,5 @@
-# the sustained workload's configuration with the power taken from the drift run, in which the
-# search and the pilot loop work; a figure beside the release's power, not a goal
+# the faster grade's configuration with the power taken from the drift run, in which the search and
+# the pilot loop work; a figure beside the release's power, not a goal
 include = "signoff/copper_dfe.toml"
 
 [power]
