@@ -4,7 +4,7 @@ Copper-DFE specification
 
 Copper-DFE is the receive DSP of one fiber of the fronthaul link terminal.
 A photodiode beats the received optical carrier against a free-running local laser, and the beat sits near 614.4 MHz and wanders by up to 250 MHz either way.
-The block takes two 10-bit real ADC samples per core cycle at 1228.8 MHz (2.4576 GS/s), mixes the beat to DC with an NCO that follows the tracked beat, and decimates it to 614.4 MS/s complex.
+The block takes two 10-bit real ADC samples per core cycle at 1228.8 MHz (2.4576 GS/s), or at 1351.68 MHz (2.70336 GS/s) in the faster speed grade of release 1.3, mixes the beat to DC with an NCO that follows the tracked beat, and decimates it to 614.4 MS/s complex.
 It finds the pilot tone with an FFT search, tracks it with a pilot loop that steers the mixer's NCO, and extracts two carriers at 61.44 MS/s each.
 The carriers leave on two 32-bit I/Q lanes to the framer, and software configures the block through an AXI4-Lite slave.
 
@@ -345,20 +345,20 @@ Clocks and modes
      - contents
    * - ``clk_core``
      - port ``clk_core``, west edge
-     - 1228.8 MHz
-     - 813.8 ps
+     - 1228.8 MHz (1351.68 MHz)
+     - 813.8 ps (739.82 ps)
      - 24.4 ps
      - ADC capture, IF mixer, first halfband, FIR engines, history SRAMs
    * - ``clk_bb``
      - divide-by-2 of ``clk_core``
-     - 614.4 MHz
-     - 1627.6 ps
+     - 614.4 MHz (675.84 MHz)
+     - 1627.6 ps (1479.64 ps)
      - 48.8 ps
      - second halfband, carrier NCOs, coefficient stores, search, pilot loop, AXI slave and registers
    * - ``clk_out``
      - divide-by-4 of ``clk_core``
-     - 307.2 MHz
-     - 3255.2 ps
+     - 307.2 MHz (337.92 MHz)
+     - 3255.2 ps (2959.28 ps)
      - 97.7 ps
      - framer lanes
    * - ``clk_scan``
@@ -368,6 +368,7 @@ Clocks and modes
      - 300 ps
      - every register in shift
 
+Figures in brackets are those of the 1351.68 MHz speed grade (see `Speed grades`_); the setup uncertainties are the same at both grades.
 Hold uncertainty is 10 ps on every clock, and 5% OCV derates apply early and late.
 ``axi_aclk`` and ``frm_clk`` are generated clocks on their output ports, forwarded from ``clk_bb`` and ``clk_out``.
 
@@ -779,7 +780,7 @@ Every crossing is register to register with no logic between.
 
 The divided clocks arrive about 100 ps after the core clock (see `Clock trees`_).
 A path from core into a divided clock therefore has one core period plus the offset for setup, and is padded by the offset plus the 10 ps hold uncertainty.
-A path from a divided clock into core has one core period less the offset, 813.8 - 100 - 24.4 = 689 ps, less clock-to-output and setup.
+A path from a divided clock into core has one core period less the offset, 813.8 - 100 - 24.4 = 689 ps (739.8 - 100 - 24.4 = 615 ps at the faster grade), less clock-to-output and setup.
 Paths between ``clk_bb`` and ``clk_out`` see no offset and have one baseband period.
 Holding a value longer than one cycle, as the pair, history and result registers do, is functional margin and needs no timing exception.
 
@@ -920,22 +921,23 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
      - budget inside the block
      - after the 30 ps skew or offset
    * - ADC pin to capture register
-     - 813.8 - 530 - 24.4 = 259 ps
-     - 229 ps for input buffer, wire and setup
+     - 813.8 - 530 - 24.4 = 259 ps (739.8 - 530 - 24.4 = 185 ps)
+     - 229 ps (155 ps) for input buffer, wire and setup
    * - framer register to pin
-     - 3255.2 - 1400 - 97.7 = 1,758 ps
-     - 1,728 ps
+     - 3255.2 - 1400 - 97.7 = 1,758 ps (2959.3 - 1400 - 97.7 = 1,462 ps)
+     - 1,728 ps (1,432 ps)
    * - AXI input and output
-     - 1627.6 - 800 - 48.8 = 779 ps
-     - 749 ps
+     - 1627.6 - 800 - 48.8 = 779 ps (1479.6 - 800 - 48.8 = 631 ps)
+     - 749 ps (601 ps)
 
-The ADC input delay of 530 ps is 65% of the core period, because the converter's retiming registers sit in the analog island across the die.
+Figures in brackets are those of the 1351.68 MHz grade.
+The ADC input delay of 530 ps is the flight from the converter's retiming registers in the analog island across the die, which a faster clock does not shorten: it is 65% of the core period at 1228.8 MHz and 71.6% at 1351.68 MHz, and stays 530 ps at both grades (see `ADC capture window`_).
 The framer and AXI budgets include the forwarded clock's offset from the domain's mean register arrival.
 
 Core datapath
 -------------
 
-The NCO's phase accumulator closes one 24-bit add in 813.8 ps.
+The NCO's phase accumulator closes one 24-bit add in one core cycle, 813.8 ps, and 739.82 ps at the faster grade.
 The word in use is registered before the adder, the doubling is a shift, and the table lookup is pipelined after it.
 
 Loop latency
@@ -987,6 +989,147 @@ The core domain (ADC capture, mixer, first halfband and FIR engines) holds rough
 Synthesis maps with LVT and RVT, and repair uses SLVT only on failing paths, mostly in the NCO add, the mixer's multipliers and the FIR's product sums.
 The clock cells count toward the share, and hold buffers are RVT.
 
+Speed grades
+============
+
+Release 1.3 signs off one layout at two speed grades.
+The faster grade serves a converter at 2.70336 GS/s, so ``clk_core`` runs at 1351.68 MHz (44 x 30.72 MHz).
+Its function in cycles is release 1.2's, with the same bench and test cases run at the faster period, and its outline, pins, pin order and view names are release 1.2's.
+
+==============  ===========  =============  ==================  ==================
+clock           1228.8 MHz   1351.68 MHz    setup uncertainty   hold uncertainty
+==============  ===========  =============  ==================  ==================
+``clk_core``    813.8 ps     739.82 ps      24.42 ps            10 ps
+``clk_bb``      1627.6 ps    1479.64 ps     48.83 ps            10 ps
+``clk_out``     3255.2 ps    2959.28 ps     97.66 ps            10 ps
+``clk_scan``    10 ns        10 ns          300 ps              10 ps
+==============  ===========  =============  ==================  ==================
+
+The constraints hold the core period as one variable, 739.82 ps unless the sign-off configuration of the 1228.8 MHz grade sets 813.8 ps, and derive from it every figure that follows the period: the divided clocks, the scan ports' budget of a quarter of the core period and the reset pin's bound of one baseband period.
+Two figures do not follow it.
+The setup uncertainty of a clock is the larger of 3% of its period, rounded up to 0.01 ps, and the 1228.8 MHz grade's figure, which the specification's limits hold as the least allowed; it is therefore the same at both grades (3.3% of the faster periods).
+The ADC budget stays 530 ps, and the AXI (0.80 ns) and framer (1.40 ns) budgets are absolute.
+The layout is built at the faster grade; the 1228.8 MHz grade is the same layout timed at the longer period.
+
+The targets of the requirements hold at both grades: setup and hold in both modes at SS and FF with OCV, skew 80 ps per domain over every sink, insertion 350 ps (core) and 420 ps (divided), at most 32% SLVT cells, at most 3% static IR drop, a loop latency of at most 96 core cycles, reacquisition within 20 us and one output per carrier every 20 core cycles.
+The locked bench computes ``reacquire_us`` from cycles at 1228.8 MHz, so at the faster grade its figure overstates the real time by 10%; records give both.
+
+ADC capture window
+------------------
+
+No stage can go ahead of the ADC capture registers, so the ADC path is the first closure item at the faster grade.
+Its window inside the block is 739.82 - 530 = 209.8 ps (283.8 ps at 1228.8 MHz), and it must hold the setup uncertainty, the capture register's setup and hold times, the OCV on both clock paths and the spread of the input path between SS and FF.
+The input delay counts from the mean register arrival of ``clk_core`` (the sign-off reference pin), which is taken late at SS and early at FF, while the capture register's own clock is taken early at SS and late at FF.
+With the capture clock ``L`` ps ahead of the mean at SS (``L`` positive for a lead), the input path ``d`` must meet
+
+- setup at SS: ``d_SS <= 209.8 - 24.4 (setup uncertainty) - 14.5 (setup time of SDFHx1) - 23.3 (5% OCV on both clock paths of about 233 ps) - L = 147.6 - L``
+- hold at FF: ``d_FF >= 8.1 (hold time of SDFHx1) + 10 (hold uncertainty) + 15.2 (5% OCV on both clock paths of about 152 ps) - 0.65 L = 33.3 - 0.65 L``, where 0.65 is the ratio of FF to SS clock latency
+- spread: ``d_SS`` is about 2.3 times ``d_FF`` (cells take 1.99 times as long at SS as at FF, and the late and early derates add 1.05 / 0.95).
+
+The input path without hold cells, the input buffer and the AND gate of the capture registers' synchronous reset, takes about 49 ps at SS and 21.5 ps at FF.
+
+======================================================  ============  =============  ===========
+case                                                    input at FF   input at SS    setup slack
+======================================================  ============  =============  ===========
+capture clock at the mean (``L`` = 0), hold margin 8    41.3 ps       about 95 ps    about +52 ps
+capture clock 20 ps ahead (``L`` = 20), hold margin 8   28.3 ps       about 66 ps    about +62 ps
+run r14: ``L`` = 0, four hold cells (132.1 ps at SS)    about 75 ps   181.5 ps       -58.9 ps
+======================================================  ============  =============  ===========
+
+The window holds the path with about 50 ps to spare, provided the hold padding is what the routed parasitics need and no more.
+In run r14 (release 1.2's layout timed at the faster grade) the capture clock arrived at the mean, within 1 ps at SS, and the worst ADC path carried four hold cells, 132.1 ps at SS, while its hold slack at FF was 38.4 ps: the hold repair of an earlier stage, on estimated parasitics, had sized them, and at 1228.8 MHz the window (283.8 ps) had room for them.
+A later capture clock costs about 1.3 ps of setup slack per ps once hold binds (the lag adds to the hold need, which the input path pays 2.3 times at SS), and a lead gains as much, down to the input path without hold cells.
+
+The window is met by these means, in order:
+
+1. Hold padding sized on the routed parasitics: at global route and again in the ECO stage on the routed database, the hold cells on every path that fails setup are taken out before the repairs, and hold repair then puts back only what those parasitics need, within the setup slack.
+2. The capture registers' clock inside the 30 ps port-skew bar at every corner, and not later than the mean; the tree as built in release 1.2 puts it at the mean, which is kept, and a lead of up to 20 ps is the next means if the path still misses.
+3. The shortest input path: the capture column at the ADC pins (unchanged), with the input buffer and the reset gate as its only cells.
+4. A capture register with a smaller hold time is not needed: SDFHx1's 8.1 ps at FF leaves the margin above.
+
+If these cannot hold the path, the faster grade is not feasible as planned, and the ADC path stays open with its figure.
+
+Baseline at the faster grade
+----------------------------
+
+Run r14 times release 1.2's final database (run r13) with the faster grade's constraints, nothing else changed, on the sign-off parasitics, in both modes at SS, TT and FF.
+Hold, the crossings, the clock gate enables, the SRAM inputs, the AXI and framer ports and all of ``shift`` pass; every failing end is a setup end in ``func`` at SS, 224 of 22,236, with a worst slack of -101.3 ps and a total of -6,740.3 ps (the sign-off command's timing, grouped by ``scripts/failing_classes.py``).
+
+============  ==================  =====  =========  ==========  =====================================================================
+capture       class               ends   worst      total       units and cause
+============  ==================  =====  =========  ==========  =====================================================================
+``clk_core``  ADC pin to capture  20     -58.9 ps   -875.5 ps   ``u_adc_capture``; four hold cells of 132.1 ps at SS with 38.4 ps of hold to spare at FF
+``clk_core``  register            136    -59.1 ps   -2,993.6    ``u_carrier1`` 61 and ``u_carrier0`` 48 (FIR product pair, quad and word sums, products), ``u_if_mixer`` 17 (phase to sine table), ``u_halfband1`` 10 (folded sums)
+``clk_bb``    register            68     -101.3 ps  -2,871.2    ``u_search`` 36 (butterfly products behind the product select), carriers 18 (NCO table by sample products, the carrier NCOs' phase accumulators), ``u_pilot_loop`` 10 (table by sample products), ``u_halfband2`` 4
+============  ==================  =====  =========  ==========  =====================================================================
+
+The failing register paths are logic, 30 to 45 cells deep (adders and multipliers in RVT and LVT cells), and none is set by a long wire, a clock gate or a crossing.
+
+Closure plan
+------------
+
+The estimate of what closes each class, from r14, made before the first layout with changes:
+
+==========================  =========================================================================================  ========================
+class                       means                                                                                      expected
+==========================  =========================================================================================  ========================
+ADC pin to capture          hold cells re-sized on routed parasitics (`ADC capture window`_)                           +40 to +60 ps
+register, ``clk_core``      synthesis and the layout's repairs at 739.82 ps: threshold swap to SLVT and sizing         met
+register, ``clk_bb``        the same                                                                                   met
+enables, crossings, hold    unchanged; hold is re-read at both grades                                                  met
+RTL                         none called for by r14                                                                     no change
+==========================  =========================================================================================  ========================
+
+Threshold swap comes first because the layout uses 6.4% SLVT cells (r13) against the cap of 32%.
+The failing register paths are 204 ends in eight units, so the share is expected to rise to about 10 to 12%, and leakage, 1.24 mW in r13, by up to 0.5 mW, which counts against the power goal.
+Placement keeps release 1.2's floorplan, pins and regions, since no failing class is a long wire: the worst paths are logic (products and adds) or hold cells.
+The RTL changes only where a report shows that the layout cannot close a path; a stage may then change a latency only where *Copper-DFE ports and registers* leaves it free, the NCO's 24-bit accumulator closes in one core cycle or is split with its carry registered and both halves realigned, and the loop latency stays within 96 core cycles (80 now).
+
+SRAM clock leads at the faster grade
+------------------------------------
+
+A lead ``L`` of an SRAM's clock on its domain's register mean at SS costs ``L`` of setup on the paths into the SRAM and gains as much on those out of it, and takes about 0.65 ``L`` off the hold need at FF on each of its inputs, roughly one BUFx2 hold cell (12 ps at FF) for every 18 ps of lead.
+It is part of the domain's skew over every sink, which is limited to 80 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 18 16 10
+
+   * - SRAMs
+     - setup into them at SS, r14
+     - lead in r13 (aim)
+     - domain skew in r13
+     - aim in 1.3
+   * - search buffers and twiddle (``clk_bb``)
+     - +640.7 to +653.5, +268.2 ps
+     - 36 to 49 ps (45)
+     - 76.3 ps
+     - 45 ps
+   * - history (``clk_core``)
+     - +82.1 and +107.0 ps
+     - 26.2 and 29.9 ps (45)
+     - 41.5 ps
+     - 60 ps
+   * - coefficient (``clk_bb``, AXI ports)
+     - +81.5 and +96.5 ps
+     - 23.7 and 27.0 ps (15)
+     - port-skew bar 30 ps
+     - 15 ps
+
+- The search SRAMs are bound by the skew limit: their lead makes up most of the ``clk_bb`` skew (76.3 of 80 ps), so their aim stays 45 ps although setup could afford more.
+- The history SRAMs reached only 26 to 30 ps of their 45 ps aim, and the core skew is 41.5 ps, while their data inputs carry 967 of the 983 hold cells on SRAM inputs (687 and 280, r13), so their aim rises to 60 ps: it costs at most 30 ps of the 82.1 ps of setup that their inputs keep at the faster grade, keeps the core skew within about 60 ps, and takes about 20 ps of hold need at FF off each of those inputs.
+- The coefficient SRAMs end AXI input paths, whose clock must stay within the 30 ps port-skew bar of the mean, so their aim stays at the least of 15 ps, which the tree overshoots to 24 to 27 ps.
+
+Power goals
+-----------
+
+Power has no limit in the requirements; the release sets its own goals in the sign-off configurations.
+At 1228.8 MHz the goal stays release 1.2's, at most 57.2 mW on the sustained workload.
+At 1351.68 MHz it is release 1.2's goal at the same energy per sample: of the 57.2 mW, the 27 mW that sign-off adds for the nine SRAMs and the 1.24 mW of leakage (r13) do not scale with the clock, so (57.2 - 27 - 1.24) x 1.1 + 28.24 = 60.1 mW.
+Leakage that threshold swap adds counts against it.
+From r13's 53.20 mW, the faster grade is expected at about (53.20 - 28.24) x 1.1 + 28.24 = 55.7 mW plus the added leakage and the dynamic power of the cells that repair adds, about 56.5 mW, and the 1228.8 MHz grade on the same layout at about 54 mW.
+Each grade's sign-off runs the bench at its own core period, so the power check sees ``clk_bb`` at that grade's period; the drift run's power is reported beside each as a figure.
+
 Size
 ====
 
@@ -1016,6 +1159,9 @@ The mixer and halfbands came out at about half their estimates, because their co
 With 8 products per cycle fixed, ``FIR_TAPS`` changes only the coefficient registers (6 bits per tap in the active and staged sets), about 150 cells per carrier over the range 57 to 69.
 It cannot move the count by much, so an estimate that proves wrong is corrected in this table rather than by the tap count.
 The layout adds about 5,000 hold buffers on the SRAM inputs and more on the crossings into the divided clocks.
+
+Release 1.2's clock gates replaced the enable multiplexers of the gated registers: synthesis gave 52,744 cells for release 1.1's RTL (run r11) and 48,237 with the gates (run r13), 4,507 fewer, of which 3,470 are the multiplexers, one for each gated register; the other 1,037 were not traced cell by cell.
+The planned size of the gated design is therefore corrected to about 50,500 cells (55,000 less 4,507), and is neither padded back nor cut further.
 
 Engineering change: PILOT_POWER
 ===============================
