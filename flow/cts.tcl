@@ -264,7 +264,13 @@ foreach entry $srams {
     $gate setPlacementStatus PLACED
 
     set name [$sram getName]
-    set lead [expr {[dict exists $port_srams $name] ? $env(SRAM_PORT_LEAD) : $env(SRAM_LEAD)}]
+    if {[dict exists $port_srams $name]} {
+        set lead $env(SRAM_PORT_LEAD)
+    } elseif {$domain eq "clk_core"} {
+        set lead $env(SRAM_CORE_LEAD)
+    } else {
+        set lead $env(SRAM_LEAD)
+    }
     lassign [hang_driver [$gate findITerm CLK] $env(SRAM_GATE_CELLS) [list [get_pins $name/clk]] $domain -$lead 1 $trials] \
         net master offsets growth
     puts [format "clock: SRAM %s on %s by %s (%s) on net %s, aim -%s ps,%s ps, register mean %+.1f ps" $name $domain \

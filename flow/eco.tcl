@@ -35,6 +35,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+remove_hold_cells_on_failing_setup [lindex $timing_corners 0]
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 

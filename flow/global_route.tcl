@@ -22,6 +22,7 @@ report_slack_by_clock $env(BUILD_DIR)/9_global_route.timing_before_repair.txt
 
 # repairs on the routed estimate, with the touched nets routed again
 global_route -start_incremental
+remove_hold_cells_on_failing_setup [lindex $timing_corners 0]
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement

@@ -2,10 +2,16 @@ include flow/settings_late.mk
 
 export TIMING_CORNERS SIGNAL_LAYERS CLOCK_LAYERS DONT_USE SLVT_LIMIT SETUP_MARGIN HOLD_MARGIN LAYOUT_SHIFT_SDC
 export CLOCK_WIRE_LAYER CLOCK_CELL_VT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW
-export CTS_DELAY_BUFFER CTS_DELAY_LIMIT CTS_TAP_NEAREST CTS_SAMPLE_PINS CTS_GROWTH_WEIGHT GATE_OFFSET_LIMIT SRAM_LEAD SRAM_PORT_LEAD SRAM_GATE_CELLS FORWARD_CANDIDATES FORWARD_BUFFERS ROUTE_THREADS FILL_CELLS VIEW_CORNERS
+export CTS_DELAY_BUFFER CTS_DELAY_LIMIT CTS_TAP_NEAREST CTS_SAMPLE_PINS CTS_GROWTH_WEIGHT GATE_OFFSET_LIMIT SRAM_LEAD SRAM_CORE_LEAD SRAM_PORT_LEAD SRAM_GATE_CELLS FORWARD_CANDIDATES FORWARD_BUFFERS ROUTE_THREADS FILL_CELLS VIEW_CORNERS
 
 PYTHON_EXE ?= python3
-VIEWS_DIR = $(BUILD_DIR)/views
+# the views, the cross-ratio report and the reading of the views are made at each speed grade: the
+# sign-off make passes GRADE_PERIOD, a VIEWS_DIR and a CROSS_RATIO_STEM of the grade; the layout
+# itself is built at CORE_PERIOD
+GRADE_PERIOD ?= $(CORE_PERIOD)
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEWS_TAG = $(notdir $(VIEWS_DIR))
+GRADE_ENV = CORE_PERIOD=$(GRADE_PERIOD)
 
 # sessions that only read the final database, which need few threads
 VIEW_THREADS = 4
@@ -89,9 +95,9 @@ handoff_image: $(BUILD_DIR)/handoff.png
 
 # hand-off views: Liberty one corner a session, the LEF abstract with the first corner
 $(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/views.tcl $(LATE_COMMON)
-	VIEWS_DIR=$(VIEWS_DIR) TIMING_CORNERS=$* \
-	$(VIEW_RUN) -log $(BUILD_DIR)/views_$*.log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
-	|| { tail -30 $(BUILD_DIR)/views_$*.log; exit 1; }
+	$(GRADE_ENV) VIEWS_DIR=$(VIEWS_DIR) TIMING_CORNERS=$* \
+	$(VIEW_RUN) -log $(BUILD_DIR)/$(VIEWS_TAG)_$*.log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
+	|| { tail -30 $(BUILD_DIR)/$(VIEWS_TAG)_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_$(firstword $(VIEW_CORNERS)).lib
 
@@ -115,10 +121,10 @@ $(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/final.gds
 define view_sdc
 $(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/view_sdc.tcl $(3) $(LATE_COMMON)
 	@mkdir -p $(VIEWS_DIR)
-	REPORT_MODE=$(1) REPORT_SDC=$(3) TIMING_CORNERS=$(2) VIEWS_DIR=$(VIEWS_DIR) \
-	$$(VIEW_RUN) -log $(BUILD_DIR)/views_$(1)_$(2).log $(FLOW_DIR)/view_sdc.tcl > /dev/null 2>&1 \
-	|| { tail -30 $(BUILD_DIR)/views_$(1)_$(2).log; exit 1; }
-	@grep -E "^views:" $(BUILD_DIR)/views_$(1)_$(2).log
+	$(GRADE_ENV) REPORT_MODE=$(1) REPORT_SDC=$(3) TIMING_CORNERS=$(2) VIEWS_DIR=$(VIEWS_DIR) \
+	$$(VIEW_RUN) -log $(BUILD_DIR)/$(VIEWS_TAG)_$(1)_$(2).log $(FLOW_DIR)/view_sdc.tcl > /dev/null 2>&1 \
+	|| { tail -30 $(BUILD_DIR)/$(VIEWS_TAG)_$(1)_$(2).log; exit 1; }
+	@grep -E "^views:" $(BUILD_DIR)/$(VIEWS_TAG)_$(1)_$(2).log
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,func,$(corner),$(FUNC_SDC))))
@@ -132,19 +138,20 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_abstract_$(corner).sdc): $(
 views: $(VIEW_FILES)
 
 # cross-ratio paths in func, one session a corner, from the final database and its parasitics
-CROSS_RATIO_TABLES = $(foreach corner,$(TIMING_CORNERS),$(BUILD_DIR)/cross_ratio.$(corner).tsv)
+CROSS_RATIO_STEM ?= $(BUILD_DIR)/cross_ratio
+CROSS_RATIO_TABLES = $(foreach corner,$(TIMING_CORNERS),$(CROSS_RATIO_STEM).$(corner).tsv)
 
-$(BUILD_DIR)/cross_ratio.%.tsv: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/cross_ratio.tcl $(LATE_COMMON)
-	TIMING_CORNERS=$* CROSS_RATIO_TSV=$@ $(VIEW_RUN) -log $(BUILD_DIR)/cross_ratio.$*.log $(FLOW_DIR)/cross_ratio.tcl \
-		> /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/cross_ratio.$*.log; rm -f $@; exit 1; }
-	@grep -E "^cross: $* [0-9]+" $(BUILD_DIR)/cross_ratio.$*.log
+$(CROSS_RATIO_STEM).%.tsv: $(BUILD_DIR)/12_final.odb $(FLOW_DIR)/cross_ratio.tcl $(LATE_COMMON)
+	$(GRADE_ENV) TIMING_CORNERS=$* CROSS_RATIO_TSV=$@ $(VIEW_RUN) -log $(CROSS_RATIO_STEM).$*.log $(FLOW_DIR)/cross_ratio.tcl \
+		> /dev/null 2>&1 || { tail -30 $(CROSS_RATIO_STEM).$*.log; rm -f $@; exit 1; }
+	@grep -E "^cross: $* [0-9]+" $(CROSS_RATIO_STEM).$*.log
 
-$(BUILD_DIR)/cross_ratio.txt: $(CROSS_RATIO_TABLES) scripts/cross_ratio.py
+$(CROSS_RATIO_STEM).txt: $(CROSS_RATIO_TABLES) scripts/cross_ratio.py
 	python3 scripts/cross_ratio.py $@ $(CROSS_RATIO_TABLES) \
 		--source "$(BUILD_DIR)/12_final.odb with $(foreach corner,$(TIMING_CORNERS),$(BUILD_DIR)/final_$(corner).spef)" \
 		|| { rm -f $@; exit 1; }
 
-cross_ratio: $(BUILD_DIR)/cross_ratio.txt
+cross_ratio: $(CROSS_RATIO_STEM).txt
 
 cross_ratio_bad: $(CROSS_RATIO_TABLES)
 	tests/cross_ratio_bad.sh $(CROSS_RATIO_TABLES)
@@ -155,7 +162,7 @@ READ_VIEWS_DIR ?= $(VIEWS_DIR)
 READ_ENV = PNR="$(PNR)" PNR_FLAGS="$(PNR_FLAGS)" THREADS=$(VIEW_THREADS) PYTHON_EXE=$(PYTHON_EXE)
 
 read_views:
-	$(READ_ENV) scripts/read_views.sh $(READ_VIEWS_DIR) $(BUILD_DIR)/read_views.log
+	$(READ_ENV) scripts/read_views.sh $(READ_VIEWS_DIR) $(BUILD_DIR)/read_$(notdir $(READ_VIEWS_DIR)).log
 
 read_views_bad:
 	$(READ_ENV) tests/read_views_bad.sh $(READ_VIEWS_DIR)
@@ -163,4 +170,5 @@ read_views_bad:
 clean: clean_late
 clean_late:
 	rm -rf $(BUILD_DIR)/1[0-9]_* $(BUILD_DIR)/final* $(BUILD_DIR)/views* $(BUILD_DIR)/handoff* \
-		$(BUILD_DIR)/cross_ratio* $(BUILD_DIR)/read_views.log
+		$(BUILD_DIR)/cross_ratio* $(BUILD_DIR)/read_views*.log
+

@@ -463,3 +463,26 @@ proc extract_for_timing {spef} {
     write_spef $spef
     read_spef $spef
 }
+
+# hold cells that setup can't afford: those that hold repair added (hold*) on paths that fail setup
+# in the scene are taken out, and the hold repair that follows puts back what these parasitics need;
+# earlier stages size them on estimates (run r14: four cells, 132 ps at SS, with 38 ps of hold spare)
+proc remove_hold_cells_on_failing_setup {scene} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -scene $scene -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [[$path path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL"} continue
+            set name [get_full_name $inst]
+            if {[string match hold* $name]} { dict set names $name 1 }
+        }
+    }
+    set names [dict keys $names]
+    puts "timing: [llength $names] hold cells on failing setup paths in $scene taken out"
+    # remove_buffers with no names would take out every buffer
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    return [llength $names]
+}

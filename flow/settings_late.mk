@@ -24,9 +24,12 @@ CTS_TAP_NEAREST = 4
 CTS_SAMPLE_PINS = 128
 CTS_GROWTH_WEIGHT = 3
 GATE_OFFSET_LIMIT = 12
-# planned lead of an SRAM clock on its domain's register mean at the slow corner, in ps; the
-# coefficient SRAMs end AXI input paths and keep within the port skew bar
+# planned lead of an SRAM clock on its domain's register mean at the slow corner, in ps, derived in
+# the specification (Speed grades, SRAM clock leads at the faster grade): the search SRAMs on clk_bb
+# are bound by the skew limit, the history SRAMs on clk_core have setup to spare, and the coefficient
+# SRAMs end AXI input paths and keep within the port skew bar
 SRAM_LEAD = 45
+SRAM_CORE_LEAD = 60
 SRAM_PORT_LEAD = 15
 SRAM_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 FORWARD_CANDIDATES = 12

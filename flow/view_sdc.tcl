@@ -10,7 +10,7 @@ read_sdc $env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-set written $env(BUILD_DIR)/views_$mode.$corner.written.sdc
+set written $env(BUILD_DIR)/[file tail $env(VIEWS_DIR)]_$mode.$corner.written.sdc
 write_sdc $written
 
 # early and late arrival of a clock's rising edge at a register clock pin

@@ -38,9 +38,10 @@ scan_shift_gates:
 
 # targets that sign-off does not measure, on the routed design and its extracted parasitics
 targets:
-	TARGETS_DEF=$(FINAL_DEF) $(CHECK_ENV) $(PNR) $(PNR_FLAGS) scripts/targets.tcl \
-		> $(BUILD_DIR)/targets.log 2>&1; status=$$?; \
-	grep -E '^(CHECK|NOTE|CHECKS)' $(BUILD_DIR)/targets.log; exit $$status
+	CORE_PERIOD=$(GRADE_PERIOD) TARGETS_DEF=$(FINAL_DEF) TARGETS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	TARGETS_LOGS=$(BUILD_DIR)/targets$(GRADE_SUFFIX) $(CHECK_ENV) $(PNR) $(PNR_FLAGS) scripts/targets.tcl \
+		> $(BUILD_DIR)/targets$(GRADE_SUFFIX).log 2>&1; status=$$?; \
+	grep -E '^(CHECK|NOTE|CHECKS)' $(BUILD_DIR)/targets$(GRADE_SUFFIX).log; exit $$status
 
 targets_bad:
 	$(CHECK_ENV) tests/targets_bad.sh $(FINAL_DEF)

@@ -304,7 +304,7 @@ if {[info exists env(TARGETS_MODE)]} {
 }
 
 # the sessions, side by side
-set logs [file join $build targets]
+set logs [file normalize [setting TARGETS_LOGS [file join $build targets]]]
 file mkdir $logs
 set running {}
 set chosen [setting TARGETS_MODES {func shift}]
