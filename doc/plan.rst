@@ -922,7 +922,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
      - after the 30 ps skew or offset
    * - ADC pin to capture register
      - 813.8 - 530 - 24.4 = 259 ps (739.8 - 530 - 24.4 = 185 ps)
-     - 229 ps (155 ps) for input buffer, wire and setup
+     - see `ADC capture window`_, which also takes the OCV of both clock paths
    * - framer register to pin
      - 3255.2 - 1400 - 97.7 = 1,758 ps (2959.3 - 1400 - 97.7 = 1,462 ps)
      - 1,728 ps (1,432 ps)
@@ -1019,33 +1019,39 @@ ADC capture window
 
 No stage can go ahead of the ADC capture registers, so the ADC path is the first closure item at the faster grade.
 Its window inside the block is 739.82 - 530 = 209.8 ps (283.8 ps at 1228.8 MHz), and it must hold the setup uncertainty, the capture register's setup and hold times, the OCV on both clock paths and the spread of the input path between SS and FF.
-The input delay counts from the mean register arrival of ``clk_core`` (the sign-off reference pin), which is taken late at SS and early at FF, while the capture register's own clock is taken early at SS and late at FF.
-With the capture clock ``L`` ps ahead of the mean at SS (``L`` positive for a lead), the input path ``d`` must meet
+The ADC data may change right at the converter's edge, because its minimum flight time is not documented, so the minimum input delay is 0.
+Both delays count from the ``clk_core`` reference pin that sign-off takes at the mean register arrival, late at SS and early at FF, while the capture register's own clock is taken early at SS and late at FF.
+With ``C_SS`` the reference pin's late arrival less the capture clock's early arrival at SS, and ``C_FF`` the capture clock's late arrival less the reference pin's early arrival at FF, the input path ``d`` must meet
 
-- setup at SS: ``d_SS <= 209.8 - 24.4 (setup uncertainty) - 14.5 (setup time of SDFHx1) - 23.3 (5% OCV on both clock paths of about 233 ps) - L = 147.6 - L``
-- hold at FF: ``d_FF >= 8.1 (hold time of SDFHx1) + 10 (hold uncertainty) + 15.2 (5% OCV on both clock paths of about 152 ps) - 0.65 L = 33.3 - 0.65 L``, where 0.65 is the ratio of FF to SS clock latency
-- spread: ``d_SS`` is about 2.3 times ``d_FF`` (cells take 1.99 times as long at SS as at FF, and the late and early derates add 1.05 / 0.95).
+- setup at SS: ``d_SS <= 209.8 - 24.4 (setup uncertainty) - 14.9 (setup time of SDFHx1) - C_SS = 170.5 - C_SS``
+- hold at FF: ``d_FF >= 10 (hold uncertainty) + 8.2 (hold time of SDFHx1) + C_FF = 18.2 + C_FF``
 
-The input path without hold cells, the input buffer and the AND gate of the capture registers' synchronous reset, takes about 49 ps at SS and 21.5 ps at FF.
+``C_SS`` and ``C_FF`` hold the 5% OCV on both clock paths (about 24 ps of 480 ps at SS, 15 ps of 310 ps at FF) and the capture clock's offset from the reference pin.
+In run r14, sign-off's worst ADC path (``adc_sample1[7]``) has the reference pin at 263.9 ps late and the capture clock at 218.7 ps early, so ``C_SS`` = 45.2 ps, of which 21 ps is the capture clock ahead of the reference pin, and ``C_FF`` = 18.9 ps.
+Its input path is 184.2 ps at SS and 76.2 ps at FF: the port wire, the input buffer and the AND gate of the capture registers' synchronous reset (52.1 ps at SS, 22.7 ps at FF), and four hold cells (132.1 ps at SS, 53.5 ps at FF).
+The two formulas give -58.9 ps of setup and +39.1 ps of hold, against sign-off's -58.9 and +38.4 ps.
 
-======================================================  ============  =============  ===========
-case                                                    input at FF   input at SS    setup slack
-======================================================  ============  =============  ===========
-capture clock at the mean (``L`` = 0), hold margin 8    41.3 ps       about 95 ps    about +52 ps
-capture clock 20 ps ahead (``L`` = 20), hold margin 8   28.3 ps       about 66 ps    about +62 ps
-run r14: ``L`` = 0, four hold cells (132.1 ps at SS)    about 75 ps   181.5 ps       -58.9 ps
-======================================================  ============  =============  ===========
+Logic cells take about 2.2 times as long at SS as at FF (1.97 for the cells and 1.05 / 0.95 for the derates), and r14's hold cells 2.5 times (33 ps at SS and 12.5 ps at FF each).
+Hold needs 18.2 + 18.9 + 8 (the layout's hold margin) - 22.7 = 22.4 ps of padding at FF on r14's clock, which is two hold cells.
 
-The window holds the path with about 50 ps to spare, provided the hold padding is what the routed parasitics need and no more.
-In run r14 (release 1.2's layout timed at the faster grade) the capture clock arrived at the mean, within 1 ps at SS, and the worst ADC path carried four hold cells, 132.1 ps at SS, while its hold slack at FF was 38.4 ps: the hold repair of an earlier stage, on estimated parasitics, had sized them, and at 1228.8 MHz the window (283.8 ps) had room for them.
-A later capture clock costs about 1.3 ps of setup slack per ps once hold binds (the lag adds to the hold need, which the input path pays 2.3 times at SS), and a lead gains as much, down to the input path without hold cells.
+==============================================================  ===========  ===========  ===========  ===========
+case                                                            hold cells   input at FF  input at SS  setup slack
+==============================================================  ===========  ===========  ===========  ===========
+run r14, as built                                               4            76.2 ps      184.2 ps     -58.9 ps
+r14's clock, padding for an 8 ps hold margin                    2            47.7 ps      118 ps       about +7 ps
+capture clock 18 ps further ahead, at the 30 ps bar             1            35.2 ps      85 ps        about +22 ps
+==============================================================  ===========  ===========  ===========  ===========
+
+The window holds the path, though with little to spare, provided the hold padding is what the routed parasitics need and no more.
+In r14 an earlier stage's hold repair had sized the padding on estimated parasitics, and at 1228.8 MHz the window (283.8 ps) had room for it.
+Once hold binds, moving the capture clock later by ``x`` at SS gains ``x`` of setup but raises the hold need at FF by about 0.68 ``x``, which the hold cells pay 2.5 times at SS, so it costs about 0.7 ``x`` net; a lead gains as much, in whole hold cells, until no hold cell is left.
 
 The window is met by these means, in order:
 
 1. Hold padding sized on the routed parasitics: at global route and again in the ECO stage on the routed database, the hold cells on every path that fails setup are taken out before the repairs, and hold repair then puts back only what those parasitics need, within the setup slack.
-2. The capture registers' clock inside the 30 ps port-skew bar at every corner, and not later than the mean; the tree as built in release 1.2 puts it at the mean, which is kept, and a lead of up to 20 ps is the next means if the path still misses.
+2. The capture registers' clock inside the 30 ps port-skew bar at every corner, and never later than in r14. A further lead, up to the bar, is the next means if the first layout leaves the ADC paths under +5 ps at SS.
 3. The shortest input path: the capture column at the ADC pins (unchanged), with the input buffer and the reset gate as its only cells.
-4. A capture register with a smaller hold time is not needed: SDFHx1's 8.1 ps at FF leaves the margin above.
+4. A capture register with a smaller hold time is not needed: SDFHx1's 8.2 ps at FF is less than one hold cell.
 
 If these cannot hold the path, the faster grade is not feasible as planned, and the ADC path stays open with its figure.
 
@@ -1073,7 +1079,7 @@ The estimate of what closes each class, from r14, made before the first layout w
 ==========================  =========================================================================================  ========================
 class                       means                                                                                      expected
 ==========================  =========================================================================================  ========================
-ADC pin to capture          hold cells re-sized on routed parasitics (`ADC capture window`_)                           +40 to +60 ps
+ADC pin to capture          hold cells re-sized on routed parasitics (`ADC capture window`_)                           +5 to +10 ps
 register, ``clk_core``      synthesis and the layout's repairs at 739.82 ps: threshold swap to SLVT and sizing         met
 register, ``clk_bb``        the same                                                                                   met
 enables, crossings, hold    unchanged; hold is re-read at both grades                                                  met
@@ -1109,7 +1115,7 @@ It is part of the domain's skew over every sink, which is limited to 80 ps.
      - +82.1 and +107.0 ps
      - 26.2 and 29.9 ps (45)
      - 41.5 ps
-     - 60 ps
+     - 50 ps
    * - coefficient (``clk_bb``, AXI ports)
      - +81.5 and +96.5 ps
      - 23.7 and 27.0 ps (15)
@@ -1117,15 +1123,18 @@ It is part of the domain's skew over every sink, which is limited to 80 ps.
      - 15 ps
 
 - The search SRAMs are bound by the skew limit: their lead makes up most of the ``clk_bb`` skew (76.3 of 80 ps), so their aim stays 45 ps although setup could afford more.
-- The history SRAMs reached only 26 to 30 ps of their 45 ps aim, and the core skew is 41.5 ps, while their data inputs carry 967 of the 983 hold cells on SRAM inputs (687 and 280, r13), so their aim rises to 60 ps: it costs at most 30 ps of the 82.1 ps of setup that their inputs keep at the faster grade, keeps the core skew within about 60 ps, and takes about 20 ps of hold need at FF off each of those inputs.
+- The history SRAMs reached only 26 to 30 ps of their 45 ps aim, while their data inputs carry 967 of the 983 hold cells on SRAM inputs (687 and 280, r13), so their aim rises to 50 ps.
+  The core skew of 41.5 ps in r13 puts the latest core sink about 12 ps after the mean, and the tree has overshot an aim by up to 12 ps (the coefficient SRAMs), so a lead of 50 ps keeps the core skew under 50 + 12 + 12 = 74 ps; an aim of 60 ps could reach 84 ps and break the limit.
+  A lead raised by about 20 ps costs as much setup on the history inputs (82.1 ps to spare at the faster grade) and on the history gates' enable checks (+44.6 ps in r14), and as much hold on the SRAMs' outputs, which hold repair pays for; it takes about 13 ps of hold need at FF off each data input.
 - The coefficient SRAMs end AXI input paths, whose clock must stay within the 30 ps port-skew bar of the mean, so their aim stays at the least of 15 ps, which the tree overshoots to 24 to 27 ps.
+  The bar covers the registers and SRAM clock pins on port paths, as sign-off measures it; the coefficient gates, whose enables come from the AXI pins, clock a few ps ahead of their SRAMs, and their enables are timed by the clock gating checks (+57.0 ps at SS in r14).
 
 Power goals
 -----------
 
 Power has no limit in the requirements; the release sets its own goals in the sign-off configurations.
 At 1228.8 MHz the goal stays release 1.2's, at most 57.2 mW on the sustained workload.
-At 1351.68 MHz it is release 1.2's goal at the same energy per sample: of the 57.2 mW, the 27 mW that sign-off adds for the nine SRAMs and the 1.24 mW of leakage (r13) do not scale with the clock, so (57.2 - 27 - 1.24) x 1.1 + 28.24 = 60.1 mW.
+At 1351.68 MHz it is release 1.2's goal at the same dynamic energy per sample, with the SRAMs' sign-off power and the leakage held fixed: of the 57.2 mW, the 27 mW that sign-off adds for the nine SRAMs and the 1.24 mW of leakage (r13) do not scale with the clock, so (57.2 - 27 - 1.24) x 1.1 + 28.24 = 60.1 mW.
 Leakage that threshold swap adds counts against it.
 From r13's 53.20 mW, the faster grade is expected at about (53.20 - 28.24) x 1.1 + 28.24 = 55.7 mW plus the added leakage and the dynamic power of the cells that repair adds, about 56.5 mW, and the 1228.8 MHz grade on the same layout at about 54 mW.
 Each grade's sign-off runs the bench at its own core period, so the power check sees ``clk_bb`` at that grade's period; the drift run's power is reported beside each as a figure.

@@ -29,7 +29,7 @@ GATE_OFFSET_LIMIT = 12
 # are bound by the skew limit, the history SRAMs on clk_core have setup to spare, and the coefficient
 # SRAMs end AXI input paths and keep within the port skew bar
 SRAM_LEAD = 45
-SRAM_CORE_LEAD = 60
+SRAM_CORE_LEAD = 50
 SRAM_PORT_LEAD = 15
 SRAM_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 FORWARD_CANDIDATES = 12
