@@ -7,6 +7,7 @@ The fix is now part of *Copper-DFE specification* or *Copper-DFE ports and regis
 The results in the last column are those of the runs named there, recorded in ``runs/``.
 Rows DR-E1 to DR-E12 were found on the change of release 1.1 (``PILOT_POWER`` as an ECO on the release 1.0 layout): DR-E1 to DR-E5 on the change as it was requested, DR-E6 to DR-E10 on the written change and ECO method, before the patch, and DR-E11 and DR-E12 by reading the RTL against the patched model, after it.
 Rows DR-P1 to DR-P4 were found on the plan of release 1.2 (clock gating for power) before it was written into the specification, and rows RV-1 to RV-7 by one reviewer with no part in the change, who read its specification (*Copper-DFE specification*, section Clock gating, with the list of gates) before the RTL and then the RTL against it.
+Rows DR-S1 to DR-S4 were found on the plan of release 1.3 (a 1351.68 MHz speed grade) before it was written into the specification, and rows RV-S1 to RV-S7 by one reviewer with no part in the change, who read its written form (*Copper-DFE specification*, section Speed grades, with the ADC capture window and the closure plan) before the first layout with changes.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +313,65 @@ Rows DR-P1 to DR-P4 were found on the plan of release 1.2 (clock gating for powe
      - low
      - Kept, so that the registers keep their release 1.1 names, which the equivalence proof pairs by. The simulators run them correctly.
      - bench and RTL equivalence proof: pass
+   * - DR-S1
+     - Read as 65% of the period, the ADC budget would be 481.8 ps at 739.82 ps, although it is the converter's flight across the die and does not shrink with the clock; the views would promise the chip 48 ps that the converter cannot give. At 530 ps the window inside the block is 209.8 ps, and release 1.2's worst ADC path was at -58.9 ps at that grade (run r14).
+     - high
+     - The ADC budget stays 530 ps at both grades and the limits are unchanged. The ADC capture window is written out in the specification before the first layout change and is the first closure item, with its hold padding sized on the routed parasitics and the capture clock led inside the port-skew bar.
+     - sign-off slack on the ``adc_sample*`` ends at both grades and sign-off's port skew: ADC -58.9 ps in r14, +2.0 ps in r15
+   * - DR-S2
+     - The ADC entry of the limits rewritten as a share would pass 529.995 ps at 1228.8 MHz, under 530 ps, and release 1.2 would no longer pass the lock from its own commit.
+     - medium
+     - Dropped with DR-S1: the limits do not change.
+     - ``signoff lock`` in CI: passes
+   * - DR-S3
+     - A power goal of 62.9 mW scales all of release 1.2's 57.2 mW by the clock, although the 27 mW that sign-off adds for the SRAMs and the 1.24 mW of leakage do not scale, and allows 8.8% more energy per sample.
+     - medium
+     - The goal is (57.2 - 27 - 1.24) x 1.1 + 28.24 = 60.1 mW at 1351.68 MHz, with added leakage counted against it, and 57.2 mW at 1228.8 MHz on the same layout.
+     - sign-off power at each grade, with the bench at that grade's period
+   * - DR-S4
+     - Setup uncertainties derived from the faster period (22.19, 44.39, 88.78 ps) fall under the limits' least of 24.414, 48.828 and 97.656 ps, and the sign-off ``sdc`` check fails on all five functional clocks.
+     - low
+     - Setup uncertainty is the larger of 3% of the period and the 1228.8 MHz figure, 24.42, 48.83 and 97.66 ps at both grades.
+     - sign-off ``sdc`` at both grades: passes at 1351.68 MHz (r14, r15)
+   * - RV-S1
+     - The first written ADC window took the capture clock at the mean and omitted its 21 ps lead on the sign-off reference pin, so it predicted -33.9 ps for r14's path where sign-off gave -58.9 ps, and the expected +40 to +60 ps was out of reach; at an 8 ps hold margin, whole hold cells leave about +7 ps.
+     - high
+     - The window counts the reference pin's late arrival against the capture clock's early one, as sign-off does, and reproduces r14 within 1 ps. The expected slack is about +7 ps, and a further capture lead up to the port-skew bar is the next means below +5 ps.
+     - sign-off ADC slack at SS and hold at FF: +2.0 and +4.4 ps in r15 (under +5 ps, so the lead was taken in the next run)
+   * - RV-S2
+     - The Budgets table gave the ADC path 155 ps after the port skew, 23 ps more than the window allows once both clock paths' OCV are counted.
+     - medium
+     - The Budgets row points to the ADC capture window, which gives the figure once.
+     - none needed (text)
+   * - RV-S3
+     - The lag cost was given as 1.3 ps per ps and the SS-to-FF spread as 2.3, where the plan's own terms give about 0.7 and 2.2 (2.5 for hold cells), and r14's FF input path as 75 ps where its figures give 76.2 ps.
+     - low
+     - Corrected in the window's text and table.
+     - none needed (text)
+   * - RV-S4
+     - With an aim of 60 ps, the history SRAMs' lead plus the latest core sink (12 ps after the mean) and the tree's overshoot (up to 12 ps) reach 84 ps of core skew, over the limit.
+     - medium
+     - The aim is 50 ps, keeping the core skew under 74 ps; the setup on the history gates' enables and the hold on the SRAMs' outputs are counted.
+     - targets script, skew over every sink at SS and FF at both grades
+   * - RV-S5
+     - The coefficient gates' enables come from the AXI pins and end at the gates' clock pins, which lead the SRAMs by the gate's delay, outside the 30 ps rule that the plan states for the coefficient SRAMs.
+     - low
+     - The bar covers registers and SRAM clock pins on port paths, as sign-off measures it; the gates' enables are timed by the clock gating checks.
+     - gating setup at ``u_carrierC.u_gate_coeffs.u_cell/ENA``: +57.0 ps at SS in r14
+   * - RV-S6
+     - The minimum ADC input delay was not stated, and the hold padding that decides the window depends on it entirely.
+     - low
+     - Stated as 0, because the converter's minimum flight time is not documented.
+     - the func constraints (``-min 0`` on the ADC inputs)
+   * - RV-S7
+     - The 60.1 mW goal was called the same energy per sample, although with the fixed part unscaled it is 4.5% stricter.
+     - low
+     - Reworded as the same dynamic energy per sample with the SRAMs' sign-off power and the leakage held fixed.
+     - none needed (text)
 
 Recomputed for this plan and found to hold: the FIR's words per output (8, 9 and 10 at 57, 65 and 69 taps) and its share of the history port, the coefficient SRAM's use of 30 of 32 words, the ADC, framer and AXI budgets, the macro area of 6,408 um2 and the core of 212 x 106 um at 53%, pin escape on the macros' M4 edges, the 16-bit headroom through the halfbands and the FFT, the loop latency of 80 cycles at a 16-sample window, and reacquisition near 9 us.
 
 Checked for release 1.2 and found to hold: every gate enable holds its bank's synchronous and soft resets, the FIR's adoption term covers an idle engine, no register lost its own condition behind a wider gate, the macro gates take exactly release 1.1's ``ce`` decodes, the kit cell's model gives a gated register the old value at a shared edge, the 69 gates and their bit counts in the specification match the RTL, and the power estimate's arithmetic. A lockstep simulation of the two releases' RTL over 11 ms of random traffic with resets, outside the project, found no difference at the ports or in any gated bank, and it caught two enables with a reset term removed.
+
+Checked for release 1.3 and found to hold: the faster grade's periods and their setup uncertainties (3.30% of each), the ADC budget as 65.1% and 71.6% of the two core periods, the AXI and framer budgets at both grades, the baseline's counts and totals by class, the power goal's arithmetic and the SRAMs' per-edge energy in its scaled part, the search SRAMs' lead against the ``clk_bb`` skew, and that no check that passes at 739.82 ps can fail at 813.8 ps on the same layout, since every period-dependent budget is longer there and hold, skew and the SLVT share are the layout's.
+Not settled by the reading: the leakage that threshold swap adds, the static IR drop at the faster grade, the SRAMs' own period and pulse-width limits at 739.82 ps, and the history gates' enable slack after the longer lead; the closing run reports each.

@@ -1050,6 +1050,7 @@ The window is met by these means, in order:
 
 1. Hold padding sized on the routed parasitics: at global route and again in the ECO stage on the routed database, the hold cells on every path that fails setup are taken out before the repairs, and hold repair then puts back only what those parasitics need, within the setup slack.
 2. The capture registers' clock inside the 30 ps port-skew bar at every corner, and never later than in r14. A further lead, up to the bar, is the next means if the first layout leaves the ADC paths under +5 ps at SS.
+   The first layout at the faster grade (run r15) left them at +2.0 ps, so the clock tree stage gives the capture registers a leaf of their own, hung on the tree net that brings it nearest a lead of 20 ps on the core register mean at SS; the tree's taps gave 12.1 ps at SS and 7.9 ps at FF, and the ADC paths +7.9 ps (run r16).
 3. The shortest input path: the capture column at the ADC pins (unchanged), with the input buffer and the reset gate as its only cells.
 4. A capture register with a smaller hold time is not needed: SDFHx1's 8.2 ps at FF is less than one hold cell.
 

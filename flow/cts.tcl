@@ -306,6 +306,49 @@ foreach domain [dict keys $clock_muxes] {
     }
 }
 puts "clock: $moved gates hung anew"
+
+# the ADC capture registers get a leaf of their own, hung so that it leads the core register mean
+# by ADC_LEAD at the slow corner: their inputs need hold padding, which costs about 2.5 times as
+# much at SS as at FF, so an earlier capture clock gains setup in whole hold cells
+if {$env(ADC_LEAD) > 0} {
+    set adc_pins {}
+    set old_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match $env(ADC_CAPTURE_CELLS) [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        lappend adc_pins $clock_pin
+        dict set old_nets [[$clock_pin getNet] getName] [$clock_pin getNet]
+    }
+    set adc_net [odb::dbNet_create $block adc_capture_clock]
+    $adc_net setSigType CLOCK
+    set adc_buffer [odb::dbInst_create $block [$db findMaster [lindex $env(ADC_CLOCK_BUFFERS) 0]] adc_capture_clock_buffer]
+    [$adc_buffer findITerm Y] connect $adc_net
+    set sum_x 0
+    set sum_y 0
+    foreach clock_pin $adc_pins {
+        lassign [$clock_pin getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        $clock_pin disconnect
+        $clock_pin connect $adc_net
+    }
+    $adc_buffer setLocation [expr {$sum_x / [llength $adc_pins]}] [expr {$sum_y / [llength $adc_pins]}]
+    $adc_buffer setPlacementStatus PLACED
+
+    # a leaf left without sinks goes with its buffer
+    dict for {name net} $old_nets {
+        if {[llength [$net getITerms]] > 1} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} { odb::dbInst_destroy [$driver getInst] }
+        odb::dbNet_destroy $net
+    }
+    set adc_sinks [lmap clock_pin $adc_pins {get_pins [[$clock_pin getInst] getName]/CLK}]
+    lassign [hang_driver [$adc_buffer findITerm A] $env(ADC_CLOCK_BUFFERS) $adc_sinks clk_core -$env(ADC_LEAD) 1 $trials] \
+        net master offsets growth
+    puts [format "clock: ADC capture, %d registers, by %s on net %s, aim -%s ps,%s ps, register mean %+.1f ps" \
+        [llength $adc_pins] $master [$net getName] $env(ADC_LEAD) [offsets_text $offsets] $growth]
+}
 close $trials
 
 # port budgets follow the tree, the dividers included, from here on

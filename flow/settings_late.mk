@@ -31,6 +31,11 @@ GATE_OFFSET_LIMIT = 12
 SRAM_LEAD = 45
 SRAM_CORE_LEAD = 50
 SRAM_PORT_LEAD = 15
+# planned lead of the ADC capture registers' clock on the core register mean at the slow corner, in
+# ps, and the leaf buffer's sizes; the specification's ADC capture window derives it, and the port
+# skew bar of 30 ps bounds it
+ADC_LEAD = 20
+ADC_CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 SRAM_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 FORWARD_CANDIDATES = 12
 FORWARD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
