@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = tb/pending
-CI_SOURCE_STEPS = signoff_lock bench model_check unit clock_gate loop_latency xprop gated_clocks rtl_equivalence
+CI_SOURCE_STEPS = signoff_lock bench bench_1228 model_check unit clock_gate loop_latency xprop gated_clocks rtl_equivalence
 CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
 CI_OWN_STEPS = model_check unit clock_gate loop_latency xprop gated_clocks rtl_equivalence place_checks check_floorplan equivalence
 
@@ -19,7 +19,7 @@ BENCH_ENV = SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(UNIT_DIR)
 # build starts as a plain folder where the checkout has none
 $(shell mkdir -p $(BUILD_DIR))
 
-.PHONY: ci signoff_lock bench early model_check unit $(addprefix unit_,$(UNIT_BENCHES)) loop_latency \
+.PHONY: ci signoff_lock bench bench_1228 early model_check unit $(addprefix unit_,$(UNIT_BENCHES)) loop_latency \
 	clock_gate clock_gate_bad xprop xprop_bad gated_clocks gated_clocks_bad place_checks place_checks_bad equivalence equivalence_bad
 
 # every step in order, with its time. A failed step does not stop the next ones, and one of the
@@ -53,6 +53,10 @@ signoff_lock:
 
 bench:
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_bench
+
+# the bench at the 1228.8 MHz grade's core period; mutants and coverage run once, at the faster grade
+bench_1228: $(BUILD_DIR)/design_1228.json
+	$(SIGNOFF) run signoff/$(TOP)_1228.toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench_1228
 
 early: $(BUILD_DIR)/6_scan_stitch.odb
 	$(SIGNOFF_RUN) --early $(BUILD_DIR)/6_scan_stitch.def --out $(BUILD_DIR)/signoff_early
