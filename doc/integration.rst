@@ -3,10 +3,37 @@ Copper-DFE integration notes
 ============================
 
 Copper-DFE is delivered as one flat hardened block, ``copper_dfe``, in ASAP7, with nine SRAM macros inside it.
-It takes ADC samples on its west edge at 1228.8 MHz, delivers two carrier lanes to the framer on its east edge, is configured through an AXI4-Lite slave on its north edge and is tested through scan ports on its south edge.
+It takes ADC samples on its west edge at 1228.8 MHz, or 1351.68 MHz in the faster speed grade, delivers two carrier lanes to the framer on its east edge, is configured through an AXI4-Lite slave on its north edge and is tested through scan ports on its south edge.
 The ports and registers are specified in *Copper-DFE ports and registers*, and the clocking, floorplan and power plan in *Copper-DFE specification*.
-The released layout is release 1.2, built from the RTL of release 1.1 with clock gates added, as a new layout in the same outline and with the same pins (run r13).
-The figures below come from r13 unless they name another run.
+The released layout is release 1.3, one layout signed off at both speed grades, built from the RTL of release 1.2 in the same outline and with the same pins (run RCLOSE).
+The figures below come from RCLOSE unless they name another run.
+
+Release 1.3
+===========
+
+Release 1.3 is the same block for a converter that runs 10% faster, and replaces release 1.2 in the chip with no other change: the function in cycles, the ports, the pins with their shapes, layers and positions, the outline, the supply straps and the names of the views are those of release 1.2.
+The RTL is release 1.2's, unchanged.
+One layout is signed off at two speed grades.
+
+=========================  ==============  ==============
+clock                      1228.8 MHz      1351.68 MHz
+=========================  ==============  ==============
+``clk_core``               813.8 ps        739.82 ps
+``clk_bb``, ``axi_aclk``   1627.6 ps       1479.64 ps
+``clk_out``, ``frm_clk``   3255.2 ps       2959.28 ps
+=========================  ==============  ==============
+
+The setup uncertainties (24.42, 48.83 and 97.66 ps), the hold uncertainty of 10 ps and the port budgets (ADC 530 ps, AXI 0.80 ns, framer 1.40 ns) are the same at both grades.
+What changed for the chip:
+
+* The views of each grade are written from the same layout: ``build/views/`` holds the 1351.68 MHz grade's and ``build/views_1228/`` the 1228.8 MHz grade's, with the file names of the earlier releases. The GDS, LEF, netlist and SPEF are the same in both; the SDC views differ in their periods, in the scan ports' budget of a quarter of the core period and in the reset pin's bound of one baseband period, and the Liberty models are written at each grade's constraints.
+* Every view is new, since the block was synthesized, placed and routed again at 739.82 ps. The LEF pin section equals release 1.2's.
+* The ADC capture registers now hang on a clock leaf of their own that leads the core register mean by about 12 ps at SS, within the 30 ps port-skew bar, so the ADC input's hold margin at the block's pins is smaller than in release 1.2 (RCLOSE_ADC_HOLD ps at FF, against a minimum input delay of 0).
+* POWER_LINE
+* Scan has the same 16 chains with a new order (``scan_chains.txt``); patterns must be made again. The scan clock stays at 100 MHz.
+* The static IR drop is IR_LINE.
+
+Release 1.2 is built from commit 3a6c079 with ``make signoff THREADS=8``, as run r13 built it.
 
 Release 1.2
 ===========
@@ -21,7 +48,7 @@ What changed for the chip:
 * Scan has the same 16 chains with a new order, which the stitching stage lists in ``scan_chains.txt``. The gates' test enable is ``scan_en``, so every gate is open in shift and follows its enable in capture. Patterns must be made again.
 * The static IR drop fell from 15.6 mV to 10.2 mV, and the drop budget left to the chip grew accordingly.
 
-Releases 1.0 and 1.1 are no longer built at the head, since their sources and the ECO stage of release 1.1 have left it. Both build from commit c01600b (tag ``v1.1``), as run r10 built them::
+Releases 1.0 and 1.1 are no longer built at the head, since their sources and the ECO stage of release 1.1 have left it. Both build from commit c01600b, as run r10 built them::
 
     git checkout c01600b
     make signoff THREADS=8

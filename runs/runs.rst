@@ -5,6 +5,8 @@ One row for each run of the flow that decided something. Timing is at SS with
 5% derates and the specified uncertainty; hold is at FF. A dash marks a figure
 that the run did not reach. The record of each run is beside this table.
 
+From run r14 on, timing is that of the 1351.68 MHz grade (core period 739.82 ps) unless a row says otherwise; r14 times release 1.2's layout of run r13 at that grade, and r15 and r16 ran the sign-off command's timing group alone on their layouts.
+
 The area column is the sign-off figure ``cell_area_um2``: the area of the
 standard cells, without the SRAMs and without filler and decap cells. For
 scale, the die is 27,210 um2 and the nine SRAMs take 6,408 um2 of it. Run
@@ -31,4 +33,7 @@ r11    e6d4959   signoff (whole)  +2.1 func     0            +10.5 func    0    
 r12    8f13a80   signoff (whole)  +17.9 func    0            +10.5 func    0           0          8,755       r12_gated_layouts.rst
 r13    3a6c079   signoff (whole)  +14.9 func    0            +9.7 func     0           0          8,903       r13_closing_signoff.rst
 1.2    3a6c079   signoff release  +14.9 func    0            +9.7 func     0           0          8,903       release_1.2.rst
+r14    6af0f71   timing at 1351   -101.3 func   -6,740.3     +9.7 func     \-          \-         8,903       r14_baseline_faster_grade.rst
+r15    4e69dc4   timing at 1351   +2.0 func     0            +2.6 shift    0           0          \-          r15_first_layout_faster_grade.rst
+r16    1fef6a6   timing at 1351   +7.9 func     0            +3.6 shift    0           0          \-          r16_adc_capture_lead.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
