@@ -897,7 +897,7 @@ forwarded clock from its domain's mean arrival          30 ps   30 ps
 
 Because the divided insertion is the core insertion plus about 100 ps, the core tree must stay within 320 ps for the divided trees to meet 420 ps, and the core's own limit of 350 ps does not bind.
 If the divider and mux measure longer than 100 ps, the core target shrinks by the difference.
-With clock gates (release 1.2), a gate hangs on the tree so that its registers arrive with the free ones, and an SRAM's gate so that the SRAM's clock leads its domain's register mean by about 45 ps at SS, which takes hold buffers off its inputs, or by about 15 ps for the coefficient SRAMs, whose inputs are AXI ports held to the 30 ps bar.
+With clock gates (release 1.2), a gate hangs on the tree so that its registers arrive with the free ones, and an SRAM's gate so that the SRAM's clock leads its domain's register mean by about 45 ps at SS, which takes hold buffers off its inputs, or by about 15 ps for the coefficient SRAMs, whose inputs are AXI ports held to the 30 ps bar (10 ps at both corners from release 1.3).
 The lead is part of the domain's skew and stays within the 80 ps limit at both corners.
 The port-skew bar on ASAP7 is 5% of the period or 30 ps, whichever is less, which is 30 ps in every domain.
 The ADC capture registers, close to the root, must still arrive within 30 ps of the core clock's mean arrival.
@@ -1121,13 +1121,14 @@ It is part of the domain's skew over every sink, which is limited to 80 ps.
      - +81.5 and +96.5 ps
      - 23.7 and 27.0 ps (15)
      - port-skew bar 30 ps
-     - 15 ps
+     - 10 ps
 
 - The search SRAMs are bound by the skew limit: their lead makes up most of the ``clk_bb`` skew (76.3 of 80 ps), so their aim stays 45 ps although setup could afford more.
 - The history SRAMs reached only 26 to 30 ps of their 45 ps aim, while their data inputs carry 967 of the 983 hold cells on SRAM inputs (687 and 280, r13), so their aim rises to 50 ps.
   The core skew of 41.5 ps in r13 puts the latest core sink about 12 ps after the mean, and the tree has overshot an aim by up to 12 ps (the coefficient SRAMs), so a lead of 50 ps keeps the core skew under 50 + 12 + 12 = 74 ps; an aim of 60 ps could reach 84 ps and break the limit.
   A lead raised by about 20 ps costs as much setup on the history inputs (82.1 ps to spare at the faster grade) and on the history gates' enable checks (+44.6 ps in r14), and as much hold on the SRAMs' outputs, which hold repair pays for; it takes about 13 ps of hold need at FF off each data input.
-- The coefficient SRAMs end AXI input paths, whose clock must stay within the 30 ps port-skew bar of the mean, so their aim stays at the least of 15 ps, which the tree overshoots to 24 to 27 ps.
+- The coefficient SRAMs end AXI input paths, whose clock must stay within the 30 ps port-skew bar of the mean at every corner.
+  With an aim of 15 ps the tree overshot to 24 to 27 ps at SS (r13), and to 31.3 ps at FF in r17, where the gate had been hung by the slow corner alone and routing added about 10 ps; so their gates are hung by the worst corner, and their aim falls to 10 ps, which keeps the overshoot seen so far (up to 16 ps) inside the bar.
   The bar covers the registers and SRAM clock pins on port paths, as sign-off measures it; the coefficient gates, whose enables come from the AXI pins, clock a few ps ahead of their SRAMs, and their enables are timed by the clock gating checks (+57.0 ps at SS in r14).
 
 Power goals

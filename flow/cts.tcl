@@ -168,7 +168,8 @@ proc tree_ancestors {net} {
 # the root, since the levels of the tree set the coarse steps and the nets of one level the fine
 # ones. A net high in the tree reaches far, and the wire to the driver delays all below it, so
 # each picosecond that the register mean grows counts CTS_GROWTH_WEIGHT times against a candidate.
-proc hang_driver {input masters sinks domain target climb trials} {
+# A driver whose sinks are held to a bar at every corner (every = 1) is judged by its worst corner.
+proc hang_driver {input masters sinks domain target climb trials {every 0}} {
     set inst [$input getInst]
     set old [$input getNet]
     set nearest {}
@@ -218,7 +219,13 @@ proc hang_driver {input masters sinks domain target climb trials} {
                 dict set offsets $corner [expr {$arrival eq "" ? 1e30 : $arrival - [dict get $means $corner]}]
             }
             set growth [expr {max(0.0, [dict get $means $first] - [dict get $before $first])}]
-            set error [expr {abs([dict get $offsets $first] - $target) + $::env(CTS_GROWTH_WEIGHT) * $growth}]
+            set miss [expr {abs([dict get $offsets $first] - $target)}]
+            if {$every} {
+                foreach corner $::timing_corners {
+                    set miss [expr {max($miss, abs([dict get $offsets $corner] - $target))}]
+                }
+            }
+            set error [expr {$miss + $::env(CTS_GROWTH_WEIGHT) * $growth}]
             puts $trials [format "%s %s %s error %.1f growth %.1f offsets%s" [$inst getName] $name $master \
                 $error $growth [offsets_text $offsets]]
             if {$error < $best_error} {
@@ -251,7 +258,8 @@ set trials [open $env(BUILD_DIR)/8_cts.taps.txt w]
 # each SRAM's gate goes beside its clock pin, in the place of a leaf buffer, and on the tree net
 # and in the size that bring the SRAM nearest its planned lead on the register mean at the slow
 # corner. A lead saves hold cells on the SRAM's inputs and costs their setup; it is bounded by the
-# skew limit over every sink, and for an SRAM that ends port paths by the port skew bar. At the
+# skew limit over every sink, and for an SRAM that ends port paths by the port skew bar, which
+# holds at every corner, so such an SRAM's driver is judged by its worst corner. At the
 # registers' depth the RTL's gate, slow on the 25 fF clock pin, would make the SRAM lag by some
 # 90 ps at SS, so the stronger sizes are tried as well.
 set port_srams [port_srams]
@@ -264,14 +272,16 @@ foreach entry $srams {
     $gate setPlacementStatus PLACED
 
     set name [$sram getName]
+    set every 0
     if {[dict exists $port_srams $name]} {
         set lead $env(SRAM_PORT_LEAD)
+        set every 1
     } elseif {$domain eq "clk_core"} {
         set lead $env(SRAM_CORE_LEAD)
     } else {
         set lead $env(SRAM_LEAD)
     }
-    lassign [hang_driver [$gate findITerm CLK] $env(SRAM_GATE_CELLS) [list [get_pins $name/clk]] $domain -$lead 1 $trials] \
+    lassign [hang_driver [$gate findITerm CLK] $env(SRAM_GATE_CELLS) [list [get_pins $name/clk]] $domain -$lead 1 $trials $every] \
         net master offsets growth
     puts [format "clock: SRAM %s on %s by %s (%s) on net %s, aim -%s ps,%s ps, register mean %+.1f ps" $name $domain \
         [$gate getName] $master [$net getName] $lead [offsets_text $offsets] $growth]

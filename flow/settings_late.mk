@@ -27,10 +27,11 @@ GATE_OFFSET_LIMIT = 12
 # planned lead of an SRAM clock on its domain's register mean at the slow corner, in ps, derived in
 # the specification (Speed grades, SRAM clock leads at the faster grade): the search SRAMs on clk_bb
 # are bound by the skew limit, the history SRAMs on clk_core have setup to spare, and the coefficient
-# SRAMs end AXI input paths and keep within the port skew bar
+# SRAMs end AXI input paths and keep within the port skew bar at both corners, less the tree's
+# overshoot of up to 16 ps
 SRAM_LEAD = 45
 SRAM_CORE_LEAD = 50
-SRAM_PORT_LEAD = 15
+SRAM_PORT_LEAD = 10
 # planned lead of the ADC capture registers' clock on the core register mean at the slow corner, in
 # ps, and the leaf buffer's sizes; the specification's ADC capture window derives it, and the port
 # skew bar of 30 ps bounds it
