@@ -36,4 +36,5 @@ r13    3a6c079   signoff (whole)  +14.9 func    0            +9.7 func     0    
 r14    6af0f71   timing at 1351   -101.3 func   -6,740.3     +9.7 func     \-          \-         8,903       r14_baseline_faster_grade.rst
 r15    4e69dc4   timing at 1351   +2.0 func     0            +2.6 shift    0           0          \-          r15_first_layout_faster_grade.rst
 r16    1fef6a6   timing at 1351   +7.9 func     0            +3.6 shift    0           0          \-          r16_adc_capture_lead.rst
+r17    38d989b   signoff (both)   +7.9 func     0            +3.6 shift    0           0          8,772       r17_closing_attempt.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
