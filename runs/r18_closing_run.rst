@@ -35,4 +35,5 @@ by group and unit is in ``runs/r18_power.txt``, and the worst path of each
 mode, corner and check in ``runs/r18_worst_paths_1351.txt`` and
 ``runs/r18_worst_paths_1228.txt``. Hold (+1.8 ps) is the thinnest margin.
 
-Not run on this build: ``--release`` at either grade, and CI.
+On the same build the command with ``--release`` passed at both grades, 29
+passed each (``runs/r18_release_verdicts.txt``). CI was not run.
