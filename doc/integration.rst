@@ -5,8 +5,8 @@ Copper-DFE integration notes
 Copper-DFE is delivered as one flat hardened block, ``copper_dfe``, in ASAP7, with nine SRAM macros inside it.
 It takes ADC samples on its west edge at 1228.8 MHz, or 1351.68 MHz in the faster speed grade, delivers two carrier lanes to the framer on its east edge, is configured through an AXI4-Lite slave on its north edge and is tested through scan ports on its south edge.
 The ports and registers are specified in *Copper-DFE ports and registers*, and the clocking, floorplan and power plan in *Copper-DFE specification*.
-Release 1.3 is one layout for both speed grades, built from the RTL of release 1.2 in the same outline and with the same pins. It is not yet signed off: its closing run has not finished, and the figures below are of run r17 (commit 38d989b), whose layout passed the sign-off command at both grades but not the project's targets check.
-The figures below come from r17 unless they name another run.
+Release 1.3 is one layout for both speed grades, built from the RTL of release 1.2 in the same outline and with the same pins. Its closing run r18 (commit 5b27603) passed the sign-off command at both grades, with ``--release`` as well, and the project's own checks at both.
+The figures below come from r18 unless they name another run.
 
 Release 1.3
 ===========
@@ -28,10 +28,10 @@ What changed for the chip:
 
 * The views of each grade are written from the same layout: ``build/views/`` holds the 1351.68 MHz grade's and ``build/views_1228/`` the 1228.8 MHz grade's, with the file names of the earlier releases. The GDS, LEF, netlist and SPEF are the same in both; the SDC views differ in their periods, in the scan ports' budget of a quarter of the core period and in the reset pin's bound of one baseband period, and the Liberty models are written at each grade's constraints.
 * Every view is new, since the block was synthesized, placed and routed again at 739.82 ps. The LEF pin section equals release 1.2's.
-* The ADC capture registers now hang on a clock leaf of their own that leads the core register mean by about 12 ps at SS, within the 30 ps port-skew bar, so the ADC input's hold margin at the block's pins is smaller than in release 1.2 (+3.6 ps of hold at FF in r17, against a minimum input delay of 0).
-* Power on the sustained workload is 55.01 mW at 1351.68 MHz (r17); the 1228.8 MHz grade met its 57.2 mW goal in r17, but its figure was not kept.
+* The ADC capture registers now hang on a clock leaf of their own that leads the core register mean by about 12 ps at SS, within the 30 ps port-skew bar, so the ADC input's hold margin at the block's pins is smaller than in release 1.2 (+5.3 ps of hold at FF in func and +1.8 ps in shift in r18, against a minimum input delay of 0).
+* Power on the sustained workload is 55.02 mW at 1351.68 MHz and 52.59 mW at 1228.8 MHz (r18); the drift run draws 61.06 and 58.07 mW.
 * Scan has the same 16 chains with a new order (``scan_chains.txt``); patterns must be made again. The scan clock stays at 100 MHz.
-* The static IR drop is 1.47% of 0.7 V at 1351.68 MHz (r17).
+* The static IR drop is 1.47% of 0.7 V at 1351.68 MHz and 1.46% at 1228.8 MHz (r18).
 
 Release 1.2 is built from commit 3a6c079 with ``make signoff THREADS=8``, as run r13 built it.
 
