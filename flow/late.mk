@@ -21,7 +21,7 @@ LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(F
 	$(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
 
 .PHONY: cts global_route detail_route eco final final_reports gds late_image handoff_image views \
-	cross_ratio cross_ratio_bad read_views read_views_bad clean_late
+	cross_ratio cross_ratio_bad read_views read_views_bad clean_late sram_hold_paths
 
 cts: $(BUILD_DIR)/8_cts.odb
 global_route: $(BUILD_DIR)/9_global_route.odb
@@ -59,6 +59,16 @@ endef
 $(foreach corner,$(TIMING_CORNERS),$(eval $(call final_report,func,$(corner),$(FUNC_SDC))))
 $(foreach corner,$(TIMING_CORNERS),$(eval $(call final_report,shift,$(corner),$(LAYOUT_SHIFT_SDC))))
 FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(BUILD_DIR)/12_final.$(mode).$(corner).timing.txt))
+
+# hold paths into the SRAM inputs at FF, one mode a session (a report, not a check)
+sram_hold_paths: $(BUILD_DIR)/12_final.odb
+	for mode in func shift; do \
+		if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=$(LAYOUT_SHIFT_SDC); fi; \
+		REPORT_MODE=$$mode REPORT_SDC=$$sdc TIMING_CORNERS=ff SRAM_HOLD_REPORT=$(BUILD_DIR)/sram_hold_paths.$$mode.txt \
+		$(PNR_RUN) -log $(BUILD_DIR)/sram_hold_paths.$$mode.log $(FLOW_DIR)/sram_hold_paths.tcl > /dev/null 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/sram_hold_paths.$$mode.log; exit 1; }; \
+		grep -E "^sram_hold:" $(BUILD_DIR)/sram_hold_paths.$$mode.log; \
+	done
 
 final_reports: $(FINAL_REPORTS)
 final: $(BUILD_DIR)/12_final.odb $(FINAL_REPORTS)
