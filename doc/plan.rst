@@ -1131,6 +1131,10 @@ It is part of the domain's skew over every sink, which is limited to 80 ps.
   With an aim of 15 ps the tree overshot to 24 to 27 ps at SS (r13), and to 31.3 ps at FF in r17, where the gate had been hung by the slow corner alone and routing added about 10 ps; so their gates are hung by the worst corner, and their aim falls to 10 ps, which keeps the overshoot seen so far (up to 16 ps) inside the bar.
   The bar covers the registers and SRAM clock pins on port paths, as sign-off measures it; the coefficient gates, whose enables come from the AXI pins, clock a few ps ahead of their SRAMs, and their enables are timed by the clock gating checks (+57.0 ps at SS in r14).
 
+Measured in r18: the search SRAMs led by 31 to 52 ps at SS with a ``clk_bb`` skew of 73.7 ps, the coefficient SRAMs by 7.0 and 4.9 ps at SS and 14.4 and 0.3 ps at FF, and the history SRAMs by 35.8 and 28.5 ps at SS against their aim of 50 ps, the second carrier's no more than in r13 because the nearest tap gave no more.
+The hold cells on SRAM inputs rose from 983 to 1,249, not fell: in shift at FF the core tree ends 7.3 ps later against ``clk_bb`` than in r13, and the second carrier's history word gate, on ``clk_bb``, was hung 7.7 ps earlier, so that carrier's history data inputs took 605 cells against 280, while the first carrier's took 549 against 687 on its 13.8 ps of added lead (``make sram_hold_paths``; *Release 1.3*, section SRAM clock leads and hold cells).
+A lead on an SRAM saves hold cells only together with its launching registers' clock, which no stage aligns with it.
+
 Power goals
 -----------
 

@@ -38,4 +38,5 @@ r15    4e69dc4   timing at 1351   +2.0 func     0            +2.6 shift    0    
 r16    1fef6a6   timing at 1351   +7.9 func     0            +3.6 shift    0           0          \-          r16_adc_capture_lead.rst
 r17    38d989b   signoff (both)   +7.9 func     0            +3.6 shift    0           0          8,772       r17_closing_attempt.rst
 r18    5b27603   signoff (both)   +9.4 func     0            +1.8          0           0          8,767       r18_closing_run.rst
+1.3    5b27603   signoff release  +9.4 func     0            +1.8          0           0          8,767       release_1.3.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
