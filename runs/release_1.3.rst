@@ -251,7 +251,7 @@ scan shift, 16 chains                          pass                             
 four-state run and gated clock check           pass                                                  r18
 cross-ratio report                             written, every crossing with slack                    r18
 views read                                     pass, both grades                                     r18
-``make ci``, clean clone, empty HOME           passed in 731 s, lock included, on commit 4b95153     CI
+``make ci``, clean clone, empty HOME           passed in 694 s, lock included, on commit 7020dd5     CI
 =============================================  ====================================================  ========
 
 The mutant and coverage scores of r18 were not itemized; the ``--release``
