@@ -1166,6 +1166,7 @@ AXI4-Lite slave and registers  2,500      1,949
 framer lanes                   800        215
 clocks and resets              100        33
 total                          55,200     51,806
+spare cells (release 1.4)      none       656 with ties, a provision
 =============================  =========  ================
 
 The mixer and halfbands came out at about half their estimates, because their constant multipliers map to few adders, and the carriers at a quarter above theirs, mostly in the NCO's four 16 x 12 multipliers and the FIR's coefficient selection.
@@ -1177,6 +1178,89 @@ The layout adds about 5,000 hold buffers on the SRAM inputs and more on the cros
 
 Release 1.2's clock gates replaced the enable multiplexers of the gated registers: synthesis gave 52,744 cells for release 1.1's RTL (run r11) and 48,237 with the gates (run r13), 4,507 fewer, of which 3,470 are the multiplexers, one for each gated register; the other 1,037 were not traced cell by cell.
 The planned size of the gated design is therefore corrected to about 50,500 cells (55,000 less 4,507), and is neither padded back nor cut further.
+The spare cells of release 1.4 (see `Spare cells`_) stand on their own row and are not counted in the planned size.
+
+Spare cells
+===========
+
+Release 1.4 is release 1.3 with spare cells in the base layers, so that a fault found after the base masks are made can be fixed in metal.
+The RTL, the function in cycles, the outline, the pins and their order and the view names are release 1.3's.
+Spare cells are a provision for fixes, like the tap and fill cells, and not part of the function: the size table lists them on a row of their own, and the planned size of about 50,500 cells is not changed by them.
+
+Mix
+---
+
+The mix follows from the fixes that this design is likely to need after the base masks: an inverted or extra term in a control decode, a synchronous reset or enable in front of a register, a bit of a compare or count, and a delay for hold on a crossing.
+Every cluster holds the same fourteen cells and two tie cells.
+
+===========================  =====  ================================================================================
+master                       count  fix that it serves
+===========================  =====  ================================================================================
+``INVx2_ASAP7_75t_R``        2      an inverted term or reset polarity, the select of the multiplexer below
+``BUFx2_ASAP7_75t_R``        2      a hold delay on a crossing (the hold cells' own master) or a repeater on a new wire
+``NAND2x1_ASAP7_75t_R``      1      an extra term in a decode
+``NOR2x1_ASAP7_75t_R``       1      a synchronous reset on an inverted data term
+``AND2x2_ASAP7_75t_R``       1      a synchronous reset or an enable in front of a data pin
+``OR2x2_ASAP7_75t_R``        1      a synchronous set, or a wider decode
+``AOI21x1_ASAP7_75t_R``      1      a reset and an enable in one gate
+``OAI21x1_ASAP7_75t_R``      1      a reset and an enable in one gate, other polarity
+``XOR2x1_ASAP7_75t_R``       1      a bit of a compare or a count, a conditional inversion
+``XNOR2x1_ASAP7_75t_R``      1      an equality bit of a compare
+``AO22x1_ASAP7_75t_R``       1      a two-input multiplexer with one of the inverters, since the kit has no mux cell
+``SDFHx1_ASAP7_75t_R``       1      a fix that needs state, in the design's own scan flip-flop
+``TIELOx1_ASAP7_75t_R``      2      the ties of the cluster's inputs
+===========================  =====  ================================================================================
+
+All are RVT, the threshold of most of the logic and of the flip-flops, so the SLVT share falls slightly and the spares add little leakage.
+
+Count and spread
+----------------
+
+The clusters hold about 1% of the layout's standard cells, so that every logic cell has a cluster within 20 um.
+On r18's placeable core (about 20,000 um2), a hexagonal lattice needs about 37 points to come within 20 um of every point, and 25 points reach only about 25 um.
+The spare stage finds the clusters' places from the legalized placement itself:
+
+1. One cluster in each macro pin channel: the two 14 um channels between the search SRAM pairs (buffer 1 abuts buffer 2, and the twiddle SRAM abuts buffer 3, so there are two channels between search SRAMs, not three), and the channels of the history SRAMs and their coefficient SRAMs.
+2. Points on a hexagonal lattice with 28 um between neighbours and rows 24.2 um apart (16.2 um from any point of an unbounded plane to the nearest), the first row half a row inside the core.
+3. A lattice point on an SRAM or its halo, or in a keep-out, moves to the nearest free place within 14 um, or is dropped, and so is a point within 14 um of a channel cluster.
+4. While a logic cell lies more than 18 um from every cluster, a cluster is added at the free place nearest the farthest such cell. The 2 um left under the bound are for legalization, which moves the spares and their neighbours.
+5. A cluster whose cells all have another cluster within 18 um is dropped, fewest cells first, while any is left.
+
+A lattice built for 20 um (34 um between neighbours) leaves points 19.8 um from every cluster even in the open core, so step 4 then fires in nearly every triangle of the lattice and gives about 56 clusters, against 41 with the closer lattice.
+On the placement of release 1.3's netlist the stage gives 41 clusters (574 spare cells and 82 tie cells, 1.0% of the layout's standard cells) with the worst logic cell 18.2 um from its nearest cluster.
+
+The distance is taken from a cell's centre to the mean of its cluster's cell centres.
+The placement check reports the worst distance from a logic cell to its nearest cluster, and fails above 20 um.
+
+Keep-outs
+---------
+
+The ADC capture column and the clock root on the west edge keep their thin hold and setup margins, so no cluster is placed within 10 um of the bounding box of the ADC capture registers, nor within 12 um east and 10 um north or south of the ``clk_core`` pin.
+Cells there reach a cluster just outside the keep-out within the bound.
+
+Connection
+----------
+
+Each cluster's first tie cell holds the inputs of its inverters, buffers, two-input AND, OR, NAND and NOR gates and its AOI, and the second those of the OAI, XOR, XNOR and AO22 cells and of the flip-flop, fifteen inputs each.
+Outputs are left open.
+Spare gates and tie cells are marked dont_touch, so sizing, buffering and removal leave them alone.
+The spare flip-flop has its clock, data, scan enable and scan input tied, and is on no scan chain and in no clock tree.
+It is not dont_touch, because a dont_touch flip-flop stops the clock tree builder.
+
+Stage
+-----
+
+The spares are placed after scan stitching and before detailed placement, so the stitcher never sees a spare flip-flop and the chains keep release 1.3's lengths, which the floorplan check compares with a listing of release 1.3's chains.
+Detailed placement legalizes them with the rest, and fill after routing is unchanged.
+The spare stage writes the number of spares placed by master, and the clock tree, detailed routing and final stages each count the spares again and stop on any difference.
+The early sign-off run, the placement and floorplan checks and the equivalence check in CI run on the spare stage's database.
+
+Using a spare
+-------------
+
+A gate-only fix is preferred.
+A fix that uses a spare gate changes only the metal and via layers of the nets that it touches, and can keep the clock trees unchanged.
+A fix that uses a spare flip-flop connects its clock to a tree leaf, so it adds a sink that the ``[frozen]`` clock tree check must list under ``except`` with its reason, changes that leaf's wiring on M5 to M7, where the trees run, and moves the skew of the leaf's sinks, which must be checked again.
 
 Engineering change: PILOT_POWER
 ===============================
@@ -1260,6 +1344,92 @@ figure             goal   estimate
 ``cells_resized``  10     a driver of a touched net that repair sizes up
 ``nets_rerouted``  250    about 190 nets whose pins change, and neighbours that the router must move
 =================  =====  ===============================================================================
+
+Engineering change: coefficient read fix
+========================================
+
+Release 1.4.1 fixes the one functional fault carried since release 1.1, as a metal-only ECO on release 1.4's final database.
+Release 1.4's RTL and scripts stay as they are, so ``make`` still rebuilds its database exactly.
+The RTL change is the patch ``eco/coef_read_fix/rtl.patch``, which make applies to a copy of the sources under the build folder.
+
+Fault and fix
+-------------
+
+``ack_q`` in each carrier's coefficient control has no reset.
+After power-up it can differ from ``staged_toggle``, so ``coef_loading`` reads 1 although no set load runs, and a coefficient read handshaken at e9, the earliest edge, waits one cycle and raises ``axi_rvalid`` at A+2, or leaves ``axi_arready`` unknown in a four-state simulation.
+Release 1.4.1 gives ``ack_q`` a synchronous reset to 0 on ``coef_rst``.
+``coef_rst`` is the baseband pin reset (``sync_bb``) alone.
+The soft resets do not reach it, and they reload ``coef_seen`` from ``staged_toggle_q``, so ``ack_q`` follows within two baseband cycles and stays in step with ``staged_toggle``.
+No cycle that the locked bench checks changes.
+
+In the netlist, the data pin of each carrier's ``ack_q`` is driven by the last hold cell of the ``coef_seen`` crossing.
+That pin carries ``coef_seen`` in its true polarity, and leaves of the inverted ``sync_bb`` reset run within a micron of each ``ack_q``.
+So the ECO puts one spare AND2 of the nearest cluster between the last hold cell's net and the data pin, with the nearest leaf of the inverted reset on its other input.
+A NOR2 on the inverted data term would skip the crossing's hold cells (about 62 ps at FF, against about 35 ps of hold slack), so it is not used.
+The scan connection of ``ack_q`` does not change.
+The path from ``coef_seen`` (core) into ``ack_q`` (baseband) had 489 ps of setup slack at SS in release 1.2 and about 415 ps at 1351.68 MHz, and the gate adds to its hold margin, so no repair is expected.
+Any hold or slew repair that the new wires need is made with spare buffers.
+
+Held masks
+----------
+
+The ECO adds, removes, moves and resizes no cell, fill included, and aims to change only M1 to M4 and V1 to V3.
+The release 1.1 ECO stage cannot do that, since it destroys and routes again every net whose pins change on M2 to M7, and the router then also moves neighbouring wires and the clock trunks on M5 to M7.
+So the change is routed in a separate session that reads release 1.4's final DEF:
+
+1. The connections are changed by query: the data pin leaves the hold cell's net for the spare's output, the hold cell's net gains the spare's input, and the spare's inputs leave their tie net.
+2. Every unchanged net is made special, with its wires as special wires, so the router treats them as fixed shapes.
+3. The nets whose pins changed lose their wires and are routed with M4 as the top layer. The reset leaf keeps its wires wherever they reach M5 or above, and takes a branch to the spare's input; a leaf whose wires lie on M1 to M4 alone is routed again whole within those layers, since that changes no mask that is not already changing.
+4. The connections and the new wiring are spliced into a copy of release 1.4's final DEF, which becomes release 1.4.1's, and the sign-off LVS and DRC judge the result.
+
+The masks that change are counted from the difference of the two DEF files by layer, with the nets whose wires changed, and the count fails if a clock net's wires changed on any layer.
+A mask outside M1 to M4 and V1 to V3 that still changes is named in the record with its reason.
+
+Frozen items
+------------
+
+Each grade's sign-off configuration compares release 1.4.1's final layout with release 1.4's final DEF.
+
+==============  ========  ===========================================================================================
+item            kept      reason
+==============  ========  ===========================================================================================
+ports           yes       the change adds no port
+base_layers     yes       the same cells in the same places, fill included: a metal-only change
+clock_tree      yes       no clock cell, wire or sink changes, since the fix uses gates only
+pins            yes       no pin shape moves
+pin_order       yes       no pin moves
+outline         yes       die and core are fixed
+layers          M5 to M9  the clock trunks, the upper signal layers and the grid, with vias V4 to V8
+netlist         no        the spares are connected
+logic           no        the fix changes the next state of two registers, which the equivalence checks judge
+==============  ========  ===========================================================================================
+
+Its own targets are goals on the frozen figures, written before the first ECO run:
+
+==================  =====  ===============================================================================
+figure              goal   estimate
+==================  =====  ===============================================================================
+``cells_added``     0      a metal-only change
+``cells_removed``   0      a metal-only change
+``cells_moved``     0      a metal-only change
+``cells_resized``   0      a metal-only change
+``nets_rerouted``   8      four nets per carrier (the data pin, the hold cell's net, the reset leaf, the tie net); the AND2 adds delay, so no hold buffer is expected
+==================  =====  ===============================================================================
+
+Proof and tests
+---------------
+
+The ECO netlist is compared by the sign-off equivalence check with the patched RTL synthesized by the project's synthesis script.
+The RTL equivalence with release 1.1 stays in CI for every unit of release 1.4; for release 1.4.1 the carriers' coefficient control leaves it, since ``ack_q`` now has a reset.
+The locked bench passes on release 1.4.1 unchanged at both grades.
+The unit bench ``coef_first_read`` passes on the patched RTL and fails on release 1.4's, where it stays in the pending list.
+On the flat netlist the bench's force on ``u_carrier0.staged_toggle`` has no scope, so its netlist form sets ``staged_toggle`` of both carriers to 1 by a scan load with ``rst_n`` held low, keeps ``rst_n`` low while ``test_mode`` returns to 0, and then releases it and reads at the earliest edge.
+A pin reset taken with the clocks running would not serve, because ``clk_bb`` then gets one edge with ``coef_rst`` high, which clears ``staged_toggle`` and brings ``ack_q`` into step on release 1.4 too.
+It must fail on release 1.4's netlist and pass on release 1.4.1's.
+A four-state run on RTL reads a coefficient word at the earliest edge after power-up and checks that ``axi_arready``, ``axi_rvalid`` and ``axi_rresp`` are known and that ``axi_rvalid`` rises at A+1.
+Since the SRAM contents are unknown until written, ``axi_rdata`` is checked on a read at the earliest edge after a later pin reset, of a word written before it.
+The run also reads a coefficient word in the first cycle after each soft reset.
+It must fail on release 1.4's RTL and pass on release 1.4.1's.
 
 Verification
 ============
