@@ -10,7 +10,8 @@ RTL_INCLUDES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('
 
 SYNTH_SETTINGS = TOP THREADS PLATFORM_DIR MACROS FUNC_SDC CORE_PERIOD SYNTH_DERATE
 SETTINGS = $(SYNTH_SETTINGS) SHIFT_SDC CLOCK_CELLS CORE_UTILIZATION FROZEN_DIE_HEIGHT MACRO_HALO MACRO_CHANNEL \
-	TAP_DISTANCE WEST_PIN_SPAN PIN_PLACEMENT PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_EXCLUDE
+	TAP_DISTANCE WEST_PIN_SPAN PIN_PLACEMENT PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_EXCLUDE \
+	SPARE_MIX SPARE_TIE SPARE_PITCH SPARE_REACH SPARE_ADC_KEEPOUT SPARE_CLOCK_KEEPOUT
 
 export BUILD_DIR FLOW_DIR $(SETTINGS)
 export SYNTH_NETLIST = $(BUILD_DIR)/1_synth.v
@@ -27,7 +28,7 @@ endef
 
 PNR_RUN = $(PNR) $(PNR_FLAGS) -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place image clean FORCE
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch spares detail_place place image clean FORCE
 
 all: place image
 synth: $(BUILD_DIR)/1_synth.v
@@ -36,6 +37,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 scan_swap: $(BUILD_DIR)/4_scan_swap.odb
 global_place: $(BUILD_DIR)/5_global_place.odb
 scan_stitch: $(BUILD_DIR)/6_scan_stitch.odb
+spares: $(BUILD_DIR)/6_1_spares.odb
 detail_place place: $(BUILD_DIR)/7_detail_place.odb
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) constraints/copper_dfe_common.sdc \
@@ -61,7 +63,7 @@ $(BUILD_DIR)/$(1).stamp: FORCE $(2)
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	$$(PNR_RUN) -log $(BUILD_DIR)/$(1).log $(FLOW_DIR)/$(3).tcl > /dev/null 2>&1 \
 	|| { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
-	@grep -E "^(floorplan|pdn|scan|place|timing|utilization):" $(BUILD_DIR)/$(1).log || true
+	@grep -E "^(floorplan|pdn|scan|spares|place|timing|utilization):" $(BUILD_DIR)/$(1).log || true
 endef
 
 $(eval $(call layout_stage,2_floorplan,$(BUILD_DIR)/1_synth.v,floorplan,$(PIN_PLACEMENT)))
@@ -69,7 +71,8 @@ $(eval $(call layout_stage,3_pdn,$(BUILD_DIR)/2_floorplan.odb,pdn,))
 $(eval $(call layout_stage,4_scan_swap,$(BUILD_DIR)/3_pdn.odb,scan_swap,))
 $(eval $(call layout_stage,5_global_place,$(BUILD_DIR)/4_scan_swap.odb,place,$(FUNC_SDC) constraints/copper_dfe_common.sdc))
 $(eval $(call layout_stage,6_scan_stitch,$(BUILD_DIR)/5_global_place.odb,scan_stitch,))
-$(eval $(call layout_stage,7_detail_place,$(BUILD_DIR)/6_scan_stitch.odb,detail_place,$(FUNC_SDC) constraints/copper_dfe_common.sdc))
+$(eval $(call layout_stage,6_1_spares,$(BUILD_DIR)/6_scan_stitch.odb,spares,))
+$(eval $(call layout_stage,7_detail_place,$(BUILD_DIR)/6_1_spares.odb,detail_place,$(FUNC_SDC) constraints/copper_dfe_common.sdc))
 
 # layout picture, drawn by OpenROAD's viewer without a display
 $(BUILD_DIR)/7_detail_place.png: $(BUILD_DIR)/7_detail_place.odb $(FLOW_DIR)/image.tcl
@@ -86,3 +89,4 @@ FORCE:
 -include scripts/checks.mk
 include make/ci.mk
 include make/signoff.mk
+include make/eco.mk

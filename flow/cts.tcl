@@ -571,4 +571,6 @@ if {[info procs after_stage] ne ""} {
     after_stage 8_cts
 }
 
+source $env(FLOW_DIR)/spare_count.tcl
+check_spares 8_cts
 save_stage 8_cts

@@ -1,5 +1,5 @@
 source $env(FLOW_DIR)/setup.tcl
-load_stage 6_scan_stitch
+load_stage 6_1_spares
 load_timing
 
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -33,6 +33,8 @@ if {[info procs after_stage] ne ""} {
 }
 
 # extraction drops the router's patches, so the database is written first
+source $env(FLOW_DIR)/spare_count.tcl
+check_spares 10_detail_route
 save_stage 10_detail_route
 
 set_thread_count $env(THREADS)

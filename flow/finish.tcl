@@ -25,6 +25,9 @@ if {[info procs after_stage] ne ""} {
     after_stage 12_final
 }
 
+source $env(FLOW_DIR)/spare_count.tcl
+check_spares 12_final
+
 # the database and DEF go out before extraction, which drops the router's patches
 save_stage 12_final
 write_db $env(BUILD_DIR)/final.odb

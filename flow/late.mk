@@ -17,7 +17,7 @@ GRADE_ENV = CORE_PERIOD=$(GRADE_PERIOD)
 VIEW_THREADS = 4
 VIEW_RUN = THREADS=$(VIEW_THREADS) $(PNR) $(PNR_FLAGS) -threads $(VIEW_THREADS)
 
-LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/late_procs.tcl \
+LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/late_procs.tcl $(FLOW_DIR)/spare_count.tcl \
 	$(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
 
 .PHONY: cts global_route detail_route eco final final_reports gds late_image handoff_image views \
@@ -37,7 +37,7 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	@date +%s > $(BUILD_DIR)/$(1).start
 	$$(PNR_RUN) -log $(BUILD_DIR)/$(1).log $(FLOW_DIR)/$(3).tcl > /dev/null 2>&1 \
 	|| { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
-	@grep -E "^(clock|timing|cells|route|eco):|GRT-9038|^Total +[0-9]" $(BUILD_DIR)/$(1).log || true
+	@grep -E "^(clock|timing|cells|route|eco|spares):|GRT-9038|^Total +[0-9]" $(BUILD_DIR)/$(1).log || true
 	@echo "stage: $(1) took $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD_DIR)/$(1).start) )) s"
 endef
 

@@ -1,6 +1,6 @@
 source $env(FLOW_DIR)/setup.tcl
 
-set database $env(BUILD_DIR)/6_scan_stitch.odb
+set database $env(BUILD_DIR)/6_1_spares.odb
 if {[info exists env(PLACE_CHECKS_DB)]} {
     set database $env(PLACE_CHECKS_DB)
 }

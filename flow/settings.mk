@@ -33,6 +33,22 @@ ADC_COLUMN_WIDTH = 3.24
 ADC_COLUMN_MARGIN = 2.7
 export CLOCK_REGION_CELLS CLOCK_REGION_WIDTH CLOCK_REGION_HEIGHT ADC_CAPTURE_CELLS ADC_COLUMN_WIDTH ADC_COLUMN_MARGIN
 
+# spare cells, placed after scan stitching: master, count and tie group of each cluster's cells, the
+# lattice pitch and the reach that the stage aims at, in um, under the specification's bound of 20
+SPARE_MIX = INVx2_ASAP7_75t_R 2 0 BUFx2_ASAP7_75t_R 2 0 NAND2x1_ASAP7_75t_R 1 0 NOR2x1_ASAP7_75t_R 1 0 \
+	AND2x2_ASAP7_75t_R 1 0 OR2x2_ASAP7_75t_R 1 0 AOI21x1_ASAP7_75t_R 1 0 OAI21x1_ASAP7_75t_R 1 1 \
+	XOR2x1_ASAP7_75t_R 1 1 XNOR2x1_ASAP7_75t_R 1 1 AO22x1_ASAP7_75t_R 1 1 SDFHx1_ASAP7_75t_R 1 1
+SPARE_TIE = TIELOx1_ASAP7_75t_R
+SPARE_PITCH = 28
+SPARE_REACH = 18
+SPARE_DISTANCE_LIMIT = 20
+# keep-outs: margin around the ADC capture registers, and the box east of the clk_core pin
+# (reach east, and north and south)
+SPARE_ADC_KEEPOUT = 10
+SPARE_CLOCK_KEEPOUT = 12 10
+SPARE_CELLS = spare_*
+export SPARE_MIX SPARE_TIE SPARE_PITCH SPARE_REACH SPARE_DISTANCE_LIMIT SPARE_ADC_KEEPOUT SPARE_CLOCK_KEEPOUT SPARE_CELLS
+
 # detailed placement: ports that buffer_ports leaves out, buffered by net
 PORT_BUFFER_INPUTS = test_mode scan_en scan_clk rst_n
 PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
@@ -42,3 +58,5 @@ export PORT_BUFFER_INPUTS PORT_BUFFER_CELL SLEW_MARGIN
 # scan
 SCAN_CHAINS = 16
 SCAN_EXCLUDE = u_clock_reset.u_div*
+# release 1.3's chain lengths, which later releases keep (scripts/chain_lengths.sh)
+SCAN_REFERENCE_LENGTHS = ref/release_1.3/scan_chain_lengths.txt

@@ -1,4 +1,4 @@
-read_db $env(BUILD_DIR)/6_scan_stitch.odb
+read_db $env(BUILD_DIR)/6_1_spares.odb
 
 # well taps, fill and end caps carry no logic and have no timing view
 set physical {}
@@ -10,4 +10,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "netlist: physical cells left out: $physical"
 
-write_verilog -remove_cells $physical $env(BUILD_DIR)/6_scan_stitch.v
+write_verilog -remove_cells $physical $env(BUILD_DIR)/6_1_spares.v

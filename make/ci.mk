@@ -28,9 +28,9 @@ $(shell mkdir -p $(BUILD_DIR))
 # steps on the layout are not run where the flow failed.
 ci:
 	@status=0; layout=1; : > $(BUILD_DIR)/ci_steps.txt; \
-	for step in $(CI_SOURCE_STEPS) scan_stitch $(CI_LAYOUT_STEPS); do \
+	for step in $(CI_SOURCE_STEPS) spares $(CI_LAYOUT_STEPS); do \
 		start=$$(date +%s); \
-		if [ $$layout -eq 0 ] && [ $$step != scan_stitch ]; then \
+		if [ $$layout -eq 0 ] && [ $$step != spares ]; then \
 			result="not run"; status=1; \
 		else \
 			echo "ci: $$step"; \
@@ -40,7 +40,7 @@ ci:
 			elif echo " $(CI_OWN_STEPS) " | grep -q " $$step " && [ -f $(PENDING) ] \
 				&& grep -Eq "^$$step([[:space:]]|\$$)" $(PENDING); then result=pending; \
 			else result=FAILED; status=1; fi; \
-			[ $$step = scan_stitch ] && [ $$result != passed ] && layout=0; \
+			[ $$step = spares ] && [ $$result != passed ] && layout=0; \
 		fi; \
 		printf '%-16s %-8s %5d s\n' $$step "$$result" $$(( $$(date +%s) - start )) >> $(BUILD_DIR)/ci_steps.txt; \
 	done; \
@@ -58,8 +58,8 @@ bench:
 bench_1228: $(BUILD_DIR)/design_1228.json
 	$(SIGNOFF) run signoff/$(TOP)_1228.toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench_1228
 
-early: $(BUILD_DIR)/6_scan_stitch.odb
-	$(SIGNOFF_RUN) --early $(BUILD_DIR)/6_scan_stitch.def --out $(BUILD_DIR)/signoff_early
+early: $(BUILD_DIR)/6_1_spares.odb
+	$(SIGNOFF_RUN) --early $(BUILD_DIR)/6_1_spares.def --out $(BUILD_DIR)/signoff_early
 
 model_check:
 	python3 model/test_model.py
@@ -172,19 +172,19 @@ gated_clocks_bad: $(UNIT_DIR)/cells.v
 	$(BENCH_ENV) RTL_FILES="$(RTL_FILES)" BENCH_MODELS="$(BENCH_MODELS) $(UNIT_DIR)/cells.v" tests/gated_clocks_bad.sh
 
 # the stitched placement against the constraints, macro rules and supplies
-place_checks: $(BUILD_DIR)/6_scan_stitch.odb
+place_checks: $(BUILD_DIR)/6_1_spares.odb
 	@$(PNR_RUN) -log $(BUILD_DIR)/place_checks.log flow/place_checks.tcl > /dev/null 2>&1; status=$$?; \
 	grep -E '^(CHECK|NOTE|CHECKS) ' $(BUILD_DIR)/place_checks.log; \
 	grep -q '^CHECKS PASS$$' $(BUILD_DIR)/place_checks.log && exit $$status; \
 	tail -5 $(BUILD_DIR)/place_checks.log; exit 1
 
-place_checks_bad: $(BUILD_DIR)/6_scan_stitch.odb
+place_checks_bad: $(BUILD_DIR)/6_1_spares.odb
 	PNR="$(PNR)" PNR_FLAGS="$(PNR_FLAGS) -threads $(THREADS)" tests/place_checks_bad.sh $<
 
 # equivalence of the stitched placement's netlist with the RTL
-$(BUILD_DIR)/6_scan_stitch.v: $(BUILD_DIR)/6_scan_stitch.odb flow/write_netlist.tcl
-	$(PNR_RUN) -log $(BUILD_DIR)/6_scan_stitch.netlist.log flow/write_netlist.tcl > /dev/null 2>&1 \
-	|| { tail -20 $(BUILD_DIR)/6_scan_stitch.netlist.log; exit 1; }
+$(BUILD_DIR)/6_1_spares.v: $(BUILD_DIR)/6_1_spares.odb flow/write_netlist.tcl
+	$(PNR_RUN) -log $(BUILD_DIR)/6_1_spares.netlist.log flow/write_netlist.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(BUILD_DIR)/6_1_spares.netlist.log; exit 1; }
 
 # synthesis once more, with the inner stages that guide the proof; a netlist that differs
 # from the flow's is only noted, since the proof takes nothing from the stages on trust
@@ -201,10 +201,10 @@ $(BUILD_DIR)/1_synth_stages/ladder.txt: $(BUILD_DIR)/1_synth.v tools/synth_stage
 EQUIVALENCE_ENV = RTL_FILES="$(RTL_FILES)" SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" EQUIV_THREADS=$(THREADS) \
 	EQUIV_STAGES=$(BUILD_DIR)/1_synth_stages
 
-equivalence: $(BUILD_DIR)/6_scan_stitch.v $(BUILD_DIR)/1_synth_stages/ladder.txt
+equivalence: $(BUILD_DIR)/6_1_spares.v $(BUILD_DIR)/1_synth_stages/ladder.txt
 	$(EQUIVALENCE_ENV) tools/equivalence.sh $< $(BUILD_DIR)/equivalence
 
-equivalence_bad: $(BUILD_DIR)/6_scan_stitch.v $(BUILD_DIR)/1_synth_stages/ladder.txt
+equivalence_bad: $(BUILD_DIR)/6_1_spares.v $(BUILD_DIR)/1_synth_stages/ladder.txt
 	$(EQUIVALENCE_ENV) tests/equivalence_bad.sh $< $(BUILD_DIR)/equivalence_bad
 
 # the RTL against release 1.1's, register by register, with the clock gates read as enables;

@@ -1,5 +1,5 @@
 # Usage: openroad -no_init -exit scripts/check_floorplan.tcl
-# Environment: CHECK_DEF (a DEF, or an .odb where the tool reads it; default build/6_scan_stitch.def),
+# Environment: CHECK_DEF (a DEF, or an .odb where the tool reads it; default build/6_1_spares.def),
 # CHECK_SCAN (1: chains must be stitched, the default; 0: a database from before stitching).
 # Settings come from flow/settings*.mk unless the environment overrides them.
 
@@ -52,7 +52,7 @@ set halo_um [setting MACRO_HALO]
 set channel_um [setting MACRO_CHANNEL]
 set chain_count [setting SCAN_CHAINS 16]
 set build [setting BUILD_DIR build]
-set database [setting CHECK_DEF $build/6_scan_stitch.def]
+set database [setting CHECK_DEF $build/6_1_spares.def]
 set scan_required [setting CHECK_SCAN 1]
 if {![file exists $database]} { give_up "no database $database" }
 
@@ -470,9 +470,17 @@ proc next_stage {net} {
     return $found
 }
 
+# spare cells: each cluster's cells are named by its number, and spare flip-flops are on no chain
+set spare_pattern [setting SPARE_CELLS]
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match $spare_pattern [$inst getName]]} { lappend spares $inst }
+}
+
 set scan_flops {}
 set other_registers {}
 foreach inst [$block getInsts] {
+    if {[string match $spare_pattern [$inst getName]]} continue
     if {[scan_flop $inst]} {
         lappend scan_flops $inst
     } elseif {[sequential $inst] && ![[$inst getMaster] isBlock] && ![pass_through $inst]} {
@@ -495,6 +503,7 @@ if {!$stitched && !$scan_required} {
 } else {
     set on_chain {}
     set chains_found 0
+    set chain_lengths {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set port_name "scan_in\[$chain\]"
         set port [$block findBTerm $port_name]
@@ -534,6 +543,7 @@ if {!$stitched && !$scan_required} {
             }
         }
         if {$length} { incr chains_found }
+        dict set chain_lengths $chain $length
         set ends_right [expr {$end eq "scan_out\[$chain\]"}]
         check scan_chain.$chain ${length}_flops,end=$end,parity=[expr {$inversions % 2}] \
             scan_in\[$chain\]->scan_out\[$chain\] [expr {$length > 0 && $ends_right}]
@@ -542,6 +552,24 @@ if {!$stitched && !$scan_required} {
         check scan_chain_end.$chain [regsub -all {\s} $last_name _] not_$first_stage_pattern [expr {!$first_stage}]
     }
     check scan_chain_count $chains_found $chain_count [expr {$chains_found == $chain_count}]
+
+    # lengths against the released layout's, which the spares must not change
+    set reference_file [setting SCAN_REFERENCE_LENGTHS]
+    if {![file exists $reference_file]} { give_up "no chain lengths in $reference_file" }
+    set stream [open $reference_file]
+    set reference {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*(\d+)\s+(\d+)\s*$} $line -> chain length]} { dict set reference $chain $length }
+    }
+    close $stream
+    set differ {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set want [expr {[dict exists $reference $chain] ? [dict get $reference $chain] : "none"}]
+        set have [expr {[dict exists $chain_lengths $chain] ? [dict get $chain_lengths $chain] : "none"}]
+        if {$want ne $have} { lappend differ "$chain:$have/$want" }
+    }
+    check scan_chain_lengths [expr {[llength $differ] ? [join $differ ,] : "all_equal"}] $reference_file \
+        [expr {[llength $differ] == 0 && [dict size $reference] == $chain_count}]
     set unchained 0
     foreach inst $scan_flops {
         if {![dict exists $on_chain [$inst getName]]} { incr unchained }
@@ -565,6 +593,84 @@ if {!$stitched && !$scan_required} {
         puts "NOTE non-scan register $name"
     }
 }
+
+# spare clusters: none in a keep-out, and one within reach of every logic cell
+set centres {}
+foreach inst $spares {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    dict lappend centres $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set clusters {}
+dict for {cluster points} $centres {
+    set sx 0.0
+    set sy 0.0
+    foreach {x y} $points {
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set count [expr {[llength $points] / 2}]
+    lappend clusters [list $cluster [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+check spare_clusters [llength $clusters]_clusters,[llength $spares]_cells at_least_one [expr {[llength $clusters] > 0}]
+
+set adc_box {}
+foreach inst [$block getInsts] {
+    if {![string match [setting ADC_CAPTURE_CELLS] [$inst getName]]} continue
+    set box [$inst getBBox]
+    set corners [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    if {$adc_box eq ""} {
+        set adc_box $corners
+    } else {
+        set adc_box [list [expr {min([lindex $adc_box 0], [lindex $corners 0])}] [expr {min([lindex $adc_box 1], [lindex $corners 1])}] \
+            [expr {max([lindex $adc_box 2], [lindex $corners 2])}] [expr {max([lindex $adc_box 3], [lindex $corners 3])}]]
+    }
+}
+if {$adc_box eq ""} { give_up "no cell matches ADC_CAPTURE_CELLS" }
+set margin [setting SPARE_ADC_KEEPOUT]
+set keepouts [list adc [list [expr {[lindex $adc_box 0] - $margin}] [expr {[lindex $adc_box 1] - $margin}] \
+    [expr {[lindex $adc_box 2] + $margin}] [expr {[lindex $adc_box 3] + $margin}]]]
+lassign [setting SPARE_CLOCK_KEEPOUT] clock_east clock_side
+set clock_term [$block findBTerm clk_core]
+if {$clock_term eq "NULL"} { give_up "no clk_core pin" }
+set pin_box [[lindex [$clock_term getBPins] 0] getBBox]
+set clock_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set core_left [expr {[$core xMin] / double($dbu)}]
+lappend keepouts clock [list $core_left [expr {$clock_y - $clock_side}] [expr {$core_left + $clock_east}] [expr {$clock_y + $clock_side}]]
+foreach {name box} $keepouts {
+    lassign $box x0 y0 x1 y1
+    set inside {}
+    foreach cluster $clusters {
+        lassign $cluster number x y
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend inside $number }
+    }
+    check spare_keepout.$name [expr {[llength $inside] ? "clusters_[join $inside ,]" : "none"}] none [expr {![llength $inside]}]
+}
+
+set worst 0.0
+set worst_name none
+set logic_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match $spare_pattern [$inst getName]]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr logic_count
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set best Inf
+    foreach cluster $clusters {
+        set best [expr {min($best, hypot($x - [lindex $cluster 1], $y - [lindex $cluster 2]))}]
+    }
+    if {$best > $worst} {
+        set worst $best
+        set worst_name [$inst getName]
+    }
+}
+set limit [setting SPARE_DISTANCE_LIMIT]
+check spare_distance [format %.1f $worst]um_at_[regsub -all {\s} [string map {\\ {}} $worst_name] _] ${limit}um \
+    [expr {[llength $clusters] > 0 && $logic_count > 0 && $worst <= $limit}]
 
 puts "CHECKS [expr {$failures ? "FAIL" : "PASS"}] $failures failed"
 exit [expr {$failures ? 1 : 0}]

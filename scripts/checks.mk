@@ -1,6 +1,6 @@
 # the project's own checks, beside the sign-off command; included by the Makefile after tools/tools.mk
 
-CHECK_DEF ?= $(BUILD_DIR)/6_scan_stitch.def
+CHECK_DEF ?= $(BUILD_DIR)/6_1_spares.def
 FINAL_DEF ?= $(BUILD_DIR)/final.def
 FINAL_NETLIST ?= $(BUILD_DIR)/final.v
 
@@ -10,12 +10,12 @@ CHECK_ENV = BUILD_DIR=$(BUILD_DIR) PNR="$(PNR)" PNR_FLAGS="$(PNR_FLAGS)" SIM="$(
 	hold_buffers hold_buffers_bad pins pins_bad checks
 
 # floorplan, keep-outs, pins, layers and chains of the stitched placement
-check_floorplan: $(BUILD_DIR)/6_scan_stitch.odb
+check_floorplan: $(BUILD_DIR)/6_1_spares.odb
 	CHECK_DEF=$(CHECK_DEF) $(CHECK_ENV) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
 		> $(BUILD_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	grep -E '^(CHECK|NOTE)' $(BUILD_DIR)/check_floorplan.log | grep -Ev ' PASS$$'; exit $$status
 
-check_floorplan_bad: $(BUILD_DIR)/6_scan_stitch.odb
+check_floorplan_bad: $(BUILD_DIR)/6_1_spares.odb
 	$(CHECK_ENV) tests/check_floorplan_bad.sh $(CHECK_DEF)
 
 # the final layout's signal pins are those of the released placement that the floorplan took

@@ -7,7 +7,7 @@ set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 build="${BUILD_DIR:-$root/build}"
-database="$(realpath "${1:-$build/6_scan_stitch.odb}")"
+database="$(realpath "${1:-$build/6_1_spares.odb}")"
 
 if [ -z "${PNR:-}" ]; then
   echo "place_checks_bad: PNR is not set, no layout tool to run" >&2
