@@ -21,6 +21,10 @@ foreach inst [$block getInsts] {
     if {[$master getType] ni {CORE BLOCK}} continue
     set name [$inst getName]
     lappend cells $inst
+    if {[string match $env(SPARE_CELLS) $name]} {
+        dict set unit_of $name "spare cells"
+        continue
+    }
     set prefix [lindex [split $name .] 0]
     if {$prefix in $units && $name ne $prefix} {
         dict set unit_of $name $prefix
@@ -41,7 +45,7 @@ proc spread {queue direction} {
         set next {}
         foreach inst $queue {
             set unit [dict get $unit_of [$inst getName]]
-            if {$unit eq "clock tree"} continue
+            if {$unit in {"clock tree" "spare cells"}} continue
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue

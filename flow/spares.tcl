@@ -260,7 +260,8 @@ foreach cluster $clusters {
     set tie_nets {}
     foreach group {0 1} {
         set tie [odb::dbInst_create $block $tie_master ${prefix}_tie$group]
-        set net [odb::dbNet_create $block ${prefix}_tie$group]
+        # the tie net is named apart from its cell, since a netlist reader refuses a cell and a net of one name
+        set net [odb::dbNet_create $block ${prefix}_low$group]
         foreach iterm [$tie getITerms] {
             if {[$iterm isOutputSignal]} { $iterm connect $net }
         }

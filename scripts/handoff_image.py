@@ -20,6 +20,7 @@ UNITS = [
     ("u_axi_regs", "AXI4-Lite registers", 0x8c564b),
     ("u_clock_reset", "clocks and resets", 0xe6ab02),
     ("clock tree", "clock tree buffers", 0x636363),
+    ("spare cells", "spare cell clusters", 0x000000),
 ]
 MACRO_COLOR = 0xd9d9d9
 INK = 0x000000
@@ -152,7 +153,13 @@ def main():
 
     # cells are widened a little, so that a unit reads as one area across the gaps left by fill
     for unit, box in cells:
-        drawing.box(unit_layers.get(unit, other_layer), box.enlarged(0.15, 0.0))
+        if unit != "spare cells":
+            drawing.box(unit_layers.get(unit, other_layer), box.enlarged(0.15, 0.0))
+
+    # spare cells last and larger, so that each cluster shows as a mark
+    for unit, box in cells:
+        if unit == "spare cells":
+            drawing.box(unit_layers[unit], box.enlarged(0.8, 0.6))
 
     line = 0.3
     for edge in (db.DBox(die.left, die.bottom, die.right, die.bottom + line),
