@@ -90,3 +90,4 @@ FORCE:
 include make/ci.mk
 include make/signoff.mk
 include make/eco.mk
+include make/eco_bench.mk

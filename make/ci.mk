@@ -4,9 +4,11 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = tb/pending
-CI_SOURCE_STEPS = signoff_lock bench bench_1228 model_check unit clock_gate loop_latency xprop gated_clocks rtl_equivalence
+CI_SOURCE_STEPS = signoff_lock bench bench_1228 eco_bench model_check unit eco_unit_coef_first_read clock_gate loop_latency xprop \
+	coef_xprop coef_xprop_bad gated_clocks rtl_equivalence
 CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
-CI_OWN_STEPS = model_check unit clock_gate loop_latency xprop gated_clocks rtl_equivalence place_checks check_floorplan equivalence
+CI_OWN_STEPS = model_check unit eco_unit_coef_first_read clock_gate loop_latency xprop coef_xprop coef_xprop_bad gated_clocks \
+	rtl_equivalence place_checks check_floorplan equivalence
 
 UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_TAPS = 57 65 69

@@ -41,10 +41,12 @@ grade_checks_$(1):
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_signoff,$(grade))))
 
-# the level rebuilt to GDS, the sign-off command at both grades, then the project's own checks; the
-# pending list's locked first row lets any item be listed, so only the rows after it are counted
+# release 1.4 rebuilt to GDS, then release 1.4.1 made on it; the sign-off command at both grades
+# for each, then the project's own checks of each; the pending list's locked first row lets any
+# item be listed, so only the rows after it are counted
 signoff:
 	$(MAKE) --no-print-directory final gds late_image handoff_image views $(BUILD_DIR)/design_1228.json
+	$(MAKE) --no-print-directory eco_source eco_synth eco_gds eco_reports eco_image
 	@status=0; \
 	for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory signoff_$$grade || status=1; \
@@ -55,10 +57,17 @@ signoff:
 	for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory grade_checks_$$grade || status=1; \
 	done; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory eco_signoff_$$grade || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco_checks || status=1; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory eco_grade_checks_$$grade || status=1; \
+	done; \
 	open=$$(grep -v '^\*[[:space:]]' $(PENDING) | grep -cv '^\s*$$' || true); \
 	if [ $$status -ne 0 ]; then echo "signoff: not passed"; \
-	elif [ $$open -gt 0 ]; then echo "signoff: command and checks passed at both grades, $$open items open in $(PENDING)"; \
-	else echo "signoff: command and checks passed at both grades"; fi; exit $$status
+	elif [ $$open -gt 0 ]; then echo "signoff: command and checks passed for both releases at both grades, $$open items open in $(PENDING)"; \
+	else echo "signoff: command and checks passed for both releases at both grades"; fi; exit $$status
 
 signoff_checks: $(SIGNOFF_CHECKS)
 

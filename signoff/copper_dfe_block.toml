@@ -1,15 +1,7 @@
-# The block's sign-off settings that both speed grades share: files, SRAMs, scan, crossings,
-# coverage and the extra bench. Each grade's configuration includes this file with the
-# specification's limits, and adds its design description, its modes at its core period and
+# The block's sign-off settings that both speed grades of both releases share: SRAMs, scan,
+# crossings, coverage and the extra bench. Each configuration includes this file with the
+# specification's limits, and adds its design description, files, modes at its core period and
 # the release's goals at that grade.
-
-[vars]
-build = "build"
-
-[files]
-synth = "$build/1_synth.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
