@@ -2,8 +2,16 @@ source $env(FLOW_DIR)/corners.tcl
 source $env(FLOW_DIR)/late_procs.tcl
 load_stage 10_detail_route
 set ::clock_tree_built 1
+
+# the routed parasitics are read ahead of the constraints, so that the port budgets take their
+# reference registers on the routed tree, as sign-off does; read after them, the ADC inputs were
+# timed 7 ps away from sign-off and took a hold cell that setup could not afford (run r19). The
+# kit has one set of extraction rules, so one extraction serves both corners.
+source $env(PLATFORM_DIR)/setRC.tcl
+extract_for_timing $env(BUILD_DIR)/11_eco.before.spef
 load_timing
 set_propagated_clock [all_clocks]
+read_spef $env(BUILD_DIR)/11_eco.before.spef
 add_shift_mode
 
 set hooks tools/late_hooks.tcl
@@ -15,8 +23,6 @@ set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
 lassign [split $env(SIGNAL_LAYERS) -] bottom_layer top_layer
 set_dont_use $env(DONT_USE)
 
-# the kit has one set of extraction rules, so one extraction serves both corners
-extract_for_timing $env(BUILD_DIR)/11_eco.before.spef
 report_slack_by_clock $env(BUILD_DIR)/11_eco.timing_before.txt
 
 proc net_pins {net} {
