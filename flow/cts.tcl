@@ -169,6 +169,7 @@ proc tree_ancestors {net} {
 # ones. A net high in the tree reaches far, and the wire to the driver delays all below it, so
 # each picosecond that the register mean grows counts CTS_GROWTH_WEIGHT times against a candidate.
 # A driver whose sinks are held to a bar at every corner (every = 1) is judged by its worst corner.
+# With climb set to "stay", only the net that the driver hangs on is tried.
 proc hang_driver {input masters sinks domain target climb trials {every 0}} {
     set inst [$input getInst]
     set old [$input getNet]
@@ -183,6 +184,9 @@ proc hang_driver {input masters sinks domain target climb trials {every 0}} {
     set candidates {}
     if {$old ne "NULL"} {
         dict set candidates [$old getName] $old
+    }
+    if {$climb eq "stay"} {
+        set nearest {}
     }
     foreach item [lrange [lsort -real -index 0 $nearest] 0 $::env(CTS_TAP_NEAREST)-1] {
         set nets [lindex $item 1]
@@ -263,6 +267,23 @@ set trials [open $env(BUILD_DIR)/8_cts.taps.txt w]
 # registers' depth the RTL's gate, slow on the 25 fF clock pin, would make the SRAM lag by some
 # 90 ps at SS, so the stronger sizes are tried as well.
 set port_srams [port_srams]
+
+# the sizes of SRAM_GATE_CELLS choose the net, and on that net the gate then takes whichever size
+# and threshold of the kit's clock gate brings the SRAM nearest its lead. Given every size to choose
+# the net, the second carrier's history gate moved up to a trunk net for its 50 ps; the load there
+# delayed the core registers below it, which cost the ADC inputs 3.4 ps of setup and added 418 hold
+# cells at the staged coefficients against 184 saved at the SRAM inputs.
+set gate_masters {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        set use [is_clock_gate $master]
+        foreach pattern $env(DONT_USE) {
+            if {[string match $pattern [$master getName]]} { set use 0 }
+        }
+        if {$use} { lappend gate_masters [$master getName] }
+    }
+}
+
 foreach entry $srams {
     lassign $entry sram domain gate
     set clock_pin [$sram findITerm clk]
@@ -281,7 +302,8 @@ foreach entry $srams {
     } else {
         set lead $env(SRAM_LEAD)
     }
-    lassign [hang_driver [$gate findITerm CLK] $env(SRAM_GATE_CELLS) [list [get_pins $name/clk]] $domain -$lead 1 $trials $every] \
+    hang_driver [$gate findITerm CLK] $env(SRAM_GATE_CELLS) [list [get_pins $name/clk]] $domain -$lead 1 $trials $every
+    lassign [hang_driver [$gate findITerm CLK] $gate_masters [list [get_pins $name/clk]] $domain -$lead stay $trials $every] \
         net master offsets growth
     puts [format "clock: SRAM %s on %s by %s (%s) on net %s, aim -%s ps,%s ps, register mean %+.1f ps" $name $domain \
         [$gate getName] $master [$net getName] $lead [offsets_text $offsets] $growth]

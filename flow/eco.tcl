@@ -45,6 +45,15 @@ remove_hold_cells_on_failing_setup [lindex $timing_corners 0]
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 
+# surplus hold cells come out after hold repair, which also pads ends that meet the margin narrowly
+# and would put them back. Hold is judged in every scene of both modes, and 1 ps over the margin is
+# kept, because the wires that replace the cells are timed on estimates until they are routed: in a
+# trial without it the routed ones left five paths up to 0.5 ps under the margin.
+set divider [get_pins u_clock_reset.u_div2.u_cell/CLK]
+set lag [expr {[clock_arrival $divider clk_core [lindex $timing_corners 0]] - \
+    [clock_arrival $divider clk_core [lindex $timing_corners end]]}]
+remove_surplus_hold_cells [dict keys $scene_modes] [expr {$env(HOLD_MARGIN) + 1}] $lag
+
 # only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {

@@ -486,3 +486,154 @@ proc remove_hold_cells_on_failing_setup {scene} {
     }
     return [llength $names]
 }
+
+# chains of hold cells (hold*) in the database, each from its first cell to its last, following
+# nets that feed only the next hold cell
+proc hold_chains {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            dict set cells [$inst getName] $inst
+        }
+    }
+    set chains {}
+    dict for {name inst} $cells {
+        set input [[$inst findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {[llength [$input getITerms]] == 2 && $driver ne "NULL" && [dict exists $cells [[$driver getInst] getName]]} continue
+        set chain [list $name]
+        while 1 {
+            set loads [lsearch -all -inline -not -exact [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] getInst]
+            if {![dict exists $cells [$inst getName]]} break
+            lappend chain [$inst getName]
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+# worst hold path through a pin in a scene with a rising or falling edge there, as {slack points}.
+# In the main mode a path launched by a divided clock and captured by another clock is judged short
+# by lag, because with both corners in one session the divided clock may take the slow corner's
+# latency up to its divider at the fast one too. Nothing is returned for a pin on a path from or to
+# a port, whose budget hangs on a register that this session may choose otherwise than a session
+# of one corner: a first trial judged AXI input paths 6.7 ps better here than the final timing did.
+proc hold_path_through {pin scene edge lag} {
+    if {[llength [find_timing_paths -from [all_inputs -no_clocks] -through $pin -path_delay min -scene $scene]] || \
+        [llength [find_timing_paths -through $pin -to [all_outputs] -path_delay min -scene $scene]]} {
+        return {}
+    }
+    set path [lindex [find_timing_paths -${edge}_through $pin -path_delay min -scene $scene -group_path_count 1] 0]
+    if {$path eq ""} {
+        return {}
+    }
+    set slack [get_property $path slack]
+    set launch [get_property $path startpoint_clock]
+    if {[dict get $::scene_modes $scene] eq $::main_mode && $launch ne "" && \
+        [get_property $launch is_generated] && [get_name $launch] ne [get_name [get_property $path endpoint_clock]]} {
+        set slack [expr {$slack - $lag}]
+    }
+    list $slack [get_property $path points]
+}
+
+# hold cells that the routed parasitics show to be surplus: along each chain, cells are taken out
+# from the endpoint's side while the worst hold path through the chain, at either edge, keeps more
+# than the margin in every scene given. A cell counts with its delay and the wires on both sides of
+# it on that path, since the wire that replaces them is timed only once routed. The first cell
+# stays, so the launching pin keeps its load and no path off the chain slows; the chain's own paths
+# only get faster.
+proc remove_surplus_hold_cells {scenes margin lag} {
+    set chains {}
+    foreach chain [hold_chains] {
+        if {[llength $chain] > 1} { lappend chains $chain }
+    }
+    set checks {}
+    foreach scene $scenes {
+        lappend checks [list $scene rise] [list $scene fall]
+    }
+
+    # spare slack over the margin and the delay of each cell, per scene and edge
+    set budgets {}
+    foreach check $checks {
+        lassign $check scene edge
+        set_mode [dict get $::scene_modes $scene]
+        foreach chain $chains {
+            set found [hold_path_through [get_pins [lindex $chain end]/Y] $scene $edge $lag]
+            if {![llength $found]} continue
+            lassign $found slack points
+            set arrivals [lmap point $points {get_property $point arrival}]
+            set delays {}
+            set index 0
+            foreach point $points {
+                if {[regexp {^(hold[^/]*)/Y$} [get_full_name [get_property $point pin]] -> cell] && $index >= 2} {
+                    dict set delays $cell [expr {[lindex $arrivals $index+1] - [lindex $arrivals $index-2]}]
+                }
+                incr index
+            }
+            dict set budgets $chain $check [list [expr {$slack - $margin}] $delays]
+        }
+    }
+    set_mode $::main_mode
+
+    set names {}
+    set trimmed {}
+    foreach chain $chains {
+        if {![dict exists $budgets $chain] || [dict size [dict get $budgets $chain]] != [llength $checks]} continue
+        set spare [dict map {check entry} [dict get $budgets $chain] {lindex $entry 0}]
+        foreach cell [lreverse [lrange $chain 1 end]] {
+            set fits 1
+            dict for {check entry} [dict get $budgets $chain] {
+                set delays [lindex $entry 1]
+                if {![dict exists $delays $cell] || [dict get $spare $check] < [dict get $delays $cell]} { set fits 0 }
+            }
+            if {!$fits} continue
+            dict for {check entry} [dict get $budgets $chain] {
+                dict set spare $check [expr {[dict get $spare $check] - [dict get [lindex $entry 1] $cell]}]
+            }
+            lappend names $cell
+            dict set trimmed [lindex $chain 0] 1
+        }
+    }
+    puts "timing: [llength $names] surplus hold cells taken out of [dict size $trimmed] of [llength $chains] chains"
+    # remove_buffers with no names would take out every buffer
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+
+    # the trimmed chains timed again: setup through them at the slow corner, and hold
+    set slow [lindex $::timing_corners 0]
+    set worst 1e30
+    set under 0
+    foreach head [dict keys $trimmed] {
+        set path [lindex [find_timing_paths -through [get_pins $head/Y] -path_delay max -scene $slow -group_path_count 1] 0]
+        if {$path eq ""} continue
+        set worst [expr {min($worst, [get_property $path slack])}]
+        if {[get_property $path slack] < $::env(SETUP_MARGIN)} { incr under }
+    }
+    if {[dict size $trimmed]} {
+        puts [format "timing: trimmed chains in %s worst setup %.1f ps, %d under the margin" $slow $worst $under]
+    }
+    foreach scene $scenes {
+        set_mode [dict get $::scene_modes $scene]
+        set worst 1e30
+        set under 0
+        foreach head [dict keys $trimmed] {
+            foreach edge {rise fall} {
+                set found [hold_path_through [get_pins $head/Y] $scene $edge $lag]
+                if {![llength $found]} continue
+                set worst [expr {min($worst, [lindex $found 0])}]
+                if {[lindex $found 0] < $margin} {
+                    incr under
+                    break
+                }
+            }
+        }
+        if {[dict size $trimmed]} {
+            puts [format "timing: trimmed chains in %s worst hold %.1f ps, %d under the margin" $scene $worst $under]
+        }
+    }
+    set_mode $::main_mode
+    return [llength $names]
+}
