@@ -44,7 +44,7 @@ ci:
 			else result=FAILED; status=1; fi; \
 			[ $$step = spares ] && [ $$result != passed ] && layout=0; \
 		fi; \
-		printf '%-16s %-8s %5d s\n' $$step "$$result" $$(( $$(date +%s) - start )) >> $(BUILD_DIR)/ci_steps.txt; \
+		printf '%-26s %-8s %5d s\n' $$step "$$result" $$(( $$(date +%s) - start )) >> $(BUILD_DIR)/ci_steps.txt; \
 	done; \
 	echo "ci: steps"; cat $(BUILD_DIR)/ci_steps.txt; \
 	[ $$status -eq 0 ] && echo "ci: PASS" || echo "ci: FAIL"; exit $$status

@@ -6,15 +6,7 @@ ECO_SOURCE = $(ECO_DIR)/src
 ECO_PATCHES = eco/$(ECO_NAME)/rtl.patch
 ECO_DESIGN = $(ECO_DIR)/design.json
 
-# the registers that take the reset, the net of the released baseband reset below the
-# synchronizer's bypass, the spares that may serve, and the layers of the held-mask routing
-ECO_REGISTERS = u_carrier*.ack_q*
-ECO_REGISTER_COUNT = 2
-ECO_RESET_SOURCE = u_clock_reset.u_sync_bb.u_bypass.u_cell
-ECO_SPARE_GATE = spare_*_and2_*
-ECO_NET_PREFIX = coef_fix_ack_data
-ECO_TOP_LAYER = M4
-ECO_SIGNAL_LAYERS = M2-M4
+include flow/settings_eco.mk
 ECO_SETTINGS = ECO_REGISTERS ECO_REGISTER_COUNT ECO_RESET_SOURCE ECO_SPARE_GATE ECO_NET_PREFIX ECO_TOP_LAYER ECO_SIGNAL_LAYERS
 export ECO_DIR $(ECO_SETTINGS)
 
@@ -58,7 +50,7 @@ eco_synth: $(ECO_DIR)/1_synth.v
 
 # the ECO in four steps: the connections on release 1.4's final database, the held-mask routing
 # from its DEF, the splice into a copy of that DEF, and the final database read from the result
-ECO_COMMON = $(LAYOUT_COMMON) make/eco.mk
+ECO_COMMON = $(LAYOUT_COMMON) make/eco.mk flow/settings_eco.mk
 
 $(ECO_DIR)/connect.stamp: FORCE $(BUILD_DIR)/12_final.odb
 	@mkdir -p $(ECO_DIR)
