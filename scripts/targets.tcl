@@ -59,7 +59,8 @@ if {![file exists $def_file]} {
 # clock gates, by domain: registers, registers behind gates and SRAMs; the divider registers hang
 # on the core tree but are none of its sinks
 set tree_muxes {clk_core u_core_mux clk_bb u_bb_mux clk_out u_out_mux}
-set skip [setting SCAN_EXCLUDE u_clock_reset.u_div*]
+# spare flip-flops have their clock tied, and join a tree only when a fix uses one
+set skip [concat [setting SCAN_EXCLUDE u_clock_reset.u_div*] [setting SPARE_CELLS spare_*]]
 proc excluded {name} {
     foreach pattern $::skip {
         if {[string match $pattern $name]} { return 1 }
