@@ -85,18 +85,38 @@ dict for {name flag} $reroute {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 
-# a leaf keeps its wires as special wiring of its own, and is routed from its joining pin to the
-# spare's input alone; its other pins leave it for this session only
+# a leaf keeps its wires as special wiring of its own, and is routed from one of its pins to the
+# spare's input alone; its other pins leave it for this session only. The pins are tried nearest
+# the spare first, and ECO_JOIN_RANK (leaf rank ...) names a later one, where an earlier try left a
+# violation against a held net that the router cannot move.
+set ranks [expr {[info exists env(ECO_JOIN_RANK)] ? $env(ECO_JOIN_RANK) : ""}]
+set left_out {}
 dict for {name pins} $leaves {
     set net [$block findNet $name]
     lassign $pins join spare_pin
+    set spare_box [[$block findInst [lindex [split $spare_pin /] 0]] getBBox]
+    set candidates {}
+    foreach iterm [$net getITerms] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$pin eq $spare_pin || ![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend candidates [list [expr {hypot([$box xCenter] - [$spare_box xCenter], [$box yCenter] - [$spare_box yCenter])}] $pin]
+    }
+    set candidates [lsort -real -index 0 $candidates]
+    set rank [expr {[dict exists $ranks $name] ? [dict get $ranks $name] : 0}]
+    if {$rank >= [llength $candidates]} { error "eco: leaf $name has no pin left to join" }
+    set join [lindex $candidates $rank 1]
     hold_wire $net
     foreach iterm [$net getITerms] {
         set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        if {$pin ni [list $join $spare_pin]} { $iterm disconnect }
+        if {$pin ni [list $join $spare_pin]} {
+            dict set left_out $pin $name
+            $iterm disconnect
+        }
     }
     foreach bterm [$net getBTerms] { error "eco: leaf $name reaches a port" }
-    puts "eco: leaf $name joined at $join, branch to $spare_pin"
+    dict set leaves $name [list $join $spare_pin $rank]
+    puts "eco: leaf $name joined at $join (pin $rank by distance), branch to $spare_pin"
 }
 
 # every other net is held
@@ -118,6 +138,48 @@ set_thread_count $env(ROUTE_THREADS)
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_name \
     -output_drc $env(ECO_DIR)/eco_route.drc.rpt -verbose 1
 set_thread_count $env(THREADS)
+
+# the router's markers: a leaf's held wires on the pins that left it for this session, and their
+# pieces on M1, are of this session alone; any other marker is a fault of the routing, and one
+# that a branch leaves against a held net is tried again from the leaf's next pin
+set stream [open $env(ECO_DIR)/eco_route.drc.rpt]
+set report [read $stream]
+close $stream
+set session_only 0
+set faults {}
+set retry {}
+foreach {- kind sources layer} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $report] {
+    set nets {}
+    set pins {}
+    foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> net]} { lappend nets $net }
+        if {[regexp {^iterm:(.*)$} $source -> pin]} { lappend pins $pin }
+    }
+    set leaf [expr {[llength $nets] == 1 && [dict exists $leaves [lindex $nets 0]] ? [lindex $nets 0] : ""}]
+    set own 1
+    foreach pin $pins {
+        if {![dict exists $left_out $pin] || [dict get $left_out $pin] ne $leaf} { set own 0 }
+    }
+    if {$leaf ne "" && $own && ($kind eq "Short" && [llength $pins] || $kind eq "Min Area" && $layer eq "M1")} {
+        incr session_only
+        continue
+    }
+    lappend faults "$kind on $layer: $sources"
+    foreach net $nets {
+        if {[dict exists $leaves $net]} { dict set retry $net [expr {[lindex [dict get $leaves $net] 2] + 1}] }
+    }
+}
+puts "eco: router markers: $session_only of this session alone, [llength $faults] faults"
+if {[llength $faults]} {
+    foreach fault [lrange $faults 0 9] { puts "eco: fault $fault" }
+    set stream [open $env(ECO_DIR)/eco_retry.txt w]
+    dict for {name rank} $ranks {
+        if {![dict exists $retry $name]} { dict set retry $name $rank }
+    }
+    puts $stream $retry
+    close $stream
+    error "eco: the routing left [llength $faults] faults"
+}
 
 # the routed nets alone go to the splice
 set routed [concat [dict keys $reroute] [dict keys $leaves]]

@@ -66,12 +66,22 @@ $(ECO_DIR)/route.stamp: FORCE $(ECO_DIR)/eco_connected.def
 	$(call stamp,$(FLOW_DIR)/eco_coef_route.tcl $(ECO_COMMON) $(ECO_DIR)/eco_connected.def $(ECO_DIR)/eco_nets.txt,\
 		$(ECO_SETTINGS) ROUTE_THREADS)
 
+# a branch that leaves a fault against a held net is routed again from its leaf's next pin, up to
+# ECO_ROUTE_TRIES sessions, each from the DEF
+ECO_ROUTE_TRIES = 4
+
 $(ECO_DIR)/eco_routed.def: $(ECO_DIR)/route.stamp
 	@date +%s > $(ECO_DIR)/route.start
-	$(PNR_RUN) -log $(ECO_DIR)/route.log $(FLOW_DIR)/eco_coef_route.tcl > /dev/null 2>&1 \
-		|| { tail -30 $(ECO_DIR)/route.log; exit 1; }
-	@grep -E "^eco:" $(ECO_DIR)/route.log
-	@echo "stage: eco routing took $$(( $$(date +%s) - $$(cat $(ECO_DIR)/route.start) )) s"
+	@rank=""; for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
+		rm -f $(ECO_DIR)/eco_retry.txt; \
+		echo "eco: routing session $$try, later pins: $${rank:-none}"; \
+		if ECO_JOIN_RANK="$$rank" $(PNR_RUN) -log $(ECO_DIR)/route.log $(FLOW_DIR)/eco_coef_route.tcl > /dev/null 2>&1; then \
+			grep -E "^eco:" $(ECO_DIR)/route.log; \
+			echo "stage: eco routing took $$(( $$(date +%s) - $$(cat $(ECO_DIR)/route.start) )) s"; exit 0; fi; \
+		grep -E "^eco:" $(ECO_DIR)/route.log; \
+		[ -s $(ECO_DIR)/eco_retry.txt ] && [ "$$(cat $(ECO_DIR)/eco_retry.txt)" != "$$rank" ] || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
+		rank="$$(cat $(ECO_DIR)/eco_retry.txt)"; \
+	done; echo "eco: no clean routing in $(ECO_ROUTE_TRIES) sessions"; exit 1
 
 $(ECO_DIR)/final.def: $(ECO_DIR)/eco_routed.def scripts/eco_splice.py
 	python3 scripts/eco_splice.py $(ECO_DIR)/eco_connected.def $(ECO_DIR)/eco_routed.def $(ECO_DIR)/eco_nets.txt $@
