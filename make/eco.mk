@@ -89,7 +89,10 @@ $(ECO_DIR)/final.def: $(ECO_DIR)/eco_routed.def scripts/eco_splice.py
 $(ECO_DIR)/finish.stamp: FORCE $(ECO_DIR)/final.def
 	$(call stamp,$(FLOW_DIR)/eco_coef_finish.tcl $(ECO_COMMON) $(LATE_COMMON) $(ECO_DIR)/final.def)
 
+# the later steps run with this database taken as old, so what they made from an earlier one goes
 $(ECO_DIR)/12_final.odb: $(ECO_DIR)/finish.stamp
+	rm -rf $(ECO_DIR)/final.gds $(ECO_DIR)/*.png $(ECO_DIR)/handoff_cells.tsv $(ECO_DIR)/12_final.func.* \
+		$(ECO_DIR)/12_final.shift.* $(ECO_DIR)/views* $(ECO_DIR)/cross_ratio* $(ECO_DIR)/read_views*.log
 	cp $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/6_1_spares.tsv $(ECO_DIR)/
 	$(PNR_RUN) -log $(ECO_DIR)/finish.log $(FLOW_DIR)/eco_coef_finish.tcl > /dev/null 2>&1 \
 		|| { tail -30 $(ECO_DIR)/finish.log; exit 1; }
