@@ -5,8 +5,24 @@ Copper-DFE integration notes
 Copper-DFE is delivered as one flat hardened block, ``copper_dfe``, in ASAP7, with nine SRAM macros inside it.
 It takes ADC samples on its west edge at 1228.8 MHz, or 1351.68 MHz in the faster speed grade, delivers two carrier lanes to the framer on its east edge, is configured through an AXI4-Lite slave on its north edge and is tested through scan ports on its south edge.
 The ports and registers are specified in *Copper-DFE ports and registers*, and the clocking, floorplan and power plan in *Copper-DFE specification*.
-Release 1.3 is one layout for both speed grades, built from the RTL of release 1.2 in the same outline and with the same pins. Its closing run r18 (commit 5b27603) passed the sign-off command at both grades, with ``--release`` as well, and the project's own checks at both.
-The figures below come from r18 unless they name another run.
+Release 1.4 is release 1.3 with spare cells in the base layers, and release 1.4.1 is release 1.4 with the coefficient read fix made in metal alone.
+Both are one layout for both speed grades, in release 1.3's outline and with its pins.
+Their closing run r20 (commit 10f0397) built release 1.4, made release 1.4.1 on it and passed the sign-off command for both releases at both grades.
+The figures below come from r20 unless they name another run.
+
+Releases 1.4 and 1.4.1
+======================
+
+The chip takes its base masks from release 1.4 and then, once release 1.4.1 is accepted, the changed metal masks of release 1.4.1, which are M1 to M4 and the vias V1 to V3 (``mask_changes.txt`` of the ECO's build).
+M5 to M9 and V4 to V8, the clock trunks among them, are the same in both, and the sign-off command's frozen check holds them at both grades.
+Both releases keep release 1.3's function in cycles apart from the first coefficient read after power-up, the ports, the pins with their shapes, layers, positions and order, the outline, the supply straps and the names of the views.
+What changed for the chip:
+
+* Every view is new in release 1.4, since the block was placed and routed again with the spares; the LEF pin sections and the DEF pins equal release 1.3's. Release 1.4.1's views differ from release 1.4's only in the eight nets of the fix and in the timing of the paths through them.
+* 41 clusters of 14 spare cells (RVT inverters, buffers, two-input gates, AOI, OAI, XOR, XNOR, AO22 and one scan flip-flop) with two tie cells each stand in the base layers, outside the ADC capture column and the clock root. They are listed by cluster, position and master in ``6_1_spares.tsv`` of the build. Release 1.4.1 uses ``spare_20_and2_0`` and ``spare_27_and2_0``; the other 654 remain for later fixes, which should prefer gates (*Copper-DFE specification*, section Spare cells).
+* In release 1.4.1 a coefficient read handshaken at e9, the earliest edge after the pin reset, answers at A+1 as any later read does. Releases 1.1 to 1.4 can answer it at A+2 after power-up, or leave ``axi_arready`` unknown in four-state simulation (*Copper-DFE ports and registers*, section Resets).
+* Scan has the same 16 chains with release 1.3's lengths but a new order (``scan_chains.txt``), since placement changed; patterns must be made again for release 1.4 and serve release 1.4.1 unchanged. Spare flip-flops are on no chain.
+* The ECO stage now removes hold cells that the routed parasitics show to be surplus, so release 1.4 has fewer hold cells than release 1.3 (*Copper-DFE releases 1.4 and 1.4.1*, the release record).
 
 Release 1.3
 ===========
@@ -300,5 +316,5 @@ Not delivered or not verified
 * No run has placed the block in a chip. ``make read_views`` times the abstract only in a netlist that holds the block alone, with no load or driver at its ports, and there the abstract read output setup slack up to 19 ps better and output hold slack up to 16 ps worse than flat timing at SS.
 * The sign-off DRC deck ran on 58 of the die's 288 windows, and markers in the rules that stock blocks also break were not judged.
 * The loop latency (80 cycles against 96) is measured in zero-delay simulation, which can be one divided-clock cycle shorter than silicon.
-* A coefficient read handshaken at the earliest edge after a power-up reset can answer one cycle late, or leave ``axi_arready`` unknown in four-state simulation, because two registers of the coefficient store have no reset. Release 1.1 has the same fault, and release 1.2 keeps it to stay equal to release 1.1 (*Copper-DFE design review*, RV-1).
+* In releases 1.1 to 1.4, a coefficient read handshaken at the earliest edge after a power-up reset can answer one cycle late, or leave ``axi_arready`` unknown in four-state simulation, because two registers of the coefficient store have no reset (*Copper-DFE design review*, RV-1). Release 1.4.1 fixes it in metal.
 * The SRAM clocks lead their domains, and ``clk_bb`` skew is 76.3 ps at SS against the 80 ps limit.

@@ -25,7 +25,7 @@ the requirements holds at both grades, and the project's own checks passed
 at both. The item open in ``tb/pending`` is release 1.1's fault, kept (see
 Open at release).
 
-.. image:: ../doc/layout.png
+.. image:: release_1.3_layout.png
    :width: 720
 
 The picture is the hand-off picture of r18 (``make handoff_image``): standard

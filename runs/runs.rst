@@ -39,4 +39,6 @@ r16    1fef6a6   timing at 1351   +7.9 func     0            +3.6 shift    0    
 r17    38d989b   signoff (both)   +7.9 func     0            +3.6 shift    0           0          8,772       r17_closing_attempt.rst
 r18    5b27603   signoff (both)   +9.4 func     0            +1.8          0           0          8,767       r18_closing_run.rst
 1.3    5b27603   signoff release  +9.4 func     0            +1.8          0           0          8,767       release_1.3.rst
+r19    e8f4038   signoff (1351)   -7.3 func     -12.1        +10.0 func    0           0          8,829       r19_first_layout_with_spares.rst
+r20    10f0397   signoff (both)   +11.6 func    0            +8.0 shift    0           0          8,736       r20_closing_run.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
