@@ -374,12 +374,12 @@ Rows RV-M1 to RV-M6 were found by one reviewer with no part in the change, who r
      - The release 1.1 ECO stage destroys and routes again every net whose pins change, on M2 to M7, where the clock trees run on M5 to M7. Per carrier four nets change (the data pin of ``ack_q``, the net into it, a leaf of the ``sync_bb`` reset, the spare's tie net), and the router also moves neighbours and clock trunks whatever their wire type, while lowering the top layer on a routed database stops at the old guides. A frozen entry holding M5 to M9 then fails, and release 1.4.1 becomes a seven-mask change with moved trunks where ``clk_bb`` skew is 73.7 of 80 ps.
      - high
      - The fix is routed with held masks: from release 1.4's final DEF, every unchanged net made special, the changed nets alone routed with M4 on top, the reset leaf joined by a branch instead of losing its wires, and the wiring spliced into a patched DEF. ``[frozen]`` holds M5 to M9 and V4 to V8, and a mask that cannot be held is named with its reason.
-     - ``[frozen]`` in release 1.4.1's sign-off at both grades; slack and skew of untouched paths against release 1.4's
+     - ``[frozen]`` in release 1.4.1's sign-off at both grades: 16 of 16 items, M5 to M9 and V4 to V8 held, eight nets rerouted (r20); worst setup and hold of release 1.4.1 equal release 1.4's (+11.6 and +8.0 ps), and its trees are release 1.4's
    * - DR-M2
      - Spares kept by dont_touch and placed after global placement: a dont_touch spare flip-flop stops the clock tree builder, and the scan stitcher, which takes every scan flip-flop of the global placement, would chain spare flip-flops whose clock is a tie cell, so every chain through one loses its bits. Spares added after stitching would be missed by CI's checks, which ran on the stitched placement.
      - high
      - Spares are placed after scan stitching and before the clock tree; gates are dont_touch and flip-flops are not, and the stitcher never sees them. CI's flow runs through the spare stage.
-     - chain lengths against release 1.3's in the placement check; spares counted by master at the clock tree, after routing and in the final database; scan shift simulation
+     - chain lengths equal release 1.3's (floorplan check), all 656 spares counted by master at the clock tree, after routing and in the final database, scan shift through 16 chains on both releases' netlists: pass (r20)
    * - DR-M3
      - Under the plan's own rules a spare flip-flop could never be used: its clock must join a tree leaf, which adds a sink that the frozen clock tree check rejects, changes that leaf's M5 to M7 wiring and moves the skew of its sinks.
      - medium
@@ -389,47 +389,47 @@ Rows RV-M1 to RV-M6 were found by one reviewer with no part in the change, who r
      - A four-state run that needs ``axi_rdata`` known on a coefficient read at the earliest edge after power-up fails on a correct fix, since the SRAM contents are unknown until written. ``coef_rst`` is ``sync_bb`` alone, so "each reset that reaches ``coef_rst``" gave no read after the soft resets.
      - medium
      - At power-up the run checks ``axi_arready``, ``axi_rvalid``, ``axi_rresp`` and the A+1 timing; ``axi_rdata`` is checked on an earliest-edge read after a later pin reset, of a word written before. A read follows each soft reset in its first cycle.
-     - four-state run of the coefficient read: fails on release 1.4, passes on 1.4.1
+     - ``make coef_xprop`` passes on release 1.4.1's RTL and ``make coef_xprop_bad`` sees it fail on release 1.4's at the power-up read (CI, r20)
    * - DR-M5
      - The unit bench ``coef_first_read`` forces ``u_carrier0.staged_toggle`` and releases it. The flat netlist has no such scope, and a released net returns to its driver, so on a netlist the bench either does not elaborate or passes on the unfixed release 1.4 too, and nothing tests the power-up behaviour of the ECO netlist, which is all that the ECO changes.
      - medium
      - A netlist form of the bench sets ``staged_toggle``, ``coef_seen`` and ``ack_q`` of both carriers by a scan load, then takes the pin reset and the earliest read.
-     - netlist bench: fails on release 1.4's netlist, passes on 1.4.1's
+     - ``make coef_netlist``: 5 of 5 checks pass on release 1.4.1's netlist, and it fails on release 1.4's at the power-up and scan-loaded reads (r20)
    * - DR-M6
      - 20 to 25 clusters cannot put every logic cell within 20 um: over r18's 20,076 um2 of placeable core a hexagonal lattice needs 37 clusters for 20 um, and 25 reach about 25 um. The channels between the search SRAMs are 42 um deep and each needs a cluster of its own.
      - low
      - About 37 clusters of 14 cells, one in each macro pin channel. The floorplan has two channels between search SRAMs, not three, since buffer 1 abuts buffer 2 and the twiddle SRAM abuts buffer 3.
-     - placement check: worst distance from a logic cell to its nearest cluster against 20 um
+     - floorplan check: 18.2 um on the spare stage's placement, pass; 25.5 um on the final layout, where 21 repair cells placed later stand beyond 20 um (open, release record)
    * - RV-M1
      - The lattice built for 20 um (34 um between neighbours, rows 30 um apart) leaves points 19.8 um from every cluster even in the open core, so the step that adds a cluster wherever a cell is beyond 18 um fires in nearly every triangle: on r18's placement about 60 clusters (960 cells, 1.7%), not 37. The size row's "about 520" did not count the two tie cells of each cluster.
      - medium
      - The lattice is 28 um between neighbours (16.2 um to the nearest point), a pruning step drops clusters that serve no cell alone, and the count is restated: 41 clusters, 574 spare cells and 82 ties.
-     - spare stage on the placement: 41 clusters, worst distance 18.2 um after legalization
+     - spare stage in r20: 41 clusters, 18.2 um after legalization
    * - RV-M2
      - The step that adds a cluster at the farthest cell put two clusters inside the keep-outs, at (0.9, 54.1) at the clock root and (0.9, 83.8) in the ADC column, since only lattice points were moved out.
      - medium
      - A cluster is added at the free place nearest the farthest cell; the worst distance from a cell in a keep-out to a free place is 12.6 um.
-     - floorplan check: no cluster in either keep-out
+     - floorplan check: no cluster in either keep-out (r20)
    * - RV-M3
      - The netlist bench as written cannot fail on release 1.4: a pin reset taken with the clocks running gives ``clk_bb`` one edge with ``coef_rst`` high, which clears ``staged_toggle``, and ``ack_q`` then takes ``coef_seen`` (0) at e5, so the scan-loaded values no longer matter.
      - medium
      - The bench loads ``staged_toggle`` = 1 by scan with ``rst_n`` held low (test mode holds the dividers in reset), keeps ``rst_n`` low while ``test_mode`` returns to 0, then releases it and reads at the earliest edge.
-     - netlist bench: fails on release 1.4's netlist, passes on 1.4.1's
+     - the netlist bench loads by scan with ``rst_n`` low and holds the dividers' reset, and fails on release 1.4's netlist (r20)
    * - RV-M4
      - Joining the reset leaf "at its nearest pin" needs that pin on two nets in the routing session, so the held wires of the leaf would land on another net's pin, and the splice must also put the connection back.
      - medium
      - A leaf whose wires lie on M1 to M4 alone is routed again whole within those layers; a leaf that reaches M5 keeps its wires and takes a branch. The splice carries the connections and the wiring, and the sign-off LVS and DRC judge the result.
-     - sign-off LVS and DRC of release 1.4.1 at both grades
+     - sign-off LVS, DRC and routing of release 1.4.1 at both grades: pass after the routing session judged its own markers (r20 record)
    * - RV-M5
      - The NOR2 fallback on the inverted data term skips the crossing's hold cells (62.2 ps at FF) against about 35 ps of hold slack, so it breaks hold; an inverter after the last hold cell instead adds a net per carrier over the goal.
      - low
      - The fallback is dropped: the pin carries ``coef_seen`` in true polarity and leaves of the inverted reset (``net2032``, ``net2043`` in r18) lie within a micron of each ``ack_q``, so one AND2 serves.
-     - hold at ``ack_q`` at FF in release 1.4.1's sign-off
+     - hold into ``ack_q`` at FF on release 1.4.1: +48.5 and +42.6 ps (r20)
    * - RV-M6
      - The frozen table left out ``ports``, and ``clock_tree`` covers cells, places and sinks but no clock wiring on M1 to M4.
      - low
      - ``ports`` is kept, and the count of changed masks also lists the nets whose wires changed and fails if a clock net is among them.
-     - mask count of release 1.4.1
+     - ``make eco_masks``: seven masks (M1 to M4, V1 to V3), no clock net (r20)
 
 Recomputed for this plan and found to hold: the FIR's words per output (8, 9 and 10 at 57, 65 and 69 taps) and its share of the history port, the coefficient SRAM's use of 30 of 32 words, the ADC, framer and AXI budgets, the macro area of 6,408 um2 and the core of 212 x 106 um at 53%, pin escape on the macros' M4 edges, the 16-bit headroom through the halfbands and the FFT, the loop latency of 80 cycles at a 16-sample window, and reacquisition near 9 us.
 

@@ -127,6 +127,11 @@ eco_reports: eco_layout
 eco_image: eco_layout
 	$(ECO_MAKE) late_image handoff_image
 
+# release 1.4.1's own checks, named ahead of the rules that expand them: the level's checks on the ECO's layout, the masks, and the first-read
+# benches on the patched RTL and the ECO's netlist
+ECO_LEVEL_CHECKS = pins hold_buffers scan_shift scan_shift_gates xprop gated_clocks
+ECO_GRADE_CHECKS = views targets cross_ratio read_views failing_classes worst_paths power_breakdown
+
 # sign-off of release 1.4.1 at each grade, with its own configuration
 eco_out = $(ECO_DIR)/signoff/$(TOP)_coef_fix$(GRADE_SUFFIX_$(1))
 
@@ -145,10 +150,6 @@ eco_grade_checks_$(1): eco_layout
 endef
 $(foreach grade,$(GRADES),$(eval $(call eco_grade,$(grade))))
 
-# release 1.4.1's own checks: the level's checks on the ECO's layout, the masks, and the first-read
-# benches on the patched RTL and the ECO's netlist
-ECO_LEVEL_CHECKS = pins hold_buffers scan_shift scan_shift_gates xprop gated_clocks
-ECO_GRADE_CHECKS = views targets cross_ratio read_views failing_classes worst_paths power_breakdown
 
 # the level's checks in the ECO's folder, the masks, the first-read benches on the patched RTL, and
 # the netlist bench on both releases' netlists: it must pass on 1.4.1's and fail on 1.4's
