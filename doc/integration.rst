@@ -7,7 +7,7 @@ It takes ADC samples on its west edge at 1228.8 MHz, or 1351.68 MHz in the faste
 The ports and registers are specified in *Copper-DFE ports and registers*, and the clocking, floorplan and power plan in *Copper-DFE specification*.
 Release 1.4 is release 1.3 with spare cells in the base layers, and release 1.4.1 is release 1.4 with the coefficient read fix made in metal alone.
 Both are one layout for both speed grades, in release 1.3's outline and with its pins.
-Their closing run r20 (commit 10f0397) built release 1.4, made release 1.4.1 on it and passed the sign-off command for both releases at both grades.
+Their closing run r20 built release 1.4 from commit 10f0397 and passed the sign-off command at both grades, and release 1.4.1, made on that database at commit cc43af2, passed it at both grades as well (*Copper-DFE releases 1.4 and 1.4.1*).
 The figures below come from r20 unless they name another run.
 
 Releases 1.4 and 1.4.1
@@ -21,6 +21,7 @@ What changed for the chip:
 * Every view is new in release 1.4, since the block was placed and routed again with the spares; the LEF pin sections and the DEF pins equal release 1.3's. Release 1.4.1's views differ from release 1.4's only in the eight nets of the fix and in the timing of the paths through them.
 * 41 clusters of 14 spare cells (RVT inverters, buffers, two-input gates, AOI, OAI, XOR, XNOR, AO22 and one scan flip-flop) with two tie cells each stand in the base layers, outside the ADC capture column and the clock root. They are listed by cluster, position and master in ``6_1_spares.tsv`` of the build. Release 1.4.1 uses ``spare_20_and2_0`` and ``spare_27_and2_0``; the other 654 remain for later fixes, which should prefer gates (*Copper-DFE specification*, section Spare cells).
 * In release 1.4.1 a coefficient read handshaken at e9, the earliest edge after the pin reset, answers at A+1 as any later read does. Releases 1.1 to 1.4 can answer it at A+2 after power-up, or leave ``axi_arready`` unknown in four-state simulation (*Copper-DFE ports and registers*, section Resets).
+* Timing and power at 1351.68 / 1228.8 MHz are the same for both releases: setup +11.6 / +85.5 ps, hold +8.0 ps, power on the sustained workload 54.87 / 52.45 mW, static IR drop 1.47 / 1.46% (r20). Hold into the two ``ack_q`` of release 1.4.1 is +48.5 and +42.6 ps at FF.
 * Scan has the same 16 chains with release 1.3's lengths but a new order (``scan_chains.txt``), since placement changed; patterns must be made again for release 1.4 and serve release 1.4.1 unchanged. Spare flip-flops are on no chain.
 * The ECO stage now removes hold cells that the routed parasitics show to be surplus, so release 1.4 has fewer hold cells than release 1.3 (*Copper-DFE releases 1.4 and 1.4.1*, the release record).
 

@@ -78,3 +78,50 @@ input, whose budget hangs on the register nearest the core mean and moves with
 it. The first closing attempt of the spare release, run r19, and the fix of the
 ECO stage's reading order that these figures start from are in
 ``r19_first_layout_with_spares.rst``.
+
+Verdicts
+--------
+
+The closing run's sign-off runs of release 1.4, with ``--record``::
+
+    SIGNOFF PASS copper_dfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS copper_dfe_1228: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Two faults showed in the rest of the run, both of the project:
+
+* The targets check failed at both grades with ``CHECK clock_sinks_off_trees
+  41 0 FAIL``: the 41 spare flip-flops, whose clock is tied. The check now
+  leaves out what ``SPARE_CELLS`` matches (commit b584682) and passed on r20's
+  build at both grades, with every other figure as before
+  (``r20_targets.txt``).
+* Release 1.4.1 ended ``SIGNOFF FAIL copper_dfe_coef_fix: 28 passed; failed:
+  routing``::
+
+      fail rules/Lef58EolKeepOut/M2: 3 in .../routing/violations.txt: _012686_ and net2025 at 191.592 71.154 um
+      fail rules/Lef58SpacingEndOfLine/M2: 1 in .../routing/violations.txt: _012686_ and net2025 at 191.592 71.163 um
+
+  The branch of the reset leaf ``net2025`` reached its joining pin
+  ``_069613_/B1`` by a via on the M2 track where the held net ``_012686_``'s
+  wire ends 36 nm away. The routing session had reported these markers, among
+  its own shorts and minimum areas of the leaves' held wires, and nothing read
+  them; the router's checker on the spliced layout does not report these
+  rules. The session now sorts its markers and routes a branch with a fault
+  from the leaf's next pin (commit 80b7a43): the second session joined
+  ``net2025`` at ``_069613_/A1`` with none. A new ECO database now also removes
+  the GDS, pictures and reports made from an older one (commit cc43af2), which
+  had stayed in place, and the grade checks of release 1.4.1, whose list was
+  empty where make expanded it, now run (commit 688ba59).
+
+The closing run was stopped there. Release 1.4.1 was made again on r20's
+release 1.4 database at commit cc43af2 and signed off, with ``--record``::
+
+    SIGNOFF PASS copper_dfe_coef_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS copper_dfe_coef_fix_1228: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A later ECO rebuild on the same build, made when commit 688ba59 changed the
+ECO's make file, gave the same masks statement for statement
+(``release_1.4_mask_changes.txt``). A ``make eco_checks`` given THREADS=4
+restarted release 1.4's stages 1 to 7 on r20's build, since the thread count
+is one of their settings; it was stopped at the clock tree stage, and the
+rebuilt synthesis, spare and placement databases were byte for byte r20's, so
+no later stage ran again.

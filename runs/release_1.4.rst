@@ -183,7 +183,10 @@ Pins and views
 
 Release 1.4's LEF pin section (233 pins) and DEF pins (231 signal pins) equal
 release 1.3's, in the same order, with the same outline and the same 13 view
-names (``release_1.4_pins.txt``); release 1.4.1's equal release 1.4's.
+names, and release 1.4.1's equal release 1.4's (``release_1.4_pins.txt``).
+Release 1.4.1's LEF alone lists the supply pins VDD and VSS first instead of
+last, since its database was read from its DEF; the signal pins keep their
+order, and every pin its shapes.
 
 Checks
 ------
@@ -194,7 +197,18 @@ at both grades but the targets check named above: pins against release 1.1's,
 hold cells on SRAM inputs, scan shift through 16 chains, the gated-clock scan
 shift, loop latency (80 cycles), the four-state run, the gated clock check,
 views and their reading, cross-ratio, failing classes, worst paths, power by
-unit and drift power. CI on the final commit is in the README.
+unit and drift power. Release 1.4.1's own checks passed on its build: pins,
+hold cells on SRAM inputs (457), scan shift through 16 chains and the
+gated-clock scan shift on its netlist, the four-state runs and the gated clock
+check on its patched RTL, the masks (seven, none held), the first-read unit
+bench and the four-state coefficient reads on its patched RTL, the latter
+seen to fail on release 1.4's RTL, the netlist first-read bench (5 of 5 on its
+netlist, failing on release 1.4's), and at both grades the views and their
+reading, targets (0 failed; its trees equal release 1.4's to 0.1 ps),
+cross-ratio, failing classes, worst paths (the same paths and slacks as release
+1.4's) and power by unit (54.87 and 52.45 mW). Its loop latency and drift power
+were not run, since the fix changes neither the loop's path nor any activity
+but the first read. CI on the final commit is in the README.
 
 Open at release
 ---------------

@@ -41,4 +41,6 @@ r18    5b27603   signoff (both)   +9.4 func     0            +1.8          0    
 1.3    5b27603   signoff release  +9.4 func     0            +1.8          0           0          8,767       release_1.3.rst
 r19    e8f4038   signoff (1351)   -7.3 func     -12.1        +10.0 func    0           0          8,829       r19_first_layout_with_spares.rst
 r20    10f0397   signoff (both)   +11.6 func    0            +8.0 shift    0           0          8,736       r20_closing_run.rst
+1.4    10f0397   signoff release  +11.6 func    0            +8.0 shift    0           0          8,736       release_1.4.rst
+1.4.1  cc43af2   ECO, release     +11.6 func    0            +8.0 shift    0           0          8,736       release_1.4.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
