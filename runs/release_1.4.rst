@@ -26,8 +26,15 @@ r20's release 1.4 database at commit cc43af2 and signed off::
     SIGNOFF PASS copper_dfe_coef_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS copper_dfe_coef_fix_1228: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The ``--release`` runs and the project's checks of both releases are listed
-under Checks. Release 1.3 still builds from commit 5b27603.
+On the same builds the command with ``--release`` passed for both releases at
+both grades (``r20_release_verdicts.txt``)::
+
+    SIGNOFF PASS copper_dfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS copper_dfe_1228: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS copper_dfe_coef_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS copper_dfe_coef_fix_1228: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's checks of both releases are listed under Checks. Release 1.3 still builds from commit 5b27603.
 
 .. image:: release_1.4_layout.png
    :width: 720
@@ -64,28 +71,28 @@ Before and after
 Release 1.3 is run r18 (commit 5b27603). All figures are the sign-off
 command's unless a row names another source.
 
-======================================  =============  =============  =============  =============  =============  =============
-figure                                  1.3, 1351.68   1.4, 1351.68   1.4.1, 1351.68 1.3, 1228.8    1.4, 1228.8    1.4.1, 1228.8
-======================================  =============  =============  =============  =============  =============  =============
-setup WNS (func SS)                     +9.4 ps        +11.6 ps       +11.6 ps       +83.4 ps       +85.5 ps       +85.5 ps
-setup TNS                               0              0              0              0              0              0
-hold WNS (FF)                           +1.8 ps        +8.0 ps        +8.0 ps        +1.8 ps        +8.0 ps        +8.0 ps
-power, sustained workload (goal)        55.02 (60.1)   54.87 (60.1)   54.87 (60.1)   52.59 (57.2)   52.45 (57.2)   52.45 (57.2)
-power, drift run (figure)               61.06 mW       60.91 mW       \-             58.07 mW       57.94 mW       \-
-clock / sequential, mW                  3.99 / 12.27   3.77 / 12.39   3.77 / 12.39   3.63 / 11.16   3.43 / 11.27   3.43 / 11.27
-combinational / macro, mW               6.30 / 32.46   6.25 / 32.46   6.25 / 32.46   5.73 / 32.07   5.68 / 32.07   5.68 / 32.07
-leakage                                 1.25 mW        1.24 mW        1.24 mW        1.25 mW        1.24 mW        1.24 mW
-SLVT share of cells (targets)           9.0%           7.1%           7.1%           9.0%           7.1%           7.1%
-cells after synthesis                   48,648         48,648         48,975         48,648         48,648         48,975
-standard cells after the layout         55,587         54,769         54,769         55,587         54,769         54,769
-spare cells (of them)                   0              656            656, 2 used    0              656            656, 2 used
-hold cells, all                         4,329          2,928          2,928          4,329          2,928          2,928
-hold cells on SRAM inputs               1,249          457            457            1,249          457            457
-cell area                               8,767.2 um2    8,735.5 um2    8,735.5 um2    8,767.2 um2    8,735.5 um2    8,735.5 um2
-wire length                             338,637 um     341,676 um     341,770 um     338,637 um     341,676 um     341,770 um
-port registers from the mean, worst     19.3 ps        22.9 ps        22.9 ps        19.3 ps        22.9 ps        22.9 ps
-static IR drop                          1.47%          1.47%          1.47%          1.46%          1.46%          1.46%
-======================================  =============  =============  =============  =============  =============  =============
+======================================  ===============  ===============  ===============  ===============  ===============  ===============
+figure                                  1.3, 1351.68     1.4, 1351.68     1.4.1, 1351.68   1.3, 1228.8      1.4, 1228.8      1.4.1, 1228.8
+======================================  ===============  ===============  ===============  ===============  ===============  ===============
+setup WNS (func SS)                     +9.4 ps          +11.6 ps         +11.6 ps         +83.4 ps         +85.5 ps         +85.5 ps
+setup TNS                               0                0                0                0                0                0
+hold WNS (FF)                           +1.8 ps          +8.0 ps          +8.0 ps          +1.8 ps          +8.0 ps          +8.0 ps
+power, sustained workload (goal)        55.02 (60.1)     54.87 (60.1)     54.87 (60.1)     52.59 (57.2)     52.45 (57.2)     52.45 (57.2)
+power, drift run (figure)               61.06 mW         60.91 mW         \-               58.07 mW         57.94 mW         \-
+clock / sequential, mW                  3.99 / 12.27     3.77 / 12.39     3.77 / 12.39     3.63 / 11.16     3.43 / 11.27     3.43 / 11.27
+combinational / macro, mW               6.30 / 32.46     6.25 / 32.46     6.25 / 32.46     5.73 / 32.07     5.68 / 32.07     5.68 / 32.07
+leakage                                 1.25 mW          1.24 mW          1.24 mW          1.25 mW          1.24 mW          1.24 mW
+SLVT share of cells (targets)           9.0%             7.1%             7.1%             9.0%             7.1%             7.1%
+cells after synthesis                   48,648           48,648           48,975           48,648           48,648           48,975
+standard cells after the layout         55,587           54,769           54,769           55,587           54,769           54,769
+spare cells (of them)                   0                656              656, 2 used      0                656              656, 2 used
+hold cells, all                         4,329            2,928            2,928            4,329            2,928            2,928
+hold cells on SRAM inputs               1,249            457              457              1,249            457              457
+cell area                               8,767.2 um2      8,735.5 um2      8,735.5 um2      8,767.2 um2      8,735.5 um2      8,735.5 um2
+wire length                             338,637 um       341,676 um       341,770 um       338,637 um       341,676 um       341,770 um
+port registers from the mean, worst     19.3 ps          22.9 ps          22.9 ps          19.3 ps          22.9 ps          22.9 ps
+static IR drop                          1.47%            1.47%            1.47%            1.46%            1.46%            1.46%
+======================================  ===============  ===============  ===============  ===============  ===============  ===============
 
 Power is in mW, at SS with the sustained workload's activity; every figure that
 touches an SRAM rests on its typical-only Liberty and is an estimate. The cells
