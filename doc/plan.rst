@@ -1380,7 +1380,8 @@ So the change is routed in a separate session that reads release 1.4's final DEF
 1. The connections are changed by query: the data pin leaves the hold cell's net for the spare's output, the hold cell's net gains the spare's input, and the spare's inputs leave their tie net.
 2. Every unchanged net is made special, with its wires as special wires, so the router treats them as fixed shapes.
 3. The nets whose pins changed lose their wires and are routed with M4 as the top layer. The reset leaf keeps its wires wherever they reach M5 or above, and takes a branch to the spare's input; a leaf whose wires lie on M1 to M4 alone is routed again whole within those layers, since that changes no mask that is not already changing.
-4. The connections and the new wiring are spliced into a copy of release 1.4's final DEF, which becomes release 1.4.1's, and the sign-off LVS and DRC judge the result.
+4. The session's router markers are sorted: those of a leaf's held wires on the pins that left it for the session are of the session alone, and any other fails it. A branch that leaves a marker against a held net, which the router cannot move, is routed again in a new session from the leaf's next pin by distance.
+5. The connections and the new wiring are spliced into a copy of release 1.4's final DEF, which becomes release 1.4.1's, and the sign-off LVS, DRC and routing checks judge the result.
 
 The masks that change are counted from the difference of the two DEF files by layer, with the nets whose wires changed, and the count fails if a clock net's wires changed on any layer.
 A mask outside M1 to M4 and V1 to V3 that still changes is named in the record with its reason.
