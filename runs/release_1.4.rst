@@ -63,7 +63,11 @@ What changed
   ``coef_seen`` crossing and ``ack_q``'s data pin, with the nearest leaf of the
   released baseband reset on its other input (``spare_20_and2_0`` with leaf
   ``net2928`` joined at ``_069602_/B``; ``spare_27_and2_0`` with leaf
-  ``net2025`` joined at ``_069613_/A1``, the second pin tried).
+  ``net2025`` joined at ``_069613_/A1``, the second pin tried). The RTL
+  equivalence with release 1.1 stays in CI for every unit of release 1.4; for
+  release 1.4.1 the carriers' coefficient control leaves that proof, since
+  ``ack_q`` now has a reset, and the sign-off equivalence compares the ECO's
+  netlist with the patched RTL synthesized (equiv passed at both grades).
 
 Before and after
 ----------------
