@@ -315,7 +315,6 @@ Not delivered or not verified
 * The SRAM views are typical only, so every timing, power and IR figure that touches an SRAM is an estimate.
 * Views are written for the slow and fast corners only, and the Liberty models cover only the functional mode.
 * The spare clusters put every logic cell within 20 um of a cluster on the spare stage's placement (18.2 um), but on the final layout 21 hold and repair cells placed later, at the pins of ``u_carrier1.u_coeffs`` and at the south edge near x = 201 um, lie 20.8 to 25.5 um from the nearest cluster.
-* Release 1.4.1 was signed off on a remake of its ECO on run r20's release 1.4 database, not in one ``make signoff`` from a clean checkout of its final commit (*Copper-DFE releases 1.4 and 1.4.1*).
 * No run has placed the block in a chip. ``make read_views`` times the abstract only in a netlist that holds the block alone, with no load or driver at its ports, and there the abstract read output setup slack up to 19 ps better and output hold slack up to 16 ps worse than flat timing at SS.
 * The sign-off DRC deck ran on 58 of the die's 288 windows, and markers in the rules that stock blocks also break were not judged.
 * The loop latency (80 cycles against 96) is measured in zero-delay simulation, which can be one divided-clock cycle shorter than silicon.

@@ -125,3 +125,20 @@ restarted release 1.4's stages 1 to 7 on r20's build, since the thread count
 is one of their settings; it was stopped at the clock tree stage, and the
 rebuilt synthesis, spare and placement databases were byte for byte r20's, so
 no later stage ran again.
+
+Confirming run r21
+------------------
+
+Run r21 is ``make signoff THREADS=8`` from a clean checkout of commit 937d43a,
+with every fix above, in 93 minutes. Its final DEFs of both releases are byte
+for byte r20's, and it ended::
+
+    SIGNOFF PASS copper_dfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS copper_dfe_1228: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS copper_dfe_coef_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS copper_dfe_coef_fix_1228: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: command and checks passed for both releases at both grades, 1 items open in tb/pending
+
+The open item is ``unit_coef_first_read``, kept for release 1.4 and not
+applying to release 1.4.1. The record check passed against r20's figures in
+``runs/signoff.csv``.

@@ -34,7 +34,11 @@ both grades (``r20_release_verdicts.txt``)::
     SIGNOFF PASS copper_dfe_coef_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS copper_dfe_coef_fix_1228: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The project's checks of both releases are listed under Checks. Release 1.3 still builds from commit 5b27603.
+The project's checks of both releases are listed under Checks. Run r21, ``make
+signoff THREADS=8`` from a clean checkout of commit 937d43a, then built both
+releases again, byte for byte r20's final DEFs, and ended::
+
+    signoff: command and checks passed for both releases at both grades, 1 items open in tb/pending Release 1.3 still builds from commit 5b27603.
 
 .. image:: release_1.4_layout.png
    :width: 720

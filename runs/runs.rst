@@ -43,4 +43,5 @@ r19    e8f4038   signoff (1351)   -7.3 func     -12.1        +10.0 func    0    
 r20    10f0397   signoff (both)   +11.6 func    0            +8.0 shift    0           0          8,736       r20_closing_run.rst
 1.4    10f0397   signoff release  +11.6 func    0            +8.0 shift    0           0          8,736       release_1.4.rst
 1.4.1  cc43af2   ECO, release     +11.6 func    0            +8.0 shift    0           0          8,736       release_1.4.rst
+r21    937d43a   signoff (both)   +11.6 func    0            +8.0 shift    0           0          8,736       r20_closing_run.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
