@@ -131,8 +131,14 @@ module carrier_decimator #(
   logic       access_wait;
   logic       access_start;
 
+  // reset with the other set load state: without it, a read handshaken at the first edge after
+  // power-up can see coef_loading from the power-up value of staged_toggle and answer a cycle late
   always_ff @(posedge clk_bb) begin
-    ack_q <= staged_ack;
+    if (coef_rst) begin
+      ack_q <= 1'b0;
+    end else begin
+      ack_q <= staged_ack;
+    end
   end
 
   // a new set waits until the core has adopted the last one

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Usage: scripts/coef_netlist_sim.sh NETLIST.v SCAN_CHAINS.txt [WORK_DIR]
+# Usage: scripts/coef_netlist_sim.sh NETLIST.v SCAN_CHAINS.txt|none [WORK_DIR]
 # Runs the first coefficient read after power-up on a flat netlist, once from unknown registers
 # and once from a scan load that leaves the staging toggles, coef_seen and ack_q at 1 in both
-# carriers. SIM names the simulator command. Passes on the line COEF NETLIST PASS.
+# carriers. A synthesized netlist has no chains (none), and runs from unknown registers alone.
+# SIM names the simulator command. Passes on the line COEF NETLIST PASS.
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -17,24 +18,32 @@ fail() {
 [ -n "${SIM:-}" ] || fail no_simulator "SIM is not set"
 [ $# -ge 2 ] || fail no_arguments "a netlist and its chain listing are needed"
 [ -f "$1" ] || fail no_netlist "no netlist at $1"
-[ -f "$2" ] || fail no_chains "no chain listing at $2"
+[ "$2" = none ] || [ -f "$2" ] || fail no_chains "no chain listing at $2"
 netlist="$(realpath "$1")"
-chains="$(realpath "$2")"
+chain_options=()
+[ "$2" = none ] || chain_options=(--chains-report "$(realpath "$2")")
 work="$(realpath -m "${3:-$build/coef_netlist}")"
 rm -rf "$work"
 mkdir -p "$work"
 cd "$root"
 
 # scan load, probes and cell models for this netlist
-python3 tb/netlist/scan_load.py "$netlist" --chains-report "$chains" --out "$work" > "$work/load.log" 2>&1 \
+python3 tb/netlist/scan_load.py "$netlist" "${chain_options[@]}" --out "$work" > "$work/load.log" 2>&1 \
   || { cat "$work/load.log"; fail no_load "the chains could not be traced (see $work/load.log)"; }
-grep '^CHECK' "$work/load.log"
+grep -E '^(CHECK|NOTE no scan)' "$work/load.log"
 python3 scripts/cell_models.py "$work/masters.txt" "$work/cells.v" || fail no_models "no cell models"
 
 # without a clock-to-output delay the zero-delay netlist races: clk_bb comes from the divider flop
 # some deltas after clk_root, so a flop on clk_bb would take the new value of a core flop that
-# changed at the same edge
-python3 tb/netlist/flop_delay.py "$work/cells.v" || fail no_models "the flop models could not be delayed"
+# changed at the same edge. A synthesized netlist is simulated from a copy whose divider flops
+# have models of their own.
+if [ "$2" = none ]; then
+  python3 tb/netlist/flop_delay.py "$work/cells.v" --netlist "$netlist" "$work/netlist.v" \
+    || fail no_models "the flop models could not be delayed"
+  netlist="$work/netlist.v"
+else
+  python3 tb/netlist/flop_delay.py "$work/cells.v" || fail no_models "the flop models could not be delayed"
+fi
 {
   echo "$work/cells.v"
   for model in tb/models/*.v; do echo "$root/$model"; done

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Usage: tests/coef_read_bad.sh xprop SIMULATOR_ARGUMENTS...
-#        tests/coef_read_bad.sh netlist NETLIST.v SCAN_CHAINS.txt
-# Runs a first-read bench where ack_q has no reset (the frozen RTL, or a netlist of it) and passes
-# only when the bench fails at the reads that the missing reset delays, and nowhere else. Run from
-# make coef_xprop_bad or coef_netlist_bad, which set SIM.
+#        tests/coef_read_bad.sh netlist UNFIXED.v FIXED.v
+# Runs a first-read bench where ack_q has no reset (release 1.4's RTL, or a synthesized netlist
+# of it) and passes only when the bench fails at the reads that the missing reset delays, and
+# nowhere else. In netlist mode the bench must first pass on FIXED, a netlist of the same kind
+# with the reset. Run from make coef_xprop_bad or coef_netlist_bad, which set SIM.
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -33,13 +34,27 @@ case "$mode" in
     groups=5
     ;;
   netlist)
+    if [ $# -ne 2 ]; then
+      echo "coef_read_bad: netlist mode takes the netlist without the reset and one with it" >&2
+      exit 2
+    fi
+
+    # the netlists have no scan chains, so the bench runs from unknown registers alone
+    if ! scripts/coef_netlist_sim.sh "$2" none "$work/fixed" > "$work/fixed.txt" 2>&1 \
+        || [ "$(grep -c '^CHECK coef_netlist\.' "$work/fixed/sim.log")" -ne 1 ]; then
+      cat "$work/fixed.txt" >&2
+      echo "coef_read_bad: the bench did not pass on $2, which has the reset" >&2
+      exit 1
+    fi
+    grep -E '^CHECK coef_netlist\.' "$work/fixed/sim.log" | sed 's/^/with the reset: /'
+
     status=0
-    scripts/coef_netlist_sim.sh "$@" "$work/sim" > "$work/result.txt" 2>&1 || status=$?
+    scripts/coef_netlist_sim.sh "$1" none "$work/sim" > "$work/result.txt" 2>&1 || status=$?
     log="$work/sim/sim.log"
     prefix="coef_netlist"
-    expected_fail="unknown_start scan_load_carrier0 scan_load_carrier1"
-    reason='^coef_netlist: .*(unknown_start: ((at )?A\+[0-3],? axi_arready x|axi_arready unknown|no axi_rvalid)|scan_load_carrier[01]: axi_rvalid at A\+2)'
-    groups=5
+    expected_fail="unknown_start"
+    reason='^coef_netlist: .*unknown_start: ((at )?A\+[0-3],? axi_arready x|axi_arready unknown|no axi_rvalid)'
+    groups=1
     ;;
   *)
     echo "coef_read_bad: unknown mode $mode" >&2

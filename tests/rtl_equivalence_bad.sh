@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Usage: tests/rtl_equivalence_bad.sh [WORK_DIR]
 # Takes one term out of one clock gate's enable in a copy of the candidate RTL, once for a bank
-# and once for a macro, and expects the RTL equivalence proof to find each difference between
-# the releases while each gate-level copy still matches its own RTL. Run from make
-# rtl_equivalence_bad.
+# and once for a macro, and in a third copy the reset of ack_q, and expects the RTL equivalence
+# proof to find each difference between the releases while each gate-level copy still matches
+# its own RTL. Run from make rtl_equivalence_bad or rtl_equivalence_1_4_1_bad, which set
+# GOLDEN_FILES.
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -58,9 +59,9 @@ EOF
       && grep -q '^CHECK rtl_equivalence golden_gates proved PASS$' "$folder/result.txt" \
       && grep -q '^CHECK rtl_equivalence candidate_gates proved PASS$' "$folder/result.txt" \
       && grep -q '^CHECK rtl_equivalence gating not_equivalent FAIL$' "$folder/result.txt"; then
-    echo "$name: the shortened enable was found"
+    echo "$name: the change was found"
   else
-    echo "$name: the shortened enable was not shown different (exit $status, see $folder/result.txt)" >&2
+    echo "$name: the change was not shown different (exit $status, see $folder/result.txt)" >&2
     missed=1
   fi
 }
@@ -75,8 +76,17 @@ mutant history_read carrier_decimator.sv \
   '.enable      (history_ce),' \
   '.enable      (history_we),'
 
+# the coefficient control without the reset of the fix, as in release 1.4
+mutant ack_reset carrier_decimator.sv \
+  '    if (coef_rst) begin
+      ack_q <= 1'"'"'b0;
+    end else begin
+      ack_q <= staged_ack;
+    end' \
+  '    ack_q <= staged_ack;'
+
 if [ "$missed" -ne 0 ]; then
   echo "rtl_equivalence_bad: FAIL"
   exit 1
 fi
-echo "rtl_equivalence_bad: PASS, every shortened enable was found"
+echo "rtl_equivalence_bad: PASS, every change was found"

@@ -162,6 +162,7 @@ module coef_first_read_netlist_tb;
              rvalid_edge < 0 ? "none" : $sformatf("A+%0d", rvalid_edge), errors == errors_before ? "PASS" : "FAIL");
   endtask
 
+`ifdef LOAD_PROBES
   // scan load through every chain, shifted on falling edges of scan_clk as in the shift bench
   logic [15:0] load_bits [];
   int shift_edges;
@@ -201,24 +202,29 @@ module coef_first_read_netlist_tb;
     scan_in = '0;
     #(SCAN_HALF);
   endtask
+`endif
 
   initial begin
     int bb_edges_before;
 
     $timeformat(-9, 3, " ns", 0);
+`ifdef LOAD_PROBES
     if (!$value$plusargs("shift_edges=%d", shift_edges)) $fatal(1, "no +shift_edges");
     if (!$value$plusargs("scan_load=%s", load_file)) $fatal(1, "no +scan_load");
     load_bits = new[shift_edges];
     $readmemb(load_file, load_bits);
     if ($isunknown(load_bits[shift_edges - 1])) $fatal(1, "%s holds fewer than %0d lines", load_file, shift_edges);
+`endif
 
     // power-up with every register unknown
     repeat (8) @(negedge clk_core);
     first_read("unknown_start", 12'h400, -1);
     repeat (20) @(negedge clk_core);
 
+`ifdef LOAD_PROBES
     // scan load of the staging toggles, coef_seen and ack_q at 1 in both carriers, with the
-    // divided clocks stopped, as after a power-up that found them so
+    // divided clocks stopped, as after a power-up that found them so. A netlist without scan
+    // chains has no probes and runs the first group alone.
     for (int carrier = 0; carrier < 2; carrier++) begin
       @(negedge clk_core);
       rst_n = 1'b0;
@@ -231,6 +237,7 @@ module coef_first_read_netlist_tb;
       first_read($sformatf("scan_load_carrier%0d", carrier), carrier == 0 ? 12'h400 : 12'h500, bb_edges_before);
       repeat (20) @(negedge clk_core);
     end
+`endif
 
     repeat (8) @(negedge clk_core);
     $display("coef_netlist: %0d of %0d checks passed", passed, passed + failed);

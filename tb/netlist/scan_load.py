@@ -74,12 +74,22 @@ def trace_parities(instances, aliases, chain):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--chains-report", required=True)
+    parser.add_argument("--chains-report", help="left out for a netlist without scan chains, which gets no load")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     instances, aliases = read_netlist(args.netlist, "copper_dfe")
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "masters.txt"), "w") as masters:
+        masters.write("\n".join(sorted({master for master, _ in instances.values()})) + "\n")
+    if args.chains_report is None:
+        with open(os.path.join(args.out, "probes.svh"), "w") as header:
+            header.write("// written by tb/netlist/scan_load.py for a netlist without scan chains\n")
+        open(os.path.join(args.out, "plusargs.txt"), "w").close()
+        print("NOTE no scan chains: no load, so the bench runs from unknown registers alone")
+        return 0
+
     listed = read_report(args.chains_report, args.chains)
     traced = [trace_parities(instances, aliases, chain) for chain in range(args.chains)]
     failures = 0
@@ -128,7 +138,6 @@ def main():
             if later is not None:
                 print(f"NOTE {later} ends the load at {stream[chain][index] ^ where[later][2]}, to hold {name}")
 
-    os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "scan_load.mem"), "w") as stream_file:
         for edge in range(1, edges + 1):
             stream_file.write("".join(str(stream[chain][edge]) for chain in reversed(range(args.chains))) + "\n")
@@ -152,8 +161,6 @@ def main():
         header.write(f"`define LOAD_PROBE_NAMES \"{names}\"\n")
     with open(os.path.join(args.out, "plusargs.txt"), "w") as plusargs:
         plusargs.write(f"+shift_edges={edges}\n+scan_load={os.path.abspath(os.path.join(args.out, 'scan_load.mem'))}\n")
-    with open(os.path.join(args.out, "masters.txt"), "w") as masters:
-        masters.write("\n".join(sorted({master for master, _ in instances.values()})) + "\n")
     for name, _ in targets:
         chain, position, parity = where[name]
         print(f"NOTE load {name} at chain {chain} position {position} to 1")

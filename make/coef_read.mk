@@ -1,0 +1,62 @@
+# first coefficient read after power-up and resets, with ack_q of each carrier reset by coef_rst
+
+COEF_READ_DIR = $(BUILD_DIR)/coef_read
+COEF_READ_ENV = SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(COEF_READ_DIR)
+
+.PHONY: coef_xprop coef_xprop_bad coef_netlist coef_netlist_bad
+
+# release 1.4's RTL, without the reset: release 1.4.1's copy with the patch taken out again.
+# The head RTL carries a comment inside the patch's context, so the patch does not reverse on it.
+UNFIXED_RTL_DIR = $(COEF_READ_DIR)/release_1.4
+UNFIXED_RTL_FILES = $(patsubst ref/release_1.4.1/%,$(UNFIXED_RTL_DIR)/%,$(GOLDEN_1_4_1_FILES))
+
+$(UNFIXED_RTL_DIR)/reversed.stamp: $(GOLDEN_1_4_1_FILES) $(COEF_READ_PATCH)
+	rm -rf $(UNFIXED_RTL_DIR)
+	mkdir -p $(UNFIXED_RTL_DIR)
+	cp -r ref/release_1.4.1/rtl $(UNFIXED_RTL_DIR)/
+	patch -d $(UNFIXED_RTL_DIR) -p1 -R --fuzz=0 --batch --no-backup-if-mismatch \
+		< $(COEF_READ_PATCH) > $(UNFIXED_RTL_DIR)/patch.log 2>&1 || { cat $(UNFIXED_RTL_DIR)/patch.log; exit 1; }
+	@if grep -Eiq 'offset|fuzz|reject|fail|ignor' $(UNFIXED_RTL_DIR)/patch.log; then \
+		cat $(UNFIXED_RTL_DIR)/patch.log; echo "$(COEF_READ_PATCH) does not reverse cleanly"; exit 1; fi
+	touch $@
+
+# four-state coefficient reads at the earliest edge after power-up, the pin reset and each soft reset
+COEF_XPROP_BENCH = tb/xprop/coef_read_xprop_tb.sv
+
+coef_xprop: $(UNIT_DIR)/cells.v
+	@$(COEF_READ_ENV) scripts/run_bench.sh coef_xprop '^COEF XPROP PASS$$' $(BENCH_SOURCES) $(COEF_XPROP_BENCH) \
+		--top coef_read_xprop_tb
+
+# the same bench on release 1.4's RTL must fail, and only at the reads that the missing reset delays
+coef_xprop_bad: $(UNIT_DIR)/cells.v $(UNFIXED_RTL_DIR)/reversed.stamp
+	@SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) tests/coef_read_bad.sh xprop \
+		$(UNFIXED_RTL_FILES) $(BENCH_MODELS) $(UNIT_DIR)/cells.v $(COEF_XPROP_BENCH) --top coef_read_xprop_tb
+
+# the first read on a flat netlist, from unknown registers and from a scan load of the staging
+# toggles, coef_seen and ack_q at 1; NETLIST and CHAINS name the layout's netlist and chain listing
+NETLIST ?= $(BUILD_DIR)/final.v
+CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+
+coef_netlist:
+	@SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) scripts/coef_netlist_sim.sh $(NETLIST) $(CHAINS) \
+		$(COEF_READ_DIR)/coef_netlist
+
+# release 1.4's RTL and the head RTL through the project's synthesis script, as netlists without
+# scan chains for the bad input of the netlist bench
+define coef_read_synth
+$(COEF_READ_DIR)/$(1)_synth.v: $(2) $(SYNTH_SCRIPT) tools/tools.mk flow/settings.mk $(FUNC_SDC) constraints/copper_dfe_common.sdc
+	@mkdir -p $(COEF_READ_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(3)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_MACROS="$(MACROS)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_DERATE=$(SYNTH_DERATE) SYNTH_NETLIST=$$@ \
+	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) > $(COEF_READ_DIR)/$(1)_synth.log 2>&1 \
+	|| { tail -20 $(COEF_READ_DIR)/$(1)_synth.log; exit 1; }
+endef
+$(eval $(call coef_read_synth,release_1.4,$(UNFIXED_RTL_DIR)/reversed.stamp,$(UNFIXED_RTL_FILES)))
+$(eval $(call coef_read_synth,head,$(DESIGN_JSON) $(RTL_FILES),$(RTL_FILES)))
+
+# the bench from unknown registers must fail on release 1.4's netlist and pass on the head's, both
+# synthesized. Release 1.4's layout is no longer built, so no netlist without the fix has scan
+# chains, and the scan load groups get no bad input here; NETLIST and CHAINS are not read.
+coef_netlist_bad: $(COEF_READ_DIR)/release_1.4_synth.v $(COEF_READ_DIR)/head_synth.v
+	@SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) tests/coef_read_bad.sh netlist $^
