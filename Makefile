@@ -9,8 +9,8 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 RTL_INCLUDES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('inc') or []))" 2>/dev/null)
 
 SYNTH_SETTINGS = TOP THREADS PLATFORM_DIR MACROS FUNC_SDC CORE_PERIOD SYNTH_DERATE
-SETTINGS = $(SYNTH_SETTINGS) SHIFT_SDC CLOCK_CELLS CORE_UTILIZATION FROZEN_DIE_HEIGHT MACRO_HALO MACRO_CHANNEL \
-	TAP_DISTANCE WEST_PIN_SPAN PIN_PLACEMENT PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_EXCLUDE \
+SETTINGS = $(SYNTH_SETTINGS) SHIFT_SDC CLOCK_CELLS DIE_HEIGHT MACRO_HALO MACRO_CHANNEL \
+	TAP_DISTANCE WEST_PIN_OFFSETS NORTH_PIN_SPAN EAST_PIN_SPAN PLACE_DENSITY PLACE_SEED SCAN_CHAINS SCAN_EXCLUDE \
 	SPARE_MIX SPARE_TIE SPARE_PITCH SPARE_REACH SPARE_ADC_KEEPOUT SPARE_CLOCK_KEEPOUT
 
 export BUILD_DIR FLOW_DIR $(SETTINGS)
@@ -66,7 +66,7 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	@grep -E "^(floorplan|pdn|scan|spares|place|timing|utilization):" $(BUILD_DIR)/$(1).log || true
 endef
 
-$(eval $(call layout_stage,2_floorplan,$(BUILD_DIR)/1_synth.v,floorplan,$(PIN_PLACEMENT)))
+$(eval $(call layout_stage,2_floorplan,$(BUILD_DIR)/1_synth.v,floorplan,))
 $(eval $(call layout_stage,3_pdn,$(BUILD_DIR)/2_floorplan.odb,pdn,))
 $(eval $(call layout_stage,4_scan_swap,$(BUILD_DIR)/3_pdn.odb,scan_swap,))
 $(eval $(call layout_stage,5_global_place,$(BUILD_DIR)/4_scan_swap.odb,place,$(FUNC_SDC) constraints/copper_dfe_common.sdc))
@@ -89,5 +89,4 @@ FORCE:
 -include scripts/checks.mk
 include make/ci.mk
 include make/signoff.mk
-include make/eco.mk
-include make/eco_bench.mk
+include make/coef_read.mk

@@ -1,14 +1,14 @@
 # continuous integration: the README's test command is make ci
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = tb/pending
-CI_SOURCE_STEPS = signoff_lock bench bench_1228 eco_bench model_check unit eco_unit_coef_first_read clock_gate loop_latency xprop \
-	coef_xprop coef_xprop_bad gated_clocks rtl_equivalence
+CI_SOURCE_STEPS = signoff_lock bench bench_1228 model_check unit clock_gate loop_latency xprop \
+	coef_xprop coef_xprop_bad gated_clocks rtl_equivalence rtl_equivalence_1_4_1
 CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
-CI_OWN_STEPS = model_check unit eco_unit_coef_first_read clock_gate loop_latency xprop coef_xprop coef_xprop_bad gated_clocks \
-	rtl_equivalence place_checks check_floorplan equivalence
+CI_OWN_STEPS = model_check unit clock_gate loop_latency xprop coef_xprop coef_xprop_bad gated_clocks \
+	rtl_equivalence rtl_equivalence_1_4_1 place_checks check_floorplan equivalence
 
 UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_TAPS = 57 65 69
@@ -58,7 +58,7 @@ bench:
 
 # the bench at the 1228.8 MHz grade's core period; mutants and coverage run once, at the faster grade
 bench_1228: $(BUILD_DIR)/design_1228.json
-	$(SIGNOFF) run signoff/$(TOP)_1228.toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench_1228
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME)_1228.toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench_1228
 
 early: $(BUILD_DIR)/6_1_spares.odb
 	$(SIGNOFF_RUN) --early $(BUILD_DIR)/6_1_spares.def --out $(BUILD_DIR)/signoff_early
@@ -209,21 +209,46 @@ equivalence: $(BUILD_DIR)/6_1_spares.v $(BUILD_DIR)/1_synth_stages/ladder.txt
 equivalence_bad: $(BUILD_DIR)/6_1_spares.v $(BUILD_DIR)/1_synth_stages/ladder.txt
 	$(EQUIVALENCE_ENV) tests/equivalence_bad.sh $< $(BUILD_DIR)/equivalence_bad
 
-# the RTL against release 1.1's, register by register, with the clock gates read as enables;
-# golden_rtl writes release 1.1's copy anew from git
+# the RTL against release 1.1's with the coefficient read patch, and against release 1.4.1's,
+# register by register, with the clock gates read as enables; golden_rtl writes both copies anew
+# from git
+COEF_READ_PATCH = ref/release_1.4.1/rtl.patch
 GOLDEN_RTL_LIST = ref/release_1.1/files.txt
-GOLDEN_RTL_FILES = $(shell grep -v '^\#' $(GOLDEN_RTL_LIST))
+GOLDEN_RTL_SOURCES = $(shell grep -v '^\#' $(GOLDEN_RTL_LIST))
+GOLDEN_RTL_DIR = $(BUILD_DIR)/release_1.1_coef_fix
+GOLDEN_RTL_FILES = $(patsubst ref/release_1.1/%,$(GOLDEN_RTL_DIR)/%,$(GOLDEN_RTL_SOURCES))
+GOLDEN_1_4_1_FILES = $(shell grep -v '^\#' ref/release_1.4.1/files.txt)
 RTL_EQUIVALENCE_THREADS = 3
-RTL_EQUIVALENCE_ENV = GOLDEN_FILES="$(GOLDEN_RTL_FILES)" CANDIDATE_FILES="$(RTL_FILES)" SYNTH="$(SYNTH)" \
-	EQUIV="$(EQUIV)" EQUIV_THREADS=$(RTL_EQUIVALENCE_THREADS)
+RTL_EQUIVALENCE_ENV = CANDIDATE_FILES="$(RTL_FILES)" SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" \
+	EQUIV_THREADS=$(RTL_EQUIVALENCE_THREADS)
 
-.PHONY: golden_rtl rtl_equivalence rtl_equivalence_bad
+.PHONY: golden_rtl rtl_equivalence rtl_equivalence_bad rtl_equivalence_1_4_1 rtl_equivalence_1_4_1_bad
 
 golden_rtl:
 	scripts/golden_rtl.sh
 
-rtl_equivalence:
-	@$(RTL_EQUIVALENCE_ENV) tools/rtl_equivalence.sh $(BUILD_DIR)/rtl_equivalence
+# release 1.1's copy with the patch; its carrier_decimator.sv has the hunk 23 lines higher than
+# release 1.4's, so an offset is taken, but no fuzz
+$(GOLDEN_RTL_DIR)/patched.stamp: $(GOLDEN_RTL_SOURCES) $(COEF_READ_PATCH)
+	rm -rf $(GOLDEN_RTL_DIR)
+	mkdir -p $(GOLDEN_RTL_DIR)
+	cp -r ref/release_1.1/rtl $(GOLDEN_RTL_DIR)/
+	patch -d $(GOLDEN_RTL_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch \
+		< $(COEF_READ_PATCH) > $(GOLDEN_RTL_DIR)/patch.log 2>&1 || { cat $(GOLDEN_RTL_DIR)/patch.log; exit 1; }
+	@if grep -Eiq 'fuzz|reject|fail|ignor' $(GOLDEN_RTL_DIR)/patch.log; then \
+		cat $(GOLDEN_RTL_DIR)/patch.log; echo "$(COEF_READ_PATCH) does not apply cleanly to release 1.1"; exit 1; fi
+	touch $@
 
-rtl_equivalence_bad:
-	@$(RTL_EQUIVALENCE_ENV) tests/rtl_equivalence_bad.sh $(BUILD_DIR)/rtl_equivalence_bad
+rtl_equivalence: $(GOLDEN_RTL_DIR)/patched.stamp
+	@$(RTL_EQUIVALENCE_ENV) GOLDEN_FILES="$(GOLDEN_RTL_FILES)" tools/rtl_equivalence.sh $(BUILD_DIR)/rtl_equivalence
+
+rtl_equivalence_bad: $(GOLDEN_RTL_DIR)/patched.stamp
+	@$(RTL_EQUIVALENCE_ENV) GOLDEN_FILES="$(GOLDEN_RTL_FILES)" tests/rtl_equivalence_bad.sh $(BUILD_DIR)/rtl_equivalence_bad
+
+rtl_equivalence_1_4_1:
+	@$(RTL_EQUIVALENCE_ENV) GOLDEN_FILES="$(GOLDEN_1_4_1_FILES)" tools/rtl_equivalence.sh \
+		$(BUILD_DIR)/rtl_equivalence_1_4_1
+
+rtl_equivalence_1_4_1_bad:
+	@$(RTL_EQUIVALENCE_ENV) GOLDEN_FILES="$(GOLDEN_1_4_1_FILES)" tests/rtl_equivalence_bad.sh \
+		$(BUILD_DIR)/rtl_equivalence_1_4_1_bad

@@ -1,6 +1,9 @@
 # the whole sign-off: the level rebuilt to GDS with its views, the sign-off command at each speed
 # grade, then the project's own checks of what the command does not measure
 
+# release 2.0's configurations, named for the compact derivative; each includes only its own locked limits
+SIGNOFF_NAME = copper_dfe_compact
+
 # speed grades: the layout is built at the first, and each grade has its own configuration, core
 # period (ps), sign-off folder, views, cross-ratio report and target logs
 GRADES = 1351 1228
@@ -8,7 +11,7 @@ GRADE_SUFFIX_1351 =
 GRADE_SUFFIX_1228 = _1228
 GRADE_PERIOD_1351 = 739.82
 GRADE_PERIOD_1228 = 813.8
-grade_out = $(BUILD_DIR)/signoff/$(TOP)$(GRADE_SUFFIX_$(1))
+grade_out = $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)$(GRADE_SUFFIX_$(1))
 
 SIGNOFF_OUT = $(call grade_out,1351)
 SIGNOFF_CHECKS = pins hold_buffers scan_shift scan_shift_gates loop_latency xprop gated_clocks
@@ -27,7 +30,7 @@ $(BUILD_DIR)/design_1228.json: design.json scripts/grade_design.py
 # the sign-off command at one grade
 define grade_signoff
 signoff_$(1): $(BUILD_DIR)/design_1228.json
-	$(SIGNOFF) run signoff/$(TOP)$(GRADE_SUFFIX_$(1)).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(call grade_out,$(1))
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME)$(GRADE_SUFFIX_$(1)).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(call grade_out,$(1))
 
 # the project's checks that read a grade's timing or power, with that grade's period
 grade_checks_$(1):
@@ -41,12 +44,11 @@ grade_checks_$(1):
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_signoff,$(grade))))
 
-# release 1.4 rebuilt to GDS, then release 1.4.1 made on it; the sign-off command at both grades
-# for each, then the project's own checks of each; the pending list's locked first row lets any
-# item be listed, so only the rows after it are counted
+# release 2.0 rebuilt to GDS with its views, the sign-off command at both grades, then the project's
+# own checks; the pending list's locked first row lets any item be listed, so only the rows after
+# it are counted
 signoff:
 	$(MAKE) --no-print-directory final gds late_image handoff_image views $(BUILD_DIR)/design_1228.json
-	$(MAKE) --no-print-directory eco_source eco_synth eco_gds eco_reports eco_image
 	@status=0; \
 	for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory signoff_$$grade || status=1; \
@@ -57,17 +59,10 @@ signoff:
 	for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory grade_checks_$$grade || status=1; \
 	done; \
-	for grade in $(GRADES); do \
-		$(MAKE) --no-print-directory eco_signoff_$$grade || status=1; \
-	done; \
-	$(MAKE) --no-print-directory eco_checks || status=1; \
-	for grade in $(GRADES); do \
-		$(MAKE) --no-print-directory eco_grade_checks_$$grade || status=1; \
-	done; \
 	open=$$(grep -v '^\*[[:space:]]' $(PENDING) | grep -cv '^\s*$$' || true); \
 	if [ $$status -ne 0 ]; then echo "signoff: not passed"; \
-	elif [ $$open -gt 0 ]; then echo "signoff: command and checks passed for both releases at both grades, $$open items open in $(PENDING)"; \
-	else echo "signoff: command and checks passed for both releases at both grades"; fi; exit $$status
+	elif [ $$open -gt 0 ]; then echo "signoff: command and checks passed at both grades, $$open items open in $(PENDING)"; \
+	else echo "signoff: command and checks passed at both grades"; fi; exit $$status
 
 signoff_checks: $(SIGNOFF_CHECKS)
 
@@ -81,7 +76,7 @@ power_breakdown:
 # the power of the drift run, in which the search and the pilot loop work: a figure beside the
 # sustained workload's, from the sign-off command's power check alone
 drift_power: $(BUILD_DIR)/design_1228.json
-	$(SIGNOFF) run signoff/$(TOP)$(GRADE_SUFFIX)_drift.toml --only power -j $(THREADS) \
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME)$(GRADE_SUFFIX)_drift.toml --only power -j $(THREADS) \
 		--out $(BUILD_DIR)/signoff_drift$(GRADE_SUFFIX) > $(BUILD_DIR)/drift_power$(GRADE_SUFFIX).log 2>&1 \
 		|| { tail -20 $(BUILD_DIR)/drift_power$(GRADE_SUFFIX).log; exit 1; }
 	grep -E "^(PASS|FAIL)  power|^figures:" $(BUILD_DIR)/drift_power$(GRADE_SUFFIX).log

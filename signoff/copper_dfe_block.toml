@@ -1,4 +1,4 @@
-# The block's sign-off settings that both speed grades of both releases share: SRAMs, scan,
+# The block's sign-off settings that both speed grades share: SRAMs, scan,
 # crossings, coverage and the extra bench. Each configuration includes this file with the
 # specification's limits, and adds its design description, files, modes at its core period and
 # the release's goals at that grade.

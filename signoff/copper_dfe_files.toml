@@ -1,4 +1,4 @@
-# release 1.4's files: the synthesized netlist and the final layout of the level's own flow
+# the files of the level: the synthesized netlist and the final layout of the level's own flow
 [vars]
 build = "build"
 

@@ -1,6 +1,0 @@
-# the 1228.8 MHz grade's configuration with the power taken from the drift run; a figure beside the
-# release's power, not a goal
-include = "signoff/copper_dfe_1228.toml"
-
-[power]
-workload = "test=drift"
