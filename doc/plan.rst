@@ -744,7 +744,7 @@ A lane's valid stays low after any reset behind it until its first FIR output is
 Crossings
 =========
 
-Every crossing is register to register with no logic between.
+Every crossing is register to register with no logic between, apart from the capturing register's own synchronous reset gate: from release 2.0 the returned toggle ``coef_seen`` (core) passes the reset gate of ``ack_q`` (baseband), and that path is timed as a synchronous crossing like the others.
 
 .. list-table::
    :header-rows: 1
@@ -786,6 +786,9 @@ Holding a value longer than one cycle, as the pair, history and result registers
 
 Floorplan
 =========
+
+This section gives the floorplan of releases 1.0 to 1.4.1.
+Release 2.0 changes the outline, the macro places, the pins and the strap pitch, as `Release 2.0: compact outline`_ describes.
 
 Outline
 -------
@@ -1431,6 +1434,165 @@ A four-state run on RTL reads a coefficient word at the earliest edge after powe
 Since the SRAM contents are unknown until written, ``axi_rdata`` is checked on a read at the earliest edge after a later pin reset, of a word written before it.
 The run also reads a coefficient word in the first cycle after each soft reset.
 It must fail on release 1.4's RTL and pass on release 1.4.1's.
+
+Release 2.0: compact outline
+============================
+
+The terminal carries four receivers, so the chip places this block four times.
+Release 2.0 is release 1.4.1's function in a smaller outline: the same ports in the same order on the same edges, both speed grades and every target under the requirements' Targets heading.
+It is a new hard macro, not a drop-in, so the chip takes its new LEF and pin positions.
+Releases 1.4 and 1.4.1 build from commit a8db29c.
+
+Derivative outline
+------------------
+
+The requirements fix the outline from a starting utilization of 53%.
+Release 2.0 changes that one rule of the specification, for the derivative alone: its outline is sized from 65% of the cell and macro area that fixed release 1.0's outline, 14,220 um2 (53% of release 1.0's core of 232.20 x 115.56 um).
+The growth by whole rows described at the end of this section is part of the same change.
+Releases 1.0 to 1.4.1 keep the 53% rule, and every target under the requirements' Targets heading holds for release 2.0.
+14,220 / 0.65 = 21,877 um2, and the smallest core on whole rows at or above it, within a 2:1 die, has 387 rows:
+
+===========================================  ===============  ==========  ============
+item                                         size (um)        area (um2)  share of 1.4
+===========================================  ===============  ==========  ============
+die                                          211.14 x 105.57  22,290      82%
+core                                         210.06 x 104.49  21,949      82%
+rows after the halos (387 rows, 996 pieces)                   14,349      75%
+===========================================  ===============  ==========  ============
+
+Across the four receivers the smaller die saves about 19,700 um2.
+
+The project's checks measure utilization as the area of every instance but fill and decap cells, that is standard cells, spares, tap cells and SRAMs, over the core.
+The synthesized netlist of release 2.0 (7,378.5 um2 of cells and 6,408.5 um2 of SRAMs) starts at 62.8% of this core, against 51.4% of release 1.4's.
+On the trial layout (run r22) the figure was 67.7% after detailed placement, 70.3% after global routing and hold repair, and 69.3% on the final layout, where release 1.4's was 56.8% (r20).
+Beside the SRAMs the cells fill 61% of the rows left after the 2 um halos, against 45.5% in release 1.4.
+
+The bound that the targets script and the floorplan check allow is derived from the rows.
+At the trial's global route, after the tree and hold repair, the rows held 62.9% of cells and taps with no overflow, and every repair cell was legalized.
+Three points above that are kept for the growth between layouts of one netlist (168 um2, 1.2% of the rows, over release 1.4's last three) and for the ECO stage's hold repair, so the rows may be 66% full.
+66% of the 14,349 um2 of rows, with the 6,408.5 um2 of SRAMs, is 15,879 um2, which is 72.3% of the core.
+The checks therefore allow 40% to 72%.
+
+Global placement may not use the rows inside the four pin channels (1,911 um2 of the channels' 2,488 um2, whose edges are halo), so it sees about 12,440 um2 of rows.
+The cells after scan swap (about 7,710 um2) fill 62% of that, so release 1.4's density of 0.62 leaves the placer no room to spread.
+The placement density is 0.72, which lets a bin rise 10 points above the average for the cells that the tree and repair add later.
+
+The die may grow by whole rows to at most 394 rows (214.92 x 107.46 um, 23,095 um2) only where a run record shows a cause that no floorplan or setting removes.
+The trial on 387 rows showed none: the global route had no overflow (16.1% of the resources used) and the setup slack at SS after repair was +1.2 ps, so the outline is fixed at 387 rows.
+The locked goal bounds the die area from above only, so the floorplan check holds the die at exactly 211.14 x 105.57 um.
+
+Macro places
+------------
+
+The macros keep their rules: pins on one vertical edge at M4, facing the logic that uses them, every gap beside a macro at least 14 um wide or blocked, 2 um halos.
+The search row is release 1.4's, flush with the south edge from the west core edge, and ends at x = 103.78 um, short of the middle at 105.57 um.
+The two history SRAMs cannot share a column, since 104.49 - 2 x 46.8 = 10.9 um is under 14 um, so they stay offset in x.
+
+In release 1.4 both history SRAMs faced east, so the second carrier's FIR engine had only a 27 um strip east of its SRAM and spread to both sides of it (north east and south middle).
+In release 2.0 each carrier has one region:
+
+- Carrier 0's history SRAM stands flush with the north edge at the middle, facing east, with its coefficient SRAM across a 14 um channel, and its logic fills the north east.
+- Carrier 1's history SRAM stands in the south east corner, flush with the south and east edges, facing west, with its coefficient SRAM across a 14 um channel facing it, and its logic fills the south between that SRAM and the search row and the band above the corner SRAM.
+
+The framer lanes stand at the east edge above carrier 1's history SRAM, between the two carriers.
+Positions are lower-left corners in die coordinates.
+
+========================  ===========  =======  ======
+instance                  orientation  x (um)   y (um)
+========================  ===========  =======  ======
+``u_search.u_buffer0``    MY           0.54     0.576
+``u_search.u_buffer1``    R0           31.26    0.576
+``u_search.u_buffer2``    MY           47.98    0.576
+``u_search.u_buffer3``    R0           78.70    0.576
+``u_search.u_twiddle``    MY           95.42    0.576
+``u_carrier0.u_history``  MY           107.57   58.224
+``u_carrier0.u_coeffs``   R0           154.82   93.792
+``u_carrier1.u_coeffs``   MY           157.20   0.576
+``u_carrier1.u_history``  R0           177.312  0.576
+========================  ===========  =======  ======
+
+Four pin channels are kept free of global placement by soft blockages, so that hold cells fit at the macro pins later:
+
+=================================================  ==========================  ==================================================
+channel                                            box (um)                    tracks
+=================================================  ==========================  ==================================================
+between ``u_buffer0`` and ``u_buffer1``            x 17.26 to 31.26, 42 tall   about 900 vertical on M3, M5 and M7, 278 signals
+between ``u_buffer2`` and ``u_buffer3``            x 64.70 to 78.70, 42 tall   about 900 vertical, 278 signals
+east of carrier 0's history SRAM                   x 140.82 to 154.82, 46.8    about 900 vertical, 975 on M4 at the SRAM's edge
+between carrier 1's coefficient and history SRAMs  x 163.28 to 177.31, 46.8    about 900 vertical, 975 on M4 at the SRAM's edge
+=================================================  ==========================  ==================================================
+
+Each history SRAM has 521 signal pins on its 46.8 um edge, against 975 M4 tracks, so each pin has a track and the hold cells at the pins reach it on M2 and M3.
+The search pair channels are those of release 1.4.
+
+Pin spans
+---------
+
+Each edge's ports are placed by query, in name order with bits ascending, on the tracks of the edge's pin layer and spread evenly over a span that the floorplan derives.
+The west pins keep their offsets above the ``clk_core`` pin from release 1.4, so the ADC capture column and the clock root keep the geometry on which the ADC capture window was closed.
+
+=====  =====  ===========================================  ===================================================================
+edge   count  span (um) and layer                          rule
+=====  =====  ===========================================  ===================================================================
+west   24     ``clk_core`` at y = 52.76, M4                the middle of the edge
+              ``scan_clk``, ``test_mode``, ``rst_n``        14.88 um above ``clk_core``
+              at y = 67.64 to 67.93
+              ADC samples at y = 79.12 to 80.94             26.30 um above ``clk_core``
+north  107    x = 91.98 to 102.16, M5                      a 13 um span ending 4 um west of carrier 0's history SRAM
+east   67     y = 69.66 to 88.67, M4                       a 20 um span centred at 75% of the height, above the corner SRAM
+south  33     x = 108.20 to 152.75, M5                     4 um clear of the search row and of carrier 1's coefficient SRAM
+=====  =====  ===========================================  ===================================================================
+
+The pin check compares the names, order, directions and edges of the LEF's and the DEF's pins with release 1.4's LEF, listed in ``ref/release_1.4/pins.txt``, and the final DEF's pin shapes with the floorplan's.
+
+Strap pitch
+-----------
+
+The grid keeps its layers: rails on M1 and M2, straps on M5 and M6 over the core and the macros, the mesh on M8 and M9 with the M9 straps as block pins.
+The SRAMs keep their area and their 3 mW each, so their current density does not change, but the cells' 22.4 mW (r20) moves from 20,425 um2 of core beside the SRAMs to 15,541 um2, 31% more current per unit area, or 34% more over the rows left after the halos.
+A rail between two M5 straps carries the current of the cells along it, so its drop grows with the current density and with the square of the M5 pitch.
+Holding the rails' drop at release 1.4's with 34% more current needs an M5 pitch of 5.4 / sqrt(1.34) = 4.66 um, and the M5 straps are set 4.656 um apart (97 tracks), which gives 1.34 x (4.656 / 5.4)^2 = 1.00 of release 1.4's rail drop.
+An M5 strap between two M6 straps carries the current of the rails that it taps, so its drop grows with the current density, the M5 pitch and the square of the M6 pitch.
+The M6 straps are set 4.864 um apart (76 tracks, 18 rows), which gives 1.34 x (4.656 / 5.4) x (4.864 / 5.4)^2 = 0.94 of release 1.4's drop on those segments.
+Over the SRAMs the same straps land on the M4 supply pins along the full height, more densely than before.
+The mesh pitch follows the core as before (20.6 um across and 20.0 um up).
+Scaling release 1.4's 1.47% by the 1.31 to 1.34 of the cells' current would give at most 2.0% with the old pitches, and the new ones are expected to hold it near release 1.4's figure, within the 3% limit.
+
+Trees and leads
+---------------
+
+The trees are built again for the new placement with the rules of release 1.4: skew within 80 ps in each domain and across all trees in ``shift``, insertion within 350 ps for the core clock and 420 ps for the divided clocks.
+The SRAM clock leads keep their aims (45 ps for the search SRAMs, 50 ps for the history SRAMs and 10 ps for the coefficient SRAMs at SS).
+The shorter wires lower the spread of each domain's registers (r22, after the tree: ``clk_core`` 24.9 ps and ``clk_bb`` 26.8 ps against 27.0 and 30.6 ps in release 1.4), so each lead keeps more room under the 80 ps limit.
+The second carrier's history SRAM now stands beside its own logic, and its lead reached 51.2 ps after the tree in r22, against 35.1 ps in release 1.4.
+``clk_scan`` skew in ``shift`` was 75.9 of 80 ps in release 1.4 and 64.5 ps after the tree in r22.
+
+Spare lattice
+-------------
+
+The spares keep their mix, their keep-outs and their stage.
+The lattice is laid out again for the new core with 26 um between neighbours (22.5 um between rows), against 28 um in release 1.4, since the clusters must now serve the cells that the tree, repair and the ECO stage add after the spare stage as well.
+The stage therefore measures its reach from points on every fourth row, 2 um apart, as well as from the placed logic cells, and adds clusters until every such point is within 18 um.
+The taps cut each row into pieces, so a piece's row is counted from its height, and every piece of a sampled row is sampled.
+A place between the sampled points lies at most 1.14 um from one, so the stage stops with an error if a sampled point is farther than 18.86 um from its cluster after legalization.
+In release 1.4, 21 repair cells placed after the stage lay 20.8 to 25.5 um from a cluster, because the lattice had been judged only where logic stood at the stage.
+The trial gives 37 clusters, 592 cells with ties (1.1% of the final layout's cells), with the worst logic cell 18.0 um and the worst row point 17.9 um from its nearest cluster.
+The floorplan check runs on the final layout as well as on the spare stage's, and its spare distance item measures every cell of the final layout, repair and tree cells included, against 20 um.
+
+Fix in the RTL
+--------------
+
+``ack_q`` of each carrier's coefficient control gets the synchronous reset on ``coef_rst`` that release 1.4.1 made in metal, since release 2.0 has new base masks and needs no metal fix.
+The reason is the fault of review row RV-1: without it, a coefficient read handshaken at the earliest edge after power-up can answer at A+2 or leave ``axi_arready`` unknown, and the unit bench ``coef_first_read`` fails.
+The RTL is proved equal to release 1.4.1's patched RTL, and to release 1.1's with the same fix applied, which shows every other unit equal to release 1.1's.
+``coef_first_read`` passes and leaves the pending list.
+
+Configurations
+--------------
+
+Release 2.0's configurations are named for the derivative, ``copper_dfe_compact`` at 1351.68 MHz and ``copper_dfe_compact_1228`` at 1228.8 MHz, with the drift runs ``copper_dfe_compact_drift`` and ``copper_dfe_compact_1228_drift``.
+They include only the derivative's locked limits, which are release 1.4's with a goal of at most 23,100 um2 on ``die_area_um2``.
+Release 1.4's limits file stays in the project as a locked copy that no configuration uses.
 
 Verification
 ============

@@ -25,11 +25,16 @@ rename read_liberty_file read_liberty
 
 # the layout's shift constraints join as a second mode, with scenes shift_ss and shift_ff, so that
 # repairs also keep hold where the scan clock reaches every register through the muxes and gates
-proc add_shift_mode {} {
+# A SPEF read before the scenes exist does not reach them, so a stage that times routed wires
+# names its file here, and it is read again once they do, ahead of the constraints.
+proc add_shift_mode {{spef ""}} {
     set_mode shift
     foreach corner $::timing_corners {
         define_scene shift_$corner -mode shift -liberty [dict get $::corner_files $corner]
         dict set ::scene_modes shift_$corner shift
+    }
+    if {$spef ne ""} {
+        read_spef $spef
     }
     read_sdc $::env(LAYOUT_SHIFT_SDC)
     set_propagated_clock [all_clocks]

@@ -1,6 +1,16 @@
 source $env(FLOW_DIR)/corners.tcl
 source $env(FLOW_DIR)/late_procs.tcl
-load_stage 10_detail_route
+
+# the first round starts from detailed routing and takes out surplus hold cells; a later round
+# (eco_repair.tcl) sets these before sourcing this script
+if {![info exists ::eco_stage]} {
+    set ::eco_input 10_detail_route
+    set ::eco_stage 11_eco
+    set ::eco_trim 1
+    set ::eco_hold_margin $env(HOLD_MARGIN)
+}
+set stage $::eco_stage
+load_stage $::eco_input
 set ::clock_tree_built 1
 
 # the routed parasitics are read ahead of the constraints, so that the port budgets take their
@@ -8,11 +18,11 @@ set ::clock_tree_built 1
 # timed 7 ps away from sign-off and took a hold cell that setup could not afford (run r19). The
 # kit has one set of extraction rules, so one extraction serves both corners.
 source $env(PLATFORM_DIR)/setRC.tcl
-extract_for_timing $env(BUILD_DIR)/11_eco.before.spef
+extract_for_timing $env(BUILD_DIR)/${stage}.before.spef
 load_timing
 set_propagated_clock [all_clocks]
-read_spef $env(BUILD_DIR)/11_eco.before.spef
-add_shift_mode
+read_spef $env(BUILD_DIR)/${stage}.before.spef
+add_shift_mode $env(BUILD_DIR)/${stage}.before.spef
 
 set hooks tools/late_hooks.tcl
 if {[file exists $hooks]} {
@@ -23,7 +33,7 @@ set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
 lassign [split $env(SIGNAL_LAYERS) -] bottom_layer top_layer
 set_dont_use $env(DONT_USE)
 
-report_slack_by_clock $env(BUILD_DIR)/11_eco.timing_before.txt
+report_slack_by_clock $env(BUILD_DIR)/${stage}.timing_before.txt
 
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
@@ -43,7 +53,23 @@ foreach net [$block getNets] {
 global_route -start_incremental
 remove_hold_cells_on_failing_setup [lindex $timing_corners 0]
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+# hold repair keeps a guard on setup, since the ADC capture paths have little of either. The
+# repair also pads ends that meet the margin narrowly, so a later round runs it only where an end
+# is under its margin in some scene.
+set hold_needed $::eco_trim
+foreach scene [dict keys $scene_modes] {
+    set_mode [dict get $scene_modes $scene]
+    set path [lindex [find_timing_paths -path_delay min -scene $scene -group_path_count 1] 0]
+    if {$path ne "" && [get_property $path slack] < $::eco_hold_margin} {
+        set hold_needed 1
+    }
+}
+set_mode $main_mode
+if {$hold_needed} {
+    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $env(ECO_SETUP_GUARD)
+} else {
+    puts "timing: every end meets hold by $::eco_hold_margin ps in every scene, so no hold repair"
+}
 
 # surplus hold cells come out after hold repair, which also pads ends that meet the margin narrowly
 # and would put them back. Hold is judged in every scene of both modes, and 1 ps over the margin is
@@ -52,7 +78,9 @@ repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 set divider [get_pins u_clock_reset.u_div2.u_cell/CLK]
 set lag [expr {[clock_arrival $divider clk_core [lindex $timing_corners 0]] - \
     [clock_arrival $divider clk_core [lindex $timing_corners end]]}]
-remove_surplus_hold_cells [dict keys $scene_modes] [expr {$env(HOLD_MARGIN) + 1}] $lag
+if {$::eco_trim} {
+    remove_surplus_hold_cells [dict keys $scene_modes] [expr {$env(HOLD_MARGIN) + 1}] $lag
+}
 
 # only new and resized cells move in legalization
 set locked {}
@@ -104,23 +132,23 @@ set_thread_count $env(ROUTE_THREADS)
 detailed_route \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer \
-    -output_drc $env(BUILD_DIR)/11_eco.drc.rpt \
+    -output_drc $env(BUILD_DIR)/${stage}.drc.rpt \
     -verbose 1
-drt::check_drc -output_file $env(BUILD_DIR)/11_eco.markers.rpt
-puts "route: router violations [count_route_markers $env(BUILD_DIR)/11_eco.markers.rpt]"
+drt::check_drc -output_file $env(BUILD_DIR)/${stage}.markers.rpt
+puts "route: router violations [count_route_markers $env(BUILD_DIR)/${stage}.markers.rpt]"
 set_thread_count $env(THREADS)
 check_placement -verbose
 
 if {[info procs after_stage] ne ""} {
-    after_stage 11_eco
+    after_stage $stage
 }
-save_stage 11_eco
+save_stage $stage
 
-extract_for_timing $env(BUILD_DIR)/11_eco.spef
-report_clock_trees $env(BUILD_DIR)/11_eco.tree.txt
-report_slack_by_clock $env(BUILD_DIR)/11_eco.timing.txt
-report_gating_checks $env(BUILD_DIR)/11_eco.gating.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(BUILD_DIR)/11_eco.drv.txt
+extract_for_timing $env(BUILD_DIR)/${stage}.spef
+report_clock_trees $env(BUILD_DIR)/${stage}.tree.txt
+report_slack_by_clock $env(BUILD_DIR)/${stage}.timing.txt
+report_gating_checks $env(BUILD_DIR)/${stage}.gating.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(BUILD_DIR)/${stage}.drv.txt
 if {[report_cells] > $env(SLVT_LIMIT)} {
     error "SLVT share above $env(SLVT_LIMIT)%"
 }

@@ -1,6 +1,6 @@
 source $env(FLOW_DIR)/corners.tcl
 source $env(FLOW_DIR)/late_procs.tcl
-load_stage 11_eco
+load_stage 11_1_eco
 set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]

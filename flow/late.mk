@@ -1,6 +1,6 @@
 include flow/settings_late.mk
 
-export TIMING_CORNERS SIGNAL_LAYERS CLOCK_LAYERS DONT_USE SLVT_LIMIT SETUP_MARGIN HOLD_MARGIN LAYOUT_SHIFT_SDC
+export TIMING_CORNERS SIGNAL_LAYERS CLOCK_LAYERS DONT_USE SLVT_LIMIT SETUP_MARGIN HOLD_MARGIN ECO_SETUP_GUARD ECO_REPAIR_HOLD_MARGIN LAYOUT_SHIFT_SDC
 export CLOCK_WIRE_LAYER CLOCK_CELL_VT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW
 export CTS_DELAY_BUFFER CTS_DELAY_LIMIT CTS_TAP_NEAREST CTS_SAMPLE_PINS CTS_GROWTH_WEIGHT GATE_OFFSET_LIMIT SRAM_LEAD SRAM_CORE_LEAD SRAM_PORT_LEAD ADC_LEAD ADC_CLOCK_BUFFERS SRAM_GATE_CELLS FORWARD_CANDIDATES FORWARD_BUFFERS ROUTE_THREADS FILL_CELLS VIEW_CORNERS
 
@@ -26,12 +26,12 @@ LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(F
 cts: $(BUILD_DIR)/8_cts.odb
 global_route: $(BUILD_DIR)/9_global_route.odb
 detail_route: $(BUILD_DIR)/10_detail_route.odb
-eco: $(BUILD_DIR)/11_eco.odb
+eco: $(BUILD_DIR)/11_1_eco.odb
 
 # stages after placement: as layout_stage, with the shared late scripts among the inputs
 define late_stage
 $(BUILD_DIR)/$(1).stamp: FORCE $(2)
-	$$(call stamp,$(FLOW_DIR)/$(3).tcl $(LATE_COMMON) $(2))
+	$$(call stamp,$(FLOW_DIR)/$(3).tcl $(LATE_COMMON) $(2) $(4))
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	@date +%s > $(BUILD_DIR)/$(1).start
@@ -45,7 +45,8 @@ $(eval $(call late_stage,8_cts,$(BUILD_DIR)/7_detail_place.odb,cts))
 $(eval $(call late_stage,9_global_route,$(BUILD_DIR)/8_cts.odb,global_route))
 $(eval $(call late_stage,10_detail_route,$(BUILD_DIR)/9_global_route.odb,detail_route))
 $(eval $(call late_stage,11_eco,$(BUILD_DIR)/10_detail_route.odb,eco))
-$(eval $(call late_stage,12_final,$(BUILD_DIR)/11_eco.odb,finish))
+$(eval $(call late_stage,11_1_eco,$(BUILD_DIR)/11_eco.odb,eco_repair,$(FLOW_DIR)/eco.tcl))
+$(eval $(call late_stage,12_final,$(BUILD_DIR)/11_1_eco.odb,finish))
 
 # final timing, one session per mode and corner, as sign-off reads it
 define final_report

@@ -29,8 +29,10 @@ puts [format "pdn: mesh pitch %.3f um across, %.3f um up" $mesh_x $mesh_y]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513
+# the pitches are sized for the cells' current density in this outline: M5 (97 tracks) for the
+# rails between its straps, M6 (76 tracks) for the M5 straps between its own
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.656 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 4.864 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_y -offset $mesh_margin
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_x -offset $mesh_margin
 

@@ -9,19 +9,25 @@ FUNC_SDC = constraints/copper_dfe_func.sdc
 CORE_PERIOD = 739.82
 SHIFT_SDC = constraints/copper_dfe_shift.sdc
 
-# floorplan
+# floorplan: release 2.0's outline, 211.14 x 105.57 um (387 rows), in um
 CLOCK_CELLS = u_clock_reset.*.u_cell u_clock_reset.*.u_first u_clock_reset.*.u_second
-CORE_UTILIZATION = 53
-FROZEN_DIE_HEIGHT = 116.64
+DIE_HEIGHT = 105.57
 MACRO_HALO = 2.0
 MACRO_CHANNEL = 14.0
 TAP_DISTANCE = 20
-WEST_PIN_SPAN = 40
-# release 1.1's pins, which release 1.2 keeps (scripts/pins_from_def.py)
-PIN_PLACEMENT = flow/pins_release_1.1.tcl
+# pins: offsets of the control pins and the ADC samples above the clk_core pin, the AXI span's
+# length, and the framer span's middle (a share of the die height) and length
+WEST_PIN_OFFSETS = 14.88 26.30
+NORTH_PIN_SPAN = 13.0
+EAST_PIN_SPAN = 0.75 20.0
+
+# utilization bound of the floorplan and targets checks, in percent of the core, derived in the
+# specification for this outline
+UTILIZATION_LIMIT = 72
+export UTILIZATION_LIMIT
 
 # global placement
-PLACE_DENSITY = 0.62
+PLACE_DENSITY = 0.72
 PLACE_SEED = 1
 
 # placement regions at the west edge, in um
@@ -39,7 +45,7 @@ SPARE_MIX = INVx2_ASAP7_75t_R 2 0 BUFx2_ASAP7_75t_R 2 0 NAND2x1_ASAP7_75t_R 1 0 
 	AND2x2_ASAP7_75t_R 1 0 OR2x2_ASAP7_75t_R 1 0 AOI21x1_ASAP7_75t_R 1 0 OAI21x1_ASAP7_75t_R 1 1 \
 	XOR2x1_ASAP7_75t_R 1 1 XNOR2x1_ASAP7_75t_R 1 1 AO22x1_ASAP7_75t_R 1 1 SDFHx1_ASAP7_75t_R 1 1
 SPARE_TIE = TIELOx1_ASAP7_75t_R
-SPARE_PITCH = 28
+SPARE_PITCH = 26
 SPARE_REACH = 18
 SPARE_DISTANCE_LIMIT = 20
 # keep-outs: margin around the ADC capture registers, and the box east of the clk_core pin

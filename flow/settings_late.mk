@@ -7,6 +7,10 @@ DONT_USE = DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*_ASAP7_75t_R
 SLVT_LIMIT = 32
 SETUP_MARGIN = 0
 HOLD_MARGIN = 8
+# setup slack, in ps, that the ECO stages' hold repair leaves on any path it pads, and the hold
+# margin of the second round on the routed database
+ECO_SETUP_GUARD = 4
+ECO_REPAIR_HOLD_MARGIN = 2
 LAYOUT_SHIFT_SDC = constraints/copper_dfe_shift_layout.sdc
 
 # clock tree

@@ -41,6 +41,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the places that a later cell can take: points on every fourth row, 2 um apart, so that the
+# reach holds for the cells that the tree, repair and hold fixing add after this stage. The taps
+# cut each row into pieces, so a piece's row is counted from its height.
+set sites {}
+foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] x0 y0 x1 y1
+    if {round(($y0 - $core_bottom) / 0.27) % 4} continue
+    for {set x [expr {$x0 + 1.0}]} {$x < $x1} {set x [expr {$x + 2.0}]} {
+        lappend sites [list site $x [expr {($y0 + $y1) / 2}]]
+    }
+}
+set targets [concat $logic $sites]
+puts "spares: [llength $logic] logic cells and [llength $sites] row sites to serve"
+
 # keep-outs: the ADC capture column and the clock root at the clk_core pin
 set adc_box {}
 foreach inst [$block getInsts] {
@@ -135,10 +149,10 @@ for {set y [expr {$core_bottom + $row_pitch / 2}]} {$y < $core_top} {set y [expr
 }
 set lattice_count [expr {[llength $clusters] - $channel_count}]
 
-# the distance of every logic cell to its nearest cluster, and clusters added at the farthest
-# cell until each is within reach
+# the distance of every logic cell and row site to its nearest cluster, and clusters added at
+# the farthest until each is within reach
 set nearest {}
-foreach cell $logic {
+foreach cell $targets {
     lassign $cell name x y
     set best Inf
     foreach cluster $clusters {
@@ -163,7 +177,7 @@ while 1 {
 
     # a cell in or beside a keep-out may find its nearest free place beyond the reach, though
     # within the bound
-    lassign [lindex $logic $worst_index] name x y
+    lassign [lindex $targets $worst_index] name x y
     set place [nearest_free $x $y [expr {int($env(SPARE_DISTANCE_LIMIT)) - 1}]]
     if {$place eq ""} {
         error "no free place for a cluster within $env(SPARE_DISTANCE_LIMIT) um of $name"
@@ -172,7 +186,7 @@ while 1 {
     lappend clusters [list $px $py added]
     incr added
     set updated {}
-    foreach cell $logic distance $nearest {
+    foreach cell $targets distance $nearest {
         lappend updated [expr {min($distance, hypot([lindex $cell 1] - $px, [lindex $cell 2] - $py))}]
     }
     set nearest $updated
@@ -187,7 +201,7 @@ set pruned 0
 while 1 {
     set served {}
     set spare_reach {}
-    foreach cell $logic {
+    foreach cell $targets {
         lassign $cell name x y
         set first Inf
         set second Inf
@@ -341,4 +355,29 @@ foreach cell $logic {
     }
 }
 puts [format "spares: after legalization the worst distance from a logic cell to its nearest cluster is %.1f um (%s)" $worst $worst_name]
+set worst_site 0.0
+set worst_place ""
+foreach site $sites {
+    lassign $site - x y
+    set best Inf
+    dict for {cluster points} $centres {
+        set sx 0.0
+        set sy 0.0
+        foreach {px py} $points {
+            set sx [expr {$sx + $px}]
+            set sy [expr {$sy + $py}]
+        }
+        set count [expr {[llength $points] / 2}]
+        set best [expr {min($best, hypot($x - $sx / $count, $y - $sy / $count))}]
+    }
+    if {$best > $worst_site} {
+        set worst_site $best
+        set worst_place [format "%.1f %.1f" $x $y]
+    }
+}
+puts [format "spares: after legalization the worst distance from a row site to its nearest cluster is %.1f um (at %s)" $worst_site $worst_place]
+# a place between the sampled points can lie up to 1.14 um farther from its cluster
+if {$worst_site > $env(SPARE_DISTANCE_LIMIT) - 1.14} {
+    error "a row site lies $worst_site um from its nearest cluster, so a later cell near it may exceed $env(SPARE_DISTANCE_LIMIT) um"
+}
 save_stage 6_1_spares

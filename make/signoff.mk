@@ -14,7 +14,8 @@ GRADE_PERIOD_1228 = 813.8
 grade_out = $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)$(GRADE_SUFFIX_$(1))
 
 SIGNOFF_OUT = $(call grade_out,1351)
-SIGNOFF_CHECKS = pins hold_buffers scan_shift scan_shift_gates loop_latency xprop gated_clocks
+SIGNOFF_CHECKS = pins final_floorplan hold_buffers scan_shift scan_shift_gates loop_latency xprop gated_clocks \
+	coef_netlist rtl_equivalence_1_4_1
 GRADE_CHECKS = views targets cross_ratio read_views failing_classes worst_paths power_breakdown drift_power
 
 # --record renews runs/signoff.csv, after a change that moves the main figures

@@ -79,6 +79,11 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 check outline_ratio [format %.4f $ratio] 2.00+-1% [expr {abs($ratio - 2.0) <= 0.02}]
+# the outline is the release's, fixed in the specification
+set die_height_um [setting DIE_HEIGHT]
+set die_ok [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die yMax] == round($die_height_um * $dbu)
+    && [$die xMax] == round(2 * $die_height_um * $dbu)}]
+check outline_die [um [$die dx]]x[um [$die dy]] [format %.3fx%.3f [expr {2 * $die_height_um}] $die_height_um] $die_ok
 
 set core_left [$core xMin]
 set core_right [$core xMax]
@@ -103,7 +108,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $used_area / $core_area}]
-check utilization_pct [format %.1f $utilization] 40-70 [expr {$utilization >= 40 && $utilization <= 70}]
+set limit [setting UTILIZATION_LIMIT]
+check utilization_pct [format %.1f $utilization] 40-$limit [expr {$utilization >= 40 && $utilization <= $limit}]
 
 # macros
 set expected_macros 9
@@ -152,8 +158,16 @@ foreach inst $macros {
 
     switch -glob $master {
         fakeram7_64x256 {
+            # each history SRAM faces its FIR engine: carrier 0's east from the north middle,
+            # carrier 1's west from the south east corner
             lappend history $inst
-            check macro_orient.$name $orient/pins_$side MY/pins_east [expr {$orient eq "MY" && $side eq "east"}]
+            if {[string match u_carrier1* $name]} {
+                set want {R0 west}
+            } else {
+                set want {MY east}
+            }
+            check macro_orient.$name $orient/pins_$side [join $want /pins_] \
+                [expr {$orient eq [lindex $want 0] && $side eq [lindex $want 1]}]
         }
         fakeram_256x64 {
             lappend search_buffers $inst

@@ -6,7 +6,7 @@ FINAL_NETLIST ?= $(BUILD_DIR)/final.v
 
 CHECK_ENV = BUILD_DIR=$(BUILD_DIR) PNR="$(PNR)" PNR_FLAGS="$(PNR_FLAGS)" SIM="$(SIM) $(SIM_FLAGS)"
 
-.PHONY: check_floorplan check_floorplan_bad scan_shift scan_shift_bad scan_shift_gates targets targets_bad \
+.PHONY: check_floorplan check_floorplan_bad final_floorplan final_floorplan_bad scan_shift scan_shift_bad scan_shift_gates targets targets_bad \
 	hold_buffers hold_buffers_bad pins pins_bad checks
 
 # floorplan, keep-outs, pins, layers and chains of the stitched placement
@@ -18,12 +18,31 @@ check_floorplan: $(BUILD_DIR)/6_1_spares.odb
 check_floorplan_bad: $(BUILD_DIR)/6_1_spares.odb
 	$(CHECK_ENV) tests/check_floorplan_bad.sh $(CHECK_DEF)
 
-# the final layout's signal pins are those of the released placement that the floorplan took
+# the same rules on the final layout, where the cells that the tree, repair and the ECO stages
+# added must also lie within reach of a spare cluster
+final_floorplan:
+	CHECK_DEF=$(FINAL_DEF) $(CHECK_ENV) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+		> $(BUILD_DIR)/final_floorplan.log 2>&1; status=$$?; \
+	grep -E '^(CHECK|NOTE)' $(BUILD_DIR)/final_floorplan.log | grep -Ev ' PASS$$'; \
+	grep -E '^CHECK spare_distance' $(BUILD_DIR)/final_floorplan.log; exit $$status
+
+final_floorplan_bad:
+	$(CHECK_ENV) tests/check_floorplan_bad.sh $(FINAL_DEF)
+
+# the final layout's signal pins are those that the floorplan placed, and the names, order,
+# directions and edges of its DEF's and LEF's pins are release 1.4's
+PIN_REFERENCE = ref/release_1.4/pins.txt
+PIN_LEF ?= $(BUILD_DIR)/views/$(TOP).lef
+
 pins:
-	python3 scripts/compare_pins.py placement $(PIN_PLACEMENT) $(FINAL_DEF)
+	@status=0; \
+	python3 scripts/compare_pins.py def $(BUILD_DIR)/2_floorplan.def $(FINAL_DEF) || status=1; \
+	python3 scripts/compare_pins.py sides_def $(PIN_REFERENCE) $(FINAL_DEF) || status=1; \
+	python3 scripts/compare_pins.py sides_lef $(PIN_REFERENCE) $(PIN_LEF) || status=1; \
+	exit $$status
 
 pins_bad:
-	tests/pins_bad.sh $(FINAL_DEF) $(PIN_PLACEMENT)
+	tests/pins_bad.sh $(FINAL_DEF) $(PIN_REFERENCE)
 
 # scan shift through every chain of the final netlist
 scan_shift:

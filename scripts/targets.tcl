@@ -15,7 +15,7 @@ set build [file normalize [setting BUILD_DIR $root/build]]
 set platform [setting PLATFORM_DIR $env(FLOW_HOME)/platforms/asap7]
 set macro_masters [setting MACROS {fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram_32x46}]
 set def_file [file normalize [setting TARGETS_DEF $build/final.def]]
-set spef_dir [file normalize [setting TARGETS_SPEF_DIR $build/signoff/copper_dfe/parasitics]]
+set spef_dir [file normalize [setting TARGETS_SPEF_DIR $build/signoff/copper_dfe_compact/parasitics]]
 set parasitics [setting TARGETS_PARASITICS spef]
 set modes [list func constraints/copper_dfe_func.sdc shift [setting TARGETS_SHIFT_SDC constraints/copper_dfe_shift_layout.sdc]]
 set corners {SS FF}
@@ -392,7 +392,12 @@ set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 check slvt_share_pct [format %.1f $share] 32 [expr {$cells > 0 && $share <= 32.0}]
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-check utilization_pct [format %.1f $utilization] 40-70 [expr {$utilization >= 40 && $utilization <= 70}]
+if {![info exists env(UTILIZATION_LIMIT)]} {
+    check utilization_pct [format %.1f $utilization] no_limit_set 0
+} else {
+    set limit $env(UTILIZATION_LIMIT)
+    check utilization_pct [format %.1f $utilization] 40-$limit [expr {$utilization >= 40 && $utilization <= $limit}]
+}
 
 # pilot loop latency, from its bench or its last log
 set loop_log [setting TARGETS_LOOP_LOG $build/loop_latency/run.log]

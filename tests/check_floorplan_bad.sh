@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tests/check_floorplan_bad.sh [DEF]
-# Breaks a copy of a stitched, placed DEF in six ways, and the chain lengths of the released layout in
+# Breaks a copy of a stitched, placed DEF in seven ways, and the chain lengths of the released layout in
 # one, and expects check_floorplan.tcl to fail on each.
 set -euo pipefail
 
@@ -20,7 +20,8 @@ trap 'rm -rf "$work"' EXIT
 
 # name, expected failing item, sed script on the DEF copy
 cases=(
-  "history_flipped|macro_orient.u_carrier1.u_history.u_macro|/- u_carrier1\.u_history\.u_macro /s/) FN ;/) N ;/"
+  "history_flipped|macro_orient.u_carrier1.u_history.u_macro|/- u_carrier1\.u_history\.u_macro /s/) N ;/) FN ;/"
+  "outline_grown|outline_die|s/^DIEAREA ( 0 0 ) ( [0-9]* [0-9]* ) ;/DIEAREA ( 0 0 ) ( 211680 105840 ) ;/"
   "pin_west|pin_side.frm_valid0|/^    - frm_valid0 + NET/,/\(PLACED\|FIXED\)/s/\(PLACED\|FIXED\) ( [0-9]* /\1 ( 42 /"
   "search_lifted|search_south_row.u_search.u_buffer1.u_macro|/- u_search\.u_buffer1\.u_macro /s/( \([0-9]*\) [0-9]* )/( \1 20576 )/"
   "spares_at_adc|spare_keepout.adc|/^    - spare_00_/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 5000 85000 )/"
