@@ -10,6 +10,8 @@ Rows DR-P1 to DR-P4 were found on the plan of release 1.2 (clock gating for powe
 Rows DR-S1 to DR-S4 were found on the plan of release 1.3 (a 1351.68 MHz speed grade) before it was written into the specification, and rows RV-S1 to RV-S7 by one reviewer with no part in the change, who read its written form (*Copper-DFE specification*, section Speed grades, with the ADC capture window and the closure plan) before the first layout with changes.
 Rows DR-M1 to DR-M6 were found on the plan of releases 1.4 (spare cells) and 1.4.1 (the coefficient read fix as a metal-only ECO) before it was written into the specification.
 Rows RV-M1 to RV-M6 were found by one reviewer with no part in the change, who read its written form (*Copper-DFE specification*, sections Spare cells and Engineering change: coefficient read fix, and the first-read paragraphs of *Copper-DFE ports and registers*) before the first layout with spares, and worked it on release 1.3's placement and netlist.
+Rows DR-C1 to DR-C5 were found on the plan of release 2.0 (the compact derivative) before it was written into the specification.
+Rows RV-C1 to RV-C8 were found by one reviewer with no part in the change, who read its written form (*Copper-DFE specification*, section Release 2.0: compact outline) with the flow scripts and macro views that implement it, and recomputed its figures. The reading came after the trial r22 had been taken through detailed routing to test the ECO stage, and before the release layout r23; the strap pitches, the spare sampling and the checks of RV-C1, RV-C2, RV-C4 and RV-C5 changed before r23.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +433,72 @@ Rows RV-M1 to RV-M6 were found by one reviewer with no part in the change, who r
      - ``ports`` is kept, and the count of changed masks also lists the nets whose wires changed and fails if a clock net is among them.
      - ``make eco_masks``: seven masks (M1 to M4, V1 to V3), no clock net (r20)
 
+   * - DR-C1
+     - The 387-row die leaves almost no room: release 1.4's final layout (8,735.5 um2 of cells, 6,408.5 um2 of SRAMs, about 97 um2 of taps) is 69.4% of the new 21,949 um2 core against the targets script's 70% bound, 125 um2 of slack where the last three layouts of one netlist differed by 168 um2. The cells need 61% of the rows after the halos (45.5% in release 1.4) and more than the placement density of 0.62 once the pin channels are kept empty; the plan's 56% was measured before halos and channels.
+     - high
+     - Utilization is stated as the checks measure it. A trial on 387 rows went through global route and hold repair first, and the die may grow by whole rows to 394 only on a run record. The specification derives the bound (72%) from the rows and the density (0.72) from the rows outside the pin channels.
+     - trial r22: no overflow, +1.2 ps at global route; r23: final utilization 69.5% against 72%, placement density 0.72, no overflow
+   * - DR-C2
+     - A locked goal of 22,280 to 22,300 um2 admits exactly one die, locked before any trial, so a trial that forced growth would leave no die that passes the goals check.
+     - high
+     - The locked goal is at most 23,100 um2, which covers 387 to 394 rows; the specification fixes the outline after the trial, and the floorplan check holds it.
+     - sign-off goals at both grades and the floorplan check's outline item: die 22,290 um2 at both grades in r23, and ``outline_die`` 211.14 x 105.57 um
+   * - DR-C3
+     - A new locked file breaks the lock check at every older commit, a configuration named ``copper_dfe`` at the head includes release 1.4's limits, whose goal of 27,200 to 27,220 um2 fails release 2.0's die, and including both files gives goals that no die meets.
+     - medium
+     - The configurations ``copper_dfe_compact`` and ``copper_dfe_compact_1228``, with their drift runs, include only the derivative's limits; release 1.4's file stays as an unused locked copy, and the README says that the lock check at an older commit finds the derivative's file missing.
+     - ``make signoff`` goals at both grades and the lock check in CI: goals held at both grades in r23; lock check passed in CI
+   * - DR-C4
+     - The requirements fix the outline from a starting utilization of 53%; the derivative's core holds that area at 64.8%, so "2:1 at 53%" in the README would be false for release 2.0.
+     - medium
+     - The specification records the change of that one rule for the derivative (65% of release 1.0's cell and macro area), that every target under the requirements' Targets heading holds, and that releases 1.0 to 1.4.1 keep 53%.
+     - README targets table and the specification's Release 2.0 section (text)
+   * - DR-C5
+     - A strap pitch sized for 22% more current, the die average, is sized for the wrong load: the cells' 22.4 mW moves into 31% less core beside the SRAMs (34% less in rows), while the SRAMs keep their area and power.
+     - low
+     - The M5 pitch is derived for 34% more current (4.656 um) and the M6 pitch for the M5 straps' segments (4.864 um); the straps over the SRAMs land as before.
+     - sign-off static IR drop at both grades: 1.80% and 1.80% (r23), within 3% but above release 1.4's 1.47%
+   * - RV-C1
+     - The spare stage sampled every fourth row piece in database order, but the taps cut the 387 rows into 996 pieces, so whole pieces (a channel's floor, a half of the die) could go unsampled; a hold cell at the floor of a search channel would lie 20.9 um from that channel's cluster with no sample to add one. A place between samples can also lie 1.14 um beyond the sampled worst, and the worst was only printed.
+     - medium
+     - A piece's row is counted from its height, so every piece of a sampled row is sampled, and the stage stops with an error if a sampled point is more than 18.86 um from its cluster after legalization.
+     - spare stage: 6,700 row sites, worst 17.9 um (r23 the same; 18.0 um on the final layout)
+   * - RV-C2
+     - The specification said that the floorplan check measures the reach on the final layout, but no target ran it there, so release 1.4's 21 cells at 20.8 to 25.5 um would have passed again.
+     - medium
+     - ``final_floorplan`` runs the floorplan check on the final DEF in ``make signoff``; its bad-input run moves every spare to one point and must fail.
+     - ``make final_floorplan`` and ``final_floorplan_bad``: 18.0 um on r23's final layout; on r23's final DEF the bad-input run fails ``spare_distance`` and the seven other broken copies
+   * - RV-C3
+     - The placement figures counted the pin channels' gross boxes (2,488 um2) with their halo edges, which hold no rows: global placement sees about 12,440 um2 of rows, the cells fill 62% of it, and a density of 0.72 leaves 10 points, not 7.
+     - low
+     - The figures are corrected; the setting stands.
+     - text
+   * - RV-C4
+     - The rails' drop depends on the M5 pitch alone, since M5 is vertical; at 4.86 um it is 1.34 x (4.86 / 5.4)^2 = 1.085 of release 1.4's, not within 8%, and 4.86 um is 101.25 M5 tracks.
+     - low
+     - M5 at 4.656 um (97 tracks) holds the rails at 1.00 of release 1.4's drop, and M6 at 4.864 um (76 tracks) holds the M5 straps' segments at 0.94.
+     - sign-off static IR drop at both grades: 1.80% and 1.80% (r23), within 3% but above release 1.4's 1.47%
+   * - RV-C5
+     - The locked goal bounds the die from above only, and the floorplan check judged only the 2:1 ratio, so a 380-row or an unrecorded 394-row die would pass.
+     - low
+     - The floorplan check holds the die at exactly 211.14 x 105.57 um; a growth must change that figure with its record.
+     - ``check_floorplan_bad``: a 388-row DIEAREA fails ``outline_die`` (seen)
+   * - RV-C6
+     - The plan changed the requirements' 53% rule on its own wording, with a growth clause beside it.
+     - medium
+     - The specification lists the departure as a change of the specification for release 2.0 alone, with the figure that it rests on, and the growth clause as part of the same change.
+     - text; README
+   * - RV-C7
+     - "The 2:1 core nearest to the target" is the smallest at or above it (386 rows give 21,836 um2, under 21,877); the die, not the core, is 2:1; 51.3% should read 51.4%; 996 is a count of row pieces, not a size.
+     - low
+     - Text corrected.
+     - text
+   * - RV-C8
+     - The specification's rule "every crossing is register to register with no logic between" is broken by the ``ack_q`` reset, which puts an AND gate of the baseband reset on the returned toggle from ``coef_seen`` (core).
+     - low
+     - The rule allows the capturing register's own synchronous reset gate, timed as a synchronous crossing.
+     - sign-off crossings and the cross-ratio report, path ``coef_seen`` to ``ack_q``: setup +438.0 ps at SS and hold +29.9 ps at FF in r23's cross-ratio report; crossings passed at both grades
+
 Recomputed for this plan and found to hold: the FIR's words per output (8, 9 and 10 at 57, 65 and 69 taps) and its share of the history port, the coefficient SRAM's use of 30 of 32 words, the ADC, framer and AXI budgets, the macro area of 6,408 um2 and the core of 212 x 106 um at 53%, pin escape on the macros' M4 edges, the 16-bit headroom through the halfbands and the FFT, the loop latency of 80 cycles at a 16-sample window, and reacquisition near 9 us.
 
 Checked for release 1.2 and found to hold: every gate enable holds its bank's synchronous and soft resets, the FIR's adoption term covers an idle engine, no register lost its own condition behind a wider gate, the macro gates take exactly release 1.1's ``ce`` decodes, the kit cell's model gives a gated register the old value at a shared edge, the 69 gates and their bit counts in the specification match the RTL, and the power estimate's arithmetic. A lockstep simulation of the two releases' RTL over 11 ms of random traffic with resets, outside the project, found no difference at the ports or in any gated bank, and it caught two enables with a reset term removed.
@@ -440,3 +508,6 @@ Not settled by the reading: the leakage that threshold swap adds, the static IR 
 
 Checked for releases 1.4 and 1.4.1 and found to hold: the macro positions and the two 14 um channels between search SRAMs, the data pin of each ``ack_q`` driven by the last hold cell alone and carrying ``coef_seen`` in true polarity, the scan order through both ``ack_q`` unchanged by the fix, setup slack of 395.2 and 416.4 ps at SS and hold slack of 35.0 and 34.5 ps at FF into the two ``ack_q`` in r18, the cycles of the first read (A+2 or unknown in release 1.4, A+1 at e11 in 1.4.1), tie fanouts of 15 and a cluster of 1.78 um2, and the SLVT share falling with the spares.
 Not settled by the reading: whether the sign-off timing check accepts a spare flip-flop whose clock is tied, whether the equivalence checks accept the unconnected spare registers, and whether the held-mask routing finds a path on M1 to M4 with every other net fixed; the runs of release 1.4 and 1.4.1 report each.
+
+Checked for release 2.0 and found to hold: the outline arithmetic (14,220 um2 at 65% is 21,877 um2, and 387 rows give the smallest core at or above it, in a 22,290 um2 die that is 82% of release 1.4's), the 394-row limit under the locked 23,100 um2, the nine macro positions and their snapping, every gap beside a macro at least 14 um or abutted, the track counts through the channels and along the history SRAMs' pin edges, the pin positions and counts on each edge, the mesh pitch, the SRAM leads of the settings, the spare lattice's covering radius and cluster count, the keep-outs, the equality of release 1.4.1's AND gate with a synchronous reset on ``coef_rst``, and the configuration names and limits files.
+Not settled by the reading: the order of the row pieces in the database, how the macro placer snaps x, and the routability of the north pins in line with M5 straps; r23 routed with no marker.

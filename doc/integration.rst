@@ -5,10 +5,26 @@ Copper-DFE integration notes
 Copper-DFE is delivered as one flat hardened block, ``copper_dfe``, in ASAP7, with nine SRAM macros inside it.
 It takes ADC samples on its west edge at 1228.8 MHz, or 1351.68 MHz in the faster speed grade, delivers two carrier lanes to the framer on its east edge, is configured through an AXI4-Lite slave on its north edge and is tested through scan ports on its south edge.
 The ports and registers are specified in *Copper-DFE ports and registers*, and the clocking, floorplan and power plan in *Copper-DFE specification*.
-Release 1.4 is release 1.3 with spare cells in the base layers, and release 1.4.1 is release 1.4 with the coefficient read fix made in metal alone.
-Both are one layout for both speed grades, in release 1.3's outline and with its pins.
-Their closing run r20 built release 1.4 from commit 10f0397 and passed the sign-off command at both grades, and release 1.4.1, made on that database at commit cc43af2, passed it at both grades as well (*Copper-DFE releases 1.4 and 1.4.1*).
-The figures below come from r20 unless they name another run.
+Release 2.0 is the compact derivative for the four-receiver terminal: release 1.4.1's function in a smaller outline, one layout for both speed grades.
+Its release run r23 built it from commit e7242bb (*Copper-DFE release 2.0*), and the figures below come from r23 unless they name another run.
+Releases 1.4 and 1.4.1 build from commit a8db29c, and their notes follow.
+
+Release 2.0
+===========
+
+Release 2.0 is a new hard macro, not a drop-in for release 1.4 or 1.4.1.
+Its ports are release 1.4's, with the same names, directions and order in the LEF and on the same edges, and its function in cycles is release 1.4.1's.
+What changes for the chip:
+
+* The outline is 211.14 x 105.57 um (22,290 um2), against 233.28 x 116.64 um (27,210 um2), so four blocks take about 19,700 um2 less. It is still twice as wide as it is tall, but it is sized from 65% of release 1.0's cell and macro area, not from the 53% that fixed the earlier releases' outline.
+* Every pin has a new position (see `Outline and pins`_): each edge's ports are placed in name order with bits ascending, on the same layers as before, and the LEF abstract, GDS and every other view are new.
+* A coefficient word read handshaken at e9, the earliest edge after the pin reset, answers at A+1, as in release 1.4.1; release 2.0 has the reset of ``ack_q`` in its RTL rather than in metal.
+* The supply pins are the M9 straps as before, at a pitch of 20.6 um across the smaller die; the M5 and M6 straps inside are denser (4.656 and 4.864 um). The block's own static IR drop is 1.80% of 0.7 V at 1351.68 MHz (12.6 mV), against 1.47% in release 1.4, so less of the 3% limit is left for the chip's grid (see `Power`_).
+* Timing and power at 1351.68 / 1228.8 MHz: setup +3.5 / +77.5 ps, hold +6.1 ps, power on the sustained workload 55.26 / 52.80 mW (r23).
+* Scan has the same 16 chains with release 1.3's lengths and a new order (``scan_chains.txt``); patterns must be made again. The 37 clusters of spare cells (592 cells with their ties) are listed in ``6_1_spares.tsv``.
+
+Releases 1.4 and 1.4.1 build from commit a8db29c with ``make signoff THREADS=8``, as run r21 built them.
+At that commit the lock check finds the derivative's limits file missing, because it was locked after that commit, and it fails there for that reason alone.
 
 Releases 1.4 and 1.4.1
 ======================
@@ -135,10 +151,10 @@ The target fails when a view does not read, a loaded net has no parasitics or an
 Outline and pins
 ================
 
-The outline is a rectangle twice as wide (east to west) as it is tall, fixed at RTL freeze: a die of 233.28 x 116.64 um (27,209.8 um2) and a core of 232.20 x 115.56 um.
-The floorplan sized it from the synthesized cell and macro area at 53% utilization, with the core height rounded up to whole 0.27 um rows and a 0.54 um margin on each side.
+The outline of release 2.0 is a rectangle twice as wide (east to west) as it is tall: a die of 211.14 x 105.57 um (22,290.0 um2) and a core of 210.06 x 104.49 um, 387 rows of 0.27 um with a 0.54 um margin on each side.
+Releases 1.0 to 1.4.1 have a die of 233.28 x 116.64 um.
 
-Pins are spread by the pin placer within one region per edge, at least two tracks apart, so their order within an edge follows the placement and not the bus order.
+Each edge's ports are placed in name order, bits ascending, on the tracks of the edge's layer and spread evenly over one span per edge, so the order along an edge follows the names.
 The spans below are those of the released layout, and the exact positions are in the LEF abstract.
 
 .. list-table::
@@ -151,27 +167,27 @@ The spans below are those of the released layout, and the exact positions are in
      - span (um)
      - layer
    * - west
-     - ``clk_core``, then ``scan_clk``, ``test_mode``, ``rst_n``, ``adc_sample0`` and ``adc_sample1``, south to north
+     - ``clk_core``, then ``rst_n``, ``scan_clk``, ``test_mode``, then ``adc_sample0`` and ``adc_sample1``, south to north
      - 24
-     - y = 58.33 to 86.46
+     - y = 52.76 to 80.94
      - M4
    * - north
-     - ``axi_aclk`` at the west end, then the AXI4-Lite ports interleaved
+     - the AXI4-Lite ports and ``axi_aclk`` in name order, west to east
      - 107
-     - x = 101.63 to 114.59
+     - x = 91.98 to 102.16
      - M5
    * - east
-     - ``frm_data1``, ``frm_valid1``, ``frm_valid0``, ``frm_clk``, ``frm_data0``, south to north
+     - ``frm_clk``, ``frm_data0``, ``frm_data1``, ``frm_valid0``, ``frm_valid1``, south to north
      - 67
-     - y = 77.82 to 97.88
+     - y = 69.66 to 88.67
      - M4
    * - south
-     - ``scan_en``, then ``scan_in`` and ``scan_out`` interleaved, and six ``scan_in`` bits at the east end
+     - ``scan_en``, ``scan_in``, ``scan_out``, west to east
      - 33
-     - x = 107.87 to 161.82
+     - x = 108.20 to 152.75
      - M5
 
-``clk_core`` is placed at the middle of the west edge (y = 58.33 um), beside the clock muxes and dividers inside it, and the ADC pins stand beside their capture registers.
+``clk_core`` is placed at the middle of the west edge (y = 52.76 um), beside the clock muxes and dividers inside it, and the ADC pins stand 26.3 um above it beside their capture registers, at release 1.4's offsets.
 
 Signals route on M2 to M7 inside the block (M1 only inside the cells), and the clock trees on M5 to M7, their trunks at double spacing.
 M8 and M9 carry only the power mesh, and no routing channel over the block is reserved for the chip.
@@ -180,8 +196,8 @@ Power
 =====
 
 The supply pins are the M9 straps of ``VDD`` and ``VSS``.
-They are 1.6 um wide, run north to south over the whole outline and come in one ``VDD`` and ``VSS`` pair per 21.6 um, 1.0 um apart.
-Under them an M8 mesh of the same pitch, straps on M5 and M6 and rails on M1 and M2 carry the current to the cells.
+They are 1.6 um wide, run north to south over the whole outline and come in one ``VDD`` and ``VSS`` pair per 20.6 um in release 2.0 (21.6 um in releases 1.0 to 1.4.1), 1.0 um apart.
+Under them an M8 mesh of about the same pitch, straps on M5 and M6 (4.656 and 4.864 um apart in release 2.0, 5.4 um before) and rails on M1 and M2 carry the current to the cells.
 The SRAM supply pins are on M4 and are reached from the M5 straps above them.
 M7 carries no straps, only the via stacks between M6 and M8.
 
@@ -189,9 +205,10 @@ The static IR drop limit is 3% of the supply per rail (18.9 mV at 0.63 V).
 The block is flat, so the whole limit belongs to it.
 A drop in the chip's grid up to the M9 pins adds to the drop inside the block and is not covered by this budget.
 Each SRAM is assumed to draw 3 mW, and the cells are taken at the activity of the sustained workload.
-In r13 (release 1.2) the block's own drop was 10.2 mV on the sustained workload, with ideal supplies on the M9 pin shapes (15.6 mV in release 1.1).
-The sign-off command reports it as 1.46% of the 0.7 V at which it runs the power analysis, and it is 1.63% of 0.63 V, so 8.7 mV of the 18.9 mV limit is left.
-When the block is placed in a chip, the two drops add: the chip's grid must hold its own drop up to the M9 straps within that remainder, or the chip must budget the whole path itself and count the block's 10.2 mV in it.
+In release 2.0 the block's own drop is 12.6 mV on the sustained workload at 1351.68 MHz, with ideal supplies on the M9 pin shapes (r23).
+The sign-off command reports it as 1.80% of the 0.7 V at which it runs the power analysis, and it is 2.0% of 0.63 V, so 6.3 mV of the 18.9 mV limit is left.
+In releases 1.2 to 1.4.1 the block's own drop was about 10.2 mV (1.46% to 1.47% of 0.7 V).
+When the block is placed in a chip, the two drops add: the chip's grid must hold its own drop up to the M9 straps within that remainder, or the chip must budget the whole path itself and count the block's drop in it.
 The SRAM figures in this drop are estimates, since their power is taken as the assumed 3 mW each.
 
 Clocks and modes
@@ -314,9 +331,9 @@ Not delivered or not verified
 * The SRAMs have no GDS. They stand in the block GDS as black boxes, and the chip must merge their layouts and run DRC and LVS on the merged GDS.
 * The SRAM views are typical only, so every timing, power and IR figure that touches an SRAM is an estimate.
 * Views are written for the slow and fast corners only, and the Liberty models cover only the functional mode.
-* The spare clusters put every logic cell within 20 um of a cluster on the spare stage's placement (18.2 um), but on the final layout 21 hold and repair cells placed later, at the pins of ``u_carrier1.u_coeffs`` and at the south edge near x = 201 um, lie 20.8 to 25.5 um from the nearest cluster.
+* In release 2.0 every cell of the final layout lies within 18.0 um of a spare cluster (r23). In releases 1.4 and 1.4.1, 21 hold and repair cells placed after the spare stage lie 20.8 to 25.5 um from the nearest cluster.
 * No run has placed the block in a chip. ``make read_views`` times the abstract only in a netlist that holds the block alone, with no load or driver at its ports, and there the abstract read output setup slack up to 19 ps better and output hold slack up to 16 ps worse than flat timing at SS.
-* The sign-off DRC deck ran on 58 of the die's 288 windows, and markers in the rules that stock blocks also break were not judged.
+* The sign-off DRC deck ran on 49 of the die's 242 windows in release 2.0 (58 of 288 in release 1.4), and markers in the rules that stock blocks also break were not judged.
 * The loop latency (80 cycles against 96) is measured in zero-delay simulation, which can be one divided-clock cycle shorter than silicon.
-* In releases 1.1 to 1.4, a coefficient read handshaken at the earliest edge after a power-up reset can answer one cycle late, or leave ``axi_arready`` unknown in four-state simulation, because two registers of the coefficient store have no reset (*Copper-DFE design review*, RV-1). Release 1.4.1 fixes it in metal.
-* The SRAM clocks lead their domains; in releases 1.4 and 1.4.1 ``clk_scan`` skew in shift is 75.9 ps at SS against the 80 ps limit.
+* In releases 1.1 to 1.4, a coefficient read handshaken at the earliest edge after a power-up reset can answer one cycle late, or leave ``axi_arready`` unknown in four-state simulation, because two registers of the coefficient store have no reset (*Copper-DFE design review*, RV-1). Release 1.4.1 fixes it in metal, and release 2.0 in its RTL.
+* The SRAM clocks lead their domains; ``clk_scan`` skew in shift is 60.5 ps at SS against the 80 ps limit in release 2.0 (75.9 ps in releases 1.4 and 1.4.1).

@@ -305,7 +305,8 @@ e11   earliest write edge B for handshakes at e9
 The registers hold their reset values, the active coefficients are 0, the loop is IDLE and the mixer uses ``IF_WORD``.
 ``STATUS.twiddle_ready`` rises about 260 ``axi_aclk`` cycles after e7, and again about 260 cycles after edge B' of a baseband soft reset, which reloads the table.
 
-A coefficient word read handshaken at e9 finds its carrier's coefficient control idle in release 1.4.1, so the word goes to the SRAM in the cycle before A and ``axi_rvalid`` rises at A+1 (e11), as for any later read.
+A coefficient word read handshaken at e9 finds its carrier's coefficient control idle in releases 1.4.1 and 2.0, so the word goes to the SRAM in the cycle before A and ``axi_rvalid`` rises at A+1 (e11), as for any later read.
+Release 1.4.1 makes the reset of ``ack_q`` in metal, and release 2.0 has it in the RTL.
 In releases 1.1 to 1.4, ``ack_q`` of each carrier has no reset, so after power-up ``coef_loading`` can read 1 with no load running, and the same read can raise ``axi_rvalid`` at A+2 (e13) or leave ``axi_arready`` unknown in a four-state simulation.
 The soft resets do not reach the coefficient control, and a coefficient read in the first cycle after the write response that ends a soft reset answers at A+1 in every release.
 

@@ -1354,6 +1354,7 @@ Engineering change: coefficient read fix
 Release 1.4.1 fixes the one functional fault carried since release 1.1, as a metal-only ECO on release 1.4's final database.
 Release 1.4's RTL and scripts stay as they are, so ``make`` still rebuilds its database exactly.
 The RTL change is the patch ``eco/coef_read_fix/rtl.patch``, which make applies to a copy of the sources under the build folder.
+This section describes release 1.4.1 as it builds from commit a8db29c; the head keeps the patch as ``ref/release_1.4.1/rtl.patch``, and release 2.0 has the fix in its RTL (`Release 2.0: compact outline`_).
 
 Fault and fix
 -------------
@@ -1705,3 +1706,24 @@ loop latency, worst window position                                96 cycles    
 =================================================================  ====================  ==================================  ==========================
 
 The loop latency is measured in simulation, where a crossing into a divided clock can take one divided-clock cycle less than in silicon (see `Verification`_), so the silicon figure is at most 82 cycles.
+
+Release 2.0 was measured by run r23 on its own layout, at 1351.68 MHz unless a row names both grades.
+
+=====================================================  ========================  ==============================  ====================
+figure                                                 limit                     value                           run
+=====================================================  ========================  ==============================  ====================
+cells at synthesis                                     55,000 planned            48,975                          r23
+die, 2:1 at 65% of release 1.0's area                  23,100 um2 locked         211.14 x 105.57 um, 22,290 um2  r23
+utilization, cells, taps and SRAMs over the core       72%                       69.5%                           r23, targets script
+worst setup slack, ``func``, SS, 1351.68 / 1228.8 MHz  0                         +3.5 / +77.5 ps                 r23
+worst hold slack, ``func`` and ``shift``, FF           0                         +6.1 ps                         r23
+insertion delay, core (SS)                             350 ps                    286.8 ps                        r23, targets script
+insertion delay, ``clk_bb`` and ``clk_out`` (SS)       420 ps                    375.0 and 357.8 ps              r23, targets script
+skew per domain (SS), and in ``shift``                 80 ps                     60.5, 50.4, 2.2 ps; 60.5 ps     r23, targets script
+history SRAM leads, carrier 0 and 1 (SS)               50 ps aim                 43.9 and 46.5 ps                r23, final reports
+SLVT share                                             32%                       8.2%                            r23, targets script
+static IR drop, VDD and VSS                            3%                        1.80%                           r23 (estimate)
+power on the workload, 1351.68 / 1228.8 MHz            60.1 / 57.2 mW (release)  55.26 / 52.80 mW                r23 (estimate)
+spare cells, worst distance on the final layout        20 um                     592 cells, 18.0 um              r23, floorplan check
+loop latency, worst window position                    96 cycles                 80 cycles                       r23
+=====================================================  ========================  ==============================  ====================

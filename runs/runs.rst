@@ -9,7 +9,9 @@ From run r14 on, timing is that of the 1351.68 MHz grade (core period 739.82 ps)
 
 The area column is the sign-off figure ``cell_area_um2``: the area of the
 standard cells, without the SRAMs and without filler and decap cells. For
-scale, the die is 27,210 um2 and the nine SRAMs take 6,408 um2 of it. Run
+scale, the die is 27,210 um2 up to release 1.4.1 and 22,290 um2 in release 2.0
+(from r22), and the nine SRAMs take 6,408 um2 of it. Row r22 gives the figures
+at global route, where the trial was judged. Run
 r01 stopped at detailed placement, before sign-off, so its figure is the
 placed standard cells and the SRAMs together (7,649 and 6,409 um2).
 
@@ -44,4 +46,7 @@ r20    10f0397   signoff (both)   +11.6 func    0            +8.0 shift    0    
 1.4    10f0397   signoff release  +11.6 func    0            +8.0 shift    0           0          8,736       release_1.4.rst
 1.4.1  cc43af2   ECO, release     +11.6 func    0            +8.0 shift    0           0          8,736       release_1.4.rst
 r21    937d43a   signoff (both)   +11.6 func    0            +8.0 shift    0           0          8,736       r20_closing_run.rst
+r22    e7242bb   trial, routed    +1.2 func     0            -0.4 shift    0           0          \-          r22_trial_387_rows.rst
+r23    e7242bb   signoff (both)   +3.5 func     0            +6.1 shift    0           0          8,762       r23_release_run.rst
+2.0    e7242bb   signoff release  +3.5 func     0            +6.1 shift    0           0          8,762       release_2.0.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
