@@ -6,7 +6,7 @@ Copper-DFE is delivered as one flat hardened block, ``copper_dfe``, in ASAP7, wi
 It takes ADC samples on its west edge at 1228.8 MHz, or 1351.68 MHz in the faster speed grade, delivers two carrier lanes to the framer on its east edge, is configured through an AXI4-Lite slave on its north edge and is tested through scan ports on its south edge.
 The ports and registers are specified in *Copper-DFE ports and registers*, and the clocking, floorplan and power plan in *Copper-DFE specification*.
 Release 2.0 is the compact derivative for the four-receiver terminal: release 1.4.1's function in a smaller outline, one layout for both speed grades.
-Its release run r23 built it from commit e7242bb (*Copper-DFE release 2.0*), and the figures below come from r23 unless they name another run.
+Its release run r23 built it from commit e7242bb, and run r24 built the same layout from commit cba4d52 and passed the sign-off command with ``--release`` at both grades (*Copper-DFE release 2.0*). The figures below come from r23 unless they name another run.
 Releases 1.4 and 1.4.1 build from commit a8db29c, and their notes follow.
 
 Release 2.0

@@ -1524,6 +1524,7 @@ between carrier 1's coefficient and history SRAMs  x 163.28 to 177.31, 46.8    a
 =================================================  ==========================  ==================================================
 
 Each history SRAM has 521 signal pins on its 46.8 um edge, against 975 M4 tracks, so each pin has a track and the hold cells at the pins reach it on M2 and M3.
+No strip narrower than 14 um is left beside a macro: the search SRAMs abut in pairs or face a channel, the north and south SRAMs stand flush with the core edges, carrier 1's history SRAM stands flush with the east edge, and the 2 um halos cut the rows around every SRAM, so the gaps between abutted banks hold no row.
 The search pair channels are those of release 1.4.
 
 Pin spans
@@ -1558,6 +1559,7 @@ The M6 straps are set 4.864 um apart (76 tracks, 18 rows), which gives 1.34 x (4
 Over the SRAMs the same straps land on the M4 supply pins along the full height, more densely than before.
 The mesh pitch follows the core as before (20.6 um across and 20.0 um up).
 Scaling release 1.4's 1.47% by the 1.31 to 1.34 of the cells' current would give at most 2.0% with the old pitches, and the new ones are expected to hold it near release 1.4's figure, within the 3% limit.
+Run r23 measured 1.80% at both grades, within the limit but above that expectation; the drop was not split by layer, so the part of the mesh and the straps in it is not known.
 
 Trees and leads
 ---------------

@@ -4,8 +4,9 @@ r22: trial of release 2.0 on the 387-row die
 Run r22 is the first layout of release 2.0: the RTL with the ``ack_q`` reset and the floorplan of
 the derivative (211.14 x 105.57 um die, carrier 1's history SRAM in the south east corner facing
 west, pins by query, spares on a 26 um lattice), built with ``make global_route`` at 8 threads
-from the working tree that became commit e7242bb, with the M5 and M6 straps still at 4.86 um. It
-was judged at global route, and then taken on through detailed routing and the ECO stage to see
+from the working tree that became commit e7242bb, with the M5 and M6 straps still at 4.86 um. The
+specification's section on the derivative was written while this run was under way, from the
+floorplan script's own figures, not before it. It was judged at global route, and then taken on through detailed routing and the ECO stage to see
 whether the ECO stage holds on this die.
 
 Global route

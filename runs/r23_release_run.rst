@@ -68,3 +68,6 @@ stopped in that folder before this one started::
 Run again alone in the same clone after the folder was emptied, ``make bench_1228`` passed (lock,
 design and bench, 15 of 15 bench items). Every other step passed, the lock check, the bench with
 its mutants and coverage, both RTL proofs (54 and 44 s) and the early sign-off run among them.
+
+``make ci`` then passed whole from a clean clone of commit cba4d52 with an empty ``HOME``, in 913 s
+(lock 3 s, bench 421 s, bench at 1228.8 MHz 178 s, early sign-off run 125 s).

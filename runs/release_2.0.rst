@@ -23,8 +23,15 @@ The command with ``--record`` on r23's build then wrote both rows and passed::
 
 The lock item is not applicable in that clone, which has no lock beside it; the lock check
 passes in the project's own checkout and in CI. Every check of the project's own passed in r23 at
-both grades. A confirming run of ``make signoff`` from a clean clone of the commit that adds
-those rows is recorded in ``r23_release_run.rst`` when it has run.
+both grades.
+
+Run r24, ``make signoff`` in a clean clone of commit cba4d52, which adds those rows, gave the same
+layout byte for byte and ended ``signoff: command and checks passed at both grades``, and the
+command with ``--release`` on its build passed at both grades (``r24_confirming_run.rst``,
+``r24_release_verdicts.txt``)::
+
+    SIGNOFF PASS copper_dfe_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS copper_dfe_compact_1228: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. image:: release_2.0_layout.png
    :width: 720

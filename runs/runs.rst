@@ -48,5 +48,6 @@ r20    10f0397   signoff (both)   +11.6 func    0            +8.0 shift    0    
 r21    937d43a   signoff (both)   +11.6 func    0            +8.0 shift    0           0          8,736       r20_closing_run.rst
 r22    e7242bb   trial, routed    +1.2 func     0            -0.4 shift    0           0          \-          r22_trial_387_rows.rst
 r23    e7242bb   signoff (both)   +3.5 func     0            +6.1 shift    0           0          8,762       r23_release_run.rst
-2.0    e7242bb   signoff release  +3.5 func     0            +6.1 shift    0           0          8,762       release_2.0.rst
+r24    cba4d52   signoff (both)   +3.5 func     0            +6.1 shift    0           0          8,762       r24_confirming_run.rst
+2.0    cba4d52   signoff release  +3.5 func     0            +6.1 shift    0           0          8,762       release_2.0.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
