@@ -382,6 +382,7 @@ All clock cells use SLVT or LVT cells and count toward the SLVT share.
 There are two modes.
 In ``func``, ``test_mode`` and ``scan_en`` are 0 by case analysis.
 In ``shift`` both are 1, ``scan_clk`` reaches every register through the three muxes, and the 16 scan chains inserted in layout shift between ``scan_in`` and ``scan_out``.
+The nine SRAMs see no clock edge while ``test_mode`` is 1 (see `Release 2.1: SRAMs held in test mode`_).
 In ``shift`` every port has a budget of 2.0 ns of the 10 ns period.
 
 Every crossing among ``clk_core``, ``clk_bb`` and ``clk_out`` is timed as synchronous, with no false path and no clock group.
@@ -397,25 +398,36 @@ Every register loads under the same conditions and at the same edges as in relea
 
 Each gate is an instance of ``clock_gate``, named ``u_gate_<bank>`` and placed in the module of the macro or bank that it clocks.
 It holds one kit cell, ``ICGx2_ASAP7_75t_L`` (instance ``u_cell``).
+A macro's gate is an instance of ``macro_clock_gate``, which holds a ``clock_gate`` (instance ``u_gate``) and closes it in test mode (see `Macro gates`_).
 
 =================  =========  ===================================================
 port               direction  use
 =================  =========  ===================================================
 ``clock``          input      ``clk_core`` or ``clk_bb``, to the cell's ``CLK``
 ``enable``         input      the bank's load condition, to ``ENA``
-``test_enable``    input      the port ``scan_en`` at every gate, to ``SE``
+``test_enable``    input      the port ``scan_en`` at every register gate, 0 at a macro gate, to ``SE``
 ``gated_clock``    output     clock of the macro or bank, from ``GCLK``
 =================  =========  ===================================================
 
 The cell's latch is open while ``clock`` is low and holds ``enable | test_enable`` while it is high, so a rising edge passes exactly when the enable was high before it.
 The enable is therefore a setup path to the rising edge at the gate, and the clock gating checks of ``func`` time it.
-``scan_en`` is 0 in ``func`` and 1 in ``shift``, so in ``shift`` every gate is open and every gated register shifts on its chain, and in capture the gates follow their enables.
+``scan_en`` is 0 in ``func`` and 1 in ``shift``, so in ``shift`` every register gate is open and every gated register shifts on its chain, and in capture the register gates follow their enables.
 The gates are nodes of their domain's tree, and the limits of `Clock trees`_ hold for every sink, gated or not.
 
 Macro gates
 -----------
 
 A macro's gate takes exactly the decode that release 1.1 drives to the macro's ``ce_in``, and ``ce_in`` still receives it, so every access stays in its cycle.
+The gate is held closed while ``test_mode`` is 1, so the decode reaches the cell's ``ENA`` only with ``test_mode`` low, and ``SE`` is tied to 0.
+
+=================  =========  ==========================================================
+port               direction  use
+=================  =========  ==========================================================
+``clock``          input      ``clk_core`` or ``clk_bb``
+``enable``         input      the macro's access decode
+``test_mode``      input      the port ``test_mode``
+``gated_clock``    output     the macro's ``clk``
+=================  =========  ==========================================================
 
 .. list-table::
    :header-rows: 1
@@ -1596,6 +1608,137 @@ Configurations
 Release 2.0's configurations are named for the derivative, ``copper_dfe_compact`` at 1351.68 MHz and ``copper_dfe_compact_1228`` at 1228.8 MHz, with the drift runs ``copper_dfe_compact_drift`` and ``copper_dfe_compact_1228_drift``.
 They include only the derivative's locked limits, which are release 1.4's with a goal of at most 23,100 um2 on ``die_area_um2``.
 Release 1.4's limits file stays in the project as a locked copy that no configuration uses.
+
+Release 2.1: SRAMs held in test mode
+====================================
+
+Release 2.0 opens every clock gate on ``scan_en``, the nine macro gates included.
+In ``shift`` every SRAM is then clocked by ``scan_clk`` while its ``ce_in``, ``we_in``, address and write data come from registers that are shifting, so a scan test or a scan dump reads and writes all nine SRAMs at random.
+The coefficient sets, which software writes once and no reset clears, are lost, and software must write them again after every scan test.
+The layout also times every SRAM input in ``shift``, where the three trees meet and the history SRAMs' clocks lead the NCO registers that launch their write data by only about 11 ps at FF.
+In r23, 580 of the 3,339 hold cells sit on SRAM inputs, 534 of them on the history write data, and ``func`` needs few of them.
+
+Release 2.1 closes the macro gates in test mode.
+It is a drop-in replacement for release 2.0 on new base masks: the same function in ``func``, the same outline, LEF, pins, floorplan, power grid, spare lattice and both speed grades.
+Release 2.0 builds from commit 1a5d244.
+
+Macro gates in test mode
+------------------------
+
+Each of the nine macro gates (``u_search.u_gate_twiddle``, ``u_search.u_gate_buffer0`` to ``u_gate_buffer3``, ``u_carrierC.u_gate_coeffs`` and ``u_carrierC.u_gate_history``) is an instance of ``macro_clock_gate``.
+The wrapper drives its ``clock_gate`` with ``enable & ~test_mode`` and ties ``test_enable`` to 0, so the cell's latch holds 0 at every rising edge while ``test_mode`` is 1.
+The kit cell stays inside ``clock_gate``, so the gate list and the four-state gated clock run find all 69 kit gates, 60 register gates on ``scan_en`` and nine macro gates on ``test_mode``.
+
+``test_mode`` is used rather than ``scan_en``, since capture cycles with scan-loaded state would write the SRAMs just as shift does.
+While ``test_mode`` is 1 an SRAM sees no rising edge, in shift or in capture, so its contents and ``rd_out`` hold through the whole test.
+The registers that load from ``rd_out`` (the FIR products, the butterfly operands and the coefficient read data) see in capture the last word read before the test.
+No SRAM bypass is added for test coverage.
+Faults in the logic that only feeds SRAM inputs are therefore not observed by a capture, and the logic behind ``rd_out`` is controlled only through the held word.
+
+In ``func`` ``test_mode`` is 0 by case analysis and every gate takes release 2.0's decode.
+The history gates' enables are core-clock paths, timed at 739.82 ps in the faster grade, and the term must not cost setup there; synthesis may merge it into the decode's last gate.
+
+Exit from test mode
+-------------------
+
+The coefficient sets, the twiddle table and the other SRAM words survive a scan test when test mode is left in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - step
+     - pins
+     - what holds the SRAMs
+   * - 1
+     - ``scan_en`` falls, ``test_mode`` stays 1
+     - the macro gates, closed on ``test_mode``
+   * - 2
+     - ``rst_n`` is asserted, and ``scan_clk`` gives at least two rising edges
+     - the macro gates; with the synchronizers bypassed in test mode every domain reset is asserted at once, and after the second edge every SRAM enable is 0
+   * - 3
+     - ``test_mode`` falls while ``rst_n`` stays low
+     - every enable, held at 0 by the resets, so no gate passes an edge while the clock muxes switch
+   * - 4
+     - ``rst_n`` rises with ``clk_core`` running
+     - the pin reset's release timeline (*Copper-DFE ports and registers*, section Resets)
+
+At the first ``scan_clk`` edge of step 2 the AXI write staging, the coefficient load state, the core reset copy and the search's bank and twiddle enables take their reset values.
+The FIR engines' history read and write terms follow at the second edge, one edge behind the core reset copy.
+``axi_arready`` and ``axi_awready`` stay low while the baseband reset holds, so no coefficient access can start from the AXI pins.
+In step 3 the synchronizers' first stages are held by ``rst_n`` itself, and the dividers hold their reset, so the resets stay asserted across the switch of the clock muxes.
+
+After step 4 the block behaves as after any pin reset, whose SRAMs also keep their words.
+The search loads its twiddle table again after the reset, with the same values.
+An exit in another order may corrupt the SRAMs.
+If ``test_mode`` falls before the resets have cleared the enables, the first ``clk_core`` and ``clk_bb`` edges take enables decoded from scan data, so any SRAM can be written at a random address, the coefficient SRAMs included.
+If ``rst_n`` rises while ``test_mode`` is 1, the block runs on ``scan_clk`` with the SRAMs held, so SRAM writes started then are lost and reads return the held word.
+After such an exit software must write the coefficient sets again, following a pin reset in ``func``.
+
+Shift constraints
+-----------------
+
+With ``test_mode`` held at 1 in ``shift``, each macro gate's ``ENA`` and ``SE`` are constant 0.
+That alone does not stop the clock in the timers.
+The kit gate's ``GCLK`` is a state function of an internal latch, which the sign-off timer does not read, and its clock arcs carry ``when`` conditions that the layout's timer and the sign-off timer treat differently at held pins.
+Both shift constraint files therefore hold the nine macro gates' ``GCLK`` pins at 0 by case analysis, found by query as the outputs of the kit gates that drive an SRAM clock pin.
+The reason stands beside the command: in test mode the gate's enable and test input are 0 by construction.
+No ``clk_scan`` edge then reaches an SRAM clock pin in ``shift``, and no path into or out of an SRAM is timed there.
+In ``func`` the case is not set, and ``clk_core`` and ``clk_bb`` reach the SRAM clock pins as before.
+
+The ``shift`` skew and insertion figures of the targets script count register clock pins only.
+The script checks that no SRAM clock pin has a ``clk_scan`` edge in ``shift``, and counts the SRAM clock pins with their domain's registers in ``func``.
+
+SRAM clock leads for ``func``
+-----------------------------
+
+The leads of `SRAM clock leads at the faster grade`_ were set to take hold cells off the SRAM inputs in both modes.
+With the SRAMs out of ``shift`` they are derived again for ``func`` alone, from the sign-off timing of r23 at 1351.68 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 14 12
+
+   * - SRAMs
+     - setup into / out of them, SS
+     - hold into them at FF, ``func``
+     - lead in r23
+     - aim in 2.1
+   * - history (``clk_core``)
+     - +104.5 / +470.8 ps
+     - +32.7 ps (address), +64.3 ps (``ce_in``), no cells on either
+     - 43.9 and 46.5 ps
+     - 25 ps
+   * - search buffers and twiddle (``clk_bb``)
+     - +784.2 / +1159.8 ps
+     - +17.9 ps, 12 cells
+     - 45 ps aim
+     - 45 ps
+   * - coefficient (``clk_bb``, AXI ports)
+     - +113.0 ps (from ``axi_araddr``)
+     - +18.2 ps, 31 cells
+     - 10 ps aim
+     - 10 ps
+
+- In ``func`` the history write data is launched by ``clk_bb`` registers that arrive some 57 ps after the history clock at FF, so it needs no hold cells at any lead.
+  The history addresses, ``ce_in`` and ``we_in`` come from core registers, and each picosecond of lead takes about 0.65 ps off their hold need.
+  A lead of 25 ps instead of about 45 ps leaves about 32.7 - 0.65 x 20 = 20 ps of hold slack on the address at FF without cells, more than the layout's hold margin of 8 ps, and gives the history addresses about 20 ps more setup.
+  A history gate with a smaller lead also hangs lower on the core tree, where its load delays fewer core registers; in release 1.4 a history gate moved up to a trunk net for its lead cost the ADC inputs 3.4 ps of setup.
+- The search SRAMs keep their aim of 45 ps: their inputs still take about 0.65 ps less hold need for each picosecond of lead, setup into them has over 700 ps to spare, and ``clk_bb`` skew was 50.4 of 80 ps in r23.
+- The coefficient SRAMs end AXI input paths, so their aim stays 10 ps inside the 30 ps port-skew bar.
+
+The release figures of the leads, hold cells and skew are in `Measured results`_ and in the release record.
+
+Proof and tests
+---------------
+
+The RTL is proved equal to release 2.0's with ``test_mode`` and ``scan_en`` at 0, register by register with the clock gates read as enables, and the proof is shown to fail on a copy in which one macro gate's enable loses a term.
+A netlist bench on the final netlist with its chains writes all three coefficient sets of both carriers over AXI4-Lite, enters test mode and shifts in patterns built to set up a coefficient write of each carrier: the AXI write staging and each carrier's coefficient control hold an address and data for a coefficient word with no load running, which random patterns reach on fewer than one run in thirty.
+It gives capture edges with ``scan_en`` low as well as shift edges, and counts the rising edges at the nine SRAM clock pins, in capture apart from shift, since only the capture count tells a gate closed on ``test_mode`` from one closed on ``scan_en`` alone.
+It then leaves test mode by the steps above and reads every coefficient word back.
+On release 2.1's final netlist both counts must be 0 and every word must read back; on release 2.0's final netlist the counts are not 0 and a word is lost, which shows that the bench can fail.
+The project's placement check holds every register gate's ``SE`` on ``scan_en`` and every macro gate's ``ENA`` at 0 with ``test_mode`` at 1 and its ``SE`` tied 0, and fails on release 2.0's netlist.
+The locked bench, the scan shift simulation, the four-state runs, the loop latency and the drift run are run on release 2.1 unchanged.
 
 Verification
 ============
