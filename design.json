@@ -8,6 +8,7 @@
     "rtl/test_mux.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/clock_gate.sv",
+    "rtl/macro_clock_gate.sv",
     "rtl/clock_reset.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x32.sv",

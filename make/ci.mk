@@ -5,10 +5,10 @@ SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = tb/pending
 CI_SOURCE_STEPS = signoff_lock bench bench_1228 model_check unit clock_gate loop_latency xprop \
-	coef_xprop coef_xprop_bad gated_clocks rtl_equivalence rtl_equivalence_1_4_1
+	coef_xprop coef_xprop_bad gated_clocks rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0
 CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
 CI_OWN_STEPS = model_check unit clock_gate loop_latency xprop coef_xprop coef_xprop_bad gated_clocks \
-	rtl_equivalence rtl_equivalence_1_4_1 place_checks check_floorplan equivalence
+	rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0 place_checks check_floorplan equivalence
 
 UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_TAPS = 57 65 69
@@ -218,11 +218,13 @@ GOLDEN_RTL_SOURCES = $(shell grep -v '^\#' $(GOLDEN_RTL_LIST))
 GOLDEN_RTL_DIR = $(BUILD_DIR)/release_1.1_coef_fix
 GOLDEN_RTL_FILES = $(patsubst ref/release_1.1/%,$(GOLDEN_RTL_DIR)/%,$(GOLDEN_RTL_SOURCES))
 GOLDEN_1_4_1_FILES = $(shell grep -v '^\#' ref/release_1.4.1/files.txt)
+GOLDEN_2_0_FILES = $(shell grep -v '^\#' ref/release_2.0/files.txt)
 RTL_EQUIVALENCE_THREADS = 3
 RTL_EQUIVALENCE_ENV = CANDIDATE_FILES="$(RTL_FILES)" SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" \
 	EQUIV_THREADS=$(RTL_EQUIVALENCE_THREADS)
 
-.PHONY: golden_rtl rtl_equivalence rtl_equivalence_bad rtl_equivalence_1_4_1 rtl_equivalence_1_4_1_bad
+.PHONY: golden_rtl rtl_equivalence rtl_equivalence_bad rtl_equivalence_1_4_1 rtl_equivalence_1_4_1_bad \
+	rtl_equivalence_2_0 rtl_equivalence_2_0_bad
 
 golden_rtl:
 	scripts/golden_rtl.sh
@@ -252,3 +254,12 @@ rtl_equivalence_1_4_1:
 rtl_equivalence_1_4_1_bad:
 	@$(RTL_EQUIVALENCE_ENV) GOLDEN_FILES="$(GOLDEN_1_4_1_FILES)" tests/rtl_equivalence_bad.sh \
 		$(BUILD_DIR)/rtl_equivalence_1_4_1_bad
+
+# release 2.0, whose macro gates open on scan_en; the proof holds test_mode and scan_en at 0
+rtl_equivalence_2_0:
+	@$(RTL_EQUIVALENCE_ENV) GOLDEN_FILES="$(GOLDEN_2_0_FILES)" tools/rtl_equivalence.sh \
+		$(BUILD_DIR)/rtl_equivalence_2_0
+
+rtl_equivalence_2_0_bad:
+	@$(RTL_EQUIVALENCE_ENV) GOLDEN_FILES="$(GOLDEN_2_0_FILES)" tests/rtl_equivalence_bad.sh \
+		$(BUILD_DIR)/rtl_equivalence_2_0_bad

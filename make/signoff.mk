@@ -1,7 +1,7 @@
 # the whole sign-off: the level rebuilt to GDS with its views, the sign-off command at each speed
 # grade, then the project's own checks of what the command does not measure
 
-# release 2.0's configurations, named for the compact derivative; each includes only its own locked limits
+# the compact derivative's configurations, which releases 2.0 and 2.1 share; each includes only its own locked limits
 SIGNOFF_NAME = copper_dfe_compact
 
 # speed grades: the layout is built at the first, and each grade has its own configuration, core
@@ -15,7 +15,7 @@ grade_out = $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)$(GRADE_SUFFIX_$(1))
 
 SIGNOFF_OUT = $(call grade_out,1351)
 SIGNOFF_CHECKS = pins final_floorplan hold_buffers scan_shift scan_shift_gates loop_latency xprop gated_clocks \
-	coef_netlist rtl_equivalence_1_4_1
+	coef_netlist rtl_equivalence_1_4_1 rtl_equivalence_2_0 place_checks
 GRADE_CHECKS = views targets cross_ratio read_views failing_classes worst_paths power_breakdown drift_power
 
 # --record renews runs/signoff.csv, after a change that moves the main figures

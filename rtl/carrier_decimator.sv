@@ -6,6 +6,7 @@ module carrier_decimator #(
   input  logic        core_rst,
   input  logic        bb_rst,
   input  logic        coef_rst,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        z_valid,
   input  logic [15:0] z_i,
@@ -53,10 +54,10 @@ module carrier_decimator #(
 
   // a write is decided from the toggle captured at the edge before it, so the gate takes
   // the macro's own enable, which a registered copy would see a cycle late
-  clock_gate u_gate_history (
+  macro_clock_gate u_gate_history (
     .clock       (clk_core),
     .enable      (history_ce),
-    .test_enable (scan_en),
+    .test_mode   (test_mode),
     .gated_clock (history_clock)
   );
 
@@ -103,10 +104,10 @@ module carrier_decimator #(
 
   // a free carrier's access comes from the AXI pins in its handshake cycle, so this
   // enable is an input path and must not be taken from a register
-  clock_gate u_gate_coeffs (
+  macro_clock_gate u_gate_coeffs (
     .clock       (clk_bb),
     .enable      (coef_ce),
-    .test_enable (scan_en),
+    .test_mode   (test_mode),
     .gated_clock (coef_clock)
   );
 

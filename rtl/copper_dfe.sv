@@ -212,6 +212,7 @@ module copper_dfe #(
   search u_search (
     .clk(clk_bb),
     .rst(bb_track_rst),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .start(search_start),
     .threshold(search_threshold),
@@ -266,6 +267,7 @@ module copper_dfe #(
     .core_rst(core_dp_rst),
     .bb_rst(bb_dp_rst),
     .coef_rst(sync_bb),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .z_valid(z_valid),
     .z_i(z_i),
@@ -294,6 +296,7 @@ module copper_dfe #(
     .core_rst(core_dp_rst),
     .bb_rst(bb_dp_rst),
     .coef_rst(sync_bb),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .z_valid(z_valid),
     .z_i(z_i),

@@ -1,6 +1,7 @@
 module search (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        start,
   input  logic [31:0] threshold,
@@ -231,10 +232,10 @@ module search (
 
   logic twiddle_clock;
 
-  clock_gate u_gate_twiddle (
+  macro_clock_gate u_gate_twiddle (
     .clock       (clk),
     .enable      (twiddle_ce),
-    .test_enable (scan_en),
+    .test_mode   (test_mode),
     .gated_clock (twiddle_clock)
   );
 
@@ -342,31 +343,31 @@ module search (
 
   logic [3:0] bank_clock;
 
-  clock_gate u_gate_buffer0 (
+  macro_clock_gate u_gate_buffer0 (
     .clock       (clk),
     .enable      (bank_ce[0]),
-    .test_enable (scan_en),
+    .test_mode   (test_mode),
     .gated_clock (bank_clock[0])
   );
 
-  clock_gate u_gate_buffer1 (
+  macro_clock_gate u_gate_buffer1 (
     .clock       (clk),
     .enable      (bank_ce[1]),
-    .test_enable (scan_en),
+    .test_mode   (test_mode),
     .gated_clock (bank_clock[1])
   );
 
-  clock_gate u_gate_buffer2 (
+  macro_clock_gate u_gate_buffer2 (
     .clock       (clk),
     .enable      (bank_ce[2]),
-    .test_enable (scan_en),
+    .test_mode   (test_mode),
     .gated_clock (bank_clock[2])
   );
 
-  clock_gate u_gate_buffer3 (
+  macro_clock_gate u_gate_buffer3 (
     .clock       (clk),
     .enable      (bank_ce[3]),
-    .test_enable (scan_en),
+    .test_mode   (test_mode),
     .gated_clock (bank_clock[3])
   );
 

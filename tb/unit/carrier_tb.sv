@@ -70,6 +70,7 @@ module carrier_tb;
     .core_rst         (core_rst),
     .bb_rst           (bb_rst),
     .coef_rst         (coef_rst),
+    .test_mode        (1'b0),
     .scan_en          (1'b0),
     .z_valid          (z_valid),
     .z_i              (z_i),

@@ -26,6 +26,7 @@ module search_tb;
   search dut (
     .clk           (clk),
     .rst           (rst),
+    .test_mode     (1'b0),
     .scan_en       (1'b0),
     .start         (start),
     .threshold     (threshold),
