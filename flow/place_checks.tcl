@@ -1,4 +1,5 @@
 source $env(FLOW_DIR)/setup.tcl
+source $env(FLOW_DIR)/late_procs.tcl
 
 set database $env(BUILD_DIR)/6_1_spares.odb
 if {[info exists env(PLACE_CHECKS_DB)]} {
@@ -366,6 +367,137 @@ foreach inst [$block getInsts] {
 }
 set verdict [expr {$unconnected || !$supply_pins ? "FAIL" : "PASS"}]
 report $verdict supply_pins "[llength [$block getInsts]] instances, $supply_pins supply pins, $unconnected not on their net"
+
+# clock gates of the kit, told apart by what their gated clock reaches
+set gates {}
+foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    set kind register
+    set sram ""
+    if {$inst eq "NULL"} {
+        set kind unknown
+    } elseif {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        foreach net [tree_nets [[$inst findITerm GCLK] getNet] 0] {
+            foreach iterm [$net getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk"} {
+                    set kind macro
+                    set sram [[$iterm getInst] getName]
+                }
+            }
+        }
+    }
+    dict set gates $name [list $cell $inst $kind $sram]
+}
+
+# logic values at SE and ENA with test_mode and scan_en held at each pair of values. The timer
+# reads them in a mode of its own, free of the case analysis that both SDCs set on these ports.
+set states {{0 0} {0 1} {1 0} {1 1}}
+set values {}
+set status [catch {
+    set_mode clock_gates
+    foreach state $states {
+        lassign $state test_mode scan_en
+        set_case_analysis $test_mode [get_ports test_mode]
+        set_case_analysis $scan_en [get_ports scan_en]
+        dict for {name entry} $gates {
+            foreach pin_name {SE ENA} {
+                set pin [get_pins -quiet -of_objects [lindex $entry 0] -filter "name == $pin_name"]
+                if {[llength $pin] == 1 && ![catch {sta::pin_sim_logic_value $pin} value]} {
+                    dict set values $name $pin_name $state $value
+                }
+            }
+        }
+    }
+} message]
+if {$status} {
+    report FAIL clock_gates "the timer could not hold test_mode and scan_en: [string map {\n { }} $message]"
+}
+
+proc gate_value {name pin state} {
+    if {[dict exists $::values $name $pin $state]} {
+        return [dict get $::values $name $pin $state]
+    }
+    return "unread"
+}
+
+# the fault, if any, in the path from the port scan_en to a pin, which may pass buffers and
+# inverters in pairs
+proc scan_enable_fault {iterm} {
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    set inverters 0
+    set cells {}
+    while {$net ne "NULL"} {
+        set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+        if {[llength $ports]} {
+            if {$ports ne "scan_en"} { return "SE on port [join $ports]" }
+            if {$inverters % 2} { return "SE inverted from scan_en through [join $cells]" }
+            return ""
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "SE net [$net getName] has no driver" }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master] || [$cell getName] in $cells || [$cell findITerm A] eq "NULL"} {
+            return "SE driven by [$cell getName] ($master)"
+        }
+        if {[string match INV* $master]} { incr inverters }
+        lappend cells [$cell getName]
+        set net [[$cell findITerm A] getNet]
+    }
+    return "SE unconnected"
+}
+
+# every register gate opens on scan_en; every macro gate has SE at 0, and ENA at 0 while test_mode
+# is 1 but free with both ports at 0
+set counts {macro 0 register 0 unknown 0}
+set failing 0
+dict for {name entry} $gates {
+    lassign $entry cell inst kind sram
+    dict incr counts $kind
+    set faults {}
+    if {$kind eq "unknown"} {
+        lappend faults "not in the database"
+    } elseif {$kind eq "register"} {
+        set fault [scan_enable_fault [$inst findITerm SE]]
+        if {$fault ne ""} { lappend faults $fault }
+        foreach state $states {
+            lassign $state test_mode scan_en
+            set value [gate_value $name SE $state]
+            if {$value ne $scan_en} {
+                lappend faults "SE $value at test_mode $test_mode, scan_en $scan_en"
+            }
+        }
+    } else {
+        foreach state $states {
+            lassign $state test_mode scan_en
+            set value [gate_value $name SE $state]
+            if {$value ne "0"} {
+                lappend faults "SE $value at test_mode $test_mode, scan_en $scan_en"
+            }
+            set value [gate_value $name ENA $state]
+            if {$test_mode && $value ne "0"} {
+                lappend faults "ENA $value at test_mode 1, scan_en $scan_en"
+            } elseif {!$test_mode && !$scan_en && $value ne "X"} {
+                lappend faults "ENA $value at test_mode 0, scan_en 0, where it must follow the access decode"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        report FAIL clock_gate.$name "$kind gate[expr {$sram eq "" ? "" : " of $sram"}]: [join $faults {; }]"
+        incr failing
+    } elseif {$kind eq "macro"} {
+        report PASS clock_gate.$name "macro gate of $sram, SE 0 at every value of test_mode and scan_en, ENA 0 with test_mode at 1"
+    }
+}
+
+# release 2.1's gates: the nine SRAM gates and 60 register gates
+set expected_gates {macro 9 register 60}
+set verdict [expr {$failing || $status || [dict get $counts macro] != [dict get $expected_gates macro]
+    || [dict get $counts register] != [dict get $expected_gates register] ? "FAIL" : "PASS"}]
+report $verdict clock_gates "[dict size $gates] kit gates,\
+    [dict get $counts macro] macro gates ([dict get $expected_gates macro] expected) and\
+    [dict get $counts register] register gates ([dict get $expected_gates register] expected), $failing failing"
 
 if {$failures} {
     puts "CHECKS FAIL $failures failed"

@@ -81,12 +81,17 @@ $clock_pin disconnect
 write_case unclocked_flop "endpoint.func [$flop getName]/D"
 $clock_pin connect $clock_net
 
-# the east coefficient memory pushed one micron past the core edge
-set coeffs [macro u_carrier1*u_coeffs*]
-lassign [$coeffs getLocation] x y
-move $coeffs [expr {$x + $dbu}] $y
-write_case macro_outside macro.[$coeffs getName]
-move $coeffs $x $y
+# the macro nearest the east core edge pushed one micron past it
+set core [$block getCoreArea]
+set eastmost ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {$eastmost eq "" || [[$inst getBBox] xMax] > [[$eastmost getBBox] xMax]} { set eastmost $inst }
+}
+lassign [$eastmost getLocation] x y
+move $eastmost [expr {$x + [$core xMax] - [[$eastmost getBBox] xMax] + $dbu}] $y
+write_case macro_outside macro.[$eastmost getName]
+move $eastmost $x $y
 
 # a search buffer moved onto its neighbour
 set west [macro u_search*u_buffer0*]
@@ -106,7 +111,7 @@ move $history $x $y
 # the database unit is the kit's grid, so a coarser grid puts the macros off it
 set grid [$tech getManufacturingGrid]
 $tech setManufacturingGrid 7
-write_case macro_off_grid macro.[$coeffs getName]
+write_case macro_off_grid macro.[[macro u_carrier1*u_coeffs*] getName]
 $tech setManufacturingGrid $grid
 
 # a fixed tap cell under a macro
@@ -142,6 +147,60 @@ set ground_net [$ground_pin getNet]
 $ground_pin connect $power_net
 write_case ground_pin_on_power supply_pin.[$swapped_cell getName]/VSS
 $ground_pin connect $ground_net
+
+# the kit gate in front of a macro's clock pin, and a gate whose clock reaches no macro
+proc macro_gate {macro} {
+    set driver [[[$macro findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "no clock gate drives [$macro getName]/clk"
+    }
+    $driver getInst
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set macro_clock 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set macro_clock 1 }
+    }
+    if {!$macro_clock} {
+        set register_gate $inst
+        break
+    }
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set test_mode [[$block findBTerm test_mode] getNet]
+
+# a macro gate opened on scan_en again, as in release 2.0
+set gate [macro_gate [macro u_search*u_twiddle*]]
+set pin [$gate findITerm SE]
+set net [$pin getNet]
+$pin connect $scan_enable
+write_case macro_gate_on_scan_en clock_gate.[$gate getName]
+$pin connect $net
+
+# a macro gate's enable taken from the decode at the SRAM's ce_in, without the test_mode term
+set sram [macro u_carrier0*u_history*]
+set gate [macro_gate $sram]
+set pin [$gate findITerm ENA]
+set net [$pin getNet]
+$pin connect [[$sram findITerm ce_in] getNet]
+write_case macro_gate_without_test_mode clock_gate.[$gate getName]
+$pin connect $net
+
+# a macro gate's enable on its own tied SE net, so the gate never opens
+set gate [macro_gate [macro u_carrier1*u_coeffs*]]
+set pin [$gate findITerm ENA]
+set net [$pin getNet]
+$pin connect [[$gate findITerm SE] getNet]
+write_case macro_gate_enable_tied clock_gate.[$gate getName]
+$pin connect $net
+
+# a register gate's SE on test_mode instead of scan_en
+set pin [$register_gate findITerm SE]
+set net [$pin getNet]
+$pin connect $test_mode
+write_case register_gate_on_test_mode clock_gate.[$register_gate getName]
+$pin connect $net
 
 # the ground net without its block pin
 foreach bterm [$ground_net getBTerms] {
