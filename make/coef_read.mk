@@ -3,7 +3,7 @@
 COEF_READ_DIR = $(BUILD_DIR)/coef_read
 COEF_READ_ENV = SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(COEF_READ_DIR)
 
-.PHONY: coef_xprop coef_xprop_bad coef_netlist coef_netlist_bad
+.PHONY: coef_xprop coef_xprop_bad coef_netlist coef_netlist_bad test_mode_srams test_mode_srams_bad
 
 # release 1.4's RTL, without the reset: release 1.4.1's copy with the patch taken out again.
 # The head RTL carries a comment inside the patch's context, so the patch does not reverse on it.
@@ -60,3 +60,16 @@ $(eval $(call coef_read_synth,head,$(DESIGN_JSON) $(RTL_FILES),$(RTL_FILES)))
 # chains, and the scan load groups get no bad input here; NETLIST and CHAINS are not read.
 coef_netlist_bad: $(COEF_READ_DIR)/release_1.4_synth.v $(COEF_READ_DIR)/head_synth.v
 	@SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) tests/coef_read_bad.sh netlist $^
+
+# coefficient words through scan patterns that set up a write of each carrier and the exit from
+# test mode, with the rising edges at the nine SRAM clock pins counted, on NETLIST and CHAINS
+TEST_MODE_SRAMS_DIR = $(BUILD_DIR)/test_mode_srams
+
+test_mode_srams:
+	@SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) scripts/test_mode_srams_sim.sh $(NETLIST) $(CHAINS) \
+		$(TEST_MODE_SRAMS_DIR)
+
+# the same bench on copies of NETLIST with the macro gates as release 2.0 had them, and closed on
+# scan_en alone, must fail
+test_mode_srams_bad:
+	@SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) tests/test_mode_srams_bad.sh $(NETLIST) $(CHAINS)
