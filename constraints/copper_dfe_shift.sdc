@@ -11,6 +11,14 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/copper_dfe_common.sdc
 
+# SRAMs held
+# In test mode a macro gate's enable and test input are 0 by construction, so no edge reaches an
+# SRAM. The timers do not see that from the held pins, since the gate's output comes from its
+# latch state, so the gates that clock the SRAMs are held at 0 on their outputs.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+set macro_gate_outputs [get_pins -of_objects [get_nets -of_objects $sram_clock_pins] -filter "direction == output"]
+set_case_analysis 0 $macro_gate_outputs
+
 source /opt/signoff/sdc.tcl
 
 # every port against the scan clock; rst_n is an ordinary input here, since the

@@ -28,13 +28,13 @@ CTS_TAP_NEAREST = 4
 CTS_SAMPLE_PINS = 128
 CTS_GROWTH_WEIGHT = 3
 GATE_OFFSET_LIMIT = 12
-# planned lead of an SRAM clock on its domain's register mean at the slow corner, in ps, derived in
-# the specification (Speed grades, SRAM clock leads at the faster grade): the search SRAMs on clk_bb
-# are bound by the skew limit, the history SRAMs on clk_core have setup to spare, and the coefficient
-# SRAMs end AXI input paths and keep within the port skew bar at both corners, less the tree's
-# overshoot of up to 16 ps
+# planned lead of an SRAM clock on its domain's register mean at the slow corner, in ps, derived for
+# func alone in the specification (Release 2.1, SRAM clock leads for func): the search SRAMs on
+# clk_bb are bound by the skew limit, the history SRAMs on clk_core need only keep their address
+# hold without cells, and the coefficient SRAMs end AXI input paths and keep within the port skew
+# bar at both corners, less the tree's overshoot of up to 16 ps
 SRAM_LEAD = 45
-SRAM_CORE_LEAD = 50
+SRAM_CORE_LEAD = 25
 SRAM_PORT_LEAD = 10
 # planned lead of the ADC capture registers' clock on the core register mean at the slow corner, in
 # ps, and the leaf buffer's sizes; the specification's ADC capture window derives it, and the port

@@ -143,8 +143,9 @@ if {[info exists env(TARGETS_MODE)]} {
     # the SDC's port loads came after the parasitics, which are read again so that they count
     load_parasitics
 
-    # sinks of each clock's trees, and the registers that the timer gives the clock; the SRAMs
-    # count for skew and insertion but not for the mean, as the port budgets take it
+    # sinks of each clock's trees, and the registers that the timer gives the clock. In func the
+    # SRAM clock pins count for skew and insertion but not for the mean, as the port budgets take
+    # it; in shift they must see no edge, and the figures count the register clock pins alone.
     set block [ord::get_db_block]
     set sinks_by_domain [tree_sinks]
     proc sinks {clock} {
@@ -211,10 +212,19 @@ if {[info exists env(TARGETS_MODE)]} {
         set unread {}
         set sram_times {}
         set on_trees {}
+        set held {}
+        set clocked {}
         foreach sink $found {
             lassign $sink pin kind behind
             set name [get_full_name $pin]
             set times [latency $pin]
+
+            # in shift the SRAMs are held by their gates, and count for no figure
+            if {$mode eq "shift" && $kind eq "sram"} {
+                lappend held $name
+                if {[llength $times]} { lappend clocked $name }
+                continue
+            }
             if {![llength $times]} {
                 lappend unread $name
                 continue
@@ -232,8 +242,17 @@ if {[info exists env(TARGETS_MODE)]} {
             incr registers
             if {$behind} { incr gated }
         }
-        set read [expr {[llength $found] - [llength $unread]}]
-        check clock_pins_read.$tag.$clock $read/[llength $found] all [expr {$read > 0 && ![llength $unread]}]
+        set counted [expr {[llength $found] - [llength $held]}]
+        set read [expr {$counted - [llength $unread]}]
+        check clock_pins_read.$tag.$clock $read/$counted all [expr {$read > 0 && ![llength $unread]}]
+        if {$mode eq "shift"} {
+            set srams [llength [lsearch -all -inline -exact [lmap sink $found {lindex $sink 1}] sram]]
+            check srams_held.$tag.$clock [expr {[llength $held] - [llength $clocked]}]/$srams all \
+                [expr {$srams > 0 && ![llength $clocked]}]
+            if {[llength $clocked]} {
+                puts "NOTE $tag $clock: clocked SRAMs [lrange $clocked 0 8]"
+            }
+        }
         if {[llength $unread]} {
             puts "NOTE $tag $clock: no rising edge at [lrange $unread 0 4]"
         }
