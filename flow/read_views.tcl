@@ -51,10 +51,50 @@ proc stray_endpoints {tag} {
             puts "READ   [string trim $line]"
         }
     }
-    if {[llength $stray]} {
-        puts "READ sdc $tag: [llength $stray] unconstrained endpoints that carry no clock, [lrange $stray 0 4] ..."
+
+    # in shift the SRAM clocks are held at 0, so the SRAM inputs and the registers that load from
+    # rd_out alone are left untimed on purpose; any other end stays stray
+    set sram_inputs 0
+    set sram_loads 0
+    set unheld {}
+    foreach name $stray {
+        set kind [held_end $name]
+        if {$kind eq "sram"} {
+            incr sram_inputs
+        } elseif {$kind eq "load"} {
+            incr sram_loads
+        } else {
+            lappend unheld $name
+        }
     }
-    return $stray
+    if {$sram_inputs || $sram_loads} {
+        puts "READ sdc $tag: $sram_inputs SRAM inputs and $sram_loads registers fed from SRAM outputs alone held by the case on the SRAM clocks"
+    }
+    if {[llength $unheld]} {
+        puts "READ sdc $tag: [llength $unheld] unconstrained endpoints that carry no clock, [lrange $unheld 0 4] ..."
+    }
+    return $unheld
+}
+
+# an SRAM whose clock pin the constraints hold at 0
+proc held_sram {inst} {
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { return 0 }
+    set clock [get_pins -quiet [$inst getName]/clk]
+    expr {[llength $clock] && [sta::pin_sim_logic_value $clock] eq "0"}
+}
+
+# sram: an input of a held SRAM; load: a pin whose every start is an output of a held SRAM
+proc held_end {name} {
+    set block [ord::get_db_block]
+    set end [get_pins -quiet $name]
+    if {![llength $end]} { return "" }
+    if {[held_sram [$block findInst [get_full_name [$end instance]]]]} { return sram }
+    set starts [get_fanin -to $end -startpoints_only -flat]
+    if {![llength $starts]} { return "" }
+    foreach start $starts {
+        if {[$start is_top_level_port] || ![held_sram [$block findInst [get_full_name [$start instance]]]]} { return "" }
+    }
+    return load
 }
 
 proc um {dbu} {

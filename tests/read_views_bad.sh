@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: tests/read_views_bad.sh VIEWS_DIR
-# Reads copies of the views in which one file is cut short, and expects each reading to fail.
+# Reads copies of the views in which one file is cut short, and one whose shift constraints leave a
+# register unclocked, and expects each reading to fail.
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -32,6 +33,22 @@ for case in "${top}_ss.spef bytes" "${top}_ff.spef lines" "${top}_func_ss.sdc li
     echo "caught: $file cut at $how: $(grep -m1 '^READ FAIL' "$copy.log")"
   fi
 done
+# a register clock held at 0 in shift, beside the SRAM clocks that the views hold there on purpose
+copy="$work/unclocked_register"
+mkdir -p "$copy"
+for view in "$views"/*; do
+  ln -s "$view" "$copy/"
+done
+rm "$copy/${top}_shift_ss.sdc"
+{ cat "$views/${top}_shift_ss.sdc"; echo 'set_case_analysis 0 [get_pins {u_clock_reset.core_reset_q$_DFF_P_/CLK}]'; } \
+  > "$copy/${top}_shift_ss.sdc"
+if (cd "$root" && scripts/read_views.sh "$copy" "$copy.log") > /dev/null 2>&1; then
+  echo "missed: a register unclocked in shift still reads" >&2
+  missed=$((missed + 1))
+else
+  echo "caught: a register unclocked in shift: $(grep -m1 'unconstrained endpoints that carry no clock' "$copy.log")"
+fi
+
 if [ "$missed" -ne 0 ]; then
   echo "read_views_bad: $missed cut views read" >&2
   exit 1
