@@ -5,10 +5,12 @@ SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = tb/pending
 CI_SOURCE_STEPS = signoff_lock bench bench_1228 model_check unit clock_gate loop_latency xprop \
-	coef_xprop coef_xprop_bad gated_clocks rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0
+	coef_xprop coef_xprop_bad gated_clocks rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0 \
+	test_mode_rtl test_mode_rtl_bad
 CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
 CI_OWN_STEPS = model_check unit clock_gate loop_latency xprop coef_xprop coef_xprop_bad gated_clocks \
-	rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0 place_checks check_floorplan equivalence
+	rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0 test_mode_rtl test_mode_rtl_bad place_checks check_floorplan \
+	equivalence
 
 UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_TAPS = 57 65 69

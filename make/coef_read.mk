@@ -3,7 +3,8 @@
 COEF_READ_DIR = $(BUILD_DIR)/coef_read
 COEF_READ_ENV = SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(COEF_READ_DIR)
 
-.PHONY: coef_xprop coef_xprop_bad coef_netlist coef_netlist_bad test_mode_srams test_mode_srams_bad
+.PHONY: coef_xprop coef_xprop_bad coef_netlist coef_netlist_bad test_mode_srams test_mode_srams_bad test_mode_rtl \
+	test_mode_rtl_bad
 
 # release 1.4's RTL, without the reset: release 1.4.1's copy with the patch taken out again.
 # The head RTL carries a comment inside the patch's context, so the patch does not reverse on it.
@@ -73,3 +74,22 @@ test_mode_srams:
 # scan_en alone, must fail
 test_mode_srams_bad:
 	@SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) tests/test_mode_srams_bad.sh $(NETLIST) $(CHAINS)
+
+# the extra bench's run through test mode on the RTL: the coefficient words written before it
+# read back after a write of each carrier made in test mode, and no SRAM clock rises there
+TEST_MODE_RTL_DIR = $(BUILD_DIR)/test_mode_rtl
+EXTRA_BENCH_FILES = tb/axi_lite_master.sv tb/framer_lane_checker.sv tb/forwarded_clock_checker.sv \
+	tb/copper_dfe_extra_tb.sv
+
+# the run needs its probes inside dut, so the edge counts must be in the log
+test_mode_rtl: $(UNIT_DIR)/cells.v
+	@SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(TEST_MODE_RTL_DIR) scripts/run_bench.sh test_mode_rtl '^BENCH PASS$$' \
+		$(BENCH_SOURCES) $(EXTRA_BENCH_FILES) --top copper_dfe_extra_tb +define+SRAM_PROBES +test=test_mode_coefficients
+	@grep -E '^test_mode_coefficients: ' $(TEST_MODE_RTL_DIR)/test_mode_rtl.log
+	@[ "$$(grep -Ec '^test_mode_coefficients: .* rising edges: test mode 0, exit 0$$' \
+		$(TEST_MODE_RTL_DIR)/test_mode_rtl.log)" -eq 9 ] || { echo "CHECK bench.test_mode_rtl no_edge_counts FAIL"; exit 1; }
+
+# the same run on release 2.0's RTL and on a copy whose macro gates ignore test_mode must fail
+test_mode_rtl_bad: $(UNIT_DIR)/cells.v
+	@SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) RTL_FILES="$(RTL_FILES)" GOLDEN_FILES="$(GOLDEN_2_0_FILES)" \
+		BENCH_MODELS="$(BENCH_MODELS) $(UNIT_DIR)/cells.v" BENCH_FILES="$(EXTRA_BENCH_FILES)" tests/test_mode_rtl_bad.sh

@@ -46,11 +46,12 @@ module = "search"
 text = ["default: begin"]
 reason = "the state register holds one of the five named codes from reset on, so no input leads to the three unused codes"
 
-# The main bench is locked for this release. This bench adds two runs that it lacks: coefficient
+# The main bench is locked for this release. This bench adds three runs that it lacks: coefficient
 # writes that interleave the two carriers' low and high halves, read back word by word and used
-# by the lanes, and func traffic with scan_clk running while test_mode is 0.
+# by the lanes, func traffic with scan_clk running while test_mode is 0, and coefficient words
+# kept through test mode while a coefficient write is made there.
 [[extra_bench]]
 top = "copper_dfe_extra_tb"
 files = ["tb/axi_lite_master.sv", "tb/framer_lane_checker.sv", "tb/forwarded_clock_checker.sv",
          "tb/copper_dfe_extra_tb.sv"]
-plusargs = ["+test=coef_interleave", "+test=scan_clk_func"]
+plusargs = ["+test=coef_interleave", "+test=scan_clk_func", "+test=test_mode_coefficients"]

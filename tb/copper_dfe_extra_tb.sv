@@ -547,6 +547,190 @@ module copper_dfe_extra_tb;
     end
   endtask
 
+  // coefficient words through test mode
+  // the sets of both carriers are written, test mode is entered with scan_en low and the block
+  // runs on scan_clk, a write of each carrier is made at the AXI pins, and test mode is left in
+  // order. The writes reach the coefficient SRAM pins, but their macro gates stay closed.
+  localparam string SRAM_NAMES [9] = '{"u_search.u_twiddle", "u_search.u_buffer0", "u_search.u_buffer1",
+                                       "u_search.u_buffer2", "u_search.u_buffer3", "u_carrier0.u_coeffs",
+                                       "u_carrier1.u_coeffs", "u_carrier0.u_history", "u_carrier1.u_history"};
+  localparam int CHANGED_WORD [2] = '{5, 22};
+
+  // the probes reach inside dut, which sign-off does not allow its benches to do, so they are
+  // built only where SRAM_PROBES is defined; without them the run checks the words alone
+`ifdef SRAM_PROBES
+  localparam bit SRAM_PROBED = 1;
+  wire [8:0] sram_clock = {dut.u_carrier1.u_history.clk, dut.u_carrier0.u_history.clk, dut.u_carrier1.u_coeffs.clk,
+                           dut.u_carrier0.u_coeffs.clk, dut.u_search.u_buffer3.clk, dut.u_search.u_buffer2.clk,
+                           dut.u_search.u_buffer1.clk, dut.u_search.u_buffer0.clk, dut.u_search.u_twiddle.clk};
+  wire [8:0] sram_enable = {dut.u_carrier1.u_history.u_macro.ce_in, dut.u_carrier0.u_history.u_macro.ce_in,
+                            dut.u_carrier1.u_coeffs.u_macro.ce_in, dut.u_carrier0.u_coeffs.u_macro.ce_in,
+                            dut.u_search.u_buffer3.u_macro.ce_in, dut.u_search.u_buffer2.u_macro.ce_in,
+                            dut.u_search.u_buffer1.u_macro.ce_in, dut.u_search.u_buffer0.u_macro.ce_in,
+                            dut.u_search.u_twiddle.u_macro.ce_in};
+  wire [1:0] coefficient_write = {dut.u_carrier1.u_coeffs.u_macro.ce_in === 1'b1
+                                  && dut.u_carrier1.u_coeffs.u_macro.we_in === 1'b1,
+                                  dut.u_carrier0.u_coeffs.u_macro.ce_in === 1'b1
+                                  && dut.u_carrier0.u_coeffs.u_macro.we_in === 1'b1};
+`else
+  localparam bit SRAM_PROBED = 0;
+  wire [8:0] sram_clock = '0;
+  wire [8:0] sram_enable = '0;
+  wire [1:0] coefficient_write = '0;
+`endif
+
+  // sram clock edges with test_mode high, and from its fall until rst_n rises
+  bit exit_window = 0;
+  int test_mode_edges [9];
+  int exit_edges [9];
+
+  for (genvar sram = 0; sram < 9; sram++) begin : g_sram_edges
+    always @(posedge sram_clock[sram]) begin
+      if (test_mode !== 1'b0) test_mode_edges[sram]++;
+      else if (exit_window) exit_edges[sram]++;
+    end
+  end
+
+  // coefficient writes at the SRAM pins in test mode
+  int test_mode_writes [2];
+
+  always @(negedge axi_aclk) begin
+    if (test_mode === 1'b1) begin
+      if (coefficient_write[0]) test_mode_writes[0]++;
+      if (coefficient_write[1]) test_mode_writes[1]++;
+    end
+  end
+
+  // forwarded clock rises from the last scan_clk edge until rst_n rises
+  bit watch_forwarded = 0;
+  int forwarded_rises [2];
+
+  always @(posedge axi_aclk) if (watch_forwarded) forwarded_rises[0]++;
+  always @(posedge frm_clk) if (watch_forwarded) forwarded_rises[1]++;
+
+  always @(posedge rst_n) begin
+    exit_window = 0;
+    watch_forwarded = 0;
+  end
+
+  task automatic count_lost(input string label, output int lost);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0] low_response;
+    logic [1:0] high_response;
+    bit aborted;
+
+    lost = 0;
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      for (int w = 0; w < 32; w++) begin
+        u_master.read(coefficient_address(carrier, w, 0), low, low_response, aborted);
+        u_master.read(coefficient_address(carrier, w, 1), high, high_response, aborted);
+        if (low_response !== 2'b00 || high_response !== 2'b00 || low !== memory_words[carrier][w][31:0]
+            || high !== 32'(memory_words[carrier][w][45:32])) begin
+          lost++;
+          if (lost <= 8) begin
+            $display("test_mode_coefficients: %s: carrier %0d word %0d reads %h_%h, written %h_%h", label, carrier, w,
+                     high[13:0], low, memory_words[carrier][w][45:32], memory_words[carrier][w][31:0]);
+          end
+        end
+      end
+    end
+    $display("test_mode_coefficients: %s: %0d of 64 words lost", label, lost);
+  endtask
+
+  task automatic test_test_mode_coefficients();
+    logic [4:0] busy;
+    logic [45:0] word;
+    int lost;
+    int total;
+
+    release_pin_reset();
+    for (int w = 0; w < 32; w++) begin
+      for (int carrier = 0; carrier < 2; carrier++) begin
+        memory_words[carrier][w] = 46'(64'h9E37_79B9_7F4A_7C15 * longint'(32 * carrier + w + 1));
+        write_register(coefficient_address(carrier, w, 0), memory_words[carrier][w][31:0]);
+        write_register(coefficient_address(carrier, w, 1), 32'(memory_words[carrier][w][45:32]));
+      end
+    end
+    count_lost("before test mode", lost);
+    if (lost != 0) fail($sformatf("%0d words lost before test mode", lost));
+
+    // entry with the block quiet, then test_mode with scan_clk low; scan_en stays low
+    wait_load_done("entry");
+    u_master.idle(2);
+    @(negedge axi_aclk);
+    busy = {axi_awvalid, axi_wvalid, axi_arvalid, axi_bvalid, axi_rvalid};
+    if (busy !== 5'b0) fail($sformatf("AXI channels %b open at the entry", busy));
+    @(negedge clk_core);
+    if (scan_clk !== 1'b0) fail("scan_clk high at the entry");
+    u_clocks.enable = 0;
+    test_mode = 1'b1;
+    scan_running = 1;
+
+    // a write of each carrier, on scan_clk
+    u_master.idle(4);
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      word = ~memory_words[carrier][CHANGED_WORD[carrier]];
+      write_register(coefficient_address(carrier, CHANGED_WORD[carrier], 0), word[31:0]);
+      write_register(coefficient_address(carrier, CHANGED_WORD[carrier], 1), 32'(word[45:32]));
+    end
+    u_master.idle(4);
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      if (SRAM_PROBED && test_mode_writes[carrier] == 0) begin
+        fail($sformatf("no write at carrier %0d's coefficient SRAM pins in test mode", carrier));
+      end
+    end
+
+    // exit: rst_n with exactly four scan_clk edges, scan_clk low, test_mode, then rst_n. The reset
+    // is asserted while an SRAM enable is high, so that it has an access to clear.
+    if (SRAM_PROBED) begin
+      for (int cycle = 0; cycle < 64 && sram_enable === 9'b0; cycle++) @(negedge scan_clk);
+      if (sram_enable === 9'b0) fail("no SRAM enable high in test mode before the exit");
+    end
+    rst_n = 1'b0;
+    repeat (2) @(posedge scan_clk);
+    @(negedge scan_clk);
+    for (int sram = 0; sram < 9; sram++) begin
+      if (sram_enable[sram] !== 1'b0) fail($sformatf("%s enable %b after the exit's second scan_clk edge",
+                                                     SRAM_NAMES[sram], sram_enable[sram]));
+    end
+    repeat (2) @(posedge scan_clk);
+    scan_running = 0;
+    @(negedge scan_clk);
+    watch_forwarded = 1;
+
+    // test_mode falls inside a clk_core high phase, so the core mux passes a rising edge at once
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    exit_window = 1;
+    test_mode = 1'b0;
+    release_pin_reset();
+    if (forwarded_rises[0] != 0 || forwarded_rises[1] != 0) begin
+      fail($sformatf("axi_aclk and frm_clk rose %0d and %0d times from the last scan_clk edge to the release",
+                     forwarded_rises[0], forwarded_rises[1]));
+    end
+
+    // every word as written before test mode
+    count_lost("after test mode", lost);
+    if (lost != 0) fail($sformatf("%0d words lost through test mode", lost));
+    if (!SRAM_PROBED) begin
+      $display("test_mode_coefficients: SRAM pins not probed, since SRAM_PROBES is not defined");
+      return;
+    end
+    total = 0;
+    for (int sram = 0; sram < 9; sram++) begin
+      $display("test_mode_coefficients: %s rising edges: test mode %0d, exit %0d", SRAM_NAMES[sram],
+               test_mode_edges[sram], exit_edges[sram]);
+      total += test_mode_edges[sram];
+    end
+    $display("test_mode_coefficients: writes at the coefficient SRAM pins in test mode: %0d and %0d",
+             test_mode_writes[0], test_mode_writes[1]);
+    if (total != 0) fail($sformatf("%0d rising edges at the SRAM clocks in test mode", total));
+    total = 0;
+    for (int sram = 0; sram < 9; sram++) total += exit_edges[sram];
+    if (total != 0) fail($sformatf("%0d rising edges at the SRAM clocks between test_mode and rst_n", total));
+  endtask
+
   task automatic finish_run();
     int total;
     total = errors + u_master.errors + u_lane0.errors + u_lane1.errors + u_clocks.errors;
@@ -566,6 +750,7 @@ module copper_dfe_extra_tb;
     case (test_name)
       "coef_interleave": test_coef_interleave();
       "scan_clk_func": test_scan_clk_func();
+      "test_mode_coefficients": test_test_mode_coefficients();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (40) @(negedge clk_core);

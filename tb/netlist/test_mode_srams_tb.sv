@@ -97,6 +97,13 @@ module test_mode_srams_tb;
     always @(posedge sram_clock[sram]) sram_edges[phase][sram]++;
   end
 
+  // rises of the forwarded clocks while test_mode falls, an unknown edge included
+  bit watch_forwarded = 0;
+  int forwarded_rises [2];
+
+  always @(posedge axi_aclk) if (watch_forwarded) forwarded_rises[0]++;
+  always @(posedge frm_clk) if (watch_forwarded) forwarded_rises[1]++;
+
   int errors = 0;
   int passed = 0;
   int failed = 0;
@@ -265,6 +272,7 @@ module test_mode_srams_tb;
     int lost;
     int inverted;
     int quiet;
+    logic [4:0] busy;
     int count [5];
     string enabled;
 
@@ -322,10 +330,16 @@ module test_mode_srams_tb;
     for (int sram = 0; sram < 9; sram++) quiet += sram_edges[FUNC][sram] == 0;
     check("func_edges", $sformatf("%0d_of_9_clock_pins_with_edges", 9 - quiet), "all", quiet == 0);
 
-    // test mode, entered while scan_clk is low
+    // entry with the block quiet, then test_mode with scan_clk low, then scan_en
+    axi_read(12'h008, status, ok);
+    @(negedge axi_aclk);
+    busy = {axi_awvalid, axi_wvalid, axi_arvalid, axi_bvalid, axi_rvalid};
+    check("entry_quiet", $sformatf("coef_loading_%b,%0d_channels_open", status[3], $countones(busy)), "0",
+          ok && status[3] === 1'b0 && busy === 5'b0);
     @(negedge clk_core);
     phase = SHIFT;
     test_mode = 1'b1;
+    #(SCAN_HALF);
     scan_en = 1'b1;
     #(SCAN_HALF);
 
@@ -375,13 +389,28 @@ module test_mode_srams_tb;
     #(SCAN_HALF);
     rst_n = 1'b0;
     repeat (2) scan_pulse();
-    #(SCAN_HALF);
     enabled = "";
+    quiet = 0;
     for (int sram = 0; sram < 9; sram++) begin
       if (sram_enable[sram] !== 1'b0) enabled = {enabled, " ", SRAM_NAMES[sram]};
+      quiet += sram_enable[sram] === 1'b0;
     end
-    $display("test_mode_srams: SRAM enables not 0 after the exit's scan_clk edges:%s", enabled == "" ? " none" : enabled);
+    $display("test_mode_srams: SRAM enables not 0 after the exit's second scan_clk edge:%s",
+             enabled == "" ? " none" : enabled);
+    check("exit_enables", $sformatf("%0d_of_9_not_0", 9 - quiet), "0", quiet == 9);
+    repeat (2) scan_pulse();
+
+    // no forwarded clock rise from the last scan_clk edge to the first clk_core edge after test_mode
+    // falls; test_mode falls inside a clk_core high phase, so the core mux passes a rising edge at once
+    watch_forwarded = 1;
+    @(posedge clk_core);
+    #(CORE_HALF / 2);
     test_mode = 1'b0;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    watch_forwarded = 0;
+    check("exit_forwarded_clocks", $sformatf("axi_aclk_%0d,frm_clk_%0d", forwarded_rises[0], forwarded_rises[1]),
+          "0", forwarded_rises[0] == 0 && forwarded_rises[1] == 0);
     repeat (8) @(negedge clk_core);
     phase = AFTER;
     rst_n = 1'b1;
