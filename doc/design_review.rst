@@ -511,3 +511,76 @@ Not settled by the reading: whether the sign-off timing check accepts a spare fl
 
 Checked for release 2.0 and found to hold: the outline arithmetic (14,220 um2 at 65% is 21,877 um2, and 387 rows give the smallest core at or above it, in a 22,290 um2 die that is 82% of release 1.4's), the 394-row limit under the locked 23,100 um2, the nine macro positions and their snapping, every gap beside a macro at least 14 um or abutted, the track counts through the channels and along the history SRAMs' pin edges, the pin positions and counts on each edge, the mesh pitch, the SRAM leads of the settings, the spare lattice's covering radius and cluster count, the keep-outs, the equality of release 1.4.1's AND gate with a synchronous reset on ``coef_rst``, and the configuration names and limits files.
 Not settled by the reading: the order of the row pieces in the database, how the macro placer snaps x, and the routability of the north pins in line with M5 straps; r23 routed with no marker.
+
+Release 2.1
+-----------
+
+Rows DR-S1 to DR-S3 of this table were found on the plan of release 2.1 (the SRAMs held in test mode) before it was written into the specification; release 1.3's rows of the same names stand in the table above.
+Rows RV-T1 to RV-T8 were found by one reviewer with no part in the change, who read its written form (*Copper-DFE specification*, section Release 2.1: SRAMs held in test mode) against release 2.0's RTL, constraints, flow scripts, the kit gate's Liberty and release 2.0's sign-off reports, before the trial; each fix went into the specification before the trial was judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-S1
+     - Holding ``test_mode`` at 1 need not stop ``clk_scan`` at the SRAMs in the timers. The kit gate's output is a state function of its latch, which the sign-off timer does not read, and its clock arcs carry ``when`` conditions that the two timers treat differently at held pins, so all 972 SRAM inputs could keep their shift hold checks in one timer and lose them in the other.
+     - high
+     - Both shift constraint files hold the nine macro gates' ``GCLK`` pins at 0 by case analysis, found by query from the SRAM clock pins, with the reason beside it.
+     - trial r25: the case on exactly the nine ``GCLK`` pins, no ``clk_scan`` at the SRAM clock pins in ``shift`` in either timer on the synthesized netlist and the placed database, ``clk_core`` and ``clk_bb`` at them in ``func``, early run passing in both modes; SRAM hold cells in the release layout
+   * - DR-S2
+     - The netlist bench could not fail on release 2.0. A random shift edge writes a coefficient SRAM only when the AXI write staging holds a coefficient word with no load running, some 2^-18 per edge and carrier, so about 97% of runs would read every word back on 2.0, and with no capture cycle a gate closed on ``scan_en`` alone would pass too.
+     - medium
+     - The bench loads patterns that set up a coefficient write of each carrier, gives capture as well as shift edges, and counts edges at the nine SRAM clock pins by phase.
+     - ``make test_mode_srams``: fails on release 2.0's final netlist of r24 (29,790 shift and 22 capture edges, 4 of 64 words lost), passes on release 2.1's; its bad input closes the gates on ``scan_en`` alone and fails on the capture count
+   * - DR-S3
+     - A macro-gate wrapper holding its own kit cell breaks the four-state gated clock run, whose gate list stops on a kit gate outside ``clock_gate``.
+     - low
+     - ``macro_clock_gate`` holds a ``clock_gate`` instance, with the term in front of ``enable`` and ``test_enable`` tied 0.
+     - ``make gated_clocks``: 69 gates at 51 sites, pass
+   * - RV-T1
+     - With the SRAM clocks held, the ``shift`` SDC views leave 971 SRAM inputs and 288 registers fed from ``rd_out`` alone without a clock, and the reading of the views fails them as unconstrained, so ``make signoff`` would fail while the sign-off command passes.
+     - high
+     - The reading of the views counts those ends as held by the case and fails on any other end that carries no clock; the integration notes say that they are untimed in ``shift`` on purpose.
+     - ``make read_views``: 971 and 288 held, pass
+   * - RV-T2
+     - Nothing ordered the entry to test mode. ``test_mode`` is untimed, so if it rises while a coefficient write is under way the gate's enable falls inside the latch's setup window as the clock mux switches, and a short pulse with ``we_in`` high can corrupt a word that the release promises to keep.
+     - medium
+     - The specification and *Copper-DFE ports and registers* give the entry order: the block quiet, then ``test_mode`` with ``scan_clk`` low, then ``scan_en``.
+     - ``make test_mode_srams`` enters in that order
+   * - RV-T3
+     - *Copper-DFE ports and registers* called ``test_mode`` and ``scan_en`` static, and the integration notes said that every gate opens on ``scan_en``, although the pin order now decides what survives a test.
+     - medium
+     - A Test mode section in *Copper-DFE ports and registers* with the entry and exit orders and what is kept; a release 2.1 section in the integration notes.
+     - documents
+   * - RV-T4
+     - No RTL bench raises ``test_mode``, and the proof holds it at 0, so a mutant that drops the ``~test_mode`` term survives every RTL check.
+     - medium
+     - A run of the extra RTL bench writes the sets, enters test mode, makes a coefficient write of each carrier, leaves test mode and reads every word back.
+     - ``make test_mode_rtl``: passes on the RTL, fails on release 2.0's RTL and on the mutant
+   * - RV-T5
+     - After only two ``scan_clk`` edges the dividers, which are on no chain, need not be in reset: ``div2`` clears at the third edge and ``div4`` at the fourth, so ``axi_aclk`` and ``frm_clk`` could rise when the clock muxes switch.
+     - low
+     - Step 2 of the exit gives at least four ``scan_clk`` edges and leaves ``scan_clk`` low while ``test_mode`` falls.
+     - ``make test_mode_srams`` checks that neither forwarded clock rises as ``test_mode`` falls
+   * - RV-T6
+     - The targets script's check that no SRAM clock pin takes ``clk_scan`` reads the timer, whose clocks follow the case itself, so on release 2.0's netlist with release 2.1's constraints it passes.
+     - low
+     - Stated in the specification; the netlist bench and the placement check show the gates closed. The script's bad input opens the gates and removes the case.
+     - ``make targets_bad``, ``make place_checks``
+   * - RV-T7
+     - The lead table gave over 700 ps of setup into the search SRAMs; the twiddle SRAM has 411.3 ps.
+     - low
+     - Corrected; the aim of 45 ps stands.
+     - specification
+   * - RV-T8
+     - The exit text had the history write term clear at the second edge; the core reset gates it at the first, and only the read term waits for the second.
+     - low
+     - Corrected.
+     - specification
+
+Checked for release 2.1 and found to hold: every SRAM enable is 0 after two ``scan_clk`` edges with ``rst_n`` low in test mode and stays 0 while ``test_mode`` falls, the enable registers have D equal to Q there so a runt edge changes nothing, ``ENA = 0 & x`` has no hazard, the query finds nine ``GCLK`` pins on release 2.0's layout, release 2.0's layout with the new shift constraints passes the sign-off command's early, timing and crossings checks, the enable setup slack at the history and coefficient gates (109.5 to 142.5 ps at SS) leaves room for the new term, and the hold figures behind the 25 ps history lead (20 ps left on the address at FF).

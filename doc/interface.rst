@@ -18,8 +18,8 @@ port                   dir  width  clock           edge   budget
 ``clk_core``           in   1      is the clock    west   1228.8 MHz
 ``rst_n``              in   1      asynchronous    west
 ``scan_clk``           in   1      is the clock    west   100 MHz, shift only
-``test_mode``          in   1      static          west   0 in func, 1 in shift
-``scan_en``            in   1      static          south  0 in func, 1 in shift
+``test_mode``          in   1      static          west   0 in func, 1 in test (see `Test mode`_)
+``scan_en``            in   1      static          south  0 in func, 1 in shift (see `Test mode`_)
 ``scan_in[15:0]``      in   16     ``scan_clk``    south  2.0 ns in shift
 ``scan_out[15:0]``     out  16     ``scan_clk``    south  2.0 ns in shift
 ``adc_sample0[9:0]``   in   10     ``clk_core``    west   input 530 ps max, 0 min
@@ -345,6 +345,30 @@ A dump that these samples complete is compared like any other, so it can be the 
 From that edge on, the search and the loop receive no samples while the bit is 1.
 The loop then makes no dump and cannot lose lock, it stays in its state with its word and window count, and ``PILOT_POWER`` keeps its value.
 After B' the loop resumes with the first sample that reaches it.
+
+Test mode
+=========
+
+While ``test_mode`` is 1 the three clocks carry ``scan_clk``, the resets follow ``rst_n`` directly, and ``scan_en`` selects shift (1) or capture (0).
+The nine SRAMs see no clock edge in shift or in capture, so the coefficient sets, the twiddle table and the other SRAM words, and each SRAM's read output, keep their values through the whole test.
+Registers that load from an SRAM's read output take the last word read before the test.
+Release 2.0 clocked the SRAMs in test mode, and a scan test there could overwrite any word.
+
+Test mode is entered in this order:
+
+1. No AXI4-Lite transfer is open and ``STATUS.coef_loading`` reads 0, or ``rst_n`` has been low for at least nine ``clk_core`` edges.
+2. ``test_mode`` rises while ``scan_clk`` is low.
+3. ``scan_en`` rises.
+
+It is left in this order:
+
+1. ``scan_en`` falls.
+2. ``rst_n`` is asserted, and ``scan_clk`` gives at least four rising edges and then stays low.
+3. ``test_mode`` falls while ``rst_n`` is low and ``scan_clk`` is low.
+4. ``rst_n`` rises with ``clk_core`` running, and the release follows `Pin reset`_.
+
+After this exit every coefficient word reads back as it was written before the test, and ``axi_aclk`` and ``frm_clk`` do not rise while ``test_mode`` falls.
+In any other order an SRAM can be written at a random address, the coefficient SRAMs included, and the coefficient sets must be written again after a pin reset in func.
 
 Colliding requests
 ==================

@@ -1638,6 +1638,18 @@ Faults in the logic that only feeds SRAM inputs are therefore not observed by a 
 In ``func`` ``test_mode`` is 0 by case analysis and every gate takes release 2.0's decode.
 The history gates' enables are core-clock paths, timed at 739.82 ps in the faster grade, and the term must not cost setup there; synthesis may merge it into the decode's last gate.
 
+Entry to test mode
+------------------
+
+``test_mode`` is untimed, so it must not change while an SRAM access is under way: the gate's enable would fall inside the latch's setup window while the clock muxes switch, and the gate could pass a short pulse with ``we_in`` high.
+Test mode is therefore entered in this order.
+
+1. The block is quiet: either no AXI4-Lite transfer is open and ``STATUS.coef_loading`` reads 0, or ``rst_n`` has been low for at least nine ``clk_core`` edges.
+2. ``test_mode`` rises, with ``scan_clk`` low.
+3. ``scan_en`` rises.
+
+A search or a FIR history access may still be running at step 2 without a pin reset, and their SRAMs' words may then be lost, but the coefficient SRAMs are idle.
+
 Exit from test mode
 -------------------
 
@@ -1654,19 +1666,21 @@ The coefficient sets, the twiddle table and the other SRAM words survive a scan 
      - ``scan_en`` falls, ``test_mode`` stays 1
      - the macro gates, closed on ``test_mode``
    * - 2
-     - ``rst_n`` is asserted, and ``scan_clk`` gives at least two rising edges
+     - ``rst_n`` is asserted, and ``scan_clk`` gives at least four rising edges, then stays low
      - the macro gates; with the synchronizers bypassed in test mode every domain reset is asserted at once, and after the second edge every SRAM enable is 0
    * - 3
-     - ``test_mode`` falls while ``rst_n`` stays low
+     - ``test_mode`` falls while ``rst_n`` stays low and ``scan_clk`` is low
      - every enable, held at 0 by the resets, so no gate passes an edge while the clock muxes switch
    * - 4
      - ``rst_n`` rises with ``clk_core`` running
      - the pin reset's release timeline (*Copper-DFE ports and registers*, section Resets)
 
-At the first ``scan_clk`` edge of step 2 the AXI write staging, the coefficient load state, the core reset copy and the search's bank and twiddle enables take their reset values.
-The FIR engines' history read and write terms follow at the second edge, one edge behind the core reset copy.
+At the first ``scan_clk`` edge of step 2 the AXI write staging, the coefficient load state, the core reset copy and the search's bank and twiddle enables take their reset values, and the FIR engines' history write term falls, since the core reset gates it.
+Their history read term follows at the second edge, one edge behind the core reset copy.
 ``axi_arready`` and ``axi_awready`` stay low while the baseband reset holds, so no coefficient access can start from the AXI pins.
-In step 3 the synchronizers' first stages are held by ``rst_n`` itself, and the dividers hold their reset, so the resets stay asserted across the switch of the clock muxes.
+The divider registers are on no chain and divide ``scan_clk`` during the test; ``div2`` takes its reset at the third edge and ``div4`` at the fourth, since it moves only where ``div2`` is 0.
+After four edges, with ``scan_clk`` low, the divided clocks are low on both sides of the muxes, so ``axi_aclk`` and ``frm_clk`` do not rise when ``test_mode`` falls.
+In step 3 both stages of each synchronizer are held by ``rst_n`` itself and the dividers by their reset, so the resets stay asserted across the switch of the clock muxes.
 
 After step 4 the block behaves as after any pin reset, whose SRAMs also keep their words.
 The search loads its twiddle table again after the reset, with the same values.
@@ -1688,6 +1702,14 @@ In ``func`` the case is not set, and ``clk_core`` and ``clk_bb`` reach the SRAM 
 
 The ``shift`` skew and insertion figures of the targets script count register clock pins only.
 The script checks that no SRAM clock pin has a ``clk_scan`` edge in ``shift``, and counts the SRAM clock pins with their domain's registers in ``func``.
+Its check reads the timer, whose clocks follow the case itself, so it shows the constraints and not the design; the netlist bench and the placement check below show that the gates are closed.
+
+In the sign-off command's ``shift`` reports of r23 (release 2.0) ``clk_scan`` reaches 10,596 register clock pins, 3,471 of them behind register gates whose ``SE`` is held at 1, and the nine SRAM clock pins; only the 37 spare flip-flops, whose clocks are tied, are unclocked.
+The layout's timer clocks the same pins with ``scan_en`` held or free, although release 2.0's layout constraints said that it passed no edge through a gate with ``SE`` held.
+The layout's shift constraints still leave ``scan_en`` free and hold the scan flops' ``SE``, which adds the paths from ``scan_en`` to the gates' test inputs to those that sign-off times.
+
+With the SRAM clocks held, the ``shift`` SDC views leave 971 SRAM inputs and 288 registers untimed that load only from ``rd_out`` (``q_hold`` of each FIR engine and ``twiddle_even`` of the search).
+The reading of the views counts them as held by the case, names every other end that carries no clock, and fails on any such end.
 
 SRAM clock leads for ``func``
 -----------------------------
@@ -1710,7 +1732,7 @@ With the SRAMs out of ``shift`` they are derived again for ``func`` alone, from 
      - 43.9 and 46.5 ps
      - 25 ps
    * - search buffers and twiddle (``clk_bb``)
-     - +784.2 / +1159.8 ps
+     - +784.2 (buffers), +411.3 (twiddle) / +1159.8 ps
      - +17.9 ps, 12 cells
      - 45 ps aim
      - 45 ps
@@ -1724,7 +1746,7 @@ With the SRAMs out of ``shift`` they are derived again for ``func`` alone, from 
   The history addresses, ``ce_in`` and ``we_in`` come from core registers, and each picosecond of lead takes about 0.65 ps off their hold need.
   A lead of 25 ps instead of about 45 ps leaves about 32.7 - 0.65 x 20 = 20 ps of hold slack on the address at FF without cells, more than the layout's hold margin of 8 ps, and gives the history addresses about 20 ps more setup.
   A history gate with a smaller lead also hangs lower on the core tree, where its load delays fewer core registers; in release 1.4 a history gate moved up to a trunk net for its lead cost the ADC inputs 3.4 ps of setup.
-- The search SRAMs keep their aim of 45 ps: their inputs still take about 0.65 ps less hold need for each picosecond of lead, setup into them has over 700 ps to spare, and ``clk_bb`` skew was 50.4 of 80 ps in r23.
+- The search SRAMs keep their aim of 45 ps: their inputs still take about 0.65 ps less hold need for each picosecond of lead, setup into them has over 400 ps to spare, and ``clk_bb`` skew was 50.4 of 80 ps in r23.
 - The coefficient SRAMs end AXI input paths, so their aim stays 10 ps inside the 30 ps port-skew bar.
 
 The release figures of the leads, hold cells and skew are in `Measured results`_ and in the release record.
@@ -1732,10 +1754,11 @@ The release figures of the leads, hold cells and skew are in `Measured results`_
 Proof and tests
 ---------------
 
-The RTL is proved equal to release 2.0's with ``test_mode`` and ``scan_en`` at 0, register by register with the clock gates read as enables, and the proof is shown to fail on a copy in which one macro gate's enable loses a term.
+The RTL is proved equal to release 2.0's with ``test_mode`` and ``scan_en`` at 0, register by register with the clock gates read as enables, and the proof is shown to fail on a copy in which one macro gate's access decode loses a term; a copy without the ``~test_mode`` term passes it, since the proof holds ``test_mode`` at 0.
+A run of the extra RTL bench therefore raises ``test_mode``: it writes the coefficient sets, enters test mode in the order above with ``scan_en`` low and ``scan_clk`` running, makes a coefficient write over AXI4-Lite, leaves test mode in order and reads every word back, and it fails on release 2.0's RTL.
 A netlist bench on the final netlist with its chains writes all three coefficient sets of both carriers over AXI4-Lite, enters test mode and shifts in patterns built to set up a coefficient write of each carrier: the AXI write staging and each carrier's coefficient control hold an address and data for a coefficient word with no load running, which random patterns reach on fewer than one run in thirty.
 It gives capture edges with ``scan_en`` low as well as shift edges, and counts the rising edges at the nine SRAM clock pins, in capture apart from shift, since only the capture count tells a gate closed on ``test_mode`` from one closed on ``scan_en`` alone.
-It then leaves test mode by the steps above and reads every coefficient word back.
+It enters and leaves test mode by the steps above and reads every coefficient word back.
 On release 2.1's final netlist both counts must be 0 and every word must read back; on release 2.0's final netlist the counts are not 0 and a word is lost, which shows that the bench can fail.
 The project's placement check holds every register gate's ``SE`` on ``scan_en`` and every macro gate's ``ENA`` at 0 with ``test_mode`` at 1 and its ``SE`` tied 0, and fails on release 2.0's netlist.
 The locked bench, the scan shift simulation, the four-state runs, the loop latency and the drift run are run on release 2.1 unchanged.
