@@ -57,11 +57,13 @@ repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 # repair also pads ends that meet the margin narrowly, so a later round runs it only where an end
 # is under its margin in some scene.
 set hold_needed $::eco_trim
+# one path comes back for each path group, and the worst of any group counts
 foreach scene [dict keys $scene_modes] {
     set_mode [dict get $scene_modes $scene]
-    set path [lindex [find_timing_paths -path_delay min -scene $scene -group_path_count 1] 0]
-    if {$path ne "" && [get_property $path slack] < $::eco_hold_margin} {
-        set hold_needed 1
+    foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 1] {
+        if {[get_property $path slack] < $::eco_hold_margin} {
+            set hold_needed 1
+        }
     }
 }
 set_mode $main_mode

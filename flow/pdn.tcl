@@ -6,7 +6,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# mesh pitch near 21.6 um that fits a whole number of strap pairs across the core, so that the
+# M9 pitch near 21.6 um that fits a whole number of strap pairs across the core, so that the
 # outermost pairs stand over the SRAMs at the core edges, whose supply current has no other way up
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,8 +20,14 @@ proc mesh_pitch {span} {
     expr {floor(($span - $pair - 2 * $::mesh_margin) / $steps / 0.004) * 0.004}
 }
 set mesh_x [mesh_pitch [expr {[$core dx] / double($dbu)}]]
-set mesh_y [mesh_pitch [expr {[$core dy] / double($dbu)}]]
-puts [format "pdn: mesh pitch %.3f um across, %.3f um up" $mesh_x $mesh_y]
+puts [format "pdn: M9 pitch %.3f um" $mesh_x]
+
+# M8 straps stand in the gaps between the M6 pairs, every fourth gap. pdngen leaves out an M6 to
+# M9 via stack wherever an M8 strap of either net lies over the M6 strap, and the 1.6 um M8 straps
+# of release 2.0 cut 17 of its 44 M6 straps off the mesh this way.
+set m6_pitch 4.864
+set m8_pitch [expr {4 * $m6_pitch}]
+set m8_offset 2.825
 
 # rails on M1 and M2, straps on M5 and M6 over core and macros,
 # mesh on M8 and M9 whose M9 straps are the block pins; the M6 straps are as wide as the
@@ -32,8 +38,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # the pitches are sized for the cells' current density in this outline: M5 (97 tracks) for the
 # rails between its straps, M6 (76 tracks) for the M5 straps between its own
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.656 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 4.864 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_y -offset $mesh_margin
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 0.4 -spacing 0.48 -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_x -offset $mesh_margin
 
 add_pdn_connect -grid core -layers {M1 M2}
