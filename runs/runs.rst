@@ -9,8 +9,8 @@ From run r14 on, timing is that of the 1351.68 MHz grade (core period 739.82 ps)
 
 The area column is the sign-off figure ``cell_area_um2``: the area of the
 standard cells, without the SRAMs and without filler and decap cells. For
-scale, the die is 27,210 um2 up to release 1.4.1 and 22,290 um2 in release 2.0
-(from r22), and the nine SRAMs take 6,408 um2 of it. Row r22 gives the figures
+scale, the die is 27,210 um2 up to release 1.4.1 and 22,290 um2 in releases 2.0
+and 2.1 (from r22), and the nine SRAMs take 6,408 um2 of it. Row r22 gives the figures
 at global route, where the trial was judged. Run
 r01 stopped at detailed placement, before sign-off, so its figure is the
 placed standard cells and the SRAMs together (7,649 and 6,409 um2).
@@ -50,4 +50,6 @@ r22    e7242bb   trial, routed    +1.2 func     0            -0.4 shift    0    
 r23    e7242bb   signoff (both)   +3.5 func     0            +6.1 shift    0           0          8,762       r23_release_run.rst
 r24    cba4d52   signoff (both)   +3.5 func     0            +6.1 shift    0           0          8,762       r24_confirming_run.rst
 2.0    cba4d52   signoff release  +3.5 func     0            +6.1 shift    0           0          8,762       release_2.0.rst
+r25    d359cb1   signoff (1351)   +6.6 func     0            -0.5 shift    0           \-         8,750       r25_trial_test_mode.rst
+r26    9d868bc   signoff (both)   +10.0 func    0            +2.0 shift    0           0          8,809       r25_trial_test_mode.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
