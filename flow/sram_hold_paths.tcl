@@ -5,6 +5,7 @@
 # times them), the hold slack and the
 # hold repair cells (hold*) on that path; then a summary by SRAM and pin group. It says why the hold
 # repair put cells where it did: a launch clock early on the SRAM's clock costs hold cells on every bit.
+# In shift the SRAM clocks are held, and every input must then be untimed.
 source $env(FLOW_DIR)/corners.tcl
 source $env(FLOW_DIR)/late_procs.tcl
 load_stage 12_final
@@ -118,7 +119,12 @@ dict for {key value} $summary {
     puts "sram_hold: $line"
 }
 close $out
-if {$unread > 0} {
-    puts "sram_hold: $unread SRAM inputs have no timed hold path"
+
+# in shift the SRAM clocks are held, so every input must be untimed there, and none in func
+set inputs [llength [get_pins -of_objects [get_cells $macros] -filter "direction == input && name != clk"]]
+if {$mode eq "shift" && $unread > 0 && [dict size $summary] == 0} {
+    puts "sram_hold: shift: all $unread untied SRAM inputs of $inputs untimed, the SRAM clocks being held"
+} elseif {$unread > 0 || $mode eq "shift"} {
+    puts "sram_hold: $mode: $unread SRAM inputs have no timed hold path, [dict size $summary] pin groups have one"
     exit 2
 }
