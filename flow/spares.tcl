@@ -79,12 +79,15 @@ set keepouts [list [grow $adc_box $env(SPARE_ADC_KEEPOUT)] \
 foreach box $keepouts {
     puts [format "spares: keep-out %.1f %.1f %.1f %.1f" {*}$box]
 }
+# a cluster's place keeps half a cluster from each keep-out, so that its cells stay out once
+# legalized; a place 0.4 um off the ADC keep-out left a cluster's centre inside it in a trial
+set keepout_places [lmap box $keepouts {grow $box $cluster_half_width}]
 
 proc free {x y} {
     lassign $::core_box x0 y0 x1 y1
     if {$x < $x0 + $::cluster_half_width || $x > $x1 - $::cluster_half_width} { return 0 }
     if {$y < $y0 + $::cluster_half_height || $y > $y1 - $::cluster_half_height} { return 0 }
-    foreach box [concat $::blocked $::keepouts] {
+    foreach box [concat $::blocked $::keepout_places] {
         if {[inside $x $y $box]} { return 0 }
     }
     return 1
