@@ -5,14 +5,29 @@ Copper-DFE integration notes
 Copper-DFE is delivered as one flat hardened block, ``copper_dfe``, in ASAP7, with nine SRAM macros inside it.
 It takes ADC samples on its west edge at 1228.8 MHz, or 1351.68 MHz in the faster speed grade, delivers two carrier lanes to the framer on its east edge, is configured through an AXI4-Lite slave on its north edge and is tested through scan ports on its south edge.
 The ports and registers are specified in *Copper-DFE ports and registers*, and the clocking, floorplan and power plan in *Copper-DFE specification*.
-Release 2.0 is the compact derivative for the four-receiver terminal: release 1.4.1's function in a smaller outline, one layout for both speed grades.
-Its release run r23 built it from commit e7242bb, and run r24 built the same layout from commit cba4d52 and passed the sign-off command with ``--release`` at both grades (*Copper-DFE release 2.0*). The figures below come from r23 unless they name another run.
-Releases 1.4 and 1.4.1 build from commit a8db29c, and their notes follow.
+Release 2.1 replaces release 2.0, the compact derivative for the four-receiver terminal, and holds the SRAMs in test mode.
+Its release run r30 built it from commit d7327f9 (*Copper-DFE release 2.1*), and the figures of its section are r30's.
+Release 2.0 builds from commit 1a5d244, and releases 1.4 and 1.4.1 from commit a8db29c; their notes follow.
+
+Release 2.1
+===========
+
+Release 2.1 is a drop-in replacement for release 2.0 on new base masks.
+The chip needs no change of placement or pins: the outline, the LEF pins with their names, directions, order, layers and positions, the M9 supply straps, the function in ``func`` and both speed grades are release 2.0's.
+What changes for the chip:
+
+* In test mode the nine SRAMs see no clock edge, in shift or in capture, so a scan test or a scan dump no longer changes their words. The coefficient sets survive a scan test when test mode is entered and left in the order of *Copper-DFE ports and registers*, section Test mode. The chip's test program must follow that order: the block quiet before ``test_mode`` rises, and on leaving, ``rst_n`` low with at least four ``scan_clk`` edges before ``test_mode`` falls with ``scan_clk`` low. In any other order the coefficient sets must be written again.
+* Scan capture no longer observes the logic that only feeds SRAM inputs, and the registers that load from an SRAM take the word read last before the test; patterns must be made again, and no SRAM bypass was added.
+* The shift SDC views hold the nine macro gates' outputs at 0. 971 SRAM inputs and 288 registers fed from SRAM outputs alone are untimed in shift on purpose; the chip's shift timing should expect them.
+* The M8 straps inside the block are narrower and placed between the M6 straps, so the LEF's M8 obstructions differ; the static IR drop falls from 1.80% to 1.35% of the supply, leaving more of the 3% limit to the chip.
+* Timing and power at 1351.68 / 1228.8 MHz: setup +12.4 / +86.3 ps, hold +5.3 ps, power on the sustained workload 55.23 / 52.78 mW.
+* Scan keeps its 16 chains with release 1.3's lengths in a new order (``scan_chains.txt``), and the spare lattice gives 37 clusters (592 cells with their ties), listed in ``6_1_spares.tsv``.
 
 Release 2.0
 ===========
 
 Release 2.0 is a new hard macro, not a drop-in for release 1.4 or 1.4.1.
+Its release run r23 built it from commit e7242bb, and run r24 built the same layout from commit cba4d52 and passed the sign-off command with ``--release`` at both grades (*Copper-DFE release 2.0*); the figures of this section are r23's.
 Its ports are release 1.4's, with the same names, directions and order in the LEF and on the same edges, and its function in cycles is release 1.4.1's.
 What changes for the chip:
 

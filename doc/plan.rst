@@ -883,7 +883,8 @@ Power
 
 Rails run on M1 and M2 and straps on M5 and M6 across the core and over the macros, whose supply pins are on M4.
 A mesh on M8 and M9 carries power from the block pins, which are the M9 straps.
-M7 carries signals, and power only in the via stacks between M6 and M8.
+M7 carries signals, and power only in the via stacks between M6 and M9.
+The M8 straps stand in gaps between M6 pairs, so that no M8 strap takes the place of a via stack (see `Power grid`_).
 
 The static IR drop limit is 3% of the supply per rail, 18.9 mV at 0.63 V.
 The design is one flat level, so the whole limit belongs to it.
@@ -1571,7 +1572,7 @@ The M6 straps are set 4.864 um apart (76 tracks, 18 rows), which gives 1.34 x (4
 Over the SRAMs the same straps land on the M4 supply pins along the full height, more densely than before.
 The mesh pitch follows the core as before (20.6 um across and 20.0 um up).
 Scaling release 1.4's 1.47% by the 1.31 to 1.34 of the cells' current would give at most 2.0% with the old pitches, and the new ones are expected to hold it near release 1.4's figure, within the 3% limit.
-Run r23 measured 1.80% at both grades, within the limit but above that expectation; the drop was not split by layer, so the part of the mesh and the straps in it is not known.
+Run r23 measured 1.80% at both grades, within the limit but above that expectation; release 2.1 found the cause in the M8 straps, which cut M6 straps off the mesh (see `Power grid`_).
 
 Trees and leads
 ---------------
@@ -1586,6 +1587,7 @@ Spare lattice
 -------------
 
 The spares keep their mix, their keep-outs and their stage.
+A cluster's place keeps half a cluster's width (3 um) from each keep-out, so that its cells stay out of it once legalized; release 2.1 added this after a cluster placed 0.4 um off the ADC keep-out had its centre inside it after legalization.
 The lattice is laid out again for the new core with 26 um between neighbours (22.5 um between rows), against 28 um in release 1.4, since the clusters must now serve the cells that the tree, repair and the ECO stage add after the spare stage as well.
 The stage therefore measures its reach from points on every fourth row, 2 um apart, as well as from the placed logic cells, and adds clusters until every such point is within 18 um.
 The taps cut each row into pieces, so a piece's row is counted from its height, and every piece of a sampled row is sampled.
@@ -1751,6 +1753,16 @@ With the SRAMs out of ``shift`` they are derived again for ``func`` alone, from 
 
 The release figures of the leads, hold cells and skew are in `Measured results`_ and in the release record.
 
+Power grid
+----------
+
+Release 2.0's static IR drop of 1.80% (r23) was split by layer and rail on the sign-off command's own grid model.
+Its worst node in both rails is the north coefficient SRAM, and 46 to 56% of the drop lies along M6, a further 22 to 25% in the via stacks from M6 to M9, and 15 to 29% in M4 and V4 at the SRAM's supply pins; the M8 and M9 straps carry almost none.
+The 1.6 um M8 straps with their keep-out lay over 17 of the 44 M6 straps, and pdngen leaves out the M6 to M9 stack wherever a strap of M8 stands over the M6 strap, so over that SRAM only one M6 strap reached the mesh.
+In release 2.1 the M8 straps are 0.4 um wide with 0.48 um between them, and stand in every fourth gap between the M6 pairs (19.456 um apart, offset 2.825 um), so every M6 strap keeps its stacks.
+The M9 straps, which are the block's supply pins, keep their width, pitch and place.
+Rebuilt on a copy of r23 the grid read 1.35% (VSS) and 1.03% (VDD); a denser M9 pitch over the coefficient SRAMs read 0.85% but would move the pins, and was left out.
+
 Proof and tests
 ---------------
 
@@ -1759,6 +1771,7 @@ A run of the extra RTL bench therefore raises ``test_mode``: it writes the coeff
 A netlist bench on the final netlist with its chains writes all three coefficient sets of both carriers over AXI4-Lite, enters test mode and shifts in patterns built to set up a coefficient write of each carrier: the AXI write staging and each carrier's coefficient control hold an address and data for a coefficient word with no load running, which random patterns reach on fewer than one run in thirty.
 It gives capture edges with ``scan_en`` low as well as shift edges, and counts the rising edges at the nine SRAM clock pins, in capture apart from shift, since only the capture count tells a gate closed on ``test_mode`` from one closed on ``scan_en`` alone.
 It enters and leaves test mode by the steps above and reads every coefficient word back.
+At the entry it checks that no AXI4-Lite transfer is open and ``STATUS.coef_loading`` reads 0, and at the exit that every SRAM enable is 0 after the second ``scan_clk`` edge and that ``axi_aclk`` and ``frm_clk`` do not rise as ``test_mode`` falls.
 On release 2.1's final netlist both counts must be 0 and every word must read back; on release 2.0's final netlist the counts are not 0 and a word is lost, which shows that the bench can fail.
 The project's placement check holds every register gate's ``SE`` on ``scan_en`` and every macro gate's ``ENA`` at 0 with ``test_mode`` at 1 and its ``SE`` tied 0, and fails on release 2.0's netlist.
 The locked bench, the scan shift simulation, the four-state runs, the loop latency and the drift run are run on release 2.1 unchanged.
@@ -1894,4 +1907,26 @@ static IR drop, VDD and VSS                            3%                       
 power on the workload, 1351.68 / 1228.8 MHz            60.1 / 57.2 mW (release)  55.26 / 52.80 mW                r23 (estimate)
 spare cells, worst distance on the final layout        20 um                     592 cells, 18.0 um              r23, floorplan check
 loop latency, worst window position                    96 cycles                 80 cycles                       r23
+=====================================================  ========================  ==============================  ====================
+
+Release 2.1 was measured by run r30 on its own layout, at 1351.68 MHz unless a row names both grades.
+
+=====================================================  ========================  ==============================  ====================
+figure                                                 limit                     value                           run
+=====================================================  ========================  ==============================  ====================
+cells at synthesis                                     55,000 planned            49,307                          r30
+die, 2:1 at 65% of release 1.0's area                  23,100 um2 locked         211.14 x 105.57 um, 22,290 um2  r30
+utilization, cells, taps and SRAMs over the core       72%                       69.5%                           r30, targets script
+worst setup slack, ``func``, SS, 1351.68 / 1228.8 MHz  0 (2.1: at least +3.5)    +12.4 / +86.3 ps                r30
+worst hold slack, ``func`` and ``shift``, FF           0                         +5.3 ps                         r30
+insertion delay, core (SS)                             350 ps                    269.0 ps                        r30, targets script
+insertion delay, ``clk_bb`` and ``clk_out`` (SS)       420 ps                    360.5 and 347.0 ps              r30, targets script
+skew per domain (SS), and in ``shift``                 80 ps                     38.3, 54.3, 0.8 ps; 38.3 ps     r30, targets script
+history SRAM leads, carrier 0 and 1 (SS)               25 ps aim                 22.6 and 22.2 ps                r30, targets script
+hold cells, all and on SRAM inputs                     below 3,339               2,558 and 39                    r30, ``make hold_buffers``
+SLVT share                                             32%                       6.9%                            r30, targets script
+static IR drop, VDD and VSS                            3%                        1.03% and 1.35%                 r30 (estimate)
+power on the workload, 1351.68 / 1228.8 MHz            60.1 / 57.2 mW (release)  55.23 / 52.78 mW                r30 (estimate)
+spare cells, worst distance on the final layout        20 um                     592 cells, 17.9 um              r30, floorplan check
+loop latency, worst window position                    96 cycles                 80 cycles                       r30
 =====================================================  ========================  ==============================  ====================

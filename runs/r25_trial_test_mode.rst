@@ -132,3 +132,24 @@ padded all 15 ADC inputs with 15 cells and gave 2,526 hold cells in all, but lef
 figures at +5.3 ps setup (ADC) and +1.9 ps hold in shift on an ADC input that had not been under
 the margin before routing. It was not taken into the release for lack of time to run sign-off on
 it, and stands as the next step for the hold cells.
+
+Runs r28 and r30
+----------------
+
+Run r28 was ``make signoff THREADS=8`` in a clean clone of commit a566b77. It rebuilt r26's
+layout byte for byte (the final DEF and netlist have the same checksums), and was stopped during
+the sign-off command when the CI run of the same commit failed its floorplan check::
+
+    CHECK spare_keepout.adc clusters_36 none FAIL
+
+The spare stage had placed an added cluster 0.4 um above the ADC capture keep-out, at (3.54,
+94.07) against the keep-out's top at 93.7 um, and legalization moved the centre of its cells
+inside. The stage judged a place against the keep-outs by its centre alone, and the cluster's rows
+reach 1 um above and below it; the final-layout check would have failed r28 as well. The stage
+now grows the keep-outs by half a cluster's width when it judges a place (commit d7327f9), and
+gives 37 clusters (592 cells with their ties) with the worst logic cell 17.9 um from its cluster.
+
+Run r30, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit d7327f9,
+is the release run (``release_2.1.rst``). The changed spares moved the placement, and on this
+layout the first ECO round left every end at least 2 ps over zero in every scene, so the second
+round did not run: hold cells came to 2,558, 39 of them on SRAM inputs.

@@ -52,4 +52,7 @@ r24    cba4d52   signoff (both)   +3.5 func     0            +6.1 shift    0    
 2.0    cba4d52   signoff release  +3.5 func     0            +6.1 shift    0           0          8,762       release_2.0.rst
 r25    d359cb1   signoff (1351)   +6.6 func     0            -0.5 shift    0           \-         8,750       r25_trial_test_mode.rst
 r26    9d868bc   signoff (both)   +10.0 func    0            +2.0 shift    0           0          8,809       r25_trial_test_mode.rst
+r28    a566b77   stopped          \-            \-           \-            0           \-         \-          r25_trial_test_mode.rst
+r30    d7327f9   signoff (both)   +12.4 func    0            +5.3 shift    0           0          8,753       release_2.1.rst
+2.1    d7327f9   signoff release  +12.4 func    0            +5.3 shift    0           0          8,753       release_2.1.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
