@@ -137,14 +137,16 @@ address    name                  access  reset         content
 0x034      ``CARRIER1_WORD``     RW      0x00000000    23:0 carrier 1 NCO word
 0x038      ``COEF_SEL``          RW      0x00000000    see below
 0x03C      ``PILOT_POWER``       RO      0x00000000    31:0 power of the last pilot dump (from release 1.1)
+0x044      ``MBIST_CTRL``        RW      0x000001FF    memory BIST run, see `Memory BIST`_ (from release 2.2)
+0x048      ``MBIST_STATUS``      RO      0x00000000    memory BIST result, see `Memory BIST`_ (from release 2.2)
 0x400+8w   ``COEF0`` low, w<32   RW      SRAM          31:0 of carrier 0 coefficient word w
 0x404+8w   ``COEF0`` high, w<32  RW      SRAM          13:0 hold bits 45:32 of carrier 0 word w
 0x500+8w   ``COEF1`` low, w<32   RW      SRAM          31:0 of carrier 1 coefficient word w
 0x504+8w   ``COEF1`` high, w<32  RW      SRAM          13:0 hold bits 45:32 of carrier 1 word w
 =========  ====================  ======  ============  ===============================================
 
-Every other address is unmapped.
-Release 1.0 has no ``PILOT_POWER`` and answers SLVERR at 0x03C.
+Every other address is unmapped, 0x040 and 0x04C to 0x3FC among them.
+Release 1.0 has no ``PILOT_POWER`` and answers SLVERR at 0x03C, and releases before 2.2 answer SLVERR at 0x044 and 0x048.
 The SRAM contents are unknown after power-up until software writes them.
 
 ``CTRL``
@@ -261,6 +263,126 @@ If a load is running, or its set has not yet been adopted by the core, the queue
 ``coef_loading`` stays 1 until the last queued set has been adopted by both carriers, about 12 to 25 baseband cycles after B for a single load.
 No output mixes two sets, and every output after the first with the new set uses it.
 
+Memory BIST
+===========
+
+The memory BIST tests the nine SRAMs in ``func``, each at its own clock, under software control.
+It is started by a write to ``MBIST_CTRL`` and reports in ``MBIST_STATUS``.
+The SRAMs are numbered as in the specification (*Copper-DFE specification*, section Release 2.2: memory BIST and SRAM input observation):
+
+======  =================================
+number  SRAM
+======  =================================
+0       twiddle table
+1 to 4  search buffers 0 to 3
+5, 6    coefficients of carrier 0 and 1
+7, 8    history of carrier 0 and 1
+======  =================================
+
+``MBIST_CTRL``
+
+=====  ================  ======  =====  ==========================================================
+bits   field             access  reset  meaning
+=====  ================  ======  =====  ==========================================================
+8:0    ``select``        RW      0x1FF  bit n selects SRAM n for the run
+16     ``read_only``     RW      0      0 runs March C-, 1 reads and compares every word once
+17     ``checkerboard``  RW      0      background of a read-only run: 0 solid, 1 checkerboard
+18     ``inverse``       RW      0      a read-only run expects the inverse of the background
+20     ``invert``        RW      0      every expected value is inverted, so every selected SRAM fails
+31     ``start``         W       0      writing 1 requests a run, reads 0
+=====  ================  ======  =====  ==========================================================
+
+``MBIST_STATUS``
+
+=====  ============  ======  =====  ==========================================================
+bits   field         access  reset  meaning
+=====  ============  ======  =====  ==========================================================
+0      ``busy``      RO      0      a run is under way
+1      ``done``      RO      0      the last accepted run has ended
+2      ``refused``   RO      0      a start was refused since the last accepted start
+24:16  ``fail``      RO      0      bit n: SRAM n failed in the last accepted run
+=====  ============  ======  =====  ==========================================================
+
+Writes to ``MBIST_STATUS`` are ignored with OKAY.
+
+Runs
+----
+
+A full run is March C- over every word, first on the checkerboard background and then on the solid one, and leaves every word of every selected SRAM 0.
+In the solid background a word is all zeros or all ones.
+In the checkerboard background bit i of word a is 1 where i + a is odd, or the inverse.
+A read-only run reads every word once in ascending address order and compares it with the background that ``checkerboard`` and ``inverse`` choose, writing nothing.
+With ``inverse`` at 0 the solid background is all zeros, and the checkerboard one has bit 0 of word 0 at 0.
+With ``invert`` at 1 every comparison expects the inverse of what it would otherwise expect, so every selected SRAM fails in either kind of run.
+An SRAM fails when any word that it returns differs from the expected word in any bit.
+The run length does not depend on ``select``.
+
+Run timeline
+------------
+
+The ``MBIST_CTRL`` write with ``start`` at 1 takes effect at its edge B.
+A start is accepted when, in the cycle before B:
+
+- ``CTRL.soft_rst_bb`` is 1,
+- ``STATUS.coef_loading`` is 0, so no set load is queued, running or waiting for the core,
+- no coefficient read is waiting for its carrier, and no coefficient read has been handshaken without its ``axi_rvalid`` handshake having completed.
+
+An accepted start, at B, takes the fields of the write, sets ``busy``, clears ``done``, ``refused`` and every ``fail`` bit, and holds every datapath reset.
+The first access reaches the SRAMs at edge B+1.
+``done`` rises and ``busy`` falls at edge D, with every ``fail`` bit final:
+
+==========  =============  ==========================
+run         D              at 1228.8 / 1351.68 MHz
+==========  =============  ==========================
+full        B + 5,122      8.34 / 7.58 us
+read-only   B + 258        0.42 / 0.38 us
+==========  =============  ==========================
+
+A refused start, at B, takes the fields of the write and sets ``refused``, and changes nothing else.
+No SRAM is accessed, and ``done`` and ``fail`` keep the result of the last accepted run.
+A write to ``MBIST_CTRL`` without ``start``, while no run is under way, takes its fields and starts nothing.
+
+During a run
+------------
+
+From edge B+1 to edge D:
+
+- a coefficient word access, read or write of either half, answers SLVERR, a read returns 0, and no staging register or SRAM changes,
+- a ``COEF_SEL`` write answers SLVERR, ``COEF_SEL`` keeps its value and no set load is queued,
+- a write to ``MBIST_CTRL`` answers OKAY and is ignored, with or without ``start``, and is not flagged,
+- every datapath stays in reset whatever ``CTRL`` holds, and ``CTRL`` takes writes as usual,
+- every other register access behaves as outside a run, and ``STATUS.twiddle_ready`` reads 0.
+
+A coefficient read handshaken at edge B itself went to its SRAM at B, ahead of the run, and returns its word with OKAY at B+1.
+At edge D each soft reset bit that is then 0 ends its reset as at an edge B' (see `Soft resets`_), so a ``soft_rst_bb`` cleared during the run takes effect at D, and with ``track_enable`` at 1 a search starts then.
+The search loads its twiddle table again whenever the baseband reset ends.
+
+The pin reset stops a run at once.
+``MBIST_CTRL`` and ``MBIST_STATUS`` take their reset values, and the words of every SRAM that the run had selected are unknown.
+A run is also stopped by test mode, whose exit order asserts the pin reset (see `Test mode`_).
+
+Software sequence
+-----------------
+
+1. Write ``CTRL`` with ``soft_rst_bb`` at 1.
+2. Wait until ``STATUS.coef_loading`` reads 0, and complete every coefficient read.
+3. Write ``MBIST_CTRL`` with ``select``, the kind of run and ``start`` at 1.
+4. Read ``MBIST_STATUS`` until ``done`` or ``refused`` reads 1.
+   With ``refused`` at 1, check steps 1 and 2 and start again.
+5. Read the ``fail`` bits.
+6. After a full run, write the coefficient sets of both carriers again and write ``COEF_SEL``.
+7. Write ``CTRL`` with ``soft_rst_bb`` at 0, and wait for ``STATUS.twiddle_ready`` before a search.
+
+A read-only run after step 6 checks the coefficient words that software wrote only where they equal the chosen background, so it is meant for the zero words after a full run or after software has written a background of its own.
+
+Test program sequence
+---------------------
+
+The test program runs the BIST in ``func`` before the scan test, with ``clk_core`` at its rate and ``test_mode`` at 0:
+pin reset and release (see `Pin reset`_), a ``CTRL`` write with ``soft_rst_bb`` at 1, a full run with ``select`` at 0x1FF, a wait of at least 5,122 ``axi_aclk`` cycles after B, and a read of ``MBIST_STATUS``, which must read 0x00000002.
+A second full run with ``invert`` at 1 must read 0x01FF0002, which shows every compare and status path.
+The scan test follows in the order of `Test mode`_.
+
 Framer lanes
 ============
 
@@ -354,9 +476,14 @@ The nine SRAMs see no clock edge in shift or in capture, so the coefficient sets
 Registers that load from an SRAM's read output take the last word read before the test.
 Release 2.0 clocked the SRAMs in test mode, and a scan test there could overwrite any word.
 
+From release 2.2 each SRAM's data, address and enable pins are observed in test mode.
+They feed XOR trees of at most eight pins of one SRAM, and each tree ends in an observation register on the scan chains, 126 in all, which captures at every capture edge.
+A stuck-at fault on one SRAM input pin, or in the logic in front of it, therefore changes the unload.
+The observation registers are clocked only while ``test_mode`` is 1, and software cannot read them.
+
 Test mode is entered in this order:
 
-1. No AXI4-Lite transfer is open and ``STATUS.coef_loading`` reads 0, or ``rst_n`` has been low for at least nine ``clk_core`` edges.
+1. No AXI4-Lite transfer is open, ``STATUS.coef_loading`` reads 0 and ``MBIST_STATUS.busy`` reads 0, or ``rst_n`` has been low for at least nine ``clk_core`` edges.
 2. ``test_mode`` rises while ``scan_clk`` is low.
 3. ``scan_en`` rises.
 
@@ -417,3 +544,19 @@ Colliding requests
      - ignored with OKAY, as for every read-only register
    * - a second write or read while one is outstanding
      - its ready is low, and the master waits
+   * - a BIST start and a coefficient read handshaken at the start's edge B
+     - the read goes to its SRAM at B, ahead of the run, and returns its word with OKAY, and the start is accepted
+   * - a BIST start while a coefficient read waits for its carrier or has not completed its ``axi_rvalid`` handshake
+     - the start is refused and ``MBIST_STATUS.refused`` is set
+   * - a BIST start while a ``COEF_SEL`` load is queued, running or not yet adopted, or while ``soft_rst_bb`` is 0
+     - the start is refused and ``MBIST_STATUS.refused`` is set
+   * - a coefficient word access or a ``COEF_SEL`` write during a BIST run
+     - answers SLVERR with no effect, and no set load is queued
+   * - a write to ``MBIST_CTRL`` during a BIST run
+     - answers OKAY and is ignored, so a second start neither restarts the run nor is flagged
+   * - ``soft_rst_bb`` cleared during a BIST run
+     - ``CTRL`` reads the new value from B', and the datapath leaves reset at the run's edge D
+   * - a search start event or a rising ``track_enable`` during a BIST run
+     - ignored as while ``soft_rst_bb`` is 1, and with ``track_enable`` at 1 and ``soft_rst_bb`` at 0 at edge D a search starts at D
+   * - the pin reset or a scan test during a BIST run
+     - the run stops, both BIST registers reset, and the selected SRAMs' words are unknown

@@ -1776,6 +1776,191 @@ On release 2.1's final netlist both counts must be 0 and every word must read ba
 The project's placement check holds every register gate's ``SE`` on ``scan_en`` and every macro gate's ``ENA`` at 0 with ``test_mode`` at 1 and its ``SE`` tied 0, and fails on release 2.0's netlist.
 The locked bench, the scan shift simulation, the four-state runs, the loop latency and the drift run are run on release 2.1 unchanged.
 
+Release 2.2: memory BIST and SRAM input observation
+===================================================
+
+In release 2.1 the nine SRAMs hold through a scan test, so no test program reaches the SRAM arrays, and scan capture does not observe the logic whose only loads are SRAM inputs.
+Release 2.2 adds a memory BIST, run by software through AXI4-Lite in ``func`` at each SRAM's own clock, and observation registers on every SRAM input pin that capture in test mode.
+It keeps release 2.1's function in traffic, its ports, floorplan regions, power grid and both speed grades, and adds two registers, ``MBIST_CTRL`` and ``MBIST_STATUS`` (*Copper-DFE ports and registers*, section Memory BIST).
+Release 2.1 builds from commit ae02f9b.
+
+SRAM numbers
+------------
+
+The BIST and its registers number the SRAMs as follows.
+
+======  ===========================  =======  ===========  ==============
+number  instance                     words    bits         clock
+======  ===========================  =======  ===========  ==============
+0       ``u_search.u_twiddle``       256      32           ``clk_bb``
+1 to 4  ``u_search.u_buffer0`` to 3  256      64           ``clk_bb``
+5       ``u_carrier0.u_coeffs``      32       46           ``clk_bb``
+6       ``u_carrier1.u_coeffs``      32       46           ``clk_bb``
+7       ``u_carrier0.u_history``     64       256          ``clk_core``
+8       ``u_carrier1.u_history``     64       256          ``clk_core``
+======  ===========================  =======  ===========  ==============
+
+Controllers and collars
+-----------------------
+
+Two controllers run the test, each in the clock domain of its SRAMs.
+``u_mbist_bb`` runs on ``clk_bb`` and serves SRAMs 0 to 6, and ``u_mbist_core`` runs on ``clk_core`` and serves SRAMs 7 and 8.
+Each SRAM wrapper holds an ``mbist_collar``, one module parameterized by width and depth and used for all nine SRAMs.
+The collar has a mux on ``ce_in``, ``we_in``, the address and the write data, which gives the controller the SRAM while it owns it, and a comparator on ``rd_out`` with a sticky fail register.
+An SRAM is owned while a run is under way and its bit of ``MBIST_CTRL.select`` is 1.
+
+The controller sends the collar only the access (enable, write, address), a data bit for the even and one for the odd bit positions, a compare strobe and the expected values of the even and odd bits.
+The collar repeats the two data bits across the word for the write data.
+Since every expected word has one value on its even bits and one on its odd bits, the comparator reduces the read word to the AND and the OR of its even bits and of its odd bits, and the fail register is set when the reduction that matters differs from the expected bit (the AND where the expected bit is 1, the OR where it is 0).
+A single flipped bit of any word is therefore found.
+The compare strobe travels with the read through the collar, so the collar compares ``rd_out`` at the edge after the read's edge.
+
+The controller's address counts over 256 words in ``u_mbist_bb`` and 64 words in ``u_mbist_core``.
+The coefficient collars take an access only while the address is below 32, so a coefficient SRAM sees each element's sweep over its own 32 words in the same order.
+Every SRAM in one domain is therefore tested in the same cycles, and the run length does not depend on ``select``.
+
+The history collars register the controller's signals once more beside their SRAM before the mux, since ``u_mbist_core`` stands between the two carriers and a core-clock path across the die has no room for the collar mux.
+This delays each history access by one ``clk_core`` cycle, and the compare strobe with it.
+
+While an SRAM is owned its macro gate takes the collar's enable, which is the BIST access alone, so no functional request reaches it.
+When it is not owned the collar passes the functional inputs unchanged, and the macro gate takes the functional decode as in release 2.1.
+Either way the gate is closed while ``test_mode`` is 1.
+
+Algorithm
+---------
+
+A full run is March C- on two backgrounds, first the checkerboard and then the solid one, so that its last element leaves every word 0.
+
+=======  ===========  ======================  ===================
+element  order        operations on a word    accesses per word
+=======  ===========  ======================  ===================
+M0       ascending    write 0                 1
+M1       ascending    read 0, write 1         2
+M2       ascending    read 1, write 0         2
+M3       descending   read 0, write 1         2
+M4       descending   read 1, write 0         2
+M5       ascending    read 0                  1
+=======  ===========  ======================  ===================
+
+In the checkerboard background, "0" in word a is the word whose bit i is 1 where i + a is odd, and "1" is its inverse.
+In the solid background "0" is every bit 0 and "1" every bit 1.
+Every SRAM is accessed once a cycle at its own clock, and a read and the write after it go back to back to the same word.
+One background takes 10 x 256 = 2,560 ``clk_bb`` cycles in ``u_mbist_bb`` and 10 x 64 = 640 ``clk_core`` cycles in ``u_mbist_core``.
+
+A read-only run reads every word once in ascending order and compares it with a background chosen in ``MBIST_CTRL``, solid or checkerboard, as is or inverted, and writes nothing.
+It serves as a retention check after a pause, and lets software check a word that it wrote over AXI4-Lite.
+
+``MBIST_CTRL.invert`` inverts every expected value of the run, so every selected SRAM must fail, which checks the compare and status paths in the field.
+
+Run length
+----------
+
+The write to ``MBIST_CTRL`` that starts a run takes effect at its edge B, like any register write.
+``u_mbist_bb`` issues its access k in the cycle after edge B + k, so the SRAM performs it at edge B + 1 + k, and the last of the 5,120 accesses of a full run at B + 5,120.
+Its read is compared at B + 5,121, and ``MBIST_STATUS.done`` rises and ``busy`` falls at B + 5,122, with every fail bit final.
+A full run therefore lasts 5,122 ``clk_bb`` cycles, 8.34 us at 1228.8 MHz and 7.58 us at 1351.68 MHz, and a read-only run 258 cycles.
+
+``u_mbist_core`` takes the start from ``clk_bb`` at the first ``clk_core`` edge after B and ends about 1,290 ``clk_core`` cycles later, with its two fail bits registered back on ``clk_bb``.
+The core part of a read-only run ends about 75 ``clk_core`` cycles after B.
+Both end long before ``u_mbist_bb``, so its count sets the run length.
+The main testbench measures the length as ``FIGURE mbist_cycles``, and the project's sign-off configurations hold it as a goal.
+
+Starts and refusals
+-------------------
+
+A start is accepted only while ``CTRL.soft_rst_bb`` is 1, so that the whole datapath is in reset, and while the coefficient control is idle: no ``COEF_SEL`` load queued or running, ``STATUS.coef_loading`` at 0, and no coefficient read waiting for its carrier or under way.
+A start at any other time is refused: ``MBIST_STATUS.refused`` is set, nothing else changes and no SRAM is accessed.
+
+While a run is under way:
+
+- every datapath reset is held, whatever ``CTRL`` holds, and the edge at which ``done`` rises acts as edge B' for every soft reset bit that is then 0;
+- a coefficient word access, read or write of either half, answers SLVERR, changes no staging register and reaches no SRAM;
+- a ``COEF_SEL`` write answers SLVERR, leaves ``COEF_SEL`` unchanged and queues no set load;
+- a write to ``MBIST_CTRL`` answers OKAY and is ignored, so a second start neither restarts nor is flagged;
+- every other register access behaves as in release 2.1.
+
+Without the SLVERR on ``COEF_SEL`` a write during a run would queue a set load, since the FIR engines adopt the staged set every cycle while in reset.
+The load would drive the coefficient SRAM's enable for ten cycles while the collar holds it, and the staged and active coefficients would take March patterns or stale words with no status to show it.
+
+The pin reset stops a run at once: both controllers, the collars' fail registers and ``MBIST_STATUS`` reset, and the SRAM contents are unknown.
+Test mode also stops it, since the macro gates close and the controllers take the resets of the exit order (*Copper-DFE ports and registers*, section Test mode).
+
+After a full run every word of every selected SRAM is 0.
+Software must then write the coefficient sets again and write ``COEF_SEL``, and the search reloads its twiddle table when ``soft_rst_bb`` is cleared, as after any baseband soft reset.
+
+Crossings
+---------
+
+The start and the run's settings cross from ``clk_bb`` into ``clk_core``, and the history controller's done and fail bits back, through registers on the ratio clocks.
+They are timed as every other crossing between the ratio clocks, with no exception.
+``u_mbist_core`` has a reset of its own from the core synchronizer and the baseband synchronizer, copied on ``clk_root`` like the core datapath reset, without the soft resets.
+
+Observation of the SRAM inputs
+------------------------------
+
+Every SRAM data, address and enable pin, 972 in all, is observed in test mode.
+The nets at the pins, after the collar's mux, feed XOR trees of at most eight pins of one SRAM, and each tree ends in a register in that SRAM's clock domain.
+
+===========================  ==========  =====  ========================
+SRAMs                        input pins  trees  clock
+===========================  ==========  =====  ========================
+twiddle                      42          6      ``clk_bb``
+search buffers, each         74          10     ``clk_bb``
+coefficient, each            53          7      ``clk_bb``
+history, each                264         33     ``clk_core``
+all nine                     972         126
+===========================  ==========  =====  ========================
+
+The observation registers have a clock gate of their own in each SRAM wrapper, whose enable is ``test_mode`` and whose test input is ``scan_en``.
+They are scan registers on the chains, so they capture in every capture cycle and shift with the rest, and they draw no clock power in ``func``.
+In ``func`` the gate's output is held at 0 by case analysis in the functional constraints, because ``test_mode`` is 0 there by construction, which leaves the XOR trees untimed.
+A single stuck-at fault on one SRAM input pin, or in the logic in front of it, then flips exactly one observation register in a capture.
+The registers load from nothing else and drive nothing but the chain, so synthesis must keep them.
+
+The logic fed by ``rd_out`` still sees the word held before the test, and that stays a listed weakness.
+Before the change, the cells of release 2.1's synthesized netlist whose every load path ends at an SRAM input are counted by query (``scripts/sram_only_logic.tcl``), and the same count on release 2.2 must be 0.
+
+Size and floorplan
+------------------
+
+The BIST adds about 2,300 cells (collar muxes 1,000, comparators about 600, controllers 600, registers 100) and the observation about 1,000 (850 XOR cells and 126 registers), so the synthesized netlist grows from 49,307 to about 52,600 cells.
+By cell area that is about 460 um2 at synthesis, before the buffer trees on the collar selects and pattern bits, hold repair and the new chain links.
+The utilization bound on the compact die stays 72%, derived with three points kept for growth between layouts and for ECO hold repair (`Derivative outline`_).
+Release 2.1 stands at 69.5%, so about 549 um2 remain, and release 2.2 needs nearly all of it.
+
+The collars and observation trees stand at their SRAM's pin edge, in the channel that the SRAM's logic already uses.
+``u_mbist_bb`` stands between the search row and the AXI registers, and ``u_mbist_core`` between the carriers, with its signals registered again beside each history SRAM.
+The first layout is a trial on release 2.1's 387-row die through global route and hold repair, judged by overflow, the congestion map at the SRAM pin edges, placed timing at 1351.68 MHz at SS, and the utilization with the reserve for later growth against the unchanged 72% bound.
+If the trial exceeds the bound, the die grows by whole rows before the full layout, to at most 394 rows, and the bound is derived again for that die.
+The outcome of the trial fixes the outline here.
+
+Timing
+------
+
+The collar muxes sit on every functional SRAM input path: the coefficient SRAMs' access from the AXI pins in the handshake cycle (631 ps at 1351.68 MHz after the 0.80 ns input delay and 48.8 ps of uncertainty), the history write data from ``clk_bb`` into ``clk_core``, and the search banks.
+The comparators load ``rd_out``, whose access time is 218 ps in the typical-only Liberty, and each reduction tree ends in the collar's fail register within one cycle of its domain.
+Setup at 1351.68 MHz stays at least release 2.0's +3.5 ps.
+
+Power
+-----
+
+In ``func`` outside a run the controllers' registers sit behind clock gates that open only for a start and during a run, the observation registers behind their ``test_mode`` gates, and the collar selects are constant.
+The record states what the BIST and observation cost on the sustained workload, against an aim of at most 1% over release 2.1.
+
+Proof and tests
+---------------
+
+The RTL is proved equal to release 2.1's with ``test_mode`` and ``scan_en`` at 0 and the BIST idle, which the proof states as a constraint on the controllers' state, and the proof is shown to fail on a bad copy.
+The observation registers and the BIST state have no counterpart in release 2.1 and drive no output in ``func``.
+
+The main testbench runs a full BIST on all nine SRAMs and checks done, pass and the run length, every coefficient word reading 0 after it, the twiddle reload and a search after ``soft_rst_bb`` is cleared, the refused starts, SLVERR on a coefficient access and on a ``COEF_SEL`` write during a run, a soft reset cleared during a run, a pin reset in a run followed by a passing run, the inverted run failing all nine, and a read-only run that fails exactly the coefficient SRAM in which a word planted over AXI4-Lite differs from the background.
+
+A unit testbench with SRAM models of its own injects into each of the nine SRAMs each fault class that March C- must find: stuck-at 0 and 1, rising and falling transition, address aliasing, inversion and idempotent coupling between neighbouring words, and a stuck read bit.
+Each run must fail that SRAM alone, and a run with no fault must pass.
+
+A netlist testbench on the stitched netlist forces a stuck-at on one input pin net of each SRAM, runs a scan load, capture and unload, and shows the unload differing from the fault-free one.
+It fails on release 2.1's final netlist.
+
 Verification
 ============
 
