@@ -90,3 +90,4 @@ FORCE:
 include make/ci.mk
 include make/signoff.mk
 include make/coef_read.mk
+include make/sram_only.mk
