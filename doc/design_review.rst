@@ -584,3 +584,83 @@ Rows RV-T1 to RV-T8 were found by one reviewer with no part in the change, who r
      - specification
 
 Checked for release 2.1 and found to hold: every SRAM enable is 0 after two ``scan_clk`` edges with ``rst_n`` low in test mode and stays 0 while ``test_mode`` falls, the enable registers have D equal to Q there so a runt edge changes nothing, ``ENA = 0 & x`` has no hazard, the query finds nine ``GCLK`` pins on release 2.0's layout, release 2.0's layout with the new shift constraints passes the sign-off command's early, timing and crossings checks, the enable setup slack at the history and coefficient gates (109.5 to 142.5 ps at SS) leaves room for the new term, and the hold figures behind the 25 ps history lead (20 ps left on the address at FF).
+
+Release 2.2
+-----------
+
+Rows DR-B1 to DR-B4 were found on the plan of release 2.2 (the memory BIST and the observation of the SRAM inputs) before it was written into the specification.
+Rows RV-B1 to RV-B8 were found by one reviewer with no part in the change, who read its written form (*Copper-DFE specification*, section Release 2.2: memory BIST and SRAM input observation, and *Copper-DFE ports and registers*, section Memory BIST) against release 2.1's RTL, constraints and flow scripts and the SRAM models, before the RTL was written; each fix went into the specification before the RTL.
+The tests and runs named in the last column belong to this release; where one has not been run yet the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-B1
+     - A ``COEF_SEL`` write during a run is an ordinary register write, so it answers OKAY and queues a set load. The FIR engines adopt the staged set every cycle while in reset, so the load starts at once, drives the coefficient SRAM's enable for ten cycles while the collar holds it, and the staged and active coefficients take March patterns or stale words with a passing status.
+     - high
+     - During a run a ``COEF_SEL`` write answers SLVERR with no effect and queues no load, as a coefficient access does, and while the controller owns an SRAM its macro gate takes the BIST access alone.
+     - main bench: ``COEF_SEL`` write during a run answers SLVERR, then coefficients written after the run give the model's outputs; interface, section Colliding requests
+   * - DR-B2
+     - The utilization bound of the compact die is 72%, and release 2.1 stands at 69.5%, so 549 um2 remain. The additions are about 460 um2 at synthesis before buffer trees, hold repair and chain links, so a trial judged only by overflow, congestion and timing would find the overrun on the final layout.
+     - medium
+     - The unchanged 72% bound, with the reserve for later growth, is a pass criterion of the trial; the even and odd comparators are taken. If the trial exceeds the bound, the die grows by whole rows (at most 394) and the bound is derived again for that die.
+     - trial record with the utilization against the bound; targets script and floorplan check on the final layout
+   * - DR-B3
+     - With the main bench unlocked for the release, a late commit could drop or weaken a BIST check together with an RTL change, and the lock check would still pass, because it compares only the files that it holds.
+     - medium
+     - The work is done in two parts: the RTL, the benches with coverage and mutants on the RTL, and the trial first; the bench diff is then read and the extended bench is locked before the layout and sign-off.
+     - lock check in CI and at ``--release`` on the extended bench
+   * - DR-B4
+     - The main bench cannot kill a mutant in the pattern or compare logic with the fault-free SRAM models: a comparator input stuck at its expected value or a background held at solid leaves every normal run passing, and the fault bench does not count at a release.
+     - low
+     - One collar module holds the pattern and compare logic of all nine SRAMs, and ``MBIST_CTRL`` offers a read-only run against a chosen background, so the main bench plants a word over AXI4-Lite and checks that exactly that SRAM fails.
+     - main bench: read-only runs with planted words; sign-off mutants on the RTL with the main bench
+   * - RV-B1
+     - With the functional case on the observation gates' outputs, the 126 observation registers have no clock in ``func`` while their data pins are driven, and the project's placement check fails on every unconstrained ``func`` end. The tree builder, which runs under the functional constraints, may also leave them without a balanced tree, although ``shift`` times them.
+     - high
+     - The case stays, with its reason, as the release asks. The placement check counts exactly those data pins as held by the case and fails on any other unconstrained end. The trial reports the registers' tree, skew and insertion in ``shift``, and the flow gives them a tree if the builder does not.
+     - CI placement check on the trial's database; trial record (``func`` ends held, ``shift`` skew and insertion of the observation registers)
+   * - RV-B2
+     - A single fault does not always flip one observation register: the collar's even pattern net drives every even write data pin of an SRAM, and with four of them in each eight-pin tree a stuck-at on that net, with the collar owning the SRAM, flips four pins of every tree and no register changes.
+     - medium
+     - Every tree of eight write data pins holds three even and five odd bits or five even and three odd, so a fault on either pattern net flips every such tree. The specification's claim is limited to functional nets.
+     - netlist bench: a forced collar pattern net with the ownership scan-loaded to 1 changes the unload
+   * - RV-B3
+     - Mutants of the controller that keep the run length and the final zeros survive the main bench with fault-free SRAMs: M3 and M4 counting up, the March background held at solid, or one element's compare strobe held off, since the inverted run still fails all nine.
+     - medium
+     - ``MBIST_CTRL.invert_element`` inverts the reads of one element only, and ``MBIST_STATUS`` records the first failing compare of ``u_mbist_bb`` (address, element, background), so the order and background of every element show at the ports. Both controllers are one module.
+     - main bench: an inverted run of each element with its first fail record; sign-off mutants on the RTL
+   * - RV-B4
+     - "``invert`` makes every selected SRAM fail" is false for a read-only run: with ``inverse`` and ``invert`` both at 1 after a full run, every word is expected 0 and all nine pass.
+     - low
+     - The interface says that a run which passes without ``invert`` fails every selected SRAM with it.
+     - interface, section Memory BIST; main bench read-only runs
+   * - RV-B5
+     - The history fail bits come from ``clk_core``; a plain copy into ``clk_bb`` still shows the last run's fails to a read at B+1, against "every fail bit cleared at B".
+     - low
+     - Their copies in ``MBIST_STATUS`` are ``clk_bb`` registers, cleared at B and loaded when the core part ends.
+     - main bench: status read right after an accepted start that follows an inverted run
+   * - RV-B6
+     - The specification did not say that a coefficient collar drops the compare at addresses 32 and above; if it compared there, element M1 would compare the held word 31 against word 32's expectation and fail both coefficient SRAMs on every fault-free run.
+     - low
+     - A coefficient collar takes an access, and compares its read, only below address 32.
+     - main bench: a full run passes on all nine; fault bench with faults in words 0 and 31 of the coefficient SRAMs
+   * - RV-B7
+     - No byte-strobe rule was given for ``MBIST_CTRL.start``, and a status read sent before the start's write response could show the last run's ``done`` and fail bits.
+     - low
+     - ``start`` acts only with byte 3 strobed, and a read handshaken after the write response shows the start's outcome.
+     - interface, section Memory BIST; main bench polls only after the write response
+   * - RV-B8
+     - The plan gives 971 SRAM input pins and about 122 observation registers; the pins are 972 and the trees 126, and the scan registers take about 82 um2.
+     - low
+     - The specification gives 972 pins and 126 trees.
+     - ``make sram_only_logic`` on release 2.2; trial record of cells and area
+
+The reviewer also worked these cases and found them to hold: the run lengths of 5,122 and 258 cycles, the core part's end well before D, the budgets and counts (631 ps, 549 um2, 972 pins, 126 trees), the March C- table leaving every word 0 and finding every listed fault class with models that return the old word on a write, the exact even and odd compare, the refusals (a ``COEF_SEL`` write can come no later than three edges before B and is refused, a coefficient read handshaken one edge before B is refused, one at B answers OKAY and one at B+1 SLVERR), the status values of a refused start and of the test program, a ``soft_rst_bb`` cleared during a run, the pin reset in a run, and the exit from test mode.
+It did not check the timing of the AXI to coefficient SRAM path or of the history gate enables with the collar mux, the capture hold on the XOR trees, the bench's wall time and coverage, the mutant draw, the form of the equivalence proof, or the area after buffering and hold repair.

@@ -281,27 +281,31 @@ number  SRAM
 
 ``MBIST_CTRL``
 
-=====  ================  ======  =====  ==========================================================
-bits   field             access  reset  meaning
-=====  ================  ======  =====  ==========================================================
-8:0    ``select``        RW      0x1FF  bit n selects SRAM n for the run
-16     ``read_only``     RW      0      0 runs March C-, 1 reads and compares every word once
-17     ``checkerboard``  RW      0      background of a read-only run: 0 solid, 1 checkerboard
-18     ``inverse``       RW      0      a read-only run expects the inverse of the background
-20     ``invert``        RW      0      every expected value is inverted, so every selected SRAM fails
-31     ``start``         W       0      writing 1 requests a run, reads 0
-=====  ================  ======  =====  ==========================================================
+=====  ==================  ======  =====  ==========================================================
+bits   field               access  reset  meaning
+=====  ==================  ======  =====  ==========================================================
+8:0    ``select``          RW      0x1FF  bit n selects SRAM n for the run
+16     ``read_only``       RW      0      0 runs March C-, 1 reads and compares every word once
+17     ``checkerboard``    RW      0      background of a read-only run: 0 solid, 1 checkerboard
+18     ``inverse``         RW      0      a read-only run expects the inverse of the background
+20     ``invert``          RW      0      expected values are inverted, so a run that passes fails
+26:24  ``invert_element``  RW      0      with ``invert``: 0 inverts every read, 1 to 5 only those of M1 to M5
+31     ``start``           W       0      writing 1 with byte 3 strobed requests a run, reads 0
+=====  ==================  ======  =====  ==========================================================
 
 ``MBIST_STATUS``
 
-=====  ============  ======  =====  ==========================================================
-bits   field         access  reset  meaning
-=====  ============  ======  =====  ==========================================================
-0      ``busy``      RO      0      a run is under way
-1      ``done``      RO      0      the last accepted run has ended
-2      ``refused``   RO      0      a start was refused since the last accepted start
-24:16  ``fail``      RO      0      bit n: SRAM n failed in the last accepted run
-=====  ============  ======  =====  ==========================================================
+=====  ==================  ======  =====  ==========================================================
+bits   field               access  reset  meaning
+=====  ==================  ======  =====  ==========================================================
+0      ``busy``            RO      0      a run is under way
+1      ``done``            RO      0      the last accepted run has ended
+2      ``refused``         RO      0      a start was refused since the last accepted start
+6:4    ``fail_element``    RO      0      element (1 to 5) of the first failing compare of SRAMs 0 to 6, 0 if none or read-only
+7      ``fail_solid``      RO      0      that compare was in the solid background
+15:8   ``fail_address``    RO      0      address of that compare
+24:16  ``fail``            RO      0      bit n: SRAM n failed in the last accepted run
+=====  ==================  ======  =====  ==========================================================
 
 Writes to ``MBIST_STATUS`` are ignored with OKAY.
 
@@ -313,7 +317,10 @@ In the solid background a word is all zeros or all ones.
 In the checkerboard background bit i of word a is 1 where i + a is odd, or the inverse.
 A read-only run reads every word once in ascending address order and compares it with the background that ``checkerboard`` and ``inverse`` choose, writing nothing.
 With ``inverse`` at 0 the solid background is all zeros, and the checkerboard one has bit 0 of word 0 at 0.
-With ``invert`` at 1 every comparison expects the inverse of what it would otherwise expect, so every selected SRAM fails in either kind of run.
+With ``invert`` at 1 a comparison expects the inverse of what it would otherwise expect, so a run that passes without it fails every selected SRAM with it.
+In a full run ``invert_element`` limits the inversion to the reads of one element, in both backgrounds, and a read-only run ignores it.
+The first failing compare among SRAMs 0 to 6 is recorded in ``fail_address``, ``fail_element`` and ``fail_solid``.
+A full run with ``invert`` at 1 therefore records element n at address 255 for M3 and M4 and address 0 for M1, M2 and M5, in the checkerboard background, and address 0 with element 0 for a read-only run.
 An SRAM fails when any word that it returns differs from the expected word in any bit.
 The run length does not depend on ``select``.
 
@@ -327,7 +334,8 @@ A start is accepted when, in the cycle before B:
 - ``STATUS.coef_loading`` is 0, so no set load is queued, running or waiting for the core,
 - no coefficient read is waiting for its carrier, and no coefficient read has been handshaken without its ``axi_rvalid`` handshake having completed.
 
-An accepted start, at B, takes the fields of the write, sets ``busy``, clears ``done``, ``refused`` and every ``fail`` bit, and holds every datapath reset.
+An accepted start, at B, takes the fields of the write, sets ``busy``, clears ``done``, ``refused``, every ``fail`` bit and the first fail record, and holds every datapath reset.
+The fail bits of the history SRAMs are copied into ``MBIST_STATUS`` on ``clk_bb`` when the core part of the run ends.
 The first access reaches the SRAMs at edge B+1.
 ``done`` rises and ``busy`` falls at edge D, with every ``fail`` bit final:
 
@@ -340,7 +348,8 @@ read-only   B + 258        0.42 / 0.38 us
 
 A refused start, at B, takes the fields of the write and sets ``refused``, and changes nothing else.
 No SRAM is accessed, and ``done`` and ``fail`` keep the result of the last accepted run.
-A write to ``MBIST_CTRL`` without ``start``, while no run is under way, takes its fields and starts nothing.
+A write to ``MBIST_CTRL`` without ``start``, or without byte 3 strobed, while no run is under way, takes its strobed fields and starts nothing.
+A read of ``MBIST_STATUS`` handshaken after the write response of a start shows the start's outcome, ``busy`` or ``refused``.
 
 During a run
 ------------
@@ -380,7 +389,7 @@ Test program sequence
 
 The test program runs the BIST in ``func`` before the scan test, with ``clk_core`` at its rate and ``test_mode`` at 0:
 pin reset and release (see `Pin reset`_), a ``CTRL`` write with ``soft_rst_bb`` at 1, a full run with ``select`` at 0x1FF, a wait of at least 5,122 ``axi_aclk`` cycles after B, and a read of ``MBIST_STATUS``, which must read 0x00000002.
-A second full run with ``invert`` at 1 must read 0x01FF0002, which shows every compare and status path.
+A second full run with ``invert`` at 1 and ``invert_element`` at 0 must read 0x01FF0012, which shows every compare and status path.
 The scan test follows in the order of `Test mode`_.
 
 Framer lanes

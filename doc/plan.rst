@@ -1816,7 +1816,7 @@ A single flipped bit of any word is therefore found.
 The compare strobe travels with the read through the collar, so the collar compares ``rd_out`` at the edge after the read's edge.
 
 The controller's address counts over 256 words in ``u_mbist_bb`` and 64 words in ``u_mbist_core``.
-The coefficient collars take an access only while the address is below 32, so a coefficient SRAM sees each element's sweep over its own 32 words in the same order.
+The coefficient collars take an access, and compare its read, only while the address is below 32, so a coefficient SRAM sees each element's sweep over its own 32 words in the same order, and the word read last is never compared against an address beyond it.
 Every SRAM in one domain is therefore tested in the same cycles, and the run length does not depend on ``select``.
 
 The history collars register the controller's signals once more beside their SRAM before the mux, since ``u_mbist_core`` stands between the two carriers and a core-clock path across the die has no room for the collar mux.
@@ -1850,7 +1850,11 @@ One background takes 10 x 256 = 2,560 ``clk_bb`` cycles in ``u_mbist_bb`` and 10
 A read-only run reads every word once in ascending order and compares it with a background chosen in ``MBIST_CTRL``, solid or checkerboard, as is or inverted, and writes nothing.
 It serves as a retention check after a pause, and lets software check a word that it wrote over AXI4-Lite.
 
-``MBIST_CTRL.invert`` inverts every expected value of the run, so every selected SRAM must fail, which checks the compare and status paths in the field.
+``MBIST_CTRL.invert`` inverts the expected values of the run, so that a run which passes without it fails every selected SRAM, which checks the compare and status paths in the field.
+With ``MBIST_CTRL.invert_element`` at n (1 to 5) only the reads of element Mn are inverted, in both backgrounds, and at 0 every read.
+``u_mbist_bb`` records its first failing compare in ``MBIST_STATUS``: its address, its element and its background.
+An inverted element must therefore fail first at that element's first address in the checkerboard background (255 for M3 and M4, 0 for the others), which shows the order and background of every element at the ports, although fault-free SRAMs never fail.
+The two controllers are one module, so this also shows the sequence of ``u_mbist_core``.
 
 Run length
 ----------
@@ -1861,6 +1865,7 @@ Its read is compared at B + 5,121, and ``MBIST_STATUS.done`` rises and ``busy`` 
 A full run therefore lasts 5,122 ``clk_bb`` cycles, 8.34 us at 1228.8 MHz and 7.58 us at 1351.68 MHz, and a read-only run 258 cycles.
 
 ``u_mbist_core`` takes the start from ``clk_bb`` at the first ``clk_core`` edge after B and ends about 1,290 ``clk_core`` cycles later, with its two fail bits registered back on ``clk_bb``.
+The copies of those fail bits in ``MBIST_STATUS`` are ``clk_bb`` registers, cleared at B with the others and loaded when the core part ends, so a read after B never shows the last run's history fails.
 The core part of a read-only run ends about 75 ``clk_core`` cycles after B.
 Both end long before ``u_mbist_bb``, so its count sets the run length.
 The main testbench measures the length as ``FIGURE mbist_cycles``, and the project's sign-off configurations hold it as a goal.
@@ -1913,12 +1918,19 @@ all nine                     972         126
 
 The observation registers have a clock gate of their own in each SRAM wrapper, whose enable is ``test_mode`` and whose test input is ``scan_en``.
 They are scan registers on the chains, so they capture in every capture cycle and shift with the rest, and they draw no clock power in ``func``.
-In ``func`` the gate's output is held at 0 by case analysis in the functional constraints, because ``test_mode`` is 0 there by construction, which leaves the XOR trees untimed.
-A single stuck-at fault on one SRAM input pin, or in the logic in front of it, then flips exactly one observation register in a capture.
+In ``func`` the gate's output is held at 0 by case analysis in the functional constraints, because ``test_mode`` is 0 there by construction.
+The 126 registers then have no clock in ``func``, and their data pins are the only ends left untimed there by the case: the project's placement check counts them as held by it and fails on every other unconstrained end.
+The clock trees must still reach them, since ``shift`` times them, so the trial reports their tree, skew and insertion in ``shift``.
+A single stuck-at fault on one SRAM input pin, or on a functional net in front of it, flips exactly one observation register in a capture.
+
+The collar's two pattern nets each drive half of the write data pins of an SRAM, so a fault on one of them flips many pins at once, and a tree that holds an even number of those pins would not change.
+The write data pins are therefore put into the trees so that every tree of eight data pins holds three even and five odd bits, or five even and three odd, and a fault on either pattern net flips every such tree.
+The address, enable and write pins of the controller reach one pin of every SRAM that it serves, and each flips the tree that holds that pin.
 The registers load from nothing else and drive nothing but the chain, so synthesis must keep them.
 
 The logic fed by ``rd_out`` still sees the word held before the test, and that stays a listed weakness.
-Before the change, the cells of release 2.1's synthesized netlist whose every load path ends at an SRAM input are counted by query (``scripts/sram_only_logic.tcl``), and the same count on release 2.2 must be 0.
+Before the change, the cells of release 2.1's synthesized netlist whose every load path ends at an SRAM input are counted by query (``make sram_only_logic``), and the same count on release 2.2 must be 0.
+Release 2.1's synthesized netlist of run r30 has 1,720 such cells (run r31), 766 of them in the twiddle table's write data, besides nine that reach only the macro gates' enables, which ``test_mode`` itself holds.
 
 Size and floorplan
 ------------------
@@ -1953,12 +1965,13 @@ Proof and tests
 The RTL is proved equal to release 2.1's with ``test_mode`` and ``scan_en`` at 0 and the BIST idle, which the proof states as a constraint on the controllers' state, and the proof is shown to fail on a bad copy.
 The observation registers and the BIST state have no counterpart in release 2.1 and drive no output in ``func``.
 
-The main testbench runs a full BIST on all nine SRAMs and checks done, pass and the run length, every coefficient word reading 0 after it, the twiddle reload and a search after ``soft_rst_bb`` is cleared, the refused starts, SLVERR on a coefficient access and on a ``COEF_SEL`` write during a run, a soft reset cleared during a run, a pin reset in a run followed by a passing run, the inverted run failing all nine, and a read-only run that fails exactly the coefficient SRAM in which a word planted over AXI4-Lite differs from the background.
+The main testbench runs a full BIST on all nine SRAMs and checks done, pass and the run length, the first failing address, element and background of an inverted run of each element, every coefficient word reading 0 after it, the twiddle reload and a search after ``soft_rst_bb`` is cleared, the refused starts, SLVERR on a coefficient access and on a ``COEF_SEL`` write during a run, a soft reset cleared during a run, a pin reset in a run followed by a passing run, the inverted run failing all nine, and a read-only run that fails exactly the coefficient SRAM in which a word planted over AXI4-Lite differs from the background.
 
 A unit testbench with SRAM models of its own injects into each of the nine SRAMs each fault class that March C- must find: stuck-at 0 and 1, rising and falling transition, address aliasing, inversion and idempotent coupling between neighbouring words, and a stuck read bit.
 Each run must fail that SRAM alone, and a run with no fault must pass.
 
 A netlist testbench on the stitched netlist forces a stuck-at on one input pin net of each SRAM, runs a scan load, capture and unload, and shows the unload differing from the fault-free one.
+It also forces a collar pattern net, with the ownership scan-loaded to 1.
 It fails on release 2.1's final netlist.
 
 Verification
