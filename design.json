@@ -9,6 +9,9 @@
     "rtl/reset_synchronizer.sv",
     "rtl/clock_gate.sv",
     "rtl/macro_clock_gate.sv",
+    "rtl/mbist_controller.sv",
+    "rtl/mbist_collar.sv",
+    "rtl/sram_observation.sv",
     "rtl/clock_reset.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x32.sv",

@@ -71,7 +71,27 @@ module axi_regs #(
   output logic        coef1_write,
   output logic [4:0]  coef1_address,
   output logic [45:0] coef1_write_data,
-  input  logic [45:0] coef1_read_data
+  input  logic [45:0] coef1_read_data,
+
+  output logic        mbist_start,
+  output logic [6:0]  mbist_start_select,
+  output logic        mbist_start_read_only,
+  output logic        mbist_start_checkerboard,
+  output logic        mbist_start_inverse,
+  output logic        mbist_start_invert,
+  output logic [2:0]  mbist_start_invert_element,
+  output logic [1:0]  mbist_history_select,
+  output logic        mbist_read_only,
+  output logic        mbist_checkerboard,
+  output logic        mbist_inverse,
+  output logic        mbist_invert,
+  output logic [2:0]  mbist_invert_element,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic [6:0]  mbist_fail,
+  input  logic [11:0] mbist_fail_record,
+  input  logic        mbist_core_done,
+  input  logic [1:0]  mbist_core_fail
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -93,6 +113,8 @@ module axi_regs #(
   localparam logic [9:0] ADDR_CARRIER1_WORD = 10'h00D;
   localparam logic [9:0] ADDR_COEF_SEL = 10'h00E;
   localparam logic [9:0] ADDR_PILOT_POWER = 10'h00F;
+  localparam logic [9:0] ADDR_MBIST_CTRL = 10'h011;
+  localparam logic [9:0] ADDR_MBIST_STATUS = 10'h012;
 
   localparam logic [31:0] ID_VALUE = 32'hC0DFE001;
 
@@ -115,6 +137,7 @@ module axi_regs #(
   // read channel state
   logic        ar_held;
   logic [11:0] ar_address;
+  logic        ar_refused;
   logic        rvalid_q;
   logic [31:0] rdata_q;
   logic [1:0]  rresp_q;
@@ -144,6 +167,11 @@ module axi_regs #(
   logic        start_ignored;
   logic        loss_event;
   logic [15:0] search_misses;
+  logic        mbist_refused;
+  logic [1:0]  mbist_history_fail;
+  logic [31:0] mbist_control;
+  logic [31:0] mbist_status;
+  logic [6:0]  mbist_select;
 
   // decode
   logic        write_ready;
@@ -154,9 +182,12 @@ module axi_regs #(
   logic        write_register;
   logic        write_enable;
   logic        write_mapped;
+  logic        write_refused;
+  logic        write_coef_select;
   logic        read_aligned;
   logic        read_coef_window;
   logic        read_mapped;
+  logic        read_refused;
   logic        read_now;
   logic        request_coef_window;
   logic        read_fast;
@@ -182,24 +213,32 @@ module axi_regs #(
   assign write_aligned = aw_address[1:0] == 2'd0;
   assign write_coef_window = write_aligned & (aw_address[11:9] == 3'b010);
   assign write_coef_access = write_ready & write_coef_window;
-  assign write_coef_go = write_coef_access & (aw_address[2] ? carrier_free[aw_address[8]] : ~load_activity);
-  assign write_register = write_ready & ~write_coef_access;
+  assign write_coef_go = write_coef_access & ~mbist_busy
+                         & (aw_address[2] ? carrier_free[aw_address[8]] : ~load_activity);
+  assign write_register = write_ready & (~write_coef_access | mbist_busy);
   assign write_enable = write_register & write_aligned;
-  assign write_mapped = write_coef_window | (write_aligned & (aw_address[11:6] == 6'd0));
+  assign write_mapped = write_coef_window | (write_aligned & ((aw_address[11:6] == 6'd0)
+                        | (aw_address[11:2] == ADDR_MBIST_CTRL) | (aw_address[11:2] == ADDR_MBIST_STATUS)));
+  assign write_coef_select = write_enable & (aw_address[11:2] == ADDR_COEF_SEL) & ~mbist_busy;
+
+  // coefficient traffic is refused while a BIST run owns the SRAMs
+  assign write_refused = mbist_busy & (write_coef_window | (aw_address[11:2] == ADDR_COEF_SEL));
 
   // read decode
   assign read_aligned = ar_address[1:0] == 2'd0;
   assign read_coef_window = read_aligned & (ar_address[11:9] == 3'b010);
-  assign read_mapped = read_coef_window | (read_aligned & (ar_address[11:6] == 6'd0));
-  assign read_now = ar_held & ~read_coef_window;
+  assign read_mapped = read_coef_window | (read_aligned & ((ar_address[11:6] == 6'd0)
+                       | (ar_address[11:2] == ADDR_MBIST_CTRL) | (ar_address[11:2] == ADDR_MBIST_STATUS)));
+  assign read_refused = read_coef_window & ar_refused;
+  assign read_now = ar_held & (~read_coef_window | ar_refused);
 
   // a coefficient read whose carrier is free goes to the memory in its own handshake cycle, so
   // the word is in the carrier's read register at the next edge. Otherwise it is held until free.
   assign request_coef_window = (axi_araddr[1:0] == 2'd0) & (axi_araddr[11:9] == 3'b010);
   assign read_fast = axi_arvalid & axi_arready & request_coef_window & carrier_free[axi_araddr[8]]
-                     & ~(write_coef_go & aw_address[2] & (aw_address[8] == axi_araddr[8]));
+                     & ~mbist_busy & ~(write_coef_go & aw_address[2] & (aw_address[8] == axi_araddr[8]));
   assign read_held_go = ar_held & read_coef_window & (read_state == READ_IDLE) & carrier_free[ar_address[8]]
-                        & ~(write_coef_go & aw_address[2] & (aw_address[8] == ar_address[8]));
+                        & ~ar_refused & ~(write_coef_go & aw_address[2] & (aw_address[8] == ar_address[8]));
 
   // byte lanes
   always_comb begin
@@ -220,6 +259,7 @@ module axi_regs #(
       ADDR_CARRIER0_WORD: old_value = {8'd0, carrier0_word};
       ADDR_CARRIER1_WORD: old_value = {8'd0, carrier1_word};
       ADDR_COEF_SEL: old_value = {26'd0, coef_set1_q, 2'd0, coef_set0_q};
+      ADDR_MBIST_CTRL: old_value = mbist_control;
       default: begin
         case ({aw_address[8], aw_address[2]})
           2'b00: old_value = staging0_low;
@@ -250,6 +290,8 @@ module axi_regs #(
       ADDR_CARRIER1_WORD: read_value = {8'd0, carrier1_word};
       ADDR_COEF_SEL: read_value = {26'd0, coef_set1_q, 2'd0, coef_set0_q};
       ADDR_PILOT_POWER: read_value = pilot_power;
+      ADDR_MBIST_CTRL: read_value = mbist_control;
+      ADDR_MBIST_STATUS: read_value = mbist_status;
       default: read_value = 32'd0;
     endcase
   end
@@ -282,7 +324,7 @@ module axi_regs #(
 
       if (write_register | write_coef_go) begin
         bvalid_q <= 1'b1;
-        bresp_q <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+        bresp_q <= (write_mapped & ~write_refused) ? RESP_OKAY : RESP_SLVERR;
       end else if (axi_bready) begin
         bvalid_q <= 1'b0;
       end
@@ -294,6 +336,7 @@ module axi_regs #(
     if (reset) begin
       ar_held <= 1'b0;
       ar_address <= '0;
+      ar_refused <= 1'b0;
       rvalid_q <= 1'b0;
       rdata_q <= '0;
       rresp_q <= RESP_OKAY;
@@ -304,6 +347,7 @@ module axi_regs #(
       if (axi_arvalid & axi_arready) begin
         ar_held <= ~read_fast;
         ar_address <= axi_araddr;
+        ar_refused <= mbist_busy;
       end else if (read_now | read_held_go) begin
         ar_held <= 1'b0;
       end
@@ -337,8 +381,8 @@ module axi_regs #(
 
       if (read_now) begin
         rvalid_q <= 1'b1;
-        rdata_q <= read_mapped ? read_value : 32'd0;
-        rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+        rdata_q <= (read_mapped & ~read_refused) ? read_value : 32'd0;
+        rresp_q <= (read_mapped & ~read_refused) ? RESP_OKAY : RESP_SLVERR;
       end else if (read_state == READ_ACCESS) begin
         rvalid_q <= 1'b1;
         rresp_q <= RESP_OKAY;
@@ -470,7 +514,7 @@ module axi_regs #(
       saturation1_clear <= 1'b0;
     end else begin
       search_start <= write_enable & (aw_address[11:2] == ADDR_CTRL) & w_strb[0] & w_data[1];
-      coef_load <= write_enable & (aw_address[11:2] == ADDR_COEF_SEL);
+      coef_load <= write_coef_select;
 
       if (write_enable & (aw_address[11:2] == ADDR_CTRL)) begin
         track_enable <= write_merged[0];
@@ -481,7 +525,7 @@ module axi_regs #(
         lane1_enable <= write_merged[9];
       end
 
-      if (write_enable & (aw_address[11:2] == ADDR_COEF_SEL)) begin
+      if (write_coef_select) begin
         coef_set0_q <= write_merged[1:0];
         coef_set1_q <= write_merged[5:4];
       end
@@ -668,6 +712,80 @@ module axi_regs #(
       search_misses <= search_misses + 16'd1;
     end
   end
+
+  // memory BIST
+  // a start is taken only with the datapath in reset and the coefficient store idle
+  logic        mbist_write;
+  logic        mbist_ready;
+  logic        mbist_control_enable;
+  logic        mbist_control_clock;
+  logic        mbist_result_enable;
+  logic        mbist_result_clock;
+
+  assign mbist_write = write_enable & (aw_address[11:2] == ADDR_MBIST_CTRL) & ~mbist_busy;
+  assign mbist_ready = soft_rst_bb & ~load_activity & (read_state == READ_IDLE) & ~(ar_held & read_coef_window);
+  assign mbist_start = mbist_write & write_merged[31] & mbist_ready;
+  assign mbist_start_select = write_merged[6:0];
+  assign mbist_start_read_only = write_merged[16];
+  assign mbist_start_checkerboard = write_merged[17];
+  assign mbist_start_inverse = write_merged[18];
+  assign mbist_start_invert = write_merged[20];
+  assign mbist_start_invert_element = write_merged[26:24];
+  assign mbist_control_enable = reset | mbist_write;
+
+  clock_gate u_gate_mbist_control (
+    .clock       (clock),
+    .enable      (mbist_control_enable),
+    .test_enable (scan_en),
+    .gated_clock (mbist_control_clock)
+  );
+
+  always_ff @(posedge mbist_control_clock) begin
+    if (reset) begin
+      mbist_history_select <= 2'b11;
+      mbist_select <= 7'h7F;
+      mbist_read_only <= 1'b0;
+      mbist_checkerboard <= 1'b0;
+      mbist_inverse <= 1'b0;
+      mbist_invert <= 1'b0;
+      mbist_invert_element <= '0;
+      mbist_refused <= 1'b0;
+    end else begin
+      mbist_history_select <= write_merged[8:7];
+      mbist_select <= mbist_start_select;
+      mbist_read_only <= mbist_start_read_only;
+      mbist_checkerboard <= mbist_start_checkerboard;
+      mbist_inverse <= mbist_start_inverse;
+      mbist_invert <= mbist_start_invert;
+      mbist_invert_element <= mbist_start_invert_element;
+      if (write_merged[31]) begin
+        mbist_refused <= ~mbist_ready;
+      end
+    end
+  end
+
+  // history fail bits, cleared at the start and copied from the core domain when its part ends
+  assign mbist_result_enable = reset | mbist_start | mbist_busy;
+
+  clock_gate u_gate_mbist_result (
+    .clock       (clock),
+    .enable      (mbist_result_enable),
+    .test_enable (scan_en),
+    .gated_clock (mbist_result_clock)
+  );
+
+  always_ff @(posedge mbist_result_clock) begin
+    if (reset | mbist_start) begin
+      mbist_history_fail <= '0;
+    end else if (mbist_core_done) begin
+      mbist_history_fail <= mbist_core_fail;
+    end
+  end
+
+  assign mbist_control = {5'd0, mbist_invert_element, 3'd0, mbist_invert, 1'b0, mbist_inverse, mbist_checkerboard,
+                          mbist_read_only, 7'd0, mbist_history_select, mbist_select};
+  assign mbist_status = {7'd0, mbist_history_fail, mbist_fail, mbist_fail_record, 1'b0, mbist_refused, mbist_done,
+                         mbist_busy};
 
   // field values as used
   assign loop_window = ((loop_window_q == 5'd0) | (loop_window_q > 5'd16)) ? 5'd16 : loop_window_q;

@@ -24,7 +24,32 @@ module carrier_decimator #(
   input  logic        saturation_clear,
   output logic [31:0] result_data,
   output logic        result_toggle,
-  output logic        saturation
+  output logic        saturation,
+
+  input  logic        coef_mbist_owned,
+  input  logic        coef_mbist_clear,
+  input  logic        coef_mbist_enable,
+  input  logic        coef_mbist_write,
+  input  logic [7:0]  coef_mbist_address,
+  input  logic        coef_mbist_data_even,
+  input  logic        coef_mbist_data_odd,
+  input  logic        coef_mbist_compare,
+  input  logic        coef_mbist_expect_even,
+  input  logic        coef_mbist_expect_odd,
+  output logic        coef_mbist_fail,
+
+  input  logic        history_mbist_reset,
+  input  logic        history_mbist_owned,
+  input  logic        history_mbist_clear,
+  input  logic        history_mbist_enable,
+  input  logic        history_mbist_write,
+  input  logic [5:0]  history_mbist_address,
+  input  logic        history_mbist_data_even,
+  input  logic        history_mbist_data_odd,
+  input  logic        history_mbist_compare,
+  input  logic        history_mbist_expect_even,
+  input  logic        history_mbist_expect_odd,
+  output logic        history_mbist_fail
 );
 
   localparam int LOAD_WORDS = (FIR_TAPS + 6) / 7;
@@ -51,23 +76,40 @@ module carrier_decimator #(
   logic [5:0]   history_address;
   logic [255:0] history_read_data;
   logic         history_clock;
+  logic         history_macro_enable;
 
   // a write is decided from the toggle captured at the edge before it, so the gate takes
   // the macro's own enable, which a registered copy would see a cycle late
   macro_clock_gate u_gate_history (
     .clock       (clk_core),
-    .enable      (history_ce),
+    .enable      (history_macro_enable),
     .test_mode   (test_mode),
     .gated_clock (history_clock)
   );
 
   sram_64x256 u_history (
-    .clk        (history_clock),
-    .ce         (history_ce),
-    .we         (history_we),
-    .address    (history_address),
-    .write_data (history_word),
-    .read_data  (history_read_data)
+    .clk               (history_clock),
+    .ce                (history_ce),
+    .we                (history_we),
+    .address           (history_address),
+    .write_data        (history_word),
+    .read_data         (history_read_data),
+    .macro_enable      (history_macro_enable),
+    .domain_clock      (clk_core),
+    .mbist_reset       (history_mbist_reset),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .mbist_owned       (history_mbist_owned),
+    .mbist_clear       (history_mbist_clear),
+    .mbist_enable      (history_mbist_enable),
+    .mbist_write       (history_mbist_write),
+    .mbist_address     (history_mbist_address),
+    .mbist_data_even   (history_mbist_data_even),
+    .mbist_data_odd    (history_mbist_data_odd),
+    .mbist_compare     (history_mbist_compare),
+    .mbist_expect_even (history_mbist_expect_even),
+    .mbist_expect_odd  (history_mbist_expect_odd),
+    .mbist_fail        (history_mbist_fail)
   );
 
   // filter
@@ -101,23 +143,40 @@ module carrier_decimator #(
   logic [4:0]  coef_memory_address;
   logic [45:0] coef_memory_data;
   logic        coef_clock;
+  logic        coef_macro_enable;
 
   // a free carrier's access comes from the AXI pins in its handshake cycle, so this
   // enable is an input path and must not be taken from a register
   macro_clock_gate u_gate_coeffs (
     .clock       (clk_bb),
-    .enable      (coef_ce),
+    .enable      (coef_macro_enable),
     .test_mode   (test_mode),
     .gated_clock (coef_clock)
   );
 
   sram_32x46 u_coeffs (
-    .clk        (coef_clock),
-    .ce         (coef_ce),
-    .we         (coef_we),
-    .address    (coef_memory_address),
-    .write_data (coef_write_data),
-    .read_data  (coef_memory_data)
+    .clk               (coef_clock),
+    .ce                (coef_ce),
+    .we                (coef_we),
+    .address           (coef_memory_address),
+    .write_data        (coef_write_data),
+    .read_data         (coef_memory_data),
+    .macro_enable      (coef_macro_enable),
+    .domain_clock      (clk_bb),
+    .mbist_reset       (coef_rst),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .mbist_owned       (coef_mbist_owned),
+    .mbist_clear       (coef_mbist_clear),
+    .mbist_enable      (coef_mbist_enable),
+    .mbist_write       (coef_mbist_write),
+    .mbist_address     (coef_mbist_address),
+    .mbist_data_even   (coef_mbist_data_even),
+    .mbist_data_odd    (coef_mbist_data_odd),
+    .mbist_compare     (coef_mbist_compare),
+    .mbist_expect_even (coef_mbist_expect_even),
+    .mbist_expect_odd  (coef_mbist_expect_odd),
+    .mbist_fail        (coef_mbist_fail)
   );
 
   // set load state

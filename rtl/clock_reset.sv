@@ -6,6 +6,7 @@ module clock_reset (
   input  logic soft_rst_core,
   input  logic soft_rst_bb,
   input  logic soft_rst_out,
+  input  logic mbist_busy,
   output logic clk_root,
   output logic clk_bb,
   output logic clk_out,
@@ -15,7 +16,8 @@ module clock_reset (
   output logic core_dp_rst,
   output logic bb_dp_rst,
   output logic bb_track_rst,
-  output logic out_rst
+  output logic out_rst,
+  output logic mbist_core_rst
 );
 
   logic sync_core;
@@ -28,6 +30,7 @@ module clock_reset (
   logic div4_q;
   logic core_reset_q;
   logic out_reset_q;
+  logic mbist_core_reset_q;
 
   // core root
   clock_mux u_core_mux (
@@ -111,18 +114,25 @@ module clock_reset (
     .reset(sync_out)
   );
 
-  // datapath resets
+  // datapath resets, all held through a BIST run
   always_ff @(posedge clk_root) begin
-    core_reset_q <= sync_core | sync_bb | soft_rst_bb | soft_rst_core;
+    core_reset_q <= sync_core | sync_bb | soft_rst_bb | soft_rst_core | mbist_busy;
   end
 
   assign core_dp_rst = core_reset_q;
-  assign bb_dp_rst = sync_bb | soft_rst_bb | soft_rst_core;
-  assign bb_track_rst = sync_bb | soft_rst_bb;
+  assign bb_dp_rst = sync_bb | soft_rst_bb | soft_rst_core | mbist_busy;
+  assign bb_track_rst = sync_bb | soft_rst_bb | mbist_busy;
 
   always_ff @(posedge clk_out) begin
-    out_reset_q <= sync_bb | soft_rst_out | soft_rst_bb | soft_rst_core;
+    out_reset_q <= sync_bb | soft_rst_out | soft_rst_bb | soft_rst_core | mbist_busy;
   end
+
+  // core BIST reset, from the pin alone
+  always_ff @(posedge clk_root) begin
+    mbist_core_reset_q <= sync_core | sync_bb;
+  end
+
+  assign mbist_core_rst = mbist_core_reset_q;
 
   assign out_rst = sync_out | out_reset_q;
 

@@ -129,6 +129,52 @@ module copper_dfe #(
   logic [31:0] result1_data;
   logic        result1_toggle;
 
+  // memory BIST
+  logic        mbist_start;
+  logic [6:0]  mbist_start_select;
+  logic        mbist_start_read_only;
+  logic        mbist_start_checkerboard;
+  logic        mbist_start_inverse;
+  logic        mbist_start_invert;
+  logic [2:0]  mbist_start_invert_element;
+  logic [1:0]  mbist_history_select;
+  logic        mbist_read_only;
+  logic        mbist_checkerboard;
+  logic        mbist_inverse;
+  logic        mbist_invert;
+  logic [2:0]  mbist_invert_element;
+  logic        mbist_busy;
+  logic        mbist_done;
+  logic [11:0] mbist_fail_record;
+  logic        mbist_core_rst;
+  logic        mbist_core_done;
+  logic [1:0]  mbist_core_fail;
+
+  // baseband BIST bus
+  logic [6:0]  bb_mbist_owned;
+  logic        bb_mbist_clear;
+  logic        bb_mbist_enable;
+  logic        bb_mbist_write;
+  logic [7:0]  bb_mbist_address;
+  logic        bb_mbist_data_even;
+  logic        bb_mbist_data_odd;
+  logic        bb_mbist_compare;
+  logic        bb_mbist_expect_even;
+  logic        bb_mbist_expect_odd;
+  logic [6:0]  bb_mbist_fail;
+
+  // core BIST bus
+  logic [1:0]  core_mbist_owned;
+  logic        core_mbist_clear;
+  logic        core_mbist_enable;
+  logic        core_mbist_write;
+  logic [5:0]  core_mbist_address;
+  logic        core_mbist_data_even;
+  logic        core_mbist_data_odd;
+  logic        core_mbist_compare;
+  logic        core_mbist_expect_even;
+  logic        core_mbist_expect_odd;
+
   // scan chains are stitched in the layout
   logic scan_unused;
 
@@ -143,6 +189,7 @@ module copper_dfe #(
     .soft_rst_core(soft_rst_core),
     .soft_rst_bb(soft_rst_bb),
     .soft_rst_out(soft_rst_out),
+    .mbist_busy(mbist_busy),
     .clk_root(clk_root),
     .clk_bb(clk_bb),
     .clk_out(clk_out),
@@ -152,7 +199,8 @@ module copper_dfe #(
     .core_dp_rst(core_dp_rst),
     .bb_dp_rst(bb_dp_rst),
     .bb_track_rst(bb_track_rst),
-    .out_rst(out_rst)
+    .out_rst(out_rst),
+    .mbist_core_rst(mbist_core_rst)
   );
 
   // core front end
@@ -224,7 +272,19 @@ module copper_dfe #(
     .found(search_found),
     .bin(search_bin),
     .peak_power(peak_power),
-    .twiddle_ready(twiddle_ready)
+    .twiddle_ready(twiddle_ready),
+    .mbist_reset(sync_bb),
+    .mbist_owned(bb_mbist_owned[4:0]),
+    .mbist_clear(bb_mbist_clear),
+    .mbist_enable(bb_mbist_enable),
+    .mbist_write(bb_mbist_write),
+    .mbist_address(bb_mbist_address),
+    .mbist_data_even(bb_mbist_data_even),
+    .mbist_data_odd(bb_mbist_data_odd),
+    .mbist_compare(bb_mbist_compare),
+    .mbist_expect_even(bb_mbist_expect_even),
+    .mbist_expect_odd(bb_mbist_expect_odd),
+    .mbist_fail(bb_mbist_fail[4:0])
   );
 
   pilot_loop u_pilot_loop (
@@ -285,7 +345,30 @@ module copper_dfe #(
     .saturation_clear(saturation0_clear),
     .result_data(result0_data),
     .result_toggle(result0_toggle),
-    .saturation(saturation0)
+    .saturation(saturation0),
+    .coef_mbist_owned(bb_mbist_owned[5]),
+    .coef_mbist_clear(bb_mbist_clear),
+    .coef_mbist_enable(bb_mbist_enable),
+    .coef_mbist_write(bb_mbist_write),
+    .coef_mbist_address(bb_mbist_address),
+    .coef_mbist_data_even(bb_mbist_data_even),
+    .coef_mbist_data_odd(bb_mbist_data_odd),
+    .coef_mbist_compare(bb_mbist_compare),
+    .coef_mbist_expect_even(bb_mbist_expect_even),
+    .coef_mbist_expect_odd(bb_mbist_expect_odd),
+    .coef_mbist_fail(bb_mbist_fail[5]),
+    .history_mbist_reset(mbist_core_rst),
+    .history_mbist_owned(core_mbist_owned[0]),
+    .history_mbist_clear(core_mbist_clear),
+    .history_mbist_enable(core_mbist_enable),
+    .history_mbist_write(core_mbist_write),
+    .history_mbist_address(core_mbist_address),
+    .history_mbist_data_even(core_mbist_data_even),
+    .history_mbist_data_odd(core_mbist_data_odd),
+    .history_mbist_compare(core_mbist_compare),
+    .history_mbist_expect_even(core_mbist_expect_even),
+    .history_mbist_expect_odd(core_mbist_expect_odd),
+    .history_mbist_fail(mbist_core_fail[0])
   );
 
   carrier_decimator #(
@@ -314,7 +397,30 @@ module copper_dfe #(
     .saturation_clear(saturation1_clear),
     .result_data(result1_data),
     .result_toggle(result1_toggle),
-    .saturation(saturation1)
+    .saturation(saturation1),
+    .coef_mbist_owned(bb_mbist_owned[6]),
+    .coef_mbist_clear(bb_mbist_clear),
+    .coef_mbist_enable(bb_mbist_enable),
+    .coef_mbist_write(bb_mbist_write),
+    .coef_mbist_address(bb_mbist_address),
+    .coef_mbist_data_even(bb_mbist_data_even),
+    .coef_mbist_data_odd(bb_mbist_data_odd),
+    .coef_mbist_compare(bb_mbist_compare),
+    .coef_mbist_expect_even(bb_mbist_expect_even),
+    .coef_mbist_expect_odd(bb_mbist_expect_odd),
+    .coef_mbist_fail(bb_mbist_fail[6]),
+    .history_mbist_reset(mbist_core_rst),
+    .history_mbist_owned(core_mbist_owned[1]),
+    .history_mbist_clear(core_mbist_clear),
+    .history_mbist_enable(core_mbist_enable),
+    .history_mbist_write(core_mbist_write),
+    .history_mbist_address(core_mbist_address),
+    .history_mbist_data_even(core_mbist_data_even),
+    .history_mbist_data_odd(core_mbist_data_odd),
+    .history_mbist_compare(core_mbist_compare),
+    .history_mbist_expect_even(core_mbist_expect_even),
+    .history_mbist_expect_odd(core_mbist_expect_odd),
+    .history_mbist_fail(mbist_core_fail[1])
   );
 
   // registers
@@ -384,7 +490,90 @@ module copper_dfe #(
     .coef1_write(coef1_write),
     .coef1_address(coef1_address),
     .coef1_write_data(coef1_write_data),
-    .coef1_read_data(coef1_read_data)
+    .coef1_read_data(coef1_read_data),
+    .mbist_start(mbist_start),
+    .mbist_start_select(mbist_start_select),
+    .mbist_start_read_only(mbist_start_read_only),
+    .mbist_start_checkerboard(mbist_start_checkerboard),
+    .mbist_start_inverse(mbist_start_inverse),
+    .mbist_start_invert(mbist_start_invert),
+    .mbist_start_invert_element(mbist_start_invert_element),
+    .mbist_history_select(mbist_history_select),
+    .mbist_read_only(mbist_read_only),
+    .mbist_checkerboard(mbist_checkerboard),
+    .mbist_inverse(mbist_inverse),
+    .mbist_invert(mbist_invert),
+    .mbist_invert_element(mbist_invert_element),
+    .mbist_busy(mbist_busy),
+    .mbist_done(mbist_done),
+    .mbist_fail(bb_mbist_fail),
+    .mbist_fail_record(mbist_fail_record),
+    .mbist_core_done(mbist_core_done),
+    .mbist_core_fail(mbist_core_fail)
+  );
+
+  // BIST controllers, one in each SRAM clock domain
+  mbist_controller #(
+    .ADDRESS_BITS(8),
+    .SRAMS(7),
+    .DRAIN_CYCLES(2)
+  ) u_mbist_bb (
+    .clock(clk_bb),
+    .reset(sync_bb),
+    .scan_en(scan_en),
+    .request(mbist_start),
+    .select(mbist_start_select),
+    .read_only(mbist_start_read_only),
+    .checkerboard(mbist_start_checkerboard),
+    .inverse(mbist_start_inverse),
+    .invert(mbist_start_invert),
+    .invert_element(mbist_start_invert_element),
+    .fail(bb_mbist_fail),
+    .busy(mbist_busy),
+    .done(mbist_done),
+    .clear(bb_mbist_clear),
+    .owned(bb_mbist_owned),
+    .enable(bb_mbist_enable),
+    .write(bb_mbist_write),
+    .address(bb_mbist_address),
+    .data_even(bb_mbist_data_even),
+    .data_odd(bb_mbist_data_odd),
+    .compare(bb_mbist_compare),
+    .expect_even(bb_mbist_expect_even),
+    .expect_odd(bb_mbist_expect_odd),
+    .fail_record(mbist_fail_record)
+  );
+
+  // the core part starts on the rising baseband busy and takes its settings from MBIST_CTRL
+  mbist_controller #(
+    .ADDRESS_BITS(6),
+    .SRAMS(2),
+    .DRAIN_CYCLES(3)
+  ) u_mbist_core (
+    .clock(clk_root),
+    .reset(mbist_core_rst),
+    .scan_en(scan_en),
+    .request(mbist_busy),
+    .select(mbist_history_select),
+    .read_only(mbist_read_only),
+    .checkerboard(mbist_checkerboard),
+    .inverse(mbist_inverse),
+    .invert(mbist_invert),
+    .invert_element(mbist_invert_element),
+    .fail(mbist_core_fail),
+    .busy(),
+    .done(mbist_core_done),
+    .clear(core_mbist_clear),
+    .owned(core_mbist_owned),
+    .enable(core_mbist_enable),
+    .write(core_mbist_write),
+    .address(core_mbist_address),
+    .data_even(core_mbist_data_even),
+    .data_odd(core_mbist_data_odd),
+    .compare(core_mbist_compare),
+    .expect_even(core_mbist_expect_even),
+    .expect_odd(core_mbist_expect_odd),
+    .fail_record()
   );
 
   // framer

@@ -13,7 +13,20 @@ module search (
   output logic        found,
   output logic [9:0]  bin,
   output logic [31:0] peak_power,
-  output logic        twiddle_ready
+  output logic        twiddle_ready,
+
+  input  logic        mbist_reset,
+  input  logic [4:0]  mbist_owned,
+  input  logic        mbist_clear,
+  input  logic        mbist_enable,
+  input  logic        mbist_write,
+  input  logic [7:0]  mbist_address,
+  input  logic        mbist_data_even,
+  input  logic        mbist_data_odd,
+  input  logic        mbist_compare,
+  input  logic        mbist_expect_even,
+  input  logic        mbist_expect_odd,
+  output logic [4:0]  mbist_fail
 );
 
   localparam int FLUSH_CYCLES = 64;
@@ -231,21 +244,38 @@ module search (
   assign twiddle_wd = dfe_tables_pkg::TWIDDLE[twiddle_addr];
 
   logic twiddle_clock;
+  logic twiddle_macro_enable;
 
   macro_clock_gate u_gate_twiddle (
     .clock       (clk),
-    .enable      (twiddle_ce),
+    .enable      (twiddle_macro_enable),
     .test_mode   (test_mode),
     .gated_clock (twiddle_clock)
   );
 
   sram_256x32 u_twiddle (
-    .clk     (twiddle_clock),
-    .ce_in   (twiddle_ce),
-    .we_in   (twiddle_we),
-    .addr_in (twiddle_addr),
-    .wd_in   (twiddle_wd),
-    .rd_out  (twiddle_rd)
+    .clk               (twiddle_clock),
+    .ce_in             (twiddle_ce),
+    .we_in             (twiddle_we),
+    .addr_in           (twiddle_addr),
+    .wd_in             (twiddle_wd),
+    .rd_out            (twiddle_rd),
+    .macro_enable      (twiddle_macro_enable),
+    .domain_clock      (clk),
+    .mbist_reset       (mbist_reset),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .mbist_owned       (mbist_owned[0]),
+    .mbist_clear       (mbist_clear),
+    .mbist_enable      (mbist_enable),
+    .mbist_write       (mbist_write),
+    .mbist_address     (mbist_address),
+    .mbist_data_even   (mbist_data_even),
+    .mbist_data_odd    (mbist_data_odd),
+    .mbist_compare     (mbist_compare),
+    .mbist_expect_even (mbist_expect_even),
+    .mbist_expect_odd  (mbist_expect_odd),
+    .mbist_fail        (mbist_fail[0])
   );
 
   // twiddle operands
@@ -342,69 +372,134 @@ module search (
   end
 
   logic [3:0] bank_clock;
+  logic [3:0] bank_macro_enable;
 
   macro_clock_gate u_gate_buffer0 (
     .clock       (clk),
-    .enable      (bank_ce[0]),
+    .enable      (bank_macro_enable[0]),
     .test_mode   (test_mode),
     .gated_clock (bank_clock[0])
   );
 
   macro_clock_gate u_gate_buffer1 (
     .clock       (clk),
-    .enable      (bank_ce[1]),
+    .enable      (bank_macro_enable[1]),
     .test_mode   (test_mode),
     .gated_clock (bank_clock[1])
   );
 
   macro_clock_gate u_gate_buffer2 (
     .clock       (clk),
-    .enable      (bank_ce[2]),
+    .enable      (bank_macro_enable[2]),
     .test_mode   (test_mode),
     .gated_clock (bank_clock[2])
   );
 
   macro_clock_gate u_gate_buffer3 (
     .clock       (clk),
-    .enable      (bank_ce[3]),
+    .enable      (bank_macro_enable[3]),
     .test_mode   (test_mode),
     .gated_clock (bank_clock[3])
   );
 
   sram_256x64 u_buffer0 (
-    .clk     (bank_clock[0]),
-    .ce_in   (bank_ce[0]),
-    .we_in   (bank_we[0]),
-    .addr_in (bank_addr[0]),
-    .wd_in   (bank_wd[0]),
-    .rd_out  (bank_rd[0])
+    .clk               (bank_clock[0]),
+    .ce_in             (bank_ce[0]),
+    .we_in             (bank_we[0]),
+    .addr_in           (bank_addr[0]),
+    .wd_in             (bank_wd[0]),
+    .rd_out            (bank_rd[0]),
+    .macro_enable      (bank_macro_enable[0]),
+    .domain_clock      (clk),
+    .mbist_reset       (mbist_reset),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .mbist_owned       (mbist_owned[1]),
+    .mbist_clear       (mbist_clear),
+    .mbist_enable      (mbist_enable),
+    .mbist_write       (mbist_write),
+    .mbist_address     (mbist_address),
+    .mbist_data_even   (mbist_data_even),
+    .mbist_data_odd    (mbist_data_odd),
+    .mbist_compare     (mbist_compare),
+    .mbist_expect_even (mbist_expect_even),
+    .mbist_expect_odd  (mbist_expect_odd),
+    .mbist_fail        (mbist_fail[1])
   );
 
   sram_256x64 u_buffer1 (
-    .clk     (bank_clock[1]),
-    .ce_in   (bank_ce[1]),
-    .we_in   (bank_we[1]),
-    .addr_in (bank_addr[1]),
-    .wd_in   (bank_wd[1]),
-    .rd_out  (bank_rd[1])
+    .clk               (bank_clock[1]),
+    .ce_in             (bank_ce[1]),
+    .we_in             (bank_we[1]),
+    .addr_in           (bank_addr[1]),
+    .wd_in             (bank_wd[1]),
+    .rd_out            (bank_rd[1]),
+    .macro_enable      (bank_macro_enable[1]),
+    .domain_clock      (clk),
+    .mbist_reset       (mbist_reset),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .mbist_owned       (mbist_owned[2]),
+    .mbist_clear       (mbist_clear),
+    .mbist_enable      (mbist_enable),
+    .mbist_write       (mbist_write),
+    .mbist_address     (mbist_address),
+    .mbist_data_even   (mbist_data_even),
+    .mbist_data_odd    (mbist_data_odd),
+    .mbist_compare     (mbist_compare),
+    .mbist_expect_even (mbist_expect_even),
+    .mbist_expect_odd  (mbist_expect_odd),
+    .mbist_fail        (mbist_fail[2])
   );
 
   sram_256x64 u_buffer2 (
-    .clk     (bank_clock[2]),
-    .ce_in   (bank_ce[2]),
-    .we_in   (bank_we[2]),
-    .addr_in (bank_addr[2]),
-    .wd_in   (bank_wd[2]),
-    .rd_out  (bank_rd[2])
+    .clk               (bank_clock[2]),
+    .ce_in             (bank_ce[2]),
+    .we_in             (bank_we[2]),
+    .addr_in           (bank_addr[2]),
+    .wd_in             (bank_wd[2]),
+    .rd_out            (bank_rd[2]),
+    .macro_enable      (bank_macro_enable[2]),
+    .domain_clock      (clk),
+    .mbist_reset       (mbist_reset),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .mbist_owned       (mbist_owned[3]),
+    .mbist_clear       (mbist_clear),
+    .mbist_enable      (mbist_enable),
+    .mbist_write       (mbist_write),
+    .mbist_address     (mbist_address),
+    .mbist_data_even   (mbist_data_even),
+    .mbist_data_odd    (mbist_data_odd),
+    .mbist_compare     (mbist_compare),
+    .mbist_expect_even (mbist_expect_even),
+    .mbist_expect_odd  (mbist_expect_odd),
+    .mbist_fail        (mbist_fail[3])
   );
 
   sram_256x64 u_buffer3 (
-    .clk     (bank_clock[3]),
-    .ce_in   (bank_ce[3]),
-    .we_in   (bank_we[3]),
-    .addr_in (bank_addr[3]),
-    .wd_in   (bank_wd[3]),
-    .rd_out  (bank_rd[3])
+    .clk               (bank_clock[3]),
+    .ce_in             (bank_ce[3]),
+    .we_in             (bank_we[3]),
+    .addr_in           (bank_addr[3]),
+    .wd_in             (bank_wd[3]),
+    .rd_out            (bank_rd[3]),
+    .macro_enable      (bank_macro_enable[3]),
+    .domain_clock      (clk),
+    .mbist_reset       (mbist_reset),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .mbist_owned       (mbist_owned[4]),
+    .mbist_clear       (mbist_clear),
+    .mbist_enable      (mbist_enable),
+    .mbist_write       (mbist_write),
+    .mbist_address     (mbist_address),
+    .mbist_data_even   (mbist_data_even),
+    .mbist_data_odd    (mbist_data_odd),
+    .mbist_compare     (mbist_compare),
+    .mbist_expect_even (mbist_expect_even),
+    .mbist_expect_odd  (mbist_expect_odd),
+    .mbist_fail        (mbist_fail[4])
   );
 
   // write data

@@ -79,6 +79,26 @@ module axi_regs_tb;
   logic [45:0] coef1_write_data;
   logic [45:0] coef1_read_data;
 
+  logic        mbist_start;
+  logic [6:0]  mbist_start_select;
+  logic        mbist_start_read_only;
+  logic        mbist_start_checkerboard;
+  logic        mbist_start_inverse;
+  logic        mbist_start_invert;
+  logic [2:0]  mbist_start_invert_element;
+  logic [1:0]  mbist_history_select;
+  logic        mbist_read_only;
+  logic        mbist_checkerboard;
+  logic        mbist_inverse;
+  logic        mbist_invert;
+  logic [2:0]  mbist_invert_element;
+  logic        mbist_busy = 1'b0;
+  logic        mbist_done = 1'b0;
+  logic [6:0]  mbist_fail = '0;
+  logic [11:0] mbist_fail_record = '0;
+  logic        mbist_core_done = 1'b0;
+  logic [1:0]  mbist_core_fail = '0;
+
   integer errors = 0;
   integer cycle = 0;
 

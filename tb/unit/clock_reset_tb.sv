@@ -13,6 +13,7 @@ module clock_reset_tb;
   logic soft_rst_core = 1'b0;
   logic soft_rst_bb = 1'b0;
   logic soft_rst_out = 1'b0;
+  logic mbist_busy = 1'b0;
   logic clk_root;
   logic clk_bb;
   logic clk_out;
@@ -23,6 +24,7 @@ module clock_reset_tb;
   logic bb_dp_rst;
   logic bb_track_rst;
   logic out_rst;
+  logic mbist_core_rst;
 
   integer errors = 0;
   logic [3:0] phases_met = 4'b0000;

@@ -24,21 +24,33 @@ module search_tb;
   always #(PERIOD / 2) clk = !clk;
 
   search dut (
-    .clk           (clk),
-    .rst           (rst),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
-    .start         (start),
-    .threshold     (threshold),
-    .z_valid       (z_valid),
-    .z_i           (z_i),
-    .z_q           (z_q),
-    .busy          (busy),
-    .done          (done),
-    .found         (found),
-    .bin           (bin),
-    .peak_power    (peak_power),
-    .twiddle_ready (twiddle_ready)
+    .clk               (clk),
+    .rst               (rst),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .start             (start),
+    .threshold         (threshold),
+    .z_valid           (z_valid),
+    .z_i               (z_i),
+    .z_q               (z_q),
+    .busy              (busy),
+    .done              (done),
+    .found             (found),
+    .bin               (bin),
+    .peak_power        (peak_power),
+    .twiddle_ready     (twiddle_ready),
+    .mbist_reset       (rst),
+    .mbist_owned       (5'd0),
+    .mbist_clear       (1'b0),
+    .mbist_enable      (1'b0),
+    .mbist_write       (1'b0),
+    .mbist_address     (8'd0),
+    .mbist_data_even   (1'b0),
+    .mbist_data_odd    (1'b0),
+    .mbist_compare     (1'b0),
+    .mbist_expect_even (1'b0),
+    .mbist_expect_odd  (1'b0),
+    .mbist_fail        ()
   );
 
   string       folder;
