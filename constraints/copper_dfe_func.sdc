@@ -44,6 +44,14 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# observation registers held
+# The gates of the SRAM input observation registers open on test_mode, which is 0 here by
+# construction, so they never pass an edge in func. The timers do not see that from the held
+# enable, since the gate's output comes from its latch, so the outputs are held at 0 and the
+# observation registers and their XOR trees are not timed in this mode.
+set observation_gates [get_cells -filter "ref_name =~ ICG*" *u_observation.u_gate_observe.u_cell]
+set_case_analysis 0 [get_pins -of_objects $observation_gates -filter "name == GCLK"]
+
 source constraints/copper_dfe_common.sdc
 
 source /opt/signoff/sdc.tcl

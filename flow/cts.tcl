@@ -98,6 +98,12 @@ set tree_options {}
 if {[info procs clock_tree_options] ne ""} {
     set tree_options [clock_tree_options]
 }
+# the func case on the observation gates would keep the tree builder from their registers, which
+# shift times, so it is lifted while the trees are built and comes back with the constraints below
+set observation_clocks [observation_gate_outputs]
+if {[llength $observation_clocks]} {
+    unset_case_analysis $observation_clocks
+}
 estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list $env(CTS_BUFFERS) \
@@ -321,6 +327,8 @@ foreach domain [dict keys $clock_muxes] {
     }
     foreach gate [domain_gates $domain] {
         if {[lsearch -exact $macro_gates $gate] >= 0} continue
+        # held in func, so their registers have no arrival there to set an offset by
+        if {[is_observation_gate $gate]} continue
         set pins {}
         foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
             if {[dict exists $pins_on [$net getName]]} { lappend pins {*}[dict get $pins_on [$net getName]] }

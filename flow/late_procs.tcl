@@ -46,6 +46,16 @@ proc has_registers {net} {
     return 0
 }
 
+# gated clock pins of the SRAM input observation registers, which the func constraints hold at 0
+proc observation_gate_outputs {} {
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *u_observation.u_gate_observe.u_cell]
+    get_pins -quiet -of_objects $gates -filter "name == GCLK"
+}
+
+proc is_observation_gate {inst} {
+    string match *u_observation.u_gate_observe.u_cell [$inst getName]
+}
+
 # clock gates of the kit on a domain's tree
 proc domain_gates {domain} {
     set gates {}
@@ -135,6 +145,9 @@ proc domain_registers {clock} {
         set name [get_full_name [$pin instance]]
         if {[[[[ord::get_db_block] findInst $name] getMaster] isBlock]} continue
         if {[string match u_clock_reset.u_div* $name]} continue
+        # observation registers have no clock in func, where their gates are held, and are
+        # clocked in shift alone
+        if {$clock ne "clk_scan" && [string match *.u_observation.* $name]} continue
         set net [get_full_name [get_nets -of_objects $pin]]
         if {[dict exists $domain_of $net]} {
             dict lappend found [dict get $domain_of $net] $pin

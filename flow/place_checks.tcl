@@ -170,8 +170,33 @@ foreach clock [all_clocks] {
     }
 }
 
+# the func constraints hold the gates of the SRAM input observation registers at 0, so those
+# registers have no clock there: their data and scan inputs, and ends that only they launch, are
+# held by that case and counted apart
+set held_registers {}
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *u_observation.u_gate_observe.u_cell] {
+    set gated_clock [get_pins -of_objects $gate -filter "name == GCLK"]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $gated_clock] -filter "direction == input"] {
+        dict set held_registers [get_full_name [$load instance]] 1
+    }
+}
+
+proc launched_by_held {pin} {
+    set starts [all_fanin -to $pin -flat -startpoints_only]
+    if {![llength $starts]} {
+        return 0
+    }
+    foreach start $starts {
+        if {[$start is_top_level_port] || ![dict exists $::held_registers [get_full_name [$start instance]]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set unconstrained 0
 set noted 0
+set held_ends 0
 dict for {name found} $open_ends {
     set reason ""
     set pin [expr {[dict exists $endpoint_pins $name] ? [dict get $endpoint_pins $name] : ""}]
@@ -191,6 +216,14 @@ dict for {name found} $open_ends {
             }
         }
     }
+    if {$reason eq "" && $pin ne "" && ![$pin is_top_level_port]
+        && [dict exists $held_registers [get_full_name [$pin instance]]]} {
+        set reason "input of an SRAM input observation register, whose gate the func case holds"
+        incr held_ends
+    } elseif {$reason eq "" && $pin ne "" && [launched_by_held $pin]} {
+        set reason "launched only by SRAM input observation registers, whose gate the func case holds"
+        incr held_ends
+    }
     if {$reason ne ""} {
         puts "NOTE endpoint.$func_mode $name $reason ($found)"
         incr noted
@@ -201,7 +234,8 @@ dict for {name found} $open_ends {
 }
 set verdict [expr {$unconstrained || ![llength $endpoints] || ![dict size $clock_ports] ? "FAIL" : "PASS"}]
 report $verdict endpoints.$func_mode \
-    "[llength $endpoints] endpoints, $unconstrained unconstrained, $noted without a timing check"
+    "[llength $endpoints] endpoints, $unconstrained unconstrained, $noted without a timing check,\
+    $held_ends of them held by the case on [dict size $held_registers] observation registers"
 
 # the other modes are read for their patterns alone, once the func mode is timed
 foreach {mode file} [lrange $mode_files 2 end] {
