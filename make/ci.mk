@@ -6,16 +6,16 @@ SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = tb/pending
 CI_SOURCE_STEPS = signoff_lock bench bench_1228 model_check unit clock_gate loop_latency xprop \
 	coef_xprop coef_xprop_bad gated_clocks rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0 \
-	test_mode_rtl test_mode_rtl_bad
-CI_LAYOUT_STEPS = place_checks check_floorplan equivalence early
+	test_mode_rtl test_mode_rtl_bad unit_mbist_faults_bad sram_only_logic_bad
+CI_LAYOUT_STEPS = sram_only_logic place_checks check_floorplan equivalence early
 CI_OWN_STEPS = model_check unit clock_gate loop_latency xprop coef_xprop coef_xprop_bad gated_clocks \
-	rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0 test_mode_rtl test_mode_rtl_bad place_checks check_floorplan \
-	equivalence
+	rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0 test_mode_rtl test_mode_rtl_bad unit_mbist_faults_bad \
+	sram_only_logic_bad sram_only_logic place_checks check_floorplan equivalence
 
 UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_TAPS = 57 65 69
 UNIT_BENCHES = search front_end $(foreach taps,$(UNIT_TAPS),carrier_t$(taps)) sram_model axi_regs clock_reset \
-	coef_first_read
+	coef_first_read mbist_faults
 BENCH_MODELS = $(wildcard tb/models/*.v)
 BENCH_SOURCES = $(RTL_FILES) $(BENCH_MODELS) $(UNIT_DIR)/cells.v
 BENCH_ENV = SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(UNIT_DIR)
@@ -23,7 +23,7 @@ BENCH_ENV = SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(UNIT_DIR)
 # build starts as a plain folder where the checkout has none
 $(shell mkdir -p $(BUILD_DIR))
 
-.PHONY: ci signoff_lock bench bench_1228 early model_check unit $(addprefix unit_,$(UNIT_BENCHES)) loop_latency \
+.PHONY: ci signoff_lock bench bench_1228 early model_check unit $(addprefix unit_,$(UNIT_BENCHES)) unit_mbist_faults_bad loop_latency \
 	clock_gate clock_gate_bad xprop xprop_bad gated_clocks gated_clocks_bad place_checks place_checks_bad equivalence equivalence_bad
 
 # every step in order, with its time. A failed step does not stop the next ones, and one of the
@@ -113,6 +113,27 @@ unit_clock_reset: $(UNIT_DIR)/cells.v
 unit_coef_first_read: $(UNIT_DIR)/cells.v
 	@$(BENCH_ENV) scripts/run_bench.sh coef_first_read '^coef_first_read_tb PASS$$' $(BENCH_SOURCES) \
 		tb/unit/coef_first_read_tb.sv --top coef_first_read_tb
+
+# the memory BIST against SRAM models with one injected fault, after a check that the models
+# without a fault act as the locked ones
+FAULT_SRAM_MODELS = tb/unit/fault_sram_array.sv tb/unit/fault_sram_256x64.sv tb/unit/fault_sram_256x32.sv \
+	tb/unit/fault_sram_64x256.sv tb/unit/fault_sram_32x46.sv
+MBIST_FAULTS_SOURCES = $(RTL_FILES) $(FAULT_SRAM_MODELS) $(UNIT_DIR)/cells.v tb/axi_lite_master.sv
+MBIST_FAULTS_ENV = $(BENCH_ENV) FAULT_SRAM_MODELS="$(FAULT_SRAM_MODELS)" LOCKED_MODELS=$(UNIT_DIR)/locked_models.v \
+	MBIST_FAULTS_SOURCES="$(MBIST_FAULTS_SOURCES)"
+
+$(UNIT_DIR)/locked_models.v: $(BENCH_MODELS)
+	@mkdir -p $(UNIT_DIR)
+	sed -E 's/^module (fakeram)/module locked_\1/' $(BENCH_MODELS) > $@
+
+unit_mbist_faults: $(UNIT_DIR)/cells.v $(UNIT_DIR)/locked_models.v
+	@$(BENCH_ENV) scripts/run_bench.sh fault_sram_match '^fault_sram_match_tb PASS$$' $(FAULT_SRAM_MODELS) \
+		$(UNIT_DIR)/locked_models.v tb/unit/fault_sram_match_tb.sv --top fault_sram_match_tb
+	@$(BENCH_ENV) scripts/run_bench.sh mbist_faults '^mbist_faults_tb PASS$$' $(MBIST_FAULTS_SOURCES) \
+		tb/unit/mbist_faults_tb.sv --top mbist_faults_tb
+
+unit_mbist_faults_bad: $(UNIT_DIR)/cells.v $(UNIT_DIR)/locked_models.v
+	$(MBIST_FAULTS_ENV) tests/mbist_faults_bad.sh
 
 # every bench runs; one that fails fails the step unless the pending list names it (unit_NAME)
 unit:
