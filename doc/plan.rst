@@ -1493,7 +1493,7 @@ The placement density is 0.72, which lets a bin rise 10 points above the average
 
 The die may grow by whole rows to at most 394 rows (214.92 x 107.46 um, 23,095 um2) only where a run record shows a cause that no floorplan or setting removes.
 The trial on 387 rows showed none: the global route had no overflow (16.1% of the resources used) and the setup slack at SS after repair was +1.2 ps, so the outline is fixed at 387 rows.
-The locked goal bounds the die area from above only, so the floorplan check holds the die at exactly 211.14 x 105.57 um.
+The locked goal bounds the die area from above only, so the floorplan check holds the die at exactly 211.14 x 105.57 um in releases 2.0 and 2.1, and at the outline of `Release 2.2 outline`_ from release 2.2.
 
 Macro places
 ------------
@@ -1944,7 +1944,30 @@ The collars and observation trees stand at their SRAM's pin edge, in the channel
 ``u_mbist_bb`` stands between the search row and the AXI registers, and ``u_mbist_core`` between the carriers, with its signals registered again beside each history SRAM.
 The first layout is a trial on release 2.1's 387-row die through global route and hold repair, judged by overflow, the congestion map at the SRAM pin edges, placed timing at 1351.68 MHz at SS, and the utilization with the reserve for later growth against the unchanged 72% bound.
 If the trial exceeds the bound, the die grows by whole rows before the full layout, to at most 394 rows, and the bound is derived again for that die.
-The outcome of the trial fixes the outline here.
+The outcome of the trial fixes the outline below.
+
+Release 2.2 outline
+-------------------
+
+The trial on the 387-row die (run r33) reached global route with no overflow (17.7% of the resources used, against 16.3% in release 2.1), setup at SS of +9.9 ps and hold of +8.3 ps after repair, and 71.6% utilization after hold repair.
+That leaves 9,307 um2 of cells and taps in the 14,349 um2 of rows, 64.9%, where the bound allows 66% with the three points of reserve still to come, so release 2.2 exceeds the bound on that die.
+
+The die therefore grows by whole rows.
+With 392 rows the same netlist (run r34) held 62.7% of the rows after hold repair (70.0% of the core), again with no overflow, so the three points of reserve fit below 66%.
+With the same cell area 391 rows would hold about 63.2%, and the reserve would not fit.
+
+===========================================  ===============  ==========
+item                                         size (um)        area (um2)
+===========================================  ===============  ==========
+die (392 rows)                               213.84 x 106.92  22,864
+core                                         212.76 x 105.84  22,519
+rows after the halos                                          14,921
+===========================================  ===============  ==========
+
+The bound is derived again for this die as in `Derivative outline`_: 66% of the 14,921 um2 of rows, with the 6,408.5 um2 of SRAMs, is 16,256 um2, 72.2% of the core, so the checks still allow 40% to 72%.
+The die stays within the locked goal of 23,100 um2, twice as wide as tall.
+The macros keep their rules and places relative to the core edges and the middle, which the floorplan script finds by query, and the pins keep their names, order and edges; their positions follow the taller die, so release 2.2 is a new hard macro whose LEF the chip takes.
+The spare stage's chain lengths are release 2.2's own (16 chains of 681 flops, the last of 680).
 
 Timing
 ------

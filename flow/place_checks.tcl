@@ -174,24 +174,33 @@ foreach clock [all_clocks] {
 # registers have no clock there: their data and scan inputs, and ends that only they launch, are
 # held by that case and counted apart
 set held_registers {}
+set held_gates {}
 foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *u_observation.u_gate_observe.u_cell] {
+    dict set held_gates [get_full_name $gate] 1
     set gated_clock [get_pins -of_objects $gate -filter "name == GCLK"]
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $gated_clock] -filter "direction == input"] {
         dict set held_registers [get_full_name [$load instance]] 1
     }
 }
 
+# an end whose net is driven by a held register, through buffers and inverters alone
 proc launched_by_held {pin} {
-    set starts [all_fanin -to $pin -flat -startpoints_only]
-    if {![llength $starts]} {
-        return 0
-    }
-    foreach start $starts {
-        if {[$start is_top_level_port] || ![dict exists $::held_registers [get_full_name [$start instance]]]} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] != 1} {
             return 0
         }
+        set cell [$drivers instance]
+        if {[dict exists $::held_registers [get_full_name $cell]]} {
+            return 1
+        }
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1 || [get_property $cell is_sequential]} {
+            return 0
+        }
+        set pin $inputs
     }
-    return 1
+    return 0
 }
 
 set unconstrained 0
@@ -217,6 +226,10 @@ dict for {name found} $open_ends {
         }
     }
     if {$reason eq "" && $pin ne "" && ![$pin is_top_level_port]
+        && [dict exists $held_gates [get_full_name [$pin instance]]]} {
+        set reason "clock input of an SRAM input observation gate, whose output the func case holds"
+        incr held_ends
+    } elseif {$reason eq "" && $pin ne "" && ![$pin is_top_level_port]
         && [dict exists $held_registers [get_full_name [$pin instance]]]} {
         set reason "input of an SRAM input observation register, whose gate the func case holds"
         incr held_ends
@@ -525,8 +538,9 @@ dict for {name entry} $gates {
     }
 }
 
-# release 2.1's gates: the nine SRAM gates and 60 register gates
-set expected_gates {macro 9 register 60}
+# release 2.2's gates: the nine SRAM gates, and 82 register gates: release 2.1's 60, the nine
+# observation gates and 13 of the memory BIST
+set expected_gates {macro 9 register 82}
 set verdict [expr {$failing || $status || [dict get $counts macro] != [dict get $expected_gates macro]
     || [dict get $counts register] != [dict get $expected_gates register] ? "FAIL" : "PASS"}]
 report $verdict clock_gates "[dict size $gates] kit gates,\

@@ -9,9 +9,10 @@ FUNC_SDC = constraints/copper_dfe_func.sdc
 CORE_PERIOD = 739.82
 SHIFT_SDC = constraints/copper_dfe_shift.sdc
 
-# floorplan: release 2.0's outline, 211.14 x 105.57 um (387 rows), in um
+# floorplan: release 2.2's outline, 213.84 x 106.92 um (392 rows), in um; releases 2.0 and 2.1 had
+# 211.14 x 105.57 um (387 rows)
 CLOCK_CELLS = u_clock_reset.*.u_cell u_clock_reset.*.u_first u_clock_reset.*.u_second
-DIE_HEIGHT = 105.57
+DIE_HEIGHT = 106.92
 MACRO_HALO = 2.0
 MACRO_CHANNEL = 14.0
 TAP_DISTANCE = 20
@@ -64,5 +65,6 @@ export PORT_BUFFER_INPUTS PORT_BUFFER_CELL SLEW_MARGIN
 # scan
 SCAN_CHAINS = 16
 SCAN_EXCLUDE = u_clock_reset.u_div*
-# release 1.3's chain lengths, which later releases keep (scripts/chain_lengths.sh)
-SCAN_REFERENCE_LENGTHS = ref/release_1.3/scan_chain_lengths.txt
+# release 2.2's chain lengths, which the spare stage must keep (scripts/chain_lengths.sh); releases
+# 1.3 to 2.1 kept release 1.3's
+SCAN_REFERENCE_LENGTHS = ref/release_2.2/scan_chain_lengths.txt
