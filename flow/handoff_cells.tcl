@@ -1,9 +1,10 @@
-read_db $env(BUILD_DIR)/12_final.odb
+set stage [expr {[info exists env(HANDOFF_STAGE)] ? $env(HANDOFF_STAGE) : "12_final"}]
+read_db $env(BUILD_DIR)/$stage.odb
 
 set block [ord::get_db_block]
 set scale [expr {double([$block getDefUnits])}]
 set units {u_adc_capture u_if_mixer u_halfband1 u_halfband2 u_search u_pilot_loop u_carrier0 u_carrier1
-    u_axi_regs u_output_lanes u_clock_reset}
+    u_axi_regs u_output_lanes u_clock_reset u_mbist_bb u_mbist_core}
 
 proc box_um {box} {
     global scale
@@ -26,6 +27,11 @@ foreach inst [$block getInsts] {
         continue
     }
     set prefix [lindex [split $name .] 0]
+    # the collars and observation trees stand apart from the unit of their SRAM
+    if {[string match *.u_collar.* $name] || [string match *.u_observation.* $name]} {
+        dict set unit_of $name "collars"
+        continue
+    }
     if {$prefix in $units && $name ne $prefix} {
         dict set unit_of $name $prefix
         continue

@@ -19,6 +19,9 @@ UNITS = [
     ("u_output_lanes", "framer lanes", 0x393b79),
     ("u_axi_regs", "AXI4-Lite registers", 0x8c564b),
     ("u_clock_reset", "clocks and resets", 0xe6ab02),
+    ("u_mbist_bb", "BIST on clk_bb", 0x66a61e),
+    ("u_mbist_core", "BIST on clk_core", 0x1b9e77),
+    ("collars", "collars, observation", 0xff1493),
     ("clock tree", "clock tree buffers", 0x636363),
     ("spare cells", "spare cell clusters", 0x000000),
 ]

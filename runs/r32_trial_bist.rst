@@ -1,0 +1,120 @@
+r32 to r34: trial of release 2.2, the memory BIST and the observed SRAM inputs
+==============================================================================
+
+Runs r32 to r34 are the first layouts of release 2.2, each built with ``make global_route
+THREADS=8`` to global route and hold repair, with release 2.1's floorplan, grid and settings.
+The specification's release 2.2 sections and the review's fixes were committed first (0db0cd7,
+79ad7b3), and release 2.1's count of logic that reaches SRAM inputs alone was taken before the RTL
+changed (run r31, 1,720 cells, ``runs/r31_sram_only_logic_2_1.txt``).
+
+r32: the tree builder and the held observation gates
+----------------------------------------------------
+
+Run r32 took a working copy of the RTL, before the review's additions to the controller, with the
+functional case on the nine observation gates. It stopped in the tree stage::
+
+    Error: cts.tcl, 339 can't use empty string as operand of "-"
+
+The tree builder had reached 4,481 ``clk_core`` and 6,185 ``clk_bb`` sinks, about the new
+registers of the BIST and none of the 126 observation registers: it follows the timer's clocks,
+and the case stops them at the gates. The flow then read the mean arrival of each gate's registers
+in ``func``, where the observation registers have none. Since ``shift`` times them, the case is
+now lifted while the trees are built, and the gate offsets and the domain means skip the
+observation registers in ``func`` (commit 2089d32). The rerun built trees to 4,545 and 6,238 sinks
+and reached global route. r32 is kept only for that finding.
+
+r33 and r34: release 2.1's die and a taller one
+-----------------------------------------------
+
+Run r33 built commit 2089d32 on release 2.1's 387-row die. Run r34 built commit a97131a, which
+has the same RTL, flow and constraints, with ``DIE_HEIGHT=106.92`` (392 rows, 213.84 x 106.92 um)
+given to make.
+
+==============================================  =================  =================  =================
+figure                                          release 2.1 (r30)  r33, 387 rows      r34, 392 rows
+==============================================  =================  =================  =================
+cells at synthesis                              49,307             52,235             52,235
+utilization after detailed placement            67.9%              69.8%              68.0%
+utilization after the tree                      69.3%              71.2%              69.5%
+utilization after global route and repair       69.7%              71.6%              70.0%
+rows held by cells and taps after repair        62.0%              64.9%              62.7%
+global route resources used                     16.3%              17.7%              17.1%
+overflow (H / V / total)                        0 / 0 / 0          0 / 0 / 0          0 / 0 / 0
+wire length at global route                     \-                 465,504 um         465,988 um
+setup WNS at SS, 1351.68 MHz, after repair      \-                 +9.9 ps (ADC)      +0.2 ps (ADC)
+hold WNS at FF after repair, func / shift       \-                 +8.3 / +8.3 ps     +8.2 / +8.2 ps
+hold cells inserted at the tree                 \-                 2,197              2,234
+clk_scan skew in shift, all 10,901 registers    38.3 ps (final)    40.8 ps            49.5 ps
+==============================================  =================  =================  =================
+
+Release 2.1's figures are from the logs of r30's stages.
+
+Utilization against the bound
+-----------------------------
+
+The bound of 72% was derived from a global route that filled 62.9% of the rows, with three points
+kept for the growth between layouts and for the ECO stage's hold repair (*Copper-DFE
+specification*, section Derivative outline). On 387 rows r33 filled 64.9% of the 14,349 um2 of
+rows after hold repair (9,307 um2 of cells and taps), so with the three points the rows would be
+67.9% full against 66%: release 2.2 exceeds the bound on release 2.1's die, although its own
+71.6% is under 72%. On 392 rows r34 filled 62.7% of 14,921 um2, and 65.7% with the reserve. With
+the same cell area, 391 rows would hold about 63.2% and 66.2% with the reserve. The outline is
+therefore fixed at 392 rows (commit c1a2733), and the bound derived again for that die is 72.2% of
+the core, so the checks still allow 40% to 72%.
+
+Congestion
+----------
+
+Neither run overflowed. The congestion map (``make congestion_map``) counts each net's guides per
+gcell against the tracks left by the SRAM obstructions and the power straps; its usage figures
+count via and pin guides too, so they lie above the router's own. In the 10 um bands in front of
+the SRAM pin edges:
+
+================================  =================  =================  =================
+band (horizontal / vertical max)  r30                r33                r34
+================================  =================  =================  =================
+carrier 0 history, east edge      81 / 54%           72 / 46%           74 / 49%
+carrier 1 history, west edge      56 / 84%           64 / 78%           67 / 79%
+carrier 0 coefficients            40 / 65%           38 / 68%           40 / 75%
+carrier 1 coefficients            67 / 70%           71 / 70%           64 / 72%
+search buffers, worst             39 / 64%           50 / 83%           56 / 75%
+twiddle, east edge                121 / 95%          108 / 107%         103 / 105%
+================================  =================  =================  =================
+
+The twiddle band's peak is a dense cluster of the search's logic beside it, as in release 2.1.
+The collars and observation trees stand in the pin channels and along the north side of the
+search row (``r34_placed.png``, in pink), where r33's map shows its hottest band, 111 gcells over
+100% in all against 54 in r30's map, with no overflow in the router.
+
+.. image:: r34_placed.png
+   :width: 600
+
+.. image:: r34_congestion.png
+   :width: 600
+
+Paths through the collars
+-------------------------
+
+``make collar_paths`` reports the worst paths into the SRAM inputs, which all pass a collar's mux,
+and into the collars' fail registers (``r34_collar_paths.txt``). At SS and 1351.68 MHz the worst
+is the coefficient SRAM's access from the AXI pins in the handshake cycle, +37.3 ps in r33 and
++25.5 ps in r34 (``axi_araddr[0]`` to ``u_carrier0.u_coeffs.u_macro``), and the worst compare is
+the history read word into the history collar's fail register, +66.5 ps in r34. Hold at FF into
+the SRAM inputs is +21.1 ps at least.
+
+Checks on r33's database
+------------------------
+
+On the spare stage's database of r33, the placement check passed with 271 ``func`` ends held by
+the case on the 126 observation registers and no other unconstrained end, and 82 register gates;
+``make sram_only_logic`` counted 0 cells on the synthesized netlist; the sign-off command's early
+run passed in both modes, and counts the new case as an eighth exception::
+
+    PASS  exceptions   3 of 3 items passed, 187 s
+    PASS  constrained  19 of 19 items passed, 188 s
+    PASS  sdc          20 of 20 items passed, 188 s
+    figures: timed_endpoints=44202 exceptions=8 excepted_endpoints=18 max_delays_ns=1.4796
+
+The floorplan check failed only on the chain lengths, which it compared with release 1.3's (662
+flops a chain): release 2.2 has 681, and its own lengths are now the reference. Not run on these
+trials: detailed routing, parasitic extraction and sign-off timing, power and IR drop.
