@@ -580,6 +580,8 @@ report_gating_checks $env(BUILD_DIR)/8_cts.gating_before_repair.txt
 
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+source $env(FLOW_DIR)/observation_taps.tcl
+move_observation_taps
 detailed_placement
 check_placement -verbose
 foreach {buffer domain port} $forwarded_clocks {

@@ -25,6 +25,8 @@ global_route -start_incremental
 remove_hold_cells_on_failing_setup [lindex $timing_corners 0]
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+source $env(FLOW_DIR)/observation_taps.tcl
+move_observation_taps
 detailed_placement
 global_route -end_incremental -congestion_report_file $env(BUILD_DIR)/9_global_route.congestion.rpt
 check_placement -verbose

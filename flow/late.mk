@@ -18,6 +18,7 @@ VIEW_THREADS = 4
 VIEW_RUN = THREADS=$(VIEW_THREADS) $(PNR) $(PNR_FLAGS) -threads $(VIEW_THREADS)
 
 LATE_COMMON = $(LAYOUT_COMMON) flow/settings_late.mk $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/late_procs.tcl $(FLOW_DIR)/spare_count.tcl \
+	$(FLOW_DIR)/observation_taps.tcl \
 	$(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SHIFT_SDC) constraints/copper_dfe_common.sdc $(wildcard tools/late_hooks.tcl)
 
 .PHONY: cts global_route detail_route eco final final_reports gds late_image handoff_image views \
