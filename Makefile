@@ -91,4 +91,5 @@ include make/ci.mk
 include make/signoff.mk
 include make/coef_read.mk
 include make/sram_only.mk
+include make/sram_inputs.mk
 include make/congestion_map.mk
