@@ -1,7 +1,7 @@
-r32 to r34: trial of release 2.2, the memory BIST and the observed SRAM inputs
+r32 to r35: trial of release 2.2, the memory BIST and the observed SRAM inputs
 ==============================================================================
 
-Runs r32 to r34 are the first layouts of release 2.2, each built with ``make global_route
+Runs r32 to r35 are the first layouts of release 2.2, each built with ``make global_route
 THREADS=8`` to global route and hold repair, with release 2.1's floorplan, grid and settings.
 The specification's release 2.2 sections and the review's fixes were committed first (0db0cd7,
 79ad7b3), and release 2.1's count of logic that reaches SRAM inputs alone was taken before the RTL
@@ -118,3 +118,30 @@ run passed in both modes, and counts the new case as an eighth exception::
 The floorplan check failed only on the chain lengths, which it compared with release 1.3's (662
 flops a chain): release 2.2 has 681, and its own lengths are now the reference. Not run on these
 trials: detailed routing, parasitic extraction and sign-off timing, power and IR drop.
+
+r35: the taps at the SRAM pins
+------------------------------
+
+The netlist bench of the observed inputs (``make sram_inputs``), run on r33's stitched netlist
+and r34's global route netlist, found the trees reading 54 and 85 of the 972 SRAM input pins
+through nets in front of repair's buffers and inverter pairs, mostly hold cells and inverter
+pairs at the coefficient and history SRAMs. A stuck-at on the net behind them changed no unload
+bit::
+
+    CHECK sram_inputs.pin_nets 918_read_at_the_pin,54_behind_buffers 972,0 FAIL
+    CHECK sram_inputs.behind5 stuck1,0_bits,none 1_bit,u_carrier0.u_coeffs.u_observation.observed[5] FAIL
+
+From commit 81eed56 the tree and global route stages move each tap onto the net at the pin after
+hold repair (``flow/observation_taps.tcl``). A first form moved every other load of the collar's
+nets, which took the macro gate's enable term behind a hold cell and cost the AXI path into
+``u_carrier1.u_gate_coeffs`` 52 ps; the form kept moves only loads whose paths all end at
+observation registers. Run r35 is r34 built again from the tree with that form: 84 taps moved at
+the tree and 17 at global route, one of them past a single inverter, whose register then takes
+the inverse of its tree. Setup at SS after repair is +0.3 ps (ADC) and hold +8.2 ps in both modes,
+at 70.0% utilization.
+
+On r35's global route netlist every pin is read at its own net, each pin fault flips exactly its
+own observation register, and both collar pattern nets flip every data tree that they reach with
+the ownership scan-loaded to 1 (21 checks, ``CHECKS PASS``). On release 2.1's final netlist of r30
+every pin fault leaves the unload unchanged, and ``make sram_inputs_bad`` passes. The ECO stage of
+the full layout repairs hold after routing too, and does not move the taps yet.

@@ -58,4 +58,5 @@ r30    d7327f9   signoff (both)   +12.4 func    0            +5.3 shift    0    
 r32    \-        tree (stopped)   \-            \-           \-            \-          \-         \-          r32_trial_bist.rst
 r33    2089d32   trial, GR        +9.9 func     0            +8.3 shift    0           \-         \-          r32_trial_bist.rst
 r34    a97131a   trial, GR        +0.2 func     0            +8.2 shift    0           \-         \-          r32_trial_bist.rst
+r35    81eed56   trial, GR        +0.3 func     0            +8.2 shift    0           \-         \-          r32_trial_bist.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
