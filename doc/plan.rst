@@ -1926,6 +1926,7 @@ A single stuck-at fault on one SRAM input pin, or on a functional net in front o
 The collar's two pattern nets each drive half of the write data pins of an SRAM, so a fault on one of them flips many pins at once, and a tree that holds an even number of those pins would not change.
 The write data pins are therefore put into the trees so that every tree of eight data pins holds three even and five odd bits, or five even and three odd, and a fault on either pattern net flips every such tree.
 The address, enable and write pins of the controller reach one pin of every SRAM that it serves, and each flips the tree that holds that pin.
+Repair puts hold cells and inverter pairs in front of some SRAM pins, so after hold repair at the tree and at global route the layout moves each tap onto the net at the pin itself (run r35), and the netlist bench checks that every one of the 972 pins is read at its own net.
 The registers load from nothing else and drive nothing but the chain, so synthesis must keep them.
 
 The logic fed by ``rd_out`` still sees the word held before the test, and that stays a listed weakness.
