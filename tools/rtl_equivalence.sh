@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Usage: tools/rtl_equivalence.sh [WORK_DIR]
-# Proves the RTL of CANDIDATE_FILES equal to that of GOLDEN_FILES register by register, with the
-# clock gates read as enables. TOP, MACROS and PLATFORM_DIR come from make; only exit 0 is a pass.
+# Proves the RTL of CANDIDATE_FILES equal to that of GOLDEN_FILES, with the clock gates read as
+# enables: register by register, or with RTL_EQUIVALENCE_FORM=memory_test_idle from a reset with
+# the memory test idle. TOP, MACROS and PLATFORM_DIR come from make; only exit 0 is a pass.
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -13,6 +14,7 @@ top="${TOP:-copper_dfe}"
 macros="${MACROS:-fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram_32x46}"
 budget="${EQUIV_BUDGET_S:-900}"
 threads="${EQUIV_THREADS:-3}"
+form="${RTL_EQUIVALENCE_FORM:-register_by_register}"
 
 fail() {
   echo "CHECK rtl_equivalence $1 FAIL"
@@ -28,6 +30,10 @@ for file in $GOLDEN_FILES $CANDIDATE_FILES; do
 done
 command -v "$reference_tool" > /dev/null || fail no_tool "$reference_tool is not installed"
 command -v "$checker" > /dev/null || fail no_tool "$checker is not installed"
+case "$form" in
+  register_by_register | memory_test_idle) ;;
+  *) fail no_form "RTL_EQUIVALENCE_FORM is $form, not register_by_register or memory_test_idle" ;;
+esac
 
 # eqcheck refuses inputs in its working folder and paths through a link, so the inputs go one
 # folder below a resolved work folder
@@ -181,7 +187,6 @@ write_job() {
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [${lib_list%, }]"
-    echo "registers: paired"
     echo "golden_x: free"
     echo "fine_cells: both"
     echo "clock: [clk_core, scan_clk]"
@@ -196,12 +201,50 @@ write_job() {
 
 # each reference against its own gates, the gates as cells, and then the releases' gates
 # against each other, the candidate's gates as enables
-write_job golden_gates golden.ref.v golden.raw.gates.v "coarse_cells: true" "clock_gates: as_cells"
-write_job candidate_gates candidate.ref.v candidate.raw.gates.v "coarse_cells: true" "clock_gates: as_cells"
-write_job gating golden.gates.v candidate.gates.v "clock_gates: as_enables" "constants: {scan_en: 0, test_mode: 0}"
+write_job golden_gates golden.ref.v golden.raw.gates.v "registers: paired" "coarse_cells: true" "clock_gates: as_cells"
+write_job candidate_gates candidate.ref.v candidate.raw.gates.v "registers: paired" "coarse_cells: true" \
+  "clock_gates: as_cells"
+steps="golden_gates candidate_gates"
+declare -A expected
+if [ "$form" = register_by_register ]; then
+  write_job gating golden.gates.v candidate.gates.v "registers: paired" "clock_gates: as_enables" \
+    "constants: {scan_en: 0, test_mode: 0}"
+  steps="$steps gating"
+else
+  # MBIST_CTRL and MBIST_STATUS answer OKAY where the older release answers SLVERR, so each view
+  # holds one address bit of each channel that keeps every access off them: bit 6 at 0, which
+  # also leaves out the coefficient words 8 to 15 and 24 to 31, or bit 10 at 1, which leaves
+  # only the coefficient window
+  views="registers:axi_awaddr[6]=0,axi_araddr[6]=0
+coefficient_writes:axi_awaddr[10]=1,axi_araddr[6]=0
+coefficient_reads:axi_awaddr[6]=0,axi_araddr[10]=1
+coefficient_window:axi_awaddr[10]=1,axi_araddr[10]=1"
+
+  # The memory test registers have no partner, so the releases are compared from a reset with
+  # registers free. The reset is taken in test mode, where scan_clk clocks every domain, because
+  # a functional reset stops clk_bb and leaves u_mbist_bb unset until the first clk_bb edge after
+  # rst_n rises. test_mode is free after the reset. The relation lines state that the memory
+  # test stays idle, and the checker proves them; without them it found no relation.
+  mkdir -p "$work/in/hints"
+  cp "$root/tools/rtl_equivalence_idle.lec" "$work/in/hints/hints.lec"
+  while read -r view; do
+    held="scan_en: 0"
+    claim="scan_en=0"
+    IFS=, read -r -a bits <<< "${view#*:}"
+    for bit in "${bits[@]}"; do
+      held="$held, '${bit%=*}': ${bit#*=}"
+      claim="$claim, $bit"
+    done
+    write_job "idle_${view%%:*}" golden.gates.v candidate.gates.v "registers: free" "mode: reset" \
+      "reset: {rst_n: 0, test_mode: 1}" "reset_cycles: 8" "settle_on: each_clock" "hints: [in/hints]" \
+      "clock_gates: as_enables" "constants: {$held}"
+    expected["idle_${view%%:*}"]="inputs held at constants: $claim;"
+    steps="$steps idle_${view%%:*}"
+  done <<< "$views"
+fi
 
 status=0
-for step in golden_gates candidate_gates gating; do
+for step in $steps; do
   result=0
   start=$(date +%s)
   (cd "$work" && "$checker" --config "$step.yaml") > "$work/$step.out" 2>&1 || result=$?
@@ -209,9 +252,20 @@ for step in golden_gates candidate_gates gating; do
   if [ -n "$verdict" ]; then echo "$verdict"; else tail -5 "$work/$step.out"; fi
   echo "rtl_equivalence: $step took $(( $(date +%s) - start )) s"
 
-  # a pass has to be the strict claim, register by register
-  if [ "$result" -eq 0 ] && ! [[ "$verdict" == "Verdict: EQUIVALENT "*"register by register"* ]]; then
-    result=unparsed
+  # a pass has to be the strict claim, register by register, or the claim from the reset with
+  # the view's inputs held
+  if [ -z "${expected[$step]:-}" ]; then
+    if [ "$result" -eq 0 ] && ! [[ "$verdict" == "Verdict: EQUIVALENT "*"register by register"* ]]; then
+      result=unparsed
+    fi
+  else
+    hints="$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("hints", ""))' \
+      "$work/$step.report.json" 2> /dev/null || true)"
+    if [[ "$hints" == "not taken"* ]]; then echo "NOTE $step relation lines ${hints:0:200}"; fi
+    if [ "$result" -eq 0 ] && ! { [[ "$verdict" == "Verdict: EQUIVALENT "*"certificate of mode reset, "* ]] \
+        && [[ "$verdict" == *"${expected[$step]}"* ]] && [[ "$verdict" == *"rst_n=0, test_mode=1, all at once"* ]]; }; then
+      result=unparsed
+    fi
   fi
   case "$result" in
     0) echo "CHECK rtl_equivalence $step proved PASS" ;;
