@@ -286,3 +286,17 @@ rtl_equivalence_2_0:
 rtl_equivalence_2_0_bad:
 	@$(RTL_EQUIVALENCE_ENV) GOLDEN_FILES="$(GOLDEN_2_0_FILES)" tests/rtl_equivalence_bad.sh \
 		$(BUILD_DIR)/rtl_equivalence_2_0_bad
+
+# release 2.1, from a reset with the memory test idle and the addresses of MBIST_CTRL and
+# MBIST_STATUS out of reach, in four views of the held address bits (tools/rtl_equivalence.sh)
+GOLDEN_2_1_FILES = $(shell grep -v '^\#' ref/release_2.1/files.txt)
+
+.PHONY: rtl_equivalence_2_1 rtl_equivalence_2_1_bad
+
+rtl_equivalence_2_1:
+	@$(RTL_EQUIVALENCE_ENV) RTL_EQUIVALENCE_FORM=memory_test_idle GOLDEN_FILES="$(GOLDEN_2_1_FILES)" \
+		tools/rtl_equivalence.sh $(BUILD_DIR)/rtl_equivalence_2_1
+
+rtl_equivalence_2_1_bad:
+	@$(RTL_EQUIVALENCE_ENV) GOLDEN_FILES="$(GOLDEN_2_1_FILES)" tests/rtl_equivalence_idle_bad.sh \
+		$(BUILD_DIR)/rtl_equivalence_2_1_bad

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # Usage: scripts/golden_rtl.sh [RELEASE...]
-# Writes the reference RTL of each release named (1.1, 1.4.1 and 2.0 by default) anew from git into
+# Writes the reference RTL of each release named (1.1, 1.4.1, 2.0 and 2.1 by default) anew from git into
 # ref/release_RELEASE: its rtl/ as git archives it, with the release's patch applied where it has
 # one, and the read order of its design file.
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 releases=("$@")
-[ ${#releases[@]} -gt 0 ] || releases=(1.1 1.4.1 2.0)
+[ ${#releases[@]} -gt 0 ] || releases=(1.1 1.4.1 2.0 2.1)
 
 # RELEASE COMMIT [PATCH]: PATCH is a path in COMMIT, kept beside the copy as rtl.patch
 write_release() {
@@ -57,6 +57,7 @@ for release in "${releases[@]}"; do
     1.1) write_release 1.1 e6d4959 || status=1 ;;
     1.4.1) write_release 1.4.1 a8db29c eco/coef_read_fix/rtl.patch || status=1 ;;
     2.0) write_release 2.0 1a5d244 || status=1 ;;
+    2.1) write_release 2.1 ae02f9b || status=1 ;;
     *) echo "golden_rtl: no reference is known for release $release" >&2; status=1 ;;
   esac
 done
