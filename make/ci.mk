@@ -6,10 +6,11 @@ SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 PENDING = tb/pending
 CI_SOURCE_STEPS = signoff_lock bench bench_1228 model_check unit clock_gate loop_latency xprop \
 	coef_xprop coef_xprop_bad gated_clocks rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0 \
-	test_mode_rtl test_mode_rtl_bad unit_mbist_faults_bad sram_only_logic_bad
+	rtl_equivalence_2_1 rtl_equivalence_2_1_bad test_mode_rtl test_mode_rtl_bad unit_mbist_faults_bad sram_only_logic_bad
 CI_LAYOUT_STEPS = sram_only_logic place_checks check_floorplan equivalence early
 CI_OWN_STEPS = model_check unit clock_gate loop_latency xprop coef_xprop coef_xprop_bad gated_clocks \
-	rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0 test_mode_rtl test_mode_rtl_bad unit_mbist_faults_bad \
+	rtl_equivalence rtl_equivalence_1_4_1 rtl_equivalence_2_0 rtl_equivalence_2_1 rtl_equivalence_2_1_bad test_mode_rtl \
+	test_mode_rtl_bad unit_mbist_faults_bad \
 	sram_only_logic_bad sram_only_logic place_checks check_floorplan equivalence
 
 UNIT_DIR = $(BUILD_DIR)/unit
