@@ -55,3 +55,11 @@ top = "copper_dfe_extra_tb"
 files = ["tb/axi_lite_master.sv", "tb/framer_lane_checker.sv", "tb/forwarded_clock_checker.sv",
          "tb/copper_dfe_extra_tb.sv"]
 plusargs = ["+test=coef_interleave", "+test=scan_clk_func", "+test=test_mode_coefficients"]
+
+# release 2.2: a full memory BIST run on all nine SRAMs lasts exactly 5,122 clk_bb cycles from the
+# starting write's edge to done (Copper-DFE ports and registers, section Memory BIST), as the main
+# bench measures it; a goal of the project, not a limit of the specification
+[[goal]]
+figure = "bench_mbist_cycles"
+min = 5122
+max = 5122

@@ -21,6 +21,8 @@ module copper_dfe_tb;
   localparam logic [11:0] ADDR_PILOT_POWER = 12'h03C;
   localparam logic [11:0] ADDR_COEF0 = 12'h400;
   localparam logic [11:0] ADDR_COEF1 = 12'h500;
+  localparam logic [11:0] ADDR_MBIST_CTRL = 12'h044;
+  localparam logic [11:0] ADDR_MBIST_STATUS = 12'h048;
 
   localparam logic [31:0] ID_VALUE = 32'hC0DFE001;
   localparam logic [31:0] CTRL_RESET = 32'h00000300;
@@ -41,6 +43,22 @@ module copper_dfe_tb;
   localparam logic [31:0] LOSS_EVENT = 32'h200;
   localparam logic [31:0] SATURATION0 = 32'h400;
   localparam logic [31:0] SATURATION1 = 32'h800;
+
+  // memory BIST fields and status bits
+  localparam logic [31:0] MBIST_CTRL_RESET = 32'h000001FF;
+  localparam logic [31:0] MBIST_CTRL_FIELDS = 32'h071701FF;
+  localparam logic [31:0] SELECT_ALL = 32'h000001FF;
+  localparam logic [31:0] SELECT_COEFFICIENTS = 32'h00000060;
+  localparam logic [31:0] READ_ONLY = 32'h00010000;
+  localparam logic [31:0] CHECKERBOARD = 32'h00020000;
+  localparam logic [31:0] INVERSE = 32'h00040000;
+  localparam logic [31:0] INVERT = 32'h00100000;
+  localparam logic [31:0] MBIST_START = 32'h80000000;
+  localparam logic [31:0] MBIST_BUSY = 32'h001;
+  localparam logic [31:0] MBIST_DONE = 32'h002;
+  localparam logic [31:0] MBIST_REFUSED = 32'h004;
+  localparam longint FULL_RUN_EDGES = 5122;
+  localparam longint READ_ONLY_RUN_EDGES = 258;
 
   localparam int MAX_PAIRS = 65536;
   localparam realtime WATCHDOG_NS = 200000.0;
@@ -695,6 +713,8 @@ module copper_dfe_tb;
     $display("LOOP_CONFIG resets to %08h", loop_config);
     reset_register_model(loop_config);
     check_register_model("reset value");
+    expect_register(ADDR_MBIST_CTRL, MBIST_CTRL_RESET, 32'hFFFFFFFF, "MBIST_CTRL after reset");
+    expect_register(ADDR_MBIST_STATUS, 32'h0, 32'hFFFFFFFF, "MBIST_STATUS after reset");
     expect_register(ADDR_IF_WORD_IN_USE, 32'h00400000, 32'h00FFFFFF, "word in use after reset");
     expect_register(ADDR_PEAK_POWER, 32'h0, 32'hFFFFFFFF, "PEAK_POWER after reset");
     expect_register(ADDR_STATUS, 32'h0, 32'h00000F0B, "STATUS after reset");
@@ -867,6 +887,7 @@ module copper_dfe_tb;
     check_register_model("end of the bus test");
     search_odd_bin();
     search_cut_at_end();
+    mbist_registers();
   endtask
 
   // case files
@@ -1058,6 +1079,7 @@ module copper_dfe_tb;
     wait_outputs(lane_outputs(), stimulus_pairs + 1000);
     if (!u_lane0.switched || !u_lane1.switched) fail("a lane never switched to the new set");
     $display("new set from output %0d on lane 0 and %0d on lane 1", u_lane0.first_new_index, u_lane1.first_new_index);
+    coefficient_runs();
     queued_loads_alike();
   endtask
 
@@ -1087,6 +1109,13 @@ module copper_dfe_tb;
       SOFT_RST_CORE: power_in_core_reset();
       SOFT_RST_BB: power_in_bb_reset();
       default: power_in_out_reset();
+    endcase
+
+    // the memory BIST after the same reset
+    case (bits)
+      SOFT_RST_CORE: inverted_element_run(1, 9'h1FF);
+      SOFT_RST_BB: release_in_run();
+      default: inverted_element_run(2, 9'h1FF);
     endcase
   endtask
 
@@ -1130,6 +1159,7 @@ module copper_dfe_tb;
     start_after_pin_reset(0);
     expect_register(ADDR_PILOT_WORD, 32'h0, 32'h00FFFFFF, "write cut off by the pin reset");
     wait_outputs(200, stimulus_pairs);
+    full_run_before_pilot();
 
     // PILOT_POWER tracked with windows of 16, 8 and 2, then cleared by the pin reset and read 0
     // from the first cycle in which the bus takes a read
@@ -1145,6 +1175,7 @@ module copper_dfe_tb;
     first_access_after_pin_reset(ADDR_PILOT_WORD, 32'h0, ADDR_PILOT_POWER, 32'h0);
     u_master.idle(100);
     expect_power(32'h0, "after the pin reset");
+    pin_reset_in_run();
   endtask
 
   // a disabled lane keeps valid low and then picks up the FIR results where they stand
@@ -1181,6 +1212,7 @@ module copper_dfe_tb;
     toggle_lane(1, 60);
     wait_outputs(lane_outputs(), stimulus_pairs + 1000);
     $display("lanes resumed at outputs %0d and %0d", u_lane0.resumed_index, u_lane1.resumed_index);
+    inverted_element_run(3, 9'h060);
   endtask
 
   // closed loop registers of a case
@@ -1830,6 +1862,8 @@ module copper_dfe_tb;
       $display("FIGURE reacquire_us %0.2f", reacquire_us);
       if (reacquire_us > 20.0) fail($sformatf("reacquisition took %0.2f us, more than 20", reacquire_us));
     end
+    inverted_element_run(4, 9'h180);
+    words_through_test_mode();
   endtask
 
   // a search of the dark fiber must miss, and the next one finds the beat and not its image
@@ -1914,6 +1948,7 @@ module copper_dfe_tb;
                     "search after soft_rst_bb released with track_enable at 1");
     u_master.idle(200);
     expect_power(32'h0, "PILOT_POWER in the search after soft_rst_bb");
+    inverted_element_run(5, 9'h1FF);
   endtask
 
   // pilot tone of a given word (per ADC sample) into pairs first to end - 1 of the stimulus
@@ -2024,6 +2059,7 @@ module copper_dfe_tb;
     expect_register(ADDR_STATUS, SEARCHING, SEARCHING, "search through a core soft reset");
     wait_status_clear(SEARCHING, 3000, "search through a core soft reset");
     expect_power(idle_power, "PILOT_POWER after a search through a core soft reset");
+    inverted_element_run(3, 9'h1FF);
   endtask
 
   // a full-scale tone at a quarter of the ADC rate, at 45 degrees, lands at DC in both I and Q,
@@ -2162,6 +2198,7 @@ module copper_dfe_tb;
     u_master.idle(200);
     expect_register(ADDR_STATUS, SATURATION0 | SATURATION1, SATURATION0 | SATURATION1, "set field of 3");
     load_beside_reads();
+    inverted_element_run(4, 9'h1FF);
   endtask
 
   // search checks after the bus test
@@ -2300,6 +2337,576 @@ module copper_dfe_tb;
         wait_status_clear(COEF_LOADING, 200, "queued loads");
       end
     end
+  endtask
+
+  // memory BIST
+  // D - B of a full run (0) and a read-only run (1) lies within these bounds over the runs so far.
+  // A read sampled at edge s returns the status before s, so busy there puts D at s or later and
+  // done puts D before s. Reads come every three edges, so each run leaves three candidates, and
+  // the next run places its reads to split them.
+  longint run_low [2] = '{0, 0};
+  longint run_high [2] = '{longint'(1) << 40, longint'(1) << 40};
+  bit report_run_length = 0;
+  bit run_length_reported = 0;
+  longint mbist_b = -1;
+  longint mbist_b_core = -1;
+  int mbist_kind = 0;
+  logic [31:0] start_status = '0;
+
+  function automatic logic [31:0] mbist_result(input logic [8:0] failed, input int element, input bit solid,
+                                               input int address);
+    return MBIST_DONE | {7'd0, failed, 16'd0} | (32'(address) << 8) | (32'(solid) << 7) | (32'(element) << 4);
+  endfunction
+
+  function automatic logic [11:0] coefficient_address(input int carrier, input int index);
+    return (carrier == 0 ? ADDR_COEF0 : ADDR_COEF1) + 12'(8 * index);
+  endfunction
+
+  task automatic expect_coefficient(input int carrier, input int index, input logic [45:0] value, input string label);
+    expect_register(coefficient_address(carrier, index), value[31:0], 32'hFFFFFFFF,
+                    $sformatf("%s, carrier %0d word %0d low", label, carrier, index));
+    expect_register(coefficient_address(carrier, index) + 12'h4, {18'd0, value[45:32]}, 32'hFFFFFFFF,
+                    $sformatf("%s, carrier %0d word %0d high", label, carrier, index));
+  endtask
+
+  task automatic expect_coefficients_zero(input string label);
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      for (int w = 0; w < 32; w++) expect_coefficient(carrier, w, 46'h0, label);
+    end
+  endtask
+
+  // the read that follows the start's write response, judged against the run's result
+  task automatic mbist_started(input logic [31:0] fields);
+    mbist_b = u_master.write_effect_edge;
+    mbist_b_core = u_master.write_handshake_core_edge + 2;
+    mbist_kind = fields[16];
+    read_register(ADDR_MBIST_STATUS, start_status);
+    expect_register(ADDR_MBIST_CTRL, fields & MBIST_CTRL_FIELDS, 32'hFFFFFFFF, "MBIST_CTRL of the run");
+  endtask
+
+  task automatic mbist_start(input logic [31:0] fields);
+    write_register(ADDR_MBIST_CTRL, fields | MBIST_START);
+    mbist_started(fields);
+  endtask
+
+  // polls that end at done, placed against the bounds of the earlier runs
+  task automatic mbist_wait(output logic [31:0] status);
+    longint nominal;
+    longint cut;
+    longint offset;
+    longint last_busy;
+    longint first_done;
+    string kind;
+
+    kind = mbist_kind ? "read-only" : "full";
+    nominal = mbist_kind ? READ_ONLY_RUN_EDGES : FULL_RUN_EDGES;
+    cut = run_high[mbist_kind] - run_low[mbist_kind] < 3 ? (run_low[mbist_kind] + run_high[mbist_kind] + 1) / 2 : nominal;
+    offset = cut - 12;
+    while (u_master.edge_count > mbist_b + offset - 2) offset += 3;
+    last_busy = 0;
+    first_done = -1;
+    status = '0;
+    while (first_done < 0 && offset <= nominal + 300) begin
+      while (u_master.edge_count < mbist_b + offset - 2) u_master.idle(1);
+      read_register(ADDR_MBIST_STATUS, status);
+      offset = u_master.read_sample_edge - mbist_b;
+      if ((status & (MBIST_BUSY | MBIST_DONE)) == MBIST_BUSY) begin
+        last_busy = offset;
+      end else if ((status & (MBIST_BUSY | MBIST_DONE)) == MBIST_DONE) begin
+        first_done = offset;
+      end else begin
+        fail($sformatf("MBIST_STATUS %08h at B+%0d of a %s run", status, offset, kind));
+        return;
+      end
+      offset += 3;
+    end
+    if (first_done < 0) begin
+      fail($sformatf("%s run still busy at B+%0d", kind, offset - 3));
+      return;
+    end
+    if (nominal < last_busy || nominal > first_done - 1) begin
+      fail($sformatf("%s run ended between B+%0d and B+%0d, expected D = B+%0d", kind, last_busy, first_done - 1, nominal));
+    end
+    if (last_busy > run_low[mbist_kind]) run_low[mbist_kind] = last_busy;
+    if (first_done - 1 < run_high[mbist_kind]) run_high[mbist_kind] = first_done - 1;
+    if (run_low[mbist_kind] > run_high[mbist_kind]) begin
+      fail($sformatf("%s runs differ in length: one busy at B+%0d, one done before B+%0d", kind, run_low[mbist_kind],
+                     run_high[mbist_kind] + 1));
+    end
+    if (mbist_kind == 0 && report_run_length && !run_length_reported && run_low[0] == run_high[0]) begin
+      run_length_reported = 1;
+      $display("full run: busy at B+%0d, done at B+%0d", run_low[0], run_low[0] + 1);
+      $display("FIGURE mbist_cycles %0d", run_low[0]);
+    end
+  endtask
+
+  task automatic mbist_finish(input logic [31:0] expected, input string label);
+    logic [31:0] status;
+    mbist_wait(status);
+    if (status !== expected) fail($sformatf("%s: MBIST_STATUS %08h, expected %08h", label, status, expected));
+
+    // After the start the status shows busy alone, and no result of the run before. Compares of
+    // SRAMs 0 to 6 begin at B+2, so a run that fails at its first address may show that already.
+    if ((start_status & ~32'h007FFFF0) !== MBIST_BUSY || (start_status[22:4] & ~expected[22:4]) != 0) begin
+      fail($sformatf("%s: MBIST_STATUS %08h after the start", label, start_status));
+    end
+  endtask
+
+  task automatic mbist_run(input logic [31:0] fields, input logic [31:0] expected, input string label);
+    mbist_start(fields);
+    mbist_finish(expected, label);
+  endtask
+
+  // refused starts
+  task automatic expect_refused(input logic [31:0] previous, input logic [31:0] fields, input string label);
+    expect_register(ADDR_MBIST_STATUS, previous | MBIST_REFUSED, 32'hFFFFFFFF, label);
+    expect_register(ADDR_MBIST_CTRL, fields & MBIST_CTRL_FIELDS, 32'hFFFFFFFF, {label, ", fields taken"});
+    u_master.idle(20);
+    expect_register(ADDR_MBIST_STATUS, previous | MBIST_REFUSED, 32'hFFFFFFFF, {label, ", nothing started"});
+  endtask
+
+  task automatic refused_start(input logic [31:0] fields, input string label);
+    logic [31:0] previous;
+    read_register(ADDR_MBIST_STATUS, previous);
+    write_register(ADDR_MBIST_CTRL, fields | MBIST_START);
+    expect_refused(previous, fields, label);
+  endtask
+
+  // the start's edge B samples coef_loading, which the COEF_SEL write set three edges earlier
+  task automatic refused_in_load(input logic [31:0] coef_sel, input logic [31:0] fields);
+    logic [31:0] previous;
+    logic [31:0] status;
+    logic [1:0] response;
+    bit aborted;
+    read_register(ADDR_MBIST_STATUS, previous);
+    write_register(ADDR_COEF_SEL, coef_sel);
+    fork
+      write_register(ADDR_MBIST_CTRL, fields | MBIST_START);
+      u_master.read(ADDR_STATUS, status, response, aborted);
+    join
+    if (u_master.read_sample_edge != u_master.write_effect_edge) fail("STATUS read not sampled at the start's edge B");
+    if (aborted || !(status & COEF_LOADING)) fail($sformatf("STATUS %08h at the start's edge B, expected coef_loading", status));
+    expect_refused(previous, fields, "start during a set load");
+    wait_status_clear(COEF_LOADING, 200, "set load beside a refused start");
+  endtask
+
+  // a coefficient read whose rvalid is held over the start's edge B
+  task automatic refused_beside_held_read(input int carrier, input int index, input logic [31:0] word,
+                                          input logic [31:0] fields);
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    read_register(ADDR_MBIST_STATUS, previous);
+    u_master.rready = 1'b0;
+    fork
+      u_master.read(coefficient_address(carrier, index), data, response, aborted);
+      begin
+        u_master.idle(3);
+        write_register(ADDR_MBIST_CTRL, fields | MBIST_START);
+        u_master.rready = 1'b1;
+      end
+    join
+    if (aborted || response !== 2'b00 || data !== word) begin
+      fail($sformatf("held coefficient read beside a start gave %08h, response %b", data, response));
+    end
+    expect_refused(previous, fields, "start while a coefficient read waits for its rvalid handshake");
+  endtask
+
+  // a coefficient read handshaken with the start, one edge before B, is still open at B
+  task automatic refused_beside_read(input int carrier, input int index, input logic [31:0] word,
+                                     input logic [31:0] fields);
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    read_register(ADDR_MBIST_STATUS, previous);
+    fork
+      write_register(ADDR_MBIST_CTRL, fields | MBIST_START);
+      u_master.read(coefficient_address(carrier, index), data, response, aborted);
+    join
+    if (u_master.read_address_edge != u_master.write_handshake_edge) fail("coefficient read not handshaken with the start");
+    if (aborted || response !== 2'b00 || data !== word) begin
+      fail($sformatf("coefficient read handshaken with a start gave %08h, response %b", data, response));
+    end
+    expect_refused(previous, fields, "start with a coefficient read handshaken one edge before B");
+  endtask
+
+  // a coefficient read handshaken at the start's edge B goes ahead of the run
+  task automatic start_beside_read(input logic [31:0] fields, input int carrier, input int index, input logic [31:0] word);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    fork
+      write_register(ADDR_MBIST_CTRL, fields | MBIST_START);
+      begin
+        u_master.idle(1);
+        u_master.read(coefficient_address(carrier, index), data, response, aborted);
+      end
+    join
+    if (u_master.read_address_edge != u_master.write_effect_edge) fail("coefficient read not handshaken at the start's edge B");
+    if (aborted || response !== 2'b00 || data !== word) begin
+      fail($sformatf("coefficient read at the start's edge B gave %08h, response %b", data, response));
+    end
+    mbist_started(fields);
+  endtask
+
+  // accesses in a run
+  task automatic coefficient_refused_in_run(input int carrier, input int index);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    address = coefficient_address(carrier, index);
+    for (int half = 0; half < 2; half++) begin
+      u_master.read(address + 12'(4 * half), data, response, aborted);
+      if (aborted || response !== 2'b10 || data !== 32'h0) begin
+        fail($sformatf("coefficient read of %03h in a run gave %08h, response %b", address + 12'(4 * half), data, response));
+      end
+    end
+    u_master.write(address, 32'hFFFFFFFF, 4'hF, 0, 0, response, aborted);
+    if (aborted || response !== 2'b10) fail($sformatf("coefficient write to %03h in a run answered %b", address, response));
+    u_master.write(address + 12'h4, 32'h00003FFF, 4'hF, 1, 1, response, aborted);
+    if (aborted || response !== 2'b10) fail($sformatf("coefficient write to %03h in a run answered %b", address + 12'h4, response));
+  endtask
+
+  task automatic coef_sel_refused_in_run(input logic [31:0] kept);
+    logic [1:0] response;
+    bit aborted;
+    u_master.write(ADDR_COEF_SEL, kept ^ 32'h00000033, 4'hF, 2, 1, response, aborted);
+    if (aborted || response !== 2'b10) fail($sformatf("COEF_SEL write in a run answered %b", response));
+    expect_register(ADDR_STATUS, 32'h0, COEF_LOADING, "COEF_SEL write in a run");
+    expect_register(ADDR_COEF_SEL, kept, 32'hFFFFFFFF, "COEF_SEL written in a run");
+    u_master.idle(10);
+    expect_register(ADDR_STATUS, 32'h0, COEF_LOADING, "COEF_SEL write in a run, later");
+  endtask
+
+  task automatic second_start_in_run(input logic [31:0] fields);
+    write_register(ADDR_MBIST_CTRL, MBIST_START | READ_ONLY | INVERT | 32'h00000001);
+    write_register(ADDR_MBIST_CTRL, 32'h0);
+    expect_register(ADDR_MBIST_CTRL, fields & MBIST_CTRL_FIELDS, 32'hFFFFFFFF, "MBIST_CTRL written in a run");
+    expect_register(ADDR_MBIST_STATUS, MBIST_BUSY, 32'hFFFFFFFF, "second start in a run");
+  endtask
+
+  // clk_bb edges from a release of the baseband reset to the first read that shows the table
+  task automatic twiddle_reload(input longint release_at, output longint edges);
+    logic [31:0] status;
+    edges = -1;
+    for (int polls = 0; polls < 400 && edges < 0; polls++) begin
+      read_register(ADDR_STATUS, status);
+      if (status & TWIDDLE_READY) edges = u_master.read_sample_edge - release_at;
+    end
+    if (edges < 0) fail("twiddle table not loaded within 400 polls");
+  endtask
+
+  // read-only backgrounds: bit i of checkerboard word a is 1 where i + a is odd
+  function automatic logic [45:0] background_word(input int address, input bit checkerboard, input bit inverse);
+    logic [45:0] word;
+    for (int i = 0; i < 46; i++) word[i] = (checkerboard && (i + address) % 2 == 1) ^ inverse;
+    return word;
+  endfunction
+
+  task automatic write_background(input int carrier, input bit checkerboard, input bit inverse);
+    for (int w = 0; w < 32; w++) write_coefficient(carrier, w, background_word(w, checkerboard, inverse));
+  endtask
+
+  // Read-only runs over words planted in the coefficient SRAMs after a full run. The collar
+  // reduces the even and the odd bits of a word by AND where it expects 1 and by OR where it
+  // expects 0, and each flipped bit below leans on one of these four reductions. On a written
+  // background only the coefficient SRAMs are selected, since the others still hold zeros.
+  task automatic planted_words();
+    logic [1:0] response;
+    bit aborted;
+
+    // solid zeros on all nine, one even bit set, written again in the run
+    write_coefficient(1, 17, 46'h10);
+    mbist_start(SELECT_ALL | READ_ONLY);
+    coefficient_refused_in_run(1, 17);
+    mbist_finish(mbist_result(9'h040, 0, 1, 17), "carrier 1 word 17 with bit 4 set");
+    expect_coefficient(1, 17, 46'h10, "word written in a read-only run");
+
+    // the low staging register kept the last low half taken
+    u_master.write(coefficient_address(1, 17) + 12'h4, 32'h0, 4'hF, 0, 0, response, aborted);
+    if (aborted || response !== 2'b00) fail($sformatf("high-half write after a run answered %b", response));
+    expect_coefficient(1, 17, 46'h10, "low staging register after a run");
+
+    // one odd bit set, then that SRAM left out of the select
+    write_coefficient(1, 17, 46'h0);
+    write_coefficient(0, 6, 46'h2_0000_0000);
+    mbist_run(SELECT_ALL | READ_ONLY, mbist_result(9'h020, 0, 1, 6), "carrier 0 word 6 with bit 33 set");
+    mbist_run((SELECT_ALL & ~32'h020) | READ_ONLY, MBIST_DONE, "carrier 0 word 6 with bit 33 set, not selected");
+    write_coefficient(0, 6, 46'h0);
+
+    // solid ones, an even bit cleared in carrier 0 and an odd one in carrier 1
+    write_background(0, 0, 1);
+    write_background(1, 0, 1);
+    write_coefficient(0, 9, background_word(9, 0, 1) ^ (46'd1 << 12));
+    write_coefficient(1, 22, background_word(22, 0, 1) ^ (46'd1 << 45));
+    mbist_run(SELECT_COEFFICIENTS | READ_ONLY | INVERSE, mbist_result(9'h060, 0, 1, 9), "solid ones with a bit cleared");
+
+    // checkerboard: even bit 2 set in even word 4, even bit 40 cleared in odd word 7
+    write_background(0, 1, 0);
+    write_background(1, 1, 0);
+    write_coefficient(0, 4, background_word(4, 1, 0) ^ (46'd1 << 2));
+    write_coefficient(1, 7, background_word(7, 1, 0) ^ (46'd1 << 40));
+    mbist_run(SELECT_COEFFICIENTS | READ_ONLY | CHECKERBOARD, mbist_result(9'h060, 0, 0, 4), "checkerboard with a bit flipped");
+
+    // inverse checkerboard: odd bit 13 set in even word 10, odd bit 31 cleared in odd word 21
+    write_background(0, 1, 1);
+    write_background(1, 1, 1);
+    write_coefficient(0, 10, background_word(10, 1, 1) ^ (46'd1 << 13));
+    write_coefficient(1, 21, background_word(21, 1, 1) ^ (46'd1 << 31));
+    mbist_run(SELECT_COEFFICIENTS | READ_ONLY | CHECKERBOARD | INVERSE, mbist_result(9'h060, 0, 0, 10),
+              "inverse checkerboard with a bit flipped");
+    write_coefficient(0, 10, background_word(10, 1, 1));
+    write_coefficient(1, 21, background_word(21, 1, 1));
+    mbist_run(SELECT_COEFFICIENTS | READ_ONLY | CHECKERBOARD | INVERSE, MBIST_DONE, "inverse checkerboard");
+    mbist_run(32'h020 | READ_ONLY | CHECKERBOARD, mbist_result(9'h020, 0, 0, 0), "checkerboard against its inverse");
+
+    // the other seven still hold zeros: invert fails them whatever element it names, and undoes inverse
+    mbist_run(32'h19F | READ_ONLY | INVERT | (32'd3 << 24), mbist_result(9'h19F, 0, 1, 0), "inverted read-only run");
+    mbist_run(32'h19F | READ_ONLY | INVERSE | INVERT, MBIST_DONE, "read-only run with inverse and invert");
+  endtask
+
+  // Runs in the coefficient case, whose second set is in use: refused starts, each after a run
+  // that clears refused, a full run beside refused coefficient accesses, the planted words, and a
+  // read-only run in which soft_rst_bb is cleared. The datapath must then start at its D with the
+  // set staged before the runs, so pair 0 of the case meets the second core edge after D, and the
+  // sets written after the runs must give the model's outputs.
+  task automatic coefficient_runs();
+    logic [31:0] before_sel;
+    before_sel = 32'(parameter_of("before_coef_sel"));
+
+    refused_start(SELECT_ALL | INVERT, "start with soft_rst_bb at 0");
+    write_register(ADDR_CTRL, ctrl_value | SOFT_RST_BB);
+    u_lane0.quiet(12.0 * period_ns);
+    u_lane1.quiet(12.0 * period_ns);
+    mbist_run(READ_ONLY, MBIST_DONE, "read-only run with nothing selected");
+    refused_in_load(before_sel, SELECT_ALL | CHECKERBOARD);
+    mbist_run(READ_ONLY | INVERT, MBIST_DONE, "inverted read-only run with nothing selected");
+    refused_beside_held_read(0, 3, coefficient_words[3][31:0], 32'h00000060);
+    mbist_run(READ_ONLY, MBIST_DONE, "read-only run with nothing selected");
+    refused_beside_read(1, 14, coefficient_words[14][31:0], 32'h00000003);
+    expect_coefficient(0, 3, coefficient_words[3][45:0], "after refused starts");
+    expect_coefficient(1, 14, coefficient_words[14][45:0], "after refused starts");
+
+    start_beside_read(SELECT_ALL, 0, 3, coefficient_words[3][31:0]);
+    coefficient_refused_in_run(0, 5);
+    coefficient_refused_in_run(1, 12);
+    coef_sel_refused_in_run(before_sel);
+    second_start_in_run(SELECT_ALL);
+    expect_register(ADDR_STATUS, 32'h0, TWIDDLE_READY | COEF_LOADING, "STATUS in a run");
+    mbist_finish(MBIST_DONE, "full run beside coefficient accesses");
+    expect_coefficients_zero("after a full run");
+    planted_words();
+
+    // soft_rst_bb cleared in a read-only run
+    u_lane0.load(lane_file("before_", 0), lane_outputs(), "", 0);
+    u_lane1.load(lane_file("before_", 1), lane_outputs(), "", 0);
+    mbist_start(32'h19F | READ_ONLY);
+    next_start = mbist_b_core + 2 * READ_ONLY_RUN_EDGES + 2;
+    write_register(ADDR_CTRL, ctrl_value);
+    expect_register(ADDR_CTRL, ctrl_value, 32'h00000373, "CTRL written in a run");
+    u_lane0.restart(u_lane0.EXACT);
+    u_lane1.restart(u_lane1.EXACT);
+    mbist_finish(MBIST_DONE, "read-only run with soft_rst_bb cleared");
+    wait_outputs(100, 3000);
+
+    // sets written after the runs
+    write_coefficient_sets();
+    u_lane0.load(lane_file("before_", 0), lane_outputs(), lane_file("after_", 0), lane_outputs());
+    u_lane1.load(lane_file("before_", 1), lane_outputs(), lane_file("after_", 1), lane_outputs());
+    u_lane0.mode = u_lane0.EITHER;
+    u_lane1.mode = u_lane1.EITHER;
+    u_lane0.switch_deadline = 0;
+    u_lane1.switch_deadline = 0;
+    load_set(32'(parameter_of("after_coef_sel")));
+    wait_outputs(u_lane0.index + 20, 4000);
+    if (!u_lane0.switched || !u_lane1.switched) fail("a lane never switched to the sets written after the runs");
+    $display("sets written after the runs from output %0d on lane 0 and %0d on lane 1", u_lane0.first_new_index,
+             u_lane1.first_new_index);
+    u_lane0.restart(u_lane0.IGNORE);
+    u_lane1.restart(u_lane1.IGNORE);
+  endtask
+
+  // the main full run, before the pilot search of the pin reset run
+  task automatic full_run_before_pilot();
+    longint reload;
+    report_run_length = 1;
+    write_register(ADDR_CTRL, ctrl_value | SOFT_RST_BB);
+    u_lane0.quiet(12.0 * period_ns);
+    u_lane1.quiet(12.0 * period_ns);
+    wait_status_clear(COEF_LOADING, 200, "set load before the run");
+    mbist_run(SELECT_ALL, MBIST_DONE, "full run on all nine");
+    expect_coefficients_zero("after a full run");
+    u_lane0.restart(u_lane0.IGNORE);
+    u_lane1.restart(u_lane1.IGNORE);
+    write_register(ADDR_CTRL, ctrl_value);
+    twiddle_reload(u_master.write_effect_edge, reload);
+    $display("twiddle table loaded by edge B'+%0d after the full run", reload);
+  endtask
+
+  // a pin reset in a run, then the test program's full and inverted runs, a passing run after the
+  // inverted one, and a refused start that keeps the result of a failing run
+  task automatic pin_reset_in_run();
+    write_register(ADDR_CTRL, CTRL_RESET | SOFT_RST_BB);
+    mbist_start(SELECT_ALL);
+    u_master.idle(1500);
+    expect_register(ADDR_MBIST_STATUS, MBIST_BUSY, 32'hFFFFFFFF, "run before the pin reset");
+    pin_reset(3, 0.6, 10);
+    u_lane0.restart(u_lane0.ZERO);
+    u_lane1.restart(u_lane1.ZERO);
+    first_access_after_pin_reset(ADDR_PILOT_WORD, 32'h0, ADDR_MBIST_STATUS, 32'h0);
+    expect_register(ADDR_MBIST_CTRL, MBIST_CTRL_RESET, 32'hFFFFFFFF, "MBIST_CTRL after a pin reset in a run");
+    expect_register(ADDR_MBIST_STATUS, 32'h0, 32'hFFFFFFFF, "MBIST_STATUS after a pin reset in a run");
+    expect_register(ADDR_CTRL, CTRL_RESET, 32'hFFFFFFFF, "CTRL after a pin reset in a run");
+
+    write_register(ADDR_CTRL, CTRL_RESET | SOFT_RST_BB);
+    mbist_run(SELECT_ALL, 32'h00000002, "test program, full run");
+    mbist_run(SELECT_ALL | INVERT, 32'h01FF0012, "test program, inverted run");
+    mbist_run(SELECT_ALL | READ_ONLY, MBIST_DONE, "read-only run after the inverted run");
+    mbist_run(SELECT_ALL | READ_ONLY | INVERT, mbist_result(9'h1FF, 0, 1, 0), "inverted read-only run");
+    write_register(ADDR_CTRL, CTRL_RESET);
+    refused_start(SELECT_ALL, "start after a failing run with soft_rst_bb at 0");
+    if (!run_length_reported) begin
+      fail($sformatf("full run length not pinned down: busy at B+%0d, done before B+%0d", run_low[0], run_high[0] + 1));
+    end
+  endtask
+
+  // soft_rst_bb cleared in a full run with track_enable at 1: the search starts at D, the table
+  // loads as long after D as after a plain release, and the pilot is found again
+  task automatic release_in_run();
+    longint reload;
+    longint reload_after_run;
+    write_register(ADDR_STATUS, START_IGNORED);
+    write_register(ADDR_CTRL, ctrl_value | SOFT_RST_BB);
+    write_register(ADDR_CTRL, ctrl_value);
+    twiddle_reload(u_master.write_effect_edge, reload);
+    write_register(ADDR_CTRL, ctrl_value | SOFT_RST_BB);
+    wait_status_clear(COEF_LOADING, 200, "set load before the run");
+    mbist_start(SELECT_ALL);
+    u_master.idle(100);
+    write_register(ADDR_CTRL, ctrl_value);
+    expect_register(ADDR_CTRL, ctrl_value, 32'h00000373, "CTRL written in a run");
+    write_register(ADDR_CTRL, ctrl_value | SEARCH_START);
+    for (int i = 0; i < 3; i++) begin
+      expect_register(ADDR_STATUS, 32'h0, TRACKING | SEARCHING | TWIDDLE_READY | START_IGNORED,
+                      "soft_rst_bb cleared in a run");
+      expect_power(32'h0, "soft_rst_bb cleared in a run");
+      u_master.idle(1500);
+    end
+    stream_offset = 0;
+    next_start = mbist_b_core + 2 * FULL_RUN_EDGES + 2;
+    mbist_finish(MBIST_DONE, "full run with soft_rst_bb cleared");
+    expect_register(ADDR_STATUS, SEARCHING, TRACKING | SEARCHING | TWIDDLE_READY | START_IGNORED, "search started at D");
+    twiddle_reload(mbist_b + FULL_RUN_EDGES, reload_after_run);
+    $display("twiddle table loaded by edge B'+%0d after a release, by D+%0d after a release in a run", reload,
+             reload_after_run);
+    if (reload_after_run < reload - 3 || reload_after_run > reload + 3) begin
+      fail($sformatf("twiddle table loaded by D+%0d after a release in a run, by B'+%0d after a plain release",
+                     reload_after_run, reload));
+    end
+    wait_status_set(TRACKING, 3000, "handover after a run");
+  endtask
+
+  // one element inverted; the record names the first failing compare of SRAMs 0 to 6, at the
+  // element's first address, which is 31 for M3 and M4 in the coefficient SRAMs alone
+  task automatic inverted_element_run(input int element, input logic [8:0] select);
+    int address;
+    logic [31:0] expected;
+    write_register(ADDR_CTRL, ctrl_value | SOFT_RST_BB);
+    u_lane0.quiet(12.0 * period_ns);
+    u_lane1.quiet(12.0 * period_ns);
+    wait_status_clear(COEF_LOADING, 200, "set load before the run");
+    address = (element == 3 || element == 4) ? (select[4:0] != 0 ? 255 : 31) : 0;
+    expected = select[6:0] != 0 ? mbist_result(select, element, 0, address) : mbist_result(select, 0, 0, 0);
+    mbist_run({23'd0, select} | INVERT | (32'(element) << 24), expected,
+              $sformatf("M%0d inverted with select %03h", element, select));
+  endtask
+
+  // register behaviour: fields, strobes, the start's byte, refusal with soft_rst_bb at 0, and runs
+  // with nothing selected
+  task automatic mbist_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    write_register(ADDR_MBIST_CTRL, 32'h0);
+    expect_register(ADDR_MBIST_CTRL, 32'h0, 32'hFFFFFFFF, "MBIST_CTRL written 0");
+    u_master.write(ADDR_MBIST_CTRL, 32'hFFFFFFFF, 4'b0111, 0, 0, response, aborted);
+    if (aborted || response !== 2'b00) fail($sformatf("strobed MBIST_CTRL write answered %b", response));
+    expect_register(ADDR_MBIST_CTRL, 32'h001701FF, 32'hFFFFFFFF, "MBIST_CTRL without byte 3");
+    expect_register(ADDR_MBIST_STATUS, 32'h0, 32'hFFFFFFFF, "start without byte 3");
+    u_master.write(ADDR_MBIST_CTRL, 32'h7F000000, 4'b1000, 1, 1, response, aborted);
+    if (aborted || response !== 2'b00) fail($sformatf("strobed MBIST_CTRL write answered %b", response));
+    expect_register(ADDR_MBIST_CTRL, 32'h071701FF, 32'hFFFFFFFF, "MBIST_CTRL byte 3");
+    expect_register(ADDR_MBIST_STATUS, 32'h0, 32'hFFFFFFFF, "MBIST_CTRL byte 3 without start");
+    refused_start(32'h000100AA, "start with soft_rst_bb at 0");
+    write_register(ADDR_MBIST_STATUS, 32'hFFFFFFFF);
+    expect_register(ADDR_MBIST_STATUS, MBIST_REFUSED, 32'hFFFFFFFF, "MBIST_STATUS written");
+    u_master.read(12'h04C, data, response, aborted);
+    if (aborted || response !== 2'b10 || data !== 32'h0) fail($sformatf("read of unmapped 04C gave %08h, response %b", data, response));
+    u_master.write(12'h04C, 32'hFFFFFFFF, 4'hF, 0, 0, response, aborted);
+    if (aborted || response !== 2'b10) fail($sformatf("write to unmapped 04C answered %b", response));
+
+    write_register(ADDR_CTRL, CTRL_RESET | SOFT_RST_BB);
+    mbist_run(READ_ONLY, MBIST_DONE, "read-only run with nothing selected");
+    mbist_run(READ_ONLY | INVERT, MBIST_DONE, "inverted read-only run with nothing selected");
+    write_register(ADDR_CTRL, CTRL_RESET);
+  endtask
+
+  // SRAM words through test mode
+  // Every SRAM holds the zeros of a full run. In test mode the bus, which runs on scan_clk, clears
+  // soft_rst_bb with track_enable set, so the datapath writes history, loads the twiddle table and
+  // captures a search there. The macro gates must keep all of it from the SRAMs, and a read-only run
+  // after the exit finds every word still 0. The twiddle table is left out, since its reload
+  // starts at e7 of the exit's release, before a write can set soft_rst_bb.
+  localparam realtime SCAN_HALF_NS = 5.0;
+
+  task automatic words_through_test_mode();
+    bit scanning;
+    mbist_run(SELECT_ALL, MBIST_DONE, "full run before test mode");
+    u_lane0.restart(u_lane0.IGNORE);
+    u_lane1.restart(u_lane1.IGNORE);
+    // the tone lasts through test mode, where the ADC pairs come at the rate of clk_core
+    stimulus_pairs = 30000;
+    write_tone(0, 30000, 24'h123456, 200.0);
+    stream_offset = 0;
+    next_start = core_edge + 2;
+    u_master.idle(2);
+    @(negedge clk_core);
+    u_clocks.enable = 0;
+    test_mode = 1'b1;
+    scanning = 1;
+    fork
+      while (scanning) begin
+        #(SCAN_HALF_NS) scan_clk = 1'b1;
+        #(SCAN_HALF_NS) scan_clk = 1'b0;
+      end
+      begin
+        u_master.idle(4);
+        write_register(ADDR_CTRL, CTRL_RESET | TRACK_ENABLE);
+        u_master.idle(1500);
+
+        // exit: rst_n with four scan_clk edges, then test_mode with scan_clk low, then rst_n
+        rst_n = 1'b0;
+        stream_on = 0;
+        next_start = -1;
+        repeat (4) @(posedge scan_clk);
+        scanning = 0;
+      end
+    join
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    test_mode = 1'b0;
+    repeat (8) @(negedge clk_core);
+    u_clocks.enable = 1;
+    rst_n = 1'b1;
+    release_edge = core_edge;
+    fork
+      check_release();
+    join_none
+    first_access_after_pin_reset(ADDR_CTRL, CTRL_RESET | SOFT_RST_BB, ADDR_MBIST_STATUS, 32'h0);
+    mbist_run((SELECT_ALL & ~32'h001) | READ_ONLY, MBIST_DONE, "SRAM words through test mode");
   endtask
 
   string test_name;
