@@ -39,13 +39,7 @@ module mbist_controller #(
   logic run_clock;
 
   assign start = request & ~request_last;
-
-  // The clear is held for the edge after the start as well. The collars take it on a clock gate
-  // of their own, and a zero-delay simulator may run those registers at the start's edge either
-  // before or after the request falls; a fail can be set no earlier than two edges after it.
-  logic clear_held;
-
-  assign clear = start | clear_held;
+  assign clear = start;
   assign run_enable = reset | busy | (request != request_last);
 
   clock_gate u_gate_run (
@@ -79,7 +73,6 @@ module mbist_controller #(
   always_ff @(posedge run_clock) begin
     if (reset) begin
       request_last <= 1'b0;
-      clear_held <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
       owned <= '0;
@@ -96,7 +89,6 @@ module mbist_controller #(
       run_invert_element <= '0;
     end else begin
       request_last <= request;
-      clear_held <= start;
       if (start) begin
         busy <= 1'b1;
         done <= 1'b0;
