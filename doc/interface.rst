@@ -289,7 +289,7 @@ bits   field               access  reset  meaning
 17     ``checkerboard``    RW      0      background of a read-only run: 0 solid, 1 checkerboard
 18     ``inverse``         RW      0      a read-only run expects the inverse of the background
 20     ``invert``          RW      0      expected values are inverted, so a run that passes fails
-26:24  ``invert_element``  RW      0      with ``invert``: 0 inverts every read, 1 to 5 only those of M1 to M5
+26:24  ``invert_element``  RW      0      with ``invert``: 0 inverts every read, 1 to 5 only those of M1 to M5, 6 and 7 none
 31     ``start``           W       0      writing 1 with byte 3 strobed requests a run, reads 0
 =====  ==================  ======  =====  ==========================================================
 
@@ -320,6 +320,7 @@ With ``inverse`` at 0 the solid background is all zeros, and the checkerboard on
 With ``invert`` at 1 a comparison expects the inverse of what it would otherwise expect, so a run that passes without it fails every selected SRAM with it.
 In a full run ``invert_element`` limits the inversion to the reads of one element, in both backgrounds, and a read-only run ignores it.
 The first failing compare among SRAMs 0 to 6 is recorded in ``fail_address``, ``fail_element`` and ``fail_solid``.
+In a read-only run ``fail_solid`` is 1 where ``checkerboard`` is 0, whatever ``inverse`` holds.
 A full run with ``invert`` at 1 therefore records element n at address 255 for M3 and M4 and address 0 for M1, M2 and M5, in the checkerboard background, and address 0 with element 0 for a read-only run.
 An SRAM fails when any word that it returns differs from the expected word in any bit.
 The run length does not depend on ``select``.
