@@ -1,4 +1,5 @@
-read_db $env(BUILD_DIR)/6_1_spares.odb
+set stage [expr {[info exists env(NETLIST_STAGE)] ? $env(NETLIST_STAGE) : "6_1_spares"}]
+read_db $env(BUILD_DIR)/$stage.odb
 
 # well taps, fill and end caps carry no logic and have no timing view
 set physical {}
@@ -10,4 +11,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "netlist: physical cells left out: $physical"
 
-write_verilog -remove_cells $physical $env(BUILD_DIR)/6_1_spares.v
+write_verilog -remove_cells $physical $env(BUILD_DIR)/$stage.v

@@ -1,6 +1,7 @@
 # stuck-at faults on one input pin of each SRAM and on two collar pattern nets, each forced in one
 # capture of a scan test, against the fault-free unload, on NETLIST and CHAINS as for the other
-# netlist benches
+# netlist benches. Before the full layout it runs on the global route stage's netlist:
+# make sram_inputs NETLIST=build/9_global_route.v
 SRAM_INPUTS_DIR = $(BUILD_DIR)/sram_inputs
 
 .PHONY: sram_inputs sram_inputs_bad
