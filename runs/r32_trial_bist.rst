@@ -1,5 +1,5 @@
-r32 to r35: trial of release 2.2, the memory BIST and the observed SRAM inputs
-==============================================================================
+r32 to r35 and r38: trial of release 2.2, the memory BIST and the observed SRAM inputs
+======================================================================================
 
 Runs r32 to r35 are the first layouts of release 2.2, each built with ``make global_route
 THREADS=8`` to global route and hold repair, with release 2.1's floorplan, grid and settings.
@@ -145,3 +145,38 @@ own observation register, and both collar pattern nets flip every data tree that
 the ownership scan-loaded to 1 (21 checks, ``CHECKS PASS``). On release 2.1's final netlist of r30
 every pin fault leaves the unload unchanged, and ``make sram_inputs_bad`` passes. The ECO stage of
 the full layout repairs hold after routing too, and does not move the taps yet.
+
+r38: the trial on the final RTL
+-------------------------------
+
+Commit bfbd01a took out the extra edge of the collars' clear (one register in each controller),
+which the fail_solid fix of 47c1e79 had added. With it in, CI of 7904393 failed twice on it: the
+stitched chains held 10,897 flops in lengths of 682 and 667, which the floorplan check compares
+with the reference of r34 (681 and 680), and the proof against release 2.1 found no relation for
+the new register and ended without an answer. Without it, run r38 built commit 786371b with
+``make global_route`` (``THREADS=8``) on 392 rows:
+
+==================================  ============  ============
+figure                              r35           r38
+==================================  ============  ============
+setup at SS after repair, all       +0.3 ps       +7.7 ps
+hold at FF, ``func`` and ``shift``  +8.2 ps       +8.3 ps
+overflow, final report              0             0
+utilization                         70.0%         70.0%
+cells                               \-            58,855
+SLVT share                          \-            9.1%
+taps moved, tree / global route     84 / 17       53 / 12
+worst collar path into an SRAM      +25.5 ps      +41.4 ps
+==================================  ============  ============
+
+The worst setup path is still the ADC input (``adc_sample0[4]``), and the worst path into an
+SRAM the AXI read address into ``u_carrier1.u_coeffs`` in the handshake cycle. The worst path into
+a collar fail register has +136.0 ps, and hold into the SRAM inputs at FF +27.2 ps. Global route
+needed two extra passes to clear the last 2 edges short of tracks. On the spare stage's database
+the floorplan check passed with the chain lengths equal to the reference, and the sign-off
+command's early run passed (``timed_endpoints=44202 exceptions=8``). On r38's global route
+netlist (``make sram_inputs NETLIST=build/9_global_route.v``) every pin fault flips exactly its
+own observation register and both collar pattern nets flip every tree that they reach, 20 of 20
+checks. Not run: detailed routing, extraction, sign-off timing, power and IR drop, which belong to
+the full layout.
+

@@ -10,7 +10,7 @@ From run r14 on, timing is that of the 1351.68 MHz grade (core period 739.82 ps)
 The area column is the sign-off figure ``cell_area_um2``: the area of the
 standard cells, without the SRAMs and without filler and decap cells. For
 scale, the die is 27,210 um2 up to release 1.4.1, 22,290 um2 in releases 2.0
-and 2.1 (from r22) and 22,864 um2 from release 2.2 (r34), and the nine SRAMs take 6,408 um2 of it. Rows r22, r33 and r34 give the figures
+and 2.1 (from r22) and 22,864 um2 from release 2.2 (r34), and the nine SRAMs take 6,408 um2 of it. Rows r22 and r33 to r38 give the figures
 at global route, where the trial was judged. Run
 r01 stopped at detailed placement, before sign-off, so its figure is the
 placed standard cells and the SRAMs together (7,649 and 6,409 um2).
@@ -59,4 +59,7 @@ r32    \-        tree (stopped)   \-            \-           \-            \-   
 r33    2089d32   trial, GR        +9.9 func     0            +8.3 shift    0           \-         \-          r32_trial_bist.rst
 r34    a97131a   trial, GR        +0.2 func     0            +8.2 shift    0           \-         \-          r32_trial_bist.rst
 r35    81eed56   trial, GR        +0.3 func     0            +8.2 shift    0           \-         \-          r32_trial_bist.rst
+r36    977d32b   signoff (bench)  \-            \-           \-            \-          \-         \-          r36_bench_coverage_mutants.txt
+r37    bfbd01a   signoff (bench)  \-            \-           \-            \-          \-         \-          r37_rtl_checks.rst
+r38    786371b   trial, GR        +7.7 func     0            +8.3 shift    0           \-         \-          r32_trial_bist.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================

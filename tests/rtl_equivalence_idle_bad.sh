@@ -80,7 +80,9 @@ mutant reset_owned mbist_controller.sv \
   "      done <= 1'b0;
       owned <= '1;"
 
-# the history memory's enable without its read access: history_we is the write term of history_ce
+# the history memory's enable without its read access: history_we is the write term of history_ce.
+# This change shows only deep in the datapath, and the proof ends it without an answer, which
+# fails the proof but shows no difference, so this test fails on it (a listed miss).
 mutant history_read carrier_decimator.sv \
   '    .ce                (history_ce),' \
   '    .ce                (history_we),'
