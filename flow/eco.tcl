@@ -84,6 +84,11 @@ if {$::eco_trim} {
     remove_surplus_hold_cells [dict keys $scene_modes] [expr {$env(HOLD_MARGIN) + 1}] $lag
 }
 
+# hold cells put in front of an SRAM pin leave its tap behind them, and a removed one joins two
+# nets, so the taps move onto the pin nets again; their nets are routed again below
+source $env(FLOW_DIR)/observation_taps.tcl
+move_observation_taps
+
 # only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
