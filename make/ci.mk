@@ -31,37 +31,44 @@ $(shell mkdir -p $(BUILD_DIR))
 # every step in order, with its time. A failed step does not stop the next ones, and one of the
 # project's own checks that the pending list names (a row whose key is the step) is a listed
 # miss, as is a step that passes with a CHECKS OPEN line; sign-off reads that list itself. The
-# steps on the layout are not run where the flow failed. The bench at the slower grade runs from
-# the start beside the others, to keep CI near its 20 minutes, and is reported in its place.
-CI_BACKGROUND_STEPS = bench_1228
+# steps on the layout are not run where the flow failed. The bench at the slower grade, and the
+# flow with the checks on its layout, run from the start beside the steps on the sources, each
+# chain in order, to keep CI near its 20 minutes; every step is reported in its place.
+comma = ,
+space = $(subst x, ,x)
+CI_CHAINS = bench_1228 spares,$(subst $(space),$(comma),$(strip $(CI_LAYOUT_STEPS)))
+CI_BACKGROUND_STEPS = $(subst $(comma), ,$(CI_CHAINS))
 
 ci:
-	@status=0; layout=1; : > $(BUILD_DIR)/ci_steps.txt; \
-	for step in $(CI_BACKGROUND_STEPS); do \
-		rm -f $(BUILD_DIR)/ci_$$step.rc; \
-		( start=$$(date +%s); $(MAKE) --no-print-directory $$step > $(BUILD_DIR)/ci_$$step.log 2>&1; \
-			echo "$$? $$(( $$(date +%s) - start ))" > $(BUILD_DIR)/ci_$$step.rc ) & \
+	@status=0; : > $(BUILD_DIR)/ci_steps.txt; \
+	for step in $(CI_BACKGROUND_STEPS); do rm -f $(BUILD_DIR)/ci_$$step.rc; done; \
+	for chain in $(CI_CHAINS); do \
+		( run=1; for step in $$(echo $$chain | tr , ' '); do \
+			if [ $$run -eq 0 ]; then echo "skipped 0" > $(BUILD_DIR)/ci_$$step.rc; continue; fi; \
+			start=$$(date +%s); \
+			$(MAKE) --no-print-directory $$step > $(BUILD_DIR)/ci_$$step.log 2>&1; code=$$?; \
+			[ $$step = spares ] && [ $$code -ne 0 ] && run=0; \
+			echo "$$code $$(( $$(date +%s) - start ))" > $(BUILD_DIR)/ci_$$step.rc; \
+		done ) & \
 	done; \
 	for step in $(CI_SOURCE_STEPS) spares $(CI_LAYOUT_STEPS); do \
 		start=$$(date +%s); \
-		if [ $$layout -eq 0 ] && [ $$step != spares ]; then \
-			result="not run"; status=1; elapsed=0; \
+		if echo " $(CI_BACKGROUND_STEPS) " | grep -q " $$step "; then \
+			while [ ! -s $(BUILD_DIR)/ci_$$step.rc ]; do sleep 5; done; \
+			read code elapsed < $(BUILD_DIR)/ci_$$step.rc; \
 		else \
-			echo "ci: $$step"; \
-			if echo " $(CI_BACKGROUND_STEPS) " | grep -q " $$step "; then \
-				while [ ! -s $(BUILD_DIR)/ci_$$step.rc ]; do sleep 5; done; \
-				read code elapsed < $(BUILD_DIR)/ci_$$step.rc; \
-			else \
-				$(MAKE) --no-print-directory $$step > $(BUILD_DIR)/ci_$$step.log 2>&1; code=$$?; \
-				elapsed=$$(( $$(date +%s) - start )); \
-			fi; \
-			cat $(BUILD_DIR)/ci_$$step.log; \
+			$(MAKE) --no-print-directory $$step > $(BUILD_DIR)/ci_$$step.log 2>&1; code=$$?; \
+			elapsed=$$(( $$(date +%s) - start )); \
+		fi; \
+		if [ "$$code" = skipped ]; then \
+			result="not run"; status=1; \
+		else \
+			echo "ci: $$step"; cat $(BUILD_DIR)/ci_$$step.log; \
 			if [ $$code -eq 0 ] && grep -q "^CHECKS OPEN" $(BUILD_DIR)/ci_$$step.log; then result=pending; \
 			elif [ $$code -eq 0 ]; then result=passed; \
 			elif echo " $(CI_OWN_STEPS) " | grep -q " $$step " && [ -f $(PENDING) ] \
 				&& grep -Eq "^$$step([[:space:]]|\$$)" $(PENDING); then result=pending; \
 			else result=FAILED; status=1; fi; \
-			[ $$step = spares ] && [ $$result != passed ] && layout=0; \
 		fi; \
 		printf '%-26s %-8s %5d s\n' $$step "$$result" $$elapsed >> $(BUILD_DIR)/ci_steps.txt; \
 	done; \
