@@ -89,6 +89,13 @@ if {$::eco_trim} {
 source $env(FLOW_DIR)/observation_taps.tcl
 move_observation_taps
 
+# the cases on scan_en and test_mode hide their nets' slew from the timer, so the repair that
+# detailed placement makes with the cases lifted is made again on the routed parasitics, which
+# sign-off reads (run r39: the inverse of test_mode at 342 ps against 320 ps at SS)
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
