@@ -15,8 +15,8 @@ grade_out = $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)$(GRADE_SUFFIX_$(1))
 
 SIGNOFF_OUT = $(call grade_out,1351)
 SIGNOFF_CHECKS = pins final_floorplan hold_buffers scan_shift scan_shift_gates loop_latency xprop gated_clocks \
-	coef_netlist rtl_equivalence_1_4_1 rtl_equivalence_2_0 place_checks test_mode_srams test_mode_srams_bad \
-	test_mode_rtl test_mode_rtl_bad
+	coef_netlist rtl_equivalence_2_1 place_checks test_mode_srams test_mode_srams_bad \
+	test_mode_rtl test_mode_rtl_bad unit_mbist_faults sram_only_logic sram_inputs
 GRADE_CHECKS = views targets cross_ratio read_views failing_classes worst_paths power_breakdown drift_power
 
 # --record renews runs/signoff.csv, after a change that moves the main figures
@@ -46,7 +46,7 @@ grade_checks_$(1):
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_signoff,$(grade))))
 
-# release 2.0 rebuilt to GDS with its views, the sign-off command at both grades, then the project's
+# the release rebuilt to GDS with its views, the sign-off command at both grades, then the project's
 # own checks; the pending list's locked first row lets any item be listed, so only the rows after
 # it are counted
 signoff:
