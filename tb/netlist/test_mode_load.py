@@ -66,6 +66,10 @@ def pattern_registers(carrier, word, data):
         for name in ("load_pending", "load_active", "capture_valid", "ack_q", "staged_toggle",
                      "access_wait", "coef_done"):
             registers[f"u_carrier{each}.{name}"] = (1, 0)
+
+    # no memory test: the coefficient collars pass the functional access, and the AXI side takes it
+    registers["u_mbist_bb.busy"] = (1, 0)
+    registers["u_mbist_bb.owned"] = (7, 0)
     return registers
 
 
