@@ -17,7 +17,7 @@ set macro_masters [setting MACROS {fakeram_256x64 fakeram7_256x32 fakeram7_64x25
 set def_file [file normalize [setting TARGETS_DEF $build/final.def]]
 set spef_dir [file normalize [setting TARGETS_SPEF_DIR $build/signoff/copper_dfe_compact/parasitics]]
 set parasitics [setting TARGETS_PARASITICS spef]
-set modes [list func constraints/copper_dfe_func.sdc shift [setting TARGETS_SHIFT_SDC constraints/copper_dfe_shift_layout.sdc]]
+set modes [list func [setting TARGETS_FUNC_SDC constraints/copper_dfe_func.sdc] shift [setting TARGETS_SHIFT_SDC constraints/copper_dfe_shift_layout.sdc]]
 set corners {SS FF}
 
 set failures 0
@@ -67,16 +67,19 @@ proc excluded {name} {
     }
     return 0
 }
+# the SRAM input observation registers, whose gates the functional constraints hold closed (the
+# constraints' own variable for those gates has another name)
+set observation_gate_pattern *.u_observation.u_gate_observe.u_cell
 proc tree_sinks {} {
     set block [ord::get_db_block]
     set found {}
     dict for {domain mux} $::tree_muxes {
         set inst [$block findInst u_clock_reset.$mux.u_cell]
         if {$inst eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} continue
-        set queue [list [list [[$inst findITerm Y] getNet] 0]]
+        set queue [list [list [[$inst findITerm Y] getNet] 0 register]]
         while {[llength $queue]} {
             set queue [lassign $queue item]
-            lassign $item net gated
+            lassign $item net gated kind
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set cell [$iterm getInst]
@@ -86,13 +89,16 @@ proc tree_sinks {} {
                     dict lappend found $domain [list [$cell getName]/$pin sram $gated]
                 } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
                     set output [[$cell findITerm GCLK] getNet]
-                    if {$output ne "NULL"} { lappend queue [list $output 1] }
+                    set behind [expr {[string match $::observation_gate_pattern [$cell getName]] ? "observed" : $kind}]
+                    if {$output ne "NULL"} { lappend queue [list $output 1 $behind] }
                 } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
                     foreach output [$cell getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $gated] }
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend queue [list [$output getNet] $gated $kind]
+                        }
                     }
                 } elseif {$pin eq "CLK" && ![excluded [$cell getName]]} {
-                    dict lappend found $domain [list [$cell getName]/$pin register $gated]
+                    dict lappend found $domain [list [$cell getName]/$pin $kind $gated]
                 }
             }
         }
@@ -214,6 +220,8 @@ if {[info exists env(TARGETS_MODE)]} {
         set on_trees {}
         set held {}
         set clocked {}
+        set observed {}
+        set observed_clocked {}
         foreach sink $found {
             lassign $sink pin kind behind
             set name [get_full_name $pin]
@@ -224,6 +232,17 @@ if {[info exists env(TARGETS_MODE)]} {
                 lappend held $name
                 if {[llength $times]} { lappend clocked $name }
                 continue
+            }
+
+            # in func the observation registers are held by the case on their gates, and count
+            # for no figure either; in shift they are registers like the others
+            if {$kind eq "observed"} {
+                if {$mode eq "func"} {
+                    dict set observed $name 1
+                    if {[llength $times]} { lappend observed_clocked $name }
+                    continue
+                }
+                set kind register
             }
             if {![llength $times]} {
                 lappend unread $name
@@ -242,7 +261,7 @@ if {[info exists env(TARGETS_MODE)]} {
             incr registers
             if {$behind} { incr gated }
         }
-        set counted [expr {[llength $found] - [llength $held]}]
+        set counted [expr {[llength $found] - [llength $held] - [dict size $observed]}]
         set read [expr {$counted - [llength $unread]}]
         check clock_pins_read.$tag.$clock $read/$counted all [expr {$read > 0 && ![llength $unread]}]
         if {$mode eq "shift"} {
@@ -256,11 +275,15 @@ if {[info exists env(TARGETS_MODE)]} {
         if {[llength $unread]} {
             puts "NOTE $tag $clock: no rising edge at [lrange $unread 0 4]"
         }
+        if {$mode eq "func" && [dict size $observed]} {
+            check observation_held.$tag.$clock [expr {[dict size $observed] - [llength $observed_clocked]}]/[dict size $observed] \
+                all [expr {![llength $observed_clocked]}]
+        }
 
         # every register that the timer clocks by this clock hangs on its trees
         set off {}
         foreach name [timed_registers $clock] {
-            if {![dict exists $on_trees $name]} { lappend off $name }
+            if {![dict exists $on_trees $name] && ![dict exists $observed $name]} { lappend off $name }
         }
         check registers_on_trees.$tag.$clock [llength $off] 0 [expr {![llength $off]}]
         if {[llength $off]} {

@@ -2,7 +2,8 @@
 # Usage: tests/targets_bad.sh [DEF]
 # Runs targets.tcl on a copy of a layout whose RVT cells all became SLVT and whose clock gates drive
 # nothing, with a loop latency log over its bound and no timing session, and expects each of those to fail;
-# then on a copy whose macro gates open on scan_en, timed in shift without the case on their outputs.
+# then on a copy whose macro gates open on scan_en, timed in shift without the case on their outputs,
+# and on the layout timed in func with the observation gates opened.
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -92,6 +93,25 @@ if [[ "$line" == *" FAIL" ]] && [ "$status" -ne 0 ]; then
   echo "caught: $line"
 else
   echo "missed srams_held: ${line:-no line}, exit $status" >&2
+  exit 1
+fi
+# functional constraints that open the observation gates instead of holding them: their registers
+# then take the functional clocks, and the held observation item must fail
+sed 's/^set_case_analysis 0 \(\[get_pins -of_objects \$observation_gates -filter "name == \)GCLK"\]/set_case_analysis 1 \1ENA"]/' \
+  "$root/constraints/copper_dfe_func.sdc" > "$work/func.sdc"
+if cmp -s "$work/func.sdc" "$root/constraints/copper_dfe_func.sdc"; then
+  echo "targets_bad: no case on the observation gates to change" >&2
+  exit 2
+fi
+status=0
+(cd "$root" && env -u SIM BUILD_DIR="$work" TARGETS_DEF="$source_def" TARGETS_MODES=func \
+  TARGETS_FUNC_SDC="$work/func.sdc" TARGETS_PARASITICS=placement TARGETS_LOGS="$work/observed" \
+  $runner scripts/targets.tcl) > "$work/observed_run.log" 2>&1 || status=$?
+line="$(grep -F "CHECK observation_held.func.SS.clk_core " "$work/observed_run.log" || true)"
+if [[ "$line" == *" FAIL" ]] && [ "$status" -ne 0 ]; then
+  echo "caught: $line"
+else
+  echo "missed observation_held: ${line:-no line}, exit $status" >&2
   exit 1
 fi
 echo "targets_bad: every broken input failed"
