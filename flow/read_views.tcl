@@ -53,9 +53,12 @@ proc stray_endpoints {tag} {
     }
 
     # in shift the SRAM clocks are held at 0, so the SRAM inputs and the registers that load from
-    # rd_out alone are left untimed on purpose; any other end stays stray
+    # rd_out alone are left untimed on purpose, and in func the same holds for the SRAM input
+    # observation registers, whose gates the case holds; any other end stays stray
     set sram_inputs 0
     set sram_loads 0
+    set register_inputs 0
+    set register_loads 0
     set unheld {}
     foreach name $stray {
         set kind [held_end $name]
@@ -63,12 +66,19 @@ proc stray_endpoints {tag} {
             incr sram_inputs
         } elseif {$kind eq "load"} {
             incr sram_loads
+        } elseif {$kind eq "register"} {
+            incr register_inputs
+        } elseif {$kind eq "register_load"} {
+            incr register_loads
         } else {
             lappend unheld $name
         }
     }
     if {$sram_inputs || $sram_loads} {
         puts "READ sdc $tag: $sram_inputs SRAM inputs and $sram_loads registers fed from SRAM outputs alone held by the case on the SRAM clocks"
+    }
+    if {$register_inputs || $register_loads} {
+        puts "READ sdc $tag: $register_inputs inputs of registers whose clock the case holds at 0 and $register_loads ends launched by them alone"
     }
     if {[llength $unheld]} {
         puts "READ sdc $tag: [llength $unheld] unconstrained endpoints that carry no clock, [lrange $unheld 0 4] ..."
@@ -83,18 +93,37 @@ proc held_sram {inst} {
     expr {[llength $clock] && [sta::pin_sim_logic_value $clock] eq "0"}
 }
 
-# sram: an input of a held SRAM; load: a pin whose every start is an output of a held SRAM
+# a register whose clock pin the constraints hold at 0
+proc held_register {inst} {
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { return 0 }
+    set clock [get_pins -quiet [$inst getName]/CLK]
+    expr {[llength $clock] && [sta::pin_sim_logic_value $clock] eq "0"}
+}
+
+# sram: an input of a held SRAM; load: a pin whose every start is an output of a held SRAM;
+# register and register_load: the same for held registers
 proc held_end {name} {
     set block [ord::get_db_block]
     set end [get_pins -quiet $name]
     if {![llength $end]} { return "" }
-    if {[held_sram [$block findInst [get_full_name [$end instance]]]]} { return sram }
+    set inst [$block findInst [get_full_name [$end instance]]]
+    if {[held_sram $inst]} { return sram }
+    if {[held_register $inst]} { return register }
     set starts [get_fanin -to $end -startpoints_only -flat]
     if {![llength $starts]} { return "" }
+    set kinds {}
     foreach start $starts {
-        if {[$start is_top_level_port] || ![held_sram [$block findInst [get_full_name [$start instance]]]]} { return "" }
+        if {[$start is_top_level_port]} { return "" }
+        set from [$block findInst [get_full_name [$start instance]]]
+        if {[held_sram $from]} {
+            dict set kinds load 1
+        } elseif {[held_register $from]} {
+            dict set kinds register_load 1
+        } else {
+            return ""
+        }
     }
-    return load
+    return [expr {[dict exists $kinds load] ? "load" : "register_load"}]
 }
 
 proc um {dbu} {

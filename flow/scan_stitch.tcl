@@ -91,8 +91,19 @@ set length [expr {($total + $chain_count - 1) / $chain_count}]
 set listing [open $env(BUILD_DIR)/scan_chains.txt w]
 puts $listing "chain\tposition\tinstance\tclock"
 set longest 0
+# The SRAM input observation registers have no clock in func, where a chain that ended at one
+# would leave its scan_out port without timing in the functional views; such a chain is walked
+# the other way round, which keeps its flops and the number of its lockup latches.
+proc observed {flop} {
+    string match *.u_observation.u_gate_observe.u_cell [clock_group [[$flop findITerm CLK] getNet]]
+}
+set reversed 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    if {[observed [lindex $flops end]] && ![observed [lindex $flops 0]]} {
+        set flops [lreverse $flops]
+        incr reversed
+    }
     set previous ""
     set position 0
     foreach flop $flops {
@@ -130,7 +141,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $listing
 
-puts "scan: $total flops in $chain_count chains of at most $longest, $latches lockup latches"
+puts "scan: $total flops in $chain_count chains of at most $longest, $latches lockup latches,\
+    $reversed walked the other way round to end at a functional register"
 
 global_connect
 save_stage 6_scan_stitch
