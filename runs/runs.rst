@@ -62,4 +62,8 @@ r35    81eed56   trial, GR        +0.3 func     0            +8.2 shift    0    
 r36    977d32b   signoff (bench)  \-            \-           \-            \-          \-         \-          r36_bench_coverage_mutants.txt
 r37    bfbd01a   signoff (bench)  \-            \-           \-            \-          \-         \-          r37_rtl_checks.rst
 r38    786371b   trial, GR        +7.7 func     0            +8.3 shift    0           \-         \-          r32_trial_bist.rst
+r39    be0dcbc   signoff (both)   +8.8 func     0            +4.8          0           0          9,219       r39_first_full_layout.rst
+r40    c862d97   ECO, electrical  +10.2 func    0            +5.2          \-          \-         \-          r39_first_full_layout.rst
+r41    d50a01f   stopped          \-            \-           \-            \-          \-         \-          r39_first_full_layout.rst
+r42    aa41804   signoff (both)   +8.7 func     0            +5.4          0           0          9,202       r39_first_full_layout.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
