@@ -78,7 +78,7 @@ proc stray_endpoints {tag} {
         puts "READ sdc $tag: $sram_inputs SRAM inputs and $sram_loads registers fed from SRAM outputs alone held by the case on the SRAM clocks"
     }
     if {$register_inputs || $register_loads} {
-        puts "READ sdc $tag: $register_inputs inputs of registers whose clock the case holds at 0 and $register_loads ends launched by them alone"
+        puts "READ sdc $tag: $register_inputs inputs of observation registers whose clock the case holds at 0 and $register_loads ends launched by them alone"
     }
     if {[llength $unheld]} {
         puts "READ sdc $tag: [llength $unheld] unconstrained endpoints that carry no clock, [lrange $unheld 0 4] ..."
@@ -93,15 +93,17 @@ proc held_sram {inst} {
     expr {[llength $clock] && [sta::pin_sim_logic_value $clock] eq "0"}
 }
 
-# a register whose clock pin the constraints hold at 0
+# an SRAM input observation register whose clock pin the constraints hold at 0, as the func case
+# on its gate does; any other register without a clock stays stray
 proc held_register {inst} {
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { return 0 }
+    if {![string match *.u_observation.observed* [$inst getName]]} { return 0 }
     set clock [get_pins -quiet [$inst getName]/CLK]
     expr {[llength $clock] && [sta::pin_sim_logic_value $clock] eq "0"}
 }
 
 # sram: an input of a held SRAM; load: a pin whose every start is an output of a held SRAM;
-# register and register_load: the same for held registers
+# register and register_load: the same for held observation registers
 proc held_end {name} {
     set block [ord::get_db_block]
     set end [get_pins -quiet $name]
