@@ -95,3 +95,7 @@ the 1% aim. The drift run draws 50.31 mW at 1351.68 MHz and 48.79 mW at 1228.8 M
 holds the BIST additions, so these figures are not comparable with release 2.1's drift figures.
 Not done: the release run itself, with ``--record`` and then ``--release``, which belongs to the
 release once the main bench is locked again, and the release record against r30.
+
+After r42, ``make read_views_bad`` on its views showed the reading's rule of aa41804 too wide: a
+register left unclocked in shift read as held. Commit 24c6543 takes only the observation
+registers as held; on r42's views the reading then passed 8 of 8 and every bad input failed.
