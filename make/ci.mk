@@ -319,17 +319,35 @@ rtl_equivalence_2_0_bad:
 	@$(OLDER_EQUIVALENCE_ENV) GOLDEN_FILES="$(GOLDEN_2_0_FILES)" tests/rtl_equivalence_bad.sh \
 		$(BUILD_DIR)/rtl_equivalence_2_0_bad
 
-# release 2.1, from a reset with the memory test idle and the addresses of MBIST_CTRL and
-# MBIST_STATUS out of reach, in four views of the held address bits (tools/rtl_equivalence.sh)
+# release 2.1 with release 2.2's pilot loop mends, from a reset with the memory test idle and the
+# addresses of MBIST_CTRL and MBIST_STATUS out of reach, in four views of the held address bits
+# (tools/rtl_equivalence.sh). The mends (clamped handover word, window length and shifts taken
+# once for each window and dump, and the FFT's wait for the twiddles) change what the loop computes,
+# so they are applied to release 2.1's copy as a patch, and the bench runs handover_clamp,
+# window_change, shift_change and search_after_reset cover them.
+LOOP_MENDS_PATCH = ref/release_2.2/loop_mends.patch
+GOLDEN_2_1_MENDED_DIR = $(BUILD_DIR)/release_2.1_loop_mends
+GOLDEN_2_1_MENDED_FILES = $(patsubst ref/release_2.1/%,$(GOLDEN_2_1_MENDED_DIR)/%,$(GOLDEN_2_1_FILES))
+
 .PHONY: rtl_equivalence_2_1 rtl_equivalence_2_1_bad
 
-rtl_equivalence_2_1:
-	@$(RTL_EQUIVALENCE_ENV) RTL_EQUIVALENCE_FORM=memory_test_idle GOLDEN_FILES="$(GOLDEN_2_1_FILES)" \
+$(GOLDEN_2_1_MENDED_DIR)/patched.stamp: $(GOLDEN_2_1_FILES) $(LOOP_MENDS_PATCH)
+	rm -rf $(GOLDEN_2_1_MENDED_DIR)
+	mkdir -p $(GOLDEN_2_1_MENDED_DIR)
+	cp -r ref/release_2.1/rtl $(GOLDEN_2_1_MENDED_DIR)/
+	patch -d $(GOLDEN_2_1_MENDED_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch \
+		< $(LOOP_MENDS_PATCH) > $(GOLDEN_2_1_MENDED_DIR)/patch.log 2>&1 || { cat $(GOLDEN_2_1_MENDED_DIR)/patch.log; exit 1; }
+	@if grep -Eiq 'fuzz|reject|fail|ignor' $(GOLDEN_2_1_MENDED_DIR)/patch.log; then \
+		cat $(GOLDEN_2_1_MENDED_DIR)/patch.log; echo "$(LOOP_MENDS_PATCH) does not apply cleanly to release 2.1"; exit 1; fi
+	touch $@
+
+rtl_equivalence_2_1: $(GOLDEN_2_1_MENDED_DIR)/patched.stamp
+	@$(RTL_EQUIVALENCE_ENV) RTL_EQUIVALENCE_FORM=memory_test_idle GOLDEN_FILES="$(GOLDEN_2_1_MENDED_FILES)" \
 		tools/rtl_equivalence.sh $(BUILD_DIR)/rtl_equivalence_2_1
 
 # a view of a bad copy ends in about 15 s, so each view gets 300 s here instead of 900 s
-rtl_equivalence_2_1_bad:
-	@$(RTL_EQUIVALENCE_ENV) EQUIV_BUDGET_S=300 GOLDEN_FILES="$(GOLDEN_2_1_FILES)" tests/rtl_equivalence_idle_bad.sh \
+rtl_equivalence_2_1_bad: $(GOLDEN_2_1_MENDED_DIR)/patched.stamp
+	@$(RTL_EQUIVALENCE_ENV) EQUIV_BUDGET_S=300 GOLDEN_FILES="$(GOLDEN_2_1_MENDED_FILES)" tests/rtl_equivalence_idle_bad.sh \
 		$(BUILD_DIR)/rtl_equivalence_2_1_bad
 
 # every RTL proof and its bad inputs, each run whatever the one before gave

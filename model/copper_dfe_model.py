@@ -282,6 +282,10 @@ class LoopSettings:
         return max(1, self.loss_count & 0xFF)
 
 
+def clamp_word(word):
+    return max(WORD_LOW, min(WORD_HIGH, word))
+
+
 class PilotLoop:
     def __init__(self, settings, coarse_word):
         self.settings = settings
@@ -291,15 +295,18 @@ class PilotLoop:
         self.sum_i = 0
         self.sum_q = 0
         self.acc = 0
-        self.word = coarse_word
+        self.length = 0
+        self.word = clamp_word(coarse_word)
 
     def push(self, sample):
         real, imag = rotate(sample, self.phase)
         self.phase = (self.phase + self.settings.pilot_word) & WORD_MASK
+        if self.count == 0:
+            self.length = self.settings.effective_window
         self.sum_i += real
         self.sum_q += imag
         self.count += 1
-        if self.count < self.settings.effective_window:
+        if self.count < self.length:
             return None
 
         sum_i, sum_q = self.sum_i, self.sum_q
@@ -308,7 +315,7 @@ class PilotLoop:
         error = sum_q if sum_i >= 0 else -sum_q
         self.acc = sat32(self.acc + error)
         word = self.coarse_word + (error >> self.settings.kp_shift) + (self.acc >> self.settings.ki_shift)
-        self.word = max(WORD_LOW, min(WORD_HIGH, word))
+        self.word = clamp_word(word)
         return power
 
 
@@ -526,7 +533,7 @@ class Acquisition:
         self.peak_power = power
         self.log.append((cycle, "search_done", (signed, power)))
         if power >= self.settings.search_threshold:
-            self.handover(cycle, (self.settings.if_word + BIN_WORD * signed) & WORD_MASK)
+            self.handover(cycle, self.settings.if_word + BIN_WORD * signed)
         else:
             self.search_misses = min(0xFFFF, self.search_misses + 1)
             self.search_cycle = 0

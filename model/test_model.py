@@ -300,6 +300,29 @@ def check_coefficient_sets(sets, taps):
 
 # good inputs
 
+def check_handover_word(if_word, bin_offset, expected):
+    loop = model.PilotLoop(model.LoopSettings(if_word=if_word), if_word + model.BIN_WORD * bin_offset)
+    assert loop.word == expected, "word 0x%x at handover, expected 0x%x" % (loop.word, expected)
+    for _ in range(loop.settings.effective_window):
+        loop.push((0, 0))
+    assert loop.word == expected, "word 0x%x after the first dump, expected 0x%x" % (loop.word, expected)
+
+
+def check_window_change(first, second, change_after, dump_lengths):
+    settings = model.LoopSettings(window=first)
+    loop = model.PilotLoop(settings, model.NOMINAL_WORD)
+    lengths = []
+    count = 0
+    for sample in range(change_after + 3 * second + first):
+        if sample == change_after:
+            settings.window = second
+        count += 1
+        if loop.push((0, 0)) is not None:
+            lengths.append(count)
+            count = 0
+    assert lengths[:len(dump_lengths)] == list(dump_lengths), "dumps of %s samples" % lengths
+
+
 def test_sine_table():
     check_sine_table(tables.sine)
 
@@ -422,6 +445,19 @@ def test_core_exit():
     check_core_exit(40, "none", True, False)
 
 
+def test_handover_word():
+    check_handover_word(0x287555, -60, model.WORD_LOW)
+    check_handover_word(0x000400, -30, model.WORD_LOW)
+    check_handover_word(0x5F0000, 40, model.WORD_HIGH)
+    check_handover_word(0x400000, 10, 0x40A000)
+
+
+def test_window_change():
+    check_window_change(16, 4, 6, (16, 4, 4))
+    check_window_change(16, 12, 15, (16, 12))
+    check_window_change(4, 16, 4, (4, 16))
+
+
 def test_coefficient_sets():
     for taps in coefficients.TAPS_RANGE:
         check_coefficient_sets(coefficients.coefficient_sets(taps), taps)
@@ -460,6 +496,8 @@ BAD_INPUTS = [
      (8, 3, "search_start", 1, 1, 1)),
     ("an ignored start after soft_rst_bb at the second loss", check_exit_counts, (1, 4, "bb", 4, 2, 1)),
     ("a loss from the drained dump one edge before a search start", check_core_exit, (1, "search_start", True, True)),
+    ("a handover word below the range", check_handover_word, (0x287555, -60, 0x24B555)),
+    ("a window cut by a change", check_window_change, (16, 4, 6, (7, 4, 4))),
     ("coefficient sets", check_coefficient_sets, ([[0] * 30 + [2] * 5 + [0] * 30] * 3, 65)),
 ]
 

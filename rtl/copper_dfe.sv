@@ -308,7 +308,6 @@ module copper_dfe #(
     .search_done(search_done),
     .search_found(search_found),
     .search_bin(search_bin),
-    .twiddle_ready(twiddle_ready),
     .frequency_word(frequency_word),
     .tracking(tracking),
     .searching(searching),

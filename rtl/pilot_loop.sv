@@ -25,7 +25,6 @@ module pilot_loop (
   input  logic               search_done,
   input  logic               search_found,
   input  logic signed [9:0]  search_bin,
-  input  logic               twiddle_ready,
 
   // word to the core capture register
   output logic [23:0]        frequency_word,
@@ -56,7 +55,8 @@ module pilot_loop (
   logic        loss_detected;
   logic        start_event;
   logic        handover;
-  logic [23:0] coarse_word;
+  logic signed [25:0] handover_word;
+  logic signed [25:0] coarse_word;
 
   assign start_event = (track_enable && !enable_delay) || search_request || loss_detected;
   assign handover = state == SEARCH && !start_pending && search_done && search_found && track_enable;
@@ -89,7 +89,7 @@ module pilot_loop (
             start_ignored <= 1'b1;
           end
           if (start_pending) begin
-            if (twiddle_ready && !search_busy) begin
+            if (!search_busy) begin
               search_start <= 1'b1;
               start_pending <= 1'b0;
             end
@@ -127,8 +127,11 @@ module pilot_loop (
     .gated_clock (coarse_clock)
   );
 
+  // Fc in 26 bits, so that a bin below 0 or above 2^24 does not wrap
+  assign handover_word = $signed({2'b00, if_word}) + $signed({{4{search_bin[9]}}, search_bin, 12'd0});
+
   always_ff @(posedge coarse_clock) begin
-    coarse_word <= if_word + {{2{search_bin[9]}}, search_bin, 12'd0};
+    coarse_word <= handover_word;
   end
 
   // pilot nco, phase follows the samples entering
@@ -217,13 +220,17 @@ module pilot_loop (
   logic signed [19:0] dump_i;
   logic signed [19:0] dump_q;
   logic               dump_valid;
+  logic [4:0]         window_length;
+  logic [4:0]         current_window;
   logic               window_end;
   logic               dump_enable;
   logic               dump_clock;
 
   assign next_i = (window_count == 5'd0 ? 20'sd0 : integral_i) + 20'(v_i);
   assign next_q = (window_count == 5'd0 ? 20'sd0 : integral_q) + 20'(v_q);
-  assign window_end = window_count + 5'd1 >= window;
+  // a window keeps the length that it started with
+  assign current_window = window_count == 5'd0 ? window : window_length;
+  assign window_end = window_count + 5'd1 >= current_window;
   assign dump_enable = v_valid && window_end;
 
   always_ff @(posedge clk) begin
@@ -235,6 +242,12 @@ module pilot_loop (
       if (v_valid) begin
         window_count <= window_end ? 5'd0 : window_count + 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v_valid && window_count == 5'd0) begin
+      window_length <= window;
     end
   end
 
@@ -278,6 +291,7 @@ module pilot_loop (
   logic signed [32:0] integrator_sum;
   logic signed [31:0] integrator;
   logic signed [20:0] proportional;
+  logic        [4:0]  ki_delay;
   logic               filter_valid;
   logic signed [33:0] word_sum;
   logic               sum_valid;
@@ -306,9 +320,11 @@ module pilot_loop (
     end
   end
 
+  // ki_shift is taken at the edge that takes kp_shift, so both shifts of a dump come from one edge
   always_ff @(posedge clk) begin
     proportional <= error >>> kp_shift;
-    word_sum <= 34'({10'd0, coarse_word}) + 34'(proportional) + 34'(integrator >>> ki_shift);
+    ki_delay <= ki_shift;
+    word_sum <= 34'(coarse_word) + 34'(proportional) + 34'(integrator >>> ki_delay);
   end
 
   always_ff @(posedge clk) begin
@@ -328,7 +344,13 @@ module pilot_loop (
     if (rst) begin
       frequency_word <= if_word;
     end else if (handover) begin
-      frequency_word <= if_word + {{2{search_bin[9]}}, search_bin, 12'd0};
+      if (handover_word < WORD_LOW) begin
+        frequency_word <= WORD_LOW[23:0];
+      end else if (handover_word > WORD_HIGH) begin
+        frequency_word <= WORD_HIGH[23:0];
+      end else begin
+        frequency_word <= handover_word[23:0];
+      end
     end else if (state != TRACK || !track_enable) begin
       frequency_word <= if_word;
     end else if (sum_valid) begin

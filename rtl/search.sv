@@ -89,7 +89,7 @@ module search (
   logic       sequencer_enable;
   logic       sequencer_clock;
 
-  // the pilot loop starts a search only while this one is idle and the twiddles are loaded
+  // the pilot loop starts a search only while this one is idle
   assign launch = (state == IDLE) && start;
   assign sequencer_enable = rst || busy || launch;
 
@@ -132,8 +132,11 @@ module search (
             end
           end
         end
+        // the transform waits for the twiddle table, which a capture outlasts after every reset
         TRANSFORM: begin
-          if (stage_cycle == 9'(STAGE_CYCLES - 1)) begin
+          if (!twiddle_ready) begin
+            stage_cycle <= '0;
+          end else if (stage_cycle == 9'(STAGE_CYCLES - 1)) begin
             stage_cycle <= '0;
             stage <= stage + 4'd1;
           end else begin
@@ -197,7 +200,7 @@ module search (
   logic [3:0]       pipe_stage [1:DEPTH];
   logic [7:0]       pipe_word [1:DEPTH];
 
-  assign issue_valid = (state == TRANSFORM) && !stage_cycle[8];
+  assign issue_valid = (state == TRANSFORM) && twiddle_ready && !stage_cycle[8];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -43,6 +43,11 @@ reason = "the floor case needs a last-stage input of -32768 against 32767, but e
 
 [[coverage.exclude]]
 module = "search"
+text = ["if (!twiddle_ready) begin"]
+reason = "the transform starts at least 1,088 clk_bb cycles after the search's reset, since the flush takes 64 and the capture 1,024, and the twiddle table is loaded 257 cycles after that reset, so the wait never holds"
+
+[[coverage.exclude]]
+module = "search"
 text = ["default: begin"]
 reason = "the state register holds one of the five named codes from reset on, so no input leads to the three unused codes"
 

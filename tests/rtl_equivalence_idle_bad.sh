@@ -80,6 +80,11 @@ mutant reset_owned mbist_controller.sv \
   "      done <= 1'b0;
       owned <= '1;"
 
+# a window that takes the live length, as release 2.1 does
+mutant live_window pilot_loop.sv \
+  "  assign current_window = window_count == 5'd0 ? window : window_length;" \
+  "  assign current_window = window;"
+
 # the history memory's enable without its read access: history_we is the write term of history_ce.
 # This change shows only deep in the datapath, and the proof ends it without an answer, which
 # fails the proof but shows no difference, so this test fails on it (a listed miss).

@@ -162,7 +162,6 @@ module loop_path (
     .search_done(search_done),
     .search_found(search_found),
     .search_bin(search_bin),
-    .twiddle_ready(1'b1),
     .frequency_word(frequency_word),
     .tracking(tracking),
     .searching(searching),
