@@ -1968,7 +1968,7 @@ rows after the halos                                          14,921
 The bound is derived again for this die as in `Derivative outline`_: 66% of the 14,921 um2 of rows, with the 6,408.5 um2 of SRAMs, is 16,256 um2, 72.2% of the core, so the checks still allow 40% to 72%.
 The die stays within the locked goal of 23,100 um2, twice as wide as tall.
 The macros keep their rules and places relative to the core edges and the middle, which the floorplan script finds by query, and the pins keep their names, order and edges; their positions follow the taller die, so release 2.2 is a new hard macro whose LEF the chip takes.
-The spare stage's chain lengths are release 2.2's own (16 chains of 681 flops, the last of 680).
+The spare stage's chain lengths are release 2.2's own (16 chains of 682 flops, the last of 677).
 
 Timing
 ------
