@@ -105,18 +105,18 @@ Rows RV-C1 to RV-C8 were found by one reviewer with no part in the change, who r
    * - DR-13
      - If a second load may refill the staged coefficient set word by word before the core has adopted the first, an output boundary during the refill gives the core a mix of two sets, against the rule that an output uses one set.
      - medium
-     - ``STATUS.coef_loading`` covers the load and the core's adoption, which the core acknowledges with a returned toggle, and ``COEF_SEL`` writes and coefficient accesses wait while it is 1.
+     - ``STATUS.coef_loading`` covers the load and the core's adoption, which the core acknowledges with a returned toggle, and coefficient accesses wait while it is 1. A ``COEF_SEL`` write meanwhile leaves one load waiting, which starts only after the toggle has returned.
      - bench run axi with a ``COEF_SEL`` write during a load, and the carrier unit bench: pass
    * - DR-14
      - The loop integrator keeps its value across searches. After a lost pilot it can stand at its limit of 2^31 - 1, and the first dump after the next handover drives the word to the clamp 250 MHz away, so the loop loses the pilot again and cycles through searches.
      - medium
      - The handover clears the integrator, the window count and the pilot NCO phase, and the loop word is the clamped Fc until the first dump.
-     - bench runs drift and dark: pass
+     - bench run handover_clamp: not yet run
    * - DR-15
      - Fc = ``IF_WORD`` + 4096 bs wraps in 24 bits for an ``IF_WORD`` within 416 bins of either end. With ``IF_WORD`` at 0x100000 and bs = -416, the word until the first dump points near 2457 MHz, the mirror side.
      - low
      - Fc is formed without wrap-around and clamped to the loop's range of +/-250 MHz around the nominal beat.
-     - bench run clamp, which holds every loop word within the range: pass
+     - bench run handover_clamp: not yet run
    * - DR-16
      - The port-skew bar was taken as 40.7 ps (5% of the core period). On ASAP7 the bar is the lesser of 5% and 30 ps, so an ADC capture register 35 ps from the mean fails sign-off.
      - medium
@@ -190,8 +190,8 @@ Rows RV-C1 to RV-C8 were found by one reviewer with no part in the change, who r
    * - DR-30
      - The plan said that soft resets keep the twiddle table, but the search and its table loader are reset by a baseband soft reset, which reloads the table (``twiddle_ready`` is 0 for about 260 cycles).
      - low
-     - The documents now state the RTL's behaviour. A search waits for ``twiddle_ready``, and its capture takes longer than the load.
-     - bench runs soft_bb and axi, whose searches after a baseband soft reset wait for ``twiddle_ready``: pass
+     - The documents state the RTL's behaviour. Only the FFT waits for ``twiddle_ready``, and a capture ends at least 1,088 cycles after the reset, so a search after a baseband reset or a BIST run's edge D is as long as any other.
+     - bench run search_after_reset: not yet run
    * - DR-31
      - On the netlist of the current RTL, the tree stage gave the ``frm_clk`` buffer a wider master where it was held since placement, and it overlapped the end cap beside it (DPL-0033).
      - low

@@ -280,13 +280,7 @@ The divider registers are reset from the core synchronizer through two more core
 In ``func`` the paths from the pin are bounded to 1627.6 ps (one baseband period), and there is no hold check on the pin.
 In test mode the synchronizers are bypassed and ``rst_n`` is an ordinary input timed against ``scan_clk``.
 
-During reset the outputs behave as follows:
-
-* ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``, ``frm_valid0`` and ``frm_valid1`` go low at once, forced by their domain's synchronizer, and an AXI transfer in progress is lost.
-* ``axi_aclk`` and ``frm_clk`` stop low within four ``clk_core`` edges, without a shortened high phase.
-* The other AXI and framer outputs keep their values until the first edges of their clocks after release, which reset them to 0.
-
-The release is counted in ``clk_core`` edges, and the earliest AXI handshake comes at the ninth edge after ``rst_n`` rises, as set out edge by edge in *Copper-DFE ports and registers*, section Resets.
+The shortest low time of ``rst_n``, the outputs during the reset and the release edge by edge, with the earliest AXI handshake at the ninth edge after ``rst_n`` rises, are given in *Copper-DFE ports and registers*, section Pin reset.
 
 Each datapath domain also has a soft reset bit in ``CTRL``, which resets that domain's datapath while the others run.
 ``soft_rst_core`` resets the ADC capture, the mixer, both halfbands, the carrier NCOs and gathers, the FIR engines and the framer lanes, ``soft_rst_bb`` resets all of that and the search and pilot loop (the twiddle table is then loaded again), and ``soft_rst_out`` resets the framer lanes.
@@ -299,7 +293,7 @@ Loop settings
 At their reset values the loop registers track a pilot of 16 LSB or more at the ADC (-30 dBFS) with a window of 16 samples, and a loss of lock is declared 8 dumps after the pilot goes.
 The testbench's drift run tracks, loses the lock and reacquires with these values, ``LOSS_THRESHOLD`` at 0x4000 among them.
 Software that sets a window of M samples in ``LOOP_CONFIG`` must also write ``LOSS_THRESHOLD`` as 64 M^2 before it sets ``CTRL.track_enable``, and for a weakest pilot of A LSB it writes (MA/2)^2 instead.
-The derivation, with the noise margin that bounds such a choice, is in *Copper-DFE specification*, section Loss threshold.
+The derivation, with the noise margin that bounds such a choice, is in *Copper-DFE specification*, section Loss threshold, and the beat drift that the loop follows, and the steps that it does not detect, in section Pilot loop.
 
 Setting the loss threshold
 --------------------------

@@ -86,7 +86,8 @@ Edge H is the ``axi_aclk`` edge at which the later of the two handshakes complet
 The write takes effect at the next edge, edge B, and ``axi_bvalid`` rises at B with the response.
 ``axi_bvalid`` stays high until the handshake with ``axi_bready``, and both readies are high again after that edge.
 The readies do not depend on the address, so a coefficient write is accepted like any other while a set load runs.
-A coefficient write that meets a running load goes to the SRAM (or, for a low half, to the staging register) after the load, and ``axi_bvalid`` rises at that edge instead of at B.
+A coefficient write that meets a set load goes to the SRAM (or, for a low half, to the staging register) once ``STATUS.coef_loading`` has fallen, and ``axi_bvalid`` rises at the edge after the fall instead of at B.
+The access waits at most 24 ``axi_aclk`` cycles for each load that it meets, so at most 48 behind a running load and a waiting one (see `Coefficient window`_).
 A high-half write otherwise takes effect at B, when the SRAM takes it.
 Holding a ready low by address would need a combinational path from the address inputs to the ready outputs, which the 0.8 ns input and output budgets do not leave room for.
 With a master that is always ready, a write takes three ``axi_aclk`` cycles.
@@ -99,7 +100,7 @@ Edge A is the ``axi_aclk`` edge of the address handshake.
 For a register, ``axi_rdata`` samples the register at edge A+1, and ``axi_rvalid`` rises at that edge.
 A coefficient word read that finds its carrier's SRAM free sends its address to the SRAM in the cycle before edge A and returns at A+1.
 If a high-half write of the same carrier reaches the SRAM in that same cycle, the write goes first, the read goes to the SRAM one cycle later and ``axi_rvalid`` rises at A+2.
-A read that meets a running set load goes to the SRAM after the load, and ``axi_rvalid`` rises correspondingly later.
+A read that meets a set load waits as a write does, goes to the SRAM in the cycle after ``coef_loading`` falls and raises ``axi_rvalid`` at the second edge after the fall.
 ``axi_rvalid`` and the data stay until the handshake with ``axi_rready``, and ``axi_arready`` is high again after that edge.
 
 Responses and strobes
@@ -112,6 +113,7 @@ Byte lanes whose ``axi_wstrb`` bit is 0 keep their old value in every RW registe
 A W1C bit is cleared only when its byte lane is strobed, and ``search_start`` acts only when byte 0 is strobed.
 The SRAM has no byte mask, so the high half is staged too (see `Coefficient window`_).
 Fields not listed read 0 and ignore writes.
+A field value that acts as another, in ``window``, ``LOSS_COUNT`` or ``COEF_SEL``, reads back as written.
 
 Register map
 ============
@@ -173,7 +175,7 @@ bit  field               access  reset  meaning
 2    ``twiddle_ready``   RO      0      the twiddle table is loaded
 3    ``coef_loading``    RO      0      a set load runs or waits for the core to adopt it
 8    ``start_ignored``   W1C     0      a start event arrived during a search
-9    ``loss_event``      W1C     0      a loss of lock occurred
+9    ``loss_event``      W1C     0      a loss of lock occurred, set at the edge at which the loop leaves TRACK
 10   ``saturation0``     W1C     0      a carrier 0 output clamped
 11   ``saturation1``     W1C     0      a carrier 1 output clamped
 ===  ==================  ======  =====  ======================================================
@@ -188,6 +190,8 @@ bits   field               meaning
 =====  ==================  ======================================================
 
 ``SEARCH_RESULT``, ``PEAK_POWER`` and the miss count are updated at the end of every search attempt and cleared by the pin and by ``soft_rst_bb``.
+The bin and ``PEAK_POWER`` change at one edge E, and the attempt compares its peak with ``SEARCH_THRESHOLD`` as it stood before E.
+The loop ends the attempt at E+1 with ``track_enable``, and ``IF_WORD`` for Fc, as they stand after E, so ``STATUS`` shows the loop's new state from E+1 and the miss count changes at E+2.
 
 ``LOOP_CONFIG``
 
@@ -199,21 +203,22 @@ bits   field           reset            meaning
 20:16  ``ki_shift``    6                integral shift KI
 =====  ==============  ===============  ======================================================
 
-``window`` reads back as written.
-A new window length applies from the next window, and new shifts from the next dump.
+Edge I is the ``clk_bb`` edge at which the last sample of a window is integrated.
+A window takes its length from ``window`` as it stands after the edge before the one at which its first sample is integrated, which with a sample at every edge is edge I of the window before, so a write applies from the next window.
+The dump of the window that ends at edge I takes ``kp_shift`` and ``ki_shift`` as they stand after edge I+1.
 The reset value of ``LOSS_THRESHOLD`` suits a window of 16 samples, and a window of M samples needs a threshold of 64 M^2 (*Copper-DFE specification*, section Loss threshold).
 
 ``PILOT_POWER``
 
 ``PILOT_POWER`` holds the power of the last dump of the pilot loop, ``(SI >>> 4)^2 + (SQ >>> 4)^2`` as unsigned 32 bits (*Copper-DFE specification*, section Pilot loop), which is the value that the loss-of-lock comparison holds against ``LOSS_THRESHOLD``.
 It takes each dump's power at one ``axi_aclk`` edge, all 32 bits together, one edge before the comparison uses it.
-The comparison is made at the third edge after the edge at which the last sample of the window is integrated, and only if the loop is in TRACK at the second and third edges, so a dump that completes one or two edges before the loop leaves TRACK is not compared.
+The comparison is made at edge I+3 with ``LOSS_THRESHOLD`` and ``LOSS_COUNT`` as they stand after edge I+2, and only if the loop is in TRACK at edges I+2 and I+3, so a dump that completes one or two edges before the loop leaves TRACK is not compared.
 Every dump updates it, in any loop state.
 The four samples in the loop's pipeline at the edge where it leaves TRACK still reach the integrator, and a dump that they complete updates ``PILOT_POWER`` although no comparison uses it.
 After ``track_enable`` is cleared or software starts a search, this happens when at most four samples of the window were missing, at any window length.
 After a loss of lock, which leaves TRACK four edges after the dump that decided it, eight samples follow that dump, so a further dump completes only with a window of 8 or fewer.
-With a window of 1 the first of these dumps completes while the loop is still in TRACK and is compared, so with a ``LOSS_COUNT`` of 1 it can signal a second loss, which sets ``START_IGNORED`` one edge later as a start during a search.
-When ``track_enable`` is cleared or software starts a search at the edge at which a loss is decided, the loss still counts and the loop leaves TRACK one edge earlier, so seven samples follow the deciding dump.
+With a window of 1 the first of these dumps completes while the loop is still in TRACK and is compared, so with a ``LOSS_COUNT`` of 1 it can signal a second loss, which sets ``STATUS.start_ignored`` two edges later as a start during a search.
+When the loop takes a cleared ``track_enable`` or a software start at the edge at which a loss is decided (a write whose edge B is one edge before it), the loss still counts and the loop leaves TRACK one edge earlier, so seven samples follow the deciding dump.
 A software start that the loop sees at the edge at which a loss makes it leave TRACK merges with the loss's own start and is not flagged.
 No other dump completes in IDLE or SEARCH, so the register then keeps its value.
 
@@ -231,16 +236,16 @@ bits   field                        meaning
 5:4    set of carrier 1             0 to 2, where 3 acts as 2
 =====  ===========================  ==============================
 
-A write to ``COEF_SEL`` starts a load of both carriers' selected sets, even if the value is unchanged.
+A write to ``COEF_SEL`` requests a load of both carriers' selected sets, even if the value is unchanged.
 
 Use of the words
 ----------------
 
-``IF_WORD``, ``PILOT_WORD`` and the carrier words are used from the first sample after the write's edge B.
-When ``IF_WORD`` is the word in use, ``IF_WORD_IN_USE`` shows it from B and the phase accumulator adds it from the second ``clk_core`` edge after B.
+When ``IF_WORD`` is the word in use, ``IF_WORD_IN_USE`` takes a new value at the ``clk_bb`` edge after the write's edge B.
+The ADC pair sampled at the second ``clk_core`` edge after ``IF_WORD_IN_USE`` changes is the first mixed with the new word, so for an ``IF_WORD`` write the pair at the fourth ``clk_core`` edge after B.
+The second halfband delivers z[m] at ``clk_bb`` edge S + m + 10, S being the datapath start, and the phase of z[m] in the carrier NCOs and the pilot loop adds ``CARRIERc_WORD`` or ``PILOT_WORD`` as it stands before that edge, so a new word first enters the phase of the sample delivered at B+1.
 With ``track_enable`` at 0 the word in use is always ``IF_WORD``.
 With ``track_enable`` at 1 it is ``IF_WORD`` in IDLE and during a search, and the loop word in TRACK.
-Thresholds and ``LOSS_COUNT`` apply from the next comparison.
 
 Coefficient window
 ==================
@@ -257,10 +262,10 @@ A read of either half returns the SRAM word's bits, never the staging register, 
 The staging registers reset to 0.
 A write to the words of the active set changes nothing in use until the next ``COEF_SEL`` write.
 
-A ``COEF_SEL`` write takes effect at its edge B like any register, sets ``STATUS.coef_loading`` and queues a load of both carriers' selected sets.
+A ``COEF_SEL`` write takes effect at its edge B like any register, sets ``STATUS.coef_loading`` and requests a load of both carriers' selected sets.
 The load reads the ten words of each carrier's selected set, and the core adopts the new set at the next output boundary of each carrier.
-If a load is running, or its set has not yet been adopted by the core, the queued load starts only after the core has adopted the previous set.
-``coef_loading`` stays 1 until the last queued set has been adopted by both carriers, about 12 to 25 baseband cycles after B for a single load.
+A ``COEF_SEL`` write while a load runs or waits for the core leaves one load waiting, which starts after the core has adopted the previous set and loads the sets that ``COEF_SEL`` holds then, so of several such writes the last is loaded.
+``coef_loading`` stays 1 until that set has been adopted by both carriers, and falls 14 to 25 ``axi_aclk`` cycles after B for a single load.
 No output mixes two sets, and every output after the first with the new set uses it.
 
 Memory BIST
@@ -364,7 +369,7 @@ From edge B+1 to edge D:
 - every other register access behaves as outside a run, and ``STATUS.twiddle_ready`` reads 0.
 
 A coefficient read handshaken at edge B itself went to its SRAM at B, ahead of the run, and returns its word with OKAY at B+1.
-At edge D each soft reset bit that is then 0 ends its reset as at an edge B' (see `Soft resets`_), so a ``soft_rst_bb`` cleared during the run takes effect at D, and with ``track_enable`` at 1 a search starts then.
+At edge D each soft reset bit that is then 0 ends its reset as at an edge B' (see `Soft resets`_), so a ``soft_rst_bb`` cleared during the run takes effect at D, and with ``track_enable`` at 1 a search starts at the edge after D.
 The search loads its twiddle table again whenever the baseband reset ends.
 
 The pin reset stops a run at once.
@@ -381,7 +386,7 @@ Software sequence
    With ``refused`` at 1, check steps 1 and 2 and start again.
 5. Read the ``fail`` bits.
 6. After a full run, write the coefficient sets of both carriers again and write ``COEF_SEL``.
-7. Write ``CTRL`` with ``soft_rst_bb`` at 0, and wait for ``STATUS.twiddle_ready`` before a search.
+7. Write ``CTRL`` with ``soft_rst_bb`` at 0.
 
 A read-only run after step 6 checks the coefficient words that software wrote only where they equal the chosen background, so it is meant for the zero words after a full run or after software has written a background of its own.
 
@@ -404,7 +409,7 @@ In steady traffic the valid cycles of a lane are 5 ``frm_clk`` cycles (20 core c
 The lanes carry no back-pressure, and the framer must take every valid word.
 After a reset behind a lane, ``frm_validC`` stays low until the lane's first FIR output.
 
-``CTRL.laneC_enable`` is sampled at the ``frm_clk`` edge that would raise ``frm_validC``.
+``CTRL.laneC_enable`` is sampled at the ``frm_clk`` edge before the one that would raise ``frm_validC``.
 With it at 0 the lane holds valid low while the carrier keeps computing, so an output is delivered whole or not at all.
 A disabled lane may still change ``frm_dataC`` as the results pass.
 After the enable returns to 1 the first output delivered is the next FIR result whose toggle the lane sees, and the outputs made in between are dropped.
@@ -419,7 +424,8 @@ Pin reset
 ``rst_n`` is asserted asynchronously.
 At once ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``, ``frm_valid0`` and ``frm_valid1`` go low, forced by their domain's synchronizer, and an AXI transfer in progress is lost.
 Within four ``clk_core`` edges ``axi_aclk`` and ``frm_clk`` stop low, without a shortened high phase.
-The other AXI and framer outputs keep their values until the first edges of their clocks after release, which reset them to 0.
+The other AXI and framer outputs go to 0 at the first edge of their clock after ``rst_n`` falls, which can come before the clock stops or after the release.
+``rst_n`` must stay low across at least four rising edges of ``clk_core``, so that both clocks have stopped before the release.
 
 The release counts rising ``clk_core`` edges e1, e2 and so on after ``rst_n`` rises between two edges.
 
@@ -465,7 +471,7 @@ The shortest soft reset that two writes can make lasts three ``axi_aclk`` cycles
    * - ``soft_rst_bb``
      - all that ``soft_rst_core`` resets, and the search and pilot loop with their results and miss count, so ``PILOT_POWER`` reads 0
      - word selection, which falls back to ``IF_WORD``
-     - As for ``soft_rst_core``. The loop is IDLE after B'. With ``track_enable`` at 1 the loop takes B' as a rising ``track_enable``, so a search starts at once.
+     - As for ``soft_rst_core``. The loop is IDLE after B'. With ``track_enable`` at 1 the loop takes B' as a rising ``track_enable``, so a search starts at the edge after B'.
    * - ``soft_rst_out``
      - framer lane registers
      - the whole datapath, whose outputs during the reset are dropped
@@ -476,7 +482,7 @@ The core soft reset clears the second halfband's valid pipe at the first edge af
 A dump that these samples complete is compared like any other, so it can be the last low dump of a loss of lock, and the loop can leave TRACK up to the ninth edge after B.
 From that edge on, the search and the loop receive no samples while the bit is 1.
 The loop then makes no dump and cannot lose lock, it stays in its state with its word and window count, and ``PILOT_POWER`` keeps its value.
-After B' the loop resumes with the first sample that reaches it.
+After B' the loop, and a search capture under way, resume with the first sample that reaches them.
 
 Test mode
 =========
@@ -525,9 +531,9 @@ Colliding requests
    * - a clamp and a W1C of its saturation flag
      - a clamp in an output made at or after B sets the flag again
    * - a coefficient word access, read or write of either half, during a set load
-     - the access is accepted on its handshakes, goes to the SRAM after the load, and its ``axi_bvalid`` or ``axi_rvalid`` is delayed until then
+     - the access is accepted on its handshakes and waits for the load as `Writes`_ and `Reads`_ give
    * - a ``COEF_SEL`` write during a set load, or before the core has adopted the last set
-     - the write takes effect at its edge B and queues a load, which starts after the core has adopted the previous set, and ``coef_loading`` stays 1 until the last queued set is adopted
+     - the write takes effect at its edge B and leaves one load waiting, which loads the sets that ``COEF_SEL`` holds when it starts (see `Coefficient window`_)
    * - a low-half write and a high-half write of different words
      - the high-half write stores the last staged low half, whatever word it was written for
    * - a search start event during a search
@@ -539,13 +545,13 @@ Colliding requests
    * - ``track_enable`` cleared during a search
      - the attempt runs to its end and updates ``SEARCH_RESULT`` and ``PEAK_POWER``, and the loop then returns to IDLE without a handover, so the mixer keeps ``IF_WORD``
    * - an ``IF_WORD`` write during a search
-     - the mixer uses it at once and the search runs on, with Fc formed from ``IF_WORD`` at the handover, so software should not do this
+     - the mixer takes it as in `Use of the words`_ and the search runs on, with Fc formed from ``IF_WORD`` at the end of the attempt, so software should not do this
    * - a soft reset bit set while samples, outputs and AXI traffic run
      - the datapath part resets from B, the output in progress and pending history writes are dropped, and the AXI write completes with OKAY
    * - a soft reset bit set together with ``search_start`` or a rising ``track_enable``
      - ``soft_rst_bb`` wins and no search starts while it is 1, and at B' a search starts only if ``track_enable`` is 1, while with ``soft_rst_core`` alone the search starts on the held datapath
    * - a lane enable change while an output is in flight
-     - the enable at the edge that would raise valid decides, and the output is delivered whole or dropped
+     - the enable sampled one ``frm_clk`` edge before the one that would raise valid decides, and the output is delivered whole or dropped
    * - a read of ``PILOT_POWER`` sampled at the edge at which a dump updates it
      - the read returns the previous dump's power, and a read sampled after that edge the new one, each whole
    * - a read of ``PILOT_POWER`` sampled at the edge B of a write that sets ``soft_rst_bb``
@@ -567,6 +573,6 @@ Colliding requests
    * - ``soft_rst_bb`` cleared during a BIST run
      - ``CTRL`` reads the new value from B', and the datapath leaves reset at the run's edge D
    * - a search start event or a rising ``track_enable`` during a BIST run
-     - ignored as while ``soft_rst_bb`` is 1, and with ``track_enable`` at 1 and ``soft_rst_bb`` at 0 at edge D a search starts at D
+     - ignored as while ``soft_rst_bb`` is 1, and with ``track_enable`` at 1 and ``soft_rst_bb`` at 0 at edge D a search starts at the edge after D
    * - the pin reset or a scan test during a BIST run
      - the run stops, both BIST registers reset, and the selected SRAMs' words are unknown

@@ -137,7 +137,7 @@ After the pin reset the active coefficients are 0, and soft resets keep them.
 Search
 ------
 
-The search (module ``search``) captures 1,024 consecutive z samples z[i], i = 0..1023, into X and transforms them with a 1,024-point radix-2 decimation-in-frequency FFT with a scaling in every stage::
+The search (module ``search``) captures the next 1,024 z samples that reach it after the flush, z[i], i = 0..1023, into X and transforms them with a 1,024-point radix-2 decimation-in-frequency FFT with a scaling in every stage::
 
    for s = 0..9:
       half = 512 >> s
@@ -161,8 +161,7 @@ The peak is taken over the signed bins bs = b for b < 512 and bs = b - 1024 othe
    power(b) = re^2 + im^2                 unsigned 32-bit
 
 The largest power wins, and a tie goes to the lowest b.
-If the peak power is at least ``SEARCH_THRESHOLD``, the search hands over the coarse word ``Fc = IF_WORD + 4096*bs`` (4,096 units are one bin of 0.6 MHz).
-Otherwise the search repeats from the flush and counts a miss.
+A peak at or above ``SEARCH_THRESHOLD`` is handed over as the coarse word ``Fc = IF_WORD + 4096*bs`` (4,096 units are one bin of 0.6 MHz), and a lower one is a miss (see `Acquisition and tracking`_).
 ``SEARCH_RESULT`` holds bs and ``PEAK_POWER`` its power after every attempt.
 
 Pilot loop
@@ -194,7 +193,9 @@ default       value
 ============  =====
 
 Loss of lock is a power below ``LOSS_THRESHOLD`` on ``LOSS_COUNT`` consecutive dumps.
-It sets the sticky ``STATUS.loss_event`` and starts a search.
+It sets the sticky ``STATUS.loss_event``, starts a search and restarts the count of low dumps, as every exit from TRACK does.
+The loop follows a beat that drifts by up to 0.9 MHz/us, as the model shows at the reset settings with the bench's pilot and noise (96 and 6 LSB), where the word stays within 0.21 MHz of such a beat in either direction for 30 us from lock and the pilot is lost at 1 MHz/us.
+A faster drift, or a step of the beat while the pilot is present, can leave the loop off the pilot with dumps still at or above ``LOSS_THRESHOLD``, which is not declared as a loss of lock.
 
 From release 1.1 the power of the last dump is readable as ``PILOT_POWER``.
 The power register is formed from the dump registers two ``clk_bb`` edges after a dump, so it holds each dump's power from then until the next dump, and the comparison reads it one edge later.
@@ -263,6 +264,8 @@ A search starts on any of three events: a rising ``CTRL.track_enable``, a 1 writ
 The release of ``soft_rst_bb`` with ``track_enable`` at 1 counts as a rising ``track_enable``.
 Events that arrive together start one search.
 An event during SEARCH is ignored and sets the sticky ``STATUS.start_ignored``, because a restart would overwrite the buffer that the FFT is using.
+The loop takes a start event or a cleared ``track_enable`` written to ``CTRL``, and the end of a baseband reset, at the ``clk_bb`` edge after the write's edge B (or B', or a BIST run's edge D).
+A read of ``STATUS`` sampled after that edge shows the new state, and ``start_ignored`` shows one edge later.
 
 =================================================  ===========  =======
 step of a search                                   bb cycles    time
@@ -276,9 +279,11 @@ total, start to handover or repeat                 about 3,690  6.0 us
 From the start of a search until its handover, the loss counter is held at 0.
 With ``track_enable`` at 1 the mixer uses ``IF_WORD`` during SEARCH and IDLE and the loop word in TRACK, so every search starts from ``IF_WORD`` rather than from the last loop word.
 With ``track_enable`` at 0 the mixer always uses ``IF_WORD``.
-A search started by ``search_start`` still runs and reports its bin and power, which lets software measure the beat without closing the loop, but it ends without a handover and the loop returns to IDLE.
-Clearing ``track_enable`` in TRACK returns the loop to IDLE at once, so ``STATUS.tracking`` falls to 0 and the word in use becomes ``IF_WORD``.
-Cleared during a search, it lets the running attempt finish, and the loop then returns to IDLE without a handover.
+A search started by ``search_start`` with ``track_enable`` at 0 still runs and reports its bin and power, which lets software measure the beat without closing the loop.
+The end of an attempt takes ``track_enable`` as it is then.
+At 1 a peak at or above the threshold is handed over and a miss repeats the attempt from the flush, and at 0 the loop returns to IDLE.
+A miss is counted either way, and a start event that the loop takes at the end of an attempt is a start during the search.
+Clearing ``track_enable`` in TRACK returns the loop to IDLE, so ``STATUS.tracking`` falls to 0 and the word in use becomes ``IF_WORD``.
 
 The loop word crosses into the core domain through one capture register and is used by the phase accumulator on the next core cycle.
 The twiddle table is loaded by a sequencer from RTL constants in about 260 baseband cycles after the pin reset and after a baseband soft reset, which both reset the search, and ``STATUS.twiddle_ready`` is 1 once it is loaded.
@@ -325,9 +330,11 @@ The result and a toggle are held for 20 core cycles and captured by the output l
 The active coefficients sit in registers in the core domain, next to the engine.
 A set load reads the ten words of each carrier's selected set into a staged set in the baseband domain and then flips a toggle.
 The core adopts the staged set in one edge at its next output boundary, or at once while its engine is in reset or has no output in progress, and returns the toggle.
-A ``COEF_SEL`` write takes effect at its edge B and queues a load, which starts only after the core has returned the toggle of the previous set, so the staged set never changes before the core has adopted it.
-``STATUS.coef_loading`` is 1 from the ``COEF_SEL`` write until the toggle of the last queued set is returned.
-Coefficient accesses are accepted on the AXI handshakes during a load and reach the SRAM after it, because the load has priority on the SRAM port.
+A ``COEF_SEL`` write takes effect at its edge B and requests a load.
+At most one load waits, and it starts only after the core has returned the toggle of the previous set, so the staged set never changes before the core has adopted it.
+A load reads the sets that ``COEF_SEL`` holds when it starts, so of several writes during a load the last is loaded.
+``STATUS.coef_loading`` is 1 from the ``COEF_SEL`` write until the toggle of the last load is returned.
+Coefficient accesses are accepted on the AXI handshakes during a load and reach the SRAM once ``coef_loading`` is 0, because the load has priority on the SRAM port.
 The active set and the core's side of this handshake are reset only by the pin.
 
 Clocks and modes
@@ -756,7 +763,13 @@ A lane's valid stays low after any reset behind it until its first FIR output is
 Crossings
 =========
 
-Every crossing is register to register with no logic between, apart from the capturing register's own synchronous reset gate: from release 2.0 the returned toggle ``coef_seen`` (core) passes the reset gate of ``ack_q`` (baseband), and that path is timed as a synchronous crossing like the others.
+Every crossing is register to register, apart from the capturing register's own reset and enable and the following logic, and all are timed as synchronous crossings:
+
+- the reset gate of ``ack_q`` (baseband), which the returned toggle ``coef_seen`` (core) passes from release 2.0,
+- the gate of the first halfband pair by its valid in front of the second halfband,
+- the ORs of baseband terms (``sync_bb``, the soft reset bits and the BIST's busy) in front of the ``core_dp_rst``, ``out_rst`` and ``u_mbist_core`` reset registers,
+- the ``STATUS`` read mux, which the saturation flags pass,
+- from release 2.2, the BIST collar's mux on the history write data, the start logic through which the BIST start and settings reach ``u_mbist_core``, and the mux in front of the history fail bits of ``MBIST_STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -1896,7 +1909,7 @@ Software must then write the coefficient sets again and write ``COEF_SEL``, and 
 Crossings
 ---------
 
-The start and the run's settings cross from ``clk_bb`` into ``clk_core``, and the history controller's done and fail bits back, through registers on the ratio clocks.
+The start and the run's settings cross from ``clk_bb`` into ``clk_core``, and the history controller's done and fail bits back, between registers on the ratio clocks with logic in front of the capturing registers.
 They are timed as every other crossing between the ratio clocks, with no exception.
 ``u_mbist_core`` has a reset of its own from the core synchronizer and the baseband synchronizer, copied on ``clk_root`` like the core datapath reset, without the soft resets.
 
