@@ -80,7 +80,9 @@ mutant reset_owned mbist_controller.sv \
   "      done <= 1'b0;
       owned <= '1;"
 
-# a window that takes the live length, as release 2.1 does
+# a window that takes the live length, as release 2.1 does. The difference needs a handover and a
+# LOOP_CONFIG write inside a window, thousands of cycles from the reset, and the proof ends it
+# without an answer, so this test fails on it (a listed miss).
 mutant live_window pilot_loop.sv \
   "  assign current_window = window_count == 5'd0 ? window : window_length;" \
   "  assign current_window = window;"
