@@ -59,33 +59,35 @@ copper_dfe_coef_fix_1228,setup_slack_ns,0.085542
 copper_dfe_coef_fix_1228,synth_cells,48975
 copper_dfe_coef_fix_1228,timed_endpoints,44469
 copper_dfe_coef_fix_1228,wire_length_um,341770
+copper_dfe_compact,bench_mbist_cycles,5122
 copper_dfe_compact,bench_output_interval_cycles,20
 copper_dfe_compact,bench_reacquire_us,8.81
-copper_dfe_compact,cell_area_um2,8752.62
-copper_dfe_compact,core_area_um2,21949.2
-copper_dfe_compact,die_area_um2,22290
+copper_dfe_compact,cell_area_um2,9183.55
+copper_dfe_compact,core_area_um2,22518.5
+copper_dfe_compact,die_area_um2,22863.8
 copper_dfe_compact,excepted_endpoints,18
-copper_dfe_compact,exceptions,7
-copper_dfe_compact,hold_slack_ns,0.005307
+copper_dfe_compact,exceptions,8
+copper_dfe_compact,hold_slack_ns,0.004629
 copper_dfe_compact,max_delays_ns,1.47964
 copper_dfe_compact,period_ns,0.73982
-copper_dfe_compact,power_mw,55.2324
-copper_dfe_compact,setup_slack_ns,0.012353
-copper_dfe_compact,synth_cells,49307
-copper_dfe_compact,timed_endpoints,43201
-copper_dfe_compact,wire_length_um,317935
+copper_dfe_compact,power_mw,55.624
+copper_dfe_compact,setup_slack_ns,0.005515
+copper_dfe_compact,synth_cells,52408
+copper_dfe_compact,timed_endpoints,44250
+copper_dfe_compact,wire_length_um,338419
+copper_dfe_compact_1228,bench_mbist_cycles,5122
 copper_dfe_compact_1228,bench_output_interval_cycles,20
 copper_dfe_compact_1228,bench_reacquire_us,8.81
-copper_dfe_compact_1228,cell_area_um2,8752.62
-copper_dfe_compact_1228,core_area_um2,21949.2
-copper_dfe_compact_1228,die_area_um2,22290
+copper_dfe_compact_1228,cell_area_um2,9183.55
+copper_dfe_compact_1228,core_area_um2,22518.5
+copper_dfe_compact_1228,die_area_um2,22863.8
 copper_dfe_compact_1228,excepted_endpoints,18
-copper_dfe_compact_1228,exceptions,7
-copper_dfe_compact_1228,hold_slack_ns,0.005307
+copper_dfe_compact_1228,exceptions,8
+copper_dfe_compact_1228,hold_slack_ns,0.004629
 copper_dfe_compact_1228,max_delays_ns,1.6276
 copper_dfe_compact_1228,period_ns,0.8138
-copper_dfe_compact_1228,power_mw,52.7782
-copper_dfe_compact_1228,setup_slack_ns,0.086333
-copper_dfe_compact_1228,synth_cells,49307
-copper_dfe_compact_1228,timed_endpoints,43201
-copper_dfe_compact_1228,wire_length_um,317935
+copper_dfe_compact_1228,power_mw,53.136
+copper_dfe_compact_1228,setup_slack_ns,0.079495
+copper_dfe_compact_1228,synth_cells,52408
+copper_dfe_compact_1228,timed_endpoints,44250
+copper_dfe_compact_1228,wire_length_um,338419
