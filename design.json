@@ -64,14 +64,14 @@
       "+test=drift",
       "+test=axi",
       "+test=coef_change",
-      "+test=pin_reset",
+      "+test=pin_reset,window_change",
       "+test=soft_core",
-      "+test=soft_bb",
+      "+test=soft_bb,search_after_reset",
       "+test=soft_out",
-      "+test=dark",
+      "+test=dark,shift_change",
       "+test=saturation",
       "+test=lanes",
-      "+test=clamp"
+      "+test=clamp,handover_clamp"
     ]
   },
   "spec": "doc/plan.rst",

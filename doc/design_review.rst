@@ -111,12 +111,12 @@ Rows RV-C1 to RV-C8 were found by one reviewer with no part in the change, who r
      - The loop integrator keeps its value across searches. After a lost pilot it can stand at its limit of 2^31 - 1, and the first dump after the next handover drives the word to the clamp 250 MHz away, so the loop loses the pilot again and cycles through searches.
      - medium
      - The handover clears the integrator, the window count and the pilot NCO phase, and the loop word is the clamped Fc until the first dump.
-     - bench run handover_clamp: not yet run
+     - bench runs drift and dark, and handover_clamp (after clamp, r45): pass
    * - DR-15
      - Fc = ``IF_WORD`` + 4096 bs wraps in 24 bits for an ``IF_WORD`` within 416 bins of either end. With ``IF_WORD`` at 0x100000 and bs = -416, the word until the first dump points near 2457 MHz, the mirror side.
      - low
      - Fc is formed without wrap-around and clamped to the loop's range of +/-250 MHz around the nominal beat.
-     - bench run handover_clamp: not yet run
+     - bench runs clamp and handover_clamp (r45), which hold every loop word within the range from the handover on: pass
    * - DR-16
      - The port-skew bar was taken as 40.7 ps (5% of the core period). On ASAP7 the bar is the lesser of 5% and 30 ps, so an ADC capture register 35 ps from the mean fails sign-off.
      - medium
@@ -191,7 +191,7 @@ Rows RV-C1 to RV-C8 were found by one reviewer with no part in the change, who r
      - The plan said that soft resets keep the twiddle table, but the search and its table loader are reset by a baseband soft reset, which reloads the table (``twiddle_ready`` is 0 for about 260 cycles).
      - low
      - The documents state the RTL's behaviour. Only the FFT waits for ``twiddle_ready``, and a capture ends at least 1,088 cycles after the reset, so a search after a baseband reset or a BIST run's edge D is as long as any other.
-     - bench run search_after_reset: not yet run
+     - bench run search_after_reset (after soft_bb, r45), whose searches after a baseband soft reset are as long as one started in TRACK: pass
    * - DR-31
      - On the netlist of the current RTL, the tree stage gave the ``frm_clk`` buffer a wider master where it was held since placement, and it overlapped the end cap beside it (DPL-0033).
      - low

@@ -2015,7 +2015,8 @@ Verification
 ============
 
 The bit-exact Python model in ``model/`` writes stimulus and expected outputs into ``tests/cases/``, and the self-checking SystemVerilog testbench in ``tb/`` compares the design with them.
-Each run is selected with ``+test=NAME``.
+Each run is selected with ``+test=NAME``, and a run may name several tests separated by commas.
+The sign-off command takes at most twelve runs of the bench, so each of the last four tests below runs after the test named in its row, in one run.
 
 .. list-table::
    :header-rows: 1
@@ -2052,8 +2053,20 @@ Each run is selected with ``+test=NAME``.
      - each lane disabled and re-enabled in traffic, first output after the enable against the grid of output slots
      - passes
    * - clamp
-     - beats beyond both edges of the drift range, the loop word held at the clamp, and ``track_enable`` cleared during a search
+     - beats beyond both edges of the drift range, every loop word from the handover on held at or inside the clamp, and ``track_enable`` cleared during a search
      - passes
+   * - handover_clamp, after clamp
+     - handovers whose coarse word lies 20 bins below the drift range and below 0, after which every read of ``IF_WORD_IN_USE`` gives the lower limit, before the first dump and after it
+     - passes (r45)
+   * - window_change, after pin_reset
+     - ``LOOP_CONFIG.window`` changed from 16 to 4 with its edge B at the last sample of a window and at the first and sixth samples of the next, and from 16 to 12 at the fourteenth, where ``PILOT_POWER`` shows that each window keeps the length that stood before its first sample
+     - passes (r45)
+   * - shift_change, after dark
+     - one ``LOOP_CONFIG`` write of both shifts one and two edges after the last sample of a window, in three runs of one stimulus from a pin reset, where the word of that dump must be that of both new or both old shifts
+     - passes (r45)
+   * - search_after_reset, after soft_bb
+     - searches started by the release of ``soft_rst_bb`` with ``track_enable`` at 1 and by a software start 16 edges after a baseband reset, both while the twiddle table loads, each as long as a search started in TRACK
+     - passes (r45)
 
 The reacquisition time runs from the first ADC sample after the step in the beat to the first dump after which the word in use stays within 683 units (0.1 MHz) of the beat's word.
 Testbench assertions check that every rising edge of ``clk_out`` meets a rising edge of ``clk_bb``, that every high phase of ``axi_aclk`` and ``frm_clk`` lasts exactly its nominal width and every low phase at least that, and that the handshake outputs are low during the pin reset.
@@ -2071,7 +2084,7 @@ A short four-state simulation checks that no control output (the AXI handshakes,
 The targets script checks each target that the sign-off command does not measure: insertion delay and skew per domain, the forwarded clock offsets, the shift-mode skew, the SLVT share and the loop latency.
 A floorplan check in CI holds the placed design to utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
 Each of the project's own checks is shown to fail once on a bad input.
-The results above are those of the top-level bench in the sign-off command's bench check of run r07, where the bench also passed on the synthesized and final netlists from three random starts and from all ones. The unit benches pass under ``make unit``, and the scripts' results are in `Measured results`_.
+The results above are those of the top-level bench in the sign-off command's bench check of run r07, where the bench also passed on the synthesized and final netlists from three random starts and from all ones. The four runs added with the pilot loop mends of release 2.2 passed in the bench check of run r45, and each failed on the RTL before the mends. The unit benches pass under ``make unit``, and the scripts' results are in `Measured results`_.
 
 Measured results
 ================

@@ -858,7 +858,7 @@ module copper_dfe_tb;
 
     // coefficient accesses during a set load are taken on the handshakes and answered after the
     // load, which the master judges from the COEF_SEL write's edge; a second COEF_SEL write takes
-    // effect at once and queues a second load
+    // effect at once and leaves one load waiting
     write_register(ADDR_COEF_SEL, 32'h00000021);
     registers[9].value = 32'h21;
     u_lane0.restart(u_lane0.IGNORE);
@@ -1638,7 +1638,7 @@ module copper_dfe_tb;
     u_master.idle(100);
     expect_power(32'h0, "soft_rst_bb held for 100 cycles");
 
-    // released with track_enable at 1, so a search starts at once; 0 until the first dump
+    // released with track_enable at 1, so a search starts at the next edge; 0 until the first dump
     write_ctrl_read_power(ctrl_value, "PILOT_POWER after soft_rst_bb");
     if (power_read !== 32'h0) fail($sformatf("PILOT_POWER %0d in the first cycle after soft_rst_bb", power_read));
     expect_register(ADDR_STATUS, SEARCHING, TRACKING | SEARCHING, "search after soft_rst_bb");
@@ -1934,7 +1934,7 @@ module copper_dfe_tb;
     end
 
     // soft_rst_bb clears the loop and its results, and its release with track_enable at 1 is a
-    // rising track_enable to the loop, so a search starts at once
+    // rising track_enable to the loop, so a search starts at the next edge
     write_register(ADDR_CTRL, 32'(parameter_of("track_enable_ctrl")) | SOFT_RST_BB);
     expect_register(ADDR_STATUS, 32'h0, TRACKING | SEARCHING, "loop state in soft_rst_bb");
     expect_register(ADDR_SEARCH_RESULT, 32'h0, 32'h000003FF, "search bin in soft_rst_bb");
@@ -1968,16 +1968,14 @@ module copper_dfe_tb;
   logic [31:0] idle_power;
   bit idle_power_known = 0;
 
-  // A beat beyond the edge of the drift range is handed over from a search near the edge. Until the
-  // first dump the loop word is the coarse word, which is not clamped; every word after it is.
+  // A beat beyond the edge of the drift range is handed over from a search near the edge, so the
+  // coarse word lies beyond the limit, and every loop word from the handover on must be clamped.
   task automatic clamp_side(input logic [23:0] if_value, input logic [23:0] limit, input bit upper);
     logic [31:0] data;
-    logic [23:0] coarse;
     logic [23:0] words [$];
     longint start_pair;
     int at_limit;
     int beyond;
-    bit past_coarse;
 
     write_register(ADDR_IF_WORD, {8'd0, if_value});
     write_register(ADDR_CTRL, CTRL_RESET | TRACK_ENABLE);
@@ -1992,14 +1990,11 @@ module copper_dfe_tb;
       end
     end
     read_register(ADDR_SEARCH_RESULT, data);
-    coarse = if_value + 24'(4096 * $signed(data[9:0]));
     at_limit = 0;
-    past_coarse = 0;
     beyond = 0;
     foreach (words[i]) begin
-      if (words[i] != coarse) past_coarse = 1;
       if (words[i] == limit) at_limit++;
-      if (past_coarse && (upper ? words[i] > limit : words[i] < limit)) begin
+      if (upper ? words[i] > limit : words[i] < limit) begin
         if (beyond == 0) fail($sformatf("loop word %06h beyond the limit %06h", words[i], limit));
         beyond++;
       end
@@ -2266,9 +2261,10 @@ module copper_dfe_tb;
   // queued coefficient loads
   // Both carriers get the same word and the same sets, so their lanes must carry the same words.
   // After a core soft reset the engines wait for history and adopt a staged set at once. Three
-  // COEF_SEL writes then queue three loads, and the third write is moved over the cycle in which
-  // the second load starts, so that its own load follows the second one in some trial. The trials
-  // also move the second set's adoption across the first output after the reset.
+  // COEF_SEL writes then leave one load waiting, which takes the last selection, and the third
+  // write is moved over the cycle in which the second load starts, so that its own load follows
+  // the second one in some trial. The trials also move the second set's adoption across the first
+  // output after the reset.
   logic [31:0] recorded0 [$];
   logic [31:0] recorded1 [$];
   bit record_lanes = 0;
@@ -2773,7 +2769,7 @@ module copper_dfe_tb;
     end
   endtask
 
-  // soft_rst_bb cleared in a full run with track_enable at 1: the search starts at D, the table
+  // soft_rst_bb cleared in a full run with track_enable at 1: the search starts at the edge after D, the table
   // loads as long after D as after a plain release, and the pilot is found again
   task automatic release_in_run();
     longint reload;
@@ -2909,12 +2905,396 @@ module copper_dfe_tb;
     mbist_run((SELECT_ALL & ~32'h001) | READ_ONLY, MBIST_DONE, "SRAM words through test mode");
   endtask
 
+  // pilot loop tests
+  localparam logic [23:0] WORD_LOW = 24'h25F555;
+  localparam logic [23:0] WORD_HIGH = 24'h5A0AAB;
+  localparam logic [23:0] PILOT_TEN_BINS = 24'h40A000;
+
+  // uniform noise of at most spread LSB on pairs first to end - 1
+  task automatic add_noise(input int first, input int end_pair, input int spread);
+    int sample;
+    for (int k = first; k < end_pair; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        sample = $signed(stimulus[k][10 * half +: 10]) + $urandom_range(2 * spread) - spread;
+        stimulus[k][10 * half +: 10] = 10'(sample);
+      end
+    end
+  endtask
+
+  // the pilot at 96 LSB, ten bins above the reset IF_WORD
+  task automatic make_pilot(input int pairs, input int spread);
+    stimulus_pairs = pairs;
+    stream_offset = 0;
+    write_tone(0, pairs, PILOT_TEN_BINS, 96.0);
+    add_noise(0, pairs, spread);
+  endtask
+
+  // traffic from a pin reset with the loop enabled once the twiddle table is loaded; the checks of
+  // the last release end by its e11
+  task automatic track_from_pin_reset(input logic [11:0] address, input logic [31:0] data,
+                                      input logic [31:0] loss_threshold, input string label);
+    wait (core_edge >= release_edge + 12);
+    pin_reset(1, 0.3, 8);
+    u_lane0.restart(u_lane0.IGNORE);
+    u_lane1.restart(u_lane1.IGNORE);
+    first_access_after_pin_reset(address, data, ADDR_CTRL, CTRL_RESET);
+    write_register(ADDR_LOSS_THRESHOLD, loss_threshold);
+    wait_status_set(TWIDDLE_READY, 400, {label, ", twiddle load"});
+    write_register(ADDR_CTRL, CTRL_RESET | TRACK_ENABLE);
+  endtask
+
+  // a dump of M samples of the 96 LSB pilot gives (48 M)^2, here within 6%, which parts 16 samples from 15
+  function automatic bit window_power(input logic [31:0] value, input int window);
+    longint expected;
+    longint difference;
+    expected = 2304 * window * window;
+    difference = longint'(value) - expected;
+    if (difference < 0) difference = -difference;
+    return difference <= expected * 6 / 100;
+  endfunction
+
+  // Reads of PILOT_POWER, each a dump of 16, until one phase of the grid of 16 edges explains every
+  // change, with an update edge u at e(i-1) <= u < e(i). Equal reads rule out no phase, because two
+  // dumps of the pilot often give equal powers after the shift by 4.
+  task automatic find_grid(input string label, output int phase);
+    bit fits [16];
+    int count;
+    int reads;
+    logic [31:0] previous;
+    longint previous_edge;
+    longint first_update;
+
+    foreach (fits[p]) fits[p] = 1;
+    count = 16;
+    read_power();
+    for (reads = 1; reads < 120 && count > 1; reads++) begin
+      previous = power_read;
+      previous_edge = power_read_edge;
+      read_power();
+      if (!window_power(power_read, 16)) fail($sformatf("%s: PILOT_POWER %0d is no dump of 16 samples", label, power_read));
+      if (power_read == previous) continue;
+      count = 0;
+      foreach (fits[p]) begin
+        first_update = previous_edge + ((longint'(p) - previous_edge) % 16 + 16) % 16;
+        if (first_update >= power_read_edge) fits[p] = 0;
+        count += int'(fits[p]);
+      end
+    end
+    phase = 0;
+    foreach (fits[p]) if (fits[p]) phase = p;
+    if (count != 1) fail($sformatf("%s: %0d phases of the update grid fit the reads of PILOT_POWER, expected one", label, count));
+    $display("%s: update grid at phase %0d after %0d reads of PILOT_POWER", label, phase, reads);
+  endtask
+
+  // an edge counted from edge I, as I+n or I-n
+  function automatic string from_dump(input longint offset);
+    return offset < 0 ? $sformatf("I-%0d", -offset) : $sformatf("I+%0d", offset);
+  endfunction
+
+  // edge I of the next window of 16 whose last sample is integrated at least `margin` edges ahead,
+  // two edges before its grid edge
+  function automatic longint next_dump_edge(input int phase, input int margin);
+    longint update_edge;
+    update_edge = u_master.edge_count + margin + 2;
+    update_edge += ((longint'(phase) - update_edge) % 16 + 16) % 16;
+    return update_edge - 2;
+  endfunction
+
+  // A handover whose coarse word lies below the drift range. The word in use reads IF_WORD until the
+  // handover and the lower limit from then on, through the first dumps.
+  task automatic handover_below_range(input logic [23:0] if_value, input logic [31:0] loss_threshold, input int bin,
+                                      input int first_pair, input string label);
+    logic [31:0] data;
+    longint handover_edge;
+    int early;
+    int clamped;
+    int wrong;
+
+    stream_offset = first_pair;
+    track_from_pin_reset(ADDR_IF_WORD, {8'd0, if_value}, loss_threshold, label);
+    handover_edge = -1;
+    early = 0;
+    clamped = 0;
+    wrong = 0;
+    while (clamped + wrong < 60 && u_master.edge_count < u_master.write_effect_edge + 8000) begin
+      read_register(ADDR_IF_WORD_IN_USE, data);
+      if (handover_edge < 0 && data[23:0] === if_value) continue;
+      if (handover_edge < 0) handover_edge = u_master.read_sample_edge;
+      if (u_master.read_sample_edge <= handover_edge + 16) early++;
+      if (data[23:0] === WORD_LOW) begin
+        clamped++;
+      end else begin
+        if (wrong == 0) begin
+          fail($sformatf("%s: IF_WORD_IN_USE %06h at edge %0d after the handover, expected %06h%s", label, data[23:0],
+                         u_master.read_sample_edge - handover_edge, WORD_LOW,
+                         (data[23:0] < WORD_LOW || data[23:0] > WORD_HIGH) ? ", outside the drift range" : ""));
+        end
+        wrong++;
+      end
+    end
+    read_register(ADDR_SEARCH_RESULT, data);
+    $display("%s: bin %0d, %0d reads at the lower limit and %0d not, %0d of them within 16 edges of the handover",
+             label, $signed(data[9:0]), clamped, wrong, early);
+    if ($signed(data[9:0]) != bin) fail($sformatf("%s: search found bin %0d, expected %0d", label, $signed(data[9:0]), bin));
+    if (handover_edge < 0) fail($sformatf("%s: no handover", label));
+    if (early < 3) fail($sformatf("%s: %0d reads within 16 edges of the handover", label, early));
+    expect_register(ADDR_STATUS, TRACKING, TRACKING | SEARCHING, {label, ", tracking"});
+  endtask
+
+  task automatic test_handover_clamp();
+    stimulus_pairs = 24000;
+
+    // a beat 60.2 bins below IF_WORD, then a real tone whose image below IF_WORD falls on bin -30;
+    // LOSS_THRESHOLD is 0 for the tone, which no longer reaches the dumps at the lower limit
+    write_tone(0, 12000, 24'h287555 - 24'd246579, 120.0);
+    add_noise(0, 12000, 7);
+    write_tone(12000, 24000, 24'h01DC00, 120.0);
+    add_noise(12000, 24000, 3);
+    for (int side = 0; side < 2; side++) begin
+      if (side == 0) handover_below_range(24'h287555, 32'h00004000, -60, 0, "Fc 20 bins below the range");
+      else handover_below_range(24'h000400, 32'h0, -30, 12000, "Fc below 0");
+    end
+  endtask
+
+  // A new window length written with its edge B at the edge that integrates the n-th sample of a
+  // window of 16, which starts after edge I. From n = 1 on, that window still dumps 16 samples at
+  // I + 16 and the later ones take the new length. At n = 0 the new length starts at I + 1. The power
+  // register follows each dump by two edges, so a read sampled after the boundary below shows the
+  // first dump of M samples and no earlier read shows anything but dumps of 16.
+  task automatic window_change_at(input int window, input int samples_in, input string label);
+    int phase;
+    longint dump_edge;
+    longint boundary;
+    logic [31:0] values [$];
+    longint edges [$];
+    int later;
+
+    find_grid(label, phase);
+    dump_edge = next_dump_edge(phase, 12);
+    values.delete();
+    edges.delete();
+    fork
+      write_at_edge(ADDR_LOOP_CONFIG, 32'h00060200 | 32'(window), dump_edge + samples_in);
+      for (int i = 0; i < 30; i++) begin
+        read_power();
+        values.push_back(power_read);
+        edges.push_back(power_read_edge);
+      end
+    join
+    boundary = dump_edge + (samples_in == 0 ? 2 : 18) + window;
+    later = 0;
+    foreach (values[i]) begin
+      if (edges[i] > boundary) later++;
+      if (!window_power(values[i], edges[i] > boundary ? window : 16)) begin
+        fail($sformatf("%s: PILOT_POWER %0d read at %s, expected a dump of %0d samples near %0d", label, values[i],
+                       from_dump(edges[i] - dump_edge), edges[i] > boundary ? window : 16,
+                       2304 * (edges[i] > boundary ? window : 16) * (edges[i] > boundary ? window : 16)));
+      end
+    end
+    if (later < 3) fail($sformatf("%s: %0d reads after the first dump of %0d samples", label, later, window));
+    $display("%s: edge B at I+%0d, reads from %s to %s, last %0d", label, samples_in, from_dump(edges[0] - dump_edge),
+             from_dump(edges[edges.size() - 1] - dump_edge), values[values.size() - 1]);
+
+    // back to 16, which the windows take within one window of the new length
+    write_register(ADDR_LOOP_CONFIG, 32'h00060210);
+    u_master.idle(40);
+  endtask
+
+  // the new length and the sample of edge B, 0 for the last sample of the window before
+  localparam int CHANGE_WINDOWS [4] = '{4, 4, 4, 12};
+  localparam int CHANGE_SAMPLES [4] = '{6, 1, 0, 14};
+
+  task automatic test_window_change();
+    make_pilot(20000, 0);
+    track_from_pin_reset(ADDR_IF_WORD, 32'h00400000, 32'h0, "window change");
+    wait_status_set(TRACKING, 3000, "handover before the window change");
+    u_master.idle(600);
+    foreach (CHANGE_WINDOWS[i]) begin
+      window_change_at(CHANGE_WINDOWS[i], CHANGE_SAMPLES[i],
+                       $sformatf("window 16 to %0d at sample %0d", CHANGE_WINDOWS[i], CHANGE_SAMPLES[i]));
+    end
+    expect_register(ADDR_STATUS, TRACKING, TRACKING | SEARCHING | LOSS_EVENT, "tracking after the window changes");
+  endtask
+
+  // Both shifts of a dump whose last sample is integrated at edge I are taken after edge I + 1. So
+  // from one pin reset and one stimulus, a LOOP_CONFIG write at I + 2 must leave every word up to
+  // I + 16 as a run without the write gives it, and a write at I + 1 must change the word of that
+  // dump. The write at I + 2 must change the word of the next dump.
+  localparam int SHIFT_RUNS = 3;
+  localparam int SHIFT_READS = 30;
+  localparam longint SHIFT_TRACK_EDGES = 4600;
+
+  logic [23:0] shift_words [SHIFT_RUNS][SHIFT_READS];
+  longint shift_edges [SHIFT_RUNS][SHIFT_READS];
+  longint shift_dumps [SHIFT_RUNS];
+
+  task automatic shift_run(input int run, input int write_offset);
+    logic [31:0] data;
+    int phase;
+    longint origin;
+    longint dump_edge;
+    string label;
+
+    label = write_offset < 0 ? "shifts kept" : $sformatf("shifts written at I+%0d", write_offset);
+    track_from_pin_reset(ADDR_IF_WORD, 32'h00400000, 32'h0, label);
+    origin = u_master.write_effect_edge;
+    wait_status_set(TRACKING, 3000, {label, ", handover"});
+    while (u_master.edge_count < origin + SHIFT_TRACK_EDGES) u_master.idle(1);
+    find_grid(label, phase);
+    dump_edge = next_dump_edge(phase, 40);
+    shift_dumps[run] = dump_edge - origin;
+    fork
+      if (write_offset >= 0) write_at_edge(ADDR_LOOP_CONFIG, 32'h00030510, dump_edge + write_offset);
+      for (int i = 0; i < SHIFT_READS; i++) begin
+        read_register(ADDR_IF_WORD_IN_USE, data);
+        shift_words[run][i] = data[23:0];
+        shift_edges[run][i] = u_master.read_sample_edge - dump_edge;
+      end
+    join
+    expect_register(ADDR_STATUS, TRACKING, TRACKING | SEARCHING | LOSS_EVENT, {label, ", tracking"});
+  endtask
+
+  // reads of one run against the run without the write: equal up to `same_to`, and unequal in some
+  // read after it up to `differ_to`
+  task automatic compare_shift_runs(input int run, input longint same_to, input longint differ_to, input string label);
+    int differ;
+    differ = 0;
+    if (shift_dumps[run] != shift_dumps[0]) begin
+      fail($sformatf("%s: edge I at %0d after the start, %0d in the run without the write", label, shift_dumps[run],
+                     shift_dumps[0]));
+    end
+    for (int i = 0; i < SHIFT_READS; i++) begin
+      if (shift_edges[run][i] != shift_edges[0][i]) begin
+        fail($sformatf("%s: read %0d sampled at %s, at %s in the run without the write", label, i,
+                       from_dump(shift_edges[run][i]), from_dump(shift_edges[0][i])));
+        return;
+      end
+      if (shift_edges[run][i] <= same_to && shift_words[run][i] !== shift_words[0][i]) begin
+        fail($sformatf("%s: IF_WORD_IN_USE %06h at %s, %06h without the write", label, shift_words[run][i],
+                       from_dump(shift_edges[run][i]), shift_words[0][i]));
+      end
+      if (shift_edges[run][i] > same_to && shift_edges[run][i] <= differ_to && shift_words[run][i] !== shift_words[0][i]) begin
+        differ++;
+      end
+    end
+    if (differ == 0) fail($sformatf("%s: no word from %s to %s differs from the run without the write", label,
+                                    from_dump(same_to + 1), from_dump(differ_to)));
+  endtask
+
+  task automatic test_shift_change();
+    make_pilot(16000, 5);
+    for (int run = 0; run < SHIFT_RUNS; run++) shift_run(run, run == 0 ? -1 : 3 - run);
+    for (int i = 0; i < SHIFT_READS; i++) begin
+      if (shift_edges[0][i] > 0 && shift_edges[0][i] <= 40) begin
+        $display("%s: %06h without the write, %06h written at I+2, %06h at I+1", from_dump(shift_edges[0][i]),
+                 shift_words[0][i], shift_words[1][i], shift_words[2][i]);
+      end
+    end
+    for (int run = 1; run < SHIFT_RUNS; run++) begin
+      compare_shift_runs(run, run == 1 ? 16 : 1, run == 1 ? 48 : 16, $sformatf("shifts written at I+%0d", 3 - run));
+    end
+  endtask
+
+  // edges from a write's edge B to the first STATUS read that shows searching at 0, with the
+  // twiddle table's state at the first read
+  task automatic search_length(input longint start_edge, input string label, output longint edges,
+                               output bit table_ready);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    edges = -1;
+    do begin
+      read_register(ADDR_STATUS, status);
+      if (polls == 0) begin
+        table_ready = (status & TWIDDLE_READY) != 0;
+        if (!(status & SEARCHING)) fail($sformatf("%s: no search running at the first read", label));
+      end
+      polls++;
+    end while ((status & SEARCHING) && polls < 2000);
+    if (status & SEARCHING) fail($sformatf("%s: still searching after %0d polls", label, polls));
+    else edges = u_master.read_sample_edge - start_edge;
+    if (status & START_IGNORED) fail($sformatf("%s: STATUS %08h shows an ignored start", label, status));
+    $display("%s: searching fell by edge B+%0d", label, edges);
+  endtask
+
+  // The search that the release of soft_rst_bb starts with track_enable at 1, and a software start
+  // soon after the release, are as long as a software start in TRACK long after the reset. Both start
+  // while the twiddle table still loads.
+  localparam int SEARCH_LENGTH_TOLERANCE = 4;
+  string search_labels [3] = '{"search at the release of soft_rst_bb", "search started in TRACK",
+                               "search started 16 edges after soft_rst_bb"};
+
+  task automatic test_search_after_reset();
+    longint lengths [3];
+    logic [31:0] release_ctrl;
+    bit table_ready;
+
+    make_pilot(60000, 0);
+    track_from_pin_reset(ADDR_IF_WORD, 32'h00400000, 32'h0, "search after a reset");
+    wait_status_set(TRACKING, 3000, "handover on the pilot");
+    for (int kind = 0; kind < 3; kind++) begin
+      if (kind == 1) begin
+        u_master.idle(100);
+        write_register(ADDR_STATUS, START_IGNORED);
+        write_register(ADDR_CTRL, CTRL_RESET | TRACK_ENABLE | SEARCH_START);
+      end else begin
+        release_ctrl = kind == 0 ? CTRL_RESET | TRACK_ENABLE : CTRL_RESET;
+        write_register(ADDR_CTRL, release_ctrl | SOFT_RST_BB);
+        u_master.idle(20);
+        write_register(ADDR_CTRL, release_ctrl);
+        if (kind == 2) write_at_edge(ADDR_CTRL, CTRL_RESET | SEARCH_START, u_master.write_effect_edge + 16);
+      end
+      search_length(u_master.write_effect_edge, search_labels[kind], lengths[kind], table_ready);
+      if (table_ready != (kind == 1)) begin
+        fail($sformatf("%s: twiddle_ready %0d at the first read", search_labels[kind], table_ready));
+      end
+    end
+    for (int kind = 0; kind < 3; kind += 2) begin
+      if (lengths[kind] < 0 || lengths[1] < 0) continue;
+      if (lengths[kind] > lengths[1] + SEARCH_LENGTH_TOLERANCE || lengths[kind] < lengths[1] - SEARCH_LENGTH_TOLERANCE) begin
+        fail($sformatf("%s lasted %0d edges, one started in TRACK %0d", search_labels[kind], lengths[kind], lengths[1]));
+      end
+    end
+  endtask
+
+  // A run may name several tests, separated by commas, and each test after the first starts with a
+  // pin reset of its own. The pilot loop tests run in a process of their own, because the C++ build
+  // of the sign-off bench slows steeply with the length of one process.
   string test_name;
+  string test_names [$];
+  string loop_test = "";
 
   initial begin
+    forever begin
+      wait (loop_test != "");
+      case (loop_test)
+        "handover_clamp": test_handover_clamp();
+        "window_change": test_window_change();
+        "shift_change": test_shift_change();
+        "search_after_reset": test_search_after_reset();
+        default: fail($sformatf("unknown test %s", loop_test));
+      endcase
+      loop_test = "";
+    end
+  end
+
+  task automatic run_loop_test(input string name);
+    loop_test = name;
+    wait (loop_test == "");
+  endtask
+
+  initial begin
+    int first;
     $timeformat(-9, 3, " ns", 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("test %s, core period %0.4f ns", test_name, period_ns);
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     repeat (8) @(negedge clk_core);
     u_clocks.enable = 1;
     rst_n = 1'b1;
@@ -2923,7 +3303,7 @@ module copper_dfe_tb;
     fork
       check_release();
     join_none
-    case (test_name)
+    case (test_names[0])
       "workload": test_workload();
       "coef_change": test_coef_change();
       "soft_core": test_soft(SOFT_RST_CORE);
@@ -2936,8 +3316,12 @@ module copper_dfe_tb;
       "saturation": test_saturation();
       "lanes": test_lanes();
       "clamp": test_clamp();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: run_loop_test(test_names[0]);
     endcase
+    for (int i = 1; i < test_names.size(); i++) begin
+      $display("test %s from %0t", test_names[i], $time);
+      run_loop_test(test_names[i]);
+    end
     repeat (40) @(negedge clk_core);
     finish_run();
   end
