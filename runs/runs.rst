@@ -66,4 +66,7 @@ r39    be0dcbc   signoff (both)   +8.8 func     0            +4.8          0    
 r40    c862d97   ECO, electrical  +10.2 func    0            +5.2          \-          \-         \-          r39_first_full_layout.rst
 r41    d50a01f   stopped          \-            \-           \-            \-          \-         \-          r39_first_full_layout.rst
 r42    aa41804   signoff (both)   +8.7 func     0            +5.4          0           0          9,202       r39_first_full_layout.rst
+r43    70c0114   signoff (both)   +5.5 func     0            +4.6 func     0           0          9,184       release_2.2.rst
+r44    f725a3d   signoff release  +5.5 func     0            +4.6 func     0           0          9,184       release_2.2.rst
+r45    5374546   CI               \-            \-           \-            \-          \-         \-          release_2.2.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
