@@ -25,7 +25,7 @@ BENCH_ENV = SIM="$(SIM) $(SIM_FLAGS)" BENCH_LOG_DIR=$(UNIT_DIR)
 # build starts as a plain folder where the checkout has none
 $(shell mkdir -p $(BUILD_DIR))
 
-.PHONY: ci signoff_lock bench bench_1228 early model_check unit $(addprefix unit_,$(UNIT_BENCHES)) unit_mbist_faults_bad loop_latency \
+.PHONY: ci signoff_lock bench bench_1228 early model_check unit $(addprefix unit_,$(UNIT_BENCHES)) unit_mbist_faults_bad loop_latency drift_follow \
 	clock_gate clock_gate_bad xprop xprop_bad gated_clocks gated_clocks_bad place_checks place_checks_bad equivalence equivalence_bad
 
 # every step in order, with its time. A failed step does not stop the next ones, and one of the
@@ -194,6 +194,14 @@ clock_gate_bad: $(CLOCK_GATE_DIR)/shared_edge.v
 
 loop_latency:
 	SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) scripts/loop_latency.sh
+
+# the beat drift that the loop follows, on the model and on the loop path's RTL (figures for the
+# specification, section Pilot loop; not a step of ci)
+drift_follow:
+	cd model && python3 drift_follow.py --jobs $(THREADS) > $(abspath $(BUILD_DIR))/drift_follow_model.txt
+	SIM="$(SIM) $(SIM_FLAGS)" BUILD_DIR=$(BUILD_DIR) scripts/drift_follow.sh $(THREADS) > $(BUILD_DIR)/drift_follow_rtl.txt
+	@grep -v '^#' $(BUILD_DIR)/drift_follow_model.txt | head -40
+	@grep '^FIGURE' $(BUILD_DIR)/drift_follow_rtl.txt
 
 # four-state run of the top: no control output unknown after reset
 XPROP_BENCH ?= tb/xprop/copper_dfe_xprop_tb.sv
