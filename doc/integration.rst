@@ -293,7 +293,7 @@ Loop settings
 At their reset values the loop registers track a pilot of 16 LSB or more at the ADC (-30 dBFS) with a window of 16 samples, and a loss of lock is declared 8 dumps after the pilot goes.
 The testbench's drift run tracks, loses the lock and reacquires with these values, ``LOSS_THRESHOLD`` at 0x4000 among them.
 Software that sets a window of M samples in ``LOOP_CONFIG`` must also write ``LOSS_THRESHOLD`` as 64 M^2 before it sets ``CTRL.track_enable``, and for a weakest pilot of A LSB it writes (MA/2)^2 instead.
-The derivation, with the noise margin that bounds such a choice, is in *Copper-DFE specification*, section Loss threshold, and the beat drift that the loop follows, and the steps that it does not detect, in section Pilot loop.
+The derivation, with the noise margin that bounds such a choice, is in *Copper-DFE specification*, section Loss threshold, and the beat drift that a search and the locked loop follow at each pilot level, and the steps that the loop does not detect, in section Pilot loop.
 
 Setting the loss threshold
 --------------------------

@@ -161,6 +161,8 @@ The peak is taken over the signed bins bs = b for b < 512 and bs = b - 1024 othe
    power(b) = re^2 + im^2                 unsigned 32-bit
 
 The largest power wins, and a tie goes to the lowest b.
+The pilot is therefore found only where no other bin in the range holds more power than its own.
+A pilot midway between two bins loses 3.9 dB of its bin's power, and in the model two of the testbench's carrier tones in one bin, 40 LSB each, outweighed a pilot of 96 LSB 0.3 MHz off a bin (r46).
 A peak at or above ``SEARCH_THRESHOLD`` is handed over as the coarse word ``Fc = IF_WORD + 4096*bs`` (4,096 units are one bin of 0.6 MHz), and a lower one is a miss (see `Acquisition and tracking`_).
 ``SEARCH_RESULT`` holds bs and ``PEAK_POWER`` its power after every attempt.
 
@@ -194,8 +196,11 @@ default       value
 
 Loss of lock is a power below ``LOSS_THRESHOLD`` on ``LOSS_COUNT`` consecutive dumps.
 It sets the sticky ``STATUS.loss_event``, starts a search and restarts the count of low dumps, as every exit from TRACK does.
-The loop follows a beat that drifts by up to 0.9 MHz/us, as the model shows at the reset settings with the bench's pilot and noise (96 and 6 LSB), where the word stays within 0.21 MHz of such a beat in either direction for 30 us from lock and the pilot is lost at 1 MHz/us.
-A faster drift, or a step of the beat while the pilot is present, can leave the loop off the pilot with dumps still at or above ``LOSS_THRESHOLD``, which is not declared as a loss of lock.
+Once locked, the loop follows a beat that drifts by up to 0.9 MHz/us with a pilot of 96 LSB, 0.4 MHz/us at 48 LSB and 0.2 MHz/us at 32 LSB, and at 96 LSB it loses the pilot at 1 MHz/us.
+At 0.9 MHz/us and 96 LSB the word stays within 0.24 MHz of the beat from 3 us after the handover with the pilot alone, and within 0.34 MHz beside carriers like the testbench's.
+A search hands over a word that the loop pulls in only while the beat drifts by no more than 0.1 MHz/us at 96 LSB (0.03 MHz/us at 48 LSB), since the beat moves on for about 5 us between the capture and the handover.
+A faster drift during a search or in TRACK, or a step of the beat while the pilot is present, can leave the loop off the pilot with dumps still at or above ``LOSS_THRESHOLD``, which is not declared as a loss of lock.
+These figures are from runs of the model and, for the locked loop, of the loop path's RTL, at the reset settings with 6 LSB rms of noise (r46).
 
 From release 1.1 the power of the last dump is readable as ``PILOT_POWER``.
 The power register is formed from the dump registers two ``clk_bb`` edges after a dump, so it holds each dump's power from then until the next dump, and the comparison reads it one edge later.
@@ -328,7 +333,7 @@ A window of 69 samples and the word being gathered occupy at most 12 of the 64 h
 The result and a toggle are held for 20 core cycles and captured by the output lane on ``clk_out``.
 
 The active coefficients sit in registers in the core domain, next to the engine.
-A set load reads the ten words of each carrier's selected set into a staged set in the baseband domain and then flips a toggle.
+A set load reads the first (T + 6) / 7 words of each carrier's selected set (nine from 57 to 63 taps, ten from 64 to 69) into a staged set in the baseband domain and then flips a toggle.
 The core adopts the staged set in one edge at its next output boundary, or at once while its engine is in reset or has no output in progress, and returns the toggle.
 A ``COEF_SEL`` write takes effect at its edge B and requests a load.
 At most one load waits, and it starts only after the core has returned the toggle of the previous set, so the staged set never changes before the core has adopted it.
@@ -2079,6 +2084,7 @@ Every crossing from the core clock into a divided clock is held or toggle-coded,
 
 Unit benches in ``tb/unit/`` cover the clock and reset block (release timeline, pulse widths, test mode), the 64x256 model (its output changes on a write and on an idle enabled edge), the FIR engine at 57, 65 and 69 taps, the FFT and peak picker against the model (tie rule and the +/-416 bin limit), and the loop path.
 ``scripts/loop_latency.sh`` drives the loop path bench with a step at each of the 64 ADC sample positions of a 16-sample window (the longest) and fails above 96 core cycles.
+``scripts/drift_follow.sh`` drives the same loop path with drifting beats that the model writes, and gives the largest distance of the loop word from the beat (section `Pilot loop`_); it is a measurement outside CI.
 A scan shift simulation on the netlist shifts a pattern through every chain in ``shift``.
 A short four-state simulation checks that no control output (the AXI handshakes, the lane valids and the forwarded clocks) is unknown after reset.
 The targets script checks each target that the sign-off command does not measure: insertion delay and skew per domain, the forwarded clock offsets, the shift-mode skew, the SLVT share and the loop latency.

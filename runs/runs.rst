@@ -69,4 +69,5 @@ r42    aa41804   signoff (both)   +8.7 func     0            +5.4          0    
 r43    70c0114   signoff (both)   +5.5 func     0            +4.6 func     0           0          9,184       release_2.2.rst
 r44    f725a3d   signoff release  +5.5 func     0            +4.6 func     0           0          9,184       release_2.2.rst
 r45    5374546   CI               \-            \-           \-            \-          \-         \-          release_2.2.rst
+r46    e3c488b   drift runs       \-            \-           \-            \-          \-         \-          r46_drift_follow.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
