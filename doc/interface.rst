@@ -263,7 +263,7 @@ The staging registers reset to 0.
 A write to the words of the active set changes nothing in use until the next ``COEF_SEL`` write.
 
 A ``COEF_SEL`` write takes effect at its edge B like any register, sets ``STATUS.coef_loading`` and requests a load of both carriers' selected sets.
-The load reads the words of each carrier's selected set that hold taps, (T + 6) / 7 for a filter of T taps (``FIR_TAPS``, 69 in this release, so ten; nine from 57 to 63 taps), and the core adopts the new set at the next output boundary of each carrier, or at once while that carrier's datapath is in reset or has no output in progress.
+The load reads the (T + 6) / 7 words of each carrier's selected set that hold its T taps (``FIR_TAPS``: ten at this release's 69, nine from 57 to 63), and the core adopts the new set at the next output boundary of each carrier, or at once while that carrier's datapath is in reset or has no output in progress.
 A ``COEF_SEL`` write while a load runs or waits for the core leaves one load waiting, which starts after the core has adopted the previous set and loads the sets that ``COEF_SEL`` holds then, so of several such writes the last is loaded.
 ``coef_loading`` stays 1 until that set has been adopted by both carriers, and falls 13 to 25 ``axi_aclk`` cycles after B for a single load.
 No output mixes two sets, and every output after the first with the new set uses it.

@@ -162,7 +162,7 @@ The peak is taken over the signed bins bs = b for b < 512 and bs = b - 1024 othe
 
 The largest power wins, and a tie goes to the lowest b.
 The pilot is therefore found only where no other bin in the range holds more power than its own.
-A pilot midway between two bins loses 3.9 dB of its bin's power, and in the model two of the testbench's carrier tones in one bin, 40 LSB each, outweighed a pilot of 96 LSB 0.3 MHz off a bin (r46).
+A pilot midway between two bins loses 3.9 dB of its bin's power, and in the model two carrier tones like the testbench's, 40 LSB each, in one bin outweighed a pilot of 96 LSB 0.3 MHz off a bin (r46).
 A peak at or above ``SEARCH_THRESHOLD`` is handed over as the coarse word ``Fc = IF_WORD + 4096*bs`` (4,096 units are one bin of 0.6 MHz), and a lower one is a miss (see `Acquisition and tracking`_).
 ``SEARCH_RESULT`` holds bs and ``PEAK_POWER`` its power after every attempt.
 
