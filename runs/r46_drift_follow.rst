@@ -97,3 +97,5 @@ Checks and misses
   is bit-exact and its loop behavioural; once locked, the largest distances of the model and the
   RTL differ by at most 0.032 MHz.
 - The noise is one seed per run, so the largest distances are those of 16 runs, not bounds.
+- Run r47, ``make ci`` in a clean clone of commit ddfb460 (this record and the documents) with an
+  empty HOME, passed every step in 19 min 35 s; ``make drift_follow`` is not one of its steps.

@@ -70,4 +70,5 @@ r43    70c0114   signoff (both)   +5.5 func     0            +4.6 func     0    
 r44    f725a3d   signoff release  +5.5 func     0            +4.6 func     0           0          9,184       release_2.2.rst
 r45    5374546   CI               \-            \-           \-            \-          \-         \-          release_2.2.rst
 r46    e3c488b   drift runs       \-            \-           \-            \-          \-         \-          r46_drift_follow.rst
+r47    ddfb460   CI               \-            \-           \-            \-          \-         \-          r46_drift_follow.rst
 =====  ========  ===============  ============  ===========  ============  ==========  =========  ==========  ==================================
